@@ -1,0 +1,512 @@
+===================================
+rndv_engine Interface Specification
+===================================
+
+1 Overview
+==========
+
+The engine has four wide interfaces on ``core_clk`` (reply in, read request
+out, host write out and descriptor fetch), a register port on ``reg_clk``, and
+scan. Software loads datatypes and posts messages through the register port.
+For each message the engine sends read requests to the transport, takes the
+reply beats, writes them to host memory under host credits, and returns the
+message's slot number through the COMPLETION register. The walk that decides
+which reads a message gives is described in the rndv_engine Plan and
+Specification, sections 4 and 5.
+
+2 Ports
+=======
+
+The ports are listed below by interface. The budget is the external delay
+in the functional mode, in ps. For an input it is the latest arrival after the
+clock edge at the port, and for an output it is the time that the receiver
+needs before the next edge. In the shift mode all ports have a budget of
+4,000 ps against ``scan_clk``.
+
+All outputs of the wide interfaces are driven straight from flops. The reply
+and descriptor response inputs are registered before any logic, and
+``readreq_ready``, ``descreq_ready`` and ``hostwr_credit`` pass through a few
+gates at most before a flop.
+
+2.1 Clocks, resets and scan
+---------------------------
+
+The clock, reset and scan ports are the following.
+
+==============  ===  =====  ======  ======  ==================================================================
+Port            Dir  Width  Clock   Budget  Description
+==============  ===  =====  ======  ======  ==================================================================
+``core_clk``    in   1                      1.0 GHz, datapath and control
+``reg_clk``     in   1                      125 MHz, asynchronous to ``core_clk``, register port
+``scan_clk``    in   1                      100 MHz, scan shift only
+``core_rst_n``  in   1      async           core reset, active low, asserted asynchronously
+``reg_rst_n``   in   1      async           register reset, active low, asserted asynchronously
+``scan_mode``   in   1      static          1 selects ``scan_clk`` at both clock roots, 0 in functional use
+``scan_en``     in   1      scan    500     shift enable, also holds the regional clock gates open, 0 in
+                                            functional use
+``scan_in``     in   16     scan    500     scan chain inputs
+``scan_out``    out  16     scan    500     scan chain outputs, tied to 0 in the RTL and connected by the flow
+==============  ===  =====  ======  ======  ==================================================================
+
+2.2 Reply in
+------------
+
+The reply interface takes one beat of up to 64 bytes a cycle.
+
+================  ===  =====  =====  ======  ===========================================================
+Port              Dir  Width  Clock  Budget  Description
+================  ===  =====  =====  ======  ===========================================================
+``reply_valid``   in   1      core   400     a beat is offered
+``reply_ready``   out  1      core   500     the engine takes a beat, driven from a flop
+``reply_tag``     in   9      core   400     tag of the read that the beat belongs to
+``reply_offset``  in   12     core   400     offset of the beat's first byte within the read, 0 to 4,095
+``reply_bytes``   in   7      core   400     bytes in the beat, 1 to 64
+``reply_last``    in   1      core   400     the last beat delivered for the tag
+``reply_data``    in   512    core   400     beat bytes packed from lane 0, byte j at bits 8j+7:8j
+================  ===  =====  =====  ======  ===========================================================
+
+2.3 Read request out
+--------------------
+
+The read request interface gives one read a cycle at most.
+
+=================  ===  =====  =====  ======  ===============================
+Port               Dir  Width  Clock  Budget  Description
+=================  ===  =====  =====  ======  ===============================
+``readreq_valid``  out  1      core   450     a read request is offered
+``readreq_ready``  in   1      core   500     the transport takes the request
+``readreq_data``   out  128    core   450     read request (section 4.1)
+=================  ===  =====  =====  ======  ===============================
+
+2.4 Host write out
+------------------
+
+The host write interface gives one 64-byte line a cycle at most, under credits.
+
+=================  ===  =====  =====  ======  ==========================================
+Port               Dir  Width  Clock  Budget  Description
+=================  ===  =====  =====  ======  ==========================================
+``hostwr_valid``   out  1      core   500     one host write in this cycle
+``hostwr_addr``    out  64     core   500     host address of the line, bits 5:0 zero
+``hostwr_be``      out  64     core   500     byte enables, bit k for byte k of the line
+``hostwr_data``    out  512    core   500     line data, byte k at bits 8k+7:8k
+``hostwr_credit``  in   1      core   500     one pulse returns one credit
+=================  ===  =====  =====  ======  ==========================================
+
+2.5 Descriptor fetch
+--------------------
+
+The descriptor interface fetches 32-byte descriptor entries from host memory.
+
+=================  ===  =====  =====  ======  ==========================================
+Port               Dir  Width  Clock  Budget  Description
+=================  ===  =====  =====  ======  ==========================================
+``descreq_valid``  out  1      core   500     an entry request is offered
+``descreq_ready``  in   1      core   500     the descriptor source takes the request
+``descreq_addr``   out  64     core   500     host address of the entry, 32-byte aligned
+``descrsp_valid``  in   1      core   450     a response is delivered
+``descrsp_data``   in   256    core   450     the entry, its byte k at bits 8k+7:8k
+=================  ===  =====  =====  ======  ==========================================
+
+2.6 Register port
+-----------------
+
+The register port is on ``reg_clk``.
+
+=============  ===  =====  =====  ======  ============================================
+Port           Dir  Width  Clock  Budget  Description
+=============  ===  =====  =====  ======  ============================================
+``csr_req``    in   1      reg    3,600   an access is requested
+``csr_write``  in   1      reg    3,600   1 for a write, 0 for a read
+``csr_addr``   in   16     reg    3,600   byte address, bits 1:0 ignored
+``csr_wdata``  in   32     reg    3,600   write data
+``csr_ack``    out  1      reg    3,600   one-cycle acknowledge
+``csr_rdata``  out  32     reg    3,600   read data, valid in the cycle of ``csr_ack``
+=============  ===  =====  =====  ======  ============================================
+
+3 Handshakes
+============
+
+3.1 Valid and ready
+-------------------
+
+The reply, read request and descriptor request interfaces use valid and
+ready. A transfer happens at a rising edge at which both are high. Once valid
+is high, it stays high with stable data until the transfer. The engine
+guarantees this on ``readreq_*`` and ``descreq_*``, and the transport must
+keep it on ``reply_*``. Ready may change in any cycle.
+
+3.2 Host writes and credits
+---------------------------
+
+A host write is one cycle of ``hostwr_valid``, and the host takes each
+write. ``hostwr_addr``, ``hostwr_be`` and ``hostwr_data`` are meaningful only in
+that cycle, and data in disabled byte lanes is undefined. Each write consumes
+one credit. At any edge, the writes since the end of the last core reset
+do not outnumber the credit pulses received since then.
+
+A credit is returned as a one-cycle pulse on ``hostwr_credit``, at most one a
+cycle and any number of cycles apart. The host grants a pool of at least two
+credits, and the largest pool is to be set from the reply path RTL.
+
+3.3 Descriptor responses
+------------------------
+
+``descrsp_*`` has no ready. Responses come in the order of the requests, one
+256-bit entry each, at most one a cycle, and at the earliest in the cycle after
+the request's transfer. The engine sends a request only while an entry of its
+four-entry landing FIFO is free to take the response, so at most four requests
+are outstanding.
+
+3.4 Register port
+-----------------
+
+The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and
+``csr_wdata`` stable, and holds them until it sees ``csr_ack``. The engine takes
+an access at an edge at which ``csr_req`` is high and ``csr_ack`` is low, and
+raises ``csr_ack`` for one cycle at the next edge, with ``csr_rdata`` valid in
+that cycle. A requester that keeps ``csr_req`` high for a following access
+presents its new fields in the cycle after the acknowledge, so that accesses
+can follow every two cycles. The engine takes no access while its register
+logic is in reset.
+
+4 Formats
+=========
+
+4.1 Read requests
+-----------------
+
+The fields of ``readreq_data`` are given below.
+
+=======  =====================================================================
+Bits     Field
+=======  =====================================================================
+63:0     remote address of the read's first byte in the sender's buffer
+76:64    length in bytes, 1 to 4,096
+85:77    tag
+93:86    peer
+99:94    destination alignment, host address bits 5:0 of the read's first byte
+127:100  zero
+=======  =====================================================================
+
+The reads of a message cover its packed stream once, as given in the Plan and
+Specification, sections 4 and 5. Within one section the reads leave in
+increasing packed order, and reads of different sections and messages
+interleave in any order. A tag is sent again only after the read that held it
+has been released, which follows the host write of its last beat.
+
+Each peer has a window, a byte count that never goes below zero. It is
+DEFAULT_WINDOW after a core reset and is set by a WINDOW command. It falls by
+the length of a read when the read is sent, and rises by it at the read's
+release. Because the release follows the host write of the read's last beat,
+a checker that adds the length back at that write does not see the count below
+zero.
+
+4.2 Reply beats and host writes
+-------------------------------
+
+The transport returns each read as reply beats of up to 64 bytes, packed
+from byte lane 0, with the read's tag and the beat's offset within the read.
+The beats of a read cover its bytes once, so their byte counts sum to its
+length. Beats of different tags interleave in any order. Within one tag the
+beats may come in any order, but the beat flagged ``reply_last`` is the last
+one delivered for that tag. The transport splits beats at the host lines that
+the destination alignment gives, so that a beat normally stays within one host
+line.
+
+A beat is written to host memory as follows. The destination of its first
+byte is dest = local address of the tag's read + ``reply_offset``, with host
+line dest[63:6] and lane dest[5:0]. Byte j of the beat, for j below
+``reply_bytes``, goes to host byte dest + j. If lane + ``reply_bytes`` is above
+64, the beat gives two writes: line L with lanes lane to 63, then line L + 1
+with lanes 0 to lane + ``reply_bytes`` - 65, in the next cycle. Host writes
+leave in the order in which their beats were accepted. A beat whose tag is free
+when it is looked up gives no write and increments DROPPED.
+
+4.3 Tag table entry
+-------------------
+
+Each tag has a 128-bit entry in bank tag[8] at address tag[7:0]. Its fields
+are given below.
+
+======  =====================================
+Bits    Field
+======  =====================================
+63:0    host address of the read's first byte
+76:64   length, 1 to 4,096
+82:77   message slot
+84:83   section
+92:85   peer
+127:93  zero
+======  =====================================
+
+4.4 Descriptor store words
+--------------------------
+
+The descriptor store holds 256 words of 128 bits. A datatype is up to four
+level words at consecutive store addresses, level 0 at the type address and
+level k at the type address + k. The first level with the leaf bit set is the
+innermost, and words after it are not read. The fields of a level word are
+given below.
+
+======  ====================================================================
+Bits    Field
+======  ====================================================================
+1:0     kind, 0 contiguous, 1 vector, 2 indexed, 3 taken as vector
+2       leaf, the elements of this level are blocks of ``block bytes``
+7:3     zero
+15:8    index base, store address of the first index word (indexed only)
+27:16   count, 1 to 4,095 (not read on level 0, where the outer count of the
+        POST is used)
+31:28   zero
+63:32   stride in bytes, signed (contiguous and vector)
+76:64   block bytes, 1 to 4,096 (leaf only)
+127:77  zero
+======  ====================================================================
+
+An index word holds four signed 32-bit displacements. Displacement i of a
+level is in the word at index base + i/4 (rounded down), at bits
+32(i mod 4)+31 to 32(i mod 4). Store addresses are taken modulo 256, so a list
+of c displacements takes c/4 words, rounded up, of the 256. The meaning of the
+fields and the packed order are given in the Plan and Specification,
+section 4.
+
+4.5 Checkpoint
+--------------
+
+A checkpoint is 128 bits, with bits 63:0 in ``u_ckpt_lo`` and bits 127:64 in
+``u_ckpt_hi`` at address 4 x slot + section. Its fields are given below.
+
+======  =====================================================
+Bits    Field
+======  =====================================================
+11:0    idx0
+23:12   idx1
+35:24   idx2
+47:36   idx3
+59:48   end0, the end of the section on level 0, not included
+87:60   run_done, bytes of the current run already issued
+127:88  packed offset of the current run's first byte
+======  =====================================================
+
+4.6 Window
+----------
+
+A peer's window is an unsigned 32-bit byte count, held in bits 31:0 of the
+peer's word in ``u_window``. Bits 63:32 are zero.
+
+5 Registers
+===========
+
+5.1 Register map
+----------------
+
+The registers are 32 bits wide on ``reg_clk``, at the byte addresses below.
+Unmapped addresses read 0 and ignore writes. A write to a read-only register
+is ignored.
+
+=======  ==============  ========  ==========  =================================================================
+Address  Name            Access    Reset       Meaning
+=======  ==============  ========  ==========  =================================================================
+0x0000   ID              RO        0x524E4456  constant
+0x0004   STATUS          RO, W1C   0           status bits (section 5.2)
+0x0008   DROPPED         RO        0           count of dropped reply beats in bits 15:0, wraps
+0x000C   DEFAULT_WINDOW  RW        0x00010000  window given to each peer by a core reset
+0x0010   CMD0            RW        0           command bits 31:0
+0x0014   CMD1            RW        0           command bits 63:32
+0x0018   CMD2            RW        0           command bits 95:64
+0x001C   CMD3            RW        0           command bits 127:96
+0x0020   CMD4            RW        0           command bits 159:128
+0x0024   CMD5            RW        0           command bits 191:160
+0x0028   CMD6            RW        0           command bits 223:192
+0x002C   CMD_PUSH        WO                    any write pushes CMD0 to CMD6 as one command, reads 0
+0x0030   CMD_SPACE       RO        4           free entries of the command queue, 0 to 4
+0x0034   COMPLETION      RO, pops  0           bit 31 valid, bits 5:0 slot, a read with valid set pops the entry
+=======  ==============  ========  ==========  =================================================================
+
+A push copies the staging words, which keep their values afterwards. The
+command queue holds four commands and the completion queue eight slot numbers.
+
+5.2 STATUS
+----------
+
+The STATUS bits are given below. Bits not listed read 0.
+
+===  ==================  ======  ======================================================================
+Bit  Name                Access  Meaning
+===  ==================  ======  ======================================================================
+0    core in reset       RO      live, the core is in reset as seen on ``reg_clk``
+1    core access lost    W1C     sticky, an access that needs the core came while the core was in reset
+2    command queue full  RO      CMD_SPACE is 0
+3    completion pending  RO      the completion queue holds an entry
+4    command overflow    W1C     sticky, a CMD_PUSH came while the command queue was full
+===  ==================  ======  ======================================================================
+
+A write of 1 clears a sticky bit. If the event that sets the bit comes in the
+same cycle, the bit stays set.
+
+5.3 Accesses that need the core
+-------------------------------
+
+A CMD_PUSH, a COMPLETION read and a DROPPED read need the core. While the
+core is in reset, as seen on ``reg_clk``, such an access is acknowledged, has no
+effect, reads 0 and sets STATUS bit 1. Other registers work normally during a
+core reset. DEFAULT_WINDOW must not be written from the assertion of a core
+reset until the end of the window walk that follows it, because the core reads
+it during the walk.
+
+6 Commands
+==========
+
+A command is 224 bits, written into CMD0 to CMD6 and pushed by CMD_PUSH. The
+fields of the three commands are given below. Bits not listed are ignored and
+should be written as zero.
+
+=======  =======  ================================================
+Command  Bits     Field
+=======  =======  ================================================
+POST     3:0      opcode 2
+POST     9:4      slot
+POST     17:10    peer
+POST     25:18    type address, store address of level 0
+POST     43:32    outer count, 0 to 4,095
+POST     95:64    element bytes, packed bytes of one outer element
+POST     159:96   local base address
+POST     223:160  remote base address
+LOAD     3:0      opcode 1
+LOAD     25:18    store address of the first word
+LOAD     39:32    entries, 1 to 128
+LOAD     159:96   host address of the entries, 32-byte aligned
+WINDOW   3:0      opcode 3
+WINDOW   17:10    peer
+WINDOW   63:32    window in bytes
+=======  =======  ================================================
+
+Commands are executed in queue order, and no command is taken from the queue
+until the window walk after a core reset has ended. Other opcodes are taken
+and ignored. Field values outside their stated ranges give undefined results
+for the message that uses them.
+
+A LOAD of n entries requests entry e, for e from 0 to n - 1 in order, from
+the host address of the entries + 32e. Bits 127:0 of entry e are written to
+store word (store address + 2e) and bits 255:128 to store word
+(store address + 2e + 1), modulo 256. A command after a LOAD waits until the
+LOAD's last entry has been written.
+
+A POST starts a message in its slot, with the peer, the datatype at the type
+address, the outer count, the element bytes and the two base addresses. A POST
+to a slot that is still active is ignored, so software waits for the slot's
+completion before it posts to the slot again. A POST with an outer count of 0
+completes without reads.
+
+A WINDOW command sets the peer's window to the given value and wakes the
+peer's parked sections. Reads released before the command do not add to the
+new value, and reads still outstanding add their length to it at their
+release. A release comes a few cycles after the host write of the read's last
+beat, so a read whose last beat is written just before the command may still
+add to the new value.
+
+When all sections of a slot are done and none of its reads is outstanding,
+the slot number is queued to COMPLETION and the slot becomes free. If the
+completion queue is full, the slot waits, still active, until an entry is
+read.
+
+7 Ports during reset
+====================
+
+A reset of one domain resets the logic of that domain and both sides of
+each crossing. What each reset alone clears inside the engine, and the
+minimum lengths of the resets, are given in the Plan and Specification,
+section 9. The ports behave as below while each reset is asserted.
+
+=================  =====================================================  =======================
+Port               During a core reset                                    During a register reset
+=================  =====================================================  =======================
+``reply_ready``    low, and low until the window walk has ended           normal
+``readreq_valid``  low, and low until the window walk has ended           normal
+``descreq_valid``  low, and low until the window walk has ended           normal
+``hostwr_valid``   low                                                    normal
+``hostwr_credit``  ignored, the credit count is zero when the reset ends  counted
+``descrsp_valid``  ignored                                                taken
+``csr_ack``        acknowledges accesses (section 5.3)                    low, no access taken
+=================  =====================================================  =======================
+
+An access offered in the first ``reg_clk`` cycle after ``reg_rst_n`` rises is
+taken once the register logic has left reset, and is acknowledged in the cycle
+after that. An access that needs the core, offered in the first cycles after
+``core_rst_n`` rises, may still see the core in reset and then behaves as in
+section 5.3, so software waits for STATUS bit 0 to read 0. A beat offered
+in the first cycle after ``core_rst_n`` rises waits until ``reply_ready`` rises
+at the end of the window walk.
+
+8 Integration rules
+===================
+
+The surrounding blocks must keep the rules below.
+
+- The transport's reset of this port is asserted together with
+  ``core_rst_n``, and the transport discards replies to all reads sent before
+  a core reset.
+- The transport returns each read as given in section 4.2, and splits beats at
+  the host lines that the destination alignment of the read gives.
+- The descriptor source drops all responses to requests sent before a core
+  reset, and sends none until it receives a request made after the reset.
+- At a core reset the host cancels the credits that it has granted and the
+  returns still pending. It grants its pool again only after the engine's reset,
+  window walk included, has ended, which is seen as the first rise of
+  ``reply_ready``.
+- The host grants a pool of at least two credits.
+- Both clocks run while either reset is asserted, and each reset meets its
+  minimum length.
+- DEFAULT_WINDOW is not written during a core reset or the window walk that
+  follows it.
+
+9 Requests that meet
+====================
+
+Where two requests can meet on one address or resource, the outcome is
+given below, or the table states that their order is free.
+
+===============================================  ======================================================================
+Case                                             Outcome
+===============================================  ======================================================================
+two iterators on one peer                        Both share the peer's window copy, and the request generator sends at
+                                                 most one read a cycle, so each read is checked against the window left
+                                                 by the one before. The order of their reads is free.
+a release and a take for one peer in one cycle   Both apply at the next edge. The take is checked against the window
+                                                 before the release.
+a release while a section of its peer parks      The section goes back to the ready set and resumes (Plan and
+                                                 Specification, section 5.4).
+two releases for one peer without a copy         The second is added to the first while the first is still queued, and
+                                                 both amounts reach the window.
+a copy load while a release for the peer drains  The load waits for the drain's write, and the release is counted once.
+a WINDOW command while a copy exists             The value is set in the copy. A take or a release of the same cycle is
+                                                 ordered before or after the command, so the window may differ from the
+                                                 value by that read's length. The order is free.
+a stray beat (its tag is free)                   No host write, its credits are returned, DROPPED counts it. A stray
+                                                 beat held in the reply buffer is dropped when it leaves the buffer.
+a beat for a tag being freed                     A beat after a tag's last beat breaks section 4.2. If the tag is still
+                                                 allocated at its lookup, or has been sent again, the beat is written
+                                                 through the entry that it finds. If the tag is free, the beat is
+                                                 dropped. The order between such a beat and the release is free.
+accesses during a reset                          As given in sections 5.3 and 7.
+a POST to an active slot                         The command is taken from the queue and ignored. The message in the
+                                                 slot goes on, and the ignored POST gives no completion.
+a POST to a slot whose completion is queued      The slot is free, so the POST starts a new message. Its completion is
+                                                 queued behind the earlier one.
+a LOAD over a type in use                        The engine does not check it. The store words change as the entries
+                                                 arrive, and level words are read at each grant and index words during
+                                                 the walk, so a message that uses them gives undefined reads and host
+                                                 writes. Other messages are not affected. A POST behind the LOAD sees
+                                                 the new words.
+CMD_PUSH with the queue full                     No effect, STATUS bit 4 is set. CMD_SPACE can show fewer free entries
+                                                 than the core has, for a few cycles after the core takes a command,
+                                                 and never more.
+a COMPLETION read as a completion arrives        The read returns the oldest entry. If the queue was empty, the new
+                                                 entry may or may not be seen by this read, and no entry is lost.
+a credit pulse in the cycle of a host write      Both are counted.
+a lookup and an entry write on one tag bank      The lookup goes first and the write waits. A read is sent only after
+                                                 its entry is written, so a reply cannot find an unwritten entry.
+a descriptor store write and an iterator read    The landing FIFO drain wins when the FIFO is full. Otherwise iterator
+                                                 reads go first, round-robin among the iterators.
+===============================================  ======================================================================
