@@ -1,0 +1,25 @@
+// -----------------------------------------------------------------------------
+// fakeram7_64x256.v : behavioural simulation model of the macro
+// -----------------------------------------------------------------------------
+module fakeram7_64x256 (
+  output reg [255:0]   rd_out,
+  input      [5:0]     addr_in,
+  input                we_in,
+  input      [255:0]   wd_in,
+  input                clk,
+  input                ce_in
+);
+
+  reg [255:0] memory [0:63];
+
+  // Read data is defined only after a read edge, so anything else drives X
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      memory[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= memory[addr_in];
+    else
+      rd_out <= {256{1'bx}};
+  end
+
+endmodule
