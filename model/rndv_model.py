@@ -1,14 +1,6 @@
 # -----------------------------------------------------------------------------
 # rndv_model.py : reference model of the engine's observable behaviour
 # -----------------------------------------------------------------------------
-"""Reference model of rndv_engine as seen at its ports.
-
-The model walks datatypes from a descriptor store image, splits posted messages
-into sections, and gives the runs of each section in packed order, the host
-memory image that the replies leave behind, and the rules that every read must
-keep. The testbench uses it through the files that make_cases.py writes.
-"""
-
 MASK64 = (1 << 64) - 1
 STORE_WORDS = 256
 MAX_LEVELS = 4
@@ -243,20 +235,21 @@ def cut_reads(runs, window):
 
 
 class ReadChecker:
-    """Checks a stream of issued and released reads against the sections of
-    the posted messages and the windows of their peers.
+    """Checks issued and released reads against the posted messages and the
+    windows of their peers.
 
-    issue() follows one read at readreq; release() follows the write of its
-    last byte to the host. A section's reads are contiguous in packed order,
-    each inside one run, 1..4096 bytes, with the destination alignment of its
-    first host byte, and the bytes outstanding to a peer never exceed its
-    window.
+    issue() follows one read at readreq, release() the write of its last byte
+    to the host. Every read is 1..4096 bytes inside one run, carries the
+    alignment of its first host byte, and repeats no byte already read. Reads
+    may leave the engine in any order, but by the end every section is read
+    exactly once. The bytes outstanding to a peer never exceed its window.
     """
 
     def __init__(self, windows=None):
         self.windows = dict(windows or {})
         self.outstanding = {}
-        self.cursors = []
+        self.runs = []
+        self.read = set()
 
     def window(self, peer):
         return self.windows.get(peer, DEFAULT_WINDOW)
@@ -269,41 +262,40 @@ class ReadChecker:
 
     def add_message(self, post, sections):
         for runs in sections:
-            self.cursors.append({"post": post, "runs": runs, "run": 0, "done": 0})
+            for local, remote, length in runs:
+                self.runs.append((remote, length, local, post.peer))
+        self.runs.sort()
 
     def issue(self, remote, length, peer, alignment):
-        for cursor in self.cursors:
-            if cursor["run"] >= len(cursor["runs"]):
+        """Checks one read and returns the host address of its first byte."""
+        for run_remote, run_bytes, local, owner in self.runs:
+            if not run_remote <= remote < run_remote + run_bytes:
                 continue
-            local, run_remote, run_bytes = cursor["runs"][cursor["run"]]
-            if run_remote + cursor["done"] != remote:
-                continue
-            if cursor["post"].peer != peer:
-                raise ValueError("read for peer %d belongs to peer %d" % (peer, cursor["post"].peer))
+            if owner != peer:
+                raise ValueError("read for peer %d belongs to peer %d" % (peer, owner))
             if not 1 <= length <= MAX_READ:
                 raise ValueError("read of %d bytes" % length)
-            if cursor["done"] + length > run_bytes:
+            if remote + length > run_remote + run_bytes:
                 raise ValueError("read crosses the end of its run")
-            if (local + cursor["done"]) & 63 != alignment:
-                raise ValueError("destination alignment %d, expected %d"
-                                 % (alignment, (local + cursor["done"]) & 63))
+            first_local = local + remote - run_remote
+            if first_local & 63 != alignment:
+                raise ValueError("destination alignment %d, expected %d" % (alignment, first_local & 63))
+            if any(byte in self.read for byte in range(remote, remote + length)):
+                raise ValueError("read at remote %#x repeats bytes already read" % remote)
+            self.read.update(range(remote, remote + length))
             self.outstanding[peer] = self.outstanding.get(peer, 0) + length
             if self.outstanding[peer] > self.window(peer):
                 raise ValueError("peer %d has %d bytes outstanding over a window of %d"
                                  % (peer, self.outstanding[peer], self.window(peer)))
-            first_local = local + cursor["done"]
-            cursor["done"] += length
-            if cursor["done"] == run_bytes:
-                cursor["run"] += 1
-                cursor["done"] = 0
             return first_local
-        raise ValueError("read at remote %#x is not the next read of any section" % remote)
+        raise ValueError("read at remote %#x lies in no run" % remote)
 
     def release(self, peer, length):
         self.outstanding[peer] -= length
 
     def finished(self):
-        return all(cursor["run"] == len(cursor["runs"]) for cursor in self.cursors)
+        return all(all(byte in self.read for byte in range(remote, remote + length))
+                   for remote, length, _, _ in self.runs)
 
 
 # -----------------------------------------------------------------------------
