@@ -25,12 +25,34 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "reg_clk", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rndv_engine_tb",
     "files": [
@@ -41,20 +63,45 @@
       "tb/port_checker.sv",
       "tb/rndv_engine_tb.sv"
     ],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reorder",
+      "+test=crossing",
+      "+test=starve",
+      "+test=window",
+      "+test=release",
+      "+test=descriptors",
+      "+test=types",
+      "+test=stray",
+      "+test=registers",
+      "+test=resets",
+      "+test=resets +sweep=8 +seed=2 +verilator+rand+reset+2 +verilator+seed+7"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rndv_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/settings.mk",
-    "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
   },
-  "goal": {"figure": "bench_payload_gbps", "claimed": null},
+  "goal": {
+    "figure": "bench_payload_gbps",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": []

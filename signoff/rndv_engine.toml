@@ -1,0 +1,73 @@
+# Sign-off configuration of the rendezvous datatype engine
+include = "signoff/rndv_engine.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/rndv_engine.v"
+def   = "build/flow/rndv_engine.def"
+gds   = "build/flow/rndv_engine.gds"
+
+# Macros, with the project's own simulation models
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# Crossings between core_clk and reg_clk
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "reg_rst_n"]
+reason = "asynchronous reset inputs, each released through a reset synchronizer in both domains"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_csr_block.u_command_queue.write_gray_q",
+            "u_csr_block.u_command_queue.read_gray_q",
+            "u_csr_block.u_completion_queue.write_gray_q",
+            "u_csr_block.u_completion_queue.read_gray_q",
+            "u_csr_block.u_drop_counter.gray_q"]
+gated_by = ["rst_core_cross_q", "rst_reg_cross_q"]
+reason   = "Gray-coded queue pointers and dropped-beat count, two flops a bit, cleared by the crossing resets"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_block.u_command_queue.entry_q*"]
+reason = "command words are held from the push until the core has read them, and read only after the write pointer has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_block.u_completion_queue.entry_q*"]
+reason = "completion slots are held from the push until the pop, and read only after the write pointer has crossed"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_csr_block.default_window*"]
+reason = "DEFAULT_WINDOW is read by the core only during its reset walk, and must not be written or reset while a core reset or its walk is in progress"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the RTL flops after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_addr[0]", "csr_addr[1]"]
+reason = "registers are word aligned and the byte address bits are ignored"
