@@ -1,0 +1,34 @@
+# -----------------------------------------------------------------------------
+# tools.mk : commands of the synthesis, layout and equivalence tools
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+SYNTH_TOOL     = gatesyn
+run_synthesis  = $(SYNTH_TOOL) tools/synth.tcl
+
+# Word-level reference of the RTL for the equivalence check, scan outputs off
+run_reference  = $(SYNTH_TOOL) ref --top $(DESIGN_TOP) --threads $(NUM_CORES) \
+                   -G NUM_ITERATORS=$(NUM_ITERATORS) --remove-port scan_out \
+                   $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+                   --findings $(1).findings -o $(1) $(RTL_FILES)
+
+# =============================================================================
+# Layout
+# =============================================================================
+
+LAYOUT_TOOL    = laypnr
+run_layout     = $(LAYOUT_TOOL) -exit -no_init -threads $(NUM_CORES) -log $(2) $(1)
+
+# =============================================================================
+# Equivalence
+# =============================================================================
+
+EQUIV_TOOL     = eqcheck
+EQUIV_WALL_S   = 1500
+run_equivalence = cd $(1) && $(EQUIV_TOOL) --config job.yaml
+EQUIV_TEMPLATE  = tools/eqcheck_%.yaml
+equivalence_verdict = grep -h "Verdict" $(1) | sed 's/.*Verdict/$(2) Verdict/' | cut -c1-160
+golden_x_setting = $$(grep -q '^x ' $(1) && echo dont_care || echo free)
