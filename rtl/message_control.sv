@@ -570,7 +570,14 @@ module message_control
     wake_seen_peer[1] <= wake_seen_peer[0];
   end
 
-  assign park_window_value = copy_window[parked_copy*WINDOW_W +: WINDOW_W];
+  always_comb begin
+    park_window_value = '0;
+    for (int copy = 0; copy < NUM_ITERATORS; copy++) begin
+      if (parked_copy == copy[COPY_W-1:0]) begin
+        park_window_value = copy_window[copy*WINDOW_W +: WINDOW_W];
+      end
+    end
+  end
   assign park_wake   = (wake_q && wake_peer_q == parked_peer) ||
                        (wake_seen[0] && wake_seen_peer[0] == parked_peer) ||
                        (wake_seen[1] && wake_seen_peer[1] == parked_peer);

@@ -197,7 +197,15 @@ module request_generator
   logic                      load;
   logic                      yield_now;
 
-  assign window        = copy_window[take_copy_q*WINDOW_W +: WINDOW_W];
+  always_comb begin
+    window = '0;
+    for (int copy = 0; copy < NUM_ITERATORS; copy++) begin
+      if (take_copy_q == copy[COPY_W-1:0]) begin
+        window = copy_window[copy*WINDOW_W +: WINDOW_W];
+      end
+    end
+  end
+
   assign window_covers = (|window[WINDOW_W-1:LEN_W]) || (window[LEN_W-1:0] >= take_cap);
 
   assign room        = room_q;

@@ -1,0 +1,273 @@
+# -----------------------------------------------------------------------------
+# Makefile : synthesis and layout of rndv_engine
+# -----------------------------------------------------------------------------
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+include flow/settings.mk
+include tools/tools.mk
+
+export NUM_CORES ?= 4
+
+BUILD            ?= build
+BUILD_PATH        = $(abspath $(BUILD))
+SYNTH_DIR         = $(BUILD_PATH)/synth
+PLACE_DIR         = $(BUILD_PATH)/place
+STAMPS            = $(BUILD_PATH)/stamps
+EQUIV_DIR         = $(or $(realpath $(BUILD)),$(BUILD_PATH))/equivalence
+EARLY_DIR         = $(BUILD_PATH)/early
+PICTURE          ?= runs/placement.png
+SIGNOFF_CONFIG   ?= signoff/rndv_engine.toml
+
+export FLOW_DIR   = $(CURDIR)/flow
+export STAGE_DIR  = $(BUILD_PATH)/layout
+export NETLIST    = $(SYNTH_DIR)/$(DESIGN_TOP).v
+export FLOW_SDC   = $(CURDIR)/constraints/func.sdc
+
+# Sources in the order of the design description
+ifeq ($(origin RTL_FILES),undefined)
+RTL_FILES        := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+export RTL_FILES
+
+FLOORPLAN        = $(STAGE_DIR)/1_floorplan.odb
+POWER_GRID       = $(STAGE_DIR)/2_power_grid.odb
+SCAN_SWAP        = $(STAGE_DIR)/3_scan_swap.odb
+GLOBAL_PLACE     = $(STAGE_DIR)/4_global_place.odb
+DETAIL_PLACE     = $(STAGE_DIR)/5_detail_place.odb
+PLACED_DEF       = $(PLACE_DIR)/$(DESIGN_TOP).def
+MODES            = func shift
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all synth floorplan place ci-flow equivalence early check-floorplan \
+        check-floorplan-bad picture clean FORCE
+
+all: place equivalence
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# A stamp holds the hash of its inputs' content and of the settings given, and
+# is rewritten only when that hash changes, so a stage reruns on a change of
+# content and never on a date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(1))'; sha256sum $(2); } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+FORCE:
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+
+$(STAMPS)/synth: $(SYNTH_INPUTS) FORCE
+	$(call content_stamp,$(NUM_ITERATORS) $(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) \
+	  $(SLVT_MAX_PCT) $(RTL_FILES),$(SYNTH_INPUTS))
+
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=constraints/func.sdc \
+	  $(run_synthesis) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; false; }
+	@cat $(SYNTH_DIR)/counts.rpt
+
+synth: $(NETLIST)
+
+# =============================================================================
+# Layout stages
+# =============================================================================
+
+# stage name, script, input, files and settings that the stage reads
+define layout_stage
+$(STAMPS)/$(1): $(3) $(4) flow/open.tcl constraints/func.sdc FORCE
+	$$(call content_stamp,$(5) $$(SLOW_LIBS) $$(MACRO_LIBS),$(3) $(4) flow/open.tcl constraints/func.sdc)
+
+$(STAGE_DIR)/$(1).odb: $(STAMPS)/$(1)
+	@mkdir -p $(STAGE_DIR)
+	cd $(STAGE_DIR) && STAGE_IN=$(3) timeout 3600 $$(call run_layout,$(FLOW_DIR)/$(2),$(STAGE_DIR)/$(1).log) \
+	  > /dev/null || { tail -30 $(STAGE_DIR)/$(1).log; false; }
+endef
+
+$(eval $(call layout_stage,1_floorplan,floorplan.tcl,$(NETLIST),\
+  flow/floorplan.tcl flow/pins.tcl flow/macros.tcl,\
+  $(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) $(WEST_BAND) $(TABLE_CHANNEL) \
+  $(MACRO_HALO) $(NARROW_CHANNEL) $(TAP_DISTANCE) $(WEST_PIN_PITCH) $(WEST_PIN_LAYERS) \
+  $(WEST_BUS_GAP) $(EAST_PIN_PITCH) $(EAST_PIN_LAYERS) $(CLOCK_PIN_GAP)))
+
+$(eval $(call layout_stage,2_power_grid,power_grid.tcl,$(FLOORPLAN),\
+  flow/power_grid.tcl,$(GRID_PIN_LAYER) $(MACRO_GRID_HALO)))
+
+$(eval $(call layout_stage,3_scan_swap,scan_swap.tcl,$(POWER_GRID),\
+  flow/scan_swap.tcl $(NETLIST),$(SCAN_SKIP)))
+
+$(eval $(call layout_stage,4_global_place,global_place.tcl,$(SCAN_SWAP),\
+  flow/global_place.tcl flow/scan_stitch.tcl,\
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(SCAN_CHAINS) \
+  $(SCAN_GROUP_SIZE) $(SCAN_BUFFER)))
+
+$(eval $(call layout_stage,5_detail_place,detail_place.tcl,$(GLOBAL_PLACE),\
+  flow/detail_place.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+
+# Each stage also writes its DEF, and the placement stages a netlist
+$(STAGE_DIR)/%.def $(STAGE_DIR)/%.v: $(STAGE_DIR)/%.odb ;
+
+# Slow-corner timing of a stage in each mode. An unconstrained endpoint, an
+# unclocked register or a constraint that matches nothing fails the stage.
+TIMING_INPUTS = flow/report_timing.tcl constraints/func.sdc constraints/shift.sdc
+
+$(STAMPS)/%.timing: $(STAGE_DIR)/%.odb $(TIMING_INPUTS) FORCE
+	$(call content_stamp,$(MODES),$(STAGE_DIR)/$*.odb $(TIMING_INPUTS))
+
+$(STAGE_DIR)/%.func.rpt $(STAGE_DIR)/%.shift.rpt: $(STAMPS)/%.timing
+	@for mode in $(MODES); do \
+	  cd $(STAGE_DIR) && MODE=$$mode FLOW_SDC=$(CURDIR)/constraints/$$mode.sdc STAGE_IN=$(STAGE_DIR)/$*.odb \
+	    REPORT_FILE=$(STAGE_DIR)/$*.$$mode.rpt \
+	    timeout 1800 $(call run_layout,$(FLOW_DIR)/report_timing.tcl,$(STAGE_DIR)/$*.$$mode.log) \
+	    > /dev/null || { tail -30 $(STAGE_DIR)/$*.$$mode.log; exit 1; }; \
+	  if grep -E "WARNING STA-[0-9]+\].* not found" $(STAGE_DIR)/$*.$$mode.log; then \
+	    echo "$* $$mode: a constraint matches nothing"; exit 1; fi; \
+	  grep -E "^(worst slack|tns)" $(STAGE_DIR)/$*.$$mode.rpt | sed "s/^/$* $$mode: /"; \
+	done
+
+floorplan: $(POWER_GRID)
+
+ci-flow: $(STAGE_DIR)/4_global_place.func.rpt
+
+$(PLACED_DEF): $(DETAIL_PLACE)
+	@mkdir -p $(PLACE_DIR)
+	cp $(STAGE_DIR)/5_detail_place.def $@
+	cp $(STAGE_DIR)/5_detail_place.odb $(PLACE_DIR)/$(DESIGN_TOP).odb
+
+place: $(PLACED_DEF) $(STAGE_DIR)/5_detail_place.func.rpt $(PICTURE)
+	python3 scripts/check_floorplan.py $(PLACED_CHECK) --legal --def $(PLACED_DEF)
+
+# =============================================================================
+# Picture
+# =============================================================================
+
+$(PICTURE): $(PLACED_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(STAGE_DIR)/placement.png QT_QPA_PLATFORM=offscreen \
+	  timeout 600 openroad -exit -no_init flow/picture.tcl > $(STAGE_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(STAGE_DIR)/picture.log; false; }
+	convert $(STAGE_DIR)/placement.png -resize 60% -colors 8 -define png:compression-level=9 $@
+
+picture: $(PICTURE)
+
+# =============================================================================
+# Floorplan check
+# =============================================================================
+
+CHECK_LEFS = $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+CHECK_ARGS = $(CHECK_LEFS) --aspect-ratio $(ASPECT_RATIO) --halo $(MACRO_HALO) \
+             --narrow-channel $(NARROW_CHANNEL) --max-routing-layer $(MAX_ROUTING_LAYER) \
+             --west-layers "$(WEST_PIN_LAYERS)" --west-pitch $(WEST_PIN_PITCH)
+PLACED_CHECK = $(CHECK_ARGS) --utilization $(CORE_UTILIZATION) --scan-chains $(SCAN_CHAINS) \
+               --synth-counts $(SYNTH_DIR)/counts.rpt
+
+# The check of the last CI stage
+check-floorplan: $(STAGE_DIR)/4_global_place.func.rpt
+	python3 scripts/check_floorplan.py $(PLACED_CHECK) --def $(STAGE_DIR)/4_global_place.def
+
+# A small layout with known faults must be refused
+BAD_CASE = tests/cases/bad_floorplan
+check-floorplan-bad:
+	@mkdir -p $(BUILD_PATH)
+	@if python3 scripts/check_floorplan.py $(CHECK_ARGS) --utilization $(CORE_UTILIZATION) \
+	      --scan-chains 2 --legal --def $(BAD_CASE).def > $(BUILD_PATH)/bad_floorplan.txt 2>&1; then \
+	  cat $(BUILD_PATH)/bad_floorplan.txt; echo "check-floorplan-bad: the faulty case passed"; false; \
+	else \
+	  grep FAIL $(BUILD_PATH)/bad_floorplan.txt; echo "check-floorplan-bad: faults detected as expected"; \
+	fi
+
+# =============================================================================
+# Equivalence
+# =============================================================================
+
+# Two proofs with the scan outputs off and scan_en held low: the RTL against
+# the synthesized netlist, guided by the synthesis stages, then that netlist
+# against the netlist of the last CI stage. Where the reference holds an x
+# (an index past the end of an array), the netlist may take any value there.
+EQUIV_NETLIST = $(STAGE_DIR)/4_global_place.v
+EQUIV_JOBS    = rtl layout
+
+$(STAMPS)/reference: $(RTL_FILES) FORCE
+	$(call content_stamp,$(NUM_ITERATORS) $(RTL_FILES),$(RTL_FILES))
+
+$(EQUIV_DIR)/reference.v: $(STAMPS)/reference tools/tools.mk
+	@mkdir -p $(@D)
+	$(call run_reference,$@) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; false; }
+
+$(EQUIV_DIR)/%/job.yaml: $(EQUIV_DIR)/reference.v $(NETLIST) $(EQUIV_NETLIST) $(EQUIV_TEMPLATE) \
+                         tools/equiv_netlist.py tools/tools.mk
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	cp $(EQUIV_DIR)/reference.v $(@D)/in/
+	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
+	python3 tools/equiv_netlist.py $(DESIGN_TOP) $(NETLIST) $(@D)/in/synth.v
+	python3 tools/equiv_netlist.py $(DESIGN_TOP) $(EQUIV_NETLIST) $(@D)/in/layout.v
+	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),"$(lib)",)|' \
+	    -e 's|,]|]|' -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(NUM_CORES)|' \
+	    -e "s|@GOLDEN_X@|$(call golden_x_setting,$(EQUIV_DIR)/reference.v.findings)|" \
+	    $(subst %,$*,$(EQUIV_TEMPLATE)) > $@
+
+$(EQUIV_DIR)/%/pass: $(EQUIV_DIR)/%/job.yaml
+	rm -f $@
+	$(call run_equivalence,$(@D)) > $(@D)/run.log 2>&1 || { tail -30 $(@D)/run.log; false; }
+	$(call equivalence_verdict,$(@D)/run.log,$*)
+	touch $@
+
+equivalence: $(foreach job,$(EQUIV_JOBS),$(EQUIV_DIR)/$(job)/pass)
+
+# =============================================================================
+# Early sign-off
+# =============================================================================
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(PLACED_DEF) --out $(EARLY_DIR)
+
+# =============================================================================
+# Protocol models, run outside CI
+# =============================================================================
+
+MODEL_DIR       := $(BUILD_PATH)/model
+MODEL_NAMES     := reply_protocol window_pipeline
+MODEL_THREADS   := 4
+MODEL_TIMEOUT   := 300
+MODEL_CFLAGS    := -O2 -mcx16 -std=gnu11
+RUMUR           ?= rumur
+
+MODEL_SOURCES   := $(MODEL_NAMES:%=$(MODEL_DIR)/%.c)
+MODEL_VERIFIERS := $(MODEL_NAMES:%=$(MODEL_DIR)/%)
+MODEL_RESULTS   := $(MODEL_NAMES:%=$(MODEL_DIR)/%.pass)
+
+.PHONY: model
+model: $(MODEL_RESULTS)
+
+# Every model carries a liveness property, so deadlock detection only looks for
+# states with no rule enabled.
+$(MODEL_SOURCES): $(MODEL_DIR)/%.c: protocol/%.m
+	mkdir -p $(MODEL_DIR)
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
+
+$(MODEL_VERIFIERS): $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
+	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# A verifier that errs, times out or does not print its verdict fails.
+$(MODEL_RESULTS): $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%
+	rm -f $@
+	timeout $(MODEL_TIMEOUT) $< > $(MODEL_DIR)/$*.log 2>&1 || { tail -n 60 $(MODEL_DIR)/$*.log; exit 1; }
+	grep -q "No error found" $(MODEL_DIR)/$*.log
+	grep -E "states, .* rules fired" $(MODEL_DIR)/$*.log > $@
+	cat $@
+
+# =============================================================================
+# Clean
+# =============================================================================
+
+clean:
+	rm -rf $(SYNTH_DIR) $(STAGE_DIR) $(PLACE_DIR) $(STAMPS) $(EQUIV_DIR) $(EARLY_DIR)

@@ -1,0 +1,124 @@
+# -----------------------------------------------------------------------------
+# func.sdc : functional mode constraints, ps and fF
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name reg_clk  -period 8000 [get_ports reg_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# =============================================================================
+# Mode
+# =============================================================================
+
+# Functional mode: the root muxes select core_clk and reg_clk, and the shift
+# enable is low, so scan paths and scan_clk are out of this mode.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# =============================================================================
+# Derates
+# =============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they take twice the derate.
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x256} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# =============================================================================
+# Drivers and loads
+# =============================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set reg_outside  [at_mean_arrival reg_clk]
+
+# =============================================================================
+# core_clk interfaces
+# =============================================================================
+
+# Reply in
+set reply_inputs [get_ports {reply_valid reply_tag* reply_offset* reply_bytes* reply_last reply_data*}]
+set_input_delay  {*}$core_outside -max 400 $reply_inputs
+set_input_delay  {*}$core_outside -min 0   $reply_inputs
+set_output_delay {*}$core_outside -max 500 [get_ports reply_ready]
+set_output_delay {*}$core_outside -min 0   [get_ports reply_ready]
+
+# Read request out
+set_output_delay {*}$core_outside -max 450 [get_ports {readreq_valid readreq_data*}]
+set_output_delay {*}$core_outside -min 0   [get_ports {readreq_valid readreq_data*}]
+set_input_delay  {*}$core_outside -max 500 [get_ports readreq_ready]
+set_input_delay  {*}$core_outside -min 0   [get_ports readreq_ready]
+
+# Host write out
+set_output_delay {*}$core_outside -max 500 [get_ports {hostwr_valid hostwr_addr* hostwr_be* hostwr_data*}]
+set_output_delay {*}$core_outside -min 0   [get_ports {hostwr_valid hostwr_addr* hostwr_be* hostwr_data*}]
+set_input_delay  {*}$core_outside -max 500 [get_ports hostwr_credit]
+set_input_delay  {*}$core_outside -min 0   [get_ports hostwr_credit]
+
+# Descriptor fetch
+set_output_delay {*}$core_outside -max 500 [get_ports {descreq_valid descreq_addr*}]
+set_output_delay {*}$core_outside -min 0   [get_ports {descreq_valid descreq_addr*}]
+set_input_delay  {*}$core_outside -max 500 [get_ports descreq_ready]
+set_input_delay  {*}$core_outside -min 0   [get_ports descreq_ready]
+set_input_delay  {*}$core_outside -max 450 [get_ports {descrsp_valid descrsp_data*}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {descrsp_valid descrsp_data*}]
+
+# Scan ports, held by the mode but given the default budget
+set_input_delay  {*}$core_outside -max 500 [get_ports scan_in*]
+set_input_delay  {*}$core_outside -min 0   [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
+
+# =============================================================================
+# reg_clk interfaces
+# =============================================================================
+
+# Register port
+set csr_inputs [get_ports {csr_req csr_write csr_addr* csr_wdata*}]
+set_input_delay  {*}$reg_outside -max 3600 $csr_inputs
+set_input_delay  {*}$reg_outside -min 0    $csr_inputs
+set_output_delay {*}$reg_outside -max 3600 [get_ports {csr_ack csr_rdata*}]
+set_output_delay {*}$reg_outside -min 0    [get_ports {csr_ack csr_rdata*}]
+
+# =============================================================================
+# Resets
+# =============================================================================
+
+# The resets assert asynchronously into their synchronizers in both domains.
+# The release is bounded to one core period and has no hold check, because the
+# synchronizers resolve it.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# =============================================================================
+# Crossings between core_clk and reg_clk
+# =============================================================================
+
+# The two clocks are asynchronous. Every path between them ends at a
+# synchronizer or at queue storage read behind synchronized pointers, so each
+# is bounded to one core period and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+# The same bound in the other direction.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]

@@ -1,0 +1,85 @@
+# -----------------------------------------------------------------------------
+# settings.mk : layout settings by stage of the flow
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Kit
+# =============================================================================
+
+export PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR          = $(PLATFORM_DIR)/lib/NLDM
+
+export TECH_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS     = $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+export MACRO_LEFS    = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export RC_FILE       = $(PLATFORM_DIR)/setRC.tcl
+export TRACKS_FILE   = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+MACROS               = fakeram_256x128 fakeram_256x64 fakeram7_64x256
+CELL_GROUPS          = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz \
+                       OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib \
+                       SIMPLE_%_SS_nldm_211120.lib.gz
+
+# Slow corner; LVT first, then RVT and SLVT
+export SLOW_LIBS     = $(foreach flavour,LVT RVT SLVT,\
+                         $(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,$(subst %,$(flavour),$(CELL_GROUPS))))
+export MACRO_LIBS    = $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+
+export SITE          = asap7sc7p5t
+export TAP_CELL      = TAPCELL_ASAP7_75t_L
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+export DESIGN_TOP    = rndv_engine
+export NUM_ITERATORS ?= 2
+export SLVT_MAX_PCT  = 28
+export SYNTH_DONT_USE = DFFHQx4_* DFFLQx4_* SDF* ICG*
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# Core from the synthesized cells plus the macros' outlines at this share
+export CORE_UTILIZATION = 53
+export ASPECT_RATIO     = 1.2
+export CORE_MARGIN      = 2.16
+
+# Bands from west to east, in um
+export WEST_BAND        = 45
+export TABLE_CHANNEL    = 24
+export MACRO_HALO       = 2
+export NARROW_CHANNEL   = 10
+
+export TAP_DISTANCE     = 25
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+export WEST_PIN_PITCH   = 0.1
+export WEST_PIN_LAYERS  = M4 M6
+export WEST_BUS_GAP     = 2.0
+export EAST_PIN_PITCH   = 0.2
+export EAST_PIN_LAYERS  = M4 M6
+export CLOCK_PIN_GAP    = 2.0
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+export GRID_PIN_LAYER   = M9
+export MACRO_GRID_HALO  = 1
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY     = 0.62
+export SCAN_CHAINS       = 16
+export SCAN_GROUP_SIZE   = 24
+export SCAN_BUFFER       = BUFx4_ASAP7_75t_L
+export SCAN_SKIP         = sync_cell reset_sync
