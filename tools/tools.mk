@@ -32,3 +32,15 @@ run_equivalence = cd $(1) && $(EQUIV_TOOL) --config job.yaml
 EQUIV_TEMPLATE  = tools/eqcheck_%.yaml
 equivalence_verdict = grep -h "Verdict" $(1) | sed 's/.*Verdict/$(2) Verdict/' | cut -c1-160
 golden_x_setting = $$(grep -q '^x ' $(1) && echo dont_care || echo free)
+
+# =============================================================================
+# Presence
+# =============================================================================
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+SIM_TOOL       = poppy
