@@ -231,6 +231,24 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(PLACED_DEF) --out $(EARLY_DIR)
 
 # =============================================================================
+# Continuous integration
+# =============================================================================
+
+# The function checks of sign-off, the flow through global placement with its
+# timing and floorplan checks, equivalence of that netlist with the RTL, and
+# the early sign-off of the placed design.
+CI_SIGNOFF_DIR = $(BUILD_PATH)/signoff_ci
+CI_CHECKS      = lock,design,bench,coverage,mutants
+
+.PHONY: ci ci-function
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only $(CI_CHECKS) --out $(CI_SIGNOFF_DIR)
+
+CI_CORES ?= 8
+
+ci: tools-present ci-function ci-flow check-floorplan check-floorplan-bad equivalence early
+
+# =============================================================================
 # Protocol models, run outside CI
 # =============================================================================
 
