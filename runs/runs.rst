@@ -1,0 +1,22 @@
+=================
+rndv_engine runs
+=================
+
+1 Table of runs
+===============
+
+Each run that decided something is listed below with the stage it reached
+and its figures at the slow corner in functional mode. Its record gives the
+cause and the fix that followed.
+
+====  ===========================  ================  ========  ==========  ========  ========  =====  ==========  ================
+Run   Record                       Stage reached     WNS (ps)  TNS (ps)    Hold      Overflow  DRC    Cells       Commit
+====  ===========================  ================  ========  ==========  ========  ========  =====  ==========  ================
+01    `01_first_synthesis.rst`_    synthesis         n/a       n/a         n/a       n/a       n/a    71,874      82bd3a3
+02    `02_first_placement.rst`_    detail placement  -23.4     -30.5       +6.3      n/a       n/a    71,874      82bd3a3
+03    `03_ci_placement.rst`_       global placement  -203.7    -12,236     +9.8      n/a       n/a    72,052      0af8734
+====  ===========================  ================  ========  ==========  ========  ========  =====  ==========  ================
+
+.. _01_first_synthesis.rst: 01_first_synthesis.rst
+.. _02_first_placement.rst: 02_first_placement.rst
+.. _03_ci_placement.rst: 03_ci_placement.rst
