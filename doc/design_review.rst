@@ -5,14 +5,15 @@ rndv_engine Design Review
 The architecture plan was reviewed before design work by working concrete
 cases through it, and each finding below was shown with its failing case.
 Findings R1 to R13 come from that review and S1 to S5 from a second review of
-the interfaces and the window pipeline. In the table, P refers to the sections
-of the rndv_engine Plan and Specification and I to those of the rndv_engine
-Interface Specification. The names of testbench runs are provisional until
-the testbench is complete, and they are marked so.
+the interfaces and the window pipeline. F1 and F2 come from the protocol
+models. In the table, P refers to the sections of the rndv_engine Plan and
+Specification and I to those of the rndv_engine Interface Specification. The
+testbench runs named are those of P 14.1, and the model mutations are listed
+in P 14.2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 27 7 27 20 14
+   :widths: 5 25 7 27 24 12
 
    * - No.
      - Failing case
@@ -26,25 +27,29 @@ the testbench is complete, and they are marked so.
        met the next beat's write in the single output register, so a write was
        lost.
      - serious
-     - Two credits are reserved at acceptance, and the spare is released at
-       edge 2 when the beat stays in one line. On a split the stages behind
-       hold one cycle, ``reply_ready`` is low, and a skid register takes the
-       beat in flight. The host grants at least two credits (P 3.2, P 3.3, I
-       3.2).
-     - ``test=crossing`` (provisional), assertion that writes do not outnumber
-       credits, reply protocol model
-     - Fixed in the plan, test pending
+     - Two credits are reserved for every beat that enters the write path,
+       and the spare is returned at edge 2 when the beat stays in one line. On
+       a crossing the beat behind holds one cycle, ``reply_ready`` is low, and
+       a skid register takes the beat in flight. The host grants at least two
+       credits (P 3.3, P 3.4, I 3.2).
+     - ``test=crossing`` with crossing beats back to back at one and two
+       credits, the credit assertion of the host model in every run, the
+       count of writes per beat, and the reply model's one-credit mutation
+     - Fixed, runs and model pass
    * - R2
      - With no credits, beat A of a tag went to the reply buffer. A returned
        credit let the tag's last beat B pass A, the tag was freed and reused,
        the message completed early, and A was later written through the new
        read's entry.
      - serious
-     - While the buffer holds a beat, accepted beats go behind it and returned
-       credits serve its head first. Drain cycles follow the credit count of
-       the previous edge, and ``reply_ready`` is low in them (P 3.4).
-     - ``test=credits`` (provisional), reply protocol model (order of release)
-     - Fixed in the plan, test pending
+     - While the buffer holds a beat, accepted beats go behind it, and a drain
+       is decided from the credit count of the previous edge. ``reply_ready``
+       is low while the drain slot holds a beat (P 3.5, P 3.6).
+     - ``test=starve`` with the buffer filled and credits returned one at a
+       time, ``test=reorder``, the checks that a tag is not reused and a
+       message not completed before all its bytes are written, and the reply
+       model's buffer-bypass mutation
+     - Fixed, runs and model pass
    * - R3
      - A register reset alone cleared one side of the command queue and not the
        other, so the core saw stale entries and replayed old posts. A core
@@ -55,23 +60,25 @@ the testbench is complete, and they are marked so.
        completions are discarded, an access that needs the core during a core
        reset sets a sticky bit, and the minimum reset length counts the other
        clock (P 9, I 5.3, I 7).
-     - ``test=reset_reg`` and ``test=reset_core`` (provisional), each reset
-       alone in mid-traffic, in each cycle of a crossing transfer, and an
-       access in the first cycle after it
-     - Fixed in the plan, test pending
+     - ``test=resets``, each reset alone and both together in mid-traffic,
+       120 resets swept after a CMD_PUSH and 40 after a message's last write,
+       accesses in the first cycle after each reset, and the same run from a
+       random start state
+     - Fixed, runs pass
    * - R4
      - A core reset with reads outstanding freed all tags but kept the old tag
        entries. A late beat was written through a stale entry, and freed its
        tag early if the tag had been sent again. ``u_window`` was not reset, so
        a peer's window leaked to zero.
      - serious
-     - A beat whose tag is free is dropped and counted. The transport is reset
-       with the core. A core reset walks ``u_window`` back to DEFAULT_WINDOW,
-       and the ports stay closed until the walk ends (P 3.5, P 9.1, I 8).
-     - ``test=stray`` and ``test=reset_core`` (provisional), stray beats after
-       a core reset during outstanding reads, all windows checked after the
-       reset
-     - Fixed in the plan, test pending
+     - A beat whose tag is free at its lookup is dropped and counted. The
+       transport is reset with the core. A core reset walks ``u_window`` back
+       to DEFAULT_WINDOW, and the ports stay closed until the walk ends (P
+       3.7, P 9.1, I 8).
+     - ``test=stray`` with stray beats for every tag outstanding at a core
+       reset, DROPPED counted and no host write, all 256 windows checked
+       after the reset, and the window probes of ``test=resets``
+     - Fixed, runs pass
    * - R5
      - Gate enables came from state behind the gates, so the gates stayed
        closed in reset and the gated flops never saw it. The first beat after
@@ -80,11 +87,13 @@ the testbench is complete, and they are marked so.
      - serious
      - The gates are forced open during reset. The reply input and skid
        registers, the descriptor response register and the credit counter are
-       ungated, about 8% of the flops. The scatter enable includes
-       ``reply_valid`` and ``reply_ready`` (P 8.3).
-     - four-state simulation after reset, ``test=credits`` (provisional) with a
-       beat and credit pulses in the first cycle after an idle period
-     - Fixed in the plan, test pending
+       ungated. The scatter enable includes ``reply_valid`` and
+       ``reply_ready``, and readies formed behind a gate are qualified by the
+       gate's enable (P 8.3).
+     - ``test=reorder`` with beats after 300 idle cycles and credits returned
+       during the idle period, a beat and a credit in the first cycle after
+       each reset in ``test=resets``, and the four-state runs
+     - Fixed, runs pass
    * - R6
      - A window of 2 KiB against a 4 KiB read did not open, because no read was
        outstanding to refill it. A section that parked after two of four reads
@@ -94,10 +103,10 @@ the testbench is complete, and they are marked so.
      - Reads are cut at the smallest of 4 KiB, the rest of the run and the open
        window. A section parks only on a zero window and saves the first
        unissued byte held by the request generator. A release or a WINDOW
-       command wakes it (P 5.1, P 5.4).
-     - ``test=windows`` (provisional), windows of 0, 1 byte, 2 KiB and 4 KiB -
-       1 and a park in mid-run, all bytes of the message checked
-     - Fixed in the plan, test pending
+       command wakes it (P 5.3, P 5.4, P 5.7).
+     - ``test=window`` with windows of 0, 1, 2,048, 4,095 and 4,096 bytes, a
+       park in mid-run and the exact bytes before and after it
+     - Fixed, run passes
    * - R7
      - Each release for a parked peer needed a read, an add and a write on the
        single-ported ``u_window``. Two last beats in consecutive cycles
@@ -107,10 +116,11 @@ the testbench is complete, and they are marked so.
      - One shared flop copy holds the window of each active peer and is written
        back when its last user leaves. Releases for other peers go through a
        merging queue, and queued amounts are added into a copy when it is
-       loaded (P 5.3).
-     - window pipeline model, ``test=release`` (provisional) with back-to-back
-       releases to a parked peer and a resume in the same cycle
-     - Fixed in the plan, test pending
+       loaded (P 5.6).
+     - ``test=release`` with last beats of parked peers in consecutive cycles
+       and exact window probes, and the window model's conservation checks
+       with their mutations
+     - Fixed, run and model pass
    * - R8
      - Descriptor responses have no ready. Two responses in consecutive cycles
        needed four writes in two cycles on the single-ported 128-bit store, so
@@ -118,10 +128,10 @@ the testbench is complete, and they are marked so.
      - serious
      - Responses land in a FIFO of 256-bit entries, a request is sent only
        against a free entry, and the FIFO drains two words an entry, ahead of
-       iterator reads when it is full (P 4.5).
-     - ``test=descload`` (provisional), back-to-back responses while iterators
-       walk
-     - Fixed in the plan, test pending
+       iterator reads when it is full (P 4.8, P 4.9).
+     - ``test=descriptors`` with a 64-entry LOAD of back-to-back responses
+       during a walk
+     - Fixed, run passes
    * - R9
      - Each message went to one iterator. A four-level layout that carries on
        each run then gave 256 bytes per 8 cycles, 32 bytes a cycle against 56
@@ -129,9 +139,9 @@ the testbench is complete, and they are marked so.
      - serious
      - Each message is split into N sections at the POST, one checkpoint each,
        so all iterators can work on one message (P 4.3, P 6).
-     - ``test=workload`` (provisional) on one message of 256-byte blocks in a
-       four-level layout, against the payload goal of 400 Gb/s
-     - Fixed in the plan, test pending
+     - ``test=workload``, which requires both sections to be read side by
+       side and gives 475.0 Gb/s against the goal of 400 Gb/s
+     - Fixed, run passes
    * - R10
      - Choosing ``NUM_ITERATORS`` only to come nearest 50,000 cells could
        choose 1, which gives 32 of the 56 bytes a cycle needed at 256-byte
@@ -140,26 +150,28 @@ the testbench is complete, and they are marked so.
      - The parameter is set within 2 to 4. If 2 already exceeds the estimate,
        the planned size is corrected. Further iterators raise the rate for
        small blocks, so they serve the function (P 1.2).
-     - cell count at the first synthesis and the workload run at the chosen
-       value, in the run records
-     - Fixed in the plan, cell count pending
+     - the first synthesis, 71,874 cells at N = 2, and ``test=workload`` at
+       N = 2
+     - Fixed, N stays 2 and the size is corrected
    * - R11
      - Enable flops placed beside their gates and clocked early would sit about
        140 ps ahead of the leaves, over the 80 ps skew limit.
      - minor
      - The enable flops are balanced with the leaves, and the enable path is
        budgeted with the delay below the gate and the gate setup (P 8.4).
-     - report of insertion delay and skew for each region and gate (project
-       script), gating checks at SS and FF
-     - Fixed in the plan, report pending
+     - the insertion delay and skew script for each region and gate, and the
+       gating checks at SS and FF, both after the clock tree
+     - Open, no clock tree yet
    * - R12
      - Column A holds 177.6 um of macros in a 193 um core, so the kit's default
        10 um halo does not fit.
      - minor
-     - Halos of 2 um on the north and south faces in column A, and the gaps
-       between macros are blocked for placement (P 11.3).
-     - floorplan check in CI (macro positions, orientations, keep-outs)
-     - Fixed in the plan, check pending
+     - Rows are cut 2 um around each macro, and the gaps under 10 um are
+       blocked for placement. The core as built is 209.79 um tall, which
+       leaves 32.2 um in column A (P 11.3).
+     - the floorplan check in CI (macro positions, orientations, keep-outs),
+       which passes on the layout and rejects a layout with known faults
+     - Fixed, check passes
    * - R13
      - The 500 ps output budget of ``hostwr_*`` caps the insertion delay at the
        far-west output flops near 330 ps, and 150 um of trunk from the east
@@ -168,34 +180,34 @@ the testbench is complete, and they are marked so.
      - The trunk runs on M6 and M7 with a wide rule, budgeted at 130 ps. The
        scatter gate stands beside the host write registers, and the insertion
        delay of the output flops is reported for each gate (P 8.2).
-     - insertion delay report (project script), output port budgets in sign-off
-       timing
-     - Fixed in the plan, report pending
+     - the insertion delay script, and the output port budgets in sign-off
+       timing after the clock tree
+     - Open, no clock tree yet
    * - S1
      - A section decided to park on a zero window in the cycle in which the
        last outstanding read of its peer was released. The wake found no parked
        section, no later release could come, and the section stayed parked, so
        the message did not complete.
      - serious
-     - When a section becomes parked, its peer's window is tested again, using
-       the copy after this cycle's release and any wake seen since the park
-       decision. A window above zero sends the section straight back to the
-       ready set (P 5.4).
-     - window pipeline model (wake of parked sections), ``test=windows``
-       (provisional) with a release while a section parks
-     - Fixed in the plan, test pending
+     - When a park is processed, the section returns to the ready set if its
+       copy shows a window above zero, or if a wake for its peer came in the
+       three cycles before (P 5.7).
+     - ``test=window`` with WINDOW commands 0 to 12 cycles after each read of
+       a peer whose replies are held, ``test=release`` with reply latencies of
+       0 to 14 cycles, and the window model's park-retest mutation
+     - Fixed, runs and model pass
    * - S2
      - A copy load for a peer read ``u_window`` while a drain for the same peer
        was between its read and its write. The drain's sum was then overwritten
        by the copy's write-back, so the release was lost, or counted twice
        where the queued amount was also merged at the load.
      - serious
-     - A load waits while a drain for the same peer is between its read and its
-       write, and a release that arrives during a load or a write-back is
-       counted once (P 5.3).
-     - window pipeline model (conservation of window), ``test=release``
-       (provisional) with a load during a drain
-     - Fixed in the plan, test pending
+     - ``u_window`` serves one operation at a time, so a load never meets a
+       drain, and a release that arrives during a load or a write-back is
+       counted once (P 5.6).
+     - exact window probes of all peers in ``test=release``, and the window
+       model's load-under-drain mutation
+     - Fixed, run and model pass
    * - S3
      - After a core reset the descriptor source answered a request sent before
        the reset. No landing FIFO entry was reserved for it, so the old
@@ -206,9 +218,10 @@ the testbench is complete, and they are marked so.
        an old one from a new one. The descriptor source drops all responses to
        requests sent before a core reset and sends none until a new request (I
        8).
-     - ``test=reset_core`` (provisional), with a descriptor source model that
-       keeps the rule
-     - Integration rule in the plan, test pending
+     - ``test=resets`` with a core reset while a LOAD waits, then the LOAD
+       again and a message on it, with a descriptor source model that keeps
+       the rule
+     - Integration rule, run passes
    * - S4
      - A core reset cleared the credit count while the host still held credits
        as granted and had returns in flight. Those returns either added to a
@@ -219,8 +232,10 @@ the testbench is complete, and they are marked so.
        one. At a core reset the host cancels its old credits and pending
        returns, and grants its pool again only after ``reply_ready`` first
        rises (I 8).
-     - ``test=reset_core`` (provisional), with a host model that keeps the rule
-     - Integration rule in the plan, test pending
+     - every run, with a host model that keeps the rule and treats a host
+       write during a reset or before the grant as an error, and
+       ``test=resets`` and ``test=stray`` in particular
+     - Integration rule, runs pass
    * - S5
      - The read request did not say where the read's first byte falls in a host
        line, so the transport could not split beats at host lines. With an
@@ -230,11 +245,37 @@ the testbench is complete, and they are marked so.
      - Bits 99:94 of ``readreq_data`` carry host address bits 5:0 of the read's
        first byte, and the transport splits beats at the lines that they give
        (I 4.1, I 4.2).
-     - ``test=reorder`` and ``test=workload`` (provisional), with a transport
-       model that splits by the field and destinations that are not line-
-       aligned
-     - Fixed in the plan, test pending
+     - ``test=reorder`` and ``test=workload`` with a transport model that
+       splits by the field alone, and the checks of the field and of the
+       writes per beat in every run
+     - Fixed, runs pass
+   * - F1
+     - A stray beat for a free tag waited at the port while ``reply_ready``
+       was low, or in the reply buffer, while the tag was allocated to a new
+       read. Its lookup found the tag allocated, so the beat was written into
+       the new read's buffer and, flagged last, released the tag early. The
+       plan had stated that such beats are dropped.
+     - minor
+     - No fix in the engine, because a stray beat can wait at the port before
+       any test. The free test is stated to be made at the lookup, and the
+       integration rule that resets the transport with the core excludes the
+       case (P 3.7, I 4.2, I 8).
+     - the reply model's stray mutation, and ``test=stray``, which sends stray
+       beats only while no read is outstanding
+     - Integration rule, plan corrected
+   * - F2
+     - The plan gave no rule for a WINDOW command that met a release. Both
+       raised a wake in the same cycle, and the single wake interface carries
+       one, so a section parked on one of the peers could have waited for a
+       later wake.
+     - serious
+     - No release is taken in the cycle before a WINDOW command is applied,
+       and the meetings of a command with takes, loads, write-backs and drains
+       are fixed as rule W6 (P 5.6, P 5.7, I 9).
+     - the window model with the rule in place, although no mutation of it
+       was run, and no testbench run aims a WINDOW command at a release
+     - Fixed, model passes, no directed run
 
 The pin density in the budget table of the plan was also corrected. The four
-west-edge buses take 1,638 pins in 170 um of the 193 um edge, about 9.6 pins a
-micron (P 11.4).
+west-edge buses take 1,638 pins, which are placed over 169.7 um of the
+209.79 um edge at 9.6 pins a micron (P 11.4).

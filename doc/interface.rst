@@ -146,8 +146,11 @@ one credit. At any edge, the writes since the end of the last core reset
 do not outnumber the credit pulses received since then.
 
 A credit is returned as a one-cycle pulse on ``hostwr_credit``, at most one a
-cycle and any number of cycles apart. The host grants a pool of at least two
-credits, and the largest pool is to be set from the reply path RTL.
+cycle and any number of cycles apart. The engine counts credits in 8 bits, so
+the host grants a pool of at least two credits and never holds more than 255
+credits granted and not yet consumed. A beat enters the write path only with
+two credits free, because a beat can give two writes. The pool needed for one
+beat a cycle is given in the Plan and Specification, section 6.
 
 3.3 Descriptor responses
 ------------------------
@@ -156,7 +159,8 @@ credits, and the largest pool is to be set from the reply path RTL.
 256-bit entry each, at most one a cycle, and at the earliest in the cycle after
 the request's transfer. The engine sends a request only while an entry of its
 four-entry landing FIFO is free to take the response, so at most four requests
-are outstanding.
+are outstanding. A response that arrives while no request is outstanding is
+dropped.
 
 3.4 Register port
 -----------------
@@ -189,11 +193,16 @@ Bits     Field
 127:100  zero
 =======  =====================================================================
 
-The reads of a message cover its packed stream once, as given in the Plan and
-Specification, sections 4 and 5. Within one section the reads leave in
-increasing packed order, and reads of different sections and messages
-interleave in any order. A tag is sent again only after the read that held it
-has been released, which follows the host write of its last beat.
+The reads of a message cover its packed stream exactly once, as given in the
+Plan and Specification, sections 4 and 5. Each read lies within one run and
+never spans two runs, even where the runs are adjacent in host memory. The
+length of a read is the smallest of 4,096 bytes, the bytes left in its run
+and the peer's window, so with the window open it is the smaller of 4,096
+bytes and the rest of its run. The order of reads at the port is free.
+Because a read leaves only after its tag entry has been written in its bank,
+the reads of one section may leave in any order, and reads of different
+sections and messages interleave in any order. A tag is sent again only after the read that held it has been
+released, which follows the host write of its last beat.
 
 Each peer has a window, a byte count that never goes below zero. It is
 DEFAULT_WINDOW after a core reset and is set by a WINDOW command. It falls by
@@ -220,8 +229,13 @@ line dest[63:6] and lane dest[5:0]. Byte j of the beat, for j below
 ``reply_bytes``, goes to host byte dest + j. If lane + ``reply_bytes`` is above
 64, the beat gives two writes: line L with lanes lane to 63, then line L + 1
 with lanes 0 to lane + ``reply_bytes`` - 65, in the next cycle. Host writes
-leave in the order in which their beats were accepted. A beat whose tag is free
-when it is looked up gives no write and increments DROPPED.
+leave in the order in which their beats were accepted.
+
+Whether a beat's tag is free is tested when the beat is looked up, which for a
+beat held in the reply buffer is when it leaves the buffer. A beat whose tag
+is free then gives no write and increments DROPPED. A beat whose tag is
+allocated then is written as data of the read that holds the tag, even if it
+was sent for an earlier read of that tag.
 
 4.3 Tag table entry
 -------------------
@@ -289,6 +303,11 @@ Bits    Field
 127:88  packed offset of the current run's first byte
 ======  =====================================================
 
+Words at 4 x slot + section for sections N and above hold no checkpoint. With
+``NUM_ITERATORS`` of 3 or less, the word at 4 x slot + 3 holds the message's
+local base address in ``u_ckpt_lo`` and its remote base address in
+``u_ckpt_hi``.
+
 4.6 Window
 ----------
 
@@ -302,8 +321,11 @@ peer's word in ``u_window``. Bits 63:32 are zero.
 ----------------
 
 The registers are 32 bits wide on ``reg_clk``, at the byte addresses below.
-Unmapped addresses read 0 and ignore writes. A write to a read-only register
-is ignored.
+Address bits 1:0 are ignored. An address with any of bits 15:6 set, or at
+0x38 and above, is unmapped, reads 0 and ignores writes. A write to a
+read-only register is ignored, and every write is acknowledged with
+``csr_rdata`` 0. An access is acknowledged one ``reg_clk`` cycle after it is
+taken.
 
 =======  ==============  ========  ==========  =================================================================
 Address  Name            Access    Reset       Meaning
@@ -321,11 +343,14 @@ Address  Name            Access    Reset       Meaning
 0x0028   CMD6            RW        0           command bits 223:192
 0x002C   CMD_PUSH        WO                    any write pushes CMD0 to CMD6 as one command, reads 0
 0x0030   CMD_SPACE       RO        4           free entries of the command queue, 0 to 4
-0x0034   COMPLETION      RO, pops  0           bit 31 valid, bits 5:0 slot, a read with valid set pops the entry
+0x0034   COMPLETION      RO, pops  0           bit 31 valid, bits 5:0 slot (0 when not valid), a read with valid set pops
 =======  ==============  ========  ==========  =================================================================
 
 A push copies the staging words, which keep their values afterwards. The
 command queue holds four commands and the completion queue eight slot numbers.
+The core side holds one more command in its output register, so up to five
+commands can be pending. CMD_SPACE may show fewer free entries than exist for
+a few cycles after the core takes a command, and never more.
 
 5.2 STATUS
 ----------
@@ -335,7 +360,7 @@ The STATUS bits are given below. Bits not listed read 0.
 ===  ==================  ======  ======================================================================
 Bit  Name                Access  Meaning
 ===  ==================  ======  ======================================================================
-0    core in reset       RO      live, the core is in reset as seen on ``reg_clk``
+0    core in reset       RO      live, the core is in reset as seen on ``reg_clk``, walk not included
 1    core access lost    W1C     sticky, an access that needs the core came while the core was in reset
 2    command queue full  RO      CMD_SPACE is 0
 3    completion pending  RO      the completion queue holds an entry
@@ -375,7 +400,7 @@ POST     159:96   local base address
 POST     223:160  remote base address
 LOAD     3:0      opcode 1
 LOAD     25:18    store address of the first word
-LOAD     39:32    entries, 1 to 128
+LOAD     39:32    entries, 0 to 128
 LOAD     159:96   host address of the entries, 32-byte aligned
 WINDOW   3:0      opcode 3
 WINDOW   17:10    peer
@@ -388,10 +413,11 @@ and ignored. Field values outside their stated ranges give undefined results
 for the message that uses them.
 
 A LOAD of n entries requests entry e, for e from 0 to n - 1 in order, from
-the host address of the entries + 32e. Bits 127:0 of entry e are written to
+the host address of the entries + 32e, with bits 4:0 of that address ignored. Bits 127:0 of entry e are written to
 store word (store address + 2e) and bits 255:128 to store word
 (store address + 2e + 1), modulo 256. A command after a LOAD waits until the
-LOAD's last entry has been written.
+LOAD's last entry has been written. A LOAD with 0 entries is taken and does
+nothing.
 
 A POST starts a message in its slot, with the peer, the datatype at the type
 address, the outer count, the element bytes and the two base addresses. A POST
@@ -402,7 +428,7 @@ completes without reads.
 A WINDOW command sets the peer's window to the given value and wakes the
 peer's parked sections. Reads released before the command do not add to the
 new value, and reads still outstanding add their length to it at their
-release. A release comes a few cycles after the host write of the read's last
+release, including a read sent in the cycle in which the command is applied. A release comes a few cycles after the host write of the read's last
 beat, so a read whose last beat is written just before the command may still
 add to the new value.
 
@@ -419,9 +445,9 @@ each crossing. What each reset alone clears inside the engine, and the
 minimum lengths of the resets, are given in the Plan and Specification,
 section 9. The ports behave as below while each reset is asserted.
 
-=================  =====================================================  =======================
+=================  =====================================================  ===========================
 Port               During a core reset                                    During a register reset
-=================  =====================================================  =======================
+=================  =====================================================  ===========================
 ``reply_ready``    low, and low until the window walk has ended           normal
 ``readreq_valid``  low, and low until the window walk has ended           normal
 ``descreq_valid``  low, and low until the window walk has ended           normal
@@ -429,20 +455,55 @@ Port               During a core reset                                    During
 ``hostwr_credit``  ignored, the credit count is zero when the reset ends  counted
 ``descrsp_valid``  ignored                                                taken
 ``csr_ack``        acknowledges accesses (section 5.3)                    low, no access taken
-=================  =====================================================  =======================
+=================  =====================================================  ===========================
 
-An access offered in the first ``reg_clk`` cycle after ``reg_rst_n`` rises is
-taken once the register logic has left reset, and is acknowledged in the cycle
-after that. An access that needs the core, offered in the first cycles after
-``core_rst_n`` rises, may still see the core in reset and then behaves as in
-section 5.3, so software waits for STATUS bit 0 to read 0. A beat offered
-in the first cycle after ``core_rst_n`` rises waits until ``reply_ready`` rises
-at the end of the window walk.
+7.1 Core reset
+--------------
+
+The handshake outputs of the core are low from the second ``core_clk`` edge
+after ``core_rst_n`` falls. A transfer that completes in the first four
+cycles of a core reset is cancelled by it, and the transport, host and
+descriptor source treat it as cancelled. While the core is in reset as seen
+on ``reg_clk``, STATUS bit 0 reads 1 and the accesses that need the core
+behave as in section 5.3. A push with STATUS bit 0 set does not set STATUS
+bit 4. The command and completion queues are emptied and DROPPED returns
+to 0.
+
+After ``core_rst_n`` rises, STATUS bit 0 reads 0 from the fourth ``reg_clk``
+edge, or the fifth if the rise falls in the synchronizer's recovery window.
+The window walk then ends about 260 ``core_clk`` cycles after the rise, and
+``reply_ready``, ``readreq_valid`` and ``descreq_valid`` stay low until then.
+``reply_ready`` rises without any credit held, and the host grants its pool
+only after that rise (section 8). A beat offered in the first cycle after
+``core_rst_n`` rises waits until ``reply_ready`` rises. Commands pushed after
+STATUS bit 0 falls wait in the queue until the walk has ended.
+
+A CMD_PUSH in the first ``reg_clk`` cycle after a core reset either has no
+effect and sets STATUS bit 1, or is executed once. A COMPLETION read in the
+``reg_clk`` cycles before the register side sees a core reset may still pop a
+completion queued just before the reset. Software waits for STATUS bit 0 to
+read 0 before its first push after a core reset.
+
+7.2 Register reset
+------------------
+
+During a register reset no access is taken and ``csr_ack`` stays low. An
+access taken at the first ``reg_clk`` edge after ``reg_rst_n`` falls completes
+normally and is then cleared by the reset. After ``reg_rst_n`` rises, the
+first access is taken at the fourth ``reg_clk`` edge, or the fifth if the rise
+falls in the synchronizer's recovery window, and is acknowledged one cycle
+later.
+
+A register reset discards the commands in the queue, including one that the
+core side holds and has not dispatched, and the completions in the queue.
+DROPPED returns to 0. Completions produced while the register reset is seen
+in the core wait and are queued after it. The core is not reset, and its
+messages, reads, replies and host writes go on.
 
 8 Integration rules
 ===================
 
-The surrounding blocks must keep the rules below.
+The surrounding blocks and software must keep the rules below.
 
 - The transport's reset of this port is asserted together with
   ``core_rst_n``, and the transport discards replies to all reads sent before
@@ -455,58 +516,113 @@ The surrounding blocks must keep the rules below.
   returns still pending. It grants its pool again only after the engine's reset,
   window walk included, has ended, which is seen as the first rise of
   ``reply_ready``.
-- The host grants a pool of at least two credits.
+- The host grants a pool of at least two credits and holds at most 255 credits
+  granted and not yet consumed.
 - Both clocks run while either reset is asserted, and each reset meets its
   minimum length.
+- ``reg_rst_n`` is not asserted alone during a core reset or the window walk
+  that follows it.
 - DEFAULT_WINDOW is not written during a core reset or the window walk that
   follows it.
+- Software waits for STATUS bit 0 to read 0 before it pushes a command after a
+  core reset.
+- A LOAD does not rewrite the words of a type, or its index lists, while a
+  message that uses the type is active.
+- On a leaf level of kind contiguous, software sets the stride equal to the
+  block bytes.
 
 9 Requests that meet
 ====================
 
-Where two requests can meet on one address or resource, the outcome is
-given below, or the table states that their order is free.
+Where two requests can meet on one address or resource, the outcome as built
+is given below, or the table states that their order is free.
 
-===============================================  ======================================================================
-Case                                             Outcome
-===============================================  ======================================================================
-two iterators on one peer                        Both share the peer's window copy, and the request generator sends at
-                                                 most one read a cycle, so each read is checked against the window left
-                                                 by the one before. The order of their reads is free.
-a release and a take for one peer in one cycle   Both apply at the next edge. The take is checked against the window
-                                                 before the release.
-a release while a section of its peer parks      The section goes back to the ready set and resumes (Plan and
-                                                 Specification, section 5.4).
-two releases for one peer without a copy         The second is added to the first while the first is still queued, and
-                                                 both amounts reach the window.
-a copy load while a release for the peer drains  The load waits for the drain's write, and the release is counted once.
-a WINDOW command while a copy exists             The value is set in the copy. A take or a release of the same cycle is
-                                                 ordered before or after the command, so the window may differ from the
-                                                 value by that read's length. The order is free.
-a stray beat (its tag is free)                   No host write, its credits are returned, DROPPED counts it. A stray
-                                                 beat held in the reply buffer is dropped when it leaves the buffer.
-a beat for a tag being freed                     A beat after a tag's last beat breaks section 4.2. If the tag is still
-                                                 allocated at its lookup, or has been sent again, the beat is written
-                                                 through the entry that it finds. If the tag is free, the beat is
-                                                 dropped. The order between such a beat and the release is free.
-accesses during a reset                          As given in sections 5.3 and 7.
-a POST to an active slot                         The command is taken from the queue and ignored. The message in the
-                                                 slot goes on, and the ignored POST gives no completion.
-a POST to a slot whose completion is queued      The slot is free, so the POST starts a new message. Its completion is
-                                                 queued behind the earlier one.
-a LOAD over a type in use                        The engine does not check it. The store words change as the entries
-                                                 arrive, and level words are read at each grant and index words during
-                                                 the walk, so a message that uses them gives undefined reads and host
-                                                 writes. Other messages are not affected. A POST behind the LOAD sees
-                                                 the new words.
-CMD_PUSH with the queue full                     No effect, STATUS bit 4 is set. CMD_SPACE can show fewer free entries
-                                                 than the core has, for a few cycles after the core takes a command,
-                                                 and never more.
-a COMPLETION read as a completion arrives        The read returns the oldest entry. If the queue was empty, the new
-                                                 entry may or may not be seen by this read, and no entry is lost.
-a credit pulse in the cycle of a host write      Both are counted.
-a lookup and an entry write on one tag bank      The lookup goes first and the write waits. A read is sent only after
-                                                 its entry is written, so a reply cannot find an unwritten entry.
-a descriptor store write and an iterator read    The landing FIFO drain wins when the FIFO is full. Otherwise iterator
-                                                 reads go first, round-robin among the iterators.
-===============================================  ======================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - two iterators on one peer
+     - Both share the peer's window copy. The request generator takes one
+       run a cycle into its single take stage, so each read is checked against
+       the window left by the one before. The order of their reads is free.
+   * - a release and a take on one copy in one cycle
+     - Both apply at the next edge. The take is judged on the window before
+       the release, so the new window is the window less the read's length
+       plus the released length.
+   * - a release or a WINDOW command while a section of its peer parks
+     - The section returns to the ready set if its copy shows a window above
+       zero when the park is processed, or if a wake for its peer came in the
+       three cycles before (Plan and Specification, section 5.7).
+   * - two releases for one peer without a copy
+     - The second is added to the first in the merging queue, and both amounts
+       reach the window.
+   * - a release for a peer whose copy is being loaded
+     - A release routed before the copy is reserved is merged into the queue
+       entry and added by the load, and a later one goes to the copy. None is
+       lost or counted twice.
+   * - a release for a peer whose copy is being written back
+     - A release staged for the copy is included in the value written, and one
+       routed in the write-back cycle goes to the queue.
+   * - a copy load and a drain for one peer
+     - They never overlap, because ``u_window`` serves one operation at a
+       time, so the load reads the word after the drain has written it.
+   * - a WINDOW command while a copy exists
+     - The copy takes the command's value. A take in the same cycle is
+       overridden and its read adds its length to the new value at its
+       release. No release is taken in that cycle.
+   * - a WINDOW command while no copy exists
+     - The peer's word in ``u_window`` is written and the peer's queued
+       amount is discarded.
+   * - two wakes in one cycle
+     - Cannot happen, because no release is taken in the cycle before a
+       WINDOW command is applied.
+   * - an acquire when no copy is free
+     - The grant waits until a copy has been written back.
+   * - a park, a grant read and a POST write on the checkpoint store
+     - The park is served first, then the grant, then the POST.
+   * - a read sent and a release of one slot in one cycle
+     - Both apply, and the slot's outstanding count is unchanged.
+   * - a stray beat (its tag is free)
+     - No host write, its credits are returned, DROPPED counts it. A stray
+       beat held in the reply buffer is tested when it leaves the buffer, and
+       is written as data of the tag's read if the tag has been allocated by
+       then (section 4.2).
+   * - a beat for a tag being freed
+     - A beat after a tag's last beat breaks section 4.2. If the tag is still
+       allocated at its lookup, or has been sent again, the beat is written
+       through the entry that it finds. If the tag is free, the beat is
+       dropped. The order between such a beat and the release is free.
+   * - a lookup and an entry write on one tag bank
+     - The lookup goes first and the write waits. A read is sent only after
+       its entry is written, so a reply cannot find an unwritten entry, and
+       reads whose entries are in different banks may leave in another order
+       than they were issued.
+   * - a descriptor store write and an iterator read
+     - The landing FIFO drain wins when the FIFO holds four entries, or holds
+       one and no response is outstanding. Otherwise iterator reads go first,
+       round-robin among the iterators, and the drain takes a free cycle.
+   * - a LOAD over a type in use
+     - The engine does not check it. An iterator holds the level and index
+       words of its section from its grant, and words read later come from
+       the store as the entries arrive, so a message that uses the type gives
+       undefined reads and host writes. Other messages are not affected. A
+       POST behind the LOAD sees the new words.
+   * - accesses during a reset
+     - As given in sections 5.3 and 7.
+   * - a POST to an active slot
+     - The command is taken from the queue and ignored. The message in the
+       slot goes on, and the ignored POST gives no completion.
+   * - a POST to a slot whose completion is queued
+     - The slot is free, so the POST starts a new message. Its completion is
+       queued behind the earlier one.
+   * - CMD_PUSH with the queue full
+     - No effect, STATUS bit 4 is set.
+   * - a COMPLETION read as a completion arrives
+     - The read returns the oldest entry. If the queue was empty, the new
+       entry may or may not be seen by this read, and no entry is lost.
+   * - a STATUS write of 1 to a sticky bit as its event comes
+     - The bit stays set.
+   * - a credit pulse in the cycle of a host write
+     - Both are counted.

@@ -18,24 +18,43 @@ all reads of a message have been written, its slot number is returned through
 the register port.
 
 The block is implemented flat as one level in ASAP7 at 1.0 GHz, with about
-50,000 placed cells and eight SRAM macros. A hierarchy was not chosen because
-all the wide buses enter and leave on the west edge, and a partition boundary
-would only add budgets to the 512-bit paths. The ports, formats and registers
-are given in the rndv_engine Interface Specification.
+72,000 synthesized cells and eight SRAM macros. A hierarchy was not chosen
+because all the wide buses enter and leave on the west edge, and a partition
+boundary would only add budgets to the 512-bit paths. The ports, formats and
+registers are given in the rndv_engine Interface Specification.
 
 1.2 Size parameter
 ------------------
 
 The parameter ``NUM_ITERATORS`` sets the number of parallel layout iterators
-(N below). It is planned at 2 and is set after the first synthesis, within 2
-to 4, to the value whose placed cell count comes nearest 50,000. If 2 already
-exceeds that estimate, N stays at 2 and the planned size is corrected. One
-iterator is not allowed, because it cannot reach line rate at 256-byte blocks
-(section 6). Iterators beyond two raise the rate for small blocks, so they
-serve the function.
+(N below). It may be set from 2 to 4, to the value whose cell count comes
+nearest the planned size. One iterator is not allowed, because it cannot reach
+line rate at 256-byte blocks (section 6). Iterators beyond two raise the rate
+for small blocks, so they serve the function.
 
-The final value of N and the placed cell count are to be measured at the
-first synthesis.
+The block was planned at about 50,000 cells. The first synthesis at N = 2 gave
+71,874 cells and 19,064 flops, so N stays at 2 and the planned size is
+corrected to 72,000 synthesized cells. After scan insertion, repair and
+detailed placement the block holds 78,848 standard cells besides 5,461 tap
+cells and the eight macros, within the sign-off ceiling of 100,000 placed
+cells.
+
+The size of each unit, synthesized alone at N = 2 with budgets of its own, is
+given below. The counts include the unit's macros and are estimates.
+
+===================================================  =======  ======
+Units                                                Cells    Flops
+===================================================  =======  ======
+``scatter``, ``reply_buffer`` and ``tag_table``      25,512   7,471
+``message_control``                                  14,131   3,414
+``layout_iterator``, each of two                     8,148    1,794
+``descriptor_fetch``                                 4,144    1,436
+``request_generator``                                3,490    1,085
+``flow_control``                                     3,238    479
+===================================================  =======  ======
+
+At N = 4 ``message_control`` grows to 39,499 cells, because the message bases
+then move from the checkpoint store into flops (section 5.1).
 
 2 Units and data flow
 =====================
@@ -51,10 +70,10 @@ Module                 Instance                               Function
 =====================  =====================================  ====================================================
 ``scatter``            ``u_scatter``                          reply input and skid registers, host credits, tag
                                                               lookup, byte rotator, byte enables, host write
-                                                              output, releases
+                                                              output, release queue
 ``reply_buffer``       ``u_reply_buffer``                     64 reply beats held while host credits are short
-``tag_table``          ``u_tag_table``                        512 tags in two banks, free bitmaps, allocation,
-                                                              read request queue
+``tag_table``          ``u_tag_table``                        512 tags in two banks, map of available tags,
+                                                              allocation, read request queue
 ``layout_iterator``    ``gen_iterator[i].u_layout_iterator``  walks one section of a message and yields runs (N
                                                               instances)
 ``request_generator``  ``u_request_generator``                cuts runs into reads, window check and take, park
@@ -65,16 +84,17 @@ Module                 Instance                               Function
                                                               wake, completion
 ``descriptor_fetch``   ``u_descriptor_fetch``                 LOAD commands, landing FIFO, descriptor store and
                                                               its read ports
-``csr_block``          ``u_csr_block``                        register port, command and completion queues between
-                                                              the clocks
+``csr_block``          ``u_csr_block``                        register port, command queue, completion queue and
+                                                              DROPPED counter between the clocks
 =====================  =====================================  ====================================================
 
-The placement of ``u_reply_buffer`` (inside ``u_scatter`` or beside it at the
-top) is set by the reply path RTL. SRAMs, clock gates, clock muxes and
-synchronizers are instantiated only through the wrappers ``sram_256x128``,
-``sram_256x64``, ``sram_64x256``, ``clock_gate``, ``clock_mux``,
-``sync_cell`` and ``reset_sync``. Inside each SRAM wrapper the macro instance
-is ``u_macro``.
+``u_reply_buffer`` is instantiated at the top beside ``u_scatter``, on the
+buffer clock. ``csr_block`` holds the modules ``command_queue``,
+``completion_queue`` and ``drop_counter``. SRAMs, clock gates, clock muxes
+and synchronizers are instantiated only through the wrappers
+``sram_256x128``, ``sram_256x64``, ``sram_64x256``, ``clock_gate``,
+``clock_mux``, ``sync_cell`` and ``reset_sync``. Inside each SRAM wrapper the
+macro instance is ``u_macro``.
 
 2.2 Data flow
 -------------
@@ -86,9 +106,9 @@ A message passes through the units in the following steps.
    WINDOW to ``flow_control``.
 2. A LOAD fetches 32-byte descriptor entries from host memory on the
    descriptor interface and writes them into ``u_desc_store``.
-3. A POST splits the message into N sections and writes each section's start
-   checkpoint to ``u_ckpt_lo`` and ``u_ckpt_hi``. The sections enter the ready
-   set.
+3. A POST writes the message's base addresses, splits the message into N
+   sections and writes each section's start checkpoint to ``u_ckpt_lo`` and
+   ``u_ckpt_hi``. The sections enter the ready set.
 4. An idle iterator is granted the next ready section. Its checkpoint is read,
    a window copy for the peer is acquired, and the iterator walks the datatype
    from the descriptor store.
@@ -107,99 +127,149 @@ A message passes through the units in the following steps.
 3 Reply path
 ============
 
-3.1 Pipeline
+3.1 Input and path choice
+-------------------------
+
+The reply port feeds two ungated registers, the input register and the skid
+register, which form a queue of two beats. A beat is accepted at the edge at
+which ``reply_valid`` and ``reply_ready`` are both high, called edge 0, and
+its path is chosen at that edge. The beat takes the direct path when the
+reply buffer holds no beat, no beat is on its way into the buffer, and at
+least two host credits are free. Both credits are then reserved. Otherwise
+the beat is written into the reply buffer at edge 1.
+
+3.2 Pipeline
 ------------
 
-A beat that finds the reply buffer empty and two host credits free goes down
-the pipeline below. Edge 0 is the edge at which the beat is accepted on the
-reply port.
+A beat on the direct path passes the edges below.
 
-====  ====================================================================================
+====  ===========================================================================
 Edge  Work
-====  ====================================================================================
-0     beat registered in the ungated input register, two host credits reserved
-1     tag drives the bank address and the SRAM reads, the tag's free bit is registered
-2     table entry registered, destination address and rotate amount formed,
-      spare credit released if the beat stays within one host line
-3     rotator levels by 32, 16 and 8 bytes
-4     rotator levels by 4, 2 and 1 bytes, byte enables, line split
-5     host write output register (``hostwr_*`` driven from it)
-====  ====================================================================================
+====  ===========================================================================
+0     beat into the input register, path chosen, two credits reserved
+1     tag bank read, addressed by ``lookup_tag`` in the cycle before, free bit
+      registered, beat into stage 1
+2     entry registered, rotate amount (destination bits 5:0) and line end
+      formed, one credit returned for a beat within one line and two for a
+      dropped beat, ``drop_pulse`` raised, buffer macros read for a drained beat
+3     rotation by 32, 16 and 8 bytes, host line address formed
+4     rotation by 4, 2 and 1 bytes, byte enables of the first line
+5     host write output register, first or only line
+6     second line of a crossing beat, at the line address plus 64 with the same
+      data and the remaining byte enables
+====  ===========================================================================
 
 The mapping of beat bytes to host lines and byte enables, and the order of
 host writes, are given in the Interface Specification, section 4.2.
 
-3.2 Host credits
+3.3 Host credits
 ----------------
 
-The host credit counter is on the ungated clock. It counts ``hostwr_credit``
-pulses and falls by one for each credit reserved. Two credits are reserved for
-each beat at acceptance, because the line split is known only after the table
-lookup. The spare credit is released at edge 2 when the beat stays within one
-line. A beat that is dropped at lookup releases both credits. The width of the
-counter, and so the largest credit pool the host may grant, is to be set from
-the reply path RTL.
+The host credit counter is 8 bits wide and on the ungated clock, so the host
+may hold at most 255 credits granted and not yet consumed. A
+``hostwr_credit`` pulse is registered before it is counted. Two credits are
+reserved for every beat that enters the write path, directly or from the
+buffer, because the line split is known only after the table lookup. The
+spare credit is returned at edge 2 when the beat stays within one line, and a
+beat dropped at its lookup returns both. No beat is accepted on the direct
+path or drained with fewer than two free credits.
 
-3.3 Line-crossing beats
+3.4 Line-crossing beats
 -----------------------
 
 A beat whose bytes cross a 64-byte host line gives two host writes, the second
-one cycle after the first. The stages behind it hold for that cycle,
-``reply_ready`` is low for one cycle, and a one-beat skid register at the
-input takes the beat that was already accepted. Because the transport splits
-beats at the host lines that a read request names, crossing beats are rare in
-normal traffic.
+one cycle after the first. The crossing is found in the cycle after edge 1.
+The beat behind it then stays in the lookup slot for one cycle, so a bubble
+follows the crossing beat and the output register uses the bubble's cycle for
+the second line. A beat already on its way goes into the skid register, and
+``reply_ready`` is low for the next cycle. Because the transport splits beats
+at the host lines that a read request names, crossing beats are rare in
+normal traffic. In the reply path unit test four crossing beats offered back
+to back were accepted in four of five cycles and gave eight host writes.
 
-3.4 Reply buffer
+3.5 Reply buffer
 ----------------
 
-A beat that finds the buffer holding any beat, or fewer than two credits free,
-is written into ``reply_buffer`` before the lookup. The buffer holds 64 beats.
-Beat data is kept in ``u_rbuf_lo`` (data bits 255:0) and ``u_rbuf_hi`` (bits
-511:256), and tag, offset, byte count and last flag are kept in flops. The
-macros are single-ported, so in any cycle the buffer either fills or drains,
-never both.
+The reply buffer holds 64 beats. Beat data is kept in ``u_rbuf_lo`` (data bits
+255:0) and ``u_rbuf_hi`` (bits 511:256), and tag, offset, byte count and last
+flag are kept in 64 x 29 flops without reset. The macros are single-ported,
+so at each edge the buffer either writes one beat or reads one, never both.
+While the buffer holds a beat, or a beat is on its way into it, every
+accepted beat is written behind it.
 
-The buffer obeys the rules below, which keep the beats of a tag ahead of its
-last beat.
+A drain is decided at an edge when all of the following hold:
 
-- While the buffer holds any beat, accepted beats are written behind it.
-- Returned credits serve the head of the buffer first.
-- A drain cycle is scheduled from the credit count at the previous edge and
-  needs two free credits, as at acceptance.
-- ``reply_ready`` is low in the drain cycles and while the buffer is full.
+- the buffer holds a beat,
+- at least two credits were free in the cycle before that edge,
+- fewer than four release entries are reserved (section 3.7).
 
-A drained beat continues through the pipeline from the tag lookup.
+The drain reserves two credits and moves the oldest beat's tag, offset, byte
+count and last flag into the drain slot. The drain slot is looked up in the
+next cycle, ahead of the input register, and its data is read from the buffer
+at the edge that moves it into stage 2. Drains follow each other every cycle
+while credits last. These rules keep every beat of a tag ahead of the tag's
+last beat, because a later beat can neither pass the buffer nor take a
+returned credit ahead of its head.
 
-3.5 Dropped beats and releases
+3.6 Reply ready
+---------------
+
+``reply_ready`` is a flop. It is high in a cycle exactly when all of the
+following hold after the edge that starts the cycle:
+
+- ``core_open`` is high and the core is not in reset,
+- the skid register is empty,
+- the drain slot is empty,
+- at most 62 buffer entries are in use or on their way,
+- fewer than four release entries are reserved, counting a last beat that may
+  be accepted at that edge.
+
+3.7 Dropped beats and releases
 ------------------------------
 
-A beat whose tag is free at its lookup is dropped. It gives no host write, its
-reserved credits are released, and the DROPPED counter is incremented.
+Whether a tag is free is tested at the beat's lookup, which for a buffered
+beat is when it leaves the buffer. A beat whose tag is free gives no host
+write, returns both credits at edge 2 and raises ``drop_pulse`` for one
+cycle, which increments DROPPED. A beat whose tag is allocated at its lookup
+is written as data of the read that holds the tag. A beat for a tag freed by a
+core reset is therefore dropped only if the tag has not been allocated again
+by its lookup, and the integration rule that resets the transport with the
+core keeps such beats away (Interface Specification, section 8).
 
-When the beat flagged ``reply_last`` of a tag has been written to the host
-write output, ``scatter`` raises a release carrying the tag, peer, length, slot
-and section. On the transfer, ``tag_table`` frees the tag, ``flow_control``
-adds the length to the peer's window and ``message_control`` lowers the slot's
-outstanding count. ``tag_table`` and ``message_control`` always take a release,
-and ``flow_control`` can refuse one (section 5.3). Releases wait in a short
-queue in ``scatter``, which lowers ``reply_ready`` early enough that the queue
-never overflows while releases are refused.
+A tag is released after the final host write of its last beat, which for a
+crossing beat is the second write. The release enters a queue of four entries
+in ``scatter`` at the edge after the cycle that carried that write, and
+``release_valid`` is high at the earliest in the following cycle. The release
+carries the tag, peer, length, slot and section, and no unit uses the
+section. On the transfer,
+``tag_table`` frees the tag, ``flow_control`` adds the length to the peer's
+window and ``message_control`` lowers the slot's outstanding count.
+``tag_table`` and ``message_control`` always take a release, and
+``flow_control`` can refuse one (section 5.6).
 
-3.6 Latency
+A release entry is reserved when a last beat is accepted on the direct path
+or drained, and is returned when its release transfers or the beat is
+dropped. A beat enters the write path only while an entry can be reserved for
+every last beat already in the path and for this beat, so the queue never
+overflows while releases are refused.
+
+3.8 Latency
 -----------
 
-The latency from acceptance to ``hostwr_valid`` is given below for a beat
-without contention. The limit from the Statement of Work (Known risks) is 7
-cycles.
+The latency from acceptance to ``hostwr_valid`` is given below. The limit
+from the Statement of Work (Known risks) is 7 cycles without contention. The
+figures were measured in the reply path unit test.
 
-=========================================================  ===========================================
-Case                                                       Edges from acceptance to ``hostwr_valid``
-=========================================================  ===========================================
-beat within one host line                                  5
-second write of a line-crossing beat                       6
-beat through the reply buffer                              to be measured at the reply path unit test
-=========================================================  ===========================================
+=============================================  ==================================================
+Case                                           Edges from acceptance to ``hostwr_valid``
+=============================================  ==================================================
+beat within one host line                      5
+second write of a line-crossing beat           6
+beat through the reply buffer                  d + 5, where d is the edge at which its drain is
+                                               decided and is at least 2, so at least 7 (7 with
+                                               one credit held and the second returned with the
+                                               beat)
+=============================================  ==================================================
 
 4 Walk
 ======
@@ -210,8 +280,7 @@ beat through the reply buffer                              to be measured at the
 A datatype has one to four levels. Level 0 is the outermost and its elements
 are the message's outer elements. Each element of a level is either an element
 of the next level or, on the leaf level, a block of ``block bytes`` bytes. The
-first level marked leaf is the innermost, and the words after it are not read.
-The bit format of level words and index words is given in the Interface
+bit format of level words and index words is given in the Interface
 Specification, section 4.4.
 
 The offset of element i of a level, relative to the level's base, depends on
@@ -229,24 +298,24 @@ The base of level 0 is the message's local base address. The base of level
 k + 1 is the address of the enclosing element of level k. A leaf block at
 indices (i0, i1, i2, i3) therefore starts at the local base plus the sum of
 the offsets of its indices. The count of level 0 is not read, and the
-message's outer count is used instead. Strides and displacements are signed.
+message's outer count is used instead. Strides are sign-extended from 32 bits,
+displacements are signed, and all address arithmetic is modulo 2^64.
 
 4.2 Packed order and runs
 -------------------------
 
 The packed stream is the concatenation of the leaf blocks in lexicographic
 order of (i0, i1, i2, i3). The remote address of a byte is the message's
-remote base address plus its offset in the packed stream, and the packed
-offset of the first byte of outer element i0 is i0 x ``element bytes``, as
-given by the POST.
+remote base address plus its offset in the packed stream, modulo 2^64, and
+the packed offset of the first byte of outer element i0 is
+i0 x ``element bytes``, as given by the POST.
 
 Each leaf block is one run, with one exception. A leaf level of kind
 contiguous yields all its remaining elements as one run, from the current
 index to the end of the level, of (end - index) x ``block bytes`` bytes
 starting at base + index x stride. Software sets stride equal to block bytes on
 such a level, and the engine treats its elements as adjacent. On level 0 the
-end of the level is the end of the section. Adjacent runs are not
-merged.
+end of the level is the end of the section. Adjacent runs are not merged.
 
 4.3 Sections and checkpoints
 ----------------------------
@@ -255,121 +324,211 @@ A POST with outer count C splits level 0 into N sections. Section s covers the
 outer elements from floor(s x C / N) up to, but not including,
 floor((s + 1) x C / N). Its start checkpoint has idx0 equal to the start,
 the other indices 0, end0 equal to the end, run_done 0 and packed offset equal
-to start x ``element bytes``. A section whose start equals its end is done at
-the POST. Checkpoint words of sections N and above are not used.
+to start x ``element bytes`` modulo 2^40. A section whose start equals its end
+is done at the POST. Checkpoint words of sections N and above are not used
+for checkpoints.
 
 A checkpoint names the run at indices (idx0 to idx3) and states that the
 first run_done bytes of that run have been issued. The next byte to issue has
 packed offset packed + run_done. The format and address of a checkpoint are
 given in the Interface Specification, section 4.5.
 
-4.4 Iterators
--------------
+4.4 Section start
+-----------------
 
-On a grant, an iterator reads the type's level words from the descriptor store
-into flops, stopping at the leaf, and starts from the granted checkpoint. A
-checkpoint with run_done above zero resumes in the middle of its run. The
-iterator keeps a running address for each level and adds the stride at each
-step, so the common path needs no multiplier. The start position after a
-checkpoint load may take several cycles. Index words are read from the store
-as the walk needs them.
+An iterator takes a grant only while ``iterator_idle`` is high. It captures
+the grant fields and reads the type's level words from the descriptor store,
+word k at store address (type address + k) mod 256. The first word with the
+leaf bit set is the leaf level. When words 0 to 2 all have the leaf bit clear,
+word 3 is the leaf whatever its leaf bit says. Up to two words past the leaf
+may be read, and they are ignored. Level 0 takes end0 of the checkpoint as its
+count. Kind 3 is walked as a vector, and so is a contiguous level that is not
+the leaf.
 
-The iterator offers each run to the request generator with the host and
-remote addresses of the run's next byte, the bytes left, a last-run flag and
-the checkpoint of the run's first unissued byte. It may compute the next run
-ahead, and a flush from the request generator discards it and returns the
-iterator to idle. An iterator yields a run at least every 8 cycles when a
-carry ripples through all four levels, and about one run every one or two
-cycles when only the innermost index moves. The cycles per run as built are to
-be measured at the walk unit test.
+4.5 Runs offered
+----------------
 
-4.5 Descriptor loads
+Runs are offered in packed order. The section's last run is the one at which
+every level is at its last index, that is idx0 = end0 - 1 and
+idx_k = count_k - 1 on the inner levels. A contiguous leaf always counts as
+being at its last index. The first run's packed offset is the checkpoint's
+packed field, and each later run's packed offset is the previous one plus the
+previous run's full length. The fields of an offered run are given below.
+
+===================================  ====================================================================
+Field                                Value
+===================================  ====================================================================
+``run_local``                        address of the run's first byte plus run_done
+``run_remote``                       remote base + packed offset of the run + run_done
+``run_bytes``                        run length - run_done
+``run_last``                         high for the section's last run
+``run_checkpoint``                   idx0 to idx3 of the run (0 below the leaf), end0 of the grant,
+                                     run_done, packed offset of the run's first byte
+``run_section_id``, ``run_peer``,    from the grant
+``run_copy``
+===================================  ====================================================================
+
+run_done is the checkpoint's run_done for the first run after a grant and 0
+for every later run. ``run_valid`` stays high with stable fields until
+``run_ready``. While a run is offered the iterator computes the next one, so
+a taken run is followed by the next in the following cycle whenever that run
+is ready.
+
+4.6 Resume, end and flush
+-------------------------
+
+A grant checkpoint names the run at (idx0 to idx3) whose first run_done bytes
+are already issued. The iterator positions every level at the checkpoint's
+index and offers that run less its first run_done bytes. A vector or
+contiguous level is positioned by index x stride, formed by a serial
+multiplier, and an indexed level reads its displacement. Any index from 0 to
+4,095 is supported. A checkpoint must satisfy idx0 < end0, idx_k < count_k on
+the inner levels, and run_done below the run's length. The runs of any other
+checkpoint are undefined.
+
+The iterator is idle in the cycle after its last run is taken, and it needs no
+flush then. A flush in any other state discards the offered run, the run
+computed ahead and any store read in flight, and the iterator is idle in the
+next cycle. A flush while idle has no effect. ``flush`` and ``grant_valid``
+are never high in the same cycle for one iterator. ``busy`` is the inverse of
+``iterator_idle``.
+
+4.7 Store reads
+---------------
+
+An iterator requests at most one store read a cycle, from flops, and takes
+the data in the cycle after the grant. The leaf level keeps one 128-bit index
+word. Each outer indexed level keeps the displacement of its element 0 and
+that of its next element, which is fetched while the current run waits or
+while the inner levels are updated. The iterator holds the level words, index
+words and displacements for the whole section, so a LOAD must not rewrite the
+words of a type or its index lists while a section of that type is granted.
+The cycles per run are given in section 6.2.
+
+4.8 Descriptor loads
 --------------------
 
-A LOAD fetches its 32-byte entries in order and writes each into two words of
-the descriptor store, as given in the Interface Specification, section 6.
-Responses have no ready signal, so they land in a FIFO of four 256-bit
-entries, and a request is issued only when an entry is free to take its
-response. The descriptor response register is on the ungated clock. The FIFO
-drains into ``u_desc_store`` two words an entry.
+A LOAD command is taken when ``load_cmd_ready`` is high, which is while
+``load_busy`` is low and the unit is out of reset. ``load_busy`` is high from
+the cycle after the command is taken until the cycle after the second word of
+the last entry has been written into the store. A LOAD with 0 entries writes
+nothing and leaves ``load_busy`` low. The addresses of the entries and store
+words are given in the Interface Specification, section 6.
 
-The store has one port, shared between the FIFO drain and the iterators' read
-ports. One request is granted each cycle. The drain wins when the FIFO is
-full. Otherwise iterator reads go first, round-robin among the iterators, and
-the drain takes an idle cycle. Read data is valid in the cycle after the
-grant. The LOAD is busy until its last entry has been written, and no command
-is dispatched while it is busy.
+Entries are requested in order, at most one a cycle. A request is raised only
+when fewer than four landing FIFO entries are held or reserved, and an entry
+is reserved from the raise of its request until the FIFO drains it.
+``descreq_valid`` stays low while ``core_open`` is low, and once raised it
+stays high with a stable address until the transfer. Each response is
+registered on the ungated clock and written into the landing FIFO of four
+256-bit entries in the next cycle. A response that arrives while no request
+is outstanding is dropped. The FIFO drains an entry into two store words in
+two cycles, low word first. A LOAD of 128 entries with responses one cycle
+after each request took 263 cycles from the command to ``load_busy`` low
+(walk unit test).
+
+4.9 Store arbitration
+---------------------
+
+The descriptor store has one port, and each cycle it serves exactly one of
+the following, in this order of priority:
+
+1. the FIFO drain, when the FIFO holds four entries, or when it holds an entry
+   and no response is outstanding,
+2. an iterator read, with iterators served round-robin from the one after the
+   last granted,
+3. the FIFO drain, when it holds an entry.
+
+The grant is combinational in the cycle of the request, and the read data and
+``store_read_valid[i]`` come in the following cycle only. The FIFO never
+overflows, because a request is raised only against a free entry and a full
+FIFO wins the port. The drain waits for iterator reads only while responses
+are outstanding and the FIFO is not full. Each read lost in arbitration costs
+the iterator one cycle. No command is dispatched while a LOAD is busy.
 
 5 Issue, windows, park and wake
 ===============================
 
-5.1 Reads
+5.1 Message slots and POST
+--------------------------
+
+``message_control`` holds, for each of the 64 slots, an active flag, the
+peer, the type address, an outstanding-read count from 0 to 512 and the
+state of each of its N sections, which is ready, parked, done, or running
+when none of these is set. The message bases are kept in the checkpoint store
+at word 4 x slot + 3, the local base in ``u_ckpt_lo`` and the remote base in
+``u_ckpt_hi``, when N is 3 or less, and in flops when N is 4.
+
+A POST is taken while ``message_control`` is idle (``post_ready`` high). A
+POST to an active slot is taken and has no effect. Otherwise the slot becomes
+active at once with no section ready, its bases are written, and the start
+checkpoints of section 4.3 are written one section after another. The split
+C = q x N + r is formed by a 12-step division and q x E by a 12-bit
+multiplication, where E is the element bytes. The start of each section is
+found by adding q for each section, plus one whenever the running sum of r
+reaches N. When its checkpoint is written, a section whose start equals its
+end is done and any other is ready. At N = 2 the first checkpoint was written
+42 cycles after the POST was taken and the last after 47 (control path unit
+test).
+
+The checkpoint store has one port. A park write goes first, then a grant
+read, then a POST write.
+
+5.2 Grants
+----------
+
+Grants are made one at a time. When a section is ready and an iterator is
+idle, the lowest-numbered idle iterator is chosen, the slot is chosen
+round-robin from the slot after the last one granted, and the lowest ready
+section of that slot is taken. Its checkpoint and then its base word are
+read, a window copy for the slot's peer is acquired from ``flow_control``
+(section 5.6), and ``grant_valid`` is pulsed for that iterator with the
+checkpoint, bases, peer, type and copy. In the control path unit test a grant
+came 13 cycles after its section's checkpoint was written when the copy had to
+be loaded, and the second iterator's grant, on a shared copy, came 9 cycles
+after the first.
+
+5.3 Reads
 ---------
 
-The request generator serves the iterators that offer a run in round-robin
-order and issues at most one read per cycle. The length of a read is the
-smallest of 4,096 bytes, the bytes left in the run, and the window of the
-run's peer as held in its flop copy. The check and the take are made in one
-cycle on the copy, since issue depends on them every cycle. A read does not
-span two runs. The order of reads at the port is given in the Interface
-Specification, section 4.1.
+The request generator takes runs from the iterators round-robin, starting
+after the last iterator served, into a single take stage. It gives
+``run_ready`` when the stage is empty or its entry leaves in that cycle, and a
+run moves into the stage whole. An iterator flushed in the previous cycle is
+skipped.
 
-A run whose peer has a zero window parks its section (section 5.4). When the
-last run of a section has been issued, the section parks as done. After 64
-runs of one section, while another section waits and no iterator is idle, the
-section yields.
+In the take stage the read length is the smallest of 4,096 bytes, the bytes
+left in the run and the window of the run's copy. The compare and the take are
+made in one cycle on the copy's flop value, and a take is made only while
+fewer than two reads wait in the issue queue. The outcomes are given below.
 
-5.2 Tags
---------
+=========================================  ===========================================================
+Case                                       Action
+=========================================  ===========================================================
+window is 0                                park with kind window at the run's first unissued byte, no
+                                           read
+at most 4,096 bytes left, window covers    one read of the rest of the run, which is finished, and a
+them                                       park with kind done if it was the section's last run
+at most 4,096 bytes left, window is        read of the whole window, then park with kind window at the
+above 0 and below the bytes left           byte after it
+more than 4,096 bytes left, window at      read of 4,096 bytes, and the stage advances by 4,096 in the
+least 4,096                                next cycle and keeps the run
+more than 4,096 bytes left, window is      read of the whole window, then park with kind window at the
+above 0 and below 4,096                    byte after it
+=========================================  ===========================================================
 
-The 512 tags are held in two banks, ``u_tag_bank0`` and ``u_tag_bank1``, with
-a free bitmap for each in flops. The entry format and its address are given in
-the Interface Specification, section 4.3. The allocator offers one free tag
-from a register and prefers the bank whose write queue is empty. On issue, the
-tag is marked allocated and its entry is queued for its bank. A bank gives
-lookups from the reply path priority, so an entry is written in an idle cycle
-of its bank. Only after the entry has been written does the read move into the
-two-entry read request queue that drives ``readreq_*``. A tag is freed only by
-its release.
+Each read leaves to ``tag_table`` from a two-entry queue, with the tag set to
+the offered tag and the alignment field set from bits 5:0 of the local
+address. ``issue_count_valid`` follows each take by one cycle and
+``park_valid`` follows its decision by two, so the last read of a section is
+always counted before the section's done park. The sustained rate is one
+read a cycle, and a run longer than 4 KiB gives one 4,096-byte read every two
+cycles.
 
-5.3 Windows
------------
+5.4 Park and yield
+------------------
 
-The window of each peer is kept in ``u_window``, and the rules that it obeys
-at the ports are given in the Interface Specification, section 4.1. The window
-of an active peer is held in a flop copy. There are N copies, each
-holding a peer, its window and its count of users. The copies follow the rules
-below.
-
-- At a grant, ``message_control`` acquires a copy for the section's peer. An
-  existing copy for the peer is shared and gains a user. Otherwise a free copy
-  is loaded from ``u_window``, plus the amount queued for the peer.
-- A load for a peer waits while a drain for that peer is between its read and
-  its write of ``u_window``. A release that arrives during a load or a
-  write-back is counted once.
-- A take subtracts at the next edge. A release for a peer with a copy adds to
-  the copy at the next edge.
-- When a section parks, yields or finishes, its user leaves. When the last
-  user leaves, the copy is written back to ``u_window`` and freed.
-
-A release for a peer without a copy enters a merging queue of four entries. A
-release for a peer already in the queue is added to its entry. An entry drains
-into ``u_window`` by a read, an add and a write. A release is refused when the
-queue is full and its peer is not in it.
-
-A WINDOW command is applied to the peer's copy if it has one and otherwise to
-``u_window``, and it clears the peer's entry in the merging queue.
-
-After a core reset, ``flow_control`` writes the DEFAULT_WINDOW value into all
-256 words of ``u_window``. The ports stay closed until this walk has ended
-(section 9.1).
-
-5.4 Park, yield and wake
-------------------------
-
-A section leaves an iterator in one of the three ways below. The checkpoint
-saved in each case is the first byte not yet issued, as held by the request
-generator, and the iterator is flushed.
+A section leaves an iterator in one of the three ways below.
 
 ====  ================  ===============================================================
 Kind  Cause             Section becomes
@@ -379,23 +538,133 @@ Kind  Cause             Section becomes
 2     section done      done
 ====  ================  ===============================================================
 
-Each release and each WINDOW command for a peer raises a wake for the peer,
-which makes all its parked sections ready. A section can be parking while a
-release for its peer arrives. To avoid losing that wake, when a section
-becomes parked ``message_control`` tests the peer's window again, using the
-copy value after this cycle's release and any wake for the peer seen since the
-park decision. If either shows a window above zero, the section goes straight
-back to the ready set.
+A park's checkpoint is the run's checkpoint with run_done increased by the
+bytes of this run already issued, so it names the first byte not yet issued.
+``sections_waiting`` is high when a section is ready and no iterator is idle.
+When an iterator has had 64 runs accepted since its grant and
+``sections_waiting`` is high, its next run that is not its last is not
+issued, and the section parks with kind yield at that run's checkpoint.
 
-5.5 Completion
+A window or yield park of a run that is not the section's last flushes the
+iterator one cycle after the decision, and a run accepted from that iterator
+in the decision cycle is discarded. After a section's last run no flush is
+sent, because the iterator is idle by then.
+
+5.5 Tags
+--------
+
+The 512 tags are held in two banks, ``u_tag_bank0`` and ``u_tag_bank1``. The
+entry format and its address are given in the Interface Specification,
+section 4.3. A 512-bit map in flops marks the available tags. The allocator
+offers one free tag from a register, searched on a map that already excludes
+the offered tag, and prefers the bank whose write queue is empty. On issue the
+tag is marked allocated, written into the tag field of the read request, and
+its entry is queued in the one-entry write queue of its bank. Lookups from
+the reply path have priority on a bank, so an entry is written in an idle
+cycle of its bank. Only after the entry has been written does the read move
+into the two-entry read request queue that drives ``readreq_*``. Reads whose
+entries go to different banks can therefore leave in an order other than
+their issue order. A tag is freed only by its release or by a core reset.
+
+``issue_ready`` is qualified by a flop that is high only when the tables
+region is clocked at the next edge (section 8.3). It can therefore stay low
+for up to two cycles after ``issue_valid`` rises in an idle region, and steady
+issue is not affected. The one-entry write queue was sized for 4 KiB reads,
+and its effect on the issue rate with runs of 64 bytes has not been measured.
+
+5.6 Windows
+-----------
+
+The window of each peer is kept in ``u_window``, and the rules that it obeys
+at the ports are given in the Interface Specification, section 4.1.
+``flow_control`` holds N flop copies, each with a peer, a 32-bit window and a
+count of users. A copy serves every section of its peer at once. One
+sequencer owns ``u_window`` and runs one operation at a time. When it is idle
+it chooses, in this order, an acquire for a peer that has a copy, the
+write-back of a copy without users, a WINDOW command, an acquire that needs a
+load, and a drain of the merging queue. The operations are given below.
+
+====================  ======  ============================================================================
+Operation             Cycles  Effect
+====================  ======  ============================================================================
+share                 1       the copy gains a user, and a copy waiting for write-back is taken back into
+                              use, with ``acquire_done`` one cycle later
+load                  4       a free copy is reserved for the peer, its ``u_window`` word is read, and the
+                              copy becomes that word plus the peer's queued amount, whose entry is
+                              removed, plus the releases that arrived meanwhile
+write-back            2       the copy's value, with any release staged for it, is written to
+                              ``u_window`` and the copy is freed
+drain                 5       the entry's amount, with a release merged in that cycle, is taken, the word
+                              is read, and the sum is written back
+window command        3       the peer's window is set to the command's value
+====================  ======  ============================================================================
+
+The cycle counts include the decision. Because one operation runs at a time,
+a load never meets a drain of the same peer. An acquire that finds no copy
+free waits until a copy is written back.
+
+A take reduces its copy by the smaller of ``take_bytes`` and the window at
+the next edge. ``take_bytes`` is the read's cap, the smaller of 4,096 and the
+bytes left in the run, so the reduction equals the read's length, and a take
+on an empty window changes nothing. A release is routed when it is taken, to
+the peer's copy if one exists, otherwise to the peer's queue entry, otherwise
+to a free entry, and it is added at the next edge. The queue has four
+entries, at most one for each peer, and drains take the entries in turn.
+``release_ready`` is low in the following cases:
+
+- while the reset walk runs,
+- in the data cycle of a load,
+- during a window command, for two cycles,
+- when the release's peer has no copy and no entry and all four entries are in
+  use.
+
+A WINDOW command sets the peer's copy if it has one, and otherwise writes the
+peer's ``u_window`` word. A queued amount for the peer is discarded. Releases
+of reads still outstanding add to the new value when they come. A take in the
+cycle in which the command sets a copy is overridden by the command, and its
+read adds its length to the new value when it is released.
+
+After a core reset the sequencer writes DEFAULT_WINDOW into all 256 words of
+``u_window``, one a cycle. ``core_open`` is low from the reset and rises at
+the 257th clock edge after the registered reset falls (control path unit test).
+No release, command or acquire is served before then, and the ports stay
+closed (section 9.1).
+
+5.7 Wake and the park test
+--------------------------
+
+Every release and every WINDOW command gives one ``wake_valid`` pulse for its
+peer in the cycle after it is applied. A wake makes every parked section of
+every active slot with that peer ready, at the third clock edge after
+``wake_valid``. Two wakes never come in one cycle, because ``release_ready``
+is low in the cycle before a command is applied.
+
+A park reaches ``message_control`` two cycles after its decision, is
+registered and is processed in the next cycle. Kind done makes the section
+done and kind yield makes it ready. Kind window makes it parked, unless the
+section's copy shows a window above zero in the processing cycle, or a wake
+for its peer came in any of the three cycles before it. The section then goes
+straight back to the ready set, so a release or a command that meets the park
+is never lost. Every park then drops one user of its copy, with
+``drop_valid`` one cycle later.
+
+5.8 Completion
 --------------
 
-Each slot counts its outstanding reads, up by one for each read issued and
-down by one for each release. The slot completes as given in the Interface
-Specification, section 6.
+The outstanding count of a slot rises by one for each issue count and falls
+by one for each release of the slot. Both events are registered first, and
+when they meet they apply at the same edge and leave the count unchanged. A
+slot completes when all its sections are done and its count is zero. It is
+offered on ``completion_valid`` two cycles later at the earliest, the lowest
+such slot first, is held until ``completion_ready``, and the slot becomes
+inactive when it is offered. The completion queue and the register that reads
+it are given in the Interface Specification, section 6.
 
 6 Throughput
 ============
+
+6.1 Rate needed
+---------------
 
 The reply path must carry the line rate in 512-bit beats. The rate needed is
 derived below.
@@ -410,12 +679,13 @@ scatter path capacity                                           1 beat per cycle
 ==============================================================  ===================================
 
 The issue side must keep 0.88 beats a cycle of 64 bytes busy, that is 56 bytes
-a cycle. In the worst case an iterator yields one run every 8 cycles, so with
-blocks of B bytes N iterators issue N x B / 8 bytes a cycle. The requirement
-is met for B of at least 224 bytes with two iterators, and at 256-byte blocks
-two iterators give 64 bytes a cycle. Smaller blocks run in proportion to
-block size and iterator count. At 256-byte blocks the reads use 0.22 of the
-one read a cycle that the request generator can issue.
+a cycle. An iterator must yield a run at least every 8 cycles, even when a
+carry ripples through all four levels, so with blocks of B bytes N iterators
+issue at least N x B / 8 bytes a cycle. The requirement is met for B of at
+least 224 bytes with two iterators, and at 256-byte blocks two iterators give
+at least 64 bytes a cycle. Smaller blocks run in proportion to block size and
+iterator count. At 256-byte blocks the reads use 0.22 of the one read a cycle
+that the request generator can issue.
 
 The sizes of the tables follow from the same rate. The figures below are
 derived at the rates above.
@@ -429,14 +699,58 @@ default window of 64 KiB       one peer alone reaches line rate with a read roun
                                1.3 us
 64-beat reply buffer           about 73 cycles of full credit starvation before ``reply_ready``
                                falls
-host credit pool of P credits  line rate needs P of at least 0.88 x (R + 2), where R is the
-                               number of cycles from the acceptance of a beat to the return of
-                               its credit, and 2 covers the spare credit held until edge 2
+host credit pool               at least 12 + R credits, where R is the number of cycles from
+                               ``hostwr_valid`` to the write's credit pulse, carried one beat
+                               a cycle in the runs of section 6.2, and the pool must not exceed
+                               255 (section 3.3)
 =============================  ================================================================
 
-The payload rate of the sustained workload (256-byte blocks, four-level
-layout, one message) is to be measured by the testbench workload run. Its goal
-is 400 Gb/s.
+6.2 Rates as built
+------------------
+
+The cycles between runs of one iterator are given below, with ``run_ready``
+always high and no store read lost in arbitration (walk unit test). Each store
+read lost in arbitration adds one cycle.
+
+==============================================================  ============================================
+Layout                                                          Cycles per run
+==============================================================  ============================================
+innermost step, vector leaf                                     1
+innermost step, indexed leaf                                    1 within an index word and 4 when the word
+                                                                changes, 1.75 on average
+contiguous leaf, carry into the next level                      2
+carry through all four levels                                   4, and 7 at most while an indexed
+                                                                displacement is not yet fetched
+four indexed levels on both iterators, store contended          4 for each full carry, 6 at most
+grant to the first run                                          17 to 46 measured, about 60 at most by
+                                                                estimate
+==============================================================  ============================================
+
+At 256-byte blocks one iterator therefore yields at least 64 bytes a cycle on
+a four-level layout that carries on every run, within the 8 cycles a run
+allowed above. The request generator issued 2,000 reads of 256 bytes in 2,000
+cycles with tag allocation and ``issue_ready`` always high (control path unit
+test). The start of a section costs 17 to about 60 cycles against a quantum of
+64 runs, so when sections wait and the layout gives a run every cycle, a yield
+costs about as long as the quantum takes.
+
+The reply path rate for 4 KiB reads depends on the host credit pool and its
+return delay as below (reply path unit test).
+
+=======  ======================================  ==============  =====================
+Credits  Cycles from ``hostwr_valid`` to credit  Crossing beats  Beats per 1000 cycles
+=======  ======================================  ==============  =====================
+16       4                                       none            1000
+24, 32   10                                      none            1000
+32       10                                      20%             981
+12       1                                       none            799
+8        1                                       none            500
+=======  ======================================  ==============  =====================
+
+The workload run of the testbench (section 14.1), one message of 1,024 runs of
+256-byte blocks in a four-level layout, gives a payload rate of 475.0 Gb/s
+over 4,415 cycles from the first read to the last host write. The goal is
+400 Gb/s.
 
 7 Memories
 ==========
@@ -445,24 +759,25 @@ The eight SRAMs are ASAP7 kit macros, each behind a wrapper and each
 single-ported. Their pins are on the macro's left edge on M4. The table gives
 their size and use.
 
-================================  ===================  ============  ========  ====================================
+================================  ===================  ============  ========  =========================================
 Instance                          Macro                Words x bits  Area um2  Contents
-================================  ===================  ============  ========  ====================================
+================================  ===================  ============  ========  =========================================
 ``u_desc_store``                  ``fakeram_256x128``  256 x 128     1,404.5   datatype level words and index words
-``u_ckpt_lo``, ``u_ckpt_hi``      ``fakeram_256x64``   256 x 64      702.2     checkpoints, low and high halves
+``u_ckpt_lo``, ``u_ckpt_hi``      ``fakeram_256x64``   256 x 64      702.2     checkpoints and message bases, low and
+                                                                               high halves
 ``u_tag_bank0``, ``u_tag_bank1``  ``fakeram_256x128``  256 x 128     1,404.5   tag entries, one bank each
 ``u_window``                      ``fakeram_256x64``   256 x 64      702.2     windows of the 256 peers
 ``u_rbuf_lo``, ``u_rbuf_hi``      ``fakeram7_64x256``  64 x 256      1,556.1   reply beat data, low and high halves
-================================  ===================  ============  ========  ====================================
+================================  ===================  ============  ========  =========================================
 
 The area column gives one macro. The wrappers have the ports ``clk``, ``ce``,
 ``we``, ``addr``, ``wdata`` and ``rdata``. A write is ``ce`` and ``we`` high at
 an edge. A read is ``ce`` high and ``we`` low at an edge, and ``rdata`` is
-valid only in the following cycle. The macro drives unknown data after a cycle
-with ``ce`` low, so a unit registers ``rdata`` in that cycle if it needs it
-later. The project's simulation models in ``sim/`` store writes exactly and
-behave the same way. The kit's model ORs writes into the stored word, and
-its ``fakeram7_64x256`` model is empty, so neither is used.
+valid only in the following cycle. The macro drives unknown data after any
+edge that is not a read, so a unit registers ``rdata`` in that cycle if it
+needs it later. The project's simulation models in ``sim/`` store writes
+exactly and behave the same way. The kit's model ORs writes into the stored
+word, and its ``fakeram7_64x256`` model is empty, so neither is used.
 
 The macros have typical timing only. Sign-off derates them by 10%, and figures
 that rest on their timing are estimates.
@@ -494,7 +809,8 @@ shift      ``constraints/shift.sdc``            1                 ``scan_clk``
 
 In shift mode a clock mux at the root of each domain selects ``scan_clk``, and
 the regional gates are held open through their test enable, which is driven
-by ``scan_en``.
+by ``scan_en``. Each clock mux is built from kit cells in ``clock_mux``, and
+each regional gate is a kit clock gate cell in ``clock_gate``.
 
 8.2 Clock structure
 -------------------
@@ -507,8 +823,8 @@ west band. ``reg_clk`` and ``scan_clk`` enter beside ``core_clk``, and the
 ``reg_clk`` tree stays in the register region.
 
 The insertion delay is budgeted at SS as shown below. The tree must meet these
-figures at SS, and the values as built are to be measured on the routed layout
-for each region and gate.
+figures at SS. No clock tree has been built yet, so the figures as built are
+not yet measured.
 
 .. list-table::
    :header-rows: 1
@@ -548,12 +864,9 @@ tables      ``tag_table``, ``flow_control``
 scatter     the scatter pipeline and the host write output register
 buffer      ``reply_buffer``
 ungated     gate enable flops, reply input and skid registers, descriptor response register,
-            host credit counter, core side of ``csr_block``, synchronizers, reset flops
+            host credit counter, release reservations, core side of ``csr_block``,
+            synchronizers, reset flops
 ==========  =====================================================================================
-
-The ungated branch is planned at about 8% of the ``core_clk`` flops, against a
-limit of at most 15%. The share as built is to be measured on the synthesized
-and final netlists.
 
 Each unit exports ``busy``. The enable of region R is registered in an
 ungated flop as the OR of the ``busy`` outputs of R's units, ORed with the
@@ -568,6 +881,37 @@ wakes arrive only while the receiving unit is already busy, because
 scatter region also includes ``reply_valid`` and ``reply_ready`` of the port,
 because the ungated input register takes the beat at edge 0 and the gated
 stages start at edge 1.
+
+A ready that a gated unit forms from its own flops can be high while the
+unit's clock is stopped, and the sender would then see a transfer that the
+unit never takes. Every such ready is qualified by a flop that is high only
+when the next edge is clocked. ``tag_table`` qualifies ``issue_ready`` with a
+flop set from its ``busy``. The command dispatcher on the ungated clock sees
+``load_cmd_ready`` and ``post_ready`` qualified by the enable flop of the
+iterator region and ``window_cmd_ready`` by that of the tables region. In the
+other direction, ``completion_valid`` and ``drop_pulse`` are qualified by the
+enable flops of their regions before the ungated ``csr_block`` counts them,
+so a held valid or a pulse held while its gate is closed counts once.
+
+The ungated branch was planned at about 8% of the ``core_clk`` flops,
+against a limit of at most 15%. The integration synthesis of the top level
+(73,097 cells) had 15,988 of its 17,686 ``core_clk`` flops behind the four
+gates, which is 90.4%, as listed below. The share on the final netlist is not
+yet measured.
+
+==========  ======
+Region      Flops
+==========  ======
+iterator    9,214
+scatter     3,371
+buffer      1,856
+tables      1,547
+ungated     1,698
+==========  ======
+
+The ungated flops are 1,101 in ``scatter``, 327 in ``csr_block``, 257 in
+``descriptor_fetch`` and 13 reset and enable flops. ``reg_clk`` clocks a
+further 1,229 flops.
 
 8.4 Gate enable timing
 ----------------------
@@ -589,76 +933,118 @@ left for the wire and buffers from the enable flop to the gate        about 500
 ====================================================================  =========
 
 Hold at the gate is met with margin, because the enable flop launches about
-180 ps after the gate's edge. The gating slack at SS and FF is to be
-measured on the routed layout.
+180 ps after the gate's edge. The gating slack at SS and FF needs the clock
+tree and is not yet measured.
 
 8.5 Clock-domain crossings
 --------------------------
 
-The crossings between ``reg_clk`` and ``core_clk`` are listed below. Synchronizers
-are ``sync_cell`` instances of two flops, and each crossing path is
-bounded to one ``core_clk`` period.
+The crossings between ``reg_clk`` and ``core_clk`` are listed below.
+Synchronizers are ``sync_cell`` instances of two flops for each bit, and every
+path between the clocks is bounded to 1 ns in the functional constraints.
 
-==================================  ============  ========================================================
-Crossing                            Direction     Scheme
-==================================  ============  ========================================================
-command queue, 4 x 224 bits         reg to core   asynchronous FIFO, Gray-coded pointers
-completion queue, 8 x 6 bits        core to reg   asynchronous FIFO, Gray-coded pointers
-DROPPED counter, 16 bits            core to reg   Gray-coded counter
-core in reset                       core to reg   two-flop synchronizer
-DEFAULT_WINDOW, 32 bits             reg to core   static, read by the core only during its window walk
-core reset                          core to reg   reset synchronizer
-register reset                      reg to core   reset synchronizer
-==================================  ============  ========================================================
+===============================================  ===========================================  =============================================  ========================
+Crossing                                         From                                         To                                             Scheme
+===============================================  ===========================================  =============================================  ========================
+``core_rst_n``                                   port                                         ``u_core_reset_sync`` (core),                  reset synchronizer
+                                                                                              ``u_core_reset_to_reg`` (reg)
+``reg_rst_n``                                    port                                         ``u_reg_reset_sync`` (reg),                    reset synchronizer
+                                                                                              ``u_reg_reset_to_core`` (core)
+command write pointer, 3-bit Gray                ``u_command_queue.write_gray_q`` (reg)       ``u_write_pointer_sync`` (core)                two-flop synchronizer
+command read pointer, 3-bit Gray                 ``u_command_queue.read_gray_q`` (core)       ``u_read_pointer_sync`` (reg)                  two-flop synchronizer
+command words, 4 x 224 bits                      ``u_command_queue.entry_q`` (reg)            command output register (core)                 qualified by the write
+                                                                                                                                             pointer
+completion write pointer, 4-bit Gray             ``u_completion_queue.write_gray_q`` (core)   ``u_write_pointer_sync`` (reg)                 two-flop synchronizer
+completion read pointer, 4-bit Gray              ``u_completion_queue.read_gray_q`` (reg)     ``u_read_pointer_sync`` (core)                 two-flop synchronizer
+completion slots, 8 x 6 bits                     ``u_completion_queue.entry_q`` (core)        ``csr_rdata`` (reg)                            qualified by the write
+                                                                                                                                             pointer
+DROPPED count, 16-bit Gray                       ``u_drop_counter.gray_q`` (core)             ``u_count_sync`` (reg)                         two-flop synchronizer
+DEFAULT_WINDOW, 32 bits                          ``u_csr_block.default_window`` (reg)         walk in ``u_flow_control`` (core)              static
+===============================================  ===========================================  =============================================  ========================
+
+All synchronizer stages and both sides of each queue are cleared by the
+crossing resets. The core side is reset by the core reset or the register
+reset as seen in the core, and the register side by the register reset or the
+core reset as seen in the register domain. DEFAULT_WINDOW is read by the core
+only during its window walk, while software must not write it.
 
 9 Resets
 ========
 
-Each domain has an active-low reset, ``core_rst_n`` and ``reg_rst_n``.
-Each is asserted asynchronously into a two-flop ``reset_sync`` in its
-domain and released synchronously, and is also synchronized into the other
-domain. The synchronized reset is registered and fanned out as synchronous data
-to the flops that need one, because no ASAP7 scan flop has an asynchronous
-reset. Datapath registers have no reset. While the core reset is asserted,
-the regional gates are forced open so that the gated flops see it.
+Each domain has an active-low reset, ``core_rst_n`` and ``reg_rst_n``. Each is
+asserted asynchronously into a two-flop ``reset_sync`` in its domain and into
+a second one in the other domain, and released synchronously through them.
+The synchronized reset is registered and fanned out as synchronous data to the
+flops that need one, because no ASAP7 scan flop has an asynchronous reset.
+Only the eight flops of the four reset synchronizers are asynchronous.
+Datapath registers have no reset.
 
-The core side of each crossing is reset by the core reset and by the register
-reset as seen in the core, and the register side by both in the same way. No
-port accepts a transfer while the logic behind it is in reset. What each port
-does during each reset is given in the Interface Specification, section 7.
+Every flop that needs a reset is cleared at the second edge of its clock after
+assertion. The first edge loads the registered reset fan-out and the regional
+gate enables, and the gates stay open for the whole core reset, so the gated
+flops see the reset at the second edge. The SRAM contents are never cleared.
+What each port does during each reset is given in the Interface
+Specification, section 7.
 
 9.1 Core reset alone
 --------------------
 
-A core reset clears the state below and keeps the register domain running.
+A core reset with ``reg_rst_n`` high clears the state below and keeps the
+register domain running.
 
-- All slots, sections and iterators are idle and all tags are free. Window
-  copies and queued releases are discarded.
-- The reply buffer, the pipeline, the release queue and the landing FIFO are
-  empty, and the host credit count is zero.
-- Both sides of the command and completion queues are emptied, so queued
-  commands and completions are lost, and the DROPPED counter is cleared.
-- ``u_window`` is walked back to DEFAULT_WINDOW. ``reply_ready``,
-  ``readreq_valid`` and ``descreq_valid`` stay low until the walk has ended,
-  and no command is taken from the queue before then.
+- Message slots and sections, iterators, the request generator, the window
+  copies and the merging queue are cleared, and every tag is free.
+- The tag write queues, the read request queue, the scatter pipeline, the
+  release queue, the credit count and the reply buffer state are cleared.
+- The descriptor fetch, its landing FIFO and the command dispatch are cleared.
+- Both sides of both queues are cleared, so queued commands and queued
+  completions are discarded, and DROPPED returns to 0.
+- CMD0 to CMD6, DEFAULT_WINDOW, STATUS bit 1 and STATUS bit 4 keep their
+  values.
 
-The descriptor store, the checkpoint macros and the tag banks are not cleared.
-Words of the descriptor store keep their values, except those of a LOAD in
-progress, which may be partly written. The walk takes 256 writes, about 260
-``core_clk`` cycles from the end of the reset. The exact count is to be
-measured in the reset run of the testbench.
+The descriptor store, the checkpoint macros and the tag banks are not
+cleared. Words of the descriptor store keep their values, except those of a
+LOAD in progress, which may be partly written.
+
+After the release the window walk writes DEFAULT_WINDOW to all 256 peers.
+``core_open`` rises at the 257th ``core_clk`` edge after the registered reset
+falls (section 5.6), which by the table of section 9.4 is the 260th edge
+after ``core_rst_n`` rises, or the 261st inside the synchronizer's recovery
+window. ``reply_ready``, ``readreq_valid`` and ``descreq_valid`` stay low and
+no command is dispatched until the walk has ended. Commands pushed after
+STATUS bit 0 falls wait in the queue.
 
 9.2 Register reset alone
 ------------------------
 
-A register reset returns the registers to their reset values and empties both
-sides of the command and completion queues, so commands not yet taken by the
-core and completions not yet read are lost. The core keeps running its active
-messages. Completions produced while the register reset is seen in the core
-wait in ``message_control`` and are queued once it ends. DEFAULT_WINDOW
-returns to its reset value, which takes effect at the next core reset.
+A register reset with ``core_rst_n`` high has the effects below.
 
-9.3 Minimum lengths
+- The register domain takes no access and ``csr_ack`` stays low.
+- CMD0 to CMD6 return to 0, DEFAULT_WINDOW to 0x00010000, and STATUS bits 1
+  and 4 to 0. The new DEFAULT_WINDOW takes effect at the next core reset.
+- Both sides of both queues are cleared, so queued commands are discarded,
+  including one that the core side holds and no unit has taken, and queued
+  completions are discarded. DROPPED returns to 0.
+- ``completion_ready`` is low while the register reset is seen in the core, so
+  completions produced then wait in ``message_control`` and are queued after
+  the reset.
+- The core is not reset, and messages, reads, replies and host writes go on.
+
+``reg_rst_n`` must not be asserted alone during a core reset or its window
+walk, because the walk reads DEFAULT_WINDOW across a static crossing.
+
+9.3 Register port after a reset
+-------------------------------
+
+An access taken at the first ``reg_clk`` edge after ``reg_rst_n`` falls
+completes normally and is then cleared by the reset at the second edge. After
+``reg_rst_n`` rises, the first access is taken at the fourth ``reg_clk`` edge,
+or the fifth if the rise falls in the synchronizer's recovery window. After
+``core_rst_n`` rises, STATUS bit 0 reads 0 from the fourth ``reg_clk`` edge
+(the fifth), and core logic runs normally from the fourth ``core_clk`` edge
+(the fifth).
+
+9.4 Minimum lengths
 -------------------
 
 Each reset must be long enough for the synchronizers of both domains, the
@@ -673,34 +1059,57 @@ Reset            ``core_clk`` cycles      ``reg_clk`` cycles       At the nomina
 ``reg_rst_n``    at least 4               at least 4               32 ns
 ===============  =======================  =======================  ===========================
 
-The derivation as built is given below. Its figures are to be set from the
-integrated top-level RTL.
+The steps of a reset are counted below in edges of each clock, with the
+figure inside the synchronizer's recovery window in parentheses.
 
-============================================================  ======================  ======================
-Step                                                          ``core_clk`` edges      ``reg_clk`` edges
-============================================================  ======================  ======================
-synchronizer of the asserted domain                           to be set               to be set
-synchronizer into the other domain                            to be set               to be set
-registered fan-out of ``rst``                                 to be set               to be set
-gates forced open and gated flops reset                       to be set               not applicable
-crossing pointers and synchronizer stages cleared             to be set               to be set
-total, against the minimum of 4                               to be set               to be set
-============================================================  ======================  ======================
+==========================================================  ==================  ==================
+Step                                                        ``core_clk`` edge   ``reg_clk`` edge
+==========================================================  ==================  ==================
+synchronizer outputs asserted in both domains               0                   0
+registered fan-out and gate enables set                     1                   1
+logic and the domain's side of every crossing cleared       2                   2
+synchronizer output released after the reset input rises    2 (3)               2 (3)
+registered fan-out released                                 3 (4)               3 (4)
+first normal edge                                           4 (5)               4 (5)
+==========================================================  ==================  ==================
+
+A side of a crossing must not leave reset before the other side has been
+cleared, or it reads stale pointers (Design Review, finding R3). The faster
+side leaves reset no earlier than 3 of its edges after the release, and the
+slower side is cleared by its second edge after assertion, so the reset must
+be low for at least 2 T_slow - 3 T_fast. That is 13 ns at the nominal clocks,
+and 2 ``reg_clk`` periods in the limit. Four cycles of each clock give twice
+the two edges needed and cover the synchronizers' recovery window.
 
 10 Scan
 =======
 
 All flops but those of the synchronizers are replaced by scan flops after the
-floorplan. They are stitched by location after the first global placement
-into 16 chains of nearly equal length on ``scan_in`` and ``scan_out``. A chain
-holds flops of one clock domain only, and no chain ends on the first stage of a
-synchronizer. The synchronizer flops are identified by their instances inside
-``sync_cell`` and ``reset_sync``. The RTL ties ``scan_out`` to zero, and the
-flow connects the chains.
+floorplan. The synchronizer flops are identified by their instances inside
+``sync_cell`` and ``reset_sync``. The flops are stitched by location after
+the first global placement into 16 chains on ``scan_in`` and ``scan_out``. A
+chain holds flops of one clock domain only. The RTL ties ``scan_out`` to zero,
+and the flow connects the chains. The chains as built are given below
+(placement flow).
 
-ASAP7 scan flops have only an inverted output, so the chains invert, and the
-scan shift simulation allows for it. Shift runs at 100 MHz with 4.0 ns port
-budgets. The chain length is to be measured after stitching.
+==========  ======  ========================
+Domain      Chains  Flops in each chain
+==========  ======  ========================
+core_clk    15      1,187 or 1,188
+reg_clk     1       1,179
+==========  ======  ========================
+
+In all 18,996 flops were replaced, and the 60 flops of the nine synchronizer
+instances stay plain. ``scan_en`` drives a buffer tree of three levels, a
+root buffer, one buffer for each chain and a buffer for each group of 24
+flops, and the test enables of the four regional gates hang on the root net.
+Each ``scan_out`` is driven by a buffer from its chain's last flop. The scan
+flops keep the RTL flop names, and the order of each chain is read from the
+placed layout.
+
+ASAP7 scan flops have only an inverted output, so every stage of a chain
+inverts, and the scan shift simulation allows for it. Shift runs at 100 MHz
+with 4.0 ns port budgets. The scan shift simulation has not yet been run.
 
 11 Floorplan
 ============
@@ -709,138 +1118,188 @@ budgets. The chain length is to be measured after stitching.
 ------------
 
 The outline is a 1.2:1 rectangle with its long side west, taller than it is
-wide. The core is sized from the first estimate as shown below.
+wide. The core is sized from the first synthesis as shown below.
 
-===============================================  ==========================================
-Item                                             Figure
-===============================================  ==========================================
-standard cells, estimate                         7,000 um2
-macros, 3 x 1,404.5 + 3 x 702.2 + 2 x 1,556.1    9,432 um2
-core at 53% starting utilization                 16,432 / 0.53 = 31,000 um2
-width x height at 1.2:1                          about 161 x 193 um
-===============================================  ==========================================
+===================================================  ==========================================
+Item                                                 Figure
+===================================================  ==========================================
+standard cells, first synthesis                      9,918 um2
+macros, 3 x 1,404.5 + 3 x 702.2 + 2 x 1,556.1        9,432 um2
+core at 53% starting utilization                     19,350 / 0.53 = 36,510 um2
+core, width x height                                 174.10 x 209.79 um
+die, width x height                                  178.42 x 214.11 um
+===================================================  ==========================================
 
-The die is fixed at RTL freeze from the synthesized area. The standard-cell
-area at the first synthesis is to be measured and replaces the estimate.
+The core is inset by 2.16 um on each side of the die. The starting
+utilization is 53.0% with the macros counted by their outlines. After the
+scan swap and repair the placed utilization is 58.7% (placement flow).
 
 11.2 Regions
 ------------
 
-The regions follow the data flow from west to east, as listed below.
+The regions follow the data flow from west to east, as listed below. The
+positions are distances from the core's west edge. The placer is given no
+region constraints, so the contents are the arrangement that the pins and
+macros are placed for.
 
 ==================  ================  ===================================================================
-Band                Width             Contents
+Band                From, to (um)     Contents
 ==================  ================  ===================================================================
-west band           about 50 um       port registers, reply input and buffer control (north), request
+west band           0 to 45.0         port registers, reply input and buffer control (north), request
                                       issue, rotator and host write output (middle), descriptor fetch
                                       (south)
-macro column A      33.3 um           ``u_rbuf_lo`` and ``u_rbuf_hi`` beside the reply inputs and
+macro column A      45.0 to 78.2      ``u_rbuf_lo`` and ``u_rbuf_hi`` beside the reply inputs and
                                       rotator, ``u_desc_store`` beside the descriptor fetch
-table channel       set by the flow   tag lookup, tag allocation, flow control
-macro column B      16.7 um           ``u_tag_bank0`` and ``u_tag_bank1``, pins facing west into the
+table channel       78.2 to 102.2     tag lookup, tag allocation, flow control
+macro column B      102.2 to 118.9    ``u_tag_bank0`` and ``u_tag_bank1``, pins facing west into the
                                       table channel
-east region         the rest          iterators and message control, ``u_ckpt_lo``, ``u_ckpt_hi`` and
-                                      ``u_window`` with pins facing the logic, register block and
-                                      crossings at the east edge
+east region         118.9 to 174.1    iterators and message control, ``u_ckpt_lo``, ``u_ckpt_hi`` and
+                                      ``u_window`` at the east edge, register block and crossings
 ==================  ================  ===================================================================
 
 Reply, table and buffer traffic leaves the west pins, crosses to the macros
 and returns to the same edge, so the macros that it uses sit in the first two
-columns.
+columns. The loop from the tag lookup in ``scatter`` to the banks in column B
+and back crosses column A twice. It had at most about 30 ps of margin before
+wire in the reply path synthesis, and if the routed layout misses it, the spare credit
+can be returned at edge 3 instead of edge 2.
 
 11.3 Macros
 -----------
 
-Macros are placed on the placement grid in orientation R0 or MY only, so that
-their M4 pins keep their direction. The columns take the heights below.
+Every macro is placed on the placement grid in orientation R0, so that its
+M4 pins keep their direction and face west. The positions of their lower left
+corners, measured from the core's lower left corner, are listed below.
 
-===============  ============================================  ===================
-Column           Macros, north to south                        Height of macros
-===============  ============================================  ===================
-A                ``u_rbuf_lo``, ``u_rbuf_hi``,                 46.8 + 46.8 + 84.0
-                 ``u_desc_store``                              = 177.6 um
-B                ``u_tag_bank0``, ``u_tag_bank1``              84.0 + 84.0 = 168.0 um
-east             ``u_ckpt_lo``, ``u_ckpt_hi``, ``u_window``    3 x 42.0 = 126.0 um
-===============  ============================================  ===================
+==================  ======  ========  =========  ============================
+Macro               Column  x (um)    y (um)     Neighbour gap north (um)
+==================  ======  ========  =========  ============================
+``u_rbuf_lo``       A       44.98     162.81     0.18 to the core edge
+``u_rbuf_hi``       A       44.98     112.05     3.96
+``u_desc_store``    A       44.98     0.00       28.05
+``u_tag_bank0``     B       102.22    125.55     0.24 to the core edge
+``u_tag_bank1``     B       102.22    0.00       41.55
+``u_ckpt_lo``       east    157.36    167.67     0.12 to the core edge
+``u_ckpt_hi``       east    157.36    121.77     3.90
+``u_window``        east    157.36    0.00       79.77
+==================  ======  ========  =========  ============================
 
-Column A leaves 193 - 177.6 = 15.4 um of the core's height. Halos of 2 um on
-the north and south faces of its three macros take 12 um of that, whereas the
-kit's default halo of 10 um would need 60 um. Placement is blocked in the gaps
-and in narrow channels between macros.
+Column A holds 46.8 + 46.8 + 84.0 = 177.6 um of macros in the 209.79 um core,
+which leaves 32.2 um. The rows are cut 2 um around every macro, whereas the
+kit's default halo of 10 um would take 60 um in column A. Every gap under
+10 um between two macros, or between a macro and the core edge, is covered by
+a hard placement blockage, and the tap and end cap cells under the blockages
+are removed.
 
 11.4 Pins
 ---------
 
 All four wide interfaces sit on the west edge, from north to south in the
-transport engine's order. Each bus runs from its low bit in the north to its
-high bit in the south, alternating between M4 and M6. The pin counts below are
-taken from the port list.
+transport engine's order: reply, read request, host write, then descriptor.
+Each bus runs from its low bit in the north to its high bit in the south,
+alternating between M4 and M6. The pin counts below are taken from the port
+list.
 
-==============================================  ======  =======  ===============
-Interface                                       Pins    Segment  Pins per micron
-==============================================  ======  =======  ===============
-reply (``reply_*``)                             543     55 um    9.9
-read request (``readreq_*``)                    130     14 um    9.3
-host write (``hostwr_*``)                       642     67 um    9.6
-descriptor (``descreq_*`` and ``descrsp_*``)    323     34 um    9.5
-total                                           1,638   170 um   9.6
-==============================================  ======  =======  ===============
+==============================================  ======
+Interface                                       Pins
+==============================================  ======
+reply (``reply_*``)                             543
+read request (``readreq_*``)                    130
+host write (``hostwr_*``)                       642
+descriptor (``descreq_*`` and ``descrsp_*``)    323
+total                                           1,638
+==============================================  ======
 
-The segments take 170 um of the 193 um edge, and 23 um is left for the gaps
-between and around them. At 9.6 pins a micron, each of M4 and M6 carries a pin every
-0.21 um, about one in four M4 tracks (0.048 um pitch) and one in three M6
-tracks (0.064 um pitch). The register port (83 pins), the three clocks, the
-two resets and the scan ports (34 pins) sit on the east edge, 122 pins in all.
-The order of the pins within each interface is written by the project's pin
-script.
+As placed, the west pins span 169.7 um of the 209.79 um edge at 9.6 pins a
+micron. Each of M4 and M6 carries a pin about every 0.21 um, about one in four
+M4 tracks (0.048 um pitch) and one in three M6 tracks (0.064 um pitch). The
+pins are snapped to their layer tracks, so single spacings vary between about
+0.06 and 0.13 um around the mean. Routability at the west edge has not yet
+been tested.
+
+The register port (83 pins), the three clocks, the two resets and the scan
+ports (34 pins), 122 pins in all, sit on the east edge at a 0.2 um pitch.
+``core_clk`` is at the middle of the edge, the register port and ``reg_clk``
+are north of it, and ``scan_clk``, the resets and the scan ports are south of
+it. The order of the pins within each interface is written by the project's
+pin script.
 
 12 Power grid and IR drop
 =========================
 
-The grid has rails on M1 and M2, straps on M5 and M6 joined to grids over the
-SRAMs' M4 supply pins, and straps on M8 and M9, with the block's supply pins
-on M9. Signals route on M1 to M7, and M8 and M9 carry only power.
+The grid as built is listed below.
+
+================================  =========================================================
+Layer                             Use
+================================  =========================================================
+M1, M2                            rails along the rows
+M5, M6                            straps at a 5.4 um pitch
+M5 over the macros                straps over the macros' M4 supply rails
+M7                                straps 0.544 um wide at a 21.6 um pitch, so that M6 can
+                                  reach M8
+M8, M9                            straps 1.6 um wide at a 21.6 um pitch, with the block's
+                                  supply pins on M9
+================================  =========================================================
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid check of
+the placement flow passes on VDD and VSS, and no supply pin is unconnected. The
+via cut pitches of the upper stacks and the strap pitches are not yet checked
+against DRC or IR drop.
 
 Static IR drop must stay within 3% on each rail, which is 18.9 mV at the SS
 supply of 0.63 V. The block is flat, so the whole figure applies to it. The drop
 is planned as below, and only the total is a limit.
 
-=========================================  ============
+=========================================  =============
 Part of the grid                           Share of drop
-=========================================  ============
+=========================================  =============
 M8 and M9 straps from the supply pins      1.0%
-M5 and M6 straps and their via stacks      1.0%
+M5 to M7 straps and their via stacks       1.0%
 M1 and M2 rails and the macro grids        1.0%
-=========================================  ============
+=========================================  =============
 
 Each SRAM is taken at 3 mW, so the eight macros draw 24 mW, or 38 mA. The
-logic power on the workload activity is to be measured on the first routed
-layout, and the strap pitch is set from its IR analysis.
+logic power on the workload activity needs the routed layout and is not yet
+measured, and the strap pitch is to be confirmed from its IR analysis.
 
 13 Budgets
 ==========
 
 The budgets are recomputed at each synthesis and placement. The table gives
-each limit, its plan and the figure as built.
+each limit, its plan and the figure as built, with the run that gave it.
 
-===============================  ============================  =========================  =======================================
+===============================  ============================  =========================  ==================================================
 Budget                           Limit                         Plan                       As built
-===============================  ============================  =========================  =======================================
-placed cells                     100,000 (sign-off ceiling)    about 50,000               to be measured at the first synthesis
+===============================  ============================  =========================  ==================================================
+synthesized cells                                              72,000 (corrected)         71,874 (first synthesis)
+placed cells                     100,000 (sign-off ceiling)                               78,848 standard cells besides 5,461 taps
+                                                                                          (detailed placement)
 macro area                                                     9,432 um2                  9,432 um2 (from the macro LEF)
-starting utilization             53%                           core about 161 x 193 um    to be set at RTL freeze
-west-edge pins                                                 1,638 in 170 um            to be measured on the placed design
-SLVT cells                       at most 28%                                              to be measured at each synthesis
-gated ``core_clk`` flops         at least 85%                  about 92%                  to be measured on the final netlist
-insertion delay                  350 ps                        315 ps                     to be measured on the routed layout
-skew                             80 ps                                                    to be measured on the routed layout
-gate enable path                                               about 500 ps left          to be measured on the routed layout
-reply latency                    7 cycles                      5 cycles                   to be measured by the testbench
-reply throughput                 0.88 beats per cycle          1 beat per cycle
-issue rate at 256-byte blocks    56 bytes per cycle            64 bytes per cycle         to be measured by the workload run
-payload rate                     400 Gb/s                                                 to be measured by the workload run
-static IR drop                   3% per rail                                              to be measured on the routed layout
-===============================  ============================  =========================  =======================================
+starting utilization             53%                           core 174.10 x 209.79 um    53.0% (floorplan)
+placed utilization                                                                        58.7% (detailed placement)
+west-edge pins                                                 1,638 in 170 um            1,638 in 169.7 um (floorplan)
+SLVT cells                       at most 28%                                              8.3% (first synthesis)
+gated ``core_clk`` flops         at least 85%                  about 92%                  90.4% (integration synthesis), final netlist not
+                                                                                          yet measured
+setup slack at SS                0 ps                                                     -23.4 ps, ideal clocks, estimated wires (detailed
+                                                                                          placement)
+insertion delay                  350 ps                        315 ps                     not yet measured, no clock tree
+skew                             80 ps                                                    not yet measured, no clock tree
+gate enable path                                               about 500 ps left          not yet measured, no clock tree
+reply latency                    7 cycles                      5 cycles                   5, 7 through the buffer (reply path unit test)
+reply throughput                 0.88 beats per cycle          1 beat per cycle           1,000 beats in 1,000 cycles at 16 credits (reply
+                                                                                          path unit test)
+issue rate at 256-byte blocks    56 bytes per cycle            64 bytes per cycle         256 bytes per cycle from the request generator,
+                                                                                          64 bytes per cycle per iterator on four levels
+                                                                                          (unit tests)
+payload rate                     400 Gb/s                                                 475.0 Gb/s (testbench workload run)
+static IR drop                   3% per rail                                              not yet measured, no routed layout
+===============================  ============================  =========================  ==================================================
+
+The setup slack after detailed placement is worst on the path from
+``request_valid`` of the second iterator to ``fifo_count`` of
+``descriptor_fetch``, which crosses from the east region to the descriptor
+fetch in the west band. Timing is not yet closed.
 
 14 Verification
 ===============
@@ -851,75 +1310,312 @@ static IR drop                   3% per rail                                    
 The reference model (``model/rndv_model.py``) gives, for a set of descriptors,
 posts, windows and remote memory, the expected runs of each section in packed
 order, the reads under the window limit and the host memory image. A
-generator writes test inputs and expected results into ``tests/cases/``.
+generator (``model/make_cases.py``) writes test inputs and expected results
+into ``tests/cases/``, with equal runs at a constant stride stored as groups
+so that layouts with counts of 4,095 stay small.
 
 The testbench (``tb/rndv_engine_tb.sv``) is self-checking and is written from
-this specification, independently of the RTL. It models the
-transport (out-of-order and interleaved replies, split at host lines by the
-destination alignment of each read), remote memory, the host (writes with byte
-enables and credits, which it can starve), the descriptor source and the
-register port. A scoreboard compares the host memory image and the
-completions with the expected files, and assertions check the handshake and
-credit rules of the Interface Specification.
+this specification, independently of the RTL. Its models are listed below.
 
-The runs are listed below. Their names are provisional until the testbench is
-complete.
+=============================  ===================================================================================
+Model                          Behaviour
+=============================  ===================================================================================
+transport                      takes reads with ``readreq_ready`` at random, returns beats after a latency per
+                               read or per peer, interleaves tags, shuffles the beats of a tag and sends the last
+                               beat last, cuts beats at the host lines given by the alignment field, at 64-byte
+                               chunks from offset 0, at random sizes or at lines with random sub-cuts, holds and
+                               bursts the replies of a peer, sends stray beats, and drops all at a core reset
+host                           a resizable credit pool with a return latency, starvation and a minimum gap
+                               between returns, cancels all at a core reset and grants again when
+                               ``reply_ready`` first rises
+descriptor source              answers in order after a delay, back to back where possible, with
+                               ``descreq_ready`` at random, and drops pending responses at a core reset
+register driver                accesses through the register port, with ``reg_clk`` at 8.014 ns in the reset and
+                               register runs so that the phases drift
+=============================  ===================================================================================
 
-=====================  ==========================================================================================
-Run                    Checks
-=====================  ==========================================================================================
-``test=workload``      one message of 256-byte blocks in a four-level layout, payload rate and cycles
-``test=reorder``       interleaved out-of-order replies over several messages
-``test=crossing``      line-crossing beats back to back at one and two credits
-``test=credits``       credits starved and returned one at a time during interleaved replies, credit pulses
-                       and beats in the first cycle after an idle period
-``test=windows``       windows of 0, 1 byte, 2 KiB and 4 KiB - 1, a park in mid-run, a wake by a WINDOW
-                       command, a release while a section parks
-``test=release``       back-to-back releases to a parked peer, a resume in the same cycle, a load during a drain
-``test=descload``      descriptor loads with back-to-back responses while iterators walk
-``test=layouts``       indexed and vector types at four levels with the largest counts
-``test=stray``         beats for free tags and the DROPPED register
-``test=registers``     register map, command queue full, POST to an active slot, completion queue
-``test=reset_core``    core reset in mid-traffic, at its minimum length, from a random start state, and an
-                       access in the first cycle after it
-``test=reset_reg``     register reset alone and both resets together, in each cycle of a crossing transfer
-=====================  ==========================================================================================
+The checks below are made in every run.
+
+- Each read belongs to a live message and has its peer, lies inside one run
+  without repeating a byte, has a length of 1 to 4,096 with bits 127:100 zero,
+  and carries the alignment of its first host byte. With a window of 1 MiB or
+  more its length is the smaller of 4,096 and the rest of the run. The bytes
+  outstanding to a peer stay within its window, and a tag is not sent again
+  before every byte of its previous read has been written.
+- Each enabled host byte belongs to an open read, carries the right remote
+  byte and is written once. Host writes never outnumber the credits granted,
+  and their number equals the beats plus the beats that cross a line.
+- Each completion comes after every byte of its message has been written and
+  every section covered. A completion for an empty slot, a second completion
+  and a completion for a lost post are errors, and every posted message
+  completes unless a core reset aborts it.
+- Valid is held with stable data on ``readreq_*`` and ``descreq_*``, host and
+  descriptor addresses are aligned, and ``hostwr_be`` is never 0.
+- From the eighth cycle of a core reset ``reply_ready``, ``readreq_valid``,
+  ``descreq_valid`` and ``hostwr_valid`` are low. After the reset the first
+  three stay low for 256 cycles, and ``reply_ready`` rises within 1,000.
+- No handshake output is unknown out of reset in four-state runs.
+- ``csr_ack`` is a one-cycle pulse exactly one cycle after a taken access, and
+  never during a register reset.
+
+The runs are listed below. Every run starts with both resets at their minimum
+length.
+
+===============================  ==========================================================================================
+Run                              Checks
+===============================  ==========================================================================================
+``test=workload``                one message of 1,024 runs of 256-byte blocks in a four-level layout, 256 KiB, both
+                                 sections read side by side, prints the payload rate and cycle count and fails below
+                                 400 Gb/s
+``test=reorder``                 16 mixed messages at once with quantum yields, shuffled beats with sub-line cuts, then
+                                 10 messages at 30% ``readreq_ready``, then 4 messages each after 300 idle cycles with
+                                 a pool of 2 and credits returned 100 to 300 cycles late
+``test=crossing``                beats cut at 64 bytes from offset 0 back to back, at pools of 2 and 3, then random
+                                 sizes at a pool of 2, with at least 20 crossing beats back to back and 20 at one
+                                 credit or less
+``test=starve``                  18 messages of small interleaved reads, credits starved for 300 cycles and returned
+                                 one at a time 15 to 40 cycles apart, pools of 4 and 2, the reply buffer filled
+``test=window``                  windows of 0, 1, 2,048, 4,095 and 4,096 bytes with replies held, exact bytes before and
+                                 after a park, wakes by WINDOW commands, a peer at 256 bytes woken by commands 0 to 12
+                                 cycles after each read, window probes afterwards
+``test=release``                 8 peers with reply latencies of 0 to 14 cycles, last beats of parked peers sent in
+                                 consecutive cycles at least 20 times, all windows probed afterwards
+``test=descriptors``             a 64-entry LOAD with back-to-back responses during a long indexed walk, a LOAD that
+                                 wraps past store word 255 at 50% ``descreq_ready``, a full 128-entry LOAD
+``test=types``                   all kinds at one to four levels, negative strides and displacements, kind 3, 1-byte and
+                                 4,096-byte blocks, counts of 0, 1 and 4,095, an indexed level of 960, bases near 2^64,
+                                 at least one run per 8 cycles per iterator
+``test=stray``                   a core reset with at least 20 reads outstanding, stray beats for every such tag and 12
+                                 more, DROPPED grows by exactly that and no host write, all 256 windows equal the new
+                                 default, then exactly 512 tags in use with all replies held
+``test=registers``               reset values, address decoding, staging words, DEFAULT_WINDOW, 10 completions against
+                                 the 8-entry queue, a full command queue, STATUS bits 2 and 4, a POST to an active
+                                 slot, accesses during a core reset, a register reset and a new POST
+``test=resets``                  each reset alone and both together in mid-traffic at minimum length, a core reset while
+                                 a LOAD waits, 120 resets swept 0 to 39 cycles after a CMD_PUSH, 40 swept after a
+                                 message's last host write, and accesses, a stray beat and a credit in the first cycle
+                                 after each reset
+``test=resets +sweep=8``         the resets run from a random start state with a shorter sweep
+===============================  ==========================================================================================
 
 The workload run prints the payload rate and the cycle count for the
-sign-off figures.
+sign-off figures. All twelve runs pass in the simulator with two-state and
+four-state models, and the resets run also passes from a random start state. The sign-off bench check passes with the twelve runs, 17 of 17 items,
+and gives 475 Gb/s and 4,415 cycles. The sign-off coverage run gave 99.6% of
+lines and 99.1% of branches against a bar of 90%, and the mutant run killed
+27 of 30 mutants, 17 of 20 in control logic, against bars of 26 and 14.
+
+The bench does not cover the following:
+
+- DROPPED wrapping at 16 bits,
+- scan mode, because ``scan_mode`` and ``scan_en`` are tied to 0 and
+  ``scan_clk`` does not toggle,
+- a write of DEFAULT_WINDOW during a core reset, which is forbidden,
+- level or index words that wrap past store word 255,
+- a stray beat while reads are outstanding, because it cannot be told apart
+  from a real beat,
+- WINDOW commands with reads outstanding beyond an upper bound of the new
+  value plus the reads outstanding and recently finished,
+- the rate at block sizes other than 256 bytes, beyond one run per 8 cycles.
+
+The bench constant for the number of sections is 2. If ``NUM_ITERATORS``
+changes, the constant in ``tb/rndv_tb_pkg.sv`` and the cases from
+``model/make_cases.py --iterators N`` change with it.
 
 14.2 Protocol models
 --------------------
 
-The reply, read and window protocol is model-checked in Murphi before the RTL
-of its units is written. The two models are listed below. Their state counts
-and run times are to be recorded at the first model run, and each
-counterexample becomes a testbench run.
+The reply, read and window protocol is model-checked in Murphi. ``make
+model`` runs the two models outside CI and fails on an error, a time-out or a
+missing verdict. The models and their runs are listed below.
 
-================================  ====================================================================================
-Model                             Scope
-================================  ====================================================================================
-``protocol/reply_protocol.m``     messages between the engine, the transport and the host: tags, out-of-order replies,
-                                  host credits, the reply buffer, line-crossing beats, releases and stray beats,
-                                  checked for ownership, data, order and deadlock
-``protocol/window_pipeline.m``    the window pipeline cycle by cycle: ``u_window``, the copies, the merging queue,
-                                  loads, write-backs, takes, park and wake, and WINDOW commands, checked for
-                                  conservation of window, wake of parked sections and deadlock
-================================  ====================================================================================
+==================================  ========  ============  ========  ==========  ======================================
+Model                               States    Rules fired   Time      State size  Result
+==================================  ========  ============  ========  ==========  ======================================
+``protocol/reply_protocol.m``       90,252    194,032       1 s       138 bits    no error, 4 invariants, liveness, no
+                                                                                  stuck state
+``protocol/window_pipeline.m``      324,783   8,128,344     70 s      107 bits    no error, 6 invariants, liveness
+==================================  ========  ============  ========  ==========  ======================================
 
-``make model`` runs them outside CI.
+The reply model holds 2 tags and 2 peers as symmetric sets, reads of 1 or 2
+beats, windows of 2 beats a peer, a reply buffer of depth 2, a write path of 2
+beats under 2 credits, a release queue of depth 1, and a transport that
+answers each read with beats in any order, may cross any line and may send
+one stray beat for a free tag. Every beat carries the generation of its read,
+so a write to another read shows. It checks that credits and windows are
+conserved, that the transport answers only live reads and that every beat in
+flight belongs to the live read of its tag. It treats as errors a read sent
+for a tag still answered, a live beat with a free tag, a stray beat with an
+allocated tag, a write without a credit, a release of a free tag or before
+every beat is written, a beat written twice, to another read or after its
+release, and an overflow of the release queue. Its liveness property is that
+from every state a state with every read complete and everything empty can be
+reached. Larger runs with 3 tags, a buffer of 3, 3 beats a read, 1 peer or a
+buffer of 1 also found no error, the largest at 2,190,948 states in 32 s.
+
+The window model takes one rule firing as one clock edge, with every flop
+formed from the previous cycle. It holds ``u_window`` with one access a cycle,
+2 flop copies, a one-entry merging queue, a drain of read, add and write, a
+registered wake, the sections of message control with one acquire at a time,
+a park path of one cycle and 2 iterators. Every take and release is one unit,
+the default window is 1, and software keeps window plus outstanding at 2 or
+less. It starts either with 2 sections of 2 reads on peers 0 and 1 and up to
+2 commands, or with 3 sections of 1 read on any of 3 peers and 1 command. It
+checks that a peer has at most one copy, that a copy's users match the
+sections that hold it, that no queue entry or drain stands beside a copy in
+use, that no load runs under a drain of its peer, that each peer's window
+plus outstanding is conserved, and that a parked section whose peer has a
+window above zero has a wake in flight. Its liveness property is that from
+every state every section can be done, or parked on a peer whose window and
+outstanding are both zero, with no read outstanding.
+
+The models leave out the following:
+
+- cycle timing of the reply path, that is the pipeline edges, the skid
+  register, held stages, drain scheduling and ``reply_ready``,
+- byte lanes, offsets and data, the tag banks, their write queues and the read
+  request queue,
+- the 4 KiB cut, byte amounts, 256 peers and the full queue depths,
+- quantum yields, checkpoints, flushes, slots, completion, core reset and the
+  window walk,
+- park paths longer than one cycle, more than one acquire in flight and
+  overlapping drains.
+
+The window model's timing, a park path of one cycle, a load of two cycles and
+a drain of three, is shorter than that of the design (section 5.6). The
+design runs one sequencer operation at a time, so it keeps the rules below
+with fewer interleavings than the model allows, and the model checks the
+rules rather than the RTL.
+
+The reply rules RR1 to RR4 and the window rules W1 to W8 were adopted from the
+models. How the design keeps each is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 72 20
+
+   * - Rule
+     - Statement
+     - Kept in section
+   * - RR1
+     - a beat goes straight to the write path only when the buffer is empty
+       and two credits are free, a buffered beat leaves only when two credits
+       are free, two credits are reserved for every beat entering the write
+       path, the spare returns at lookup for a one-line beat, and a dropped
+       beat returns both
+     - 3.1, 3.3, 3.5
+   * - RR2
+     - the free test is made at the beat's lookup, for a buffered beat when
+       it leaves the buffer, and a beat with an allocated tag is written as
+       that read's data
+     - 3.7
+   * - RR3
+     - a beat enters the write path only while the release queue can take the
+       release of every last beat in the path and of this beat
+     - 3.7
+   * - RR4
+     - a tag is released after the final host write of its last beat, and the
+       release frees the tag, returns the length and lowers the count in one
+       transfer
+     - 3.7
+   * - W1
+     - ``u_window`` makes one access a cycle
+     - 5.6, one operation at a time
+   * - W2
+     - one drain runs at a time, its entry leaves the queue when it is read
+       with any release merged in that cycle, and no drain starts for a peer
+       with a copy
+     - 5.6
+   * - W3
+     - a load gives the word read plus the queued amount plus releases during
+       the load, and waits while a drain of the peer is between read and
+       write
+     - 5.6
+   * - W4
+     - a write-back includes a release of the same cycle, and an acquire
+       before the write shares the copy and cancels the write-back
+     - 5.6, share
+   * - W5
+     - a take and a release on one copy in one cycle both apply at the next
+       edge
+     - 5.6
+   * - W6
+     - a command sets the copy after any take of that cycle, or writes
+       ``u_window`` and discards the queued amount, waits while the peer's
+       copy loads or is written back or the peer drains, and
+       ``release_ready`` is low in the cycle a command is applied
+     - 5.6, 5.7
+   * - W7
+     - ``wake_valid`` follows a release or command by one cycle, and a
+       parking section returns to ready if its copy is above zero or a wake
+       for its peer came from the decision cycle on
+     - 5.7, wakes of three cycles kept
+   * - W8
+     - an acquire with no copy waits for a free copy, and write-backs rank
+       above loads
+     - 5.6
+
+The models were checked against mutations, each of which takes a rule out or
+breaks it. Every mutation fails as listed below, so the checks bite. The
+findings named are those of the rndv_engine Design Review.
+
+=======  =========================================================  ====================================================  ========
+Model    Mutation                                                   Check that fails                                      Trace
+=======  =========================================================  ====================================================  ========
+reply    a beat may pass the buffer, finding R2                     tag released before all its beats were written        16 steps
+reply    one credit reserved for each beat, finding R1              credits conserved                                     8 steps
+reply    a stray beat's tag may be allocated before its lookup      stray beat finds its tag allocated to a new read      4 steps
+reply    a dropped beat keeps its two credits                       credits conserved
+reply    the host grants one credit                                 no stuck state
+window   no second window test at the park, finding S1              parked section with an open window is woken           6 cycles
+window   a load may run under a drain of its peer, finding S2       no load under a drain, then window conserved          11 cycles
+window   a write-back ignores a release of its cycle                window conserved
+window   a load ignores the queued amount                           window conserved
+window   a load ignores a release of its cycle                      window conserved
+window   a command keeps the queued amount                          window conserved
+window   a release merged into the entry being drained is lost      window conserved
+window   an acquire shares a copy in its write cycle                copy users match sections
+window   wakes ignored                                              parked section with an open window is woken
+window   no write-back                                              liveness
+=======  =========================================================  ====================================================  ========
+
+Two alternatives also pass in full, an acquire that waits for the write-back
+and then loads (332,535 states) and a drain that may start for a peer whose
+copy is loading (335,270 states). The design keeps the stricter rules.
+
+The models gave two findings on the plan. The first (F1) is that the
+free-tag drop protects a stray beat only if its tag is still free at the
+beat's lookup. A stray beat for a free tag T that waits at the port or in the
+buffer while T is allocated to a new read is then written into that read's
+buffer at its offset and, flagged last, releases T early. The integration
+rule that resets the transport with the core excludes this, and rule RR2 now
+states what protects and what does not. Sampling the free bit when a beat is
+written into the buffer would only narrow the window, because a stray beat
+can also wait at the port, and was not adopted. The second (F2) is that the
+plan lacked three rules: a dropped beat returning both credits, the exact
+admission rule of the release queue (RR3), and the collision rules of WINDOW
+commands (W6). Without ``release_ready`` low in a command cycle, two wakes
+would meet on the single wake interface.
 
 14.3 Sign-off
 -------------
 
 Sign-off is the ``signoff`` command configured in ``signoff/``. CI runs its
-lock, design and bench groups, with mutants from the first landing whose
-testbench passes and coverage from RTL freeze. CI also runs the flow through
-global placement, the equivalence check of that netlist against the RTL, the
-early sign-off check on the placed design, and the floorplan check
-(``scripts/check_floorplan.py``). ``make signoff`` rebuilds the design from a
-clean checkout to GDS and runs the full sign-off with the project's
+lock, design, bench, coverage and mutant groups. CI also runs the flow through
+global placement, the equivalence checks of the synthesized netlist against
+the RTL and of the placed netlist with its scan chains against the
+synthesized one, the early sign-off check on the placed design, and the
+floorplan check (``scripts/check_floorplan.py``) on the layout and on a layout
+with known faults, which it must reject. ``make signoff`` rebuilds the design
+from a clean checkout to GDS and runs the full sign-off with the project's
 checks.
+
+On the current RTL both equivalence checks pass, the early sign-off check
+passes all five of its checks with 99,024 timed endpoints, and the floorplan
+check passes. The reads of ``copy_window`` in ``message_control`` and
+``request_generator`` can index past the array for copy numbers of N and
+above, so the RTL check takes unknown values of the RTL as free choices, and
+its pass proves less than it would without them.
 
 Scripts of the project cover what the sign-off command does not measure, as
 listed below.
@@ -934,3 +1630,8 @@ insertion delay and skew per region and gate      350 ps and 80 ps at SS
 floorplan check                                   utilization, keep-outs, pin sides, macro orientation,
                                                   chains, routing layers
 ================================================  ==============================================================
+
+The floorplan check runs in CI, and the check of unknown outputs after reset
+is made by the four-state runs of the testbench. The scan shift simulation,
+the gated-flop share on the final netlist and the insertion delay script
+are not yet written.
