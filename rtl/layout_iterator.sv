@@ -101,6 +101,8 @@ module layout_iterator
 
   // Walk position and run state
   logic [1:0]                sweep_slot;
+  logic [1:0]                sweep_slot_next;
+  logic [31:0]               step_stride;
   logic                      sweep_step;
   logic                      skip_first;
   logic [ADDR_W-1:0]         remote_address;
@@ -294,15 +296,12 @@ module layout_iterator
       fire_ready = 1'b1;
     fire = sweep_go && fire_ready;
 
-    if (first_cycle) begin
-      operand_a = slot_address[LEVELS-1];
-      operand_b = {{(ADDR_W-CKPT_DONE_W){1'b0}}, resume_done};
-    end else if (slot_indexed[sweep_slot]) begin
+    if (slot_indexed[sweep_slot]) begin
       operand_a = parent_address;
       operand_b = {{(ADDR_W-32){displacement[31]}}, displacement};
     end else if (step_mode) begin
       operand_a = slot_address[sweep_slot];
-      operand_b = {{(ADDR_W-32){slot_stride[sweep_slot][31]}}, slot_stride[sweep_slot]};
+      operand_b = {{(ADDR_W-32){step_stride[31]}}, step_stride};
     end else if (positioning && slot_index[sweep_slot] != '0) begin
       operand_a = parent_address;
       operand_b = {{(ADDR_W-PRODUCT_W){product[PRODUCT_W-1]}}, product};
@@ -465,10 +464,49 @@ module layout_iterator
       iterator_idle <= !run_valid || run_ready;
   end
 
+  // Next walk slot, also used to select the step stride a cycle early
+  always_comb begin
+    sweep_slot_next = sweep_slot;
+    case (state)
+      STATE_LOAD: begin
+        if (level_capture && level_is_leaf)
+          sweep_slot_next = 2'd0;
+      end
+      STATE_POSITION: begin
+        if (fire && sweep_slot != 2'd3)
+          sweep_slot_next = sweep_slot + 1'b1;
+      end
+      STATE_LENGTH: begin
+        if (length_done)
+          sweep_slot_next = carry_slot(last_vector);
+      end
+      STATE_READY, STATE_SWEEP: begin
+        if (!(emit && all_last) && fire) begin
+          if (sweep_slot == 2'd3)
+            sweep_slot_next = carry_slot(last_after_fire);
+          else
+            sweep_slot_next = sweep_slot + 1'b1;
+        end
+      end
+      default: ;
+    endcase
+    if (rst || flush)
+      sweep_slot_next = 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    sweep_slot <= sweep_slot_next;
+  end
+
+  // Strides change only while loading, so the stride of the next slot is
+  // registered here and the step adds it straight from a flop.
+  always_ff @(posedge clk) begin
+    step_stride <= slot_stride[sweep_slot_next];
+  end
+
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       state      <= STATE_IDLE;
-      sweep_slot <= 2'd0;
       sweep_step <= 1'b0;
       skip_first <= 1'b0;
     end else begin
@@ -479,25 +517,18 @@ module layout_iterator
         end
 
         STATE_LOAD: begin
-          if (level_capture && level_is_leaf) begin
-            state      <= STATE_POSITION;
-            sweep_slot <= 2'd0;
-          end
+          if (level_capture && level_is_leaf)
+            state <= STATE_POSITION;
         end
 
         STATE_POSITION: begin
-          if (fire) begin
-            if (sweep_slot == 2'd3)
-              state <= STATE_LENGTH;
-            else
-              sweep_slot <= sweep_slot + 1'b1;
-          end
+          if (fire && sweep_slot == 2'd3)
+            state <= STATE_LENGTH;
         end
 
         STATE_LENGTH: begin
           if (length_done) begin
             state      <= (resume_done != '0) ? STATE_FIRST : STATE_READY;
-            sweep_slot <= carry_slot(last_vector);
             sweep_step <= 1'b1;
             skip_first <= 1'b0;
           end
@@ -516,11 +547,9 @@ module layout_iterator
           end else if (fire) begin
             if (sweep_slot == 2'd3) begin
               state      <= STATE_READY;
-              sweep_slot <= carry_slot(last_after_fire);
               sweep_step <= 1'b1;
             end else begin
               state      <= STATE_SWEEP;
-              sweep_slot <= sweep_slot + 1'b1;
               sweep_step <= 1'b0;
             end
           end else if (emit) begin
@@ -766,7 +795,7 @@ module layout_iterator
 
   always_ff @(posedge clk) begin
     if (first_cycle) begin
-      run_local       <= sum;
+      run_local       <= slot_address[LEVELS-1] + ADDR_W'(resume_done);
       run_remote      <= remote_sum;
       run_bytes       <= run_length - RUN_W'(resume_done);
       run_last        <= all_last;
@@ -790,5 +819,13 @@ module layout_iterator
   assign run_copy       = section_copy;
 
   assign busy           = !iterator_idle;
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst && step_mode)
+      assert (step_stride == slot_stride[sweep_slot]);
+  end
 
 endmodule
