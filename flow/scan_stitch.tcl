@@ -119,16 +119,44 @@ proc snake_order {flops band} {
   return $ordered
 }
 
+# Each chain ends on the flop of its domain nearest to its scan_out pin, so
+# that the output path stays short whatever the snake leaves at the end.
+proc nearest_flop {flops port_name} {
+  set box [[[ord::get_db_block] findBTerm $port_name] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach flop $flops {
+    lassign [xy $flop] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set band [ord::microns_to_dbu 10.0]
 set chains {}
+set index 0
 dict for {domain flops} $domains {
+  set pieces [dict get $shares $domain]
+  set tails {}
+  for {set piece 0} {$piece < $pieces} {incr piece} {
+    set tail [nearest_flop $flops "scan_out\[[expr {$index + $piece}]\]"]
+    set flops [lreplace $flops [lsearch -exact $flops $tail] [lsearch -exact $flops $tail]]
+    lappend tails $tail
+  }
+
   set ordered [snake_order $flops $band]
-  set pieces  [dict get $shares $domain]
   set start 0
   for {set piece 0} {$piece < $pieces} {incr piece} {
     set end [expr {int(round(($piece + 1) * [llength $ordered] / double($pieces)))}]
-    lappend chains [list $domain [lrange $ordered $start [expr {$end - 1}]]]
+    lappend chains [list $domain [concat [lrange $ordered $start [expr {$end - 1}]] [lindex $tails $piece]]]
     set start $end
+    incr index
   }
 }
 
