@@ -15,7 +15,7 @@ Run   Record                       Stage reached     WNS (ps)  TNS (ps)    Hold 
 01    `01_first_synthesis.rst`_    synthesis         n/a       n/a         n/a       n/a       n/a    71,874      82bd3a3
 02    `02_first_placement.rst`_    detail placement  -23.4     -30.5       +6.3      n/a       n/a    71,874      82bd3a3
 03    `03_ci_placement.rst`_       global placement  -203.7    -12,236     +9.8      n/a       n/a    72,052      0af8734
-04    `04_placed_closure.rst`_     detail placement  +44.2     0           +12.8     n/a       n/a    72,227      see record
+04    `04_placed_closure.rst`_     detail placement  +44.2     0           +12.8     n/a       n/a    72,227      de41165
 ====  ===========================  ================  ========  ==========  ========  ========  =====  ==========  ================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
