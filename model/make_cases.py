@@ -400,6 +400,7 @@ def types(iterators):
     #          inner contiguous leaves, one-level types, high addresses, outer count 0
     # group 1: counts of 4095 at level 0 and at the innermost level
     # group 2: indexed level with 960 elements
+    # groups 3 to 5: throughput cases, parks and yields (see below)
     scenario = Scenario("types", 8, iterators)
     rng = scenario.random
     deep_indexed = scenario.datatype([indexed(0), indexed(3), indexed(4), indexed(5, 40)],
@@ -448,7 +449,78 @@ def types(iterators):
                              displacements={1: spread(rng, 960, 3, 8)})
     scenario.load(2, 0, 128)
     scenario.post(2, 77, wide, 2, window=open_window)
+    pace(scenario, open_window)
+    parks(scenario)
+    yields(scenario, open_window)
     return scenario
+
+
+def pace(scenario, open_window):
+    # group 3: one message per throughput case, posted alone with replies held;
+    #          the testbench checks the cycles between runs in this order:
+    #          vector leaf step, indexed leaf step, contiguous leaf carry,
+    #          carry through four vector levels, carry through four indexed levels,
+    #          and through four levels of alternating indexed and vector kinds
+    rng = scenario.random
+    scenario.store_cursor = 0
+    vector_step = scenario.datatype([vector(0, 0x40000), vector(300, 96, 64)])
+    indexed_step = scenario.datatype([vector(0, 0x40000), indexed(200, 32)],
+                                     displacements={1: spread(rng, 200, 32, 40)})
+    contiguous_carry = scenario.datatype([vector(0, 0x100000), vector(150, 0x400), contiguous(8, 64)])
+    four_vector = scenario.datatype([vector(0, 0x800), vector(1, 0x100), vector(1, -0x40), vector(1, 0, 48)])
+    four_indexed = scenario.datatype([indexed(0), indexed(1), indexed(1), indexed(1, 48)],
+                                     displacements={0: spread(rng, 120, 0x400, 0x100),
+                                                    1: [0x180], 2: [-0x40], 3: [0x20]})
+    outer_indexed = scenario.datatype([indexed(0), vector(1, 0x100), indexed(1), vector(1, 0, 48)],
+                                      displacements={0: spread(rng, 120, 0x400, 0x100), 2: [-0x40]})
+    inner_indexed = scenario.datatype([vector(0, 0x400), indexed(1), vector(1, -0x40), indexed(1, 48)],
+                                      displacements={1: [0x180], 3: [0x20]})
+    scenario.load(3, 0, (scenario.store_cursor + 1) // 2)
+    scenario.post(3, 90, vector_step, 1, window=open_window, aligned=True)
+    scenario.post(3, 91, indexed_step, 1, window=open_window, aligned=True)
+    scenario.post(3, 92, contiguous_carry, 1, window=open_window, aligned=True)
+    scenario.post(3, 93, four_vector, 120, window=open_window, aligned=True)
+    scenario.post(3, 94, four_indexed, 120, window=open_window, aligned=True)
+    scenario.post(3, 95, outer_indexed, 120, window=open_window, aligned=True)
+    scenario.post(3, 96, inner_indexed, 120, window=open_window, aligned=True)
+
+
+def parks(scenario):
+    # group 4: single-section messages (outer count 1) on peers 100 to 104,
+    #          replies held, parked again and again by small window writes;
+    #          leaves: contiguous, vector, indexed, level-0 contiguous, and a
+    #          four-level type with an indexed leaf
+    rng = scenario.random
+    scenario.store_cursor = 0
+    contiguous_leaf = scenario.datatype([vector(0, 0x100000), vector(3, 0x3000), contiguous(10, 1000)])
+    vector_leaf = scenario.datatype([vector(0, 0x100000), vector(20, 700, 600)])
+    indexed_leaf = scenario.datatype([vector(0, 0x100000), indexed(14, 500)],
+                                     displacements={1: spread(rng, 14, 500, 200)})
+    single_run = scenario.datatype([contiguous(0, 4096)])
+    deep = scenario.datatype([indexed(0), vector(2, 0x4000), indexed(3), indexed(5, 300)],
+                             displacements={0: [0x20000], 2: [0x2000, 0, 0x1000],
+                                            3: spread(rng, 5, 300, 50)})
+    scenario.load(4, 0, (scenario.store_cursor + 1) // 2)
+    for number, kind in enumerate((contiguous_leaf, vector_leaf, indexed_leaf, single_run, deep)):
+        scenario.post(4, 100 + number, kind, 1, window=1000 + 300 * number)
+
+
+def yields(scenario, open_window):
+    # group 5: eight sections of over 64 runs each on two iterators, so that
+    #          sections yield and resume; runs of the contiguous leaves take
+    #          several reads, so some yields fall inside a run
+    rng = scenario.random
+    scenario.store_cursor = 0
+    vector_leaf = scenario.datatype([vector(0, 0x10000), vector(40, 200, 130)])
+    indexed_leaf = scenario.datatype([vector(0, 0x10000), indexed(33, 70)],
+                                     displacements={1: spread(rng, 33, 70, 20)})
+    contiguous_leaf = scenario.datatype([vector(0, 0x10000), contiguous(9, 1000)])
+    single_run = scenario.datatype([contiguous(0, 900)])
+    scenario.load(5, 0, (scenario.store_cursor + 1) // 2)
+    scenario.post(5, 110, vector_leaf, 12, window=open_window)
+    scenario.post(5, 111, indexed_leaf, 12, window=open_window)
+    scenario.post(5, 112, contiguous_leaf, 150, window=open_window)
+    scenario.post(5, 113, single_run, 300, window=open_window)
 
 
 def stray(iterators):

@@ -323,6 +323,10 @@ module rndv_engine_tb;
   longint section_last [MAX_POSTS][ITERATORS];
   int     slot_post [SLOTS];
   int     live_posts [$];
+  bit     traced [MAX_POSTS];
+  longint trace_cycle [int][$];
+  longint trace_offset [int][$];
+  int     trace_length [int][$];
 
   read_record reads [$];
   int          tag_read [TAGS];
@@ -365,6 +369,7 @@ module rndv_engine_tb;
       msg_last_write[index] = -1;
       msg_completion_optional[index] = 1'b0;
       msg_completion_seen[index] = 1'b0;
+      traced[index] = 1'b0;
       for (int section = 0; section < ITERATORS; section++) begin
         section_group[index][section] = 0;
         section_end[index][section] = 0;
@@ -642,6 +647,11 @@ module rndv_engine_tb;
       end
       early_reads[early_key(index, section, offset)] = longint'(length);
       section_waiting[index][section]++;
+    end
+    if (traced[index]) begin
+      trace_cycle[index * ITERATORS + section].push_back(cycle);
+      trace_offset[index * ITERATORS + section].push_back(offset);
+      trace_length[index * ITERATORS + section].push_back(length);
     end
     msg_issued[index] += longint'(length);
     msg_reads[index]++;
@@ -1193,10 +1203,14 @@ module rndv_engine_tb;
     push_command_body(post_command(index, slot));
   endtask
 
-  task automatic post_group(input int group);
+  task automatic load_group(input int group);
     for (int index = 0; index < load_count; index++) begin
       if (int'(load_table[index][LOAD_GROUP +: 8]) == group) push_command(load_command(index));
     end
+  endtask
+
+  task automatic post_group(input int group);
+    load_group(group);
     for (int index = 0; index < post_count; index++) begin
       if (group_of(index) == group) post_message(index);
     end
@@ -1752,6 +1766,231 @@ module rndv_engine_tb;
     u_transport.split_mode = SPLIT_LINES;
     post_group(2);
     wait_group(2, 400000);
+
+    run_pace(first_in_group(3));
+    run_parks(first_in_group(4));
+    run_yields(5);
+  endtask
+
+  // -----------------------------------------------------------------------------
+  // Iterator throughput at the read port
+  // -----------------------------------------------------------------------------
+  localparam int PACE_VECTOR_STEP  = 0;
+  localparam int PACE_INDEXED_STEP = 1;
+  localparam int PACE_CONTIGUOUS   = 2;
+  localparam int PACE_FOUR_VECTOR  = 3;
+  localparam int PACE_FOUR_INDEXED = 4;
+
+  // Cycles from one run to the next, by case and by the run's number in its section
+  function automatic longint pace_bound(input int kind, input int run);
+    case (kind)
+      PACE_VECTOR_STEP:  return 1;
+      PACE_INDEXED_STEP: return (run % 4 == 0) ? 4 : 1;
+      PACE_CONTIGUOUS:   return 2;
+      default:           return 4;
+    endcase
+  endfunction
+
+  // Every run here is one read, so the gaps between reads at the port are the
+  // gaps between runs. A four-level indexed carry may take 7 cycles while a
+  // displacement is not yet fetched; with run_ready high that happens only
+  // before the first prefetch, so a section may go 3 cycles over in all.
+  function automatic void check_pace(input int index, input int kind, input string what);
+    for (int section = 0; section < ITERATORS; section++) begin
+      int     key;
+      int     count;
+      int     over;
+      longint spare;
+      longint largest;
+      longint first_over;
+      key = index * ITERATORS + section;
+      if (!trace_cycle.exists(key)) continue;
+      count = trace_cycle[key].size();
+      spare = (kind == PACE_FOUR_INDEXED) ? 3 : 0;
+      largest = 0;
+      over = 0;
+      first_over = -1;
+      for (int run = 1; run < count; run++) begin
+        longint gap;
+        gap = trace_cycle[key][run] - trace_cycle[key][run - 1];
+        if (gap > largest) largest = gap;
+        if (gap > pace_bound(kind, run)) begin
+          spare -= gap - pace_bound(kind, run);
+          if (spare < 0 || gap > 7) begin
+            over++;
+            if (first_over < 0) first_over = run;
+          end
+        end
+      end
+      $display("pace: %s, section %0d: %0d runs in %0d cycles, largest gap %0d", what, section, count,
+               (count == 0) ? 0 : trace_cycle[key][count - 1] - trace_cycle[key][0] + 1, largest);
+      if (count < 50) error($sformatf("pace: %s, section %0d gave only %0d reads", what, section, count));
+      if (over != 0) begin
+        error($sformatf("pace: %s, section %0d: %0d runs came later than specified, the first is run %0d, %0d cycles after the one before (allowed %0d)",
+                        what, section, over, first_over,
+                        trace_cycle[key][first_over] - trace_cycle[key][first_over - 1], pace_bound(kind, first_over)));
+      end
+    end
+  endfunction
+
+  task automatic run_pace(input int first);
+    string names [7];
+    names = '{"innermost step, vector leaf", "innermost step, indexed leaf", "contiguous leaf carry",
+              "carry through four vector levels", "carry through four indexed levels",
+              "carry through four levels, outer indexed", "carry through four levels, inner indexed"};
+    u_transport.ready_percent = 100;
+    for (int number = 0; number < 7; number++) begin
+      int index;
+      int kind;
+      int peer;
+      int waited;
+      index = first + number;
+      kind = (number < PACE_FOUR_INDEXED) ? number : PACE_FOUR_INDEXED;
+      peer = post_peer(index);
+      u_transport.hold_peer[peer] = 1'b1;
+      traced[index] = 1'b1;
+      if (number == 0) load_group(3);
+      post_message(index);
+      waited = 0;
+      while (msg_issued[index] < post_total(index) && waited < 20000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      check_pace(index, kind, names[number]);
+      u_transport.hold_peer[peer] = 1'b0;
+      wait_posts(index, index, 100000, names[number]);
+    end
+  endtask
+
+  // -----------------------------------------------------------------------------
+  // Resumes after parks: exact reads with replies held
+  // -----------------------------------------------------------------------------
+  // With every reply held, the engine sees exactly the window written, so the
+  // reads of one section, in packed order, take the smallest of 4096 bytes,
+  // the rest of the run and the rest of the window, and use it all up.
+  function automatic void check_episode(input int index, input int section, inout int checked,
+                                        inout longint cursor, input longint window);
+    int     key;
+    int     order [$];
+    longint used;
+    key = index * ITERATORS + section;
+    if (!trace_cycle.exists(key)) return;
+    for (int position = checked; position < trace_offset[key].size(); position++) order.push_back(position);
+    order.sort() with (trace_offset[key][item]);
+    used = 0;
+    foreach (order[position]) begin
+      int     group;
+      longint offset;
+      longint run_start;
+      longint expected;
+      offset = trace_offset[key][order[position]];
+      if (offset != cursor) begin
+        error($sformatf("parks: %s resumed at packed offset %0d, expected %0d", describe(index), offset, cursor));
+        break;
+      end
+      group = locate(index, section, offset);
+      if (group < 0) break;
+      run_start = run_packed(group) + (offset - run_packed(group)) / run_bytes(group) * run_bytes(group);
+      expected = run_start + run_bytes(group) - offset;
+      if (expected > 4096) expected = 4096;
+      if (expected > window - used) expected = window - used;
+      if (longint'(trace_length[key][order[position]]) != expected) begin
+        error($sformatf("parks: read of %0d bytes at packed offset %0d, expected %0d (window %0d, %0d used) in %s",
+                        trace_length[key][order[position]], offset, expected, window, used, describe(index)));
+      end
+      used += longint'(trace_length[key][order[position]]);
+      cursor += longint'(trace_length[key][order[position]]);
+    end
+    checked = trace_offset[key].size();
+    if (cursor < section_limit[index][section] && used != window) begin
+      error($sformatf("parks: %s parked with %0d of a window of %0d bytes used", describe(index), used, window));
+    end
+  endfunction
+
+  task automatic run_parks(input int first);
+    longint windows [$];
+    windows = {2500, 1, 4097, 777, 6000, 3000, 65536};
+    for (int index = first; index < first + 5; index++) begin
+      int     peer;
+      int     section;
+      int     checked;
+      int     step;
+      longint cursor;
+      longint window;
+      peer = post_peer(index);
+      u_transport.hold_peer[peer] = 1'b1;
+      traced[index] = 1'b1;
+      if (index == first) load_group(4);
+      post_message(index);
+      section = -1;
+      for (int candidate = 0; candidate < ITERATORS; candidate++) begin
+        if (section_end[index][candidate] > section_group[index][candidate]) begin
+          if (section >= 0) error("parks: the case must have one section with runs");
+          section = candidate;
+        end
+      end
+      cursor = run_packed(section_group[index][section]);
+      window = longint'(post_window(index));
+      checked = 0;
+      step = 0;
+      forever begin
+        wait_quiet(300, 100000);
+        check_episode(index, section, checked, cursor, window);
+        if (cursor >= section_limit[index][section]) break;
+        if (step == windows.size()) begin
+          error($sformatf("parks: %s not done after every window write", describe(index)));
+          break;
+        end
+        window = windows[step];
+        step++;
+        set_window(peer, 32'(window));
+      end
+      $display("parks: post %0d, %0d reads over %0d parks", index, checked, step);
+      if (step == 0) error($sformatf("parks: %s never parked", describe(index)));
+      u_transport.hold_peer[peer] = 1'b0;
+      wait_posts(index, index, 100000, "parks");
+    end
+  endtask
+
+  // -----------------------------------------------------------------------------
+  // Resumes after quantum yields
+  // -----------------------------------------------------------------------------
+  // The LOAD is slowed so that the four messages queue behind it and start
+  // together. A third section started while two others are still open shows
+  // that a section yielded. The read lengths are checked in check_read.
+  task automatic run_yields(input int group);
+    int first;
+    int last;
+    int most;
+    first = first_in_group(group);
+    last = first;
+    while (last + 1 < post_count && group_of(last + 1) == group) last++;
+    for (int index = first; index <= last; index++) traced[index] = 1'b1;
+    u_descriptors.delay_min = 60;
+    u_descriptors.delay_max = 60;
+    post_group(group);
+    u_descriptors.delay_min = 2;
+    u_descriptors.delay_max = 12;
+    wait_group(group, 400000);
+    most = 0;
+    for (int index = first; index <= last; index++) begin
+      for (int section = 0; section < ITERATORS; section++) begin
+        int     open;
+        longint start;
+        if (!trace_cycle.exists(index * ITERATORS + section)) continue;
+        start = trace_cycle[index * ITERATORS + section][0];
+        open = 0;
+        for (int other = first * ITERATORS; other < (last + 1) * ITERATORS; other++) begin
+          if (trace_cycle.exists(other) && trace_cycle[other][0] <= start
+              && trace_cycle[other][trace_cycle[other].size() - 1] >= start) begin
+            open++;
+          end
+        end
+        if (open > most) most = open;
+      end
+    end
+    $display("yields: at most %0d sections open at once", most);
+    if (most <= ITERATORS) error("yields: no section yielded to a waiting one");
   endtask
 
   // -----------------------------------------------------------------------------
