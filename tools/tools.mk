@@ -34,6 +34,17 @@ equivalence_verdict = grep -h "Verdict" $(1) | sed 's/.*Verdict/$(2) Verdict/' |
 golden_x_setting = $$(grep -q '^x ' $(1) && echo dont_care || echo free)
 
 # =============================================================================
+# Simulation
+# =============================================================================
+
+SIM_TOOL       = poppy
+
+# Four-state run of a testbench top from files and plusargs. Netlists run on
+# the kit's cell models with their timing off.
+run_simulation      = $(SIM_TOOL) sim --top $(1) --seed 1 $(2)
+run_gate_simulation = $(SIM_TOOL) sim -nospecify --top $(1) --seed 1 $(2)
+
+# =============================================================================
 # Presence
 # =============================================================================
 
@@ -42,5 +53,3 @@ tools-present:
 	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
-
-SIM_TOOL       = poppy
