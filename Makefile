@@ -4,8 +4,11 @@
 
 export FLOW_HOME ?= /opt/orfs/flow
 
+.DEFAULT_GOAL := all
+
 include flow/settings.mk
 include tools/tools.mk
+include scripts/checks.mk
 
 export NUM_CORES ?= 4
 
