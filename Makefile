@@ -249,7 +249,14 @@ ci-function:
 
 CI_CORES ?= 8
 
-ci: tools-present ci-function ci-flow check-floorplan check-floorplan-bad equivalence early
+ci: tools-present ci-function ci-flow check-floorplan check-floorplan-bad equivalence early \
+    ci-own-checks own-checks-bad
+
+# The own checks that need no clock tree, on the stitched global placement
+.PHONY: ci-own-checks
+ci-own-checks: ci-flow
+	$(MAKE) own-check-scan-shift own-check-reset-outputs own-check-cell-mix \
+	  CHECK_DATABASE=$(GLOBAL_PLACE) CHECK_NETLIST=$(STAGE_DIR)/4_global_place.v
 
 # =============================================================================
 # Protocol models, run outside CI
