@@ -1610,28 +1610,43 @@ with known faults, which it must reject. ``make signoff`` rebuilds the design
 from a clean checkout to GDS and runs the full sign-off with the project's
 checks.
 
-On the current RTL both equivalence checks pass, the early sign-off check
-passes all five of its checks with 99,024 timed endpoints, and the floorplan
-check passes. The reads of ``copy_window`` in ``message_control`` and
-``request_generator`` can index past the array for copy numbers of N and
-above, so the RTL check takes unknown values of the RTL as free choices, and
-its pass proves less than it would without them.
+Both equivalence checks pass on the current RTL. The reads of
+``copy_window`` in ``message_control`` and ``request_generator`` are guarded
+loops over the copies, so the RTL holds no unknown value that the check must
+take as a free choice.
 
-Scripts of the project cover what the sign-off command does not measure, as
-listed below.
+Scripts of the project cover what the sign-off command does not measure.
+``make own-checks`` runs them on the latest layout and ``make own-checks-bad``
+shows that each fails on a small faulty case kept in ``tests/cases``. The
+checks and their limits are listed in the following table.
 
-================================================  ==============================================================
-Check                                             Target
-================================================  ==============================================================
-scan shift simulation through all chains          each chain shifts, allowing for the inversion
-four-state simulation after reset                 no control output unknown after reset
-gated-flop share on the final netlist             at least 85% of ``core_clk`` flops behind a regional gate
-insertion delay and skew per region and gate      350 ps and 80 ps at SS
-floorplan check                                   utilization, keep-outs, pin sides, macro orientation,
-                                                  chains, routing layers
-================================================  ==============================================================
+=============================  ==================================================  =========================
+Check                          Target                                              Script
+=============================  ==================================================  =========================
+scan shift                     a pattern shifted through all 16 chains reaches    ``scan_shift_tb.sv``
+                               each ``scan_out`` after the chain's length, with
+                               the inversion of every stage
+outputs after reset            no control output unknown in four-state            ``reset_outputs_tb.sv``
+                               simulation after both resets of minimum length
+clock tree                     ``core_clk`` insertion at most 350 ps and skew at  ``clock_tree.tcl``
+                               most 80 ps at SS and FF, for each region and gate,
+                               with the ``hostwr_`` and ``readreq_`` output flops
+                               shown apart
+clock gating                   at least 85% of ``core_clk`` flops behind a        ``clock_gating.tcl``
+                               regional gate, every gate enable met at SS and FF
+cell mix                       SLVT at most 28% of the cells, starting            ``cell_mix.py``
+                               utilization 53% within one point
+clock-path slew                measured only where an SDC sets a clock-path       ``clock_slew.tcl``
+                               transition limit
+floorplan                      utilization, keep-outs, pin sides and order,       ``check_floorplan.py``
+                               macro orientation, chains, routing layers
+=============================  ==================================================  =========================
 
-The floorplan check runs in CI, and the check of unknown outputs after reset
-is made by the four-state runs of the testbench. The scan shift simulation,
-the gated-flop share on the final netlist and the insertion delay script
-are not yet written.
+Skew is the spread of the late arrivals at the clock pins of one corner. The
+gated share counts flops only. The SLVT share excludes taps, fill and decap
+cells. Neither SDC limits the clock-path transition, so the slew script only
+reports that it has nothing to measure.
+
+CI runs the floorplan check, and the scan shift, reset and cell-mix checks on
+the stitched netlist of global placement. The clock checks need the clock
+tree and run under ``make signoff``.
