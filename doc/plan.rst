@@ -1620,27 +1620,34 @@ Scripts of the project cover what the sign-off command does not measure.
 shows that each fails on a small faulty case kept in ``tests/cases``. The
 checks and their limits are listed in the following table.
 
-=============================  ==================================================  =========================
-Check                          Target                                              Script
-=============================  ==================================================  =========================
-scan shift                     a pattern shifted through all 16 chains reaches    ``scan_shift_tb.sv``
-                               each ``scan_out`` after the chain's length, with
-                               the inversion of every stage
-outputs after reset            no control output unknown in four-state            ``reset_outputs_tb.sv``
-                               simulation after both resets of minimum length
-clock tree                     ``core_clk`` insertion at most 350 ps and skew at  ``clock_tree.tcl``
-                               most 80 ps at SS and FF, for each region and gate,
-                               with the ``hostwr_`` and ``readreq_`` output flops
-                               shown apart
-clock gating                   at least 85% of ``core_clk`` flops behind a        ``clock_gating.tcl``
-                               regional gate, every gate enable met at SS and FF
-cell mix                       SLVT at most 28% of the cells, starting            ``cell_mix.py``
-                               utilization 53% within one point
-clock-path slew                measured only where an SDC sets a clock-path       ``clock_slew.tcl``
-                               transition limit
-floorplan                      utilization, keep-outs, pin sides and order,       ``check_floorplan.py``
-                               macro orientation, chains, routing layers
-=============================  ==================================================  =========================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Check
+     - Target
+     - Script
+   * - scan shift
+     - a pattern shifted through all 16 chains reaches each ``scan_out`` after the chain's length, with the inversion of every stage
+     - ``scan_shift_tb.sv``
+   * - outputs after reset
+     - no control output unknown in four-state simulation after both resets of minimum length
+     - ``reset_outputs_tb.sv``
+   * - clock tree
+     - ``core_clk`` insertion at most 350 ps and skew at most 80 ps at SS and FF, for each region and gate, with the ``hostwr_`` and ``readreq_`` output flops shown apart
+     - ``clock_tree.tcl``
+   * - clock gating
+     - at least 85% of ``core_clk`` flops behind a regional gate, every gate enable met at SS and FF
+     - ``clock_gating.tcl``
+   * - cell mix
+     - SLVT at most 28% of the cells, starting utilization 53% within one point
+     - ``cell_mix.py``
+   * - clock-path slew
+     - measured only where an SDC sets a clock-path transition limit
+     - ``clock_slew.tcl``
+   * - floorplan
+     - utilization, keep-outs, pin sides and order, macro orientation, chains, routing layers
+     - ``check_floorplan.py``
 
 Skew is the spread of the late arrivals at the clock pins of one corner. The
 gated share counts flops only. The SLVT share excludes taps, fill and decap
