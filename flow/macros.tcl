@@ -29,7 +29,10 @@ proc macro_size {inst} {
 proc place_on_grid {inst x y orientation} {
   set site [find_site $::env(SITE)]
   set step_x [ord::dbu_to_microns [$site getWidth]]
-  set step_y [ord::dbu_to_microns [$site getHeight]]
+  # The SRAM pins sit 0.060 um above the macro origin and the M4 tracks lie at
+  # 0.012 + 0.048k um, so the macros step by 2.16 um (eight rows, 45 tracks) to
+  # keep every pin on a track; the router stops on pins off the tracks.
+  set step_y 2.16
   set x [expr {$::core_lx + floor(($x - $::core_lx) / $step_x + 1e-6) * $step_x}]
   set y [expr {$::core_ly + floor(($y - $::core_ly) / $step_y + 1e-6) * $step_y}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
