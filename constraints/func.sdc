@@ -82,11 +82,15 @@ set_input_delay  {*}$core_outside -min 0   [get_ports descreq_ready]
 set_input_delay  {*}$core_outside -max 450 [get_ports {descrsp_valid descrsp_data*}]
 set_input_delay  {*}$core_outside -min 0   [get_ports {descrsp_valid descrsp_data*}]
 
-# Scan ports, held by the mode but given the default budget
-set_input_delay  {*}$core_outside -max 500 [get_ports scan_in*]
-set_input_delay  {*}$core_outside -min 0   [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 500 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
+# Scan ports, held by the mode but given the default budget. The last chain
+# holds the reg_clk flops (the stitching checks it), so its ports count from
+# reg_clk.
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay  {*}$core_outside -max 500 $core_scan_in
+set_input_delay  {*}$core_outside -min 0   $core_scan_in
+set_output_delay {*}$core_outside -max 500 $core_scan_out
+set_output_delay {*}$core_outside -min 0   $core_scan_out
 
 # =============================================================================
 # reg_clk interfaces
@@ -98,6 +102,12 @@ set_input_delay  {*}$reg_outside -max 3600 $csr_inputs
 set_input_delay  {*}$reg_outside -min 0    $csr_inputs
 set_output_delay {*}$reg_outside -max 3600 [get_ports {csr_ack csr_rdata*}]
 set_output_delay {*}$reg_outside -min 0    [get_ports {csr_ack csr_rdata*}]
+
+# Scan ports of the reg_clk chain, default budget
+set_input_delay  {*}$reg_outside -max 500 [get_ports {scan_in[15]}]
+set_input_delay  {*}$reg_outside -min 0   [get_ports {scan_in[15]}]
+set_output_delay {*}$reg_outside -max 500 [get_ports {scan_out[15]}]
+set_output_delay {*}$reg_outside -min 0   [get_ports {scan_out[15]}]
 
 # =============================================================================
 # Resets

@@ -138,10 +138,18 @@ proc nearest_flop {flops port_name} {
   return $best
 }
 
+# The reg_clk chains come last, so that constraints/func.sdc can time their
+# scan outputs against reg_clk by index
+set domain_order [lsort -command {apply {{a b} {expr {($a eq "reg_clk") - ($b eq "reg_clk")}}}} [dict keys $domains]]
+if {[lindex $domain_order end] ne "reg_clk" || [dict get $shares reg_clk] != 1} {
+  error "scan_stitch: expected one reg_clk chain, found domains $domain_order"
+}
+
 set band [ord::microns_to_dbu 10.0]
 set chains {}
 set index 0
-dict for {domain flops} $domains {
+foreach domain $domain_order {
+  set flops [dict get $domains $domain]
   set pieces [dict get $shares $domain]
   set tails {}
   for {set piece 0} {$piece < $pieces} {incr piece} {
