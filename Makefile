@@ -45,6 +45,7 @@ MODES            = func shift
 .SECONDARY:
 .PHONY: all synth floorplan place ci-flow equivalence early check-floorplan \
         check-floorplan-bad picture clean FORCE
+.PHONY: gds route handoff signoff
 
 all: place equivalence
 
@@ -116,6 +117,23 @@ $(eval $(call layout_stage,4_global_place,global_place.tcl,$(SCAN_SWAP),\
 $(eval $(call layout_stage,5_detail_place,detail_place.tcl,$(GLOBAL_PLACE),\
   flow/detail_place.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
 
+$(eval $(call layout_stage,6_cts,cts.tcl,$(DETAIL_PLACE),\
+  flow/cts.tcl flow/scenes.tcl constraints/shift.sdc,\
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CORNERS) $(FAST_LIBS) $(TIMED_MODES) \
+  $(CTS_WIRE_LAYER) $(CTS_TRUNK_LAYERS) $(CTS_MAX_SKEW) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
+  $(CTS_MUX_CELL) $(CTS_GATE_CELL) $(CTS_MEMORY_BUFFER) $(CTS_MEMORY_STAGE_LENGTH) \
+  $(CTS_MEMORY_STAGE_DELAY) $(CTS_MEMORY_LEAD) $(CTS_DELAY_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN)))
+
+# Insertion delay and skew for each gate and corner, and slack for each mode
+$(STAGE_DIR)/6_cts.clock.rpt: $(STAGE_DIR)/6_cts.odb flow/report_clock.tcl flow/scenes.tcl
+	cd $(STAGE_DIR) && STAGE_IN=$< REPORT_FILE=$@ \
+	  timeout 1800 $(call run_layout,$(FLOW_DIR)/report_clock.tcl,$(STAGE_DIR)/6_cts.clock.log) \
+	  > /dev/null || { tail -30 $(STAGE_DIR)/6_cts.clock.log; false; }
+	@cat $@
+
+.PHONY: cts
+cts: $(STAGE_DIR)/6_cts.clock.rpt
+
 # Each stage also writes its DEF, and the placement stages a netlist
 $(STAGE_DIR)/%.def $(STAGE_DIR)/%.v: $(STAGE_DIR)/%.odb ;
 
@@ -148,6 +166,115 @@ $(PLACED_DEF): $(DETAIL_PLACE)
 
 place: $(PLACED_DEF) $(STAGE_DIR)/5_detail_place.func.rpt $(PICTURE)
 	python3 scripts/check_floorplan.py $(PLACED_CHECK) --legal --def $(PLACED_DEF)
+
+# =============================================================================
+# Routing, final database and GDS
+# =============================================================================
+
+CLOCK_TREE       = $(STAGE_DIR)/6_cts.odb
+GLOBAL_ROUTE     = $(STAGE_DIR)/7_global_route.odb
+DETAIL_ROUTE     = $(STAGE_DIR)/8_detail_route.odb
+FINAL            = $(STAGE_DIR)/9_final.odb
+FINAL_DEF        = $(STAGE_DIR)/9_final.def
+FINAL_SPEF       = $(STAGE_DIR)/9_final.spef
+FINAL_GDS        = $(STAGE_DIR)/9_final.gds
+PYTHON_EXE      ?= /opt/eda/bin/python3
+
+$(eval $(call layout_stage,7_global_route,global_route.tcl,$(CLOCK_TREE),\
+  flow/global_route.tcl flow/scenes.tcl constraints/shift.sdc,\
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_LAYER_ADJUSTMENT) \
+  $(TIMED_MODES) $(CORNERS) $(FAST_LIBS) $(SETUP_MARGIN) $(HOLD_MARGIN)))
+
+$(eval $(call layout_stage,8_detail_route,detail_route.tcl,$(GLOBAL_ROUTE),\
+  flow/detail_route.tcl,\
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_ITERATIONS) \
+  $(ANTENNA_ROUNDS) $(FILL_CELLS)))
+
+$(eval $(call layout_stage,9_final,final.tcl,$(DETAIL_ROUTE),flow/final.tcl,$(RCX_RULES)))
+
+$(FINAL_SPEF): $(FINAL) ;
+
+# Kit cells come from their GDS, and the SRAMs, which have none, stay black boxes
+GDS_LEFS         = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+CELL_GDS         = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(FINAL_GDS): $(FINAL) flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --top $(DESIGN_TOP) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS),--cells $(gds)) --black-box 'fakeram.*' --out $@ \
+	  > $(STAGE_DIR)/9_gds.log 2>&1 || { tail -20 $(STAGE_DIR)/9_gds.log; false; }
+
+gds: $(FINAL_GDS)
+
+# Timing of each mode at each corner, on global-route estimates and on the
+# extracted final layout
+ROUTED_TIMING    = $(STAGE_DIR)/7_global_route.timing $(STAGE_DIR)/9_final.timing
+CORNER_LIBS_slow = $(SLOW_LIBS)
+CORNER_LIBS_fast = $(FAST_LIBS)
+route_parasitics = $(if $(filter 9_final,$(1)),$(FINAL_SPEF),global_route)
+
+$(STAGE_DIR)/%.timing: $(STAGE_DIR)/%.odb flow/route_timing.tcl constraints/func.sdc constraints/shift.sdc
+	@rm -f $@.next
+	@libs_slow="$(CORNER_LIBS_slow)"; libs_fast="$(CORNER_LIBS_fast)"; \
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	  eval "corner_libs=\$$libs_$$corner"; \
+	  cd $(STAGE_DIR) && FLOW_SDC=$(CURDIR)/constraints/$$mode.sdc STAGE_IN=$< \
+	    CORNER_LIBS="$$corner_libs" PARASITICS=$(call route_parasitics,$*) \
+	    REPORT_FILE=$(STAGE_DIR)/$*.$$mode.$$corner.rpt \
+	    timeout 1800 $(call run_layout,$(FLOW_DIR)/route_timing.tcl,$(STAGE_DIR)/$*.$$mode.$$corner.log) \
+	    > /dev/null || { tail -30 $(STAGE_DIR)/$*.$$mode.$$corner.log; exit 1; }; \
+	  grep -E "^(worst slack|tns)" $(STAGE_DIR)/$*.$$mode.$$corner.rpt | sed "s/^/$* $$mode $$corner: /" >> $@.next; \
+	done; done
+	@mv $@.next $@
+	@cat $@
+
+route: $(FINAL_GDS) $(ROUTED_TIMING)
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+HANDOFF_DIR      = $(BUILD_PATH)/handoff
+HANDOFF_LIBS     = $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib)
+ABSTRACT_SDC     = $(HANDOFF_DIR)/abstract.sdc
+
+# The views' constraints drop the input drivers, which would be counted
+# into every arc of the timing model.
+$(ABSTRACT_SDC): constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v "set_driving_cell" $< > $@
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL) $(FINAL_SPEF) $(ABSTRACT_SDC) flow/abstract.tcl
+	cd $(HANDOFF_DIR) && CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" STAGE_IN=$(FINAL) \
+	  ABSTRACT_SDC=$(ABSTRACT_SDC) SPEF_FILE=$(FINAL_SPEF) MODEL_FILE=$@ \
+	  $(if $(filter slow,$*),LEF_FILE=$(HANDOFF_DIR)/$(DESIGN_TOP).lef) \
+	  timeout 1800 $(call run_layout,$(FLOW_DIR)/abstract.tcl,$(HANDOFF_DIR)/abstract_$*.log) \
+	  > /dev/null || { tail -30 $(HANDOFF_DIR)/abstract_$*.log; false; }
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).lef: $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib ;
+
+handoff: $(FINAL_GDS) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN_TOP).lef
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+	cp $(STAGE_DIR)/9_final.v $(HANDOFF_DIR)/$(DESIGN_TOP).v
+	cp $(FINAL_SPEF) $(HANDOFF_DIR)/$(DESIGN_TOP).spef
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# Every stage is built again from a clean tree. The sign-off run and the own
+# checks both run, and either failing fails the target.
+SIGNOFF_CORES   ?= 8
+SIGNOFF_DIR      = $(BUILD_PATH)/signoff
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) route
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) own-checks CHECK_DATABASE=$(FINAL) CHECK_SPEF=$(FINAL_SPEF) || status=1; \
+	exit $$status
 
 # =============================================================================
 # Picture
@@ -298,4 +425,4 @@ $(MODEL_RESULTS): $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%
 # =============================================================================
 
 clean:
-	rm -rf $(SYNTH_DIR) $(STAGE_DIR) $(PLACE_DIR) $(STAMPS) $(EQUIV_DIR) $(EARLY_DIR)
+	rm -rf $(SYNTH_DIR) $(STAGE_DIR) $(PLACE_DIR) $(STAMPS) $(EQUIV_DIR) $(EARLY_DIR) $(HANDOFF_DIR)

@@ -7,6 +7,9 @@ open_design $::env(STAGE_IN)
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Port buffers
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 

@@ -83,3 +83,50 @@ export SCAN_CHAINS       = 16
 export SCAN_GROUP_SIZE   = 24
 export SCAN_BUFFER       = BUFx4_ASAP7_75t_L
 export SCAN_SKIP         = sync_cell reset_sync
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# Both corners and both modes are timed and repaired from here on
+export CORNERS          = slow fast
+export FAST_LIBS        = $(subst _SS_,_FF_,$(SLOW_LIBS))
+export TIMED_MODES      = func shift
+
+export CTS_WIRE_LAYER   = M5
+export CTS_TRUNK_LAYERS = M6-M7
+export CTS_MAX_SKEW     = 40
+
+# SLVT clock cells save about 40 ps of insertion over LVT
+export CTS_ROOT_BUFFER  = BUFx12f_ASAP7_75t_SL
+export CTS_BUFFERS      = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_MUX_CELL     = AO22x2_ASAP7_75t_SL
+export CTS_GATE_CELL    = ICGx4_ASAP7_75t_SL
+
+# SRAM clock branches: stage length in um, stage delay and lead in ps
+export CTS_MEMORY_BUFFER       = BUFx12f_ASAP7_75t_SL
+export CTS_MEMORY_STAGE_LENGTH = 60
+export CTS_MEMORY_STAGE_DELAY  = 35
+export CTS_MEMORY_LEAD         = 35
+
+# Shift clock delay into the register domain
+export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+
+# Repair targets in ps
+export SETUP_MARGIN     = 0
+export HOLD_MARGIN      = 3
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+export MIN_CLOCK_LAYER        = M4
+export RCX_RULES              = $(PLATFORM_DIR)/rcx_patterns.rules
+export ROUTE_LAYER_ADJUSTMENT = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+export ROUTE_ITERATIONS       = 64
+export ANTENNA_ROUNDS         = 3
+
+# Fill goes in after routing, so only cells without metal are used. Each
+# threshold flavour needs its own fill to continue its implant.
+export FILL_CELLS             = $(foreach flavour,L R SL,\
+                                  FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))

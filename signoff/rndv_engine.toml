@@ -2,10 +2,19 @@
 include = "signoff/rndv_engine.limits.toml"
 design = "design.json"
 
+# Build folder of the layout, the default make run's unless given by -D build=...
+[vars]
+build = "build"
+
+# The DEF and GDS of the final stage, written before any extraction
 [files]
-synth = "build/synth/rndv_engine.v"
-def   = "build/flow/rndv_engine.def"
-gds   = "build/flow/rndv_engine.gds"
+synth = "$build/synth/rndv_engine.v"
+def   = "$build/layout/9_final.def"
+gds   = "$build/layout/9_final.gds"
+
+# Activity from the sustained workload run of the testbench
+[power]
+workload = "test=workload"
 
 # Macros, with the project's own simulation models
 [[macro]]
@@ -66,6 +75,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the RTL flops after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what   = "constant_output"
+names  = ["hostwr_addr[0]", "hostwr_addr[1]", "hostwr_addr[2]", "hostwr_addr[3]", "hostwr_addr[4]", "hostwr_addr[5]",
+          "readreq_data[100]", "readreq_data[101]", "readreq_data[102]", "readreq_data[103]", "readreq_data[104]",
+          "readreq_data[105]", "readreq_data[106]", "readreq_data[107]", "readreq_data[108]", "readreq_data[109]",
+          "readreq_data[110]", "readreq_data[111]", "readreq_data[112]", "readreq_data[113]", "readreq_data[114]",
+          "readreq_data[115]", "readreq_data[116]", "readreq_data[117]", "readreq_data[118]", "readreq_data[119]",
+          "readreq_data[120]", "readreq_data[121]", "readreq_data[122]", "readreq_data[123]", "readreq_data[124]",
+          "readreq_data[125]", "readreq_data[126]", "readreq_data[127]"]
+reason = "host writes are whole 64-byte lines, so address bits 5:0 are zero, and read request bits 127:100 are reserved as zero by the interface specification"
 
 [[allow]]
 what   = "unread_input"

@@ -1,0 +1,401 @@
+# -----------------------------------------------------------------------------
+# cts.tcl : clock trees, trunk rules and timing repair
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scenes.tcl
+read_db $::env(STAGE_IN)
+
+# The trees are built on the functional clocks alone. Shift mode joins for
+# the repair, when scan_clk reaches the same trees through the root muxes.
+define_scenes func
+source $::env(RC_FILE)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+set block [ord::get_db_block]
+set gates {u_iterator_gate u_tables_gate u_scatter_gate u_buffer_gate}
+
+proc centre {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $insts]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc load_insts {net} {
+  set insts {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend insts [$iterm getInst]
+    }
+  }
+  return $insts
+}
+
+proc is_register {inst} {
+  return [expr {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]}]
+}
+
+proc move_to {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Mean of the early and late rising arrival at a pin
+proc arrival {iterm {scene func_slow}} {
+  set pin [sta::db_to_sta_pin $iterm]
+  with_output_to_variable text { report_arrival -scene $scene -digits 2 $pin }
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock at [[$iterm getInst] getName]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# A chain of clock buffers from a net to a load pin, evenly spaced on the way
+# from the start point to the pin
+proc buffer_chain {name from_net iterm stages master x0 y0} {
+  set box [$iterm getBBox]
+  set x1 [expr {[$box xMin] - [um 3]}]
+  set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+  set cells {}
+  set net $from_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${name}_$stage]
+    move_to $cell [expr {$x0 + ($x1 - $x0) * $stage / $stages}] [expr {$y0 + ($y1 - $y0) * $stage / $stages}]
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $::block ${name}_$stage]
+    $net setSigType CLOCK
+    [$cell findITerm Y] connect $net
+    lappend cells $cell
+  }
+  $iterm disconnect
+  $iterm connect $net
+  return $cells
+}
+
+proc remove_chain {cells iterm} {
+  set net [input_net [lindex $cells 0]]
+  foreach cell $cells {
+    set output [output_net $cell]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+  }
+  $iterm connect $net
+}
+
+proc plain_name {name} {
+  return [string map {\\ "" / _ [ _ ] _ . _ $ _} $name]
+}
+
+# Clock pins of the registers below a net, through buffers and gates
+proc register_pins {net} {
+  set pins {}
+  set open [list $net]
+  while {[llength $open]} {
+    set net [lindex $open 0]
+    set open [lrange $open 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      if {[is_register [$load getInst]]} {
+        lappend pins $load
+      } elseif {[set next [output_net [$load getInst]]] ne "NULL"} {
+        lappend open $next
+      }
+    }
+  }
+  return $pins
+}
+
+# Mean arrival over a sample of pins
+proc mean_arrival {pins scene} {
+  set step [expr {max(1, [llength $pins] / 300)}]
+  set sample {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend sample [lindex $pins $index]
+  }
+  set sum 0.0
+  foreach pin $sample {
+    set sum [expr {$sum + [arrival $pin $scene]}]
+  }
+  return [expr {$sum / [llength $sample]}]
+}
+
+# =============================================================================
+# Root mux and regional gates
+# =============================================================================
+
+# The mux stays at the core_clk entry on the east edge
+set root_mux  [$block findInst u_core_clock_mux/u_mux]
+set clock_pin [[$block findBTerm core_clk] getBBox]
+set core      [$block getCoreArea]
+move_to $root_mux [expr {[$core xMax] - [um 1]}] [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2.0}]
+
+# Host write output registers, traced back from the ports through buffers
+set output_registers {}
+foreach bterm [$block getBTerms] {
+  if {![string match hostwr_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  while {$net ne "NULL" && [set driver [driver_of $net]] ne ""} {
+    set inst [$driver getInst]
+    if {[is_register $inst]} {
+      lappend output_registers $inst
+      break
+    }
+    set net [input_net $inst]
+  }
+}
+
+# Each gate at the centroid of the registers that it clocks, except the
+# scatter gate, which stands beside the host write output registers
+foreach gate $gates {
+  set icg [$block findInst $gate/u_icg]
+  set registers [lmap inst [load_insts [output_net $icg]] {
+    if {[is_register $inst]} { set inst } else continue
+  }]
+  if {$gate eq "u_scatter_gate"} {
+    set place [centre $output_registers]
+  } else {
+    set place [centre $registers]
+  }
+  move_to $icg {*}$place
+  puts [format "%s: %d registers, placed at %.1f %.1f um" $gate [llength $registers] \
+    [expr {[lindex $place 0] / 1000.0}] [expr {[lindex $place 1] / 1000.0}]]
+}
+
+# The mux and the gates take the clock cells' flavour and strength
+$root_mux swapMaster [[ord::get_db] findMaster $::env(CTS_MUX_CELL)]
+foreach gate $gates {
+  [$block findInst $gate/u_icg] swapMaster [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+}
+
+detailed_placement
+foreach inst [concat [list $root_mux] [lmap gate $gates { $block findInst $gate/u_icg }]] {
+  $inst setPlacementStatus FIRM
+}
+
+# =============================================================================
+# Memory clock pins
+# =============================================================================
+
+# The tree builder would give the SRAMs a tree of their own and clock them
+# early, so their clock pins are taken off here and hung on the register
+# tree of their region once it is built.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend memory_clocks [list $iterm [[driver_of [$iterm getNet]] getInst]]
+  $iterm disconnect
+}
+
+# =============================================================================
+# Trees
+# =============================================================================
+
+clock_tree_synthesis \
+  -root_buf   $::env(CTS_ROOT_BUFFER) \
+  -buf_list   $::env(CTS_BUFFERS) \
+  -max_skew   $::env(CTS_MAX_SKEW) \
+  -apply_ndr  none \
+  -no_gate_clones
+
+detailed_placement
+estimate_parasitics -placement
+
+# =============================================================================
+# Memory branches
+# =============================================================================
+
+# Each SRAM gets a short chain of buffers from the net of its region's tree
+# that brings its clock nearest the target: the mean arrival at the region's
+# registers less a lead. The lead is taken from the 50 ps hold time of the
+# SRAM inputs, where setup has over 100 ps to spare. Candidates are ranked by
+# an estimate of a stage's delay, and the best few are built and timed.
+set stage_length [um $::env(CTS_MEMORY_STAGE_LENGTH)]
+set stage_delay  $::env(CTS_MEMORY_STAGE_DELAY)
+set chain_cells  {}
+
+foreach entry $memory_clocks {
+  lassign $entry iterm gate
+  set memory [[$iterm getInst] getName]
+  set pin [$iterm getBBox]
+
+  set nets {}
+  set open [list [output_net $gate]]
+  while {[llength $open]} {
+    set net [lindex $open 0]
+    set open [lrange $open 1 end]
+    lappend nets $net
+    foreach inst [load_insts $net] {
+      if {![is_register $inst] && $inst ni $chain_cells && [set next [output_net $inst]] ne "NULL"} {
+        lappend open $next
+      }
+    }
+  }
+  set target [expr {[mean_arrival [register_pins [output_net $gate]] func_slow] - $::env(CTS_MEMORY_LEAD)}]
+
+  set ranked {}
+  foreach net $nets {
+    set driver [driver_of $net]
+    lassign [location [$driver getInst]] x y
+    set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+    set stages [expr {max(1, int(ceil(double($distance) / $stage_length)))}]
+    set estimate [expr {[arrival $driver] + $stages * $stage_delay}]
+    lappend ranked [list [expr {abs($estimate - $target)}] $net $stages]
+  }
+
+  set best ""
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 3] {
+    lassign $candidate -> net stages
+    lassign [location [[driver_of $net] getInst]] x y
+    foreach count [list $stages [expr {$stages + 1}]] {
+      set cells [buffer_chain [plain_name $memory]_clock $net $iterm $count $::env(CTS_MEMORY_BUFFER) $x $y]
+      estimate_parasitics -placement
+      set error [expr {[arrival $iterm] - $target}]
+      remove_chain $cells $iterm
+      if {$best eq "" || abs($error) < abs([lindex $best 0])} {
+        set best [list $error $net $count]
+      }
+    }
+  }
+  lassign $best error net stages
+  lassign [location [[driver_of $net] getInst]] x y
+  lappend chain_cells {*}[buffer_chain [plain_name $memory]_clock $net $iterm $stages $::env(CTS_MEMORY_BUFFER) $x $y]
+  puts [format "%s: %d buffers from %s, %+.1f ps from the target of %.1f ps" \
+    $memory $stages [$net getName] $error $target]
+}
+
+# =============================================================================
+# Trunk
+# =============================================================================
+
+# Nets from the root mux to the gates' clock pins
+set trunk {}
+foreach gate $gates {
+  set net [[[$block findInst $gate/u_icg] findITerm CLK] getNet]
+  while {$net ne "NULL" && [lsearch -exact $trunk $net] < 0} {
+    lappend trunk $net
+    set driver [[driver_of $net] getInst]
+    if {$driver eq $root_mux} {
+      break
+    }
+    set net [input_net $driver]
+  }
+}
+
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_net_routing -layers $::env(CTS_TRUNK_LAYERS) [lmap net $trunk { $net getName }]
+puts "trunk: [join [lmap net $trunk { $net getName }]]"
+
+# =============================================================================
+# Both modes on the built tree
+# =============================================================================
+
+# Port budgets now follow the tree through at_mean_arrival, which needs the
+# scenes of a mode to exist before its constraints are read again
+set ::clock_tree_built 1
+define_scenes shift
+reread_constraints {func shift}
+estimate_parasitics -placement
+
+# =============================================================================
+# Shift clock into the register domain
+# =============================================================================
+
+# In shift mode scan_clk drives both trees, and the reg_clk tree is far
+# shorter than the core_clk tree. Buffers on the scan_clk input of the
+# register mux alone bring the two level in shift, so that paths between
+# the domains need no hold cells there; functional timing is not touched.
+set register_mux  [$block findInst u_reg_clock_mux/u_mux]
+set scan_input    [$register_mux findITerm B1]
+set core_pins     [register_pins [output_net $root_mux]]
+set register_pins [register_pins [output_net $register_mux]]
+lassign [location $register_mux] x y
+
+proc shift_gap {} {
+  expr {[mean_arrival $::core_pins shift_slow] - [mean_arrival $::register_pins shift_slow]}
+}
+
+set gap [shift_gap]
+set cells [buffer_chain shift_delay [$scan_input getNet] $scan_input 1 $::env(CTS_DELAY_BUFFER) $x $y]
+estimate_parasitics -placement
+set stage [expr {$gap - [shift_gap]}]
+remove_chain $cells $scan_input
+set stages [expr {max(0, round($gap / $stage))}]
+if {$stages > 0} {
+  buffer_chain shift_delay [$scan_input getNet] $scan_input $stages $::env(CTS_DELAY_BUFFER) $x $y
+}
+estimate_parasitics -placement
+puts [format "shift delay: %d buffers of %.1f ps for a gap of %.1f ps, %.1f ps left" \
+  $stages $stage $gap [shift_gap]]
+
+# =============================================================================
+# Timing repair
+# =============================================================================
+
+detailed_placement
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+save_stage 6_cts
+write_verilog -remove_cells [list $::env(TAP_CELL)] $::env(STAGE_DIR)/6_cts.v
