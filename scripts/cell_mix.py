@@ -63,9 +63,12 @@ def mix(counts, sizes):
         if block:
             macro_area += count * width * height
             continue
-        cell_area += count * width * height
+        # Utilization counts cells and taps, as sign-off does, but no fill
         if master.startswith(PHYSICAL):
+            if master.startswith("TAPCELL"):
+                cell_area += count * width * height
             continue
+        cell_area += count * width * height
         cells += count
         if master.endswith(SLVT_SUFFIX):
             slvt += count
@@ -106,7 +109,7 @@ def main():
           % ("synthesized", synth_cells, synth_slvt, synth_share, synth_area, layout_macros, start))
     print("%-12s %8d %8d %6.1f%% %11.1f %11.1f %11.1f%%"
           % ("layout", layout_cells, layout_slvt, layout_share, layout_area, layout_macros, final))
-    print("core %.1f um2 from %d rows; cells exclude taps, fillers and decaps, areas include them" % (core_area, len(rows)))
+    print("core %.1f um2 from %d rows; cells exclude taps, fillers and decaps, areas include taps only" % (core_area, len(rows)))
 
     errors = []
     for name, share in (("synthesized", synth_share), ("layout", layout_share)):
