@@ -167,8 +167,8 @@ in P 14.2.
        10 um halo does not fit.
      - minor
      - Rows are cut 2 um around each macro, and the gaps under 10 um are
-       blocked for placement. The core as built is 209.79 um tall, which
-       leaves 32.2 um in column A (P 11.3).
+       blocked for placement. The core as built is 210.06 um tall, which
+       leaves 32.5 um in column A (P 11.3).
      - the floorplan check in CI (macro positions, orientations, keep-outs),
        which passes on the layout and rejects a layout with known faults
      - Fixed, check passes
@@ -278,4 +278,4 @@ in P 14.2.
 
 The pin density in the budget table of the plan was also corrected. The four
 west-edge buses take 1,638 pins, which are placed over 169.7 um of the
-209.79 um edge at 9.6 pins a micron (P 11.4).
+210.06 um edge at 9.6 pins a micron (P 11.4).

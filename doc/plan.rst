@@ -823,8 +823,7 @@ west band. ``reg_clk`` and ``scan_clk`` enter beside ``core_clk``, and the
 ``reg_clk`` tree stays in the register region.
 
 The insertion delay is budgeted at SS as shown below. The tree must meet these
-figures at SS. No clock tree has been built yet, so the figures as built are
-not yet measured.
+figures at SS.
 
 .. list-table::
    :header-rows: 1
@@ -848,6 +847,32 @@ not yet measured.
 
 The 470 ps at the pin is the period less the 500 ps output budget of
 ``hostwr_*`` and the 30 ps setup uncertainty.
+
+The tree is built as follows. The root mux is placed at the ``core_clk``
+entry and fixed there, with one root buffer between the port and the mux. Each
+regional gate is an SLVT ``ICGx4`` placed at the centroid of the registers it
+clocks, and the scatter gate at the centroid of the 635 ``hostwr_*`` output
+registers. Five trunk nets run from the mux west to the scatter gate through
+``BUFx12f`` and ``BUFx8`` SLVT buffers, with a rule of double width and
+spacing. The region trees use SLVT ``BUFx4``, ``BUFx8`` and ``BUFx12f``
+buffers with a 40 ps skew bound, because LVT buffers gave 40 ps more
+insertion and the latest register then arrived 363 ps late. The SRAM clock
+pins are taken off the tree before it is built and hung afterwards on chains
+of one to four ``BUFx12f`` buffers from their own region, timed to arrive
+35 ps before the region's mean register arrival. This covers most of the
+50 ps hold time of the SRAM inputs, and setup into the SRAMs keeps over
+100 ps. In shift mode ``scan_clk`` reaches the ``reg_clk`` tree through three
+delay buffers, so that both trees are level within about 25 ps.
+
+The figures of the routed layout, from the project's clock-tree check on the
+extracted final layout, are given below.
+
+=================================  ==========  ==========
+Figure                             SS          FF
+=================================  ==========  ==========
+latest insertion, flop or SRAM     300.5 ps    191.4 ps
+skew across the domain             62.7 ps     37.6 ps
+=================================  ==========  ==========
 
 8.3 Regional gates
 ------------------
@@ -1095,7 +1120,7 @@ and the flow connects the chains. The chains as built are given below
 ==========  ======  ========================
 Domain      Chains  Flops in each chain
 ==========  ======  ========================
-core_clk    15      1,187 or 1,188
+core_clk    15      1,192 or 1,193
 reg_clk     1       1,179
 ==========  ======  ========================
 
@@ -1103,13 +1128,17 @@ In all 18,996 flops were replaced, and the 60 flops of the nine synchronizer
 instances stay plain. ``scan_en`` drives a buffer tree of three levels, a
 root buffer, one buffer for each chain and a buffer for each group of 24
 flops, and the test enables of the four regional gates hang on the root net.
-Each ``scan_out`` is driven by a buffer from its chain's last flop. The scan
-flops keep the RTL flop names, and the order of each chain is read from the
-placed layout.
+Each ``scan_out`` is driven by a buffer from its chain's last flop, which is
+the flop of the chain's domain nearest to that pin, so that the scan outputs
+meet their budgets. The ``reg_clk`` chain is the last one (``scan_in[15]`` to
+``scan_out[15]``), so that the functional constraints time its ports against
+``reg_clk``, and the stitching fails if it is not. The scan flops keep the RTL
+flop names, and the order of each chain is read from the placed layout.
 
 ASAP7 scan flops have only an inverted output, so every stage of a chain
 inverts, and the scan shift simulation allows for it. Shift runs at 100 MHz
-with 4.0 ns port budgets. The scan shift simulation has not yet been run.
+with 4.0 ns port budgets. The project's scan shift simulation shifts a
+pattern through all 16 chains of the final netlist and passes.
 
 11 Floorplan
 ============
@@ -1118,21 +1147,21 @@ with 4.0 ns port budgets. The scan shift simulation has not yet been run.
 ------------
 
 The outline is a 1.2:1 rectangle with its long side west, taller than it is
-wide. The core is sized from the first synthesis as shown below.
+wide. The core is sized from the synthesis of the frozen RTL as shown below.
 
 ===================================================  ==========================================
 Item                                                 Figure
 ===================================================  ==========================================
-standard cells, first synthesis                      9,918 um2
+standard cells, synthesis of the frozen RTL          9,966 um2
 macros, 3 x 1,404.5 + 3 x 702.2 + 2 x 1,556.1        9,432 um2
-core at 53% starting utilization                     19,350 / 0.53 = 36,510 um2
-core, width x height                                 174.10 x 209.79 um
-die, width x height                                  178.42 x 214.11 um
+core at 53% starting utilization                     19,398 / 0.53 = 36,600 um2
+core, width x height                                 174.26 x 210.06 um
+die, width x height                                  178.58 x 214.38 um
 ===================================================  ==========================================
 
 The core is inset by 2.16 um on each side of the die. The starting
-utilization is 53.0% with the macros counted by their outlines. After the
-scan swap and repair the placed utilization is 58.7% (placement flow).
+utilization is 53.0% with the macros counted by their outlines. On the final layout the
+utilization is 59.6% (cells and taps with the macros, no fill).
 
 11.2 Regions
 ------------
@@ -1169,23 +1198,26 @@ can be returned at edge 3 instead of edge 2.
 
 Every macro is placed on the placement grid in orientation R0, so that its
 M4 pins keep their direction and face west. The positions of their lower left
-corners, measured from the core's lower left corner, are listed below.
+corners, measured from the core's lower left corner, are listed below. The
+macros step by 2.16 um vertically, eight rows and 45 M4 tracks, because
+their pins sit 0.060 um above the macro origin and must lie on the M4 tracks
+at 0.012 + 0.048k um for the router to reach them.
 
 ==================  ======  ========  =========  ============================
 Macro               Column  x (um)    y (um)     Neighbour gap north (um)
 ==================  ======  ========  =========  ============================
-``u_rbuf_lo``       A       44.98     162.81     0.18 to the core edge
-``u_rbuf_hi``       A       44.98     112.05     3.96
-``u_desc_store``    A       44.98     0.00       28.05
-``u_tag_bank0``     B       102.22    125.55     0.24 to the core edge
-``u_tag_bank1``     B       102.22    0.00       41.55
-``u_ckpt_lo``       east    157.36    167.67     0.12 to the core edge
-``u_ckpt_hi``       east    157.36    121.77     3.90
-``u_window``        east    157.36    0.00       79.77
+``u_rbuf_lo``       A       44.98     162.00     1.26 to the core edge
+``u_rbuf_hi``       A       44.98     112.32     2.88
+``u_desc_store``    A       44.98     0.00       28.32
+``u_tag_bank0``     B       102.22    125.28     0.78 to the core edge
+``u_tag_bank1``     B       102.22    0.00       41.28
+``u_ckpt_lo``       east    157.52    166.32     1.74 to the core edge
+``u_ckpt_hi``       east    157.52    120.96     3.36
+``u_window``        east    157.52    0.00       78.96
 ==================  ======  ========  =========  ============================
 
-Column A holds 46.8 + 46.8 + 84.0 = 177.6 um of macros in the 209.79 um core,
-which leaves 32.2 um. The rows are cut 2 um around every macro, whereas the
+Column A holds 46.8 + 46.8 + 84.0 = 177.6 um of macros in the 210.06 um core,
+which leaves 32.5 um. The rows are cut 2 um around every macro, whereas the
 kit's default halo of 10 um would take 60 um in column A. Every gap under
 10 um between two macros, or between a macro and the core edge, is covered by
 a hard placement blockage, and the tap and end cap cells under the blockages
@@ -1210,7 +1242,7 @@ descriptor (``descreq_*`` and ``descrsp_*``)    323
 total                                           1,638
 ==============================================  ======
 
-As placed, the west pins span 169.7 um of the 209.79 um edge at 9.6 pins a
+As placed, the west pins span 169.7 um of the 210.06 um edge at 9.6 pins a
 micron. Each of M4 and M6 carries a pin about every 0.21 um, about one in four
 M4 tracks (0.048 um pitch) and one in three M6 tracks (0.064 um pitch). The
 pins are snapped to their layer tracks, so single spacings vary between about
@@ -1275,7 +1307,7 @@ synthesized cells                                              72,000 (corrected
 placed cells                     100,000 (sign-off ceiling)                               78,848 standard cells besides 5,461 taps
                                                                                           (detailed placement)
 macro area                                                     9,432 um2                  9,432 um2 (from the macro LEF)
-starting utilization             53%                           core 174.10 x 209.79 um    53.0% (floorplan)
+starting utilization             53%                           core 174.26 x 210.06 um    53.0% (floorplan)
 placed utilization                                                                        58.7% (detailed placement)
 west-edge pins                                                 1,638 in 170 um            1,638 in 169.7 um (floorplan)
 SLVT cells                       at most 28%                                              8.3% (first synthesis)
