@@ -287,7 +287,17 @@ $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 	  || { tail -20 $(STAGE_DIR)/picture.log; false; }
 	convert $(STAGE_DIR)/placement.png -resize 60% -colors 8 -define png:compression-level=9 $@
 
-picture: $(PICTURE)
+# The routed layout, for the README
+LAYOUT_PICTURE ?= runs/layout.png
+
+$(LAYOUT_PICTURE): $(FINAL) flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(STAGE_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
+	  timeout 600 openroad -exit -no_init flow/picture.tcl > $(STAGE_DIR)/layout_picture.log 2>&1 \
+	  || { tail -20 $(STAGE_DIR)/layout_picture.log; false; }
+	convert $(STAGE_DIR)/layout.png -resize 60% -colors 16 -define png:compression-level=9 $@
+
+picture: $(PICTURE) $(LAYOUT_PICTURE)
 
 # =============================================================================
 # Floorplan check

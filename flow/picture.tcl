@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# picture.tcl : placement picture from the placed DEF
+# picture.tcl : layout picture from a placed or routed DEF
 # -----------------------------------------------------------------------------
 
 read_lef $::env(TECH_LEF)
