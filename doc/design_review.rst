@@ -161,7 +161,9 @@ in P 14.2.
        budgeted with the delay below the gate and the gate setup (P 8.4).
      - the insertion delay and skew script for each region and gate, and the
        gating checks at SS and FF, both after the clock tree
-     - Open, no clock tree yet
+     - Fixed, the ungated branch with the enable flops arrives at 264.3 to
+       280.2 ps against leaves up to 300.5 ps,
+       gating slack +477.1 ps setup and +135.2 ps hold
    * - R12
      - Column A holds 177.6 um of macros in a 193 um core, so the kit's default
        10 um halo does not fit.
@@ -182,7 +184,7 @@ in P 14.2.
        delay of the output flops is reported for each gate (P 8.2).
      - the insertion delay script, and the output port budgets in sign-off
        timing after the clock tree
-     - Open, no clock tree yet
+     - Fixed, ``hostwr_`` output flops at 276.2 ps at SS, sign-off slack met
    * - S1
      - A section decided to park on a zero window in the cycle in which the
        last outstanding read of its peer was released. The wake found no parked

@@ -958,8 +958,8 @@ left for the wire and buffers from the enable flop to the gate        about 500
 ====================================================================  =========
 
 Hold at the gate is met with margin, because the enable flop launches about
-180 ps after the gate's edge. The gating slack at SS and FF needs the clock
-tree and is not yet measured.
+180 ps after the gate's edge. On the final layout the worst gate enable has
++477.1 ps of setup slack at SS and +135.2 ps of hold slack at FF.
 
 8.5 Clock-domain crossings
 --------------------------
@@ -1246,8 +1246,8 @@ As placed, the west pins span 169.7 um of the 210.06 um edge at 9.6 pins a
 micron. Each of M4 and M6 carries a pin about every 0.21 um, about one in four
 M4 tracks (0.048 um pitch) and one in three M6 tracks (0.064 um pitch). The
 pins are snapped to their layer tracks, so single spacings vary between about
-0.06 and 0.13 um around the mean. Routability at the west edge has not yet
-been tested.
+0.06 and 0.13 um around the mean. The final layout routes with no overflow
+and no router violation at the west edge.
 
 The register port (83 pins), the three clocks, the two resets and the scan
 ports (34 pins), 122 pins in all, sit on the east edge at a 0.2 um pitch.
@@ -1274,9 +1274,8 @@ M8, M9                            straps 1.6 um wide at a 21.6 um pitch, with th
 ================================  =========================================================
 
 Signals route on M1 to M7, and M8 and M9 carry only power. The grid check of
-the placement flow passes on VDD and VSS, and no supply pin is unconnected. The
-via cut pitches of the upper stacks and the strap pitches are not yet checked
-against DRC or IR drop.
+the placement flow passes on VDD and VSS, and no supply pin is unconnected.
+Sign-off's DRC passes with the via cut pitches of the upper stacks as built.
 
 Static IR drop must stay within 3% on each rail, which is 18.9 mV at the SS
 supply of 0.63 V. The block is flat, so the whole figure applies to it. The drop
@@ -1290,9 +1289,10 @@ M5 to M7 straps and their via stacks       1.0%
 M1 and M2 rails and the macro grids        1.0%
 =========================================  =============
 
-Each SRAM is taken at 3 mW, so the eight macros draw 24 mW, or 38 mA. The
-logic power on the workload activity needs the routed layout and is not yet
-measured, and the strap pitch is to be confirmed from its IR analysis.
+Each SRAM is taken at 3 mW, so the eight macros draw 24 mW, or 38 mA. On the
+workload activity sign-off gives 70.7 mW in all and a static drop of 2.43%
+(17.0 mV), within the 3% limit, so the strap pitch of 21.6 um on M7 to M9 is
+kept.
 
 13 Budgets
 ==========
@@ -1303,21 +1303,19 @@ each limit, its plan and the figure as built, with the run that gave it.
 ===============================  ============================  =========================  ==================================================
 Budget                           Limit                         Plan                       As built
 ===============================  ============================  =========================  ==================================================
-synthesized cells                                              72,000 (corrected)         71,874 (first synthesis)
-placed cells                     100,000 (sign-off ceiling)                               78,848 standard cells besides 5,461 taps
-                                                                                          (detailed placement)
+synthesized cells                                              72,000 (corrected)         72,227 (frozen RTL)
+placed cells                     100,000 (sign-off ceiling)                               83,723 with taps, no fill (final layout)
 macro area                                                     9,432 um2                  9,432 um2 (from the macro LEF)
-starting utilization             53%                           core 174.26 x 210.06 um    53.0% (floorplan)
-placed utilization                                                                        58.7% (detailed placement)
+starting utilization             53%                           core 174.26 x 210.06 um    53.0% (frozen RTL)
+placed utilization                                                                        59.6% (final layout, no fill)
 west-edge pins                                                 1,638 in 170 um            1,638 in 169.7 um (floorplan)
-SLVT cells                       at most 28%                                              8.3% (first synthesis)
-gated ``core_clk`` flops         at least 85%                  about 92%                  90.4% (integration synthesis), final netlist not
-                                                                                          yet measured
-setup slack at SS                0 ps                                                     -23.4 ps, ideal clocks, estimated wires (detailed
-                                                                                          placement)
-insertion delay                  350 ps                        315 ps                     not yet measured, no clock tree
-skew                             80 ps                                                    not yet measured, no clock tree
-gate enable path                                               about 500 ps left          not yet measured, no clock tree
+SLVT cells                       at most 28%                                              5.6% (final layout)
+gated ``core_clk`` flops         at least 85%                  about 92%                  90.5% of 17,899 (final netlist)
+setup slack at SS                0 ps                                                     +53.2 ps func, +990.7 ps shift (sign-off)
+hold slack at FF                 0 ps                                                     +8.9 ps in both modes (sign-off)
+insertion delay                  350 ps                        315 ps                     300.5 ps at SS, 191.4 ps at FF (final layout)
+skew                             80 ps                                                    62.7 ps at SS, 37.6 ps at FF (final layout)
+gate enable path                                               about 500 ps left          +477.1 ps setup at SS, +135.2 ps hold at FF
 reply latency                    7 cycles                      5 cycles                   5, 7 through the buffer (reply path unit test)
 reply throughput                 0.88 beats per cycle          1 beat per cycle           1,000 beats in 1,000 cycles at 16 credits (reply
                                                                                           path unit test)
@@ -1325,13 +1323,13 @@ issue rate at 256-byte blocks    56 bytes per cycle            64 bytes per cycl
                                                                                           64 bytes per cycle per iterator on four levels
                                                                                           (unit tests)
 payload rate                     400 Gb/s                                                 475.0 Gb/s (testbench workload run)
-static IR drop                   3% per rail                                              not yet measured, no routed layout
+static IR drop                   3% per rail                   1% a layer pair            2.43%, 17.0 mV (sign-off)
 ===============================  ============================  =========================  ==================================================
 
-The setup slack after detailed placement is worst on the path from
-``request_valid`` of the second iterator to ``fifo_count`` of
-``descriptor_fetch``, which crosses from the east region to the descriptor
-fetch in the west band. Timing is not yet closed.
+The reply latency and the reply throughput rest on the unit test of the reply
+path, which is not part of the committed testbench. The figures of the final
+layout come from the sign-off run and the project's checks on the extracted
+layout of the same run.
 
 14 Verification
 ===============

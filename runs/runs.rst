@@ -16,9 +16,10 @@ Run   Record                       Stage reached     WNS (ps)  TNS (ps)    Hold 
 02    `02_first_placement.rst`_    detail placement  -23.4     -30.5       +6.3      n/a       n/a    71,874      82bd3a3
 03    `03_ci_placement.rst`_       global placement  -203.7    -12,236     +9.8      n/a       n/a    72,052      0af8734
 04    `04_placed_closure.rst`_     detail placement  +44.2     0           +12.8     n/a       n/a    72,227      de41165
-05    `05_clock_tree.rst`_         clock tree        +24.3     0           +4.8      n/a       n/a    72,227      see record
-06    `06_first_signoff.rst`_      sign-off          -3.1      n/a         +4.4      0         0      72,227      see record
-07    `07_second_signoff.rst`_     sign-off          +85.3     0           +7.5      0         0      72,227      see record
+05    `05_clock_tree.rst`_         clock tree        +24.3     0           +4.8      n/a       n/a    72,227      tree before 0583370
+06    `06_first_signoff.rst`_      sign-off          -3.1      n/a         +4.4      0         0      72,227      tree before 0583370
+07    `07_second_signoff.rst`_     sign-off          +85.3     0           +7.5      0         0      72,227      tree before 0583370
+08    `08_signoff_pass.rst`_       sign-off          +53.2     0           +8.9      0         0      72,227      0583370
 ====  ===========================  ================  ========  ==========  ========  ========  =====  ==========  ================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -28,3 +29,4 @@ Run   Record                       Stage reached     WNS (ps)  TNS (ps)    Hold 
 .. _05_clock_tree.rst: 05_clock_tree.rst
 .. _06_first_signoff.rst: 06_first_signoff.rst
 .. _07_second_signoff.rst: 07_second_signoff.rst
+.. _08_signoff_pass.rst: 08_signoff_pass.rst
