@@ -20,6 +20,7 @@ Run   Record                       Stage reached     WNS (ps)  TNS (ps)    Hold 
 06    `06_first_signoff.rst`_      sign-off          -3.1      n/a         +4.4      0         0      72,227      tree before 0583370
 07    `07_second_signoff.rst`_     sign-off          +85.3     0           +7.5      0         0      72,227      tree before 0583370
 08    `08_signoff_pass.rst`_       sign-off          +53.2     0           +8.9      0         0      72,227      0583370
+09    `09_make_signoff.rst`_       sign-off          +53.2     0           +8.9      0         0      72,227      d392dbb
 ====  ===========================  ================  ========  ==========  ========  ========  =====  ==========  ================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -30,3 +31,4 @@ Run   Record                       Stage reached     WNS (ps)  TNS (ps)    Hold 
 .. _06_first_signoff.rst: 06_first_signoff.rst
 .. _07_second_signoff.rst: 07_second_signoff.rst
 .. _08_signoff_pass.rst: 08_signoff_pass.rst
+.. _09_make_signoff.rst: 09_make_signoff.rst

@@ -16,17 +16,19 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 ## Status
 
-The routed layout of commit 0583370 gave **SIGNOFF PASS** in both modes at SS,
-TT and FF ([runs/08_signoff_pass.rst](runs/08_signoff_pass.rst)), and the
-project's own checks passed on it. The RTL is frozen at commit de41165: from
+**Signed off.** `make signoff` on a clean checkout of commit d392dbb rebuilt
+the block to GDS and gave **SIGNOFF PASS** in both modes at SS, TT and FF, and
+every own check passed ([runs/09_make_signoff.rst](runs/09_make_signoff.rst)).
+The figures are those of run 08 on the same layout
+([runs/08_signoff_pass.rst](runs/08_signoff_pass.rst)). No item is pending. The RTL is frozen at commit de41165: from
 there on an RTL change needs a reason from a report, a review or a failing
 test, written in its commit. At 53% starting utilization the frozen netlist
 gives a die of 178.58 x 214.38 um (38,284 um2) and a core of
 174.26 x 210.06 um.
 
 The table below gives each target against the figure measured on that layout.
-"Sign-off" is the `signoff` command's run 08, "own check" a script of
-`scripts/` on the same extracted layout.
+"Sign-off" is the `signoff` command's run 08 (repeated by run 09), "own
+check" a script of `scripts/` on the same extracted layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
