@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run 09: make signoff from a clean checkout
-=========================================
+==========================================
 
 ``make signoff`` was run on a fresh clone of commit d392dbb. It cleans the
 build, runs every stage from synthesis to GDS, the whole sign-off at 8 cores
