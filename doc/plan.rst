@@ -1430,10 +1430,21 @@ Run                              Checks
 
 The workload run prints the payload rate and the cycle count for the
 sign-off figures. All twelve runs pass in the simulator with two-state and
-four-state models, and the resets run also passes from a random start state. The sign-off bench check passes with the twelve runs, 17 of 17 items,
-and gives 475 Gb/s and 4,415 cycles. The sign-off coverage run gave 99.6% of
-lines and 99.1% of branches against a bar of 90%, and the mutant run killed
-27 of 30 mutants, 17 of 20 in control logic, against bars of 26 and 14.
+four-state models, and the resets run also passes from a random start state.
+The sign-off bench check passes with the twelve runs, 17 of 17 items, and
+gives 475 Gb/s and 4,415 cycles. In the sign-off run of the final layout the
+coverage was 99.6% of lines and 99.2% of branches against a bar of 90%, and
+the benches caught 28 of 30 mutants and 19 of 20 in control logic, against
+bars of 26 and 14.
+
+Three mutants survive. Two have no effect at the ports: the test enable of the
+buffer gate inverted, which only holds that gate open, and the enable of one
+reply-buffer SRAM stuck high, which adds reads while idle. The third holds the
+iterator's run-length register at the first run's length. A contiguous leaf
+below level 0 always starts at index 0, because a POST starts the inner levels
+at 0 and a park saves the run's own index, so the first run and the later
+runs of such a leaf have equal length and no port shows the difference. This
+rests on reasoning, not on a proof.
 
 The bench does not cover the following:
 
