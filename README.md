@@ -58,9 +58,10 @@ Known weaknesses, none of which fails a check:
 - ASAP7 has no LVS deck and no antenna rules; sign-off's DRC deck ran on 80
   of 396 windows and left out 41,581 markers of rules that stock blocks break.
 - Hold at FF has 8.9 ps of margin.
-- Three mutants survive: one in the iterator's run-length register, which no
-  port shows with the types the bench uses, and two without an effect at the
-  ports (a clock gate's test enable, an SRAM enable while idle).
+- Three mutants survive: one in the iterator's run-length register, which by
+  reasoning (not proof) no port can show, and two without an effect at the
+  ports (a clock gate's test enable, an SRAM enable while idle). The
+  specification's section 14.1 gives the reasons.
 - The hand-off views (`make handoff`) were written but not used at a level
   above this block.
 - No ATPG was run; the scan check shifts a pattern through every chain.
