@@ -99,3 +99,7 @@ min = 400
 [[goal]]
 figure = "macro_area_um2"             # all eight SRAMs placed
 min = 9400
+
+[[goal]]
+figure = "die_area_um2"               # outline fixed at RTL freeze: 178.58 x 214.38 um at 53% starting utilization
+max = 38284
