@@ -171,6 +171,19 @@ set clock_pin [[$block findBTerm core_clk] getBBox]
 set core      [$block getCoreArea]
 move_to $root_mux [expr {[$core xMax] - [um 1]}] [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2.0}]
 
+# The port repair gives scan_clk its smallest buffer, and in shift mode that
+# buffer's delay adds to every core_clk sink, so it takes the root buffer's
+# cell and is kept from later resizing.
+set scan_clock_net [[$block findBTerm scan_clk] getNet]
+foreach iterm [$scan_clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+    set_dont_touch [get_cells [$inst getName]]
+    puts "scan_clk port buffer [$inst getName] set to $::env(CTS_ROOT_BUFFER)"
+  }
+}
+
 # Host write output registers, traced back from the ports through buffers
 set output_registers {}
 foreach bterm [$block getBTerms] {

@@ -133,7 +133,9 @@ own-check-clock-tree:
 	@failed=0; \
 	 $(call layout_check,clock_tree,clock_tree,func,slow) || failed=1; \
 	 $(call layout_check,clock_tree,clock_tree,func,fast) || failed=1; \
-	 cat $(CHECKS_WORK)/clock_tree_func_slow.txt $(CHECKS_WORK)/clock_tree_func_fast.txt > $(CHECKS_PATH)/clock_tree.txt 2> /dev/null; exit $$failed
+	 $(call layout_check,clock_tree,clock_tree,shift,slow) || failed=1; \
+	 $(call layout_check,clock_tree,clock_tree,shift,fast) || failed=1; \
+	 cat $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS_WORK)/clock_tree_$(mode)_$(corner).txt)) > $(CHECKS_PATH)/clock_tree.txt 2> /dev/null; exit $$failed
 
 own-check-clock-gating:
 	@mkdir -p $(CHECKS_WORK)

@@ -67,7 +67,8 @@ proc summary {names} {
 }
 
 set out [result_file]
-puts $out "core_clk tree at the $::corner corner, func mode, $::parasitics"
+set mode $::env(CHECK_MODE)
+puts $out "core_clk tree at the $::corner corner, $mode mode, $::parasitics"
 puts $out "insertion is the late clock arrival and skew the spread of late arrivals, in ps;"
 puts $out "the last column adds the early and late derates (late max less early min)"
 puts $out ""
@@ -108,8 +109,8 @@ foreach error [lrange $errors 0 19] {
 }
 
 set verdict [expr {[llength $errors] ? "FAIL" : "PASS"}]
-set line [format "%s clock_tree %s: insertion %.1f ps (limit %s), skew %.1f ps (limit %s), %d sinks, %s" \
-  $verdict $::corner $insertion $insertion_limit $skew $skew_limit $count $::parasitics]
+set line [format "%s clock_tree %s %s: insertion %.1f ps (limit %s), skew %.1f ps (limit %s), %d sinks, %s" \
+  $verdict $mode $::corner $insertion $insertion_limit $skew $skew_limit $count $::parasitics]
 puts $out $line
 close $out
 puts $line
