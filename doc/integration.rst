@@ -1,0 +1,717 @@
+=============================
+rndv_engine Integration Notes
+=============================
+
+1 Design
+========
+
+1.1 Block
+---------
+
+``rndv_engine`` is the rendezvous datatype engine of one port of a dual-port
+400 Gb/s NIC. It is delivered as a hard block, placed and routed flat in ASAP7
+for 1.0 GHz, with its eight SRAM macros inside. It has three clocks
+(``core_clk``, ``reg_clk`` and ``scan_clk``) and two modes (``func`` and
+``shift``). Its ports, handshakes and registers are given in the rndv_engine
+Interface Specification, and its architecture in the rndv_engine Plan and
+Specification.
+
+1.2 Hand-off views
+------------------
+
+``make handoff`` builds the block through GDS and writes its views into
+``build/handoff/``. The views are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 37 45
+
+   * - View
+     - File
+     - Built from
+   * - layout
+     - ``rndv_engine.gds``
+     - the final routed DEF merged with the kit cells' GDS, with the SRAMs
+       left as empty cells
+   * - abstract
+     - ``rndv_engine.lef``
+     - the final database, with pins on their layers and obstructions over
+       the layers in use
+   * - timing models
+     - ``rndv_engine_func_slow.lib``, ``rndv_engine_func_fast.lib``,
+       ``rndv_engine_shift_slow.lib``, ``rndv_engine_shift_fast.lib``
+     - the final database and its SPEF, one mode and one corner a session
+   * - netlist
+     - ``rndv_engine.v``
+     - the final database, with the scan chains, without supply connections,
+       tap or fill cells
+   * - parasitics
+     - ``rndv_engine.spef``
+     - extraction of the final database
+   * - stand-alone constraints
+     - ``rndv_engine_func_slow.sdc``, ``rndv_engine_func_fast.sdc``,
+       ``rndv_engine_shift_slow.sdc``, ``rndv_engine_shift_fast.sdc``
+     - the final database and its SPEF, read with the source constraints of
+       the mode once the clock tree is built
+   * - source constraints
+     - ``func.sdc``, ``shift.sdc``
+     - copies of the constraints that built and signed off the block
+   * - clock tree report
+     - ``rndv_engine_clock.rpt``
+     - the final database and its SPEF, at SS and FF in both modes
+
+The kit holds no layout for its SRAM macros, so the GDS keeps the eight
+macros as empty cells of the macro names, and their layout must be supplied
+at the chip merge. Slow is the SS corner and fast the FF corner. One SPEF
+serves both, because the kit has one set of extraction rules.
+
+Each timing model is written in a session that holds one corner only. With
+several corners loaded, the fast model would take the slow corner's clock to
+output delays and hide hold misses at the parent. The models are written from
+constraints without the input drivers, which would otherwise be counted into
+every arc.
+
+1.3 Constraints for each use
+----------------------------
+
+The source constraints are the SDC files of the project. They place each
+port budget against the mean clock arrival at the block's registers, through
+procedures of the sign-off command, and they read a variable that the flow
+sets once the clock tree is built, so they can only be read inside the
+project's flow. The stand-alone constraints hold the same clocks, case
+analysis, derates, drivers, loads, port delays and exceptions with all values
+written out. Their port delays count from the clock edge at the clock pin and
+include the clock arrival of their corner, and each corner therefore has a
+separate file.
+
+Each set of constraints serves the uses listed below.
+
+==================================================  ==========================================
+Use                                                 Constraints
+==================================================  ==========================================
+parent timing with the block as a timing model      stand-alone SDC of the mode and corner
+parent timing with the block flat (netlist, SPEF)   stand-alone SDC of the mode and corner
+rebuilding the block or signing it off again        source SDC of the mode, in the project's
+                                                    flow
+==================================================  ==========================================
+
+A parent that times the block flat carries over the exceptions inside the
+block, which are the crossings between ``core_clk`` and ``reg_clk`` and the
+reset bounds of section 5.4. The port delays of the stand-alone SDC then serve
+as the budgets of the parent's logic at each port.
+
+1.4 Checks and reports on the views
+-----------------------------------
+
+Two checks of the project read the views, and the clock tree report is
+written beside them. Each check fails on a missing file, a missing port group
+or a report it cannot read, and each is shown to reject a faulty input. They
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Script
+     - Make target
+     - Compares
+   * - timing model check
+     - ``own-check-timing-model``
+     - each model, read as a cell in a small top with the stand-alone SDC of
+       its mode and corner, against the flat block at the same mode and corner. The worst
+       setup and hold slack of each port group (reply, read request, host
+       write, descriptor, register port, scan) must agree within the tolerance
+       stated and derived in the Plan and Specification, section 14.3.
+   * - abstract check
+     - ``own-check-abstract``
+     - the LEF against the final layout. Size, pin count of each bus, pin
+       sides, layers, the north-to-south order of section 2.3, supply pins on
+       M9 and obstructions over M1 to M7 must match.
+   * - clock tree report
+     - ``handoff``
+     - for each regional gate (iterator, tables, scatter, buffer) and the
+       ungated branch, at SS and FF in both modes, the sinks, the SRAM clock
+       pins among them, the earliest and latest insertion and the skew, with
+       the whole domain and the output flops of ``hostwr_*`` and ``readreq_*``
+       shown apart
+
+Slack through an SRAM rests on typical views in both the model and the flat
+block, so the timing model check marks those figures as estimates.
+
+.. figures from the release run
+
+2 Size and outline
+==================
+
+2.1 Outline
+-----------
+
+The outline is fixed. It was set when the RTL was frozen, and later netlists
+are placed in the same boxes. Its figures are given below.
+
+=================================  ===============================
+Item                               Figure
+=================================  ===============================
+die, width x height                178.58 x 214.38 um
+die area                           38,284 um2
+core, width x height               174.26 x 210.06 um
+core inset on each side            2.16 um
+aspect                             1.2:1, taller than wide
+die origin                         lower left corner at (0, 0)
+placement site                     ``asap7sc7p5t``, 0.054 x 0.270 um
+=================================  ===============================
+
+The arrangement inside the core, with the macro positions and the blockages
+around them, is given in the Plan and Specification, section 11.
+
+2.2 Layers
+----------
+
+The block uses the nine metal layers of the kit as listed below. The pitch is
+that of the kit's routing tracks.
+
+=====  ==========  ==========  =========================================================
+Layer  Direction   Pitch (um)  Use in the block
+=====  ==========  ==========  =========================================================
+M1     vertical    0.036       cell pins, supply rails along the rows
+M2     horizontal  0.036       signals, supply rails along the rows (seven tracks a row)
+M3     vertical    0.036       signals
+M4     horizontal  0.048       signals, pins, SRAM pins and SRAM supply rails
+M5     vertical    0.048       signals, straps, straps over the SRAMs
+M6     horizontal  0.064       signals, pins, straps
+M7     vertical    0.064       signals, clock trunk, straps
+M8     horizontal  0.080       straps
+M9     vertical    0.080       straps and supply pins
+=====  ==========  ==========  =========================================================
+
+Signals are routed on M2 to M7, and M8 and M9 carry power only. The abstract
+obstructs every metal layer over the whole block, M8 and M9 included, so
+parent signals are routed around the block.
+
+2.3 Pins
+--------
+
+Every signal pin sits on the west or east edge, at the die boundary. A pin on
+M4 is 0.24 x 0.024 um and a pin on M6 0.32 x 0.032 um, the long side normal to
+the edge. Within an edge the pins alternate between M4 and M6, and each is
+snapped to a track of its layer. Each bus runs from its low bit in the north
+to its high bit in the south.
+
+The four wide interfaces sit on the west edge, from north to south in the
+order of the transport engine, at a pitch of 0.1 um with a gap of 2.0 um
+between interfaces. They are listed below with their ports from north to
+south. The positions are pin centres, measured from the die's south edge on
+the final layout of sign-off run 08.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 10 20
+
+   * - Interface
+     - Ports, north to south
+     - Pins
+     - y (um)
+   * - reply
+     - ``reply_valid``, ``reply_ready``, ``reply_tag``, ``reply_offset``,
+       ``reply_bytes``, ``reply_last``, ``reply_data``
+     - 543
+     - 192.108 to 137.868
+   * - read request
+     - ``readreq_valid``, ``readreq_ready``, ``readreq_data``
+     - 130
+     - 135.760 to 122.892
+   * - host write
+     - ``hostwr_valid``, ``hostwr_credit``, ``hostwr_addr``, ``hostwr_be``,
+       ``hostwr_data``
+     - 642
+     - 120.784 to 56.700
+   * - descriptor
+     - ``descreq_valid``, ``descreq_ready``, ``descreq_addr``,
+       ``descrsp_valid``, ``descrsp_data``
+     - 323
+     - 54.608 to 22.416
+
+The 1,638 west pins span 169.7 um of the 214.38 um edge, 819 on each layer.
+
+The register port, the clocks, the resets and the scan ports sit on the east
+edge at a pitch of 0.2 um, with ``core_clk`` at the middle of the edge and a
+gap of 2.0 um around each group. They are listed below from north to south.
+
+=================================  =====  ==================  =======
+Group                              Pins   y (um)              Layer
+=================================  =====  ==================  =======
+register port (``csr_*``)          83     130.188 to 113.772  M4, M6
+``reg_rst_n``                      1      111.568             M6
+``reg_clk``                        1      109.404             M4
+``core_clk``                       1      107.196             M4
+``scan_clk``                       1      105.180             M4
+``core_rst_n``                     1      102.992             M6
+scan ports                         34     100.812 to 94.160   M4, M6
+=================================  =====  ==================  =======
+
+The register port runs from ``csr_req``, ``csr_write``, ``csr_addr`` and
+``csr_wdata`` to ``csr_ack`` and ``csr_rdata``, and the scan ports from
+``scan_mode`` and ``scan_en`` through ``scan_in`` to ``scan_out``.
+
+3 Power
+=======
+
+3.1 Supply pins
+---------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, and no second domain. Both
+pins are on M9 as eight straps each, which run over the full core height. The
+straps are listed below, with x measured from the die's west edge.
+
+=======  ======  ==========  ==========  ================  ================
+Pin      Straps  Width (um)  Pitch (um)  Centres, x (um)   Extent, y (um)
+=======  ======  ==========  ==========  ================  ================
+``VDD``  8       1.6         21.6        7.36 to 158.56    2.15 to 212.23
+``VSS``  8       1.6         21.6        4.16 to 155.36    2.15 to 212.23
+=======  ======  ==========  ==========  ================  ================
+
+The parent's grid must join all sixteen straps.
+
+3.2 Grid
+--------
+
+The grid inside the block is built as listed below.
+
+=========================  ==========  ============  ==========  =========================================
+Layer                      Width (um)  Spacing (um)  Pitch (um)  Use
+=========================  ==========  ============  ==========  =========================================
+M1, M2                     0.018                     0.54        rails along the rows
+M5                         0.12        0.072         5.4         straps
+M6                         0.288       0.096         5.4         straps
+M5 over the SRAMs          0.12        0.072         2.7         straps over the macros' M4 supply rails
+M7                         0.544       0.544         21.6        straps, so that M6 reaches M8
+M8                         1.6         1.6           21.6        straps
+M9                         1.6         1.6           21.6        straps and supply pins
+=========================  ==========  ============  ==========  =========================================
+
+Vias join M1 to M2, M2 to M5, and each strap layer to the next. The via arrays
+from M6 to M7 and from M8 to M9 take explicit cut pitches, because the
+default arrays break the DRC deck's cut spacing there.
+
+3.3 IR drop
+-----------
+
+Static IR drop must stay within 3% on each rail. The drop is computed at the
+power of the testbench's workload run, with 3 mW added for each SRAM (24 mW
+for the eight), and with ideal supplies at the block's M9 pins. Sign-off run
+08 gives the figures below.
+
+.. figures from the release run
+
+=========================  ===============
+Figure                     Sign-off run 08
+=========================  ===============
+power, whole block         70.7 mW
+static drop on ``VSS``     17.0 mV, 2.43%
+static drop on ``VDD``     16.2 mV, 2.31%
+=========================  ===============
+
+Sign-off takes the percentages against a supply of 0.70 V. Against the SS
+supply of 0.63 V the same 17.0 mV is 2.7%, which is also within the limit.
+
+The block was closed with the whole limit, because it was built flat. In a
+hierarchy the drop of the parent's grid down to the block's M9 straps adds to
+the drop inside the block, so the limit must be shared out between the
+levels. If the chip keeps 3% in all, the parent's grid has 0.57% (4.0 mV at
+0.70 V) left at the block's pins.
+
+4 Clocks
+========
+
+4.1 Clock pins
+--------------
+
+The three clocks enter on the east edge (section 2.3). They are listed below.
+
+==============  ========  ===================================  ==========================
+Clock           Period    Source                               Mode
+==============  ========  ===================================  ==========================
+``core_clk``    1.0 ns    NIC PLL                              func
+``reg_clk``     8.0 ns    management block, asynchronous       func
+``scan_clk``    10.0 ns   tester                               shift
+==============  ========  ===================================  ==========================
+
+``scan_mode`` selects the clock at the root of each domain. At 0 the roots
+take ``core_clk`` and ``reg_clk``, and at 1 both take ``scan_clk``. In shift
+mode ``scan_clk`` reaches the ``reg_clk`` tree through three delay buffers,
+so that both trees are level within about 25 ps (Plan and Specification,
+section 8.2).
+
+4.2 Insertion delay
+-------------------
+
+For balancing, the parent aligns its registers that talk to the block with the
+block's registers, not with the block's clock pin. The ``core_clk`` tree of
+the block, measured by the project's clock tree check on the extracted layout
+of sign-off run 08, is given below in ps. The figures are late arrivals from
+the clock pin.
+
+.. figures from the release run
+
+================================  ===========  =========  =======  ===========  =========  =======
+Sinks                             SS earliest  SS latest  SS skew  FF earliest  FF latest  FF skew
+================================  ===========  =========  =======  ===========  =========  =======
+whole domain, 17,907              237.8        300.5      62.7     153.8        191.4      37.6
+``hostwr_*`` output flops, 635    263.9        276.2      12.4     170.5        179.5      9.0
+``readreq_*`` output flops, 101   288.3        299.8      11.5     184.6        188.9      4.3
+================================  ===========  =========  =======  ===========  =========  =======
+
+The insertion delay of ``core_clk`` is limited to 350 ps and its skew to
+80 ps at both corners. The figures for each regional gate are in the clock
+tree report (section 1.2).
+
+The port budgets count from the mean clock arrival at the block's registers.
+The mean arrivals of each clock, from sign-off run 08, are given below in ps.
+
+.. figures from the release run
+
+==============  =====  =====  =====
+Clock           Mode   SS     FF
+==============  =====  =====  =====
+``core_clk``    func   266.2  172.5
+``reg_clk``     func   122.3  78.3
+``scan_clk``    shift  309.0  188.9
+==============  =====  =====  =====
+
+4.3 Uncertainty and derates
+---------------------------
+
+The block was closed with a clock uncertainty of 30 ps for setup and 8 ps for
+hold on all three clocks, and with derates of 5% early and late on cells and nets.
+The SRAMs take 10%, because their views are typical only. A parent that times
+the block with larger values must time it again flat.
+
+4.4 reg_clk and scan_clk
+------------------------
+
+``reg_clk`` is asynchronous to ``core_clk``. Each path between the two ends
+at a synchronizer or at queue storage read behind synchronized pointers, and
+is bounded to 1.0 ns without a hold check. The parent treats the two clocks as
+asynchronous, and the bound on the paths between them inside the block stays
+in force. The ``reg_clk`` tree stays in the register region near the east
+edge.
+
+``scan_clk`` is used only in shift mode at 100 MHz, and it is timed against no
+other clock.
+
+5 Port timing
+=============
+
+5.1 Budgets, drivers and loads
+------------------------------
+
+An input budget is the latest arrival of the signal after the clock edge, and
+an output budget the time that the receiver needs before the next edge. Both
+count from the mean clock arrival at the block's registers (section 4.2).
+All ports also have a minimum delay of 0. An input may therefore change from
+the clock edge on, and the receiver of an output is taken to need no hold time
+after the edge.
+
+In both modes each input is driven by a ``BUFx2_ASAP7_75t_L`` and each output
+drives a load of 4 fF. A parent that drives an input with a weaker cell, or
+loads an output with more, must time those ports again. Each port is buffered
+inside the block.
+
+5.2 Functional mode
+-------------------
+
+The budgets of the functional mode are those of the sign-off limits and of
+the functional constraints. They are listed below in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 8 20 16
+
+   * - Ports
+     - Dir
+     - Clock
+     - Budget
+   * - ``reply_valid``, ``reply_tag``, ``reply_offset``, ``reply_bytes``,
+       ``reply_last``, ``reply_data``
+     - in
+     - ``core_clk``
+     - 400
+   * - ``reply_ready``
+     - out
+     - ``core_clk``
+     - 500
+   * - ``readreq_valid``, ``readreq_data``
+     - out
+     - ``core_clk``
+     - 450
+   * - ``readreq_ready``
+     - in
+     - ``core_clk``
+     - 500
+   * - ``hostwr_valid``, ``hostwr_addr``, ``hostwr_be``, ``hostwr_data``
+     - out
+     - ``core_clk``
+     - 500
+   * - ``hostwr_credit``
+     - in
+     - ``core_clk``
+     - 500
+   * - ``descreq_valid``, ``descreq_addr``
+     - out
+     - ``core_clk``
+     - 500
+   * - ``descreq_ready``
+     - in
+     - ``core_clk``
+     - 500
+   * - ``descrsp_valid``, ``descrsp_data``
+     - in
+     - ``core_clk``
+     - 450
+   * - ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``
+     - in
+     - ``reg_clk``
+     - 3,600
+   * - ``csr_ack``, ``csr_rdata``
+     - out
+     - ``reg_clk``
+     - 3,600
+   * - ``scan_in[14:0]``
+     - in
+     - ``core_clk``
+     - 500
+   * - ``scan_out[14:0]``
+     - out
+     - ``core_clk``
+     - 500
+   * - ``scan_in[15]``
+     - in
+     - ``reg_clk``
+     - 500
+   * - ``scan_out[15]``
+     - out
+     - ``reg_clk``
+     - 500
+
+``scan_mode`` and ``scan_en`` are held at 0 by case analysis in this mode. The
+scan ports keep the default budget, and those of the last chain count from
+``reg_clk`` because that chain holds the ``reg_clk`` flops.
+
+5.3 Shift mode
+--------------
+
+In shift mode each timed port has a budget of 4,000 ps against ``scan_clk``,
+as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 12 18
+
+   * - Ports
+     - Dir
+     - Budget
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 4,000
+   * - ``reply_valid``, ``reply_tag``, ``reply_offset``, ``reply_bytes``,
+       ``reply_last``, ``reply_data``, ``readreq_ready``, ``hostwr_credit``,
+       ``descreq_ready``, ``descrsp_valid``, ``descrsp_data``, ``csr_req``,
+       ``csr_write``, ``csr_addr``, ``csr_wdata``
+     - in
+     - 4,000
+   * - all outputs
+     - out
+     - 4,000
+
+``scan_mode`` is held at 1 by case analysis. ``core_clk``, ``reg_clk`` and the
+resets take no delay in this mode. ``scan_en`` is left free, so that its
+paths to the scan flops and the gate test enables are timed.
+
+5.4 Resets and crossings
+------------------------
+
+``core_rst_n`` and ``reg_rst_n`` have no port budget. The path from each reset
+pin into its synchronizers is bounded to 1.0 ns without a hold check in both
+modes, and the paths from the reset pins to the handshake outputs are bounded
+to the figure of section 6.2. Besides these and the case analysis of each
+mode, the crossings of section 4.4 are the only exceptions.
+
+6 Resets
+========
+
+6.1 Reset pins
+--------------
+
+Each domain has an active-low reset, ``core_rst_n`` and ``reg_rst_n``. Each is
+asserted asynchronously into a two-flop reset synchronizer in its domain
+and into a second one in the other domain, and is released synchronously
+through them. Each reset must be held low for the lengths below, with both
+clocks running (Plan and Specification, section 9.4).
+
+===============  ===================  ==================  =====================
+Reset            ``core_clk`` cycles  ``reg_clk`` cycles  At the nominal clocks
+===============  ===================  ==================  =====================
+``core_rst_n``   at least 4           at least 4          32 ns
+``reg_rst_n``    at least 4           at least 4          32 ns
+===============  ===================  ==================  =====================
+
+6.2 Assertion
+-------------
+
+The handshake outputs of a domain are forced low within 500 ps of its reset
+pin falling, pin to pin at SS. From then on no transfer is taken on that
+domain's ports, as listed below.
+
+=================  ==============  =============================================
+Port               Reset           From 500 ps after the pin falls
+=================  ==============  =============================================
+``reply_ready``    ``core_rst_n``  low
+``readreq_valid``  ``core_rst_n``  low
+``descreq_valid``  ``core_rst_n``  low
+``hostwr_valid``   ``core_rst_n``  low
+``hostwr_credit``  ``core_rst_n``  ignored, the credit count is 0 at the release
+``descrsp_valid``  ``core_rst_n``  ignored
+``csr_ack``        ``reg_rst_n``   low
+``csr_req``        ``reg_rst_n``   not taken
+=================  ==============  =============================================
+
+During a core reset the register port keeps working, and the accesses that
+need the core are acknowledged without effect (Interface Specification,
+section 5.3).
+
+6.3 Release
+-----------
+
+After ``core_rst_n`` rises the core runs normally from the fourth
+``core_clk`` edge, and STATUS bit 0 reads 0 from the fourth ``reg_clk`` edge.
+The window walk then writes DEFAULT_WINDOW to the windows of all 256 peers.
+``reply_ready``, ``readreq_valid`` and ``descreq_valid`` stay low and no
+command is dispatched until the walk has ended, at the 260th ``core_clk`` edge
+after the rise. ``reply_ready`` then rises with no credit held. After
+``reg_rst_n`` rises the first register access is taken at the fourth
+``reg_clk`` edge and acknowledged one cycle later. Each of these edges is one
+later when the rise falls in the synchronizer's recovery window (Plan and
+Specification, sections 9.1 and 9.3).
+
+6.4 Sequencing
+--------------
+
+The two resets may be asserted alone, together or overlapping, in any order.
+At power-up both are asserted with both clocks running, held for their minimum
+lengths and released in either order.
+
+A register reset alone leaves the core running. It empties the command and
+completion queues, returns DROPPED to 0 and DEFAULT_WINDOW to its reset value
+of 0x00010000, and a new DEFAULT_WINDOW takes effect at the next core reset. A
+register reset during a core reset or during the window walk that follows it
+holds the walk while the reset is seen in the core, and the walk then starts
+again from peer 0. Every window then holds 0x00010000, and the walk ends
+later than it would have without the register reset. The ports of section 6.3
+stay low and commands wait until the restarted walk has ended.
+
+7 Scan
+======
+
+7.1 Ports
+---------
+
+The scan ports sit on the east edge south of ``core_clk`` and are listed
+below.
+
+==============  ===  =====  ===============================================================
+Port            Dir  Width  Function
+==============  ===  =====  ===============================================================
+``scan_clk``    in   1      shift clock, 100 MHz
+``scan_mode``   in   1      static, 1 selects ``scan_clk`` at both clock roots
+``scan_en``     in   1      shift enable, also holds the regional clock gates open
+``scan_in``     in   16     chain inputs, chain k from ``scan_in[k]``
+``scan_out``    out  16     chain outputs, chain k to ``scan_out[k]``
+==============  ===  =====  ===============================================================
+
+In functional use ``scan_mode`` and ``scan_en`` are tied to 0. The RTL ties
+``scan_out`` to 0, and the chains exist only in the hand-off netlist and
+layout, so a parent simulated with the RTL has no working scan.
+
+7.2 Chains
+----------
+
+Every flop except those of the synchronizers is a scan flop, and the flops are
+stitched by location into 16 chains, each within one clock domain. The chains
+of the final layout of sign-off run 08 are listed below.
+
+.. figures from the release run
+
+==================  ============  =================  =====================
+Chains              Domain        Flops each         Output inverted
+==================  ============  =================  =====================
+0 to 6, 8 to 14     ``core_clk``  1,192              no
+7                   ``core_clk``  1,193              yes
+15                  ``reg_clk``   1,179              yes
+==================  ============  =================  =====================
+
+The chains hold 19,060 scan flops in all. ASAP7 scan flops have only an
+inverted output, so every stage inverts, and a chain of odd length gives its
+pattern inverted at ``scan_out``. The order of the flops in each chain is
+read from the placed layout, and the flops keep their RTL names.
+
+7.3 Shift
+---------
+
+For shift, ``scan_mode`` and ``scan_en`` are set to 1 and ``scan_clk`` runs at
+100 MHz with the budgets of section 5.3. A chain is loaded or unloaded in as
+many cycles as it has flops, 1,193 for the longest. The project's scan shift
+simulation shifts a pattern through all 16 chains of the final netlist and
+checks it at each ``scan_out``.
+
+8 Integration rules
+===================
+
+The surrounding blocks and software must keep the rules below.
+
+- The transport's reset of this port is asserted together with
+  ``core_rst_n``, and the transport discards the replies to all reads sent
+  before a core reset.
+- The transport returns each read as given in the Interface Specification,
+  section 4.2, and splits beats at the host lines that the read's destination
+  alignment gives.
+- The descriptor source drops all responses to requests sent before a core
+  reset, and sends none until it receives a request made after the reset.
+- At a core reset the host cancels the credits that it has granted and the
+  returns still pending. It grants its pool again only after the engine's
+  reset, window walk included, has ended, which is seen as the first rise of
+  ``reply_ready``.
+- The host grants a pool of at least two credits and holds at most 255
+  credits granted and not yet consumed.
+- Both clocks run while either reset is asserted, and each reset meets its
+  minimum length (section 6.1).
+- DEFAULT_WINDOW is not written during a core reset or the window walk that
+  follows it.
+- Software waits for STATUS bit 0 to read 0 before it pushes a command after a
+  core reset.
+- A LOAD does not rewrite the words of a type, or its index lists, while a
+  message that uses the type is active.
+- On a leaf level of kind contiguous, software sets the stride equal to the
+  block bytes.
+
+9 Not checked
+=============
+
+The following was not checked on the block or its views.
+
+- The SRAMs have typical timing views only, so each figure on a path through
+  an SRAM is an estimate at SS and FF, in the flat timing and in the timing
+  models alike.
+- The IR drop rests on the assumed 3 mW for each SRAM, not on a measured
+  figure.
+- The flow has no LVS deck for ASAP7. The GDS was traced to the cells' pins
+  and no device was extracted, and the SRAMs are black boxes in both DRC and
+  LVS.
+- The kit's technology file has no antenna rules, so no antenna check was
+  made.
+- In sign-off run 08 the DRC deck ran on 80 of 396 windows, and 41,581
+  markers of rules that stock blocks break were not counted.
+- No ATPG was run and no at-speed capture was timed. The scan check shifts a
+  pattern through all 16 chains.
+- One SPEF serves both corners, so no spread of the wiring between corners is
+  modelled.
+- The hand-off views were not used at a level above the block.
