@@ -235,29 +235,63 @@ route: $(FINAL_GDS) $(ROUTED_TIMING)
 # =============================================================================
 
 HANDOFF_DIR      = $(BUILD_PATH)/handoff
-HANDOFF_LIBS     = $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib)
-ABSTRACT_SDC     = $(HANDOFF_DIR)/abstract.sdc
+HANDOFF_VIEWS    = $(foreach mode,$(MODES),$(addprefix $(mode)_,$(CORNERS)))
+HANDOFF_SDCS     = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(view).sdc)
+HANDOFF_LIBS     = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(view).lib)
+view_mode        = $(word 1,$(subst _, ,$(1)))
+view_corner      = $(word 2,$(subst _, ,$(1)))
 
-# The views' constraints drop the input drivers, which would be counted
-# into every arc of the timing model.
-$(ABSTRACT_SDC): constraints/func.sdc
+# Stand-alone constraints of each mode and corner, with the port budgets
+# written as numbers after the tree
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(FINAL) $(FINAL_SPEF) flow/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(@D)
-	grep -v "set_driving_cell" $< > $@
+	cd $(@D) && MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) \
+	  MODE_SDC=$(CURDIR)/constraints/$(call view_mode,$*).sdc CORNER_LIBS="$(CORNER_LIBS_$(call view_corner,$*))" \
+	  STAGE_IN=$(FINAL) SPEF_FILE=$(FINAL_SPEF) HANDOFF_SDC=$@ \
+	  timeout 1800 $(call run_layout,$(FLOW_DIR)/handoff_sdc.tcl,$(@D)/handoff_sdc_$*.log) \
+	  > /dev/null || { tail -30 $(@D)/handoff_sdc_$*.log; false; }
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL) $(FINAL_SPEF) $(ABSTRACT_SDC) flow/abstract.tcl
-	cd $(HANDOFF_DIR) && CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" STAGE_IN=$(FINAL) \
-	  ABSTRACT_SDC=$(ABSTRACT_SDC) SPEF_FILE=$(FINAL_SPEF) MODEL_FILE=$@ \
-	  $(if $(filter slow,$*),LEF_FILE=$(HANDOFF_DIR)/$(DESIGN_TOP).lef) \
-	  timeout 1800 $(call run_layout,$(FLOW_DIR)/abstract.tcl,$(HANDOFF_DIR)/abstract_$*.log) \
-	  > /dev/null || { tail -30 $(HANDOFF_DIR)/abstract_$*.log; false; }
+# One timing model a mode and corner. Its constraints drop the input drivers,
+# which would be counted into every arc of the model.
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc flow/abstract.tcl
+	grep -v "^set_driving_cell" $< > $(@D)/abstract_$*.sdc
+	cd $(@D) && MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) \
+	  CORNER_LIBS="$(CORNER_LIBS_$(call view_corner,$*))" STAGE_IN=$(FINAL) \
+	  ABSTRACT_SDC=$(@D)/abstract_$*.sdc SPEF_FILE=$(FINAL_SPEF) MODEL_FILE=$@ \
+	  $(if $(filter func_slow,$*),LEF_FILE=$(@D)/$(DESIGN_TOP).lef) \
+	  timeout 1800 $(call run_layout,$(FLOW_DIR)/abstract.tcl,$(@D)/abstract_$*.log) \
+	  > /dev/null || { tail -30 $(@D)/abstract_$*.log; false; }
 
-$(HANDOFF_DIR)/$(DESIGN_TOP).lef: $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib ;
+$(HANDOFF_DIR)/$(DESIGN_TOP).lef: $(HANDOFF_DIR)/$(DESIGN_TOP)_func_slow.lib ;
 
-handoff: $(FINAL_GDS) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN_TOP).lef
+.PHONY: handoff-timing
+handoff-timing: $(HANDOFF_SDCS) $(HANDOFF_LIBS)
+
+# Insertion delay and skew of the final layout for each region and gate, in
+# every mode at every corner. The sessions append to one report.
+CLOCK_REPORT     = $(STAGE_DIR)/9_final.clock_regions.rpt
+
+$(CLOCK_REPORT): $(FINAL) $(FINAL_SPEF) flow/report_clock_regions.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	@rm -f $@.next
+	@$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+	  cd $(@D) && MODE=$(mode) CORNER=$(corner) FLOW_SDC=$(CURDIR)/constraints/$(mode).sdc \
+	    CORNER_LIBS="$(CORNER_LIBS_$(corner))" STAGE_IN=$(FINAL) SPEF_FILE=$(FINAL_SPEF) REPORT_FILE=$@.next \
+	    INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) timeout 1800 \
+	    $(call run_layout,$(FLOW_DIR)/report_clock_regions.tcl,$(@D)/9_final.clock_regions.$(mode).$(corner).log) \
+	    > /dev/null || { tail -30 $(@D)/9_final.clock_regions.$(mode).$(corner).log; exit 1; };))
+	@mv $@.next $@
+	@grep "^Summary" $@
+
+.PHONY: clock-report
+clock-report: $(CLOCK_REPORT)
+
+handoff: $(FINAL_GDS) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(CLOCK_REPORT)
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(DESIGN_TOP).gds
 	cp $(STAGE_DIR)/9_final.v $(HANDOFF_DIR)/$(DESIGN_TOP).v
 	cp $(FINAL_SPEF) $(HANDOFF_DIR)/$(DESIGN_TOP).spef
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	cp $(CLOCK_REPORT) $(HANDOFF_DIR)/$(DESIGN_TOP).clock_regions.rpt
 
 # =============================================================================
 # Sign-off

@@ -1698,3 +1698,27 @@ reports that it has nothing to measure.
 CI runs the floorplan check, and the scan shift, reset and cell-mix checks on
 the stitched netlist of global placement. The clock checks need the clock
 tree and run under ``make signoff``.
+
+The timing model check (``check_timing_model.tcl``) reads the hand-off model of
+each mode and corner in a wrapper top under the hand-off constraints of that
+mode and corner, and compares the worst setup and hold slack of each port
+group (reply, read request, host write, descriptor, register port and scan)
+with the flat block's under the mode's own constraints. Each must agree within
+5 ps, and the hand-off constraints read on the flat block within 0.01 ps. The
+model keeps each arc as a table over slew and load at the block's fixed clock
+tree, with the derates in its checks and none in its delays, so the
+constraints' derates scale its delays as they scale the block's cells. The
+reconvergence credit between a port register's clock path and the reference
+register of its budget is lost (up to 36.1 ps at SS), so the hand-off
+constraints carry it port by port. Two errors remain. A lookup is linear
+between table points, and where the slope of a delay falls from s1 to s2
+across a gap h, the chord is off by at most h(s1 - s2)/4. That is 4.6 ps for
+the worst output arc (four loads from 0.3 to 23 fF, at SS) and 0.4 ps for the
+input checks. The model also lumps each input's port wire into its pin
+capacitance, which moves the driver's delay by less than 0.69 RC of the wire,
+3.1 ps for the longest (``descreq_ready``, 748 ohm and 6.0 fF). An output can
+thus be off by 4.6 ps and an input by 3.5 ps, and the larger is rounded up to
+the tolerance. ``make own-check-timing-model`` on the final layout measured
+at most 0.69 ps. The
+reset ports are shown and not compared, because their bounds ignore clock
+latency and the model's reset checks include it.

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# abstract.tcl : hand-off LEF and timing model of one corner
+# abstract.tcl : hand-off LEF and timing model of one mode and corner
 # -----------------------------------------------------------------------------
 
 set_thread_count $::env(NUM_CORES)
@@ -9,15 +9,23 @@ set_thread_count $::env(NUM_CORES)
 foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
-read_db $::env(STAGE_IN)
 
-# The constraints come without set_driving_cell, which would otherwise be
-# counted into every arc of the model.
-set ::clock_tree_built 1
+# The faulty case of the model check is a netlist without layout
+if {[file extension $::env(STAGE_IN)] eq ".v"} {
+  read_verilog $::env(STAGE_IN)
+  link_design $::env(DESIGN_TOP)
+} else {
+  read_db $::env(STAGE_IN)
+}
+
+# The constraints are the stand-alone ones of the mode and corner, without
+# set_driving_cell, which would otherwise be counted into every arc.
 read_sdc $::env(ABSTRACT_SDC)
-read_spef $::env(SPEF_FILE)
+if {$::env(SPEF_FILE) ne ""} {
+  read_spef $::env(SPEF_FILE)
+}
 
-write_timing_model -library_name $::env(DESIGN_TOP)_$::env(CORNER) $::env(MODEL_FILE)
+write_timing_model -library_name $::env(DESIGN_TOP)_$::env(MODE)_$::env(CORNER) $::env(MODEL_FILE)
 
 if {[info exists ::env(LEF_FILE)]} {
   write_abstract_lef -bloat_occupied_layers $::env(LEF_FILE)

@@ -67,7 +67,7 @@ check_layout_env = NUM_CORES=$(NUM_CORES) CHECK_LIBS="$(CHECK_LIBS_$(1))" CHECK_
   INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
   GATED_SHARE_LIMIT=$(GATED_SHARE_LIMIT)
 
-OWN_CHECKS = scan-shift reset-outputs clock-tree clock-gating cell-mix clock-slew
+OWN_CHECKS = scan-shift reset-outputs clock-tree clock-gating cell-mix clock-slew abstract timing-model
 
 .PHONY: own-checks own-checks-bad $(addprefix own-check-,$(OWN_CHECKS))
 
@@ -163,6 +163,154 @@ own-check-cell-mix:
 	   --slvt-limit $(SLVT_LIMIT_PCT) --utilization $(CORE_UTILIZATION) > $(CHECKS_WORK)/cell_mix.log 2>&1; \
 	 $(call check_verdict,cell_mix,$(CHECKS_WORK)/cell_mix.log,$(CHECKS_WORK)/cell_mix.verdict,$(CHECKS_WORK)/cell_mix.log); \
 	 status=$$?; cat $(CHECKS_WORK)/cell_mix.log > $(CHECKS_PATH)/cell_mix.txt; exit $$status
+
+# =============================================================================
+# 7. Hand-off abstract against the final DEF
+# =============================================================================
+
+CHECK_LEF          ?= $(HANDOFF_DIR)/$(DESIGN_TOP).lef
+ABSTRACT_ARGS       = --top $(DESIGN_TOP) --west-layers "$(WEST_PIN_LAYERS)" \
+                      --east-layers "$(EAST_PIN_LAYERS)" --max-routing-layer $(MAX_ROUTING_LAYER) \
+                      --supply-layer $(GRID_PIN_LAYER)
+
+# The LEF is made first, since the hand-off views are not part of the route
+own-check-abstract:
+	@mkdir -p $(CHECKS_WORK)
+	@{ $(MAKE) --no-print-directory $(CHECK_LEF) && \
+	   python3 scripts/check_abstract.py --lef $(CHECK_LEF) --def $(CHECK_DEF) $(ABSTRACT_ARGS); \
+	 } > $(CHECKS_WORK)/abstract.log 2>&1; \
+	 $(call check_verdict,abstract,$(CHECKS_WORK)/abstract.log,$(CHECKS_WORK)/abstract.verdict,$(CHECKS_WORK)/abstract.log); \
+	 status=$$?; cp $(CHECKS_WORK)/abstract.log $(CHECKS_PATH)/abstract.txt; exit $$status
+
+# Each faulty abstract must fail on exactly the items of its seeded faults
+BAD_ARGS_abstract   = CHECK_LEF=$(BAD_CASES)/abstract/rndv_engine.lef CHECK_DEF=$(BAD_CASES)/abstract/layout.def
+ABSTRACT_BAD_CASES  = rndv_engine pin_views
+ABSTRACT_BAD_ITEMS_rndv_engine = obstructions pin_counts pin_names pin_shapes pin_sides supply_pins west_order
+ABSTRACT_BAD_ITEMS_pin_views   = directions east_edge macro pin_shapes signal_layers west_layers
+
+.PHONY: own-check-abstract-bad
+own-checks-bad: own-check-abstract-bad
+
+own-check-abstract-bad:
+	@wrong=""; \
+	$(foreach case,$(ABSTRACT_BAD_CASES),\
+	  mkdir -p $(BAD_DIR)/abstract_$(case); \
+	  if $(MAKE) --no-print-directory own-check-abstract CHECKS_DIR=$(BAD_DIR)/abstract_$(case) \
+	       CHECK_LEF=$(BAD_CASES)/abstract/$(case).lef CHECK_DEF=$(BAD_CASES)/abstract/layout.def \
+	       > $(BAD_DIR)/abstract_$(case)/make.out 2>&1; then \
+	    wrong="$$wrong $(case)(passed)"; \
+	  fi; \
+	  grep -E '^FAIL ' $(BAD_DIR)/abstract_$(case)/abstract.txt; \
+	  failed="$$(grep -E '^FAIL [a-z_]+ ' $(BAD_DIR)/abstract_$(case)/abstract.txt | awk '{print $$2}' | sort | xargs)"; \
+	  if grep -qE '^FAIL .*(run ended with status|no verdict)' $(BAD_DIR)/abstract_$(case)/make.out; then \
+	    wrong="$$wrong $(case)(did not run)"; \
+	  elif [ -z "$(ABSTRACT_BAD_ITEMS_$(case))" ] || [ "$$failed" != "$(ABSTRACT_BAD_ITEMS_$(case))" ]; then \
+	    wrong="$$wrong $(case)(failed: $$failed)"; \
+	  fi;) \
+	if [ -n "$$wrong" ]; then echo "own-check-abstract-bad: wrong on faulty abstracts:$$wrong"; exit 1; fi; \
+	echo "own-check-abstract-bad: each faulty abstract failed on exactly the items of its faults"
+
+# =============================================================================
+# 8. Timing models against the flat block
+# =============================================================================
+
+# Tolerances of the model and of the hand-off constraints' rounding
+TIMING_TOLERANCE_PS     = 5
+TIMING_SDC_TOLERANCE_PS = 0.01
+
+# The views come from the final layout and are made first. The model of a
+# corner can be swapped for another one's (TIMING_MODEL_CORNER_fast=slow),
+# which the check must reject.
+TIMING_DIR            = $(CHECKS_WORK)/timing_model
+TIMING_VIEW_SOURCE   ?= $(FINAL)
+TIMING_VIEW_TARGET   ?= handoff-timing
+TIMING_VIEW_DIR      ?= $(HANDOFF_DIR)
+TIMING_SOURCE_DIR    ?= constraints
+TIMING_SPEF          ?= $(or $(CHECK_SPEF),$(CHECK_DATABASE:.odb=.spef))
+TIMING_MODEL_CORNER_slow ?= slow
+TIMING_MODEL_CORNER_fast ?= fast
+
+# Arguments: view, mode, corner, constraints, design, result
+define timing_session
+$(call check_layout_env,$(3)) CHECK_VIEW=$(1) CHECK_MODE=$(2) CHECK_SDC=$(abspath $(4)) \
+  CHECK_DESIGN=$(abspath $(5)) CHECK_SPEF=$(abspath $(TIMING_SPEF)) CHECK_WORK=$(TIMING_DIR) \
+  CHECK_RESULT=$(TIMING_DIR)/$(6).txt \
+  timeout $(CHECK_TIMEOUT) $(call run_layout,$(CURDIR)/scripts/check_timing_model.tcl,$(TIMING_DIR)/$(6).log) \
+  > /dev/null &&
+endef
+
+# Arguments: mode, corner
+define timing_views
+$(call timing_session,flat,$(1),$(2),$(TIMING_SOURCE_DIR)/$(1).sdc,$(CHECK_DATABASE),flat_source_$(1)_$(2)) \
+$(call timing_session,flat,$(1),$(2),$(TIMING_VIEW_DIR)/$(DESIGN_TOP)_$(1)_$(2).sdc,$(CHECK_DATABASE),flat_handoff_$(1)_$(2)) \
+$(call timing_session,model,$(1),$(2),$(TIMING_VIEW_DIR)/$(DESIGN_TOP)_$(1)_$(2).sdc,$(TIMING_VIEW_DIR)/$(DESIGN_TOP)_$(1)_$(TIMING_MODEL_CORNER_$(2)).lib,model_$(1)_$(2))
+endef
+
+own-check-timing-model:
+	@rm -rf $(TIMING_DIR)
+	@mkdir -p $(TIMING_DIR)
+	@{ { test -f $(TIMING_VIEW_SOURCE) || { echo "no layout $(TIMING_VIEW_SOURCE) for the views"; false; }; } && \
+	   $(MAKE) --no-print-directory $(TIMING_VIEW_TARGET) && \
+	   $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(call timing_views,$(mode),$(corner)))) \
+	   python3 scripts/check_timing_model.py --results $(TIMING_DIR) --modes $(MODES) --corners $(CORNERS) \
+	     --tolerance $(TIMING_TOLERANCE_PS) --sdc-tolerance $(TIMING_SDC_TOLERANCE_PS) \
+	     --output $(TIMING_DIR)/report.txt; \
+	 } > $(TIMING_DIR)/run.log 2>&1; \
+	 $(call check_verdict,timing_model,$(TIMING_DIR)/run.log,$(TIMING_DIR)/verdict,$(TIMING_DIR)/run.log); \
+	 status=$$?; { grep -vE '^(PASS|FAIL) ' $(TIMING_DIR)/report.txt 2> /dev/null; cat $(TIMING_DIR)/verdict; } \
+	   > $(CHECKS_PATH)/timing_model.txt; exit $$status
+
+# The faulty case is a small netlist with a register at every port group. Its
+# models are written at the slow corner only, and the fast comparisons take
+# them, so the check must fail there and pass at the slow corner.
+TIMING_CASE       = tests/cases/timing_model
+TIMING_CASE_DIR  ?= $(CHECKS_PATH)/bad/timing_model_views
+TIMING_CASE_VIEWS = $(foreach mode,$(MODES),$(TIMING_CASE_DIR)/$(DESIGN_TOP)_$(mode)_slow.lib \
+                      $(foreach corner,$(CORNERS),$(TIMING_CASE_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
+
+$(TIMING_CASE_DIR)/$(DESIGN_TOP)_%_slow.lib: $(TIMING_CASE)/%.sdc $(TIMING_CASE)/$(DESIGN_TOP).v flow/abstract.tcl
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $(@D)/abstract_$*.sdc
+	cd $(@D) && MODE=$* CORNER=slow CORNER_LIBS="$(CORNER_LIBS_slow)" STAGE_IN=$(CURDIR)/$(TIMING_CASE)/$(DESIGN_TOP).v \
+	  ABSTRACT_SDC=$(@D)/abstract_$*.sdc SPEF_FILE= MODEL_FILE=$@ \
+	  timeout $(CHECK_TIMEOUT) $(call run_layout,$(FLOW_DIR)/abstract.tcl,$(@D)/abstract_$*.log) \
+	  > /dev/null || { tail -30 $(@D)/abstract_$*.log; false; }
+
+$(TIMING_CASE_DIR)/$(DESIGN_TOP)_%_slow.sdc: $(TIMING_CASE)/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TIMING_CASE_DIR)/$(DESIGN_TOP)_%_fast.sdc: $(TIMING_CASE)/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: timing-model-case-views own-check-timing-model-bad
+timing-model-case-views:
+	@$(MAKE) --no-print-directory $(TIMING_CASE_VIEWS)
+
+BAD_ARGS_timing-model = CHECK_DATABASE=$(TIMING_CASE)/$(DESIGN_TOP).v TIMING_SPEF= \
+                        TIMING_VIEW_SOURCE=$(TIMING_CASE)/$(DESIGN_TOP).v TIMING_VIEW_TARGET=timing-model-case-views \
+                        TIMING_VIEW_DIR=$(TIMING_CASE_DIR) TIMING_CASE_DIR=$(TIMING_CASE_DIR) \
+                        TIMING_SOURCE_DIR=$(TIMING_CASE) \
+                        TIMING_MODEL_CORNER_fast=slow
+
+own-checks-bad: own-check-timing-model-bad
+
+own-check-timing-model-bad:
+	@mkdir -p $(BAD_DIR)/timing_model
+	@if $(MAKE) --no-print-directory own-check-timing-model CHECKS_DIR=$(BAD_DIR)/timing_model $(BAD_ARGS_timing-model) \
+	     > $(BAD_DIR)/timing_model/make.out 2>&1; then \
+	   echo "own-check-timing-model-bad: the swapped models passed"; exit 1; \
+	 fi; \
+	 grep -E '^FAIL ' $(BAD_DIR)/timing_model/timing_model.txt; \
+	 if grep -qE '^FAIL .*(run ended with status|no verdict)' $(BAD_DIR)/timing_model/make.out; then \
+	   echo "own-check-timing-model-bad: the check did not run"; exit 1; \
+	 fi; \
+	 if ! grep -qE '^FAIL timing_model: [a-z]+ fast ' $(BAD_DIR)/timing_model/timing_model.txt || \
+	    grep -E '^FAIL timing_model' $(BAD_DIR)/timing_model/timing_model.txt | grep -qvE '^FAIL timing_model: [a-z]+ fast '; then \
+	   echo "own-check-timing-model-bad: expected misses at the fast corner only"; exit 1; \
+	 fi; \
+	 echo "own-check-timing-model-bad: the swapped models failed at the fast corner and nowhere else"
 
 # =============================================================================
 # Faulty inputs
