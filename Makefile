@@ -99,7 +99,7 @@ endef
 
 $(eval $(call layout_stage,1_floorplan,floorplan.tcl,$(NETLIST),\
   flow/floorplan.tcl flow/pins.tcl flow/macros.tcl,\
-  $(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) $(WEST_BAND) $(TABLE_CHANNEL) \
+  $(DIE_AREA) $(CORE_AREA) $(UTILIZATION_LIMIT) $(WEST_BAND) $(TABLE_CHANNEL) \
   $(MACRO_HALO) $(NARROW_CHANNEL) $(TAP_DISTANCE) $(WEST_PIN_PITCH) $(WEST_PIN_LAYERS) \
   $(WEST_BUS_GAP) $(EAST_PIN_PITCH) $(EAST_PIN_LAYERS) $(CLOCK_PIN_GAP)))
 
@@ -174,6 +174,7 @@ place: $(PLACED_DEF) $(STAGE_DIR)/5_detail_place.func.rpt $(PICTURE)
 CLOCK_TREE       = $(STAGE_DIR)/6_cts.odb
 GLOBAL_ROUTE     = $(STAGE_DIR)/7_global_route.odb
 DETAIL_ROUTE     = $(STAGE_DIR)/8_detail_route.odb
+ECO              = $(STAGE_DIR)/8_eco.odb
 FINAL            = $(STAGE_DIR)/9_final.odb
 FINAL_DEF        = $(STAGE_DIR)/9_final.def
 FINAL_SPEF       = $(STAGE_DIR)/9_final.spef
@@ -190,7 +191,15 @@ $(eval $(call layout_stage,8_detail_route,detail_route.tcl,$(GLOBAL_ROUTE),\
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_ITERATIONS) \
   $(ANTENNA_ROUNDS) $(FILL_CELLS)))
 
-$(eval $(call layout_stage,9_final,final.tcl,$(DETAIL_ROUTE),flow/final.tcl,$(RCX_RULES)))
+# Timing repair on the extracted routed layout, which passes the layout on
+# unchanged when there is nothing to repair
+$(eval $(call layout_stage,8_eco,eco.tcl,$(DETAIL_ROUTE),\
+  flow/eco.tcl flow/scenes.tcl constraints/shift.sdc,\
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(TIMED_MODES) $(CORNERS) \
+  $(FAST_LIBS) $(RCX_RULES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ROUTE_ITERATIONS) \
+  $(ANTENNA_ROUNDS) $(FILL_CELLS)))
+
+$(eval $(call layout_stage,9_final,final.tcl,$(ECO),flow/final.tcl,$(RCX_RULES)))
 
 $(FINAL_SPEF): $(FINAL) ;
 
@@ -340,7 +349,8 @@ picture: $(PICTURE) $(LAYOUT_PICTURE)
 CHECK_LEFS = $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 CHECK_ARGS = $(CHECK_LEFS) --aspect-ratio $(ASPECT_RATIO) --halo $(MACRO_HALO) \
              --narrow-channel $(NARROW_CHANNEL) --max-routing-layer $(MAX_ROUTING_LAYER) \
-             --west-layers "$(WEST_PIN_LAYERS)" --west-pitch $(WEST_PIN_PITCH)
+             --west-layers "$(WEST_PIN_LAYERS)" --west-pitch $(WEST_PIN_PITCH) \
+             --utilization-tolerance $(UTILIZATION_TOLERANCE)
 PLACED_CHECK = $(CHECK_ARGS) --utilization $(CORE_UTILIZATION) --scan-chains $(SCAN_CHAINS) \
                --synth-counts $(SYNTH_DIR)/counts.rpt
 

@@ -1159,8 +1159,15 @@ core, width x height                                 174.26 x 210.06 um
 die, width x height                                  178.58 x 214.38 um
 ===================================================  ==========================================
 
-The core is inset by 2.16 um on each side of the die. The starting
-utilization is 53.0% with the macros counted by their outlines. On the final layout the
+The core is inset by 2.16 um on each side of the die. The floorplan takes
+the die and core as fixed boxes, so a netlist that grows is placed in the same
+outline. The starting utilization (cells of the synthesized netlist and macro
+outlines over the core) is measured in every build, and the floorplan check
+requires it to lie within 1 point of 53%. The floorplan stage stops above 60%,
+since at about 61% the cells, with the 19% of area that scan and placement
+repair add, would exceed the global placement density of 62% of the free
+core. A netlist that no longer fits is recorded as a finding, and the outline
+is not changed. The frozen netlist measures 53.0%, and on the final layout the
 utilization is 59.6% (cells and taps with the macros, no fill).
 
 11.2 Regions

@@ -8,11 +8,12 @@ open_design $::env(NETLIST)
 set block [ord::get_db_block]
 
 # =============================================================================
-# Core size
+# Outline
 # =============================================================================
 
-# Cells from the synthesized netlist and macros by their outlines, as the
-# floorplan plan counts them
+initialize_floorplan -site $::env(SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
+
+# Cells from the synthesized netlist and macros by their outlines
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -24,31 +25,20 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set core        [$block getCoreArea]
+set core_width  [ord::dbu_to_microns [$core dx]]
+set core_height [ord::dbu_to_microns [$core dy]]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-# The die, not the core, is the 1.2:1 outline, so solve for its width
-set ratio  $::env(ASPECT_RATIO)
-set margin $::env(CORE_MARGIN)
-set a  $ratio
-set b  [expr {-2.0 * $margin * (1.0 + $ratio)}]
-set c  [expr {4.0 * $margin * $margin - $core_area}]
-set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+puts [format "floorplan: starting utilization %.1f%%, cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
+        $utilization $cell_area $macro_area $core_width $core_height]
 
-set site       [find_site $::env(SITE)]
-set site_width [ord::dbu_to_microns [$site getWidth]]
-set row_height [ord::dbu_to_microns [$site getHeight]]
-
-set core_width  [expr {round(($die_width - 2.0 * $margin) / $site_width) * $site_width}]
-set core_height [expr {round(($ratio * $die_width - 2.0 * $margin) / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2.0 * $margin}]
-set die_height  [expr {$core_height + 2.0 * $margin}]
-
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-        $cell_area $macro_area $core_width $core_height $die_width $die_height]
-
-initialize_floorplan -site $::env(SITE) \
-  -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+# The outline is fixed, so a netlist that outgrows it stops here rather
+# than in placement
+if {$utilization > $::env(UTILIZATION_LIMIT)} {
+  error [format "floorplan: starting utilization %.1f%% is over the limit of %s%%, the netlist does not fit the fixed outline" \
+           $utilization $::env(UTILIZATION_LIMIT)]
+}
 
 source $::env(TRACKS_FILE)
 

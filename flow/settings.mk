@@ -41,10 +41,18 @@ export SYNTH_DONT_USE = DFFHQx4_* DFFLQx4_* SDF* ICG*
 # Floorplan
 # =============================================================================
 
-# Core from the synthesized cells plus the macros' outlines at this share
-export CORE_UTILIZATION = 53
+# Outline of the frozen netlist at 53% starting utilization, in um. The
+# boxes stay fixed, so a larger netlist is placed in the same die.
+export DIE_AREA         = 0 0 178.578 214.38
+export CORE_AREA        = 2.16 2.16 176.418 212.22
 export ASPECT_RATIO     = 1.2
-export CORE_MARGIN      = 2.16
+
+# Starting utilization in percent, cells of the synthesized netlist and
+# macro outlines over the core: the target, the floorplan check's tolerance
+# and the bound above which the floorplan stage stops
+export CORE_UTILIZATION      = 53
+export UTILIZATION_TOLERANCE = 1
+export UTILIZATION_LIMIT     = 60
 
 # Bands from west to east, in um
 export WEST_BAND        = 45
@@ -130,3 +138,12 @@ export ANTENNA_ROUNDS         = 3
 # threshold flavour needs its own fill to continue its implant.
 export FILL_CELLS             = $(foreach flavour,L R SL,\
                                   FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
+
+# =============================================================================
+# Post-route ECO
+# =============================================================================
+
+# Repair targets on the extracted layout in ps. Hold is taken further than
+# the earlier stages' target, since that leaves about 9 ps at FF after routing.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN  = 15

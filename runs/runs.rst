@@ -21,6 +21,7 @@ Run   Record                       Stage reached     WNS (ps)  TNS (ps)    Hold 
 07    `07_second_signoff.rst`_     sign-off          +85.3     0           +7.5      0         0      72,227      tree before 0583370
 08    `08_signoff_pass.rst`_       sign-off          +53.2     0           +8.9      0         0      72,227      0583370
 09    `09_make_signoff.rst`_       sign-off          +53.2     0           +8.9      0         0      72,227      d392dbb
+10    `10_post_route_eco.rst`_     post-route ECO    +52.9     0           +15.5     0         0      72,227      d392dbb + ECO
 ====  ===========================  ================  ========  ==========  ========  ========  =====  ==========  ================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -32,3 +33,4 @@ Run   Record                       Stage reached     WNS (ps)  TNS (ps)    Hold 
 .. _07_second_signoff.rst: 07_second_signoff.rst
 .. _08_signoff_pass.rst: 08_signoff_pass.rst
 .. _09_make_signoff.rst: 09_make_signoff.rst
+.. _10_post_route_eco.rst: 10_post_route_eco.rst

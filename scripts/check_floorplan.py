@@ -191,10 +191,11 @@ def check_utilization(design, lef, args, report):
     if args.synth_counts:
         counts = dict(line.split()[:2] for line in open(args.synth_counts) if len(line.split()) >= 2)
         start = 100.0 * (float(counts["cell_area"]) + macros) / core_area
-        ok = abs(start - args.utilization) <= 1.0
-        detail = "starting %.1f%% (target %.0f%%), " % (start, args.utilization) + detail
+        ok = abs(start - args.utilization) <= args.utilization_tolerance
+        detail = "starting %.1f%% (target %.0f%%, tolerance %.1f points), " % (
+            start, args.utilization, args.utilization_tolerance) + detail
     else:
-        ok = placed >= args.utilization - 1.0
+        ok = placed >= args.utilization - args.utilization_tolerance
     report.result("utilization", ok, detail)
 
 
@@ -481,6 +482,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], required=True)
     parser.add_argument("--synth-counts")
     parser.add_argument("--utilization", type=float, required=True)
+    parser.add_argument("--utilization-tolerance", type=float, required=True)
     parser.add_argument("--aspect-ratio", type=float, required=True)
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--narrow-channel", type=float, required=True)
