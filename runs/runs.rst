@@ -6,23 +6,28 @@ rndv_engine runs
 ===============
 
 Each run that decided something is listed below with the stage it reached
-and its figures at the slow corner in functional mode. Its record gives the
-cause and the fix that followed.
+and its figures in functional mode. WNS and TNS are setup at SS, and hold is
+the worst of SS and FF from the clock tree on (SS alone before). Cells are
+those of the synthesized netlist. The core area is in um2, the utilization
+is the starting figure and the placed one (cells, taps and macros over the
+core, no fill), and the cell area (um2) is sign-off's figure for the final
+layout. A figure that no record gives is n/a. Each record gives the cause and
+the fix that followed.
 
-====  ===========================  ================  ========  ==========  ========  ========  =====  ==========  ================
-Run   Record                       Stage reached     WNS (ps)  TNS (ps)    Hold      Overflow  DRC    Cells       Commit
-====  ===========================  ================  ========  ==========  ========  ========  =====  ==========  ================
-01    `01_first_synthesis.rst`_    synthesis         n/a       n/a         n/a       n/a       n/a    71,874      82bd3a3
-02    `02_first_placement.rst`_    detail placement  -23.4     -30.5       +6.3      n/a       n/a    71,874      82bd3a3
-03    `03_ci_placement.rst`_       global placement  -203.7    -12,236     +9.8      n/a       n/a    72,052      0af8734
-04    `04_placed_closure.rst`_     detail placement  +44.2     0           +12.8     n/a       n/a    72,227      de41165
-05    `05_clock_tree.rst`_         clock tree        +24.3     0           +4.8      n/a       n/a    72,227      tree before 0583370
-06    `06_first_signoff.rst`_      sign-off          -3.1      n/a         +4.4      0         0      72,227      tree before 0583370
-07    `07_second_signoff.rst`_     sign-off          +85.3     0           +7.5      0         0      72,227      tree before 0583370
-08    `08_signoff_pass.rst`_       sign-off          +53.2     0           +8.9      0         0      72,227      0583370
-09    `09_make_signoff.rst`_       sign-off          +53.2     0           +8.9      0         0      72,227      d392dbb
-10    `10_post_route_eco.rst`_     post-route ECO    +52.9     0           +15.5     0         0      72,227      d392dbb + ECO
-====  ===========================  ================  ========  ==========  ========  ========  =====  ==========  ================
+===  =========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
+Run  Record                     Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Cells   Core (um2)  Util. (%)    Cell area  Commit
+===  =========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
+01   `01_first_synthesis.rst`_  synthesis         n/a       n/a       n/a        n/a       n/a  71,874  n/a         n/a          9,918      82bd3a3
+02   `02_first_placement.rst`_  detail placement  -23.4     -30.5     +6.3       n/a       n/a  71,874  36,524      53.0 / 58.7  n/a        82bd3a3
+03   `03_ci_placement.rst`_     global placement  -203.7    -12,236   +9.8       n/a       n/a  72,052  n/a         n/a          n/a        0af8734
+04   `04_placed_closure.rst`_   detail placement  +44.2     0         +12.8      n/a       n/a  72,227  36,605      53.0 / n/a   n/a        de41165
+05   `05_clock_tree.rst`_       clock tree        +24.3     0         +4.8       n/a       n/a  72,227  36,605      53.0 / n/a   n/a        tree before 0583370
+06   `06_first_signoff.rst`_    sign-off          -3.1      n/a       +4.4       0         0    72,227  36,605      53.0 / n/a   n/a        tree before 0583370
+07   `07_second_signoff.rst`_   sign-off          +85.3     0         +7.5       0         0    72,227  36,605      53.0 / 59.5  n/a        tree before 0583370
+08   `08_signoff_pass.rst`_     sign-off          +53.2     0         +8.9       0         0    72,227  36,605      53.0 / 59.6  12,222     0583370
+09   `09_make_signoff.rst`_     sign-off          +53.2     0         +8.9       0         0    72,227  36,605      53.0 / 59.6  12,222     d392dbb
+10   `10_post_route_eco.rst`_   post-route ECO    +52.9     0         +15.5      0         0    72,227  36,605      53.0 / 60.0  12,357     d392dbb + ECO
+===  =========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
 .. _02_first_placement.rst: 02_first_placement.rst
