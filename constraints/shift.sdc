@@ -66,8 +66,20 @@ set_output_delay {*}$scan_outside -min 0    [all_outputs]
 # Resets
 # =============================================================================
 
-# The resets assert asynchronously into their synchronizers. The release is
-# bounded to one core period and has no hold check, because the synchronizers
-# resolve it.
+# The resets assert asynchronously into their synchronizers, and the
+# synchronizer outputs close the handshake ports at once. Timing through the
+# asynchronous clear arcs is turned on, as in the functional mode.
+set ::sta_preset_clear_arcs_enabled 1
+
+# Every path from a reset pin is bounded to one core period and has no hold
+# check, because the synchronizers resolve the release.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# The handshake outputs carry no transfer in shift, and their 4 ns output
+# delay exceeds any reset bound of at most 1 ns, so the setup check from the
+# reset pins to them is dropped. The functional mode bounds the four core
+# outputs.
+set_false_path -setup -from [get_ports core_rst_n] \
+  -to [get_ports {reply_ready readreq_valid descreq_valid hostwr_valid}]
+set_false_path -setup -from [get_ports reg_rst_n] -to [get_ports csr_ack]

@@ -23,7 +23,10 @@ clock edge at the port, and for an output it is the time that the receiver
 needs before the next edge. In the shift mode all ports have a budget of
 4,000 ps against ``scan_clk``.
 
-All outputs of the wide interfaces are driven straight from flops. The reply
+All outputs of the wide interfaces are driven straight from flops, except
+that each handshake output (``reply_ready``, ``readreq_valid``,
+``descreq_valid``, ``hostwr_valid`` and ``csr_ack``) passes one gate that
+forces it low during its domain's reset (section 7). The reply
 and descriptor response inputs are registered before any logic, and
 ``readreq_ready``, ``descreq_ready`` and ``hostwr_credit`` pass through a few
 gates at most before a flop.
@@ -57,7 +60,7 @@ The reply interface takes one beat of up to 64 bytes a cycle.
 Port              Dir  Width  Clock  Budget  Description
 ================  ===  =====  =====  ======  ===========================================================
 ``reply_valid``   in   1      core   400     a beat is offered
-``reply_ready``   out  1      core   500     the engine takes a beat, driven from a flop
+``reply_ready``   out  1      core   500     the engine takes a beat, a flop gated by the core reset
 ``reply_tag``     in   9      core   400     tag of the read that the beat belongs to
 ``reply_offset``  in   12     core   400     offset of the beat's first byte within the read, 0 to 4,095
 ``reply_bytes``   in   7      core   400     bytes in the beat, 1 to 64
@@ -443,36 +446,50 @@ read.
 A reset of one domain resets the logic of that domain and both sides of
 each crossing. What each reset alone clears inside the engine, and the
 minimum lengths of the resets, are given in the Plan and Specification,
-section 9. The ports behave as below while each reset is asserted.
+section 9. The ports behave as below while each reset is asserted. Each time
+is counted from the fall of the reset pin, pin to pin at SS.
 
-=================  =====================================================  ===========================
-Port               During a core reset                                    During a register reset
-=================  =====================================================  ===========================
-``reply_ready``    low, and low until the window walk has ended           normal
-``readreq_valid``  low, and low until the window walk has ended           normal
-``descreq_valid``  low, and low until the window walk has ended           normal
-``hostwr_valid``   low                                                    normal
-``hostwr_credit``  ignored, the credit count is zero when the reset ends  counted
-``descrsp_valid``  ignored                                                taken
-``csr_ack``        acknowledges accesses (section 5.3)                    low, no access taken
-=================  =====================================================  ===========================
+=================  ========================================================  ============================================
+Port               During a core reset                                       During a register reset
+=================  ========================================================  ============================================
+``reply_ready``    low from 500 ps after the fall until the walk has ended   normal, or low until a restarted walk ends
+``readreq_valid``  low from 500 ps after the fall until the walk has ended   normal, or low until a restarted walk ends
+``descreq_valid``  low from 500 ps after the fall until the walk has ended   normal, or low until a restarted walk ends
+``hostwr_valid``   low from 500 ps after the fall                            normal
+``hostwr_credit``  ignored, the credit count is zero when the reset ends     counted
+``descrsp_valid``  ignored                                                   taken
+``csr_req``        taken (section 5.3)                                       ignored
+``csr_ack``        acknowledges accesses (section 5.3)                       low from 500 ps after the fall
+=================  ========================================================  ============================================
+
+An ignored input is ignored at every edge that comes 1 ns or more after the
+fall. At an earlier edge it may be taken, and what it does is cleared by the
+reset.
 
 7.1 Core reset
 --------------
 
-The handshake outputs of the core are low from the second ``core_clk`` edge
-after ``core_rst_n`` falls. A transfer that completes in the first four
-cycles of a core reset is cancelled by it, and the transport, host and
-descriptor source treat it as cancelled. While the core is in reset as seen
-on ``reg_clk``, STATUS bit 0 reads 1 and the accesses that need the core
-behave as in section 5.3. A push with STATUS bit 0 set does not set STATUS
-bit 4. The command and completion queues are emptied and DROPPED returns
-to 0.
+``reply_ready``, ``readreq_valid``, ``descreq_valid`` and ``hostwr_valid``
+are low at their ports at most 500 ps after ``core_rst_n`` falls, without
+waiting for a ``core_clk`` edge. No beat, read request, descriptor request or
+host write is therefore transferred at an edge that comes more than 500 ps
+after the fall. A request or host write that was offered is withdrawn, so the
+valid rule of section 3.1 does not hold across a core reset. A transfer at an
+edge less than 500 ps after the fall may still take place, and the engine
+then clears it with the rest of its state. A descriptor response taken before
+the inputs are ignored may still write its words of the LOAD in progress into
+the descriptor store.
+
+While the core is in reset as seen on ``reg_clk``, STATUS bit 0 reads 1 and
+the accesses that need the core behave as in section 5.3. A push with STATUS
+bit 0 set does not set STATUS bit 4. The command and completion queues are
+emptied and DROPPED returns to 0.
 
 After ``core_rst_n`` rises, STATUS bit 0 reads 0 from the fourth ``reg_clk``
 edge, or the fifth if the rise falls in the synchronizer's recovery window.
-The window walk then ends about 260 ``core_clk`` cycles after the rise, and
-``reply_ready``, ``readreq_valid`` and ``descreq_valid`` stay low until then.
+The window walk then ends at the 260th ``core_clk`` edge after the rise (the
+261st), and ``reply_ready``, ``readreq_valid`` and ``descreq_valid`` stay low
+until then. A register reset before that restarts the walk (section 7.2).
 ``reply_ready`` rises without any credit held, and the host grants its pool
 only after that rise (section 8). A beat offered in the first cycle after
 ``core_rst_n`` rises waits until ``reply_ready`` rises. Commands pushed after
@@ -487,18 +504,34 @@ read 0 before its first push after a core reset.
 7.2 Register reset
 ------------------
 
-During a register reset no access is taken and ``csr_ack`` stays low. An
-access taken at the first ``reg_clk`` edge after ``reg_rst_n`` falls completes
-normally and is then cleared by the reset. After ``reg_rst_n`` rises, the
-first access is taken at the fourth ``reg_clk`` edge, or the fifth if the rise
-falls in the synchronizer's recovery window, and is acknowledged one cycle
-later.
+``csr_ack`` is low at the port at most 500 ps after ``reg_rst_n`` falls, and
+no access is taken at a ``reg_clk`` edge that comes 1 ns or more after the
+fall. An access whose acknowledge would be sampled at an edge more than
+500 ps after the fall is not acknowledged. Because the requester holds
+``csr_req`` until it sees ``csr_ack``, the access is taken again after the
+reset. What its first taking did is cleared by the reset, except that a
+CMD_PUSH taken a few ``core_clk`` cycles before the fall may already have been
+executed. Its repetition pushes CMD0 to CMD6 as reset, a command with opcode
+0, which is ignored. After ``reg_rst_n`` rises, the first access is taken at
+the fourth ``reg_clk`` edge, or the fifth if the rise falls in the
+synchronizer's recovery window, and is acknowledged one cycle later.
 
 A register reset discards the commands in the queue, including one that the
 core side holds and has not dispatched, and the completions in the queue.
 DROPPED returns to 0. Completions produced while the register reset is seen
 in the core wait and are queued after it. The core is not reset, and its
 messages, reads, replies and host writes go on.
+
+A register reset that reaches the core before the window walk after a core
+reset has ended restarts the walk. The walk stops at most three ``core_clk``
+cycles after ``reg_rst_n`` falls, before DEFAULT_WINDOW changes, and starts
+again from peer 0 when the register reset as seen in the core ends. It then ends at the
+260th ``core_clk`` edge after ``reg_rst_n`` rises (the 261st), and every
+window holds 0x00010000, the reset value of DEFAULT_WINDOW. ``reply_ready``,
+``readreq_valid`` and ``descreq_valid`` stay low and no command is dispatched
+until then. A core reset that ends during a register reset starts its walk
+only after the register reset, with the same figures. A register reset that
+reaches the core after the walk has ended leaves the windows as they are.
 
 8 Integration rules
 ===================
@@ -520,8 +553,6 @@ The surrounding blocks and software must keep the rules below.
   granted and not yet consumed.
 - Both clocks run while either reset is asserted, and each reset meets its
   minimum length.
-- ``reg_rst_n`` is not asserted alone during a core reset or the window walk
-  that follows it.
 - DEFAULT_WINDOW is not written during a core reset or the window walk that
   follows it.
 - Software waits for STATUS bit 0 to read 0 before it pushes a command after a

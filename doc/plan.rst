@@ -214,8 +214,9 @@ returned credit ahead of its head.
 3.6 Reply ready
 ---------------
 
-``reply_ready`` is a flop. It is high in a cycle exactly when all of the
-following hold after the edge that starts the cycle:
+``reply_ready`` is a flop, gated at the port by the core reset (section 9).
+It is high in a cycle exactly when all of the following hold after the edge
+that starts the cycle:
 
 - ``core_open`` is high and the core is not in reset,
 - the skid register is empty,
@@ -1004,12 +1005,46 @@ flops that need one, because no ASAP7 scan flop has an asynchronous reset.
 Only the eight flops of the four reset synchronizers are asynchronous.
 Datapath registers have no reset.
 
-Every flop that needs a reset is cleared at the second edge of its clock after
-assertion. The first edge loads the registered reset fan-out and the regional
+The output of each domain's own synchronizer (``core_reset`` of
+``u_core_reset_sync``, ``reg_reset`` of ``u_reg_reset_sync``) rises through
+the asynchronous clear of its flops as soon as the pin falls, and it closes
+the ports of its domain without waiting for a clock edge. Each handshake
+output is its flop ANDed with the inverted synchronizer output, and each
+input that starts a transfer on its own is ANDed in the same way before any
+unit sees it. The signals are listed below.
+
+==========  ========================================================  ======================================
+Domain      Handshake outputs forced low                              Inputs ignored
+==========  ========================================================  ======================================
+core        ``reply_ready``, ``readreq_valid``, ``descreq_valid``,    ``descrsp_valid``, ``hostwr_credit``
+            ``hostwr_valid``
+register    ``csr_ack``                                               ``csr_req``
+==========  ========================================================  ======================================
+
+Every handshake output is low at its port at most 500 ps after its reset pin
+falls, pin to pin at SS, so no transfer completes at a port at an edge that
+comes later than that. A valid and ready pair transfers only with both high
+at the port, so ``reply_valid``, ``readreq_ready`` and ``descreq_ready`` need
+no gate of their own. The functional constraints bound the paths to the four
+core outputs to 500 ps. The 3.6 ns output delay of ``csr_ack`` cannot be
+added back within the 1 ns limit on asynchronous paths, so the sign-off
+constraints leave that one path without a setup bound, and the project's own
+reset-port check times all five pin to pin at SS on the final layout against
+500 ps (section 14.3). Every other path from a reset pin, those to the capture
+flops of the inputs included, is bounded to 1 ns, so an input is ignored at
+every edge that comes 1 ns or more after the fall. What an input does at an
+earlier edge is cleared by the reset (sections 9.1 to 9.3). The synchronizer
+output is released on a clock edge, so a handshake output never rises between
+edges.
+
+Edge 1 of a reset is the first edge of a clock at which the registered
+fan-out takes the synchronizer output, and it is at the latest the first edge
+that comes 1 ns or more after the fall. Every flop that needs a reset is
+cleared at edge 2. Edge 1 loads the registered reset fan-out and the regional
 gate enables, and the gates stay open for the whole core reset, so the gated
-flops see the reset at the second edge. The SRAM contents are never cleared.
-What each port does during each reset is given in the Interface
-Specification, section 7.
+flops see the reset at edge 2. The SRAM contents are never cleared. What each
+port does during each reset is given in the Interface Specification,
+section 7.
 
 9.1 Core reset alone
 --------------------
@@ -1027,9 +1062,17 @@ register domain running.
 - CMD0 to CMD6, DEFAULT_WINDOW, STATUS bit 1 and STATUS bit 4 keep their
   values.
 
+At the ports no beat, read request, descriptor request or host write is
+transferred at an edge that comes more than 500 ps after ``core_rst_n``
+falls, and a request or host write that was offered is withdrawn. A transfer
+at an edge less than 500 ps after the fall may still take place, and the
+engine then clears it with the rest of its state. A response or a credit at an
+edge before edge 1 may be taken, and it is cleared in the same way.
+
 The descriptor store, the checkpoint macros and the tag banks are not
 cleared. Words of the descriptor store keep their values, except those of a
-LOAD in progress, which may be partly written.
+LOAD in progress, which may be partly written, also by a response taken
+before edge 1.
 
 After the release the window walk writes DEFAULT_WINDOW to all 256 peers.
 ``core_open`` rises at the 257th ``core_clk`` edge after the registered reset
@@ -1037,16 +1080,18 @@ falls (section 5.6), which by the table of section 9.4 is the 260th edge
 after ``core_rst_n`` rises, or the 261st inside the synchronizer's recovery
 window. ``reply_ready``, ``readreq_valid`` and ``descreq_valid`` stay low and
 no command is dispatched until the walk has ended. Commands pushed after
-STATUS bit 0 falls wait in the queue.
+STATUS bit 0 falls wait in the queue. A register reset during the walk
+restarts it (section 9.2).
 
 9.2 Register reset alone
 ------------------------
 
 A register reset with ``core_rst_n`` high has the effects below.
 
-- The register domain takes no access and ``csr_ack`` stays low.
+- ``csr_ack`` is low at most 500 ps after ``reg_rst_n`` falls, and no access
+  is taken from edge 1 on (section 9.3).
 - CMD0 to CMD6 return to 0, DEFAULT_WINDOW to 0x00010000, and STATUS bits 1
-  and 4 to 0. The new DEFAULT_WINDOW takes effect at the next core reset.
+  and 4 to 0. The new DEFAULT_WINDOW takes effect at the next window walk.
 - Both sides of both queues are cleared, so queued commands are discarded,
   including one that the core side holds and no unit has taken, and queued
   completions are discarded. DROPPED returns to 0.
@@ -1054,20 +1099,44 @@ A register reset with ``core_rst_n`` high has the effects below.
   completions produced then wait in ``message_control`` and are queued after
   the reset.
 - The core is not reset, and messages, reads, replies and host writes go on.
+  The window walk is the exception given below.
 
-``reg_rst_n`` must not be asserted alone during a core reset or its window
-walk, because the walk reads DEFAULT_WINDOW across a static crossing.
+A register reset restarts a window walk that has not ended. The core crossing
+reset ``rst_core_cross_q``, which registers the register reset as seen in the
+core once, holds the walk at peer 0 with no word written. It is set at
+``core_clk`` edge 1, so the hold takes effect at most three ``core_clk``
+cycles after ``reg_rst_n`` falls. DEFAULT_WINDOW changes only at ``reg_clk``
+edge 2, at least one ``reg_clk`` period (8 ns) after the fall, so every word
+written before the hold holds the old value in full. The walk starts again from peer
+0 when ``rst_core_cross_q`` falls, at the third ``core_clk`` edge after
+``reg_rst_n`` rises (the fourth), and ``core_open`` rises 257 edges later, at
+the 260th edge after the rise (the 261st). Every window then holds
+0x00010000. Until then ``reply_ready``, ``readreq_valid`` and
+``descreq_valid`` stay low and no command is dispatched.
+
+A walk does not start while the hold is set, so a core reset that ends
+during a register reset walks once, after the register reset, with the same
+figures. A register reset that reaches the core after the walk has ended
+leaves every window as it is.
 
 9.3 Register port after a reset
 -------------------------------
 
-An access taken at the first ``reg_clk`` edge after ``reg_rst_n`` falls
-completes normally and is then cleared by the reset at the second edge. After
-``reg_rst_n`` rises, the first access is taken at the fourth ``reg_clk`` edge,
-or the fifth if the rise falls in the synchronizer's recovery window. After
-``core_rst_n`` rises, STATUS bit 0 reads 0 from the fourth ``reg_clk`` edge
-(the fifth), and core logic runs normally from the fourth ``core_clk`` edge
-(the fifth).
+``csr_ack`` is low at the port at most 500 ps after ``reg_rst_n`` falls, and
+``csr_req`` is ignored from ``reg_clk`` edge 1. An access that is taken
+before edge 1, and whose acknowledge would be sampled at an edge more than
+500 ps after the fall, is not acknowledged. The requester still holds
+``csr_req``, so the access is taken again after the reset. What its first
+taking did is cleared by the reset, with one exception. A CMD_PUSH taken a
+few ``core_clk`` cycles before the fall may already have been dispatched and
+executed, and its repetition pushes CMD0 to CMD6 as reset, a command with
+opcode 0, which is ignored.
+
+After ``reg_rst_n`` rises, the first access is taken at the fourth
+``reg_clk`` edge, or the fifth if the rise falls in the synchronizer's
+recovery window. After ``core_rst_n`` rises, STATUS bit 0 reads 0 from the
+fourth ``reg_clk`` edge (the fifth), and core logic runs normally from the
+fourth ``core_clk`` edge (the fifth).
 
 9.4 Minimum lengths
 -------------------
@@ -1084,14 +1153,15 @@ Reset            ``core_clk`` cycles      ``reg_clk`` cycles       At the nomina
 ``reg_rst_n``    at least 4               at least 4               32 ns
 ===============  =======================  =======================  ===========================
 
-The steps of a reset are counted below in edges of each clock, with the
-figure inside the synchronizer's recovery window in parentheses.
+The steps of a reset are counted below in edges of each clock, with edge 1
+as defined in section 9 and the figure inside the synchronizer's recovery
+window in parentheses.
 
 ==========================================================  ==================  ==================
 Step                                                        ``core_clk`` edge   ``reg_clk`` edge
 ==========================================================  ==================  ==================
-synchronizer outputs asserted in both domains               0                   0
-registered fan-out and gate enables set                     1                   1
+synchronizer outputs asserted, handshake outputs low        none, 500 ps        none, 500 ps
+registered fan-out and gate enables set, inputs ignored     1                   1
 logic and the domain's side of every crossing cleared       2                   2
 synchronizer output released after the reset input rises    2 (3)               2 (3)
 registered fan-out released                                 3 (4)               3 (4)
@@ -1100,11 +1170,12 @@ first normal edge                                           4 (5)               
 
 A side of a crossing must not leave reset before the other side has been
 cleared, or it reads stale pointers (Design Review, finding R3). The faster
-side leaves reset no earlier than 3 of its edges after the release, and the
-slower side is cleared by its second edge after assertion, so the reset must
-be low for at least 2 T_slow - 3 T_fast. That is 13 ns at the nominal clocks,
-and 2 ``reg_clk`` periods in the limit. Four cycles of each clock give twice
-the two edges needed and cover the synchronizers' recovery window.
+side leaves reset no earlier than 3 of its edges after the release. The
+slower side is cleared by its edge 2, which comes at most 1 ns and two of its
+periods after the fall, so the reset must be low for at least
+2 T_slow + 1 ns - 3 T_fast. That is 14 ns at the nominal clocks, and 2
+``reg_clk`` periods and 1 ns in the limit. Four cycles of each clock give
+more than twice that and cover the synchronizers' recovery window.
 
 10 Scan
 =======
@@ -1147,7 +1218,8 @@ pattern through all 16 chains of the final netlist and passes.
 ------------
 
 The outline is a 1.2:1 rectangle with its long side west, taller than it is
-wide. The core is sized from the synthesis of the frozen RTL as shown below.
+wide. It was sized once from the synthesis of the frozen RTL as shown below,
+and is fixed from then on.
 
 ===================================================  ==========================================
 Item                                                 Figure
@@ -1681,8 +1753,11 @@ checks and their limits are listed in the following table.
    * - outputs after reset
      - no control output unknown in four-state simulation after both resets of minimum length
      - ``reset_outputs_tb.sv``
+   * - reset ports
+     - each handshake output low at most 500 ps after its reset pin falls, pin to pin at SS with the 5% late derate
+     - ``reset_ports.tcl``
    * - clock tree
-     - ``core_clk`` insertion at most 350 ps and skew at most 80 ps at SS and FF, for each region and gate, with the ``hostwr_`` and ``readreq_`` output flops shown apart
+     - ``core_clk`` insertion at most 350 ps and skew at most 80 ps at SS and FF in both modes, for each region and gate, with the ``hostwr_`` and ``readreq_`` output flops shown apart
      - ``clock_tree.tcl``
    * - clock gating
      - at least 85% of ``core_clk`` flops behind a regional gate, every gate enable met at SS and FF
@@ -1696,6 +1771,12 @@ checks and their limits are listed in the following table.
    * - floorplan
      - utilization, keep-outs, pin sides and order, macro orientation, chains, routing layers
      - ``check_floorplan.py``
+   * - abstract
+     - the hand-off LEF against the final DEF: size, pins by bus, sides, order and layers, supply pins on M9, obstructions over M1 to M7
+     - ``check_abstract.py``
+   * - timing model
+     - each port group's worst setup and hold slack of the hand-off model of each mode and corner within 5 ps of the flat block's
+     - ``check_timing_model.tcl``
 
 Skew is the spread of the late arrivals at the clock pins of one corner. The
 gated share counts flops only. The SLVT share excludes taps, fill and decap

@@ -35,6 +35,7 @@ module flow_control
   output logic [PEER_W-1:0]                 wake_peer,
 
   input  logic [WINDOW_W-1:0]               default_window,
+  input  logic                              walk_hold,
   output logic                              core_open,
   output logic                              busy
 );
@@ -204,12 +205,18 @@ module flow_control
       core_open_q <= 1'b0;
     end else begin
       case (state)
-        // One word a cycle; bit 8 of the count marks the end
+        // One word a cycle; bit 8 of the count marks the end. A register
+        // reset seen in the core holds the walk at peer 0 before DEFAULT_WINDOW
+        // can change, so the walk restarts and writes every word again.
         SEQ_WALK: begin
-          walk_count <= walk_count + 9'd1;
-          if (walk_count[8]) begin
-            state       <= SEQ_IDLE;
-            core_open_q <= 1'b1;
+          if (walk_hold) begin
+            walk_count <= '0;
+          end else begin
+            walk_count <= walk_count + 9'd1;
+            if (walk_count[8]) begin
+              state       <= SEQ_IDLE;
+              core_open_q <= 1'b1;
+            end
           end
         end
         SEQ_IDLE: begin
@@ -506,10 +513,12 @@ module flow_control
       window_we <= 1'b0;
       case (state)
         SEQ_WALK: begin
-          window_ce      <= !walk_count[8];
-          window_we      <= !walk_count[8];
-          window_address <= walk_count[7:0];
-          window_wdata   <= {32'd0, default_window};
+          if (!walk_hold) begin
+            window_ce      <= !walk_count[8];
+            window_we      <= !walk_count[8];
+            window_address <= walk_count[7:0];
+            window_wdata   <= {32'd0, default_window};
+          end
         end
         SEQ_IDLE: begin
           if (load_start) begin

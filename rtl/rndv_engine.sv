@@ -137,6 +137,33 @@ module rndv_engine
   end
 
   // ===========================================================================
+  // Port handshakes in reset
+  // ===========================================================================
+  // The synchronizer outputs rise with the reset pins, one edge ahead of the
+  // registered fan-out, so they close the ports combinationally. The release
+  // is synchronous, so a handshake output never rises between edges. A valid
+  // and ready pair transfers only with both high at the port, so gating the
+  // engine's side is enough there.
+  logic reply_ready_q;
+  logic readreq_valid_q;
+  logic descreq_valid_q;
+  logic hostwr_valid_q;
+  logic csr_ack_q;
+  logic descrsp_valid_qualified;
+  logic hostwr_credit_qualified;
+  logic csr_req_qualified;
+
+  assign reply_ready   = reply_ready_q && !core_reset;
+  assign readreq_valid = readreq_valid_q && !core_reset;
+  assign descreq_valid = descreq_valid_q && !core_reset;
+  assign hostwr_valid  = hostwr_valid_q && !core_reset;
+  assign csr_ack       = csr_ack_q && !reg_reset;
+
+  assign descrsp_valid_qualified = descrsp_valid && !core_reset;
+  assign hostwr_credit_qualified = hostwr_credit && !core_reset;
+  assign csr_req_qualified       = csr_req && !reg_reset;
+
+  // ===========================================================================
   // Regional clock gates
   // ===========================================================================
   logic clk_iterator;
@@ -393,11 +420,11 @@ module rndv_engine
     .reg_clk          (reg_root),
     .reg_rst          (rst_reg_q),
     .reg_cross_rst    (rst_reg_cross_q),
-    .csr_req          (csr_req),
+    .csr_req          (csr_req_qualified),
     .csr_write        (csr_write),
     .csr_word         (csr_addr[15:2]),
     .csr_wdata        (csr_wdata),
-    .csr_ack          (csr_ack),
+    .csr_ack          (csr_ack_q),
     .csr_rdata        (csr_rdata),
     .default_window   (default_window),
     .core_clk         (core_root),
@@ -440,17 +467,17 @@ module rndv_engine
     .rst                 (rst_scatter_q),
     .core_open           (core_open),
     .reply_valid         (reply_valid),
-    .reply_ready         (reply_ready),
+    .reply_ready         (reply_ready_q),
     .reply_tag           (reply_tag),
     .reply_offset        (reply_offset),
     .reply_bytes         (reply_bytes),
     .reply_last          (reply_last),
     .reply_data          (reply_data),
-    .hostwr_valid        (hostwr_valid),
+    .hostwr_valid        (hostwr_valid_q),
     .hostwr_addr         (hostwr_addr),
     .hostwr_be           (hostwr_be),
     .hostwr_data         (hostwr_data),
-    .hostwr_credit       (hostwr_credit),
+    .hostwr_credit       (hostwr_credit_qualified),
     .lookup_valid        (lookup_valid),
     .lookup_tag          (lookup_tag),
     .lookup_soon         (lookup_soon),
@@ -520,7 +547,7 @@ module rndv_engine
     .issue_entry   (issue_entry),
     .issue_request (issue_request),
     .issue_ready   (issue_ready),
-    .readreq_valid (readreq_valid),
+    .readreq_valid (readreq_valid_q),
     .readreq_ready (readreq_ready),
     .readreq_data  (readreq_data),
     .release_valid (release_valid),
@@ -529,6 +556,9 @@ module rndv_engine
     .busy          (busy_tag_table)
   );
 
+  // The window walk copies DEFAULT_WINDOW, so a register reset holds it at peer
+  // 0 through the core crossing reset. That flop alone samples the asynchronous
+  // assertion, so the walk's own flops all see the hold at the same edge.
   flow_control #(
     .NUM_ITERATORS (N)
   ) u_flow_control (
@@ -555,6 +585,7 @@ module rndv_engine
     .wake_valid       (wake_valid),
     .wake_peer        (wake_peer),
     .default_window   (default_window),
+    .walk_hold        (rst_core_cross_q),
     .core_open        (core_open),
     .busy             (busy_flow_control)
   );
@@ -702,10 +733,10 @@ module rndv_engine
     .load_cmd_entries (load_cmd_entries),
     .load_cmd_address (load_cmd_address),
     .load_busy        (load_busy),
-    .descreq_valid    (descreq_valid),
+    .descreq_valid    (descreq_valid_q),
     .descreq_ready    (descreq_ready),
     .descreq_addr     (descreq_addr),
-    .descrsp_valid    (descrsp_valid),
+    .descrsp_valid    (descrsp_valid_qualified),
     .descrsp_data     (descrsp_data),
     .store_read_req   (store_read_req),
     .store_read_addr  (store_read_addr),

@@ -40,6 +40,7 @@ CHECK_TIMEOUT        = 1800
 INSERTION_LIMIT_PS   = 350
 SKEW_LIMIT_PS        = 80
 GATED_SHARE_LIMIT    = 85
+RESET_PORT_LIMIT_PS  = 500
 SLVT_LIMIT_PCT       = 28
 
 # =============================================================================
@@ -67,7 +68,7 @@ check_layout_env = NUM_CORES=$(NUM_CORES) CHECK_LIBS="$(CHECK_LIBS_$(1))" CHECK_
   INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
   GATED_SHARE_LIMIT=$(GATED_SHARE_LIMIT)
 
-OWN_CHECKS = scan-shift reset-outputs clock-tree clock-gating cell-mix clock-slew abstract timing-model
+OWN_CHECKS = scan-shift reset-outputs reset-ports clock-tree clock-gating cell-mix clock-slew abstract timing-model
 
 .PHONY: own-checks own-checks-bad $(addprefix own-check-,$(OWN_CHECKS))
 
@@ -136,6 +137,15 @@ own-check-clock-tree:
 	 $(call layout_check,clock_tree,clock_tree,shift,slow) || failed=1; \
 	 $(call layout_check,clock_tree,clock_tree,shift,fast) || failed=1; \
 	 cat $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS_WORK)/clock_tree_$(mode)_$(corner).txt)) > $(CHECKS_PATH)/clock_tree.txt 2> /dev/null; exit $$failed
+
+own-check-reset-ports:
+	@mkdir -p $(CHECKS_WORK)
+	@rm -f $(CHECKS_WORK)/reset_ports_func_slow.txt; \
+	 $(call check_layout_env,slow) CHECK_RESULT=$(CHECKS_WORK)/reset_ports_func_slow.txt \
+	   RESET_PORT_LIMIT_PS=$(RESET_PORT_LIMIT_PS) timeout $(CHECK_TIMEOUT) \
+	   $(call run_layout,$(CURDIR)/scripts/reset_ports.tcl,$(CHECKS_WORK)/reset_ports_func_slow.log) > /dev/null 2>&1; \
+	 $(call check_verdict,reset_ports,$(CHECKS_WORK)/reset_ports_func_slow.txt,$(CHECKS_WORK)/reset_ports.verdict,$(CHECKS_WORK)/reset_ports_func_slow.log); \
+	 status=$$?; cp $(CHECKS_WORK)/reset_ports_func_slow.txt $(CHECKS_PATH)/reset_ports.txt 2> /dev/null; exit $$status
 
 own-check-clock-gating:
 	@mkdir -p $(CHECKS_WORK)
@@ -325,6 +335,7 @@ BAD_ARGS_scan-shift    = CHECK_NETLIST=$(BAD_CASES)/scan_shift/rndv_engine.v \
                          CHECK_SCAN_REPORT=$(BAD_CASES)/scan_shift/scan_chains.rpt
 BAD_ARGS_reset-outputs = RESET_RTL_FILES=$(BAD_CASES)/reset_outputs/rndv_engine.sv
 BAD_ARGS_clock-tree    = CHECK_DATABASE=$(BAD_CASES)/clock_tree/rndv_engine.v
+BAD_ARGS_reset-ports   = CHECK_DATABASE=$(BAD_CASES)/timing_model/rndv_engine.v
 BAD_ARGS_clock-gating  = CHECK_DATABASE=$(BAD_CASES)/clock_gating/rndv_engine.v
 BAD_ARGS_cell-mix      = CHECK_SYNTH_NETLIST=$(BAD_CASES)/cell_mix/rndv_engine.v \
                          CHECK_DEF=$(BAD_CASES)/cell_mix/layout.def

@@ -67,7 +67,7 @@ reason = "completion slots are held from the push until the pop, and read only a
 [[crossing]]
 scheme = "static"
 from   = ["u_csr_block.default_window*"]
-reason = "DEFAULT_WINDOW is read by the core only during its reset walk, and must not be written or reset while a core reset or its walk is in progress"
+reason = "DEFAULT_WINDOW is read by the core only during its window walk, which stops and restarts while a register reset is seen in the core, and software does not write it during a core reset or the walk"
 
 # Scan
 [[inserted]]
