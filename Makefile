@@ -118,7 +118,7 @@ $(eval $(call layout_stage,5_detail_place,detail_place.tcl,$(GLOBAL_PLACE),\
   flow/detail_place.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
 
 $(eval $(call layout_stage,6_cts,cts.tcl,$(DETAIL_PLACE),\
-  flow/cts.tcl flow/scenes.tcl constraints/shift.sdc,\
+  flow/cts.tcl flow/scenes.tcl flow/port_buffers.tcl constraints/shift.sdc,\
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CORNERS) $(FAST_LIBS) $(TIMED_MODES) \
   $(CTS_WIRE_LAYER) $(CTS_TRUNK_LAYERS) $(CTS_MAX_SKEW) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
   $(CTS_MUX_CELL) $(CTS_GATE_CELL) $(CTS_MEMORY_BUFFER) $(CTS_MEMORY_STAGE_LENGTH) \
@@ -182,7 +182,7 @@ FINAL_GDS        = $(STAGE_DIR)/9_final.gds
 PYTHON_EXE      ?= /opt/eda/bin/python3
 
 $(eval $(call layout_stage,7_global_route,global_route.tcl,$(CLOCK_TREE),\
-  flow/global_route.tcl flow/scenes.tcl constraints/shift.sdc,\
+  flow/global_route.tcl flow/scenes.tcl flow/port_buffers.tcl constraints/shift.sdc,\
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_LAYER_ADJUSTMENT) \
   $(TIMED_MODES) $(CORNERS) $(FAST_LIBS) $(SETUP_MARGIN) $(HOLD_MARGIN)))
 
@@ -194,7 +194,7 @@ $(eval $(call layout_stage,8_detail_route,detail_route.tcl,$(GLOBAL_ROUTE),\
 # Timing repair on the extracted routed layout, which passes the layout on
 # unchanged when there is nothing to repair
 $(eval $(call layout_stage,8_eco,eco.tcl,$(DETAIL_ROUTE),\
-  flow/eco.tcl flow/scenes.tcl constraints/shift.sdc,\
+  flow/eco.tcl flow/scenes.tcl flow/port_buffers.tcl constraints/shift.sdc,\
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(TIMED_MODES) $(CORNERS) \
   $(FAST_LIBS) $(RCX_RULES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ROUTE_ITERATIONS) \
   $(ANTENNA_ROUNDS) $(FILL_CELLS)))

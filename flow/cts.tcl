@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scenes.tcl
+source $::env(FLOW_DIR)/port_buffers.tcl
 read_db $::env(STAGE_IN)
 
 # The trees are built on the functional clocks alone. Shift mode joins for
@@ -397,6 +398,7 @@ puts [format "shift delay: %d buffers of %.1f ps for a gap of %.1f ps, %.1f ps l
 detailed_placement
 estimate_parasitics -placement
 
+keep_port_buffers
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

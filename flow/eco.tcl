@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scenes.tcl
+source $::env(FLOW_DIR)/port_buffers.tcl
 read_db $::env(STAGE_IN)
 
 set ::clock_tree_built 1
@@ -119,6 +120,7 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+keep_port_buffers
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scenes.tcl
+source $::env(FLOW_DIR)/port_buffers.tcl
 read_db $::env(STAGE_IN)
 
 # The constraints are read again once every scene exists, so that the port
@@ -51,6 +52,7 @@ global_route -start_incremental
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[[ord::get_db_block] findBTerm scan_mode] getNet] \
   -buffer_name scan_mode_port_buffer -net_name scan_mode_buffered
 
+keep_port_buffers
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
