@@ -306,16 +306,18 @@ handoff: $(FINAL_GDS) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN_TO
 # Sign-off
 # =============================================================================
 
-# Every stage is built again from a clean tree. The sign-off run and the own
-# checks both run, and either failing fails the target.
+# Every stage and hand-off view is built again from a clean tree. The
+# sign-off run takes the release bars, so no item may be pending, and the
+# sign-off run and the own checks both run, either failing the target.
 SIGNOFF_CORES   ?= 8
 SIGNOFF_DIR      = $(BUILD_PATH)/signoff
 
 signoff:
 	$(MAKE) clean
 	$(MAKE) route
+	$(MAKE) handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) own-checks CHECK_DATABASE=$(FINAL) CHECK_SPEF=$(FINAL_SPEF) || status=1; \
 	exit $$status
 

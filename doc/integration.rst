@@ -532,8 +532,12 @@ paths to the scan flops and the gate test enables are timed.
 
 ``core_rst_n`` and ``reg_rst_n`` have no port budget. The path from each reset
 pin into its synchronizers is bounded to 1.0 ns without a hold check in both
-modes, and the paths from the reset pins to the handshake outputs are bounded
-to the figure of section 6.2. Besides these and the case analysis of each
+modes. In the functional mode the paths from ``core_rst_n`` to the four core
+handshake outputs are bounded to the 500 ps of section 6.2 pin to pin, and the
+path from ``reg_rst_n`` to ``csr_ack``, whose 3.6 ns output delay no bound of
+at most 1 ns can absorb, has no setup bound in the constraints and is timed
+pin to pin by the block's reset-port check instead. Every other path from a
+reset pin is bounded to 1.0 ns. Besides these and the case analysis of each
 mode, the crossings of section 4.4 are the only exceptions.
 
 6 Resets
@@ -559,20 +563,22 @@ Reset            ``core_clk`` cycles  ``reg_clk`` cycles  At the nominal clocks
 -------------
 
 The handshake outputs of a domain are forced low within 500 ps of its reset
-pin falling, pin to pin at SS. From then on no transfer is taken on that
-domain's ports, as listed below.
+pin falling, pin to pin at SS, and the inputs that start a transfer are
+ignored at every edge that comes 1 ns or more after the fall. From then on no
+transfer is taken on that domain's ports, as listed below.
 
 =================  ==============  =============================================
-Port               Reset           From 500 ps after the pin falls
+Port               Reset           After the pin falls
 =================  ==============  =============================================
-``reply_ready``    ``core_rst_n``  low
-``readreq_valid``  ``core_rst_n``  low
-``descreq_valid``  ``core_rst_n``  low
-``hostwr_valid``   ``core_rst_n``  low
-``hostwr_credit``  ``core_rst_n``  ignored, the credit count is 0 at the release
-``descrsp_valid``  ``core_rst_n``  ignored
-``csr_ack``        ``reg_rst_n``   low
-``csr_req``        ``reg_rst_n``   not taken
+``reply_ready``    ``core_rst_n``  low from 500 ps
+``readreq_valid``  ``core_rst_n``  low from 500 ps
+``descreq_valid``  ``core_rst_n``  low from 500 ps
+``hostwr_valid``   ``core_rst_n``  low from 500 ps
+``hostwr_credit``  ``core_rst_n``  ignored from 1 ns, the credit count is 0 at
+                                   the release
+``descrsp_valid``  ``core_rst_n``  ignored from 1 ns
+``csr_ack``        ``reg_rst_n``   low from 500 ps
+``csr_req``        ``reg_rst_n``   not taken from 1 ns
 =================  ==============  =============================================
 
 During a core reset the register port keeps working, and the accesses that

@@ -491,7 +491,7 @@ The window walk then ends at the 260th ``core_clk`` edge after the rise (the
 261st), and ``reply_ready``, ``readreq_valid`` and ``descreq_valid`` stay low
 until then. A register reset before that restarts the walk (section 7.2).
 ``reply_ready`` rises without any credit held, and the host grants its pool
-only after that rise (section 8). A beat offered in the first cycle after
+only after that rise (Integration Notes, section 8). A beat offered in the first cycle after
 ``core_rst_n`` rises waits until ``reply_ready`` rises. Commands pushed after
 STATUS bit 0 falls wait in the queue until the walk has ended.
 
@@ -536,31 +536,8 @@ reaches the core after the walk has ended leaves the windows as they are.
 8 Integration rules
 ===================
 
-The surrounding blocks and software must keep the rules below.
-
-- The transport's reset of this port is asserted together with
-  ``core_rst_n``, and the transport discards replies to all reads sent before
-  a core reset.
-- The transport returns each read as given in section 4.2, and splits beats at
-  the host lines that the destination alignment of the read gives.
-- The descriptor source drops all responses to requests sent before a core
-  reset, and sends none until it receives a request made after the reset.
-- At a core reset the host cancels the credits that it has granted and the
-  returns still pending. It grants its pool again only after the engine's reset,
-  window walk included, has ended, which is seen as the first rise of
-  ``reply_ready``.
-- The host grants a pool of at least two credits and holds at most 255 credits
-  granted and not yet consumed.
-- Both clocks run while either reset is asserted, and each reset meets its
-  minimum length.
-- DEFAULT_WINDOW is not written during a core reset or the window walk that
-  follows it.
-- Software waits for STATUS bit 0 to read 0 before it pushes a command after a
-  core reset.
-- A LOAD does not rewrite the words of a type, or its index lists, while a
-  message that uses the type is active.
-- On a leaf level of kind contiguous, software sets the stride equal to the
-  block bytes.
+The surrounding blocks and software must keep the integration rules, which
+are given in the rndv_engine Integration Notes, section 8.
 
 9 Requests that meet
 ====================
