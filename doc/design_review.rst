@@ -4,12 +4,12 @@ rndv_engine Design Review
 
 The architecture plan was reviewed before design work by working concrete
 cases through it, and each finding below was shown with its failing case.
-Findings R1 to R13 come from that review and S1 to S5 from a second review of
+Findings R1 to R13 come from that review and S1 to S6 from a second review of
 the interfaces and the window pipeline. F1 and F2 come from the protocol
-models. In the table, P refers to the sections of the rndv_engine Plan and
-Specification and I to those of the rndv_engine Interface Specification. The
-testbench runs named are those of P 14.1, and the model mutations are listed
-in P 14.2.
+models, and C1 and C2 from a closure review of the repository. In the table,
+P refers to the sections of the rndv_engine Plan and Specification and I to
+those of the rndv_engine Interface Specification. The testbench runs named
+are those of P 14.1, and the model mutations are listed in P 14.2.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +33,9 @@ in P 14.2.
        a skid register takes the beat in flight. The host grants at least two
        credits (P 3.3, P 3.4, I 3.2).
      - ``test=crossing`` with crossing beats back to back at one and two
-       credits, the credit assertion of the host model in every run, the
-       count of writes per beat, and the reply model's one-credit mutation
+       credits, the credit assertion of the host model in every run, the count
+       of writes per beat, and the reply model's one-credit mutation, and the
+       planted fault r1_one_credit_per_beat
      - Fixed, runs and model pass
    * - R2
      - With no credits, beat A of a tag went to the reply buffer. A returned
@@ -48,7 +49,8 @@ in P 14.2.
      - ``test=starve`` with the buffer filled and credits returned one at a
        time, ``test=reorder``, the checks that a tag is not reused and a
        message not completed before all its bytes are written, and the reply
-       model's buffer-bypass mutation
+       model's buffer-bypass mutation, and the planted fault
+       r2_direct_beat_passes_buffer
      - Fixed, runs and model pass
    * - R3
      - A register reset alone cleared one side of the command queue and not the
@@ -60,10 +62,11 @@ in P 14.2.
        completions are discarded, an access that needs the core during a core
        reset sets a sticky bit, and the minimum reset length counts the other
        clock (P 9, I 5.3, I 7).
-     - ``test=resets``, each reset alone and both together in mid-traffic,
-       120 resets swept after a CMD_PUSH and 40 after a message's last write,
+     - ``test=resets``, each reset alone and both together in mid-traffic, 120
+       resets swept after a CMD_PUSH and 40 after a message's last write,
        accesses in the first cycle after each reset, and the same run from a
-       random start state
+       random start state, and the planted fault
+       r3_command_queue_one_side_reset
      - Fixed, runs pass
    * - R4
      - A core reset with reads outstanding freed all tags but kept the old tag
@@ -76,8 +79,9 @@ in P 14.2.
        to DEFAULT_WINDOW, and the ports stay closed until the walk ends (P
        3.7, P 9.1, I 8).
      - ``test=stray`` with stray beats for every tag outstanding at a core
-       reset, DROPPED counted and no host write, all 256 windows checked
-       after the reset, and the window probes of ``test=resets``
+       reset, DROPPED counted and no host write, all 256 windows checked after
+       the reset, and the window probes of ``test=resets``, and the planted
+       fault r4_stray_beat_not_dropped
      - Fixed, runs pass
    * - R5
      - Gate enables came from state behind the gates, so the gates stayed
@@ -92,7 +96,8 @@ in P 14.2.
        gate's enable (P 8.3).
      - ``test=reorder`` with beats after 300 idle cycles and credits returned
        during the idle period, a beat and a credit in the first cycle after
-       each reset in ``test=resets``, and the four-state runs
+       each reset in ``test=resets``, and the four-state runs, and the planted
+       fault r5_gates_closed_in_reset
      - Fixed, runs pass
    * - R6
      - A window of 2 KiB against a 4 KiB read did not open, because no read was
@@ -105,7 +110,8 @@ in P 14.2.
        unissued byte held by the request generator. A release or a WINDOW
        command wakes it (P 5.3, P 5.4, P 5.7).
      - ``test=window`` with windows of 0, 1, 2,048, 4,095 and 4,096 bytes, a
-       park in mid-run and the exact bytes before and after it
+       park in mid-run and the exact bytes before and after it, and the planted
+       fault r6_read_waits_for_whole_window
      - Fixed, run passes
    * - R7
      - Each release for a parked peer needed a read, an add and a write on the
@@ -118,8 +124,8 @@ in P 14.2.
        merging queue, and queued amounts are added into a copy when it is
        loaded (P 5.6).
      - ``test=release`` with last beats of parked peers in consecutive cycles
-       and exact window probes, and the window model's conservation checks
-       with their mutations
+       and exact window probes, and the window model's conservation checks with
+       their mutations, and the planted fault r7_release_queue_not_merging
      - Fixed, run and model pass
    * - R8
      - Descriptor responses have no ready. Two responses in consecutive cycles
@@ -130,7 +136,7 @@ in P 14.2.
        against a free entry, and the FIFO drains two words an entry, ahead of
        iterator reads when it is full (P 4.8, P 4.9).
      - ``test=descriptors`` with a 64-entry LOAD of back-to-back responses
-       during a walk
+       during a walk, and the planted fault r8_descriptor_request_without_entry
      - Fixed, run passes
    * - R9
      - Each message went to one iterator. A four-level layout that carries on
@@ -139,19 +145,23 @@ in P 14.2.
      - serious
      - Each message is split into N sections at the POST, one checkpoint each,
        so all iterators can work on one message (P 4.3, P 6).
-     - ``test=workload``, which requires both sections to be read side by
-       side and gives 475.0 Gb/s against the goal of 400 Gb/s
+     - ``test=workload``, which requires both sections to be read side by side
+       and gives 475.0 Gb/s against the goal of 400 Gb/s, and the planted fault
+       r9_message_on_one_iterator
      - Fixed, run passes
    * - R10
      - Choosing ``NUM_ITERATORS`` only to come nearest 50,000 cells could
-       choose 1, which gives 32 of the 56 bytes a cycle needed at 256-byte
-       blocks.
+       choose 1. As built, one iterator carries 256-byte blocks at line rate
+       (476.0 to 478.1 Gb/s on host lines in ``test=types``, P 6.2), but a
+       layout of 128-byte blocks that carries on every run gave 253.5 Gb/s on
+       one section against 372.3 Gb/s on two, so one iterator falls short on
+       smaller blocks.
      - serious
      - The parameter is set within 2 to 4. If 2 already exceeds the estimate,
        the planned size is corrected. Further iterators raise the rate for
        small blocks, so they serve the function (P 1.2).
-     - the first synthesis, 71,874 cells at N = 2, and ``test=workload`` at
-       N = 2
+     - the first synthesis, 71,874 cells at N = 2, ``test=workload`` at
+       N = 2, and the single-section cases of ``test=types``
      - Fixed, N stays 2 and the size is corrected
    * - R11
      - Enable flops placed beside their gates and clocked early would sit about
@@ -194,9 +204,12 @@ in P 14.2.
      - When a park is processed, the section returns to the ready set if its
        copy shows a window above zero, or if a wake for its peer came in the
        three cycles before (P 5.7).
-     - ``test=window`` with WINDOW commands 0 to 12 cycles after each read of
-       a peer whose replies are held, ``test=release`` with reply latencies of
-       0 to 14 cycles, and the window model's park-retest mutation
+     - ``test=window`` with WINDOW commands 0 to 12 cycles after each read of a
+       peer whose replies are held, ``test=release`` with reply latencies of 0
+       to 14 cycles and with a section that parks as the last read of its peer
+       is released, swept over 12 cycles with no later wake, and the window
+       model's park-retest mutation, and the planted fault
+       s1_park_without_retest
      - Fixed, runs and model pass
    * - S2
      - A copy load for a peer read ``u_window`` while a drain for the same peer
@@ -208,7 +221,8 @@ in P 14.2.
        drain, and a release that arrives during a load or a write-back is
        counted once (P 5.6).
      - exact window probes of all peers in ``test=release``, and the window
-       model's load-under-drain mutation
+       model's load-under-drain mutation, and the planted fault
+       s2_release_lost_at_load
      - Fixed, run and model pass
    * - S3
      - After a core reset the descriptor source answered a request sent before
@@ -248,9 +262,27 @@ in P 14.2.
        first byte, and the transport splits beats at the lines that they give
        (I 4.1, I 4.2).
      - ``test=reorder`` and ``test=workload`` with a transport model that
-       splits by the field alone, and the checks of the field and of the
-       writes per beat in every run
+       splits by the field alone, and the checks of the field and of the writes
+       per beat in every run, and the planted fault
+       s5_read_request_without_alignment
      - Fixed, runs pass
+   * - S6
+     - Sections split only level 0, so a message of outer count 1 has one
+       section and runs on one iterator. The plan said both that one
+       iterator cannot reach line rate at 256-byte blocks and that one
+       iterator yields at least 64 bytes a cycle on four levels, so whether
+       such a message reaches line rate was not stated.
+     - minor
+     - Measured answer. On one section, 2,000 line-aligned 256-byte blocks
+       gave 477.2 Gb/s with a vector on level 1 and 476.1 Gb/s with an
+       indexed level of 8 below it, and four indexed levels gave 476.0 Gb/s,
+       all set by the reply path. The floor of two iterators rests on
+       128-byte blocks, 253.5 Gb/s on one section against 372.3 Gb/s on two
+       (P 1.2, P 6.2). Blocks that start inside a host line give five beats
+       and 393.4 Gb/s on any number of iterators, which is open.
+     - ``test=types``, which prints each rate and fails the two layouts of
+       2,000 blocks below 400 Gb/s
+     - Plan corrected, runs pass, unaligned blocks open
    * - F1
      - A stray beat for a free tag waited at the port while ``reply_ready``
        was low, or in the reply buffer, while the tag was allocated to a new
@@ -274,9 +306,51 @@ in P 14.2.
      - No release is taken in the cycle before a WINDOW command is applied,
        and the meetings of a command with takes, loads, write-backs and drains
        are fixed as rule W6 (P 5.6, P 5.7, I 9).
-     - the window model with the rule in place, although no mutation of it
-       was run, and no testbench run aims a WINDOW command at a release
-     - Fixed, model passes, no directed run
+     - the window model with the rule in place, although no mutation of it was
+       run, and ``test=release``, which aims 32 WINDOW commands at the release
+       of a parked peer, 16 to that peer and 16 to a second parked peer, with
+       the release swept over 16 consecutive cycles around the command, after
+       which every parked section completes, and the planted fault
+       f2_release_meets_window_command
+     - Fixed, model and run pass
+   * - C1
+     - ``reply_valid`` was held high and ``core_rst_n`` fell 200 ps before a
+       ``core_clk`` edge. ``reply_ready`` was still high at that edge, so the
+       beat was taken and then cleared by the reset. Read and descriptor
+       requests in the first cycles of a core reset, and an access at the
+       first ``reg_clk`` edge of a register reset, were taken in the same way,
+       so ports accepted transfers while the logic behind them was in reset.
+     - serious
+     - The output of each domain's reset synchronizer, which rises with the
+       pin, forces ``reply_ready``, ``readreq_valid``, ``descreq_valid``,
+       ``hostwr_valid`` and ``csr_ack`` low within 500 ps of the fall, and
+       gates ``descrsp_valid``, ``hostwr_credit`` and ``csr_req`` before any
+       unit. The functional constraints bound the four core outputs to
+       500 ps from pin to pin, and the reset-port check times all five on
+       the final layout (P 9, P 9.1, P 9.3, P 14.3, I 7, I 7.1, I 7.2).
+     - ``test=resets`` with a transfer offered on every port at the first
+       four edges after each reset falls, 0.1 to 0.9 ns before a ``core_clk``
+       edge and 0.1 to 6.5 ns before a ``reg_clk`` edge, each reset alone and
+       both together, the reset-port check, and the planted fault
+       c1_ports_open_in_reset
+     - Fixed, run and check pass
+   * - C2
+     - A core reset ended, and ``reg_rst_n`` fell 100 ``core_clk`` cycles into
+       the window walk. DEFAULT_WINDOW returned to 0x00010000 while the walk
+       copied it, so peers 0 to 99 got the old value, the rest the reset
+       value, and the peer written at the change could get a mix of both. The
+       plan forbade the case instead of giving its outcome.
+     - serious
+     - The core crossing reset holds the walk at peer 0 before DEFAULT_WINDOW
+       can change, and the walk starts again when the register reset as seen
+       in the core ends, so every window holds 0x00010000. The ports stay
+       closed and commands wait until the restarted walk has ended (P 9.1,
+       P 9.2, I 7.2).
+     - ``test=resets`` with register resets 1, 100, 200 and 250 cycles into the
+       walk, inside a core reset and from a core reset into the walk, each
+       followed by a probe of all 256 windows, and the planted fault
+       c2_walk_ignores_register_reset
+     - Fixed, run passes
 
 The pin density in the budget table of the plan was also corrected. The four
 west-edge buses take 1,638 pins, which are placed over 169.7 um of the

@@ -28,9 +28,14 @@ registers are given in the rndv_engine Interface Specification.
 
 The parameter ``NUM_ITERATORS`` sets the number of parallel layout iterators
 (N below). It may be set from 2 to 4, to the value whose cell count comes
-nearest the planned size. One iterator is not allowed, because it cannot reach
-line rate at 256-byte blocks (section 6). Iterators beyond two raise the rate
-for small blocks, so they serve the function.
+nearest the planned size. One iterator is not allowed. A layout that carries
+into level 1 on every run gives one run every 4 cycles (section 6.2), and at
+128-byte blocks the ``test=types`` run measured 253.5 Gb/s for such a layout
+on one section against 372.3 Gb/s on two. At 256-byte blocks on 64-byte host
+lines one iterator exceeds line rate on every layout measured, so messages of
+outer count 1, which run on one iterator, reach it too (section 6.2).
+Iterators beyond two raise the rate for small blocks further, so they serve
+the function.
 
 The block was planned at about 50,000 cells. The first synthesis at N = 2 gave
 71,874 cells and 19,064 flops, so N stays at 2 and the planned size is
@@ -184,8 +189,10 @@ follows the crossing beat and the output register uses the bubble's cycle for
 the second line. A beat already on its way goes into the skid register, and
 ``reply_ready`` is low for the next cycle. Because the transport splits beats
 at the host lines that a read request names, crossing beats are rare in
-normal traffic. In the reply path unit test four crossing beats offered back
-to back were accepted in four of five cycles and gave eight host writes.
+normal traffic. Each crossing beat therefore costs one cycle of the path. In
+the ``test=crossing`` run, 4 KiB reads of which every fifth starts 32 bytes
+into a line gave 2,560 beats, 512 of them crossing, in 3,069 cycles at a pool
+of 32 credits, which is 0.834 beats and one host write a cycle.
 
 3.5 Reply buffer
 ----------------
@@ -235,7 +242,7 @@ cycle, which increments DROPPED. A beat whose tag is allocated at its lookup
 is written as data of the read that holds the tag. A beat for a tag freed by a
 core reset is therefore dropped only if the tag has not been allocated again
 by its lookup, and the integration rule that resets the transport with the
-core keeps such beats away (Interface Specification, section 8).
+core keeps such beats away (rndv_engine Integration Notes, section 8).
 
 A tag is released after the final host write of its last beat, which for a
 crossing beat is the second write. The release enters a queue of four entries
@@ -259,18 +266,21 @@ overflows while releases are refused.
 
 The latency from acceptance to ``hostwr_valid`` is given below. The limit
 from the Statement of Work (Known risks) is 7 cycles without contention. The
-figures were measured in the reply path unit test.
+testbench checks it in every run on each beat that is taken while every beat
+ahead of it went by the direct path and the credits counted cover two for it
+and two for each beat ahead (section 14.1). The figures are those seen in the
+runs named, and the buffered case follows from the pipeline and is not
+measured.
 
-=============================================  ==================================================
-Case                                           Edges from acceptance to ``hostwr_valid``
-=============================================  ==================================================
-beat within one host line                      5
-second write of a line-crossing beat           6
-beat through the reply buffer                  d + 5, where d is the edge at which its drain is
-                                               decided and is at least 2, so at least 7 (7 with
-                                               one credit held and the second returned with the
-                                               beat)
-=============================================  ==================================================
+=============================================  ==================================================  =====================
+Case                                           Edges from acceptance to ``hostwr_valid``           Seen in
+=============================================  ==================================================  =====================
+first or only write, no crossing beat ahead    5, checked to be exactly 5                          every run
+first write behind crossing beats              up to 7                                             ``test=crossing``
+second write of a line-crossing beat           6, and up to 8 behind other crossing beats          ``test=crossing``
+beat through the reply buffer                  d + 5, where d is the edge at which its drain is    not measured
+                                               decided and is at least 2, so at least 7
+=============================================  ==================================================  =====================
 
 4 Walk
 ======
@@ -424,9 +434,10 @@ stays high with a stable address until the transfer. Each response is
 registered on the ungated clock and written into the landing FIFO of four
 256-bit entries in the next cycle. A response that arrives while no request
 is outstanding is dropped. The FIFO drains an entry into two store words in
-two cycles, low word first. A LOAD of 128 entries with responses one cycle
-after each request took 263 cycles from the command to ``load_busy`` low
-(walk unit test).
+two cycles, low word first. In the ``test=descriptors`` run a LOAD of 128
+entries with each response one cycle after its request gave its 128 requests
+and responses in 255 cycles at the descriptor port, from the first request to
+the last response, which is the drain's two cycles an entry.
 
 4.9 Store arbitration
 ---------------------
@@ -468,9 +479,13 @@ C = q x N + r is formed by a 12-step division and q x E by a 12-bit
 multiplication, where E is the element bytes. The start of each section is
 found by adding q for each section, plus one whenever the running sum of r
 reaches N. When its checkpoint is written, a section whose start equals its
-end is done and any other is ready. At N = 2 the first checkpoint was written
-42 cycles after the POST was taken and the last after 47 (control path unit
-test).
+end is done and any other is ready. At N = 2 the state sequence gives an
+estimate of 42 cycles from the POST being taken to the first checkpoint write
+(one check cycle, 12 division steps, 24 multiplication cycles, the base write
+and four cycles for the section). The second is written four cycles later,
+or five when the grant read of the first section takes the store port first,
+as it does when an iterator is idle, and a park write can add one more. No run
+measures these times, because the ports do not show them.
 
 The checkpoint store has one port. A park write goes first, then a grant
 read, then a POST write.
@@ -484,10 +499,11 @@ round-robin from the slot after the last one granted, and the lowest ready
 section of that slot is taken. Its checkpoint and then its base word are
 read, a window copy for the slot's peer is acquired from ``flow_control``
 (section 5.6), and ``grant_valid`` is pulsed for that iterator with the
-checkpoint, bases, peer, type and copy. In the control path unit test a grant
-came 13 cycles after its section's checkpoint was written when the copy had to
-be loaded, and the second iterator's grant, on a shared copy, came 9 cycles
-after the first.
+checkpoint, bases, peer, type and copy. The grant itself is not seen at the
+ports. In the ``test=workload`` run the first read left 82 cycles after the
+POST was acknowledged on the register port, a time that includes the command
+crossing and the checkpoint writes of section 5.1, and the first reads of the
+two sections left 14 cycles apart.
 
 5.3 Reads
 ---------
@@ -607,7 +623,10 @@ free waits until a copy is written back.
 A take reduces its copy by the smaller of ``take_bytes`` and the window at
 the next edge. ``take_bytes`` is the read's cap, the smaller of 4,096 and the
 bytes left in the run, so the reduction equals the read's length, and a take
-on an empty window changes nothing. A release is routed when it is taken, to
+on an empty window changes nothing. In the ``test=window`` run two sections of
+one peer, with every reply held and a window of exactly 24 reads of 256 bytes,
+issued the 24 reads in 24 consecutive cycles and then parked, so each check
+and take saw the window left by the read before it in the same cycle. A release is routed when it is taken, to
 the peer's copy if one exists, otherwise to the peer's queue entry, otherwise
 to a free entry, and it is added at the next edge. The queue has four
 entries, at most one for each peer, and drains take the entries in turn.
@@ -627,9 +646,13 @@ read adds its length to the new value when it is released.
 
 After a core reset the sequencer writes DEFAULT_WINDOW into all 256 words of
 ``u_window``, one a cycle. ``core_open`` is low from the reset and rises at
-the 257th clock edge after the registered reset falls (control path unit test).
-No release, command or acquire is served before then, and the ports stay
-closed (section 9.1).
+the 257th clock edge after the registered reset falls. No release, command or
+acquire is served before then, and the ports stay closed (section 9.1). In
+every run of the testbench the port checker first sees ``reply_ready`` high
+at the 262nd ``core_clk`` edge after ``core_rst_n`` rises, one edge after
+``core_open`` at the 260th and the ``reply_ready`` flop. A register reset
+during the walk restarts it (section 9.2), and ``test=resets`` then sees
+``reply_ready`` 262 edges after the later of the two resets ends.
 
 5.7 Wake and the park test
 --------------------------
@@ -710,43 +733,93 @@ host credit pool               at least 12 + R credits, where R is the number of
 ------------------
 
 The cycles between runs of one iterator are given below, with ``run_ready``
-always high and no store read lost in arbitration (walk unit test). Each store
-read lost in arbitration adds one cycle.
+always high and no store read lost in arbitration. They are measured at the
+read request port by the pace cases of the ``test=types`` run, in which every
+run is one read, and each case is checked against its figure. Each store read
+lost in arbitration adds one cycle.
 
-==============================================================  ============================================
-Layout                                                          Cycles per run
-==============================================================  ============================================
-innermost step, vector leaf                                     1
-innermost step, indexed leaf                                    1 within an index word and 4 when the word
-                                                                changes, 1.75 on average
-contiguous leaf, carry into the next level                      2
-carry through all four levels                                   4, and 7 at most while an indexed
-                                                                displacement is not yet fetched
-four indexed levels on both iterators, store contended          4 for each full carry, 6 at most
-grant to the first run                                          17 to 46 measured, about 60 at most by
-                                                                estimate
-==============================================================  ============================================
+========================================  ====================================  ======================================
+Layout                                    Cycles per run                        Measured
+========================================  ====================================  ======================================
+innermost step, vector leaf               1                                     300 runs in 300 cycles
+innermost step, indexed leaf              1 within an index word and 4 when     200 runs in 346 cycles
+                                          the word changes, 1.75 on average
+contiguous leaf, carry into the next      2                                     150 runs in 298 cycles
+level
+carry through four vector levels          4                                     60 runs in 236 or 237 cycles on each
+                                                                                iterator
+carry through four levels with indexed    4, and 7 at most while an indexed     60 runs in 236 to 240 cycles on each
+levels, both iterators sharing the        displacement is not yet fetched       iterator, largest gap 7
+store
+grant to the first run                    about 17 to 60 by estimate            not measured
+========================================  ====================================  ======================================
 
 At 256-byte blocks one iterator therefore yields at least 64 bytes a cycle on
 a four-level layout that carries on every run, within the 8 cycles a run
-allowed above. The request generator issued 2,000 reads of 256 bytes in 2,000
-cycles with tag allocation and ``issue_ready`` always high (control path unit
-test). The start of a section costs 17 to about 60 cycles against a quantum of
-64 runs, so when sections wait and the layout gives a run every cycle, a yield
-costs about as long as the quantum takes.
+allowed above. The vector-leaf case issued one read a cycle, which is the
+sustained rate of the request generator (section 5.3). The start of a section
+costs about 17 to 60 cycles by estimate against a quantum of 64 runs, so when
+sections wait and the layout gives a run every cycle, a yield costs about as
+long as the quantum takes.
 
-The reply path rate for 4 KiB reads depends on the host credit pool and its
-return delay as below (reply path unit test).
+A message of outer count 1 has one section and runs on one iterator. The
+``test=types`` run measures such messages one at a time, with the transport
+and host of the workload run, from the first read to the last host write.
+The layouts and their rates are listed below. Blocks are 256 bytes and start
+on a 64-byte host line unless stated otherwise.
 
-=======  ======================================  ==============  =====================
-Credits  Cycles from ``hostwr_valid`` to credit  Crossing beats  Beats per 1000 cycles
-=======  ======================================  ==============  =====================
-16       4                                       none            1000
-24, 32   10                                      none            1000
-32       10                                      20%             981
-12       1                                       none            799
-8        1                                       none            500
-=======  ======================================  ==============  =====================
+====================================================  ======  ===========  ===========  ============
+Layout                                                Reads   Cycles to    Cycles to    Payload rate
+                                                              issue        write        (Gb/s)
+====================================================  ======  ===========  ===========  ============
+level 1 a vector of 2,000 over two single-element     2,000   6,429        8,583        477.2
+levels
+level 1 a vector of 250, level 2 indexed of 8 over    2,000   7,749        8,604        476.1
+two index words, single-element leaf
+level 1 a vector of 400, indexed leaf of 5 over two   2,000   6,412        8,567        478.1
+index words
+four indexed levels, 900 elements on level 1, a       900     3,598        3,872        476.0
+carry into level 1 on every run
+the same with 128-byte blocks                         900     3,598        3,636        253.5
+the same with 128-byte blocks and outer count 2, on   1,800   3,608        4,951        372.3
+two sections
+the first layout with its blocks 1 to 63 bytes into   2,000   7,802        10,413       393.4
+a host line
+====================================================  ======  ===========  ===========  ============
+
+One iterator issues runs of 256-byte blocks every 3.2 to 4.0 cycles on these
+layouts, faster than the 5.1 cycles that line rate needs, so it carries every
+256-byte layout measured at line rate when the blocks start on host lines.
+The first two layouts are held to 400 Gb/s. The runs are written more slowly
+than they are issued, at about 0.93 beats a cycle for reads of 256 bytes, so
+the reply path sets the rate. Among the cases of the first table, only the
+carry of 7 cycles before a displacement is fetched is slower than 5.1 cycles,
+and it comes once a section. One iterator therefore falls short of line rate
+only on smaller blocks. At 128-byte blocks a layout that carries on every run
+is limited by the iterator on one section and by the reply path on two.
+
+A 256-byte block that starts inside a host line spans five lines and arrives
+as five beats. The reply path then carries 393.4 Gb/s, below line rate
+whatever the number of iterators, because five beats a block need 0.98 beats
+a cycle, more than the one-eighth of split beats that section 6.1 allows.
+
+The reply path rate for 4 KiB reads cut into 64-byte beats depends on the host
+credit pool and its return delay as below. The rates are measured in the
+``test=crossing`` run, from the first beat taken to the last. The delay counts
+cycles from the one in which ``hostwr_valid`` is high to the one of the credit
+pulse. The rows of 16, 24 and 32 credits without crossing beats are checked
+to carry at least 0.88 beats a cycle.
+
+=======  =================  ==============  ===============
+Credits  Delay (cycles)     Crossing beats  Beats per cycle
+=======  =================  ==============  ===============
+8        1                  none            0.501
+12       1                  none            1.000
+16       4                  none            1.000
+24       10                 none            1.000
+32       10                 none            1.000
+32       10                 20%             0.834
+=======  =================  ==============  ===============
 
 The workload run of the testbench (section 14.1), one message of 1,024 runs of
 256-byte blocks in a four-level layout, gives a payload rate of 475.0 Gb/s
@@ -1395,20 +1468,20 @@ hold slack at FF                 0 ps                                           
 insertion delay                  350 ps                        315 ps                     300.5 ps at SS, 191.4 ps at FF (final layout)
 skew                             80 ps                                                    62.7 ps at SS, 37.6 ps at FF (final layout)
 gate enable path                                               about 500 ps left          +477.1 ps setup at SS, +135.2 ps hold at FF
-reply latency                    7 cycles                      5 cycles                   5, 7 through the buffer (reply path unit test)
-reply throughput                 0.88 beats per cycle          1 beat per cycle           1,000 beats in 1,000 cycles at 16 credits (reply
-                                                                                          path unit test)
-issue rate at 256-byte blocks    56 bytes per cycle            64 bytes per cycle         256 bytes per cycle from the request generator,
-                                                                                          64 bytes per cycle per iterator on four levels
-                                                                                          (unit tests)
+reply latency                    7 cycles                      5 cycles                   5 on an empty path (every testbench run), at most
+                                                                                          7 behind crossing beats (``test=crossing``)
+reply throughput                 0.88 beats per cycle          1 beat per cycle           1.000 beats per cycle at 16 credits
+                                                                                          (``test=crossing``)
+issue rate at 256-byte blocks    56 bytes per cycle            64 bytes per cycle         one read a cycle from the request generator, 64
+                                                                                          bytes per cycle per iterator on four levels
+                                                                                          (``test=types``)
 payload rate                     400 Gb/s                                                 475.0 Gb/s (testbench workload run)
 static IR drop                   3% per rail                   1% a layer pair            2.43%, 17.0 mV (sign-off)
 ===============================  ============================  =========================  ==================================================
 
-The reply latency and the reply throughput rest on the unit test of the reply
-path, which is not part of the committed testbench. The figures of the final
-layout come from the sign-off run and the project's checks on the extracted
-layout of the same run.
+The reply latency, reply throughput and issue rate come from the testbench
+runs named (section 14.1). The figures of the final layout come from the
+sign-off run and the project's checks on the extracted layout of the same run.
 
 14 Verification
 ===============
@@ -1433,12 +1506,14 @@ transport                      takes reads with ``readreq_ready`` at random, ret
                                read or per peer, interleaves tags, shuffles the beats of a tag and sends the last
                                beat last, cuts beats at the host lines given by the alignment field, at 64-byte
                                chunks from offset 0, at random sizes or at lines with random sub-cuts, holds and
-                               bursts the replies of a peer, sends stray beats, and drops all at a core reset
+                               bursts the replies of a peer, sends stray beats, and drops all at a core reset,
+                               where it can offer a read request and a beat at the first four edges
 host                           a resizable credit pool with a return latency, starvation and a minimum gap
-                               between returns, cancels all at a core reset and grants again when
-                               ``reply_ready`` first rises
+                               between returns, cancels all at a core reset, where it can offer a credit at
+                               every edge, and grants again when ``reply_ready`` first rises
 descriptor source              answers in order after a delay, back to back where possible, with
-                               ``descreq_ready`` at random, and drops pending responses at a core reset
+                               ``descreq_ready`` at random, and drops pending responses at a core reset, where
+                               it can offer a request and a response at the first four edges
 register driver                accesses through the register port, with ``reg_clk`` at 8.014 ns in the reset and
                                register runs so that the phases drift
 =============================  ===================================================================================
@@ -1460,12 +1535,20 @@ The checks below are made in every run.
   completes unless a core reset aborts it.
 - Valid is held with stable data on ``readreq_*`` and ``descreq_*``, host and
   descriptor addresses are aligned, and ``hostwr_be`` is never 0.
-- From the eighth cycle of a core reset ``reply_ready``, ``readreq_valid``,
+- At every ``core_clk`` edge that comes more than 500 ps after ``core_rst_n``
+  fell and before it rises, ``reply_ready``, ``readreq_valid``,
   ``descreq_valid`` and ``hostwr_valid`` are low. After the reset the first
-  three stay low for 256 cycles, and ``reply_ready`` rises within 1,000.
+  three stay low through the 261st edge, counted from the later of the two
+  resets' ends while the walk has not ended, and ``reply_ready`` rises within
+  1,000.
 - No handshake output is unknown out of reset in four-state runs.
 - ``csr_ack`` is a one-cycle pulse exactly one cycle after a taken access, and
-  never during a register reset.
+  is low at every ``reg_clk`` edge that comes more than 500 ps after
+  ``reg_rst_n`` fell and before it rises.
+- Host writes leave in the order of their beats. A beat taken while every
+  beat ahead of it went by the direct path and the credits counted cover two
+  for it and two for each beat ahead reaches ``hostwr_valid`` at edge 5 when
+  no crossing beat is ahead, and by edge 7 in any case (section 3.8).
 
 The runs are listed below. Every run starts with both resets at their minimum
 length.
@@ -1481,19 +1564,31 @@ Run                              Checks
                                  a pool of 2 and credits returned 100 to 300 cycles late
 ``test=crossing``                beats cut at 64 bytes from offset 0 back to back, at pools of 2 and 3, then random
                                  sizes at a pool of 2, with at least 20 crossing beats back to back and 20 at one
-                                 credit or less
+                                 credit or less, then the reply rate of 4 KiB reads at six pools and return delays,
+                                 with 20% crossing beats in one, printed as ``reply_beats_per_cycle_16`` and
+                                 ``reply_beats_per_cycle_crossing`` and held to 0.88 beats a cycle where the pool
+                                 is at least 12 credits more than the delay
 ``test=starve``                  18 messages of small interleaved reads, credits starved for 300 cycles and returned
                                  one at a time 15 to 40 cycles apart, pools of 4 and 2, the reply buffer filled
 ``test=window``                  windows of 0, 1, 2,048, 4,095 and 4,096 bytes with replies held, exact bytes before and
                                  after a park, wakes by WINDOW commands, a peer at 256 bytes woken by commands 0 to 12
-                                 cycles after each read, window probes afterwards
+                                 cycles after each read, window probes afterwards, then two sections on one peer with
+                                 a window of exactly 24 reads of 256 bytes, which must leave in 24 consecutive cycles
 ``test=release``                 8 peers with reply latencies of 0 to 14 cycles, last beats of parked peers sent in
-                                 consecutive cycles at least 20 times, all windows probed afterwards
+                                 consecutive cycles at least 20 times, all windows probed afterwards, then 32 WINDOW
+                                 commands aimed at the release of a parked peer, 16 to that peer and 16 to another
+                                 parked peer, with the release swept over 16 consecutive cycles, after which every
+                                 parked section must complete, then a message that parks on an empty window while
+                                 the last read of its peer is released, with the release swept over 12 consecutive
+                                 cycles from before the take to after the park and no later wake, which must complete
 ``test=descriptors``             a 64-entry LOAD with back-to-back responses during a long indexed walk, a LOAD that
-                                 wraps past store word 255 at 50% ``descreq_ready``, a full 128-entry LOAD
+                                 wraps past store word 255 at 50% ``descreq_ready``, a full 128-entry LOAD, timed at
+                                 the descriptor port
 ``test=types``                   all kinds at one to four levels, negative strides and displacements, kind 3, 1-byte and
                                  4,096-byte blocks, counts of 0, 1 and 4,095, an indexed level of 960, bases near 2^64,
-                                 at least one run per 8 cycles per iterator
+                                 at least one run per 8 cycles per iterator, the pace cases of section 6.2, parks and
+                                 yields, then seven messages measured alone, most of them on one section, each printed
+                                 as a ``FIGURE`` line, the two of 2,000 line-aligned 256-byte blocks held to 400 Gb/s
 ``test=stray``                   a core reset with at least 20 reads outstanding, stray beats for every such tag and 12
                                  more, DROPPED grows by exactly that and no host write, all 256 windows equal the new
                                  default, then exactly 512 tags in use with all replies held
@@ -1503,8 +1598,15 @@ Run                              Checks
 ``test=resets``                  each reset alone and both together in mid-traffic at minimum length, a core reset while
                                  a LOAD waits, 120 resets swept 0 to 39 cycles after a CMD_PUSH, 40 swept after a
                                  message's last host write, and accesses, a stray beat and a credit in the first cycle
-                                 after each reset
-``test=resets +sweep=8``         the resets run from a random start state with a shorter sweep
+                                 after each reset, then 22 resets falling 0.1 to 0.9 ns before a ``core_clk`` edge or
+                                 0.1 to 6.5 ns before a ``reg_clk`` edge, alone and together, with reads, descriptor
+                                 requests and host writes pending and a transfer offered on every port at the first
+                                 four edges, after each core reset exactly 3 writes on the 4 credits granted and after
+                                 each register reset DEFAULT_WINDOW at its reset value, then register resets 1, 100,
+                                 200 and 250 cycles into the window walk, inside a core reset and from a core reset
+                                 into the walk, and a walk without one, each followed by a probe of all 256 windows
+``test=resets +sweep=8``         the resets run from a random start state with a shorter sweep and two of the walk
+                                 checks
 ===============================  ==========================================================================================
 
 The workload run prints the payload rate and the cycle count for the
@@ -1516,14 +1618,29 @@ coverage was 99.6% of lines and 99.2% of branches against a bar of 90%, and
 the benches caught 28 of 30 mutants and 19 of 20 in control logic, against
 bars of 26 and 14.
 
-Three mutants survive. Two have no effect at the ports: the test enable of the
-buffer gate inverted, which only holds that gate open, and the enable of one
-reply-buffer SRAM stuck high, which adds reads while idle. The third holds the
-iterator's run-length register at the first run's length. A contiguous leaf
-below level 0 always starts at index 0, because a POST starts the inner levels
-at 0 and a park saves the run's own index, so the first run and the later
-runs of such a leaf have equal length and no port shows the difference. This
-rests on reasoning, not on a proof.
+Three mutants survive, and an assertion in a wrapper cannot catch any of them.
+The mutant runs simulate a flattened netlist of the design that keeps neither
+the wrappers nor any assertion, and the first two mutants act on a cell pin
+inside a wrapper, behind its ports.
+
+The first inverts the test enable pin of the buffer gate, which holds that
+gate open. The gate's enable is formed a cycle ahead from every source of a
+buffer write or read, so the gate is already open at every access and the
+extra edges clock the SRAMs only while idle. The second holds the chip enable
+pin of ``u_rbuf_lo`` high, which adds a read at every edge of the buffer clock
+without an access. Both change only the SRAM's read data after an edge
+without an access. A beat drained from the buffer uses the read data only in
+the cycle after its own read, so at most ``hostwr_data`` can differ, and only
+in cycles when ``hostwr_valid`` is low, where it is undefined (Interface
+Specification, section 3.2).
+
+The third holds the run-length register of ``gen_iterator[0]`` at the first
+run's length. A contiguous leaf below level 0 always starts at index 0,
+because a POST starts the inner levels at 0 and a park saves the run's own
+index, so the first run and the later runs of such a leaf have equal length.
+A contiguous level 0 gives one run for each grant. No stimulus can therefore
+show the difference at a port. These reasons rest on reasoning, not on a
+proof.
 
 The bench does not cover the following:
 
@@ -1536,7 +1653,15 @@ The bench does not cover the following:
   from a real beat,
 - WINDOW commands with reads outstanding beyond an upper bound of the new
   value plus the reads outstanding and recently finished,
-- the rate at block sizes other than 256 bytes, beyond one run per 8 cycles.
+- the rate at block sizes other than 256 and 128 bytes, beyond one run per 8
+  cycles,
+- the latency of a beat through the reply buffer, because no beat that may
+  have been buffered is timed,
+- the cycle in which a WINDOW command is applied, which the ports do not
+  show, so the sweep of ``test=release`` covers the meeting with a release
+  only while the command path keeps its latency,
+- transfers at an edge less than 500 ps after a reset pin falls, which the
+  specification allows either way.
 
 The bench constant for the number of sections is 2. If ``NUM_ITERATORS``
 changes, the constant in ``tb/rndv_tb_pkg.sv`` and the cases from

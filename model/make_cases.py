@@ -293,7 +293,23 @@ def crossing(iterators):
         for number in range(4):
             scenario.post(group, 1 + number, long_runs if number % 2 == 0 else short_runs,
                           4 + rng.randrange(0, 4))
+    throughput(scenario)
     return scenario
+
+
+def throughput(scenario):
+    # groups 3 and 4: reply path rate with 4 KiB reads cut into 64-byte beats;
+    #          group 3 holds five messages of 32 line-aligned reads, one for each
+    #          credit pool measured, and group 4 one message in which every
+    #          fifth read starts 32 bytes into a line, so 20% of the beats cross
+    scenario.store_cursor = 16
+    aligned_reads = scenario.datatype([contiguous(0, 4096)])
+    some_crossing = scenario.datatype([vector(0, 0x8000), indexed(5, 4096)],
+                                      displacements={1: [0, 0x1000, 0x2000, 0x3000, 0x4020]})
+    scenario.load(3, 16, (scenario.store_cursor - 16 + 1) // 2)
+    for number in range(5):
+        scenario.post(3, 8 + number, aligned_reads, 32, window=1 << 24, aligned=True)
+    scenario.post(4, 14, some_crossing, 8, window=1 << 24, aligned=True)
 
 
 def starve(iterators):
@@ -331,6 +347,10 @@ def window(iterators):
     scenario.post(1, 15, blocks, 5, window=256)
     for peer in (10, 12, 13, 14):
         scenario.post(2, peer, probe, 8)
+    # group 3: two sections on peer 16 with a window of exactly 24 reads of 256 bytes
+    back_to_back = scenario.datatype([vector(0, 0x10000), vector(64, 0x200, 256)], 32)
+    scenario.load(3, 32, 2)
+    scenario.post(3, 16, back_to_back, 2, window=24 * 256, aligned=True)
     return scenario
 
 
@@ -338,6 +358,7 @@ def release(iterators):
     # group 0: two messages each for peers 20 to 27 with small windows
     # group 1: burst releases to parked peers 28 and 29
     # group 2: probes of peers 20 to 29
+    # groups 3 and 4: see meetings and last_wake
     scenario = Scenario("release", 6, iterators)
     blocks = scenario.datatype([vector(0, 4096), vector(8, 320, 256)])
     aligned = scenario.datatype([vector(0, 4096), vector(8, 256, 256)])
@@ -354,7 +375,41 @@ def release(iterators):
         scenario.post(1, peer, aligned, 6, aligned=True)
     for peer in range(20, 30):
         scenario.post(2, peer, probe, 2 + windows[peer] // 1024 * 2)
+    meetings(scenario)
+    last_wake(scenario)
     return scenario
+
+
+MEETING_OFFSETS = 16
+
+
+def meetings(scenario):
+    # group 3: WINDOW commands aimed at a release; each episode holds a message
+    #          on peer 40 parked after one read of 256 bytes and a message on
+    #          peer 41 parked at a window of 0, for each offset and each of two
+    #          command targets (peer 40, then peer 41)
+    scenario.store_cursor = 32
+    three_blocks = scenario.datatype([vector(0, 0x1000), vector(3, 0x400, 256)])
+    scenario.load(3, 32, 2)
+    for episode in range(2 * MEETING_OFFSETS):
+        scenario.post(3, 40, three_blocks, 1, window=256, aligned=True)
+        scenario.post(3, 41, three_blocks, 1, window=0, aligned=True)
+
+
+LAST_WAKE_OFFSETS = 12
+
+
+def last_wake(scenario):
+    # group 4: pairs of one-read messages on peer 45 with a window of 256; in
+    #          each pair the first takes the window, and the second parks
+    #          on it as the first one's read is released (one pair for each
+    #          release offset, and one more for the reference)
+    scenario.store_cursor = 36
+    one_block = scenario.datatype([contiguous(0, 256)])
+    scenario.load(4, 36, 1)
+    for episode in range(LAST_WAKE_OFFSETS + 1):
+        scenario.post(4, 45, one_block, 1, window=256, aligned=True)
+        scenario.post(4, 45, one_block, 1, aligned=True)
 
 
 def descriptors(iterators):
@@ -400,7 +455,7 @@ def types(iterators):
     #          inner contiguous leaves, one-level types, high addresses, outer count 0
     # group 1: counts of 4095 at level 0 and at the innermost level
     # group 2: indexed level with 960 elements
-    # groups 3 to 5: throughput cases, parks and yields (see below)
+    # groups 3 to 6: throughput cases, parks, yields and single sections (see below)
     scenario = Scenario("types", 8, iterators)
     rng = scenario.random
     deep_indexed = scenario.datatype([indexed(0), indexed(3), indexed(4), indexed(5, 40)],
@@ -452,6 +507,7 @@ def types(iterators):
     pace(scenario, open_window)
     parks(scenario)
     yields(scenario, open_window)
+    single_sections(scenario)
     return scenario
 
 
@@ -523,6 +579,45 @@ def yields(scenario, open_window):
     scenario.post(5, 113, single_run, 300, window=open_window)
 
 
+def single_sections(scenario):
+    # group 6: messages of outer count 1, so that one iterator walks all of
+    #          each, 256-byte blocks on 64-byte lines, posted one at a time and
+    #          measured like the workload; in order: a vector of 2,000 blocks
+    #          over single-element levels, the same with an indexed level of 8
+    #          below it, an indexed leaf of 5, and four indexed levels with 900
+    #          elements on level 1; then the last layout with 128-byte blocks on
+    #          one section and, with an outer count of 2, on two sections; last
+    #          the first layout at a local base inside a host line, so that
+    #          every block spans five lines
+    rng = scenario.random
+    scenario.store_cursor = 0
+    open_window = 1 << 24
+    middle = [0x200 * k for k in range(8)]
+    rng.shuffle(middle)
+    leaf = [0x200 * k for k in range(5)]
+    rng.shuffle(leaf)
+    outer = [0x200 * k for k in range(900)]
+    rng.shuffle(outer)
+    vector_run = scenario.datatype([vector(0, 0x100000), vector(2000, 0x200), vector(1, 0x40),
+                                    vector(1, 0x40, 256)])
+    indexed_middle = scenario.datatype([vector(0, 0x1000000), vector(250, 0x2000), indexed(8),
+                                        vector(1, 0x40, 256)], displacements={2: middle})
+    indexed_leaf = scenario.datatype([vector(0, 0x1000000), vector(400, 0x1000), vector(1, 0x40),
+                                      indexed(5, 256)], displacements={3: leaf})
+    four_levels = [indexed(0), indexed(900), indexed(1), indexed(1, 256)]
+    four_indexed = scenario.datatype(four_levels, displacements={0: [0, 0x100000], 1: outer, 2: [0x80],
+                                                                3: [0x40]})
+    small_levels = [model.Level.decode(level.encode()) for level in four_levels]
+    small_levels[3].block = 128
+    small_blocks = scenario.place([level.encode() for level in small_levels])
+    scenario.load(6, 0, (scenario.store_cursor + 1) // 2)
+    for number, kind in enumerate((vector_run, indexed_middle, indexed_leaf, four_indexed)):
+        scenario.post(6, 120 + number, kind, 1, window=open_window, aligned=True)
+    scenario.post(6, 124, small_blocks, 1, window=open_window, aligned=True)
+    scenario.post(6, 125, small_blocks, 2, window=open_window, aligned=True)
+    scenario.post(6, 126, vector_run, 1, window=open_window)
+
+
 def stray(iterators):
     # group 0: traffic for peers 30 to 35, cut by a core reset
     # group 1: one probe for every peer (post i goes to peer i - first probe)
@@ -566,14 +661,25 @@ def registers(iterators):
     return scenario
 
 
+RESET_OFFERS = 16
+WALK_CHECKS = 7
+
+
 def resets(iterators):
     # group 0: traffic for peers 80 to 87, cut by resets
     # group 1: one-read messages for the sweeps across the crossings
     # group 2: probes of peers 80 to 87
+    # group 3: 64 KiB messages in flight when a reset falls (peers 96 to 111)
+    # group 4: eight-beat messages that count the credits after each reset
+    # group 5: LOAD held by the descriptor source when a reset falls
+    # group 6: 512-byte probes of all 256 peers, one set for each walk check
     scenario = Scenario("resets", 11, iterators)
     traffic = scenario.datatype([vector(0, 8192), vector(10, 300, 200)])
     small = scenario.datatype([contiguous(0, 48)])
     probe = scenario.datatype([contiguous(0, 4096)])
+    big = scenario.datatype([contiguous(0, 4096)])
+    lines = scenario.datatype([contiguous(0, 64)])
+    window_probe = scenario.datatype([contiguous(0, 512)])
     scenario.load(0, 0, (scenario.store_cursor + 1) // 2)
     for round_number in range(4):
         for peer in range(80, 88):
@@ -582,6 +688,14 @@ def resets(iterators):
         scenario.post(1, 88 + number % 8, small, 1, gap=64)
     for peer in range(80, 88):
         scenario.post(2, peer, probe, 20)
+    for number in range(RESET_OFFERS):
+        scenario.post(3, 96 + number, big, 16, aligned=True)
+    for number in range(RESET_OFFERS):
+        scenario.post(4, 112 + number, lines, 8, aligned=True)
+    scenario.load(5, 128, 16)
+    for check in range(WALK_CHECKS):
+        for peer in range(256):
+            scenario.post(6, peer, window_probe, 1, gap=64)
     return scenario
 
 

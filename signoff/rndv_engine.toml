@@ -157,3 +157,13 @@ fails = "bench"
 name  = "f2_release_meets_window_command"
 patch = "tests/cases/faults/f2_release_meets_window_command.patch"
 fails = "bench"
+
+[[fault]]
+name  = "c1_ports_open_in_reset"
+patch = "tests/cases/faults/c1_ports_open_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+name  = "c2_walk_ignores_register_reset"
+patch = "tests/cases/faults/c2_walk_ignores_register_reset.patch"
+fails = "bench"

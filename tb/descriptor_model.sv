@@ -21,6 +21,7 @@ module descriptor_model
   int ready_percent = 100;
   int delay_min     = 2;
   int delay_max     = 12;
+  int offer_edges   = 0;
 
   // -----------------------------------------------------------------------------
   // State
@@ -38,6 +39,7 @@ module descriptor_model
   longint       last_request_cycle;
   longint       last_response_cycle;
   int           back_to_back;
+  int           reset_edges;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -50,6 +52,7 @@ module descriptor_model
     last_request_cycle = -1;
     last_response_cycle = -2;
     back_to_back = 0;
+    reset_edges = 0;
     pending_address.delete();
     pending_due.delete();
     descreq_ready = 1'b0;
@@ -87,15 +90,30 @@ module descriptor_model
     last_request_cycle = cycle;
   endfunction
 
+  // In the first edges of a reset a request may be taken and a stray
+  // response is offered. The test calls offer_transfers as the pin falls,
+  // which covers the first edge.
+  task automatic offer_transfers();
+    descreq_ready <= 1'b1;
+    descrsp_valid <= 1'b1;
+    for (int word = 0; word < 8; word++) descrsp_data[32*word +: 32] <= 32'(between(0, 32'h7FFFFFFE));
+  endtask
+
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
       // Responses to requests made before a core reset are dropped
+      reset_edges++;
       pending_address.delete();
       pending_due.delete();
-      descreq_ready <= 1'b0;
-      descrsp_valid <= 1'b0;
+      if (reset_edges < offer_edges) begin
+        offer_transfers();
+      end else begin
+        descreq_ready <= 1'b0;
+        descrsp_valid <= 1'b0;
+      end
     end else begin
+      reset_edges = 0;
       if (descreq_valid && descreq_ready) take_request(descreq_addr);
       if (pending_due.size() != 0 && pending_due[0] <= cycle) begin
         logic [63:0] offset;

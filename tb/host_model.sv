@@ -22,6 +22,7 @@ module host_model
   int gap            = 0;
   int credit_percent = 100;
   bit starve         = 1'b0;
+  bit reset_credits  = 1'b0;
 
   // -----------------------------------------------------------------------------
   // State
@@ -32,6 +33,7 @@ module host_model
   bit          open;
   bit          in_reset;
   int          reset_edges;
+  realtime     reset_fall;
   int          since_credit;
   longint      returns [$];
   longint      credits_given;
@@ -39,6 +41,7 @@ module host_model
   longint      writes_total;
   int          opened;
   bit          wrote;
+  bit          offered;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -47,12 +50,14 @@ module host_model
     open = 1'b0;
     in_reset = 1'b1;
     reset_edges = 0;
+    reset_fall = 0.0;
     since_credit = 0;
     returns.delete();
     credits_given = 0;
     writes = 0;
     writes_total = 0;
     opened = 0;
+    offered = 1'b0;
     hostwr_credit = 1'b0;
   end
 
@@ -79,12 +84,19 @@ module host_model
   // -----------------------------------------------------------------------------
   // Writes and credits
   // -----------------------------------------------------------------------------
+  always @(negedge rst_n) reset_fall = $realtime;
+
+  // A credit offered as the pin falls covers the first edge of a reset
+  task automatic offer_credit();
+    hostwr_credit <= 1'b1;
+  endtask
+
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
       // At a core reset the host cancels every old credit and return
       reset_edges++;
-      if (hostwr_valid && reset_edges > RESET_QUIET) begin
+      if (hostwr_valid && $realtime - reset_fall > RESET_CLOSE_NS) begin
         error("host: write while the core is in reset");
       end
       in_reset = 1'b1;
@@ -92,7 +104,9 @@ module host_model
       returns.delete();
       credits_given = 0;
       writes = 0;
-      hostwr_credit <= 1'b0;
+      // Pulses offered in a reset must never be counted
+      hostwr_credit <= reset_credits;
+      offered = reset_credits;
     end else begin
       if (in_reset) begin
         in_reset = 1'b0;
@@ -113,7 +127,9 @@ module host_model
           end
         end
       end
-      if (hostwr_credit) credits_given++;
+      // A pulse offered at the last edge of a reset lands after its release
+      if (hostwr_credit && !offered) credits_given++;
+      offered = 1'b0;
       if (wrote && held() + longint'(returns.size()) < longint'(pool)) begin
         schedule(cycle + longint'(between(latency_min, latency_max)));
       end

@@ -32,14 +32,17 @@ module port_checker
   localparam int WALK_LIMIT = 1000;
 
 
-  longint core_low_edges;
+  realtime core_fall;
+  realtime reg_fall;
   longint core_high_edges;
+  longint walk_edges;
+  longint walk_low;
+  longint walk_high;
   bit     walk_done;
   bit     held_readreq;
   bit     held_descreq;
   logic [127:0] last_readreq;
   logic [63:0]  last_descreq;
-  longint reg_low_edges;
   longint reg_high_edges;
   bit     last_take;
   bit     last_request;
@@ -47,14 +50,17 @@ module port_checker
   longint walk_cycles;
 
   initial begin
-    core_low_edges = 0;
+    core_fall = 0.0;
+    reg_fall = 0.0;
     core_high_edges = 0;
+    walk_edges = 0;
+    walk_low = 0;
+    walk_high = 0;
     walk_done = 1'b0;
     held_readreq = 1'b0;
     held_descreq = 1'b0;
     last_readreq = '0;
     last_descreq = '0;
-    reg_low_edges = 0;
     reg_high_edges = 0;
     last_take = 1'b0;
     last_request = 1'b0;
@@ -65,26 +71,33 @@ module port_checker
   // -----------------------------------------------------------------------------
   // Core ports
   // -----------------------------------------------------------------------------
+  // The reset pins are asserted asynchronously, so the outputs are checked at
+  // every edge by the time since the pin fell, not by edges.
+  always @(negedge core_rst_n) core_fall = $realtime;
+  always @(negedge reg_rst_n) reg_fall = $realtime;
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      core_low_edges++;
       core_high_edges = 0;
+      walk_edges = 0;
       walk_done = 1'b0;
       held_readreq = 1'b0;
       held_descreq = 1'b0;
-      if (core_low_edges > RESET_QUIET) begin
+      if ($realtime - core_fall > RESET_CLOSE_NS) begin
         if (reply_ready !== 1'b0) error("ports: reply_ready is not low during a core reset");
         if (readreq_valid !== 1'b0) error("ports: readreq_valid is not low during a core reset");
         if (descreq_valid !== 1'b0) error("ports: descreq_valid is not low during a core reset");
         if (hostwr_valid !== 1'b0) error("ports: hostwr_valid is not low during a core reset");
       end
     end else begin
-      core_low_edges = 0;
       core_high_edges++;
 
-      // Nothing opens before the window walk can have ended
+      // Nothing opens before the window walk can have ended. A register reset
+      // during the walk restarts it, so the walk is counted from its release.
       if (!walk_done) begin
-        if (core_high_edges <= WALK_CYCLES) begin
+        if (!reg_rst_n) walk_edges = 0;
+        else walk_edges++;
+        if (walk_edges <= WALK_CYCLES) begin
           if (reply_ready !== 1'b0) error("ports: reply_ready rose before the window walk could end");
           if (readreq_valid !== 1'b0) error("ports: readreq_valid rose before the window walk could end");
           if (descreq_valid !== 1'b0) error("ports: descreq_valid rose before the window walk could end");
@@ -92,8 +105,10 @@ module port_checker
         if (reply_ready === 1'b1) begin
           walk_done = 1'b1;
           walk_cycles = core_high_edges;
+          if (walk_low == 0 || walk_cycles < walk_low) walk_low = walk_cycles;
+          if (walk_cycles > walk_high) walk_high = walk_cycles;
         end
-        if (core_high_edges == WALK_LIMIT) error("ports: reply_ready never rose after the core reset");
+        if (walk_edges == WALK_LIMIT) error("ports: reply_ready never rose after the core reset");
       end
 
       // Known levels on the handshakes
@@ -131,14 +146,12 @@ module port_checker
   // -----------------------------------------------------------------------------
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      reg_low_edges++;
       reg_high_edges = 0;
-      if (reg_low_edges > RESET_GRACE && csr_ack !== 1'b0) error("ports: csr_ack during a reg reset");
+      if ($realtime - reg_fall > RESET_CLOSE_NS && csr_ack !== 1'b0) error("ports: csr_ack during a reg reset");
       last_take = 1'b0;
       last_request = 1'b0;
       last_ack = csr_ack;
     end else begin
-      reg_low_edges = 0;
       reg_high_edges++;
       if ($isunknown(csr_ack)) error("ports: csr_ack is unknown out of reset");
       if (csr_ack === 1'b1 && !last_request) error("ports: csr_ack without an access taken in the cycle before");

@@ -311,6 +311,11 @@ module rndv_engine_tb;
   longint msg_data_done [MAX_POSTS];
   longint msg_first_read [MAX_POSTS];
   longint msg_last_write [MAX_POSTS];
+  longint msg_push_cycle [MAX_POSTS];
+  longint msg_beats [MAX_POSTS];
+  longint msg_crossing_beats [MAX_POSTS];
+  longint msg_first_beat [MAX_POSTS];
+  longint msg_last_beat [MAX_POSTS];
   bit     msg_completion_optional [MAX_POSTS];
   bit     msg_completion_seen [MAX_POSTS];
   int     section_group [MAX_POSTS][ITERATORS];
@@ -351,6 +356,7 @@ module rndv_engine_tb;
   longint writes_seen;
   longint drops_expected;
   longint last_activity;
+  longint last_host_write;
   bit     in_core_reset;
   longint reg_release_cycle;
   bit     poll_enable;
@@ -367,6 +373,11 @@ module rndv_engine_tb;
       msg_data_done[index] = -1;
       msg_first_read[index] = -1;
       msg_last_write[index] = -1;
+      msg_push_cycle[index] = -1;
+      msg_beats[index] = 0;
+      msg_crossing_beats[index] = 0;
+      msg_first_beat[index] = -1;
+      msg_last_beat[index] = -1;
       msg_completion_optional[index] = 1'b0;
       msg_completion_seen[index] = 1'b0;
       traced[index] = 1'b0;
@@ -403,6 +414,7 @@ module rndv_engine_tb;
     writes_seen = 0;
     drops_expected = 0;
     last_activity = 0;
+    last_host_write = -100;
     in_core_reset = 1'b1;
     reg_release_cycle = 0;
     poll_enable = 1'b1;
@@ -753,24 +765,155 @@ module rndv_engine_tb;
   // -----------------------------------------------------------------------------
   function automatic void count_beat(input int tag, input int offset, input int size);
     logic [63:0] destination;
+    int          index;
+    bit          crossing;
     if (tag_read[tag] < 0) begin
       drops_expected++;
+      last_drop = cycle;
       return;
     end
+    index = reads[tag_read[tag]].post;
     destination = reads[tag_read[tag]].local_address + 64'(offset);
-    if (int'(destination[5:0]) + size > 64) begin
+    crossing = int'(destination[5:0]) + size > 64;
+    if (crossing) begin
       writes_expected += 2;
       if (last_crossing == cycle - 1) crossing_back_to_back++;
       if (u_host.held() <= 1) crossing_short++;
       last_crossing = cycle;
+      msg_crossing_beats[index]++;
     end else begin
       writes_expected += 1;
     end
+    if (msg_first_beat[index] < 0) msg_first_beat[index] = cycle;
+    msg_last_beat[index] = cycle;
+    msg_beats[index]++;
+    beat_accepted(crossing ? 2 : 1);
     if (reply_last) begin
       if (last_release_beat == cycle - 1 && last_release_peer == reads[tag_read[tag]].peer) last_beats_back_to_back++;
       last_release_beat = cycle;
       last_release_peer = reads[tag_read[tag]].peer;
     end
+  endfunction
+
+  // -----------------------------------------------------------------------------
+  // Reply latency
+  // -----------------------------------------------------------------------------
+  // Host writes leave in the order of their beats, so each write is matched to
+  // the oldest beat that still owes one. A beat is timed when the path ahead
+  // of it holds only timed beats and the credits counted by the engine cover
+  // two for it and two for every beat still owing a write. Such a beat takes
+  // the direct path, so its first write must come within REPLY_LATENCY_LIMIT.
+  // The direct path's output register loads at the fifth edge after the beat
+  // is taken, and a crossing beat ahead can add up to two edges.
+  localparam int REPLY_LATENCY_DIRECT = 5;
+  localparam int REPLY_LATENCY_LIMIT  = 7;
+
+  longint path_accepted [$];
+  int     path_writes [$];
+  int     path_written [$];
+  bit     path_timed [$];
+  bit     path_behind [$];
+  int     path_untimed;
+  int     path_crossing;
+  longint credit_pulses;
+  longint credit_pulses_early [2];
+  longint path_host_writes;
+  longint last_drop;
+  longint timed_beats;
+  int     latency_low;
+  int     latency_high;
+  int     clear_latency_high;
+  int     second_latency_high;
+  int     clear_second_high;
+
+  initial begin
+    path_accepted.delete();
+    path_writes.delete();
+    path_written.delete();
+    path_timed.delete();
+    path_behind.delete();
+    path_untimed = 0;
+    credit_pulses = 0;
+    credit_pulses_early = '{0, 0};
+    path_host_writes = 0;
+    last_drop = -100;
+    timed_beats = 0;
+    latency_low = 1000;
+    latency_high = 0;
+    clear_latency_high = 0;
+    second_latency_high = 0;
+    clear_second_high = 0;
+    path_crossing = 0;
+  end
+
+  // Credit pulses counted by the engine at an edge: it registers each pulse
+  // and adds it one edge later.
+  function automatic void path_credit_edge(input bit pulse);
+    credit_pulses_early[1] = credit_pulses_early[0];
+    credit_pulses_early[0] = credit_pulses;
+    if (pulse) credit_pulses++;
+  endfunction
+
+  function automatic void beat_accepted(input int writes);
+    longint free;
+    bit     timed;
+    free = credit_pulses_early[1] - path_host_writes - 2 * longint'(path_accepted.size());
+    timed = path_untimed == 0 && free >= 2 && cycle - last_drop > 8;
+    path_accepted.push_back(cycle);
+    path_writes.push_back(writes);
+    path_written.push_back(0);
+    path_timed.push_back(timed);
+    path_behind.push_back(path_crossing != 0);
+    if (!timed) path_untimed++;
+    if (writes == 2) path_crossing++;
+  endfunction
+
+  function automatic void path_write();
+    int latency;
+    path_host_writes++;
+    if (path_accepted.size() == 0) return;
+    // hostwr_valid seen at this edge rose at the edge before
+    latency = int'(cycle - path_accepted[0]) - 1;
+    if (path_timed[0] && path_written[0] == 0) begin
+      timed_beats++;
+      if (latency < latency_low) latency_low = latency;
+      if (latency > latency_high) latency_high = latency;
+      if (!path_behind[0] && latency > clear_latency_high) clear_latency_high = latency;
+      if (!path_behind[0] && latency != REPLY_LATENCY_DIRECT) begin
+        error($sformatf("reply latency: a beat with no crossing beat ahead reached hostwr_valid %0d edges after it was taken, not %0d",
+                        latency, REPLY_LATENCY_DIRECT));
+      end
+      if (latency > REPLY_LATENCY_LIMIT) begin
+        error($sformatf("reply latency: a beat taken into an empty path with credits reached hostwr_valid %0d edges later",
+                        latency));
+      end
+    end else if (path_timed[0]) begin
+      if (latency > second_latency_high) second_latency_high = latency;
+      if (!path_behind[0] && latency > clear_second_high) clear_second_high = latency;
+    end
+    path_written[0]++;
+    if (path_written[0] == path_writes[0]) begin
+      if (!path_timed[0]) path_untimed--;
+      if (path_writes[0] == 2) path_crossing--;
+      void'(path_accepted.pop_front());
+      void'(path_writes.pop_front());
+      void'(path_written.pop_front());
+      void'(path_timed.pop_front());
+      void'(path_behind.pop_front());
+    end
+  endfunction
+
+  function automatic void path_reset();
+    path_accepted.delete();
+    path_writes.delete();
+    path_written.delete();
+    path_timed.delete();
+    path_behind.delete();
+    path_untimed = 0;
+    path_crossing = 0;
+    credit_pulses = 0;
+    credit_pulses_early = '{0, 0};
+    path_host_writes = 0;
   endfunction
 
   // -----------------------------------------------------------------------------
@@ -799,6 +942,7 @@ module rndv_engine_tb;
     end
     writes_expected = 0;
     writes_seen = 0;
+    path_reset();
   endfunction
 
   function automatic void core_reset_ended();
@@ -821,10 +965,15 @@ module rndv_engine_tb;
         core_reset_ended();
       end
       if (reply_valid && reply_ready) count_beat(int'(reply_tag), int'(reply_offset), int'(reply_bytes));
+      path_credit_edge(hostwr_credit);
       if (readreq_valid && readreq_ready) begin
         check_read(readreq_data);
       end
-      if (hostwr_valid) check_write(hostwr_addr, hostwr_be, hostwr_data);
+      if (hostwr_valid) begin
+        check_write(hostwr_addr, hostwr_be, hostwr_data);
+        path_write();
+        last_host_write = cycle;
+      end
       if (writes_expected - writes_seen > most_writes_owed) most_writes_owed = writes_expected - writes_seen;
       if ((reply_valid && reply_ready) || (readreq_valid && readreq_ready) || hostwr_valid
           || (descreq_valid && descreq_ready) || descrsp_valid) begin
@@ -1103,6 +1252,11 @@ module rndv_engine_tb;
   endfunction
 
   function automatic void reg_reset_started();
+    // A register reset during a core reset or its window walk restarts the
+    // walk, which then writes the reset value of DEFAULT_WINDOW to every peer
+    if (in_core_reset || !u_checker.walk_done) begin
+      for (int peer = 0; peer < PEERS; peer++) window_limit[peer] = longint'(DEFAULT_WINDOW);
+    end
     default_window_value = DEFAULT_WINDOW;
     for (int word = 0; word < 7; word++) staged_known[word] = 1'b0;
     foreach (live_posts[position]) begin
@@ -1172,7 +1326,7 @@ module rndv_engine_tb;
   endfunction
 
   // A WINDOW write sets the peer's window; releases of reads still out add to it
-  task automatic set_window_body(input int peer, input logic [31:0] bytes);
+  function automatic void note_window(input int peer, input logic [31:0] bytes);
     if (peer_busy(peer)) begin
       longint bound;
       bound = longint'(bytes) + in_flight[peer] + recent_bytes[peer];
@@ -1181,6 +1335,10 @@ module rndv_engine_tb;
     end else begin
       window_limit[peer] = longint'(bytes);
     end
+  endfunction
+
+  task automatic set_window_body(input int peer, input logic [31:0] bytes);
+    note_window(peer, bytes);
     push_command_body(window_command(peer, bytes));
   endtask
 
@@ -1201,6 +1359,7 @@ module rndv_engine_tb;
     if (post_sets_window(index)) set_window_body(post_peer(index), post_window(index));
     start_message(index, slot, ACTIVE);
     push_command_body(post_command(index, slot));
+    msg_push_cycle[index] = cycle;
   endtask
 
   task automatic load_group(input int group);
@@ -1288,8 +1447,13 @@ module rndv_engine_tb;
   // Window probe: the transport holds every reply of the probe's peer, so the
   // bytes issued before the engine parks the probe equal the open window.
   task automatic probe_windows(input int first, input int count, input longint expected [$]);
+    bit polling;
     for (int index = first; index < first + count; index++) u_transport.hold_peer[post_peer(index)] = 1'b1;
+    // No probe can complete while its reply is held, so polling waits
+    polling = poll_enable;
+    poll_enable = 1'b0;
     for (int index = first; index < first + count; index++) post_message(index);
+    poll_enable = polling;
     wait_quiet(400, 400000);
     for (int index = first; index < first + count; index++) begin
       longint want;
@@ -1459,6 +1623,10 @@ module rndv_engine_tb;
     if (!(section_first[index][1] < section_last[index][0] && section_first[index][0] < section_last[index][1])) begin
       error("workload: the sections of the single message did not run side by side");
     end
+    $display("workload: first read %0d cycles after the POST was acknowledged, first reads of the sections %0d cycles apart",
+             msg_first_read[index] - msg_push_cycle[index],
+             (section_first[index][1] > section_first[index][0]) ? section_first[index][1] - section_first[index][0]
+                                                                  : section_first[index][0] - section_first[index][1]);
   endtask
 
   // -----------------------------------------------------------------------------
@@ -1548,6 +1716,58 @@ module rndv_engine_tb;
     wait_group(2, 400000);
     wait_quiet(100, 100000);
     check_writes("beats of random size");
+    run_throughput(3);
+  endtask
+
+  // -----------------------------------------------------------------------------
+  // Reply path rate against the host credit pool
+  // -----------------------------------------------------------------------------
+  // 4 KiB reads are cut into 64-byte beats, and the transport has beats ready
+  // in every cycle once the first read has come back. The host returns each
+  // credit a fixed number of cycles after its write. A pool of at least 12
+  // credits more than that return delay must carry 0.88 beats a cycle.
+  task automatic run_throughput(input int group);
+    int pools [6];
+    int delays [6];
+    int first;
+    pools = '{8, 12, 16, 24, 32, 32};
+    delays = '{1, 1, 4, 10, 10, 10};
+    u_transport.split_mode = SPLIT_CHUNKS;
+    u_transport.shuffle = 1'b0;
+    u_transport.interleave = 1'b1;
+    u_transport.beat_percent = 100;
+    u_transport.ready_percent = 100;
+    u_transport.latency_min = 4;
+    u_transport.latency_max = 12;
+    u_host.gap = 0;
+    first = first_in_group(group);
+    load_group(group);
+    load_group(group + 1);
+    for (int number = 0; number < 6; number++) begin
+      int     index;
+      longint span;
+      real    beats;
+      index = first + number;
+      u_host.pool = pools[number];
+      u_host.latency_min = delays[number] - 1;
+      u_host.latency_max = delays[number] - 1;
+      wait_quiet(50, 100000);
+      post_message(index);
+      wait_posts(index, index, 100000, "reply path rate");
+      if (msg_beats[index] == 0) continue;
+      span = msg_last_beat[index] - msg_first_beat[index] + 1;
+      beats = real'(msg_beats[index]) / real'(span);
+      $display("throughput: pool %0d, credit %0d cycles after its write, %0d beats (%0d crossing) in %0d cycles, %0.3f beats a cycle",
+               pools[number], delays[number], msg_beats[index], msg_crossing_beats[index], span, beats);
+      if (number == 2) $display("FIGURE reply_beats_per_cycle_16 %0.3f", beats);
+      if (number == 5) $display("FIGURE reply_beats_per_cycle_crossing %0.3f", beats);
+      if (number >= 2 && number <= 4 && beats < 0.88) begin
+        error($sformatf("throughput: a pool of %0d with credits back after %0d cycles carried %0.3f beats a cycle",
+                        pools[number], delays[number], beats));
+      end
+    end
+    wait_quiet(100, 100000);
+    check_writes("reply path rate");
   endtask
 
   // -----------------------------------------------------------------------------
@@ -1649,6 +1869,62 @@ module rndv_engine_tb;
     // Windows left behind
     probes = {3000, 2048, 4095, 4096 + 8192};
     probe_windows(first_in_group(2), 4, probes);
+    run_back_to_back(3);
+  endtask
+
+  // -----------------------------------------------------------------------------
+  // Window check and take of back-to-back reads on one peer
+  // -----------------------------------------------------------------------------
+  // Two sections of one peer share a window of exactly 24 reads of 256 bytes,
+  // with every reply held. The take of each read must see the window left by
+  // the read before it in the same cycle, so the 24 reads leave in 24
+  // consecutive cycles and not one byte more is read.
+  localparam int BACK_TO_BACK_READS = 24;
+
+  task automatic run_back_to_back(input int group);
+    int     index;
+    int     peer;
+    int     key;
+    longint spread;
+    longint largest;
+    index = first_in_group(group);
+    peer = post_peer(index);
+    traced[index] = 1'b1;
+    u_transport.ready_percent = 100;
+    u_transport.hold_peer[peer] = 1'b1;
+    load_group(group);
+    post_message(index);
+    wait_quiet(300, 100000);
+    $display("back to back: %0d reads, %0d bytes, on a window of %0d bytes", msg_reads[index], msg_issued[index],
+             BACK_TO_BACK_READS * 256);
+    if (msg_reads[index] != BACK_TO_BACK_READS || msg_issued[index] != BACK_TO_BACK_READS * 256) begin
+      error($sformatf("back to back: %0d reads of %0d bytes on a window of exactly %0d reads of 256 bytes",
+                      msg_reads[index], msg_issued[index], BACK_TO_BACK_READS));
+    end
+    largest = 0;
+    for (int section = 0; section < ITERATORS; section++) begin
+      key = index * ITERATORS + section;
+      if (!trace_cycle.exists(key)) continue;
+      $display("back to back: section %0d gave %0d reads", section, trace_cycle[key].size());
+    end
+    if (msg_reads[index] > 1) begin
+      spread = section_first[index][0];
+      for (int section = 0; section < ITERATORS; section++) begin
+        if (section_first[index][section] >= 0 && section_first[index][section] < spread) spread = section_first[index][section];
+      end
+      largest = 0;
+      for (int section = 0; section < ITERATORS; section++) begin
+        if (section_last[index][section] > largest) largest = section_last[index][section];
+      end
+      spread = largest - spread + 1;
+      $display("back to back: the reads left in %0d cycles", spread);
+      if (spread != msg_reads[index]) begin
+        error($sformatf("back to back: %0d reads of one peer took %0d cycles at the read request port",
+                        msg_reads[index], spread));
+      end
+    end
+    u_transport.hold_peer[peer] = 1'b0;
+    wait_posts(index, index, 100000, "back-to-back reads");
   endtask
 
   // -----------------------------------------------------------------------------
@@ -1682,6 +1958,158 @@ module rndv_engine_tb;
       probes.push_back((peer < 28) ? 256 * (1 + (peer - 20) % 4) : 1024);
     end
     probe_windows(first, 10, probes);
+    run_meetings(3);
+    run_last_wake(4);
+  endtask
+
+  // -----------------------------------------------------------------------------
+  // WINDOW commands that meet a release
+  // -----------------------------------------------------------------------------
+  // Peer 40 parks after one read, whose reply is held, and peer 41 parks at a
+  // window of 0. The WINDOW command is pushed at a fixed reg_clk edge and the
+  // held reply is let go a swept number of core_clk cycles after that edge,
+  // so the release meets the command at every offset around its application.
+  // The command goes to peer 40 in the first half of the episodes and to peer
+  // 41 in the second. Every parked section must be woken and complete.
+  localparam int MEETING_OFFSETS = 16;
+  localparam int MEETING_FIRST   = 12;
+
+  task automatic run_meetings(input int group);
+    int first;
+    int releasing;
+    int waiting;
+    first = first_in_group(group);
+    releasing = post_peer(first);
+    waiting = post_peer(first + 1);
+    u_transport.interleave = 1'b1;
+    u_transport.latency_min = 2;
+    u_transport.latency_max = 2;
+    load_group(group);
+    for (int episode = 0; episode < 2 * MEETING_OFFSETS; episode++) begin
+      int          index;
+      int          offset;
+      int          target;
+      logic [31:0] bytes;
+      index = first + 2 * episode;
+      offset = MEETING_FIRST + episode % MEETING_OFFSETS;
+      target = (episode < MEETING_OFFSETS) ? releasing : waiting;
+      bytes = (episode < MEETING_OFFSETS) ? 32'd512 : 32'd4096;
+      u_transport.hold_peer[releasing] = 1'b1;
+      post_message(index);
+      post_message(index + 1);
+      wait_quiet(100, 100000);
+      if (msg_issued[index] != 256 || msg_issued[index + 1] != 0) begin
+        error($sformatf("meetings: episode %0d did not park with 256 and 0 bytes issued (%0d, %0d)", episode,
+                        msg_issued[index], msg_issued[index + 1]));
+      end
+      note_window(target, bytes);
+      stage_command(window_command(target, bytes));
+      @(posedge reg_clk);
+      #1.0;
+      if (verbose) $display("%0.1f ns: meeting %0d, push at the next reg_clk edge, reply %0d cycles after this one",
+                            $realtime, episode, offset);
+      fork
+        csr_write_word(REG_CMD_PUSH, 32'd0);
+        begin
+          repeat (offset) @(posedge core_clk);
+          #0.1;
+          u_transport.hold_peer[releasing] = 1'b0;
+        end
+      join
+      if (target == releasing) set_window(waiting, 4096);
+      wait_posts(index, index + 1, 5000, $sformatf("meetings, episode %0d", episode));
+      wait_quiet(250, 100000);
+    end
+  endtask
+
+  // -----------------------------------------------------------------------------
+  // A window park that meets the last release of its peer
+  // -----------------------------------------------------------------------------
+  // In each episode a first message on peer 45 takes the whole window of 256
+  // bytes and its reply is held. A second message on the peer parks on the
+  // empty window, and the held reply is let go a swept number of core_clk
+  // cycles after the second POST is pushed, so that the only release left
+  // meets the park. Nothing else wakes the peer, so a section that misses
+  // this release stays parked. The first episode lets the reply go at the
+  // push, so its section never parks. The sweep must start with a read no
+  // later than that one and end with reads one cycle apart, woken by the
+  // release, so that it met every cycle from the take to the park.
+  localparam int LAST_WAKE_OFFSETS = 12;
+  localparam int LAST_WAKE_FIRST   = 88;
+  localparam int LAST_WAKE_LIMIT   = 3000;
+
+  task automatic run_last_wake(input int group);
+    int     first;
+    int     peer;
+    longint latency [LAST_WAKE_OFFSETS + 1];
+    first = first_in_group(group);
+    peer = post_peer(first);
+    u_transport.interleave = 1'b1;
+    u_transport.latency_min = 2;
+    u_transport.latency_max = 2;
+    u_host.pool = 16;
+    u_host.latency_min = 1;
+    u_host.latency_max = 1;
+    load_group(group);
+    for (int episode = 0; episode <= LAST_WAKE_OFFSETS; episode++) begin
+      int holder;
+      int parker;
+      int offset;
+      int slot;
+      int waited;
+      holder = first + 2 * episode;
+      parker = holder + 1;
+      offset = (episode == 0) ? 0 : LAST_WAKE_FIRST + episode - 1;
+      u_transport.hold_peer[peer] = 1'b1;
+      post_message(holder);
+      wait_quiet(100, 100000);
+      if (msg_issued[holder] != 256) begin
+        error($sformatf("last wake: episode %0d issued %0d bytes on a window of 256", episode, msg_issued[holder]));
+      end
+
+      // Push the second POST at a known reg_clk edge, with no poll queued ahead
+      poll_enable = 1'b0;
+      wait (csr_issued == csr_served);
+      slot = free_slot();
+      start_message(parker, slot, ACTIVE);
+      stage_command(post_command(parker, slot));
+      @(posedge reg_clk);
+      #1.0;
+      msg_push_cycle[parker] = cycle;
+      fork
+        csr_write_word(REG_CMD_PUSH, 32'd0);
+        begin
+          repeat (offset) @(posedge core_clk);
+          #0.1;
+          u_transport.hold_peer[peer] = 1'b0;
+        end
+      join
+      poll_enable = 1'b1;
+
+      waited = 0;
+      while (!(settled(holder) && settled(parker)) && waited < LAST_WAKE_LIMIT) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!settled(parker)) begin
+        error($sformatf("last wake: section parked on peer %0d never woke (episode %0d, held reply let go %0d cycles after the POST): %s",
+                        peer, episode, offset, describe(parker)));
+        return;
+      end
+      latency[episode] = msg_first_read[parker] - msg_push_cycle[parker];
+      if (verbose) begin
+        $display("%0.1f ns: last wake %0d, reply let go %0d cycles after the push, read of the parking message %0d cycles after it",
+                 $realtime, episode, offset, latency[episode]);
+      end
+      wait_posts(holder, parker, 1000, $sformatf("last wake, episode %0d", episode));
+      wait_quiet(100, 100000);
+    end
+    $display("last wake: held reply let go %0d to %0d cycles after the POST, first read of the parking message %0d to %0d cycles after it (%0d with the reply let go at the push)",
+             LAST_WAKE_FIRST, LAST_WAKE_FIRST + LAST_WAKE_OFFSETS - 1, latency[1], latency[LAST_WAKE_OFFSETS],
+             latency[0]);
+    if (latency[1] > latency[0] || latency[LAST_WAKE_OFFSETS] != latency[LAST_WAKE_OFFSETS - 1] + 1) begin
+      error("last wake: the sweep did not run from a release before the take to one after the park");
+    end
   endtask
 
   // -----------------------------------------------------------------------------
@@ -1725,8 +2153,25 @@ module rndv_engine_tb;
     u_descriptors.ready_percent = 100;
     u_descriptors.delay_min = 1;
     u_descriptors.delay_max = 1;
+    fork
+      watch_full_load();
+    join_none
     post_group(3);
     wait_group(3, 400000);
+  endtask
+
+  // The full LOAD, timed at the descriptor port from its first request to its
+  // last response, with each response one cycle after its request
+  task automatic watch_full_load();
+    longint requests;
+    longint responses;
+    longint first;
+    requests = u_descriptors.requests;
+    responses = u_descriptors.responses;
+    while (u_descriptors.requests == requests) @(posedge core_clk);
+    first = cycle;
+    while (u_descriptors.responses < responses + 128) @(posedge core_clk);
+    $display("descriptors: 128 entries requested and answered in %0d cycles", cycle - first + 1);
   endtask
 
   // -----------------------------------------------------------------------------
@@ -1770,6 +2215,7 @@ module rndv_engine_tb;
     run_pace(first_in_group(3));
     run_parks(first_in_group(4));
     run_yields(5);
+    run_single_sections(6);
   endtask
 
   // -----------------------------------------------------------------------------
@@ -1991,6 +2437,65 @@ module rndv_engine_tb;
     end
     $display("yields: at most %0d sections open at once", most);
     if (most <= ITERATORS) error("yields: no section yielded to a waiting one");
+  endtask
+
+  // -----------------------------------------------------------------------------
+  // Messages on one section: one iterator walks the whole message
+  // -----------------------------------------------------------------------------
+  // The transport and host are set as in the workload run, and the payload
+  // rate is measured the same way, from the first read to the last host write.
+  // Only the two layouts of 2,000 line-aligned 256-byte blocks are held to the
+  // line rate. The others are measured for the specification, and the last
+  // one, whose blocks span five host lines, is below it.
+  task automatic run_single_sections(input int group);
+    string names [7];
+    bit    bounded [7];
+    int    first;
+    names = '{"single_section_vector_gbps", "single_section_indexed_gbps", "single_section_indexed_leaf_gbps",
+              "single_section_four_indexed_gbps", "single_section_four_indexed_128_gbps",
+              "two_section_four_indexed_128_gbps", "single_section_vector_unaligned_gbps"};
+    bounded = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+    u_transport.split_mode = SPLIT_LINES;
+    u_transport.shuffle = 1'b0;
+    u_transport.interleave = 1'b1;
+    u_transport.beat_percent = 100;
+    u_transport.ready_percent = 100;
+    u_transport.latency_min = 16;
+    u_transport.latency_max = 40;
+    u_host.pool = 64;
+    u_host.latency_min = 4;
+    u_host.latency_max = 12;
+    u_host.gap = 0;
+    first = first_in_group(group);
+    for (int number = 0; number < 7; number++) begin
+      int     index;
+      int     sections;
+      longint elapsed;
+      longint last_read;
+      real    gbps;
+      index = first + number;
+      if (number == 0) load_group(group);
+      post_message(index);
+      wait_posts(index, index, 100000, names[number]);
+      if (msg_state[index] != DONE) continue;
+      sections = 0;
+      last_read = -1;
+      for (int section = 0; section < ITERATORS; section++) begin
+        if (section_first[index][section] >= 0) sections++;
+        if (section_last[index][section] > last_read) last_read = section_last[index][section];
+      end
+      if (sections != ((number == 5) ? 2 : 1)) begin
+        error($sformatf("%s: %0d sections issued reads", names[number], sections));
+      end
+      elapsed = msg_last_write[index] - msg_first_read[index] + 1;
+      gbps = real'(post_total(index)) * 8.0 / (real'(elapsed) * core_period);
+      $display("FIGURE %s %0.1f", names[number], gbps);
+      $display("%s: %0d reads issued in %0d cycles, written in %0d", names[number], msg_reads[index],
+               last_read - msg_first_read[index] + 1, elapsed);
+      if (bounded[number] && gbps < 400.0) begin
+        error($sformatf("%s: one iterator did not reach the line rate of 400 Gb/s", names[number]));
+      end
+    end
   endtask
 
   // -----------------------------------------------------------------------------
@@ -2348,7 +2853,7 @@ module rndv_engine_tb;
     bit ok;
 
     small_next = first_in_group(1);
-    for (int index = 0; index < load_count; index++) push_command(load_command(index));
+    load_group(0);
     u_transport.interleave = 1'b1;
     u_transport.latency_min = 5;
     u_transport.latency_max = 60;
@@ -2429,6 +2934,230 @@ module rndv_engine_tb;
     if (value[15:0] !== 16'd1 && value[15:0] !== dropped + 16'd1) begin
       error($sformatf("DROPPED reads %0d after one stray beat (it read %0d before the core reset)", value[15:0], dropped));
     end
+
+    run_reset_offers();
+    run_walk_resets();
+  endtask
+
+  // -----------------------------------------------------------------------------
+  // Transfers offered in the first edges of each reset
+  // -----------------------------------------------------------------------------
+  // A message is in flight with reads waiting at readreq, replies and host
+  // writes flowing and a LOAD waiting at descreq when the reset pin falls a
+  // set time before a clock edge. For the first four edges of the reset every
+  // port is offered a transfer: a read request taken, a beat, a descriptor
+  // request taken and a response, a credit (in every edge of the reset) and,
+  // for a register reset, a write of DEFAULT_WINDOW. The port checker fails
+  // any transfer at an edge more than RESET_CLOSE_NS after the pin fell.
+  // After a core reset the host grants 4 credits and no more, so exactly 3
+  // one-line beats may be written if no credit of the reset was counted.
+  localparam int OFFER_EDGES  = 4;
+  localparam int RESET_OFFERS = 16;
+
+  int offer_next;
+  int offers_live [4];
+
+  task automatic offer_csr_write();
+    csr_write = 1'b1;
+    csr_addr = REG_DEFAULT_WINDOW;
+    csr_wdata = 32'h00000777;
+    csr_req = 1'b1;
+    repeat (OFFER_EDGES) @(posedge reg_clk);
+    #(DRIVE_SKEW);
+    csr_req = 1'b0;
+  endtask
+
+  task automatic offer_episode(input bit core, input bit reg_side, input bit on_reg_edge, input realtime lead);
+    string what;
+    int    traffic;
+    int    counter;
+    int    waited;
+    int    load_index;
+    what = $sformatf("%s reset %0.1f ns before a %s edge", (core && reg_side) ? "both" : core ? "core" : "reg",
+                     lead, on_reg_edge ? "reg_clk" : "core_clk");
+    traffic = -1;
+    counter = -1;
+    if (core) begin
+      if (offer_next >= RESET_OFFERS) error("resets: the case files hold too few messages for the reset offers");
+      traffic = first_in_group(3) + offer_next;
+      counter = first_in_group(4) + offer_next;
+      offer_next++;
+      load_index = -1;
+      for (int index = 0; index < load_count; index++) begin
+        if (int'(load_table[index][LOAD_GROUP +: 8]) == 5) load_index = index;
+      end
+
+      // Traffic at every port
+      u_host.pool = 8;
+      u_host.latency_min = 1;
+      u_host.latency_max = 4;
+      u_transport.latency_min = 2;
+      u_transport.latency_max = 6;
+      u_transport.ready_percent = 5;
+      post_message(traffic);
+      waited = 0;
+      while (msg_written[traffic] < 2048 && waited < 20000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      u_descriptors.ready_percent = 0;
+      push_command(load_command(load_index));
+      u_transport.ready_percent = 0;
+      idle(4);
+    end
+
+    poll_enable = 1'b0;
+    wait (csr_issued == csr_served);
+    if (on_reg_edge) @(posedge reg_clk);
+    else @(posedge core_clk);
+    #((on_reg_edge ? reg_period : core_period) - lead);
+    if (core) begin
+      if (readreq_valid === 1'b1) offers_live[0]++;
+      if (descreq_valid === 1'b1) offers_live[1]++;
+      if (hostwr_valid === 1'b1 || cycle - last_host_write < 4) offers_live[2]++;
+      if (reply_ready === 1'b1) offers_live[3]++;
+    end
+    u_transport.offer_edges = core ? OFFER_EDGES : 0;
+    u_descriptors.offer_edges = core ? OFFER_EDGES : 0;
+    u_host.reset_credits = core;
+    if (core) begin
+      u_transport.offer_transfers();
+      u_descriptors.offer_transfers();
+      u_host.offer_credit();
+    end
+    fork
+      pulse_resets(core, reg_side, minimum_reset());
+      if (reg_side) offer_csr_write();
+    join
+    u_transport.offer_edges = 0;
+    u_descriptors.offer_edges = 0;
+    u_host.reset_credits = 1'b0;
+    poll_enable = 1'b1;
+
+    if (core) begin
+      // Only the credits granted after the reset may be spent
+      u_host.pool = 4;
+      u_host.starve = 1'b0;
+      u_transport.ready_percent = 100;
+      u_descriptors.ready_percent = 100;
+      wait_open(what);
+      waited = 0;
+      while (u_host.credits_given < 4 && waited < 1000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      u_host.starve = 1'b1;
+      post_message(counter);
+      wait_quiet(200, 100000);
+      if (u_host.writes != 3) begin
+        error($sformatf("%s: %0d host writes on the 4 credits granted after the reset, expected 3", what,
+                        u_host.writes));
+      end
+      u_host.starve = 1'b0;
+      u_host.pool = 8;
+      wait_posts(counter, counter, 20000, what);
+    end
+    if (reg_side) begin
+      repeat (6) @(posedge reg_clk);
+      expect_register(REG_DEFAULT_WINDOW, DEFAULT_WINDOW, 32'hFFFFFFFF, {what, ": DEFAULT_WINDOW after a write offered in the reset"});
+    end
+    settle_maybes(100);
+  endtask
+
+  task automatic run_reset_offers();
+    realtime core_before [5];
+    realtime reg_before [6];
+    core_before = '{0.1, 0.2, 0.4, 0.6, 0.9};
+    reg_before = '{0.1, 0.2, 0.4, 0.9, 3.0, 6.5};
+    offer_next = 0;
+    offers_live = '{0, 0, 0, 0};
+    foreach (core_before[position]) begin
+      offer_episode(1'b1, 1'b0, 1'b0, core_before[position]);
+      offer_episode(1'b1, 1'b1, 1'b0, core_before[position]);
+    end
+    foreach (reg_before[position]) begin
+      offer_episode(1'b0, 1'b1, 1'b1, reg_before[position]);
+      offer_episode(1'b1, 1'b1, 1'b1, reg_before[position]);
+    end
+    $display("reset offers: at the %0d core resets readreq_valid was high %0d times, descreq_valid %0d, host writes %0d, reply_ready %0d",
+             offer_next, offers_live[0], offers_live[1], offers_live[2], offers_live[3]);
+    if (offers_live[0] * 2 < offer_next || offers_live[1] * 2 < offer_next || offers_live[2] * 2 < offer_next) begin
+      error("reset offers: too few resets fell with a read request, a descriptor request and host writes pending");
+    end
+  endtask
+
+  // -----------------------------------------------------------------------------
+  // Register resets during the window walk
+  // -----------------------------------------------------------------------------
+  // DEFAULT_WINDOW is set to 256 before a core reset. Without a register
+  // reset the walk gives every peer 256 bytes. A register reset during the
+  // core reset or the walk restarts the walk with the reset value 0x00010000.
+  // Each of the 256 peers is then probed with a 512-byte message whose reply
+  // is held, which reads 256 bytes and parks, or reads all 512.
+  localparam logic [31:0] WALK_WINDOW = 32'd256;
+  localparam int          WALK_CHECKS = 7;
+
+  task automatic run_walk_resets();
+    int      points [WALK_CHECKS];
+    string   names [WALK_CHECKS];
+    realtime shortest;
+    points = '{-1, 1, 100, 200, 250, -2, -3};
+    names = '{"no register reset", "register reset 1 cycle into the walk", "register reset 100 cycles into the walk",
+              "register reset 200 cycles into the walk", "register reset 250 cycles into the walk",
+              "register reset inside the core reset", "register reset from the core reset into the walk"};
+    shortest = minimum_reset();
+    u_transport.latency_min = 2;
+    u_transport.latency_max = 6;
+    u_transport.ready_percent = 100;
+    u_host.pool = 8;
+    for (int check = 0; check < WALK_CHECKS; check++) begin
+      longint      probes [$];
+      logic [31:0] expected;
+      if (sweep_steps < 40 && check != 2 && check != 5) continue;
+      csr_write_word(REG_DEFAULT_WINDOW, WALK_WINDOW);
+      wait_quiet(100, 100000);
+      idle(between(1, 7));
+      #0.3;
+      case (points[check])
+        -2: begin
+          fork
+            pulse_resets(1'b1, 1'b0, 3.0 * shortest);
+            begin
+              #(shortest);
+              pulse_resets(1'b0, 1'b1, shortest);
+            end
+          join
+        end
+        -3: begin
+          fork
+            pulse_resets(1'b1, 1'b0, shortest);
+            begin
+              #(0.5 * shortest);
+              pulse_resets(1'b0, 1'b1, shortest);
+            end
+          join
+        end
+        default: begin
+          pulse_resets(1'b1, 1'b0, shortest);
+          if (points[check] >= 0) begin
+            idle(4 + points[check]);
+            #0.3;
+            pulse_resets(1'b0, 1'b1, shortest);
+          end
+        end
+      endcase
+      wait_open(names[check]);
+      @(posedge core_clk);
+      $display("walk: %s, reply_ready seen %0d edges after core_rst_n rose", names[check], u_checker.walk_cycles);
+      expected = (points[check] == -1) ? WALK_WINDOW : DEFAULT_WINDOW;
+      repeat (8) @(posedge reg_clk);
+      expect_register(REG_DEFAULT_WINDOW, expected, 32'hFFFFFFFF, {names[check], ": DEFAULT_WINDOW"});
+      for (int count = 0; count < 64; count++) probes.push_back(longint'(expected));
+      for (int round = 0; round < 4; round++) begin
+        probe_windows(first_in_group(6) + 256 * check + 64 * round, 64, probes);
+      end
+    end
+    csr_write_word(REG_DEFAULT_WINDOW, DEFAULT_WINDOW);
   endtask
 
   // -----------------------------------------------------------------------------
@@ -2482,6 +3211,12 @@ module rndv_engine_tb;
     endcase
 
     check_final();
+    if (timed_beats != 0) begin
+      $display("reply latency: %0d beats taken into an empty path with credits, hostwr_valid %0d to %0d edges later (%0d with no crossing beat ahead), second write of a crossing beat at most %0d (%0d with none ahead)",
+               timed_beats, latency_low, latency_high, clear_latency_high, second_latency_high, clear_second_high);
+    end
+    $display("walk: reply_ready first seen high %0d to %0d core_clk edges after core_rst_n rose", u_checker.walk_low,
+             u_checker.walk_high);
     $display("FIGURE cycles %0d", (test_name == "workload") ? workload_cycles : cycle);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", error_count);

@@ -35,20 +35,18 @@ package rndv_tb_pkg;
   localparam int SPLIT_RANDOM = 2;
   localparam int SPLIT_FINE   = 3;
 
-  // Cycles after core_rst_n falls in which a port may still complete a transfer
-  localparam int RESET_GRACE = 4;
+  // Longest delay from a reset pin falling to its domain's handshake outputs
+  localparam realtime RESET_CLOSE_NS = 0.5;
 
-  // Cycles into a reset after which its outputs must be quiet
-  localparam int RESET_QUIET = 8;
-
-  // The window walk writes 256 words, so the ports stay closed at least this long
-  localparam int WALK_CYCLES = 256;
+  // core_open rises at the 260th core_clk edge after a reset ends and
+  // reply_ready one edge later, so the ports stay closed at least this long
+  localparam int WALK_CYCLES = 261;
 
   // -----------------------------------------------------------------------------
   // Case files (mirrors model/make_cases.py)
   // -----------------------------------------------------------------------------
-  localparam int MAX_POSTS   = 512;
-  localparam int MAX_GROUPS  = 4096;
+  localparam int MAX_POSTS   = 4096;
+  localparam int MAX_GROUPS  = 8192;
   localparam int MAX_LOADS   = 16;
   localparam int MAX_ENTRIES = 1024;
 

@@ -33,6 +33,7 @@ module transport_model
   int burst_size    = 4;
   int burst_timeout = 300;
   bit keep_tags     = 1'b0;
+  int offer_edges   = 0;
   int peer_latency [PEERS];
   bit hold_peer [PEERS];
   bit burst_peer [PEERS];
@@ -56,6 +57,7 @@ module transport_model
   bit          current_stray;
   int          current_tag;
   int          current_beat;
+  int          reset_edges;
 
   longint reads_accepted;
   longint beats_accepted;
@@ -73,6 +75,7 @@ module transport_model
     current_stray = 1'b0;
     current_tag = 0;
     current_beat = 0;
+    reset_edges = 0;
     for (int tag = 0; tag < TAGS; tag++) begin
       busy[tag] = 1'b0;
       beats[tag].delete();
@@ -308,13 +311,30 @@ module transport_model
     for (int number = 0; number < PEERS; number++) burst_open[number] = 1'b0;
   endfunction
 
+  // In the first edges of a reset the port may be offered a read request
+  // and a beat, neither of which the engine may take. The test calls
+  // offer_transfers as the pin falls, which covers the first edge.
+  task automatic offer_transfers();
+    readreq_ready <= 1'b1;
+    current_stray = 1'b1;
+    present_stray(int'(draw(TAGS)));
+  endtask
+
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
+      reset_edges++;
       if (active.size() != 0 || reply_valid) flush();
-      reply_valid <= 1'b0;
-      readreq_ready <= 1'b0;
+      if (reset_edges < offer_edges) begin
+        readreq_ready <= 1'b1;
+        current_stray = 1'b1;
+        present_stray(int'(draw(TAGS)));
+      end else begin
+        reply_valid <= 1'b0;
+        readreq_ready <= 1'b0;
+      end
     end else begin
+      reset_edges = 0;
       if (readreq_valid && readreq_ready) accept_read(readreq_data);
       if (reply_valid && reply_ready) beat_taken();
       if (!reply_valid || reply_ready) choose_beat();
