@@ -60,7 +60,15 @@ proc reconvergence_credit {port direction side} {
   if {![llength $ends]} {
     return 0.0
   }
-  return [sta::time_sta_ui [[lindex $ends 0] check_crpr]]
+
+  # One path comes for each path group, so the worst is taken
+  set worst [lindex $ends 0]
+  foreach end $ends {
+    if {[get_property $end slack] < [get_property $worst slack]} {
+      set worst $end
+    }
+  }
+  return [sta::time_sta_ui [$worst check_crpr]]
 }
 
 set delay_pattern {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$}
