@@ -438,7 +438,7 @@ ci: tools-present ci-function ci-flow check-floorplan check-floorplan-bad equiva
 # The own checks that need no clock tree, on the stitched global placement
 .PHONY: ci-own-checks
 ci-own-checks: ci-flow
-	$(MAKE) own-check-scan-shift own-check-reset-outputs own-check-cell-mix \
+	$(MAKE) own-check-scan-shift own-check-reset-outputs own-check-reset-ports own-check-cell-mix \
 	  CHECK_DATABASE=$(GLOBAL_PLACE) CHECK_NETLIST=$(STAGE_DIR)/4_global_place.v
 
 # =============================================================================
