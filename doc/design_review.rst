@@ -1,6 +1,6 @@
-=========================
-rndv_engine Design Review
-=========================
+======================================
+rndv_engine Design Review, Release 1.0
+======================================
 
 The architecture plan was reviewed before design work by working concrete
 cases through it, and each finding below was shown with its failing case.

@@ -1,6 +1,6 @@
-=============================
-rndv_engine Integration Notes
-=============================
+==========================================
+rndv_engine Integration Notes, Release 1.0
+==========================================
 
 1 Design
 ========
@@ -84,6 +84,17 @@ written out. Their port delays count from the clock edge at the clock pin and
 include the clock arrival of their corner, and each corner therefore has a
 separate file.
 
+The source constraints give each port path the reconvergence credit of the
+clock path that it shares with the reference register of its budget, up to
+41.6 ps on an output at SS in the release run. The stand-alone constraints carry that credit port by port,
+so that each port's worst slack equals the signed-off one. A register outside
+the block shares none of the block's clock path, so a parent that needs the
+budget without the credit must take the credit range given in the header of
+each stand-alone SDC off its port delays. The timing models have no derate in
+their delay arcs and must be used with the derates of the stand-alone SDC.
+The models do not hold the reset bounds of section 5.4, which are judged only
+on the block.
+
 Each set of constraints serves the uses listed below.
 
 ==================================================  ==========================================
@@ -136,9 +147,10 @@ are listed below.
        shown apart
 
 Slack through an SRAM rests on typical views in both the model and the flat
-block, so the timing model check marks those figures as estimates.
-
-.. figures from the release run
+block, so the timing model check marks those figures as estimates. In the
+release run (runs, record 12) the models agreed with the flat block within
+1.06 ps in every group, mode and corner, and the abstract check passed all 12
+of its items.
 
 2 Size and outline
 ==================
@@ -201,7 +213,7 @@ The four wide interfaces sit on the west edge, from north to south in the
 order of the transport engine, at a pitch of 0.1 um with a gap of 2.0 um
 between interfaces. They are listed below with their ports from north to
 south. The positions are pin centres, measured from the die's south edge on
-the final layout of sign-off run 08.
+the final layout of the release run, and equal those of sign-off run 08.
 
 .. list-table::
    :header-rows: 1
@@ -298,18 +310,16 @@ default arrays break the DRC deck's cut spacing there.
 
 Static IR drop must stay within 3% on each rail. The drop is computed at the
 power of the testbench's workload run, with 3 mW added for each SRAM (24 mW
-for the eight), and with ideal supplies at the block's M9 pins. Sign-off run
-08 gives the figures below.
+for the eight), and with ideal supplies at the block's M9 pins. The release
+run gives the figures below.
 
-.. figures from the release run
-
-=========================  ===============
-Figure                     Sign-off run 08
-=========================  ===============
-power, whole block         70.7 mW
+=========================  ===========
+Figure                     Release run
+=========================  ===========
+power, whole block         70.0 mW
 static drop on ``VSS``     17.0 mV, 2.43%
 static drop on ``VDD``     16.2 mV, 2.31%
-=========================  ===============
+=========================  ===========
 
 Sign-off takes the percentages against a supply of 0.70 V. Against the SS
 supply of 0.63 V the same 17.0 mV is 2.7%, which is also within the limit.
@@ -348,17 +358,16 @@ section 8.2).
 For balancing, the parent aligns its registers that talk to the block with the
 block's registers, not with the block's clock pin. The ``core_clk`` tree of
 the block, measured by the project's clock tree check on the extracted layout
-of sign-off run 08, is given below in ps. The figures are late arrivals from
-the clock pin.
-
-.. figures from the release run
+of the release run, is given below in ps for the functional mode. The figures
+are late arrivals from the clock pin. In shift mode, through ``scan_clk``, every
+figure lies within 1.5 ps of these.
 
 ================================  ===========  =========  =======  ===========  =========  =======
 Sinks                             SS earliest  SS latest  SS skew  FF earliest  FF latest  FF skew
 ================================  ===========  =========  =======  ===========  =========  =======
-whole domain, 17,907              237.8        300.5      62.7     153.8        191.4      37.6
-``hostwr_*`` output flops, 635    263.9        276.2      12.4     170.5        179.5      9.0
-``readreq_*`` output flops, 101   288.3        299.8      11.5     184.6        188.9      4.3
+whole domain, 17,907              240.8        315.5      74.7     158.0        201.4      43.3
+``hostwr_*`` output flops, 635    270.5        279.4      8.9      176.1        183.0      6.9
+``readreq_*`` output flops, 101   273.1        312.4      39.3     176.5        196.8      20.4
 ================================  ===========  =========  =======  ===========  =========  =======
 
 The insertion delay of ``core_clk`` is limited to 350 ps and its skew to
@@ -366,16 +375,14 @@ The insertion delay of ``core_clk`` is limited to 350 ps and its skew to
 tree report (section 1.2).
 
 The port budgets count from the mean clock arrival at the block's registers.
-The mean arrivals of each clock, from sign-off run 08, are given below in ps.
-
-.. figures from the release run
+The mean arrivals of each clock, from the release run, are given below in ps.
 
 ==============  =====  =====  =====
 Clock           Mode   SS     FF
 ==============  =====  =====  =====
-``core_clk``    func   266.2  172.5
-``reg_clk``     func   122.3  78.3
-``scan_clk``    shift  309.0  188.9
+``core_clk``    func   264.6  172.0
+``reg_clk``     func   123.5  79.1
+``scan_clk``    shift  265.0  170.4
 ==============  =====  =====  =====
 
 4.3 Uncertainty and derates
@@ -643,9 +650,7 @@ layout, so a parent simulated with the RTL has no working scan.
 
 Every flop except those of the synchronizers is a scan flop, and the flops are
 stitched by location into 16 chains, each within one clock domain. The chains
-of the final layout of sign-off run 08 are listed below.
-
-.. figures from the release run
+of the final layout of the release run are listed below.
 
 ==================  ============  =================  =====================
 Chains              Domain        Flops each         Output inverted
@@ -714,7 +719,7 @@ The following was not checked on the block or its views.
   LVS.
 - The kit's technology file has no antenna rules, so no antenna check was
   made.
-- In sign-off run 08 the DRC deck ran on 80 of 396 windows, and 41,581
+- In the release run the DRC deck ran on 80 of 396 windows, and 43,664
   markers of rules that stock blocks break were not counted.
 - No ATPG was run and no at-speed capture was timed. The scan check shifts a
   pattern through all 16 chains.

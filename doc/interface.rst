@@ -1,6 +1,6 @@
-===================================
-rndv_engine Interface Specification
-===================================
+================================================
+rndv_engine Interface Specification, Release 1.0
+================================================
 
 1 Overview
 ==========

@@ -1,6 +1,6 @@
-==================================
-rndv_engine Plan and Specification
-==================================
+===============================================
+rndv_engine Plan and Specification, Release 1.0
+===============================================
 
 1 Design
 ========
@@ -939,14 +939,16 @@ of one to four ``BUFx12f`` buffers from their own region, timed to arrive
 delay buffers, so that both trees are level within about 25 ps.
 
 The figures of the routed layout, from the project's clock-tree check on the
-extracted final layout, are given below.
+extracted final layout of the release run (runs, record 12), are given below.
+In shift mode ``scan_clk`` enters through a port buffer of the root buffer's
+cell and gives the same tree within 1 ps.
 
-=================================  ==========  ==========
-Figure                             SS          FF
-=================================  ==========  ==========
-latest insertion, flop or SRAM     300.5 ps    191.4 ps
-skew across the domain             62.7 ps     37.6 ps
-=================================  ==========  ==========
+=================================  ==========  ==========  ==========  ==========
+Figure                             func SS     func FF     shift SS    shift FF
+=================================  ==========  ==========  ==========  ==========
+latest insertion, flop or SRAM     315.5 ps    201.4 ps    316.4 ps    201.1 ps
+skew across the domain             74.7 ps     43.3 ps     74.7 ps     43.3 ps
+=================================  ==========  ==========  ==========  ==========
 
 8.3 Regional gates
 ------------------
@@ -1033,7 +1035,7 @@ left for the wire and buffers from the enable flop to the gate        about 500
 
 Hold at the gate is met with margin, because the enable flop launches about
 180 ps after the gate's edge. On the final layout the worst gate enable has
-+477.1 ps of setup slack at SS and +135.2 ps of hold slack at FF.
++515.3 ps of setup slack at SS and +125.4 ps of hold slack at FF.
 
 8.5 Clock-domain crossings
 --------------------------
@@ -1268,8 +1270,9 @@ core_clk    15      1,192 or 1,193
 reg_clk     1       1,179
 ==========  ======  ========================
 
-In all 18,996 flops were replaced, and the 60 flops of the nine synchronizer
-instances stay plain. ``scan_en`` drives a buffer tree of three levels, a
+In all 19,060 flops were replaced, and the 60 flops of the nine synchronizer
+instances stay plain, as do the 8 asynchronous flops of the reset
+synchronizers. ``scan_en`` drives a buffer tree of three levels, a
 root buffer, one buffer for each chain and a buffer for each group of 24
 flops, and the test enables of the four regional gates hang on the root net.
 Each ``scan_out`` is driven by a buffer from its chain's last flop, which is
@@ -1313,7 +1316,7 @@ since at about 61% the cells, with the 19% of area that scan and placement
 repair add, would exceed the global placement density of 62% of the free
 core. A netlist that no longer fits is recorded as a finding, and the outline
 is not changed. The frozen netlist measures 53.0%, and on the final layout the
-utilization is 59.6% (cells and taps with the macros, no fill).
+utilization is 60.0% (cells and taps with the macros, no fill).
 
 11.2 Regions
 ------------
@@ -1442,7 +1445,7 @@ M1 and M2 rails and the macro grids        1.0%
 =========================================  =============
 
 Each SRAM is taken at 3 mW, so the eight macros draw 24 mW, or 38 mA. On the
-workload activity sign-off gives 70.7 mW in all and a static drop of 2.43%
+workload activity sign-off gives 70.0 mW in all and a static drop of 2.43%
 (17.0 mV), within the 3% limit, so the strap pitch of 21.6 um on M7 to M9 is
 kept.
 
@@ -1455,19 +1458,19 @@ each limit, its plan and the figure as built, with the run that gave it.
 ===============================  ============================  =========================  ==================================================
 Budget                           Limit                         Plan                       As built
 ===============================  ============================  =========================  ==================================================
-synthesized cells                                              72,000 (corrected)         72,227 (frozen RTL)
-placed cells                     100,000 (sign-off ceiling)                               83,723 with taps, no fill (final layout)
+synthesized cells                                              72,000 (corrected)         71,752 (release RTL; 72,227 frozen)
+placed cells                     100,000 (sign-off ceiling)                               86,499 with taps, no fill (final layout)
 macro area                                                     9,432 um2                  9,432 um2 (from the macro LEF)
-starting utilization             53%                           core 174.26 x 210.06 um    53.0% (frozen RTL)
-placed utilization                                                                        59.6% (final layout, no fill)
+starting utilization             53%                           core 174.26 x 210.06 um    52.9% (release RTL, fixed outline)
+placed utilization                                                                        60.0% (final layout, no fill)
 west-edge pins                                                 1,638 in 170 um            1,638 in 169.7 um (floorplan)
-SLVT cells                       at most 28%                                              5.6% (final layout)
+SLVT cells                       at most 28%                                              6.5% (final layout)
 gated ``core_clk`` flops         at least 85%                  about 92%                  90.5% of 17,899 (final netlist)
-setup slack at SS                0 ps                                                     +53.2 ps func, +990.7 ps shift (sign-off)
-hold slack at FF                 0 ps                                                     +8.9 ps in both modes (sign-off)
-insertion delay                  350 ps                        315 ps                     300.5 ps at SS, 191.4 ps at FF (final layout)
-skew                             80 ps                                                    62.7 ps at SS, 37.6 ps at FF (final layout)
-gate enable path                                               about 500 ps left          +477.1 ps setup at SS, +135.2 ps hold at FF
+setup slack at SS                0 ps                                                     +34.1 ps func, +370.1 ps shift (sign-off)
+hold slack at FF                 0 ps                                                     +15.8 ps in both modes (sign-off)
+insertion delay                  350 ps                        315 ps                     316.4 ps at SS, 201.4 ps at FF, both modes (final layout)
+skew                             80 ps                                                    74.7 ps at SS, 43.3 ps at FF (final layout)
+gate enable path                                               about 500 ps left          +515.3 ps setup at SS, +125.4 ps hold at FF
 reply latency                    7 cycles                      5 cycles                   5 on an empty path (every testbench run), at most
                                                                                           7 behind crossing beats (``test=crossing``)
 reply throughput                 0.88 beats per cycle          1 beat per cycle           1.000 beats per cycle at 16 credits
@@ -1610,11 +1613,11 @@ Run                              Checks
 ===============================  ==========================================================================================
 
 The workload run prints the payload rate and the cycle count for the
-sign-off figures. All twelve runs pass in the simulator with two-state and
-four-state models, and the resets run also passes from a random start state.
-The sign-off bench check passes with the twelve runs, 17 of 17 items, and
-gives 475 Gb/s and 4,415 cycles. In the sign-off run of the final layout the
-coverage was 99.6% of lines and 99.2% of branches against a bar of 90%, and
+sign-off figures. In the release run (runs, record 12) the sign-off bench
+check passed with the twelve runs, 17 of 17 items, and gave 475 Gb/s and 4,415
+cycles, and its gate-level check passed every run on the synthesized and the
+final netlist from random start states and from all ones. The coverage was
+99.6% of lines and 99.3% of branches against a bar of 90%, and
 the benches caught 28 of 30 mutants and 19 of 20 in control logic, against
 bars of 26 and 14.
 
@@ -1922,7 +1925,7 @@ model keeps each arc as a table over slew and load at the block's fixed clock
 tree, with the derates in its checks and none in its delays, so the
 constraints' derates scale its delays as they scale the block's cells. The
 reconvergence credit between a port register's clock path and the reference
-register of its budget is lost (up to 36.1 ps at SS), so the hand-off
+register of its budget is lost (up to 41.6 ps at SS in the release run), so the hand-off
 constraints carry it port by port. Two errors remain. A lookup is linear
 between table points, and where the slope of a delay falls from s1 to s2
 across a gap h, the chord is off by at most h(s1 - s2)/4. That is 4.6 ps for
@@ -1931,7 +1934,6 @@ input checks. The model also lumps each input's port wire into its pin
 capacitance, which moves the driver's delay by less than 0.69 RC of the wire,
 3.1 ps for the longest (``descreq_ready``, 748 ohm and 6.0 fF). An output can
 thus be off by 4.6 ps and an input by 3.5 ps, and the larger is rounded up to
-the tolerance. ``make own-check-timing-model`` on the final layout measured
-at most 0.69 ps. The
-reset ports are shown and not compared, because their bounds ignore clock
+the tolerance. ``make own-check-timing-model`` on the final layout of the
+release run measured at most 1.06 ps. The reset ports are shown and not compared, because their bounds ignore clock
 latency and the model's reset checks include it.

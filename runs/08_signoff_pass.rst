@@ -27,7 +27,7 @@ ps.
 Mode   SS setup  SS hold   TT setup  TT hold   FF setup  FF hold
 =====  ========  ========  ========  ========  ========  ========
 func   +53.2     +25.5     +188.2    +16.0     +254.1    +8.9
-shift  +990.7    +25.5     +990.7    +16.0     +994.9    +8.9
+shift  +990.7    +25.5     +994.9    +16.0     +994.9    +8.9
 =====  ========  ========  ========  ========  ========  ========
 
 The project's own checks on the same layout (extracted parasitics) passed.
