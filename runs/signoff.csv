@@ -1,16 +1,25 @@
 name,figure,value
 rndv_engine,bench_cycles,4415
 rndv_engine,bench_payload_gbps,475
-rndv_engine,cell_area_um2,12221.7
+rndv_engine,bench_reply_beats_per_cycle_16,1
+rndv_engine,bench_reply_beats_per_cycle_crossing,0.834
+rndv_engine,bench_single_section_four_indexed_128_gbps,253.5
+rndv_engine,bench_single_section_four_indexed_gbps,476
+rndv_engine,bench_single_section_indexed_gbps,476.1
+rndv_engine,bench_single_section_indexed_leaf_gbps,478.1
+rndv_engine,bench_single_section_vector_gbps,477.2
+rndv_engine,bench_single_section_vector_unaligned_gbps,393.4
+rndv_engine,bench_two_section_four_indexed_128_gbps,372.3
+rndv_engine,cell_area_um2,12377
 rndv_engine,core_area_um2,36604.6
 rndv_engine,die_area_um2,38283.6
-rndv_engine,excepted_endpoints,604
-rndv_engine,exceptions,11
-rndv_engine,hold_slack_ns,0.008863
-rndv_engine,max_delays_ns,1
+rndv_engine,excepted_endpoints,6434
+rndv_engine,exceptions,16
+rndv_engine,hold_slack_ns,0.015836
+rndv_engine,max_delays_ns,1.95
 rndv_engine,period_ns,1
-rndv_engine,power_mw,70.7227
-rndv_engine,setup_slack_ns,0.053173
-rndv_engine,synth_cells,72227
+rndv_engine,power_mw,70.0211
+rndv_engine,setup_slack_ns,0.034109
+rndv_engine,synth_cells,71752
 rndv_engine,timed_endpoints,99344
-rndv_engine,wire_length_um,612826
+rndv_engine,wire_length_um,621199
