@@ -28,6 +28,7 @@ Run  Record                     Stage reached     WNS (ps)  TNS (ps)  Hold (ps) 
 09   `09_make_signoff.rst`_     sign-off          +53.2     0         +8.9       0         0    72,227  36,605      53.0 / 59.6  12,222     d392dbb
 10   `10_post_route_eco.rst`_   post-route ECO    +52.9     0         +15.5      0         0    72,227  36,605      53.0 / 60.0  12,357     d392dbb + ECO
 11   `11_closure_signoff.rst`_  sign-off          +34.1     0         +15.8      0         0    71,752  36,605      52.9 / 60.0  12,377     0e72728
+12   `12_release.rst`_          sign-off          +34.1     0         +15.8      0         0    71,752  36,605      52.9 / 60.0  12,377     58ad62d
 ===  =========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -41,3 +42,4 @@ Run  Record                     Stage reached     WNS (ps)  TNS (ps)  Hold (ps) 
 .. _09_make_signoff.rst: 09_make_signoff.rst
 .. _10_post_route_eco.rst: 10_post_route_eco.rst
 .. _11_closure_signoff.rst: 11_closure_signoff.rst
+.. _12_release.rst: 12_release.rst
