@@ -104,7 +104,7 @@ design, bench, coverage and mutants), the flow through global placement with
 its timing, floorplan and scan checks, the equivalence proof of the placed
 netlist against the RTL, the early sign-off of the placed design, the own
 checks that need no clock tree, and the faulty cases that every own check must
-reject. It takes about eight minutes on 8 cores.
+reject. It took 6 min 16 s on a fresh clone of 58ad62d with an empty environment.
 
 | Target | Result |
 |---|---|
