@@ -277,15 +277,18 @@ $(HANDOFF_DIR)/$(DESIGN_TOP).lef: $(HANDOFF_DIR)/$(DESIGN_TOP)_func_slow.lib ;
 handoff-timing: $(HANDOFF_SDCS) $(HANDOFF_LIBS)
 
 # Insertion delay and skew of the final layout for each region and gate, in
-# every mode at every corner. The sessions append to one report.
+# every mode at every corner. The sessions append to one report, which is
+# committed, so it names its inputs by their path from the repository's root.
+repository_path  = $(patsubst $(CURDIR)/%,%,$(1))
 CLOCK_REPORT     = $(STAGE_DIR)/9_final.clock_regions.rpt
 
 $(CLOCK_REPORT): $(FINAL) $(FINAL_SPEF) flow/report_clock_regions.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(@D)
 	@rm -f $@.next
 	@$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
-	  cd $(@D) && MODE=$(mode) CORNER=$(corner) FLOW_SDC=$(CURDIR)/constraints/$(mode).sdc \
-	    CORNER_LIBS="$(CORNER_LIBS_$(corner))" STAGE_IN=$(FINAL) SPEF_FILE=$(FINAL_SPEF) REPORT_FILE=$@.next \
+	  MODE=$(mode) CORNER=$(corner) FLOW_SDC=constraints/$(mode).sdc \
+	    CORNER_LIBS="$(CORNER_LIBS_$(corner))" STAGE_IN=$(call repository_path,$(FINAL)) \
+	    SPEF_FILE=$(call repository_path,$(FINAL_SPEF)) REPORT_FILE=$@.next \
 	    INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) timeout 1800 \
 	    $(call run_layout,$(FLOW_DIR)/report_clock_regions.tcl,$(@D)/9_final.clock_regions.$(mode).$(corner).log) \
 	    > /dev/null || { tail -30 $(@D)/9_final.clock_regions.$(mode).$(corner).log; exit 1; };))

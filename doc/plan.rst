@@ -950,6 +950,32 @@ latest insertion, flop or SRAM     315.5 ps    201.4 ps    316.4 ps    201.1 ps
 skew across the domain             74.7 ps     43.3 ps     74.7 ps     43.3 ps
 =================================  ==========  ==========  ==========  ==========
 
+The region trees were built with the 40 ps skew bound given above, but the
+spread of late arrivals within a region, SRAM clock pins included, came out
+wider in the iterator and tables regions. The spreads as built, at SS in func
+mode from the same report, are listed below against the setting.
+
+==========  ===============  ===============  =====================================
+Region      Skew bound set   Spread as built  Earliest and latest late arrival
+==========  ===============  ===============  =====================================
+iterator    40 ps            52.3 ps          240.8 and 293.1 ps
+tables      40 ps            57.5 ps          258.0 and 315.5 ps
+scatter     40 ps            15.8 ps          266.8 and 282.6 ps
+buffer      40 ps            21.4 ps          280.4 and 301.9 ps
+==========  ===============  ===============  =====================================
+
+The earliest sink of the iterator and tables regions is an SRAM clock pin,
+which is hung 35 ps ahead of its region on purpose, and the latest is a
+register. The worst setup path at SS runs inside the iterator region from a
+late leaf (290.1 ps) to an early one (236.8 ps with the early derate), so
+53.3 ps of skew falls against it. The next rebuild of
+the tree from RTL will try three things. The iterator region is split into one
+gate for each iterator, so that each gate drives about 4,500 sinks in a
+compact area. The SRAM branches are built as sinks of the region's tree with
+their lead as an insertion offset, so that the skew bound covers them. The
+bound is applied to the whole region after the SRAM branches are hung, and a
+clock-path transition limit is added to the constraints.
+
 8.3 Regional gates
 ------------------
 
@@ -1893,9 +1919,6 @@ checks and their limits are listed in the following table.
    * - cell mix
      - SLVT at most 28% of the cells, starting utilization 53% within one point
      - ``cell_mix.py``
-   * - clock-path slew
-     - measured only where an SDC sets a clock-path transition limit
-     - ``clock_slew.tcl``
    * - floorplan
      - utilization, keep-outs, pin sides and order, macro orientation, chains, routing layers
      - ``check_floorplan.py``
@@ -1908,8 +1931,10 @@ checks and their limits are listed in the following table.
 
 Skew is the spread of the late arrivals at the clock pins of one corner. The
 gated share counts flops only. The SLVT share excludes taps, fill and decap
-cells. Neither SDC limits the clock-path transition, so the slew script only
-reports that it has nothing to measure.
+cells. Neither SDC limits the clock-path transition, so the slew of the
+clock tree is judged only by sign-off's electrical check against the library
+limits. A clock-path transition limit belongs in the constraints of the next
+rebuild from RTL, where sign-off judges it.
 
 CI runs the floorplan check, and the scan shift, reset and cell-mix checks on
 the stitched netlist of global placement. The clock checks need the clock

@@ -68,7 +68,7 @@ check_layout_env = NUM_CORES=$(NUM_CORES) CHECK_LIBS="$(CHECK_LIBS_$(1))" CHECK_
   INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
   GATED_SHARE_LIMIT=$(GATED_SHARE_LIMIT)
 
-OWN_CHECKS = scan-shift reset-outputs reset-ports clock-tree clock-gating cell-mix clock-slew abstract timing-model
+OWN_CHECKS = scan-shift reset-outputs reset-ports clock-tree clock-gating cell-mix abstract timing-model
 
 .PHONY: own-checks own-checks-bad $(addprefix own-check-,$(OWN_CHECKS))
 
@@ -115,7 +115,7 @@ own-check-reset-outputs:
 	 exit $$status
 
 # =============================================================================
-# 3, 4 and 6. Clock tree, gating and clock slew at both corners
+# 3 and 4. Clock tree and gating at both corners
 # =============================================================================
 
 # Arguments: script, check name, mode, corner
@@ -154,15 +154,6 @@ own-check-clock-gating:
 	 $(call layout_check,clock_gating,clock_gating,func,fast) || failed=1; \
 	 cat $(CHECKS_WORK)/clock_gating_func_slow.txt $(CHECKS_WORK)/clock_gating_func_fast.txt > $(CHECKS_PATH)/clock_gating.txt 2> /dev/null; exit $$failed
 
-own-check-clock-slew:
-	@mkdir -p $(CHECKS_WORK)
-	@failed=0; \
-	 $(call layout_check,clock_slew,clock_slew,func,slow) || failed=1; \
-	 $(call layout_check,clock_slew,clock_slew,func,fast) || failed=1; \
-	 $(call layout_check,clock_slew,clock_slew,shift,slow) || failed=1; \
-	 $(call layout_check,clock_slew,clock_slew,shift,fast) || failed=1; \
-	 cat $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS_WORK)/clock_slew_$(mode)_$(corner).txt)) > $(CHECKS_PATH)/clock_slew.txt 2> /dev/null; exit $$failed
-
 # =============================================================================
 # 5. SLVT share and utilization
 # =============================================================================
@@ -175,7 +166,7 @@ own-check-cell-mix:
 	 status=$$?; cat $(CHECKS_WORK)/cell_mix.log > $(CHECKS_PATH)/cell_mix.txt; exit $$status
 
 # =============================================================================
-# 7. Hand-off abstract against the final DEF
+# 6. Hand-off abstract against the final DEF
 # =============================================================================
 
 CHECK_LEF          ?= $(HANDOFF_DIR)/$(DESIGN_TOP).lef
@@ -221,7 +212,7 @@ own-check-abstract-bad:
 	echo "own-check-abstract-bad: each faulty abstract failed on exactly the items of its faults"
 
 # =============================================================================
-# 8. Timing models against the flat block
+# 7. Timing models against the flat block
 # =============================================================================
 
 # Tolerances of the model and of the hand-off constraints' rounding
@@ -339,8 +330,6 @@ BAD_ARGS_reset-ports   = CHECK_DATABASE=$(BAD_CASES)/timing_model/rndv_engine.v
 BAD_ARGS_clock-gating  = CHECK_DATABASE=$(BAD_CASES)/clock_gating/rndv_engine.v
 BAD_ARGS_cell-mix      = CHECK_SYNTH_NETLIST=$(BAD_CASES)/cell_mix/rndv_engine.v \
                          CHECK_DEF=$(BAD_CASES)/cell_mix/layout.def
-BAD_ARGS_clock-slew    = CHECK_DATABASE=$(BAD_CASES)/clock_tree/rndv_engine.v \
-                         FUNC_SDC=$(BAD_CASES)/clock_slew/func.sdc
 
 own-checks-bad:
 	@mkdir -p $(BAD_DIR)
