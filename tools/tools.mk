@@ -44,6 +44,10 @@ SIM_TOOL       = poppy
 run_simulation      = $(SIM_TOOL) sim --top $(1) --seed 1 $(2)
 run_gate_simulation = $(SIM_TOOL) sim -nospecify --top $(1) --seed 1 $(2)
 
+# Two-state build of a testbench with the options of Verilator, for traces
+# that are read after the run
+run_verilate        = $(SIM_TOOL) verilate
+
 # =============================================================================
 # Presence
 # =============================================================================
