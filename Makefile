@@ -21,6 +21,7 @@ EQUIV_DIR         = $(or $(realpath $(BUILD)),$(BUILD_PATH))/equivalence
 EARLY_DIR         = $(BUILD_PATH)/early
 PICTURE          ?= runs/placement.png
 SIGNOFF_CONFIG   ?= signoff/rndv_engine.toml
+ECO_SIGNOFF_CONFIG ?= signoff/rndv_engine_eco.toml
 
 export FLOW_DIR   = $(CURDIR)/flow
 export STAGE_DIR  = $(BUILD_PATH)/layout
@@ -243,7 +244,9 @@ route: $(FINAL_GDS) $(ROUTED_TIMING)
 # Hand-off views
 # =============================================================================
 
-HANDOFF_DIR      = $(BUILD_PATH)/handoff
+HANDOFF_DIR     ?= $(BUILD_PATH)/handoff
+HANDOFF_LAYOUT  ?= $(FINAL)
+HANDOFF_SPEF     = $(HANDOFF_LAYOUT:.odb=.spef)
 HANDOFF_VIEWS    = $(foreach mode,$(MODES),$(addprefix $(mode)_,$(CORNERS)))
 HANDOFF_SDCS     = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(view).sdc)
 HANDOFF_LIBS     = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(view).lib)
@@ -252,11 +255,11 @@ view_corner      = $(word 2,$(subst _, ,$(1)))
 
 # Stand-alone constraints of each mode and corner, with the port budgets
 # written as numbers after the tree
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(FINAL) $(FINAL_SPEF) flow/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) flow/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(@D)
 	cd $(@D) && MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) \
 	  MODE_SDC=$(CURDIR)/constraints/$(call view_mode,$*).sdc CORNER_LIBS="$(CORNER_LIBS_$(call view_corner,$*))" \
-	  STAGE_IN=$(FINAL) SPEF_FILE=$(FINAL_SPEF) HANDOFF_SDC=$@ \
+	  STAGE_IN=$(HANDOFF_LAYOUT) SPEF_FILE=$(HANDOFF_SPEF) HANDOFF_SDC=$@ \
 	  timeout 1800 $(call run_layout,$(FLOW_DIR)/handoff_sdc.tcl,$(@D)/handoff_sdc_$*.log) \
 	  > /dev/null || { tail -30 $(@D)/handoff_sdc_$*.log; false; }
 
@@ -265,8 +268,8 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(FINAL) $(FINAL_SPEF) flow/handoff_sdc.tcl 
 $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc flow/abstract.tcl
 	grep -v "^set_driving_cell" $< > $(@D)/abstract_$*.sdc
 	cd $(@D) && MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) \
-	  CORNER_LIBS="$(CORNER_LIBS_$(call view_corner,$*))" STAGE_IN=$(FINAL) \
-	  ABSTRACT_SDC=$(@D)/abstract_$*.sdc SPEF_FILE=$(FINAL_SPEF) MODEL_FILE=$@ \
+	  CORNER_LIBS="$(CORNER_LIBS_$(call view_corner,$*))" STAGE_IN=$(HANDOFF_LAYOUT) \
+	  ABSTRACT_SDC=$(@D)/abstract_$*.sdc SPEF_FILE=$(HANDOFF_SPEF) MODEL_FILE=$@ \
 	  $(if $(filter func_slow,$*),LEF_FILE=$(@D)/$(DESIGN_TOP).lef) \
 	  timeout 1800 $(call run_layout,$(FLOW_DIR)/abstract.tcl,$(@D)/abstract_$*.log) \
 	  > /dev/null || { tail -30 $(@D)/abstract_$*.log; false; }
@@ -280,15 +283,15 @@ handoff-timing: $(HANDOFF_SDCS) $(HANDOFF_LIBS)
 # every mode at every corner. The sessions append to one report, which is
 # committed, so it names its inputs by their path from the repository's root.
 repository_path  = $(patsubst $(CURDIR)/%,%,$(1))
-CLOCK_REPORT     = $(STAGE_DIR)/9_final.clock_regions.rpt
+CLOCK_REPORT     = $(HANDOFF_LAYOUT:.odb=.clock_regions.rpt)
 
-$(CLOCK_REPORT): $(FINAL) $(FINAL_SPEF) flow/report_clock_regions.tcl constraints/func.sdc constraints/shift.sdc
+$(CLOCK_REPORT): $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) flow/report_clock_regions.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(@D)
 	@rm -f $@.next
 	@$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
 	  MODE=$(mode) CORNER=$(corner) FLOW_SDC=constraints/$(mode).sdc \
-	    CORNER_LIBS="$(CORNER_LIBS_$(corner))" STAGE_IN=$(call repository_path,$(FINAL)) \
-	    SPEF_FILE=$(call repository_path,$(FINAL_SPEF)) REPORT_FILE=$@.next \
+	    CORNER_LIBS="$(CORNER_LIBS_$(corner))" STAGE_IN=$(call repository_path,$(HANDOFF_LAYOUT)) \
+	    SPEF_FILE=$(call repository_path,$(HANDOFF_SPEF)) REPORT_FILE=$@.next \
 	    INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) timeout 1800 \
 	    $(call run_layout,$(FLOW_DIR)/report_clock_regions.tcl,$(@D)/9_final.clock_regions.$(mode).$(corner).log) \
 	    > /dev/null || { tail -30 $(@D)/9_final.clock_regions.$(mode).$(corner).log; exit 1; };))
@@ -298,10 +301,10 @@ $(CLOCK_REPORT): $(FINAL) $(FINAL_SPEF) flow/report_clock_regions.tcl constraint
 .PHONY: clock-report
 clock-report: $(CLOCK_REPORT)
 
-handoff: $(FINAL_GDS) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(CLOCK_REPORT)
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(DESIGN_TOP).gds
-	cp $(STAGE_DIR)/9_final.v $(HANDOFF_DIR)/$(DESIGN_TOP).v
-	cp $(FINAL_SPEF) $(HANDOFF_DIR)/$(DESIGN_TOP).spef
+handoff: $(HANDOFF_LAYOUT:.odb=.gds) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(CLOCK_REPORT)
+	cp $(HANDOFF_LAYOUT:.odb=.gds) $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+	cp $(HANDOFF_LAYOUT:.odb=.v) $(HANDOFF_DIR)/$(DESIGN_TOP).v
+	cp $(HANDOFF_SPEF) $(HANDOFF_DIR)/$(DESIGN_TOP).spef
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
 	cp $(CLOCK_REPORT) $(HANDOFF_DIR)/$(DESIGN_TOP).clock_regions.rpt
 
@@ -309,19 +312,27 @@ handoff: $(FINAL_GDS) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN_TO
 # Sign-off
 # =============================================================================
 
-# Every stage and hand-off view is built again from a clean tree. The
-# sign-off run takes the release bars, so no item may be pending, and the
-# sign-off run and the own checks both run, either failing the target.
+# Every stage and hand-off view of release 1.0 and of its ECO is built again
+# from a clean tree. Each sign-off run takes the release bars, so no item may
+# be pending, and the sign-off runs and the own checks of both layouts all
+# run, any of them failing the target. The runs go one at a time, since one
+# takes most of the memory.
 SIGNOFF_CORES   ?= 8
 SIGNOFF_DIR      = $(BUILD_PATH)/signoff
+ECO_SIGNOFF_DIR  = $(BUILD_PATH)/signoff_eco
 
 signoff:
 	$(MAKE) clean
 	$(MAKE) route
 	$(MAKE) handoff
+	$(MAKE) eco
+	$(MAKE) eco-handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) own-checks CHECK_DATABASE=$(FINAL) CHECK_SPEF=$(FINAL_SPEF) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(ECO_SIGNOFF_DIR) \
+	  || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 # =============================================================================
@@ -435,7 +446,7 @@ ci-function:
 
 CI_CORES ?= 8
 
-ci: tools-present ci-function ci-flow check-floorplan check-floorplan-bad equivalence early \
+ci: tools-present ci-function ci-function-eco ci-flow check-floorplan check-floorplan-bad equivalence early \
     ci-own-checks own-checks-bad
 
 # The own checks that need no clock tree, on the stitched global placement
@@ -484,4 +495,31 @@ $(MODEL_RESULTS): $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%
 # =============================================================================
 
 clean:
-	rm -rf $(SYNTH_DIR) $(STAGE_DIR) $(PLACE_DIR) $(STAMPS) $(EQUIV_DIR) $(EARLY_DIR) $(HANDOFF_DIR)
+	rm -rf $(SYNTH_DIR) $(STAGE_DIR) $(PLACE_DIR) $(STAMPS) $(EQUIV_DIR) $(EARLY_DIR) $(HANDOFF_DIR) $(ECO_DIR)
+
+include eco/eco.mk
+
+# =============================================================================
+# ECO views, checks and sign-off
+# =============================================================================
+
+# The hand-off views and the own checks of the ECO's layout are made by the
+# release's rules, pointed at the ECO's final database
+ECO_HANDOFF_DIR = $(ECO_DIR)/handoff
+ECO_CHECK_ARGS  = HANDOFF_LAYOUT=$(ECO_FINAL) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+                  CHECK_DATABASE=$(ECO_FINAL) CHECK_SPEF=$(ECO_FINAL_SPEF) CHECKS_DIR=$(ECO_DIR)/checks \
+                  CHECK_SYNTH_NETLIST=$(ECO_NETLIST) CHECK_SCAN_REPORT=$(ECO_STAGE_DIR)/scan_chains.rpt \
+                  RESET_RTL_FILES="$(ECO_RTL_FILES)"
+
+.PHONY: eco-handoff eco-own-checks
+eco-handoff: $(ECO_FINAL_GDS)
+	$(MAKE) handoff HANDOFF_LAYOUT=$(ECO_FINAL) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
+
+eco-own-checks: $(ECO_FINAL_GDS)
+	$(MAKE) own-checks $(ECO_CHECK_ARGS)
+
+# The same function checks on the ECO's patched RTL
+.PHONY: ci-function-eco
+ci-function-eco: $(ECO_DESIGN)
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(CI_CORES) --only $(CI_CHECKS) \
+	  --out $(CI_SIGNOFF_DIR)_eco

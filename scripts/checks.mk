@@ -223,7 +223,7 @@ TIMING_SDC_TOLERANCE_PS = 0.01
 # corner can be swapped for another one's (TIMING_MODEL_CORNER_fast=slow),
 # which the check must reject.
 TIMING_DIR            = $(CHECKS_WORK)/timing_model
-TIMING_VIEW_SOURCE   ?= $(FINAL)
+TIMING_VIEW_SOURCE   ?= $(HANDOFF_LAYOUT)
 TIMING_VIEW_TARGET   ?= handoff-timing
 TIMING_VIEW_DIR      ?= $(HANDOFF_DIR)
 TIMING_SOURCE_DIR    ?= constraints
