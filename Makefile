@@ -523,3 +523,20 @@ eco-own-checks: $(ECO_FINAL_GDS)
 ci-function-eco: $(ECO_DESIGN)
 	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(CI_CORES) --only $(CI_CHECKS) \
 	  --out $(CI_SIGNOFF_DIR)_eco
+# =============================================================================
+# Reply path cycles
+# =============================================================================
+
+# Every cycle of the single-section layouts of test=types is classified as a
+# host write or a lost cycle with its cause, on the release RTL and on the
+# ECO's patched copy
+REPLY_LOSS_DIR = $(BUILD_PATH)/reply_loss
+
+.PHONY: reply-loss reply-loss-eco
+reply-loss:
+	VERILATE="$(run_verilate)" python3 scripts/reply_loss.py --build-dir $(REPLY_LOSS_DIR)/release \
+	  --jobs $(NUM_CORES)
+
+reply-loss-eco: $(ECO_DESIGN)
+	VERILATE="$(run_verilate)" python3 scripts/reply_loss.py --build-dir $(REPLY_LOSS_DIR)/eco \
+	  --rtl $(ECO_RTL_DIR) --jobs $(NUM_CORES)
