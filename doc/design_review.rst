@@ -6,7 +6,8 @@ The architecture plan was reviewed before design work by working concrete
 cases through it, and each finding below was shown with its failing case.
 Findings R1 to R13 come from that review and S1 to S6 from a second review of
 the interfaces and the window pipeline. F1 and F2 come from the protocol
-models, and C1 and C2 from a closure review of the repository. In the table,
+models, C1 and C2 from a closure review of the repository, and S7 from the
+cycle count of the reply path made for release 1.1 (runs, record 13). In the table,
 P refers to the sections of the rndv_engine Plan and Specification and I to
 those of the rndv_engine Interface Specification. The testbench runs named
 are those of P 14.1, and the model mutations are listed in P 14.2.
@@ -271,18 +272,25 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
        section and runs on one iterator. The plan said both that one
        iterator cannot reach line rate at 256-byte blocks and that one
        iterator yields at least 64 bytes a cycle on four levels, so whether
-       such a message reaches line rate was not stated.
+       such a message reaches line rate was not stated. Once measured,
+       256-byte blocks that start inside a host line gave five beats and
+       393.4 Gb/s in release 1.0, below line rate on any number of
+       iterators. Each last beat held one of four release entries over
+       eight edges, so ``reply_ready`` fell whenever four last beats came
+       within about eight cycles.
      - minor
-     - Measured answer. On one section, 2,000 line-aligned 256-byte blocks
-       gave 477.2 Gb/s with a vector on level 1 and 476.1 Gb/s with an
-       indexed level of 8 below it, and four indexed levels gave 476.0 Gb/s,
-       all set by the reply path. The floor of two iterators rests on
-       128-byte blocks, 253.5 Gb/s on one section against 372.3 Gb/s on two
-       (P 1.2, P 6.2). Blocks that start inside a host line give five beats
-       and 393.4 Gb/s on any number of iterators, which is open.
-     - ``test=types``, which prints each rate and fails the two layouts of
-       2,000 blocks below 400 Gb/s
-     - Plan corrected, runs pass, unaligned blocks open
+     - Measured answer, and in release 1.1 a release queue of eight entries,
+       applied as a functional ECO to the routed release 1.0 layout. On one
+       section, 2,000 line-aligned 256-byte blocks give 510.0 Gb/s with a
+       vector on level 1 and 509.5 Gb/s with an indexed level of 8 below it
+       (477.2 and 476.1 in release 1.0), and unaligned blocks give
+       408.2 Gb/s against a bound of 409.6 Gb/s. The floor of two iterators
+       rests on 128-byte blocks, 253.3 Gb/s on one section against
+       496.2 Gb/s on two (P 1.2, P 3.7, P 6.2).
+     - ``test=types``, which prints each rate and fails the two line-aligned
+       layouts below 400 Gb/s, the ECO's sign-off goals on all three, and the
+       cycle count of the reply path (runs, record 13)
+     - Fixed in release 1.1, runs pass
    * - F1
      - A stray beat for a free tag waited at the port while ``reply_ready``
        was low, or in the reply buffer, while the tag was allocated to a new
@@ -351,6 +359,24 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
        followed by a probe of all 256 windows, and the planted fault
        c2_walk_ignores_register_reset
      - Fixed, run passes
+   * - S7
+     - With a host pool of 16 credits (``test=descriptors``), one beat went
+       to the reply buffer. Every beat accepted while it waited went to the
+       buffer behind it, and each drain held ``reply_ready`` low for a cycle,
+       so the path took a beat and drained a beat in turn, at half a beat a
+       cycle, until the input paused. With eight release entries the input
+       pauses less often, and the run took 10,141 cycles against 9,133 in
+       release 1.0.
+     - minor
+     - None in release 1.1, because the fix changes the lookup of the tag
+       banks and the buffer write, which a functional ECO should not touch.
+       A buffered beat at the head that finds the buffer empty, two credits
+       and a release entry free would turn direct. On a copy of the RTL the
+       run then took 7,285 cycles with every run passing. It is planned for
+       the next rebuild from RTL, with the reply model (P 3.1, P 3.5).
+     - the cycle count of the reply path on ``test=descriptors`` (runs,
+       record 13)
+     - Open
 
 The pin density in the budget table of the plan was also corrected. The four
 west-edge buses take 1,638 pins, which are placed over 169.7 um of the

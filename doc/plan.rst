@@ -30,10 +30,11 @@ The parameter ``NUM_ITERATORS`` sets the number of parallel layout iterators
 (N below). It may be set from 2 to 4, to the value whose cell count comes
 nearest the planned size. One iterator is not allowed. A layout that carries
 into level 1 on every run gives one run every 4 cycles (section 6.2), and at
-128-byte blocks the ``test=types`` run measured 253.5 Gb/s for such a layout
-on one section against 372.3 Gb/s on two. At 256-byte blocks on 64-byte host
-lines one iterator exceeds line rate on every layout measured, so messages of
-outer count 1, which run on one iterator, reach it too (section 6.2).
+128-byte blocks the ``test=types`` run measured 253.3 Gb/s for such a layout
+on one section against 496.2 Gb/s on two. At 256-byte blocks one iterator
+exceeds line rate on every layout measured, whether the blocks start on a
+64-byte host line or inside one, so messages of outer count 1, which run on
+one iterator, reach it too (section 6.2).
 Iterators beyond two raise the rate for small blocks further, so they serve
 the function.
 
@@ -208,7 +209,7 @@ A drain is decided at an edge when all of the following hold:
 
 - the buffer holds a beat,
 - at least two credits were free in the cycle before that edge,
-- fewer than four release entries are reserved (section 3.7).
+- fewer than eight release entries are reserved (section 3.7).
 
 The drain reserves two credits and moves the oldest beat's tag, offset, byte
 count and last flag into the drain slot. The drain slot is looked up in the
@@ -229,7 +230,7 @@ that starts the cycle:
 - the skid register is empty,
 - the drain slot is empty,
 - at most 62 buffer entries are in use or on their way,
-- fewer than four release entries are reserved, counting a last beat that may
+- fewer than eight release entries are reserved, counting a last beat that may
   be accepted at that edge.
 
 3.7 Dropped beats and releases
@@ -245,7 +246,7 @@ by its lookup, and the integration rule that resets the transport with the
 core keeps such beats away (rndv_engine Integration Notes, section 8).
 
 A tag is released after the final host write of its last beat, which for a
-crossing beat is the second write. The release enters a queue of four entries
+crossing beat is the second write. The release enters a queue of eight entries
 in ``scatter`` at the edge after the cycle that carried that write, and
 ``release_valid`` is high at the earliest in the following cycle. The release
 carries the tag, peer, length, slot and section, and no unit uses the
@@ -260,6 +261,15 @@ or drained, and is returned when its release transfers or the beat is
 dropped. A beat enters the write path only while an entry can be reserved for
 every last beat already in the path and for this beat, so the queue never
 overflows while releases are refused.
+
+An entry is held over eight edges, from the acceptance of its last beat at
+edge 0 to the transfer of its release at edge 7 at the earliest, and the
+ready flop does not count a transfer at the same edge. Since at most one last
+beat is accepted a cycle, eight entries keep ``reply_ready`` high while
+releases are taken, and it falls for release entries only while
+``flow_control`` refuses releases. Release 1.0 had four entries, and
+``reply_ready`` then fell whenever four last beats came within about eight
+cycles (review finding S6). Release 1.1 has eight.
 
 3.8 Latency
 -----------
@@ -765,25 +775,26 @@ long as the quantum takes.
 A message of outer count 1 has one section and runs on one iterator. The
 ``test=types`` run measures such messages one at a time, with the transport
 and host of the workload run, from the first read to the last host write.
-The layouts and their rates are listed below. Blocks are 256 bytes and start
-on a 64-byte host line unless stated otherwise.
+The layouts and their rates in release 1.1 are listed below, from the run
+of the testbench on the patched RTL (runs, record 13). Blocks are 256 bytes
+and start on a 64-byte host line unless stated otherwise.
 
 ====================================================  ======  ===========  ===========  ============
 Layout                                                Reads   Cycles to    Cycles to    Payload rate
                                                               issue        write        (Gb/s)
 ====================================================  ======  ===========  ===========  ============
-level 1 a vector of 2,000 over two single-element     2,000   6,429        8,583        477.2
+level 1 a vector of 2,000 over two single-element     2,000   6,025        8,031        510.0
 levels
-level 1 a vector of 250, level 2 indexed of 8 over    2,000   7,749        8,604        476.1
+level 1 a vector of 250, level 2 indexed of 8 over    2,000   7,748        8,040        509.5
 two index words, single-element leaf
-level 1 a vector of 400, indexed leaf of 5 over two   2,000   6,412        8,567        478.1
+level 1 a vector of 400, indexed leaf of 5 over two   2,000   6,024        8,029        510.2
 index words
-four indexed levels, 900 elements on level 1, a       900     3,598        3,872        476.0
+four indexed levels, 900 elements on level 1, a       900     3,599        3,649        505.1
 carry into level 1 on every run
-the same with 128-byte blocks                         900     3,598        3,636        253.5
-the same with 128-byte blocks and outer count 2, on   1,800   3,608        4,951        372.3
+the same with 128-byte blocks                         900     3,598        3,638        253.3
+the same with 128-byte blocks and outer count 2, on   1,800   3,674        3,715        496.2
 two sections
-the first layout with its blocks 1 to 63 bytes into   2,000   7,802        10,413       393.4
+the first layout with its blocks 1 to 63 bytes into   2,000   7,525        10,035       408.2
 a host line
 ====================================================  ======  ===========  ===========  ============
 
@@ -791,7 +802,7 @@ One iterator issues runs of 256-byte blocks every 3.2 to 4.0 cycles on these
 layouts, faster than the 5.1 cycles that line rate needs, so it carries every
 256-byte layout measured at line rate when the blocks start on host lines.
 The first two layouts are held to 400 Gb/s. The runs are written more slowly
-than they are issued, at about 0.93 beats a cycle for reads of 256 bytes, so
+than they are issued, at one beat a cycle once the first reads return, so
 the reply path sets the rate. Among the cases of the first table, only the
 carry of 7 cycles before a displacement is fetched is slower than 5.1 cycles,
 and it comes once a section. One iterator therefore falls short of line rate
@@ -799,9 +810,11 @@ only on smaller blocks. At 128-byte blocks a layout that carries on every run
 is limited by the iterator on one section and by the reply path on two.
 
 A 256-byte block that starts inside a host line spans five lines and arrives
-as five beats. The reply path then carries 393.4 Gb/s, below line rate
-whatever the number of iterators, because five beats a block need 0.98 beats
-a cycle, more than the one-eighth of split beats that section 6.1 allows.
+as five beats. One beat a cycle then carries at most 409.6 Gb/s, and the
+reply path carries 408.2 Gb/s, so the layout runs at line rate with no margin
+to spare for a slower transport. In release 1.0, whose release queue had four
+entries, the reply path lost about 0.2 cycles a read to release entries, and
+the same layouts gave 477.2, 476.1 and 393.4 Gb/s (review finding S6).
 
 The reply path rate for 4 KiB reads cut into 64-byte beats depends on the host
 credit pool and its return delay as below. The rates are measured in the
@@ -822,9 +835,9 @@ Credits  Delay (cycles)     Crossing beats  Beats per cycle
 =======  =================  ==============  ===============
 
 The workload run of the testbench (section 14.1), one message of 1,024 runs of
-256-byte blocks in a four-level layout, gives a payload rate of 475.0 Gb/s
-over 4,415 cycles from the first read to the last host write. The goal is
-400 Gb/s.
+256-byte blocks in a four-level layout, gives a payload rate of 508.4 Gb/s
+over 4,125 cycles from the first read to the last host write in release 1.1
+(475.0 Gb/s in release 1.0). The goal is 400 Gb/s.
 
 7 Memories
 ==========
@@ -1504,7 +1517,7 @@ reply throughput                 0.88 beats per cycle          1 beat per cycle 
 issue rate at 256-byte blocks    56 bytes per cycle            64 bytes per cycle         one read a cycle from the request generator, 64
                                                                                           bytes per cycle per iterator on four levels
                                                                                           (``test=types``)
-payload rate                     400 Gb/s                                                 475.0 Gb/s (testbench workload run)
+payload rate                     400 Gb/s                                                 508.4 Gb/s (testbench workload run, release 1.1)
 static IR drop                   3% per rail                   1% a layer pair            2.43%, 17.0 mV (sign-off)
 ===============================  ============================  =========================  ==================================================
 
