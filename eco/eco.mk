@@ -29,6 +29,10 @@ ECO_THREADS      ?= $(NUM_CORES)
 # read about 25 ps better than the routed layout in the release's stages
 export ECO_PATCH_SETUP_MARGIN = 40
 
+# Skew in ps at SS beyond which a core_clk leaf is upsized after the first
+# repair: the release's own skew
+export ECO_SKEW_TARGET = 75
+
 RELEASE_NETLIST   = $(STAGE_DIR)/9_final.v
 RELEASE_SCAN      = $(STAGE_DIR)/scan_chains.rpt
 RELEASE_FILES     = $(NETLIST) $(RELEASE_NETLIST) $(FINAL) $(FINAL_DEF) $(RELEASE_SCAN)
@@ -111,7 +115,8 @@ eco-edits: $(ECO_EDITS)
 # Edits, placement of the new cells and routing of the touched nets
 $(ECO_STAMPS)/8_patch: $(ECO_EDITS) $(ECO_STAMPS)/release eco/patch.tcl flow/open.tcl FORCE
 	$(call content_stamp,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) \
-	  $(ROUTE_ITERATIONS) $(ANTENNA_ROUNDS) $(FILL_CELLS) $(SLOW_LIBS) $(MACRO_LIBS) $(ECO_PATCH_SETUP_MARGIN),\
+	  $(ROUTE_ITERATIONS) $(ANTENNA_ROUNDS) $(FILL_CELLS) $(SLOW_LIBS) $(MACRO_LIBS) $(ECO_PATCH_SETUP_MARGIN) \
+	  $(SCAN_CHAINS) $(CTS_BUFFERS),\
 	  $(ECO_EDITS) $(ECO_STAMPS)/release eco/patch.tcl flow/open.tcl)
 
 $(ECO_PATCHED): $(ECO_STAMPS)/8_patch
@@ -144,12 +149,28 @@ $(1)/$(2).odb: $(ECO_STAMPS)/$(5)
 endef
 
 # The repair runs twice, since the new cells' loads on old nets can leave
-# slew faults that one pass does not clear. A pass with nothing to repair
-# passes the layout on.
+# slew faults that one pass does not clear, and the second pass also repairs
+# what the upsized clock leaves changed. A pass with nothing to repair passes
+# the layout on.
 ECO_FIRST_REPAIR  = $(ECO_STAGE_DIR)/first_repair/8_eco.odb
 
 $(eval $(call eco_stage,$(ECO_STAGE_DIR)/first_repair,8_eco,eco.tcl,$(ECO_PATCHED),8_eco_first))
-$(eval $(call eco_stage,$(ECO_STAGE_DIR),8_eco,eco.tcl,$(ECO_FIRST_REPAIR),8_eco))
+
+# Leaves of old trees that the patch's wires slowed are upsized between the
+# two repairs
+ECO_CLOCK         = $(ECO_STAGE_DIR)/8_clock.odb
+
+$(ECO_STAMPS)/8_clock: $(ECO_FIRST_REPAIR) eco/clock_skew.tcl flow/open.tcl FORCE
+	$(call content_stamp,$(ECO_STAGE_SETTINGS) $(ECO_SKEW_TARGET) $(CTS_BUFFERS),\
+	  $(ECO_FIRST_REPAIR) eco/clock_skew.tcl flow/open.tcl)
+
+$(ECO_CLOCK): $(ECO_STAMPS)/8_clock
+	cd $(ECO_STAGE_DIR) && NUM_CORES=$(ECO_THREADS) STAGE_DIR=$(ECO_STAGE_DIR) STAGE_IN=$(ECO_FIRST_REPAIR) \
+	  timeout 3600 $(call run_layout,$(CURDIR)/eco/clock_skew.tcl,$(ECO_STAGE_DIR)/8_clock.log) \
+	  > /dev/null || { tail -30 $(ECO_STAGE_DIR)/8_clock.log; false; }
+	@grep "^clock_skew:" $(ECO_STAGE_DIR)/8_clock.log
+
+$(eval $(call eco_stage,$(ECO_STAGE_DIR),8_eco,eco.tcl,$(ECO_CLOCK),8_eco))
 $(eval $(call eco_stage,$(ECO_STAGE_DIR),9_final,final.tcl,$(ECO_REPAIRED),9_final))
 
 $(ECO_FINAL_SPEF) $(ECO_STAGE_DIR)/9_final.def $(ECO_STAGE_DIR)/9_final.v: $(ECO_FINAL) ;

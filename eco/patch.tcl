@@ -532,8 +532,8 @@ dict for {index count} $added_to_chain {
 
 # New flops get leaf buffers of their own, so that the old leaves keep their
 # loads and arrivals. The flops of one clock source are split into compact
-# groups no larger than the tree's typical leaf, and each group's buffer, of
-# the cell of the nearest old leaf, hangs on that leaf's input net, which
+# groups no larger than the tree's typical leaf, and each group's buffer, the
+# tree's largest cell, hangs on the input net of the nearest old leaf, which
 # gives the new leaf its siblings' arrival. A parent net takes one new leaf
 # at most, so that its old leaves slow down little.
 proc tree_leaves {net} {
@@ -624,7 +624,7 @@ dict for {source_name flops} $sources {
     incr leaf_number
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    set buffer [eco_cell $name [[$nearest getMaster] getName] A [[$nearest findITerm A] getNet] Y $net]
+    set buffer [eco_cell $name [lindex $::env(CTS_BUFFERS) end] A [[$nearest findITerm A] getNet] Y $net]
     set master [$buffer getMaster]
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
