@@ -326,6 +326,7 @@ signoff:
 	$(MAKE) route
 	$(MAKE) handoff
 	$(MAKE) eco
+	$(MAKE) eco-equivalence
 	$(MAKE) eco-handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_DIR) || status=1; \
