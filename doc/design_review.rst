@@ -1,5 +1,5 @@
 ======================================
-rndv_engine Design Review, Release 1.0
+rndv_engine Design Review, Release 1.1
 ======================================
 
 The architecture plan was reviewed before design work by working concrete

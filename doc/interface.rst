@@ -1,5 +1,5 @@
 ================================================
-rndv_engine Interface Specification, Release 1.0
+rndv_engine Interface Specification, Release 1.1
 ================================================
 
 1 Overview

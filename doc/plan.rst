@@ -1,5 +1,5 @@
 ===============================================
-rndv_engine Plan and Specification, Release 1.0
+rndv_engine Plan and Specification, Release 1.1
 ===============================================
 
 1 Design
@@ -951,17 +951,21 @@ of one to four ``BUFx12f`` buffers from their own region, timed to arrive
 100 ps. In shift mode ``scan_clk`` reaches the ``reg_clk`` tree through three
 delay buffers, so that both trees are level within about 25 ps.
 
-The figures of the routed layout, from the project's clock-tree check on the
-extracted final layout of the release run (runs, record 12), are given below.
-In shift mode ``scan_clk`` enters through a port buffer of the root buffer's
-cell and gives the same tree within 1 ps.
+The figures of the routed layouts, from the project's clock-tree check on the
+extracted final layouts of the release runs (runs, records 12 and 15), are
+given below. In shift mode ``scan_clk`` enters through a port buffer of the
+root buffer's cell and gives the same tree within 1 ps. The ECO of release
+1.1 gave its 146 new flops four leaf buffers of their own and upsized one
+late leaf of the tables region (runs, record 14).
 
-=================================  ==========  ==========  ==========  ==========
-Figure                             func SS     func FF     shift SS    shift FF
-=================================  ==========  ==========  ==========  ==========
-latest insertion, flop or SRAM     315.5 ps    201.4 ps    316.4 ps    201.1 ps
-skew across the domain             74.7 ps     43.3 ps     74.7 ps     43.3 ps
-=================================  ==========  ==========  ==========  ==========
+=========================================  ==========  ==========  ==========  ==========
+Figure                                     func SS     func FF     shift SS    shift FF
+=========================================  ==========  ==========  ==========  ==========
+latest insertion, flop or SRAM, 1.0        315.5 ps    201.4 ps    316.4 ps    201.1 ps
+skew across the domain, 1.0                74.7 ps     43.3 ps     74.7 ps     43.3 ps
+latest insertion, flop or SRAM, 1.1        317.4 ps    216.1 ps    318.3 ps    215.8 ps
+skew across the domain, 1.1                75.4 ps     57.4 ps     75.4 ps     57.4 ps
+=========================================  ==========  ==========  ==========  ==========
 
 The region trees were built with the 40 ps skew bound given above, but the
 spread of late arrivals within a region, SRAM clock pins included, came out
@@ -1492,24 +1496,25 @@ kept.
 ==========
 
 The budgets are recomputed at each synthesis and placement. The table gives
-each limit, its plan and the figure as built, with the run that gave it.
+each limit, its plan and the figure as built in release 1.1, the ECO layout,
+with release 1.0's in parentheses where it differs.
 
 ===============================  ============================  =========================  ==================================================
 Budget                           Limit                         Plan                       As built
 ===============================  ============================  =========================  ==================================================
-synthesized cells                                              72,000 (corrected)         71,752 (release RTL; 72,227 frozen)
-placed cells                     100,000 (sign-off ceiling)                               86,499 with taps, no fill (final layout)
+synthesized cells                                              72,000 (corrected)         72,942 patched RTL (71,752 release RTL; 72,227 frozen)
+placed cells                     100,000 (sign-off ceiling)                               89,165 with taps, no fill (86,499)
 macro area                                                     9,432 um2                  9,432 um2 (from the macro LEF)
-starting utilization             53%                           core 174.26 x 210.06 um    52.9% (release RTL, fixed outline)
-placed utilization                                                                        60.0% (final layout, no fill)
+starting utilization             53%                           core 174.26 x 210.06 um    53.2% patched RTL (52.9%), fixed outline
+placed utilization                                                                        60.6% (60.0%), no fill
 west-edge pins                                                 1,638 in 170 um            1,638 in 169.7 um (floorplan)
-SLVT cells                       at most 28%                                              6.5% (final layout)
-gated ``core_clk`` flops         at least 85%                  about 92%                  90.5% of 17,899 (final netlist)
-setup slack at SS                0 ps                                                     +34.1 ps func, +370.1 ps shift (sign-off)
-hold slack at FF                 0 ps                                                     +15.8 ps in both modes (sign-off)
-insertion delay                  350 ps                        315 ps                     316.4 ps at SS, 201.4 ps at FF, both modes (final layout)
-skew                             80 ps                                                    74.7 ps at SS, 43.3 ps at FF (final layout)
-gate enable path                                               about 500 ps left          +515.3 ps setup at SS, +125.4 ps hold at FF
+SLVT cells                       at most 28%                                              7.3% (6.5%)
+gated ``core_clk`` flops         at least 85%                  about 92%                  90.6% of 18,045 (90.5% of 17,899), final netlist
+setup slack at SS                0 ps                                                     +26.1 ps func, +351.5 ps shift (+34.1, +370.1), sign-off
+hold slack at FF                 0 ps                                                     +16.4 ps in both modes (+15.8), sign-off
+insertion delay                  350 ps                        315 ps                     318.3 ps at SS, 216.1 ps at FF, both modes (316.4, 201.4)
+skew                             80 ps                                                    75.4 ps at SS, 57.4 ps at FF (74.7, 43.3)
+gate enable path                                               about 500 ps left          +502.6 ps setup at SS, +134.7 ps hold at FF (+515.3, +125.4)
 reply latency                    7 cycles                      5 cycles                   5 on an empty path (every testbench run), at most
                                                                                           7 behind crossing beats (``test=crossing``)
 reply throughput                 0.88 beats per cycle          1 beat per cycle           1.000 beats per cycle at 16 credits
@@ -1517,13 +1522,14 @@ reply throughput                 0.88 beats per cycle          1 beat per cycle 
 issue rate at 256-byte blocks    56 bytes per cycle            64 bytes per cycle         one read a cycle from the request generator, 64
                                                                                           bytes per cycle per iterator on four levels
                                                                                           (``test=types``)
-payload rate                     400 Gb/s                                                 508.4 Gb/s (testbench workload run, release 1.1)
-static IR drop                   3% per rail                   1% a layer pair            2.43%, 17.0 mV (sign-off)
+payload rate                     400 Gb/s                                                 508.4 Gb/s (475.0), testbench workload run
+static IR drop                   3% per rail                   1% a layer pair            2.42%, 16.9 mV (2.43%, 17.0 mV), sign-off
 ===============================  ============================  =========================  ==================================================
 
 The reply latency, reply throughput and issue rate come from the testbench
-runs named (section 14.1). The figures of the final layout come from the
-sign-off run and the project's checks on the extracted layout of the same run.
+runs named (section 14.1). The figures of the final layouts come from the
+release runs (runs, records 12 and 15) and the project's checks on the
+extracted layout of the same runs.
 
 14 Verification
 ===============
@@ -1658,7 +1664,10 @@ cycles, and its gate-level check passed every run on the synthesized and the
 final netlist from random start states and from all ones. The coverage was
 99.6% of lines and 99.3% of branches against a bar of 90%, and
 the benches caught 28 of 30 mutants and 19 of 20 in control logic, against
-bars of 26 and 14.
+bars of 26 and 14. On the patched RTL of release 1.1 (runs, record 15) the
+bench check gave 508.4 Gb/s and 4,125 cycles, the gate-level check passed on
+the patched netlist and the ECO's final netlist, and coverage and mutants
+gave the same figures.
 
 Three mutants survive, and an assertion in a wrapper cannot catch any of them.
 The mutant runs simulate a flattened netlist of the design that keeps neither
@@ -1963,7 +1972,8 @@ model keeps each arc as a table over slew and load at the block's fixed clock
 tree, with the derates in its checks and none in its delays, so the
 constraints' derates scale its delays as they scale the block's cells. The
 reconvergence credit between a port register's clock path and the reference
-register of its budget is lost (up to 41.6 ps at SS in the release run), so the hand-off
+register of its budget is lost (up to 41.6 ps at SS in release 1.0 and 42.4 ps in
+release 1.1), so the hand-off
 constraints carry it port by port. Two errors remain. A lookup is linear
 between table points, and where the slope of a delay falls from s1 to s2
 across a gap h, the chord is off by at most h(s1 - s2)/4. That is 4.6 ps for
@@ -1972,6 +1982,38 @@ input checks. The model also lumps each input's port wire into its pin
 capacitance, which moves the driver's delay by less than 0.69 RC of the wire,
 3.1 ps for the longest (``descreq_ready``, 748 ohm and 6.0 fF). An output can
 thus be off by 4.6 ps and an input by 3.5 ps, and the larger is rounded up to
-the tolerance. ``make own-check-timing-model`` on the final layout of the
-release run measured at most 1.06 ps. The reset ports are shown and not compared, because their bounds ignore clock
+the tolerance. ``make own-check-timing-model`` on the final layouts of both
+releases measured at most 1.06 ps. The reset ports are shown and not compared, because their bounds ignore clock
 latency and the model's reset checks include it.
+
+15 Releases
+===========
+
+Release 1.0 is built by the flow from the RTL in ``rtl/``. Release 1.1 is
+the routed release 1.0 layout with one functional ECO, so that the RTL,
+constraints and flow of release 1.0 stay as they are and still rebuild its
+database. The ECO's RTL change is a patch in ``eco/``, which gives the release
+queue eight entries (section 3.7, review finding S6). The releases differ as
+listed below.
+
+==========================  ==========================  ==========================
+Item                        Release 1.0                 Release 1.1
+==========================  ==========================  ==========================
+release queue               4 entries                   8 entries
+reservation and queue       3 bits                      4 bits
+counts
+unaligned 256-byte blocks   393.4 Gb/s                  408.2 Gb/s
+on one section
+workload run                475.0 Gb/s                  508.4 Gb/s
+==========================  ==========================  ==========================
+
+``make eco`` applies the patch to a copy of the RTL, synthesizes the copy with
+the release's settings, and copies the cones that changed into the release's
+final database, with new flops on their gate's tree through leaf buffers of
+their own and on the nearest scan chains. It repairs the new cones before
+routing with every old cell held, routes the touched nets incrementally, and
+then runs the release's own timing repair and final stage. The pins, their
+order and the outline of release 1.0 are held, and sign-off's frozen check
+compares them. The ECO has its own sign-off configuration, with the same
+limits and with goals that hold the unaligned layout to 400 Gb/s and the
+workload and the two bounded single-section layouts to release 1.0's rates.
