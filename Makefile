@@ -541,3 +541,16 @@ reply-loss:
 reply-loss-eco: $(ECO_DESIGN)
 	VERILATE="$(run_verilate)" python3 scripts/reply_loss.py --build-dir $(REPLY_LOSS_DIR)/eco \
 	  --rtl $(ECO_RTL_DIR) --jobs $(NUM_CORES)
+
+# Picture of the ECO's routed layout, for the README
+ECO_LAYOUT_PICTURE ?= runs/layout_eco.png
+
+$(ECO_LAYOUT_PICTURE): $(ECO_FINAL) flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(ECO_STAGE_DIR)/9_final.def PICTURE_FILE=$(ECO_STAGE_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
+	  timeout 600 openroad -exit -no_init flow/picture.tcl > $(ECO_STAGE_DIR)/layout_picture.log 2>&1 \
+	  || { tail -20 $(ECO_STAGE_DIR)/layout_picture.log; false; }
+	convert $(ECO_STAGE_DIR)/layout.png -resize 60% -colors 16 -define png:compression-level=9 $@
+
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT_PICTURE)
