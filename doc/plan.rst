@@ -981,6 +981,10 @@ scatter     40 ps            15.8 ps          266.8 and 282.6 ps
 buffer      40 ps            21.4 ps          280.4 and 301.9 ps
 ==========  ===============  ===============  =====================================
 
+In release 1.1 the spreads are 53.2, 57.4, 46.5 and 21.5 ps in the same
+order, and the scatter region's latest sinks are the 146 flops that the ECO
+added on leaf buffers of their own (runs, record 14).
+
 The earliest sink of the iterator and tables regions is an SRAM clock pin,
 which is hung 35 ps ahead of its region on purpose, and the latest is a
 register. The worst setup path at SS runs inside the iterator region from a

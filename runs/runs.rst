@@ -29,6 +29,8 @@ Run  Record                     Stage reached     WNS (ps)  TNS (ps)  Hold (ps) 
 10   `10_post_route_eco.rst`_   post-route ECO    +52.9     0         +15.5      0         0    72,227  36,605      53.0 / 60.0  12,357     d392dbb + ECO
 11   `11_closure_signoff.rst`_  sign-off          +34.1     0         +15.8      0         0    71,752  36,605      52.9 / 60.0  12,377     0e72728
 12   `12_release.rst`_          sign-off          +34.1     0         +15.8      0         0    71,752  36,605      52.9 / 60.0  12,377     58ad62d
+13   `13_reply_loss.rst`_       testbench         n/a       n/a       n/a        n/a       n/a  n/a     n/a         n/a          n/a        f7de496
+14   `14_functional_eco.rst`_   ECO sign-off      +26.1     0         +16.4      0         0    72,942  36,605      53.2 / 60.6  12,605     97c2cfa
 ===  =========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -43,3 +45,5 @@ Run  Record                     Stage reached     WNS (ps)  TNS (ps)  Hold (ps) 
 .. _10_post_route_eco.rst: 10_post_route_eco.rst
 .. _11_closure_signoff.rst: 11_closure_signoff.rst
 .. _12_release.rst: 12_release.rst
+.. _13_reply_loss.rst: 13_reply_loss.rst
+.. _14_functional_eco.rst: 14_functional_eco.rst
