@@ -31,6 +31,7 @@ Run  Record                     Stage reached     WNS (ps)  TNS (ps)  Hold (ps) 
 12   `12_release.rst`_          sign-off          +34.1     0         +15.8      0         0    71,752  36,605      52.9 / 60.0  12,377     58ad62d
 13   `13_reply_loss.rst`_       testbench         n/a       n/a       n/a        n/a       n/a  n/a     n/a         n/a          n/a        f7de496
 14   `14_functional_eco.rst`_   ECO sign-off      +26.1     0         +16.4      0         0    72,942  36,605      53.2 / 60.6  12,605     97c2cfa
+15   `15_release_1_1.rst`_      sign-off, both    +26.1     0         +16.4      0         0    72,942  36,605      53.2 / 60.6  12,605     55adbe4
 ===  =========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -47,3 +48,4 @@ Run  Record                     Stage reached     WNS (ps)  TNS (ps)  Hold (ps) 
 .. _12_release.rst: 12_release.rst
 .. _13_reply_loss.rst: 13_reply_loss.rst
 .. _14_functional_eco.rst: 14_functional_eco.rst
+.. _15_release_1_1.rst: 15_release_1_1.rst
