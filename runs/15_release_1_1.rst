@@ -57,6 +57,12 @@ unaligned 256-byte blocks, one section       393.4            408.2
 (Gb/s)
 ===========================================  ===============  ===============
 
+``runs/clock_regions.rpt`` and ``runs/clock_regions_eco.rpt`` are the clock
+tree reports of this run for release 1.0 and release 1.1, for each regional
+gate, the ungated branch, the SRAM clock pins, the output flops and the whole
+domain, in both modes at SS and FF, as ``make handoff`` and
+``make eco-handoff`` write them. The release 1.0 report equals that of run 12.
+
 Not run or not judged
 =====================
 

@@ -36,7 +36,10 @@ The outline is fixed at the frozen netlist's die of 178.58 x 214.38 um
 (38,284 um2) and core of 174.26 x 210.06 um, and the ECO kept the pins, their
 order and the outline, as sign-off's frozen check confirms. `make eco-handoff`
 writes the views of release 1.1 into `build/eco/handoff/`, and `make handoff`
-those of release 1.0 into `build/handoff/`.
+those of release 1.0 into `build/handoff/`. The clock tree reports by region
+and gate of run 15 are [runs/clock_regions.rpt](runs/clock_regions.rpt)
+(release 1.0) and [runs/clock_regions_eco.rpt](runs/clock_regions_eco.rpt)
+(release 1.1).
 
 The table below gives each target against the figures measured on the two
 release layouts. "Sign-off" is the `signoff` command, "own check" a script of
