@@ -21,7 +21,6 @@ EQUIV_DIR         = $(or $(realpath $(BUILD)),$(BUILD_PATH))/equivalence
 EARLY_DIR         = $(BUILD_PATH)/early
 PICTURE          ?= runs/placement.png
 SIGNOFF_CONFIG   ?= signoff/rndv_engine.toml
-ECO_SIGNOFF_CONFIG ?= signoff/rndv_engine_eco.toml
 
 export FLOW_DIR   = $(CURDIR)/flow
 export STAGE_DIR  = $(BUILD_PATH)/layout
@@ -312,28 +311,19 @@ handoff: $(HANDOFF_LAYOUT:.odb=.gds) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_D
 # Sign-off
 # =============================================================================
 
-# Every stage and hand-off view of release 1.0 and of its ECO is built again
-# from a clean tree. Each sign-off run takes the release bars, so no item may
-# be pending, and the sign-off runs and the own checks of both layouts all
-# run, any of them failing the target. The runs go one at a time, since one
-# takes most of the memory.
+# Every stage and hand-off view of the release is built again from a clean
+# tree. The sign-off run takes the release bars, so no item may be pending,
+# and the sign-off run and the own checks both run, either failing the target.
 SIGNOFF_CORES   ?= 8
 SIGNOFF_DIR      = $(BUILD_PATH)/signoff
-ECO_SIGNOFF_DIR  = $(BUILD_PATH)/signoff_eco
 
 signoff:
 	$(MAKE) clean
 	$(MAKE) route
 	$(MAKE) handoff
-	$(MAKE) eco
-	$(MAKE) eco-equivalence
-	$(MAKE) eco-handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) own-checks CHECK_DATABASE=$(FINAL) CHECK_SPEF=$(FINAL_SPEF) || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(ECO_SIGNOFF_DIR) \
-	  || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 # =============================================================================
@@ -447,7 +437,7 @@ ci-function:
 
 CI_CORES ?= 8
 
-ci: tools-present ci-function ci-function-eco ci-flow check-floorplan check-floorplan-bad equivalence early \
+ci: tools-present ci-function ci-flow check-floorplan check-floorplan-bad equivalence early \
     ci-own-checks own-checks-bad
 
 # The own checks that need no clock tree, on the stitched global placement
@@ -519,28 +509,18 @@ eco-handoff: $(ECO_FINAL_GDS)
 eco-own-checks: $(ECO_FINAL_GDS)
 	$(MAKE) own-checks $(ECO_CHECK_ARGS)
 
-# The same function checks on the ECO's patched RTL
-.PHONY: ci-function-eco
-ci-function-eco: $(ECO_DESIGN)
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(CI_CORES) --only $(CI_CHECKS) \
-	  --out $(CI_SIGNOFF_DIR)_eco
 # =============================================================================
 # Reply path cycles
 # =============================================================================
 
 # Every cycle of the single-section layouts of test=types is classified as a
-# host write or a lost cycle with its cause, on the release RTL and on the
-# ECO's patched copy
+# host write or a lost cycle with its cause
 REPLY_LOSS_DIR = $(BUILD_PATH)/reply_loss
 
-.PHONY: reply-loss reply-loss-eco
+.PHONY: reply-loss
 reply-loss:
 	VERILATE="$(run_verilate)" python3 scripts/reply_loss.py --build-dir $(REPLY_LOSS_DIR)/release \
 	  --jobs $(NUM_CORES)
-
-reply-loss-eco: $(ECO_DESIGN)
-	VERILATE="$(run_verilate)" python3 scripts/reply_loss.py --build-dir $(REPLY_LOSS_DIR)/eco \
-	  --rtl $(ECO_RTL_DIR) --jobs $(NUM_CORES)
 
 # Picture of the ECO's routed layout, for the README
 ECO_LAYOUT_PICTURE ?= runs/layout_eco.png

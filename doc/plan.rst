@@ -1044,8 +1044,9 @@ so a held valid or a pulse held while its gate is closed counts once.
 The ungated branch was planned at about 8% of the ``core_clk`` flops,
 against a limit of at most 15%. The integration synthesis of the top level
 (73,097 cells) had 15,988 of its 17,686 ``core_clk`` flops behind the four
-gates, which is 90.4%, as listed below. The share on the final netlist is not
-yet measured.
+gates, which is 90.4%, as listed below. On the final netlists the project's
+gating check measured 90.5% of 17,899 flops in release 1.0 and 90.6% of
+18,045 in release 1.1 (runs, records 12 and 15).
 
 ==========  ======
 Region      Flops
