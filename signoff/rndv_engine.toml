@@ -12,6 +12,28 @@ synth = "$build/synth/rndv_engine.v"
 def   = "$build/layout/9_final.def"
 gds   = "$build/layout/9_final.gds"
 
+# Release 1.2 targets: power 15% below release 1.1's 70.4 mW on the same
+# workload, and every bench rate at least release 1.1's
+[[goal]]
+figure = "power_mw"
+max = 59.5
+
+[[goal]]
+figure = "bench_payload_gbps"
+min = 508.4
+
+[[goal]]
+figure = "bench_single_section_vector_gbps"
+min = 510.0
+
+[[goal]]
+figure = "bench_single_section_indexed_gbps"
+min = 509.5
+
+[[goal]]
+figure = "bench_single_section_vector_unaligned_gbps"
+min = 408.2
+
 # Activity from the sustained workload run of the testbench
 [power]
 workload = "test=workload"
