@@ -205,6 +205,20 @@ so at each edge the buffer either writes one beat or reads one, never both.
 While the buffer holds a beat, or a beat is on its way into it, every
 accepted beat is written behind it.
 
+A beat that was bound for the buffer turns direct at the head of the input
+register when all of the following hold in its cycle:
+
+- the buffer is empty and the drain slot is empty,
+- at least two credits were free in the cycle before,
+- fewer than eight release entries are reserved, counting the beat if it is
+  a last beat.
+
+It then takes two credits and, if it is a last beat, a release entry, and is
+looked up like a direct beat. Without this, one buffered beat kept every
+later beat of a short credit pool on the buffer's path, which alternates a
+fill and a drain at half a beat a cycle until the input pauses (review
+finding S7).
+
 A drain is decided at an edge when all of the following hold:
 
 - the buffer holds a beat,
@@ -858,7 +872,8 @@ Instance                          Macro                Words x bits  Area um2  C
 ================================  ===================  ============  ========  =========================================
 
 The area column gives one macro. The wrappers have the ports ``clk``, ``ce``,
-``we``, ``addr``, ``wdata`` and ``rdata``. A write is ``ce`` and ``we`` high at
+``we``, ``addr``, ``wdata`` and ``rdata``, and the 256-word wrappers also
+``test_enable`` for their memory gate (section 8.3). A write is ``ce`` and ``we`` high at
 an edge. A read is ``ce`` high and ``we`` low at an edge, and ``rdata`` is
 valid only in the following cycle. The macro drives unknown data after any
 edge that is not a read, so a unit registers ``rdata`` in that cycle if it
@@ -895,17 +910,18 @@ shift      ``constraints/shift.sdc``            1                 ``scan_clk``
 =========  ===================================  ================  ===========================
 
 In shift mode a clock mux at the root of each domain selects ``scan_clk``, and
-the regional gates are held open through their test enable, which is driven
-by ``scan_en``. Each clock mux is built from kit cells in ``clock_mux``, and
+every clock gate (regional, fine-grain and memory gates) is held open through
+its test enable, which is driven by ``scan_en``. Each clock mux is built from kit cells in ``clock_mux``, and
 each regional gate is a kit clock gate cell in ``clock_gate``.
 
 8.2 Clock structure
 -------------------
 
 ``core_clk`` enters at the middle of the east edge and passes its mux onto a
-planned trunk on M6 and M7 with a wide rule. The trunk ends at the four
-regional gates, each placed at the centroid of its region, and at one ungated
-branch. The scatter gate stands beside the host write output registers in the
+planned trunk on M6 and M7 with a wide rule. The trunk ends at the six
+regional gates (the iterator region has one gate for each iterator beside its
+own gate), each placed at the centroid of the registers it clocks, and at one
+ungated branch. The scatter gate stands beside the host write output registers in the
 west band. ``reg_clk`` and ``scan_clk`` enter beside ``core_clk``, and the
 ``reg_clk`` tree stays in the register region.
 
@@ -943,12 +959,27 @@ registers. Five trunk nets run from the mux west to the scatter gate through
 ``BUFx12f`` and ``BUFx8`` SLVT buffers, with a rule of double width and
 spacing. The region trees use SLVT ``BUFx4``, ``BUFx8`` and ``BUFx12f``
 buffers with a 40 ps skew bound, because LVT buffers gave 40 ps more
-insertion and the latest register then arrived 363 ps late. The SRAM clock
-pins are taken off the tree before it is built and hung afterwards on chains
-of one to four ``BUFx12f`` buffers from their own region, timed to arrive
+insertion and the latest register then arrived 363 ps late. Each SRAM is clocked
 35 ps before the region's mean register arrival. This covers most of the
 50 ps hold time of the SRAM inputs, and setup into the SRAMs keeps over
-100 ps. In shift mode ``scan_clk`` reaches the ``reg_clk`` tree through three
+100 ps. In releases 1.0 and 1.1 the SRAM clock pins were taken off the tree
+before it was built and hung afterwards on chains of one to four ``BUFx12f``
+buffers, so the skew bound did not cover them. From release 1.2 the clock
+pin of each SRAM branch (the memory gate of section 8.3, or the macro's own
+pin for the reply buffer) is a sink of its region's tree with the 35 ps lead,
+plus the memory gate's delay, given to the tree builder as an insertion
+offset, and the 40 ps bound applies to the whole region with the SRAM
+branches in it.
+
+Every clock path is held to a transition limit, set in both constraints files
+and met at SS. Sign-off holds the slew at register and macro clock pins to
+60 ps at TT. The output transition of the SLVT clock buffers at SS is about
+1.4 times that at TT for the same load and input slew (``BUFx12f`` and
+``BUFx4`` in the kit's tables), so the 60 ps at TT corresponds to about 84 ps
+at SS. The limit is set at 75 ps at SS, which leaves about 6 ps at TT for
+the wire and the tables' spread. The project's clock-slew check
+measures the slew at every pin of the tree on the final layout at each
+corner and mode against the same limit. In shift mode ``scan_clk`` reaches the ``reg_clk`` tree through three
 delay buffers, so that both trees are level within about 25 ps.
 
 The figures of the routed layouts, from the project's clock-tree check on the
@@ -989,19 +1020,20 @@ The earliest sink of the iterator and tables regions is an SRAM clock pin,
 which is hung 35 ps ahead of its region on purpose, and the latest is a
 register. The worst setup path at SS runs inside the iterator region from a
 late leaf (290.1 ps) to an early one (236.8 ps with the early derate), so
-53.3 ps of skew falls against it. The next rebuild of
-the tree from RTL will try three things. The iterator region is split into one
-gate for each iterator, so that each gate drives about 4,500 sinks in a
-compact area. The SRAM branches are built as sinks of the region's tree with
-their lead as an insertion offset, so that the skew bound covers them. The
-bound is applied to the whole region after the SRAM branches are hung, and a
-clock-path transition limit is added to the constraints.
+53.3 ps of skew falls against it. Release 1.2 rebuilds the
+tree from RTL in three ways. Each iterator has a gate of its own, so that
+each gate drives one compact group of about 1,800 sinks. The SRAM branches
+are built as sinks of the region's tree with their lead as an insertion
+offset, so that the skew bound covers them. A clock-path transition limit of
+75 ps is set in the constraints.
 
 8.3 Regional gates
 ------------------
 
-Four regional gates divide the gated part of ``core_clk``. The regions are
-listed below.
+Six regional gates divide the gated part of ``core_clk`` into four regions.
+The iterator region has a gate for ``message_control``,
+``request_generator`` and ``descriptor_fetch`` and one gate for each layout
+iterator. The regions are listed below.
 
 ==========  =====================================================================================
 Region      Contents
@@ -1062,28 +1094,99 @@ The ungated flops are 1,101 in ``scatter``, 327 in ``csr_block``, 257 in
 ``descriptor_fetch`` and 13 reset and enable flops. ``reg_clk`` clocks a
 further 1,229 flops.
 
+Each iterator's gate has an enable flop of its own, set from the iterator's
+``busy`` and from every input that can reach an idle iterator. A grant is a
+one-cycle pulse, so ``message_control`` announces it with ``grant_soon`` in
+the cycle before the pulse and in the pulse cycle, and the iterator's clock
+runs at the edge that takes the grant and at the next one. A store answer
+follows the iterator's own request by exactly one cycle and may arrive in the
+first idle cycle after a flush, so the iterator's store request is part of
+the enable too. A flush reaches only an iterator that has offered a run that
+is not its last, which is busy. The enable is therefore
+
+``enable_q <= busy | grant_soon | store_read_req | core_reset``
+
+and assertions in the RTL fire if a grant, flush, run ready or store answer
+meets an iterator whose enable flop is low.
+
+Below the regional gates, fine-grain gates clock the register banks that
+load from a write strobe and otherwise hold. Each is a ``clock_gate``
+instance whose clock is its region's gated clock, whose enable is the bank's
+write strobe, formed from the unit's flops in the same cycle, and whose test
+enable is ``scan_en``. The gate replaces the bank's hold mux. Where a bank
+has a synchronous reset, the unit's reset is part of the enable, so that a
+reset clears the bank with its gate otherwise closed. Counters, valid bits,
+state machines and handshake flops are never behind a fine gate, because
+they change at edges with no write strobe. Flops that load in almost every
+cycle are left on the regional clock, because a gate would save nothing.
+The banks are listed below.
+
+=========================  ================================================================  =====  =======
+Unit                       Banks behind fine gates                                           Gates  Flops
+=========================  ================================================================  =====  =======
+``message_control``        slot fields, outstanding counts and section state, in groups of   28     2,417
+                           8 slots; active flags; POST arithmetic; grant checkpoint and
+                           bases
+``layout_iterator``, each  section and level registers, level addresses, offered run, run    13     1,730
+                           state, index words and displacements, serial multiplier, level
+                           word
+``descriptor_fetch``       the four landing entries, and the response register under its     5      1,280
+                           own gate on the ungated clock
+``request_generator``      take registers, queue head and tail, park stage and output        6      999
+``tag_table``              the two halves of the free map, pending allocations, second       5      774
+                           queue entry
+``flow_control``           window entry staging, drain, load and read registers, write data  9      360
+=========================  ================================================================  =====  =======
+
+The descriptor response register stays on the ungated clock, because a
+response has no ready and may arrive while the iterator region is closed.
+Its gate is opened by the qualified ``descrsp_valid`` itself, so every edge
+that offers a response is clocked.
+
+A ready or status that is formed from flops behind a closed fine gate keeps
+its value, because those flops hold. A held valid that pops a queue is part
+of the enable of every bank that the pop loads, so the bank loads at the edge
+at which the pop is taken.
+
+The six SRAMs of the iterator and tables regions are clocked through a
+memory gate inside their wrapper, opened by the macro's chip enable, so the
+macro sees an edge only in a cycle with an access. The macros do nothing at
+an edge with the chip enable low apart from leaving their read data
+undefined, and read data is used only in the cycle after a read (section 7),
+so the function is unchanged. The reply buffer's two macros are not gated
+separately, because the buffer region's gate already stops them while the
+buffer is empty, and on the workload they draw 0.03 mW each.
+
 8.4 Gate enable timing
 ----------------------
 
-Each enable flop is clocked with the leaves, while its gate is clocked earlier
-by the delay below the gate. The enable path is budgeted at SS as follows.
+Each regional enable flop is clocked with the leaves, while its gate is
+clocked earlier by the delay below the gate. The fine-grain and memory gates
+sit one level lower, and their enables are formed from flops of their own
+region. The enable paths are budgeted at SS as follows.
 
-====================================================================  =========
-Item                                                                  ps
-====================================================================  =========
-period                                                                1,000
-clock delay below the gate (gate clock pin to leaves)                 -180
-gate enable setup, with slew                                          -110
-setup uncertainty                                                     -30
-skew between the enable flop and the leaves, at the domain limit      -80
-enable flop clock to output                                           -80
-derate of 5% on the launch and capture clock paths                    -20
-left for the wire and buffers from the enable flop to the gate        about 500
-====================================================================  =========
+====================================================================  ==========  ==========  ==========
+Item                                                                  Regional    Fine-grain  Memory
+====================================================================  ==========  ==========  ==========
+period                                                                1,000       1,000       1,000
+clock delay below the gate (gate clock pin to leaves)                 -215        -60         -65
+gate enable setup, with slew                                          -110        -110        -110
+setup uncertainty                                                     -30         -30         -30
+skew between the launching flop and the leaves, at the domain limit   -80         -80         -80
+launching flop clock to output                                        -80         -80         -80
+derate of 5% on the launch and capture clock paths                    -20         -20         -20
+left for the wire, buffers and logic to the gate                      about 465   about 620   about 615
+====================================================================  ==========  ==========  ==========
 
-Hold at the gate is met with margin, because the enable flop launches about
-180 ps after the gate's edge. On the final layout the worst gate enable has
-+515.3 ps of setup slack at SS and +125.4 ps of hold slack at FF.
+The delay below a regional gate now includes a fine-grain gate of about
+35 ps. Below a fine-grain gate the bank's own tree is about 60 ps. A memory
+gate drives its macro's clock pin directly, and is clocked 35 ps ahead of the
+region's leaves, so its 65 ps is the lead and the gate's own delay.
+
+Hold at every gate is met with margin, because the launching flops are
+clocked after the gate's edge by at least the delay below the gate. In
+release 1.1 the worst regional enable had +502.6 ps of setup slack at SS and
++134.7 ps of hold slack at FF.
 
 8.5 Clock-domain crossings
 --------------------------
@@ -1116,6 +1219,46 @@ crossing resets. The core side is reset by the core reset or the register
 reset as seen in the core, and the register side by the register reset or the
 core reset as seen in the register domain. DEFAULT_WINDOW is read by the core
 only during its window walk, while software must not write it.
+
+8.6 Clock power
+---------------
+
+On the workload (``test=workload``) sign-off gave release 1.1 70.4 mW at TT.
+Of this, 24.0 mW is the 3 mW that the specification assumes for each SRAM,
+15.2 mW comes from the SRAMs' own views, 19.5 mW from flops, 7.2 mW from the
+clock tree and 4.5 mW from combinational cells. Leakage is 0.06 mW, so a
+change of threshold voltage saves nothing. Most flop power is clock-pin
+energy in units whose flops hardly change on the workload, because a
+regional gate stays open while any message slot is active. Each SRAM's
+typical view charges about 2.3 pJ at every clock edge whatever its chip
+enable. The power record of release 1.1 (runs, record 16) gives the power by
+region, unit and kind, the share of cycles in which each bank is clocked and
+changes, and the chip-enable share of each SRAM.
+
+The savings expected from the changes of release 1.2 are estimated below from
+that record. They scale each bank's or macro's clock power by the share of
+its clocked cycles that the new gate removes, and they are estimates, not
+measurements. The macro figure rests on the macros' typical view.
+
+==================================================================  ===========
+Change                                                              Saving, mW
+==================================================================  ===========
+memory gates on the checkpoint SRAMs (chip enable in 0.14% of       4.6
+cycles)
+memory gate on the descriptor store (1.8%)                          2.2
+memory gate on the window SRAM (17.6%)                              2.0
+memory gates on the tag banks (50%)                                 2.4
+fine-grain gates in ``message_control``                             2.3
+fine-grain gates in the layout iterators                            3.0
+fine-grain gates in ``descriptor_fetch``                            1.3
+fine-grain gates in ``request_generator``, ``tag_table`` and        1.7
+``flow_control``
+one gate for each iterator                                          small
+==================================================================  ===========
+
+The gate of each iterator saves little on the workload, where both iterators
+walk, and serves messages that use one iterator. The release's target is at
+most 59.5 mW on the same workload, which is 15% below release 1.1.
 
 9 Resets
 ========
