@@ -13,7 +13,7 @@ run_synthesis  = $(SYNTH_TOOL) tools/synth.tcl
 run_reference  = $(SYNTH_TOOL) ref --top $(DESIGN_TOP) --threads $(NUM_CORES) \
                    -G NUM_ITERATORS=$(NUM_ITERATORS) --remove-port scan_out \
                    $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-                   --findings $(1).findings -o $(1) $(RTL_FILES)
+                   --findings $(1).findings -o $(1) $(or $(2),$(RTL_FILES))
 
 # =============================================================================
 # Layout
