@@ -414,6 +414,33 @@ $(EQUIV_DIR)/%/pass: $(EQUIV_DIR)/%/job.yaml
 
 equivalence: $(foreach job,$(EQUIV_JOBS),$(EQUIV_DIR)/$(job)/pass)
 
+# The gated RTL against the RTL of release 1.1, with the clock gates taken as
+# enables. The base is the commit that folded the release 1.1 ECO into rtl/.
+GATING_BASE      ?= 710798f
+GATING_DIR        = $(EQUIV_DIR)/gating
+GATING_RTL_FILES  = $(addprefix $(GATING_DIR)/base/,$(RTL_FILES))
+
+.PHONY: gating-equivalence
+$(GATING_DIR)/reference.v: tools/tools.mk
+	rm -rf $(GATING_DIR) && mkdir -p $(GATING_DIR)/base
+	git archive $(GATING_BASE) rtl | tar -x -C $(GATING_DIR)/base
+	$(call run_reference,$@,$(GATING_RTL_FILES)) > $(GATING_DIR)/reference.log 2>&1 \
+	  || { tail -20 $(GATING_DIR)/reference.log; false; }
+
+$(GATING_DIR)/job/job.yaml: $(GATING_DIR)/reference.v $(NETLIST) tools/eqcheck_gating.yaml tools/equiv_netlist.py
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	cp $(GATING_DIR)/reference.v $(@D)/in/
+	python3 tools/equiv_netlist.py $(DESIGN_TOP) $(NETLIST) $(@D)/in/synth.v
+	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),"$(lib)",)|' \
+	    -e 's|,]|]|' -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(NUM_CORES)|' \
+	    -e "s|@GOLDEN_X@|$(call golden_x_setting,$(GATING_DIR)/reference.v.findings)|" \
+	    tools/eqcheck_gating.yaml > $@
+
+gating-equivalence: $(GATING_DIR)/job/job.yaml
+	$(call run_equivalence,$(GATING_DIR)/job) > $(GATING_DIR)/job/run.log 2>&1 \
+	  || { tail -30 $(GATING_DIR)/job/run.log; false; }
+	$(call equivalence_verdict,$(GATING_DIR)/job/run.log,gating)
+
 # =============================================================================
 # Early sign-off
 # =============================================================================
