@@ -6,8 +6,10 @@ The architecture plan was reviewed before design work by working concrete
 cases through it, and each finding below was shown with its failing case.
 Findings R1 to R13 come from that review and S1 to S6 from a second review of
 the interfaces and the window pipeline. F1 and F2 come from the protocol
-models, C1 and C2 from a closure review of the repository, and S7 from the
-cycle count of the reply path made for release 1.1 (runs, record 13). In the table,
+models, C1 and C2 from a closure review of the repository, S7 from the
+cycle count of the reply path made for release 1.1 (runs, record 13), and G1
+to G9 from a review of the clock power changes of release 1.2, made on the
+plan before the RTL was changed. In the table,
 P refers to the sections of the rndv_engine Plan and Specification and I to
 those of the rndv_engine Interface Specification. The testbench runs named
 are those of P 14.1, and the model mutations are listed in P 14.2.
@@ -377,6 +379,112 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
      - the cycle count of the reply path on ``test=descriptors`` (runs,
        record 13)
      - Open
+   * - G1
+     - The insertion budget still read 315 ps while a fine-grain gate level
+       was added. With 160 ps below the tables gate in release 1.1, another
+       35 ps level put the latest tables leaf near 352 ps, over the 350 ps
+       limit, and the domain spread near 110 ps against 80 ps.
+     - major
+     - The budget is given by level (mux, trunk, regional gate, tree to the
+       fine gates, fine gate, bank tree: 330 ps), and the mean leaf arrivals
+       of the regions must agree within about 25 ps (P 8.2, P 8.4).
+     - the clock-tree check (latest insertion and skew at SS and FF in both
+       modes, by region and gate) on the release layout
+     - Plan fixed
+   * - G2
+     - A fine-gate enable taken as "the write strobe from the unit's own
+       flops" or "including a held valid" did not equal the bank's load
+       condition once the hold mux was gone. A queue head gated on a held
+       ``issue_valid`` loaded the next entry while ``issue_ready`` was low, so
+       one read was lost and the next issued twice. An iterator's offered run
+       gated without ``run_ready`` was offered twice and the next run lost.
+     - major
+     - The enable of a gate is exactly the load condition of its bank,
+       including another unit's valid or ready where a transfer loads it.
+       A wider enable is allowed only where the bank keeps its load select
+       (P 8.3).
+     - the equivalence check of the gated RTL against release 1.1's RTL with
+       the gates taken as enables, ``test=reorder``, ``test=types`` and
+       ``test=window``
+     - Plan fixed
+   * - G3
+     - A beat that turned direct (S7) while a crossing beat held the lookup
+       slot was not defined in the next cycle. Decided again, it either took
+       its two credits a second time or went to the buffer with them lost,
+       and with a pool of four, two such events hung the reply port.
+     - major
+     - The turn sets the beat's direct flag, so the beat turns once and
+       waits at the head with its credits and release entry (P 3.5).
+     - assertions on the turn, the credit count and the release
+       reservations in the RTL, the host model's credit assertion and
+       ``test=crossing``
+     - Plan fixed
+   * - G4
+     - The turn as first written needed an empty drain slot, which never
+       holds in the S7 pattern, because each beat is accepted at the edge at
+       which the previous one is drained. A cycle model of the reply front end
+       stayed at 0.500 beats a cycle, against 0.700 with a full drain slot
+       allowed. The credit condition, read as the cycle before the beat's,
+       could never hold.
+     - minor
+     - The beat may turn while the drain slot holds the last buffered beat,
+       which is older and is looked up first, and the credit count is the one
+       registered at the edge that starts the beat's cycle, as for a drain
+       (P 3.5).
+     - the cycle count of the reply path on ``test=descriptors``
+     - Plan fixed
+   * - G5
+     - No cell was named for the memory gate, which drives a 25 fF SRAM clock
+       pin. The wrapper's ``ICGx2`` slews 118 ps there at SS, and an
+       ``ICGx4`` about 75 ps with 48 ps of delay, against the 75 ps limit.
+     - minor
+     - Each memory gate is an SLVT ``ICGx8DC`` beside the macro's clock pin,
+       and the insertion offset of its branch counts its delay (P 8.2).
+     - sign-off's electrical check, the clock-slew check at SS on the SRAM
+       clock pins and the SRAM rows of the clock-tree check
+     - Plan fixed
+   * - G6
+     - The fine-grain column of the enable budget left out the gate's own
+       delay, and the hold argument held only for launching flops of the
+       gate's own region, while a flop of another region may be early by the
+       domain skew.
+     - minor
+     - The budget is corrected (about 585 ps left), and hold at every gate is
+       judged at FF by the gating check (P 8.4).
+     - the gating check, which times the enable of every gate at SS and FF
+     - Plan fixed
+   * - G7
+     - The scan section still hung four test enables on the root of the
+       ``scan_en`` tree, where now about 90 gates need one, and the sign-off
+       section still said that no clock-path limit and no clock-slew check
+       exist.
+     - minor
+     - The test enables of fine-grain and memory gates hang on the nearest
+       group buffer, and the sign-off section gives the limit and the
+       clock-slew check (P 10, P 14.3).
+     - sign-off's electrical checks in shift mode, the scan shift check and
+       the clock-slew check with its faulty case
+     - Plan fixed
+   * - G8
+     - The plan kept counters and state machines off fine gates while its
+       table gated the slots' outstanding counts and section state. A
+       section-state enable without the wake term would leave a parked
+       section parked, as in S1.
+     - minor
+     - The rule is that every term that changes a gated bank is in its
+       enable, and the section state's terms are listed (P 8.3).
+     - the gating equivalence check, ``test=window`` and ``test=release``
+     - Plan fixed
+   * - G9
+     - The savings of the window SRAM and the tag banks were overstated by
+       0.1 mW each, the clock pins of the new gates were left out, and the
+       figures cited a power record of release 1.1 that was not yet in the
+       repository.
+     - minor
+     - The figures are corrected, the gates' clock pins are subtracted, and
+       the power record is committed ahead of the RTL change (P 8.6).
+     - sign-off's power on ``test=workload`` against the 59.5 mW goal
+     - Plan fixed
 
 The pin density in the budget table of the plan was also corrected. The four
 west-edge buses take 1,638 pins, which are placed over 169.7 um of the

@@ -206,18 +206,22 @@ While the buffer holds a beat, or a beat is on its way into it, every
 accepted beat is written behind it.
 
 A beat that was bound for the buffer turns direct at the head of the input
-register when all of the following hold in its cycle:
+register at an edge at which all of the following hold:
 
-- the buffer is empty and the drain slot is empty,
-- at least two credits were free in the cycle before,
+- the buffer holds no beat (the drain slot may still hold the last one),
+- at least two credits are free in the count registered at the edge that
+  starts the beat's cycle, as for a drain,
 - fewer than eight release entries are reserved, counting the beat if it is
   a last beat.
 
-It then takes two credits and, if it is a last beat, a release entry, and is
-looked up like a direct beat. Without this, one buffered beat kept every
-later beat of a short credit pool on the buffer's path, which alternates a
-fill and a drain at half a beat a cycle until the input pauses (review
-finding S7).
+The turn takes two credits and, for a last beat, a release entry, and sets
+the beat's direct flag, so that the beat is turned once and then waits at
+the head like any direct beat. A beat in the drain slot is older and is
+looked up first, and a crossing beat in stage 1 holds the turned beat at the
+head with its credits and release entry kept. Without the turn, one buffered
+beat kept every later beat of a short credit pool on the buffer's path,
+which alternates a fill and a drain at half a beat a cycle until the input
+pauses (review finding S7).
 
 A drain is decided at an edge when all of the following hold:
 
@@ -937,7 +941,10 @@ figures at SS.
      - Budget
    * - insertion delay, any flop or SRAM clock pin
      - 350 ps
-     - mux 25 + trunk 130 + gate 40 + region 120 = 315 ps
+     - mux 25 + trunk 130 + regional gate 40 + tree to the fine gates 50 + fine gate 35 + bank tree 50 = 330 ps
+   * - spread of the mean leaf arrivals of the regions
+     - about 25 ps
+     - 80 ps less the 35 ps SRAM lead and a 20 ps spread within a region
    * - insertion delay, output flops of ``hostwr_*`` and ``readreq_*``
      - about 330 ps
      - 470 ps at the pin less about 140 ps for clock to output and the wire to the pin
@@ -954,8 +961,10 @@ The 470 ps at the pin is the period less the 500 ps output budget of
 The tree is built as follows. The root mux is placed at the ``core_clk``
 entry and fixed there, with one root buffer between the port and the mux. Each
 regional gate is an SLVT ``ICGx4`` placed at the centroid of the registers it
-clocks, and the scatter gate at the centroid of the 635 ``hostwr_*`` output
-registers. Five trunk nets run from the mux west to the scatter gate through
+clocks. Each memory gate drives an SRAM clock pin of about 25 fF directly, so
+it is a strong SLVT gate (``ICGx8DC``, about 30 ps into 28 fF at SS, where an
+``ICGx2`` would slew 118 ps) placed beside the macro's clock pin. The scatter gate stands at the
+centroid of the 635 ``hostwr_*`` output registers. Five trunk nets run from the mux west to the scatter gate through
 ``BUFx12f`` and ``BUFx8`` SLVT buffers, with a rule of double width and
 spacing. The region trees use SLVT ``BUFx4``, ``BUFx8`` and ``BUFx12f``
 buffers with a 40 ps skew bound, because LVT buffers gave 40 ps more
@@ -1109,17 +1118,25 @@ is not its last, which is busy. The enable is therefore
 and assertions in the RTL fire if a grant, flush, run ready or store answer
 meets an iterator whose enable flop is low.
 
-Below the regional gates, fine-grain gates clock the register banks that
-load from a write strobe and otherwise hold. Each is a ``clock_gate``
-instance whose clock is its region's gated clock, whose enable is the bank's
-write strobe, formed from the unit's flops in the same cycle, and whose test
-enable is ``scan_en``. The gate replaces the bank's hold mux. Where a bank
-has a synchronous reset, the unit's reset is part of the enable, so that a
-reset clears the bank with its gate otherwise closed. Counters, valid bits,
-state machines and handshake flops are never behind a fine gate, because
-they change at edges with no write strobe. Flops that load in almost every
-cycle are left on the regional clock, because a gate would save nothing.
-The banks are listed below.
+Below the regional gates, fine-grain gates clock register banks that load
+at some edges and hold at the others. Each is a ``clock_gate`` instance
+whose clock is its region's gated clock and whose test enable is
+``scan_en``. The enable of a gate is exactly the condition under which any
+flop of its bank would load a new value, formed in the same cycle, including
+the valid or ready of another unit where a transfer loads the bank. Where the
+gate replaces the bank's hold mux, the enable must equal the load condition,
+because a wider enable would load the bank's next value in a cycle in which
+it should hold. Where a gate serves a group of banks (a group of eight
+message slots), each flop keeps its own load select and the enable is the OR
+of the group's load conditions. Where a bank has a synchronous reset, the
+unit's reset is part of the enable. A bank of counters or state, such as a
+slot's outstanding count or section state, is gated only with every term
+that changes it in its enable (for the section state: POST, grant, park,
+wake and reset). Valid bits and handshake flops stay on the regional clock.
+Flops that load in almost every cycle are left there too, because a gate
+would save nothing. Every enable is proved by the equivalence check of the
+gated RTL against release 1.1's RTL with the gates taken as enables
+(section 14.3). The banks are listed below.
 
 =========================  ================================================================  =====  =======
 Unit                       Banks behind fine gates                                           Gates  Flops
@@ -1144,9 +1161,12 @@ Its gate is opened by the qualified ``descrsp_valid`` itself, so every edge
 that offers a response is clocked.
 
 A ready or status that is formed from flops behind a closed fine gate keeps
-its value, because those flops hold. A held valid that pops a queue is part
-of the enable of every bank that the pop loads, so the bank loads at the edge
-at which the pop is taken.
+its value, because those flops hold. A pop of a queue is part of the enable
+of every bank that the pop loads, so the bank loads at the edge at which the
+pop is taken and at no other. The enable of the ``message_control`` gate of
+the iterator region is formed from the busy flags of ``message_control``,
+``request_generator`` and ``descriptor_fetch``, and ``load_cmd_ready`` and
+``post_ready`` are qualified by its enable flop.
 
 The six SRAMs of the iterator and tables regions are clocked through a
 memory gate inside their wrapper, opened by the macro's chip enable, so the
@@ -1169,22 +1189,27 @@ region. The enable paths are budgeted at SS as follows.
 Item                                                                  Regional    Fine-grain  Memory
 ====================================================================  ==========  ==========  ==========
 period                                                                1,000       1,000       1,000
-clock delay below the gate (gate clock pin to leaves)                 -215        -60         -65
+clock delay below the gate (gate clock pin to leaves)                 -135        -95         -65
 gate enable setup, with slew                                          -110        -110        -110
 setup uncertainty                                                     -30         -30         -30
 skew between the launching flop and the leaves, at the domain limit   -80         -80         -80
 launching flop clock to output                                        -80         -80         -80
 derate of 5% on the launch and capture clock paths                    -20         -20         -20
-left for the wire, buffers and logic to the gate                      about 465   about 620   about 615
+left for the wire, buffers and logic to the gate                      about 545   about 585   about 615
 ====================================================================  ==========  ==========  ==========
 
-The delay below a regional gate now includes a fine-grain gate of about
-35 ps. Below a fine-grain gate the bank's own tree is about 60 ps. A memory
+The delay below a regional gate follows the budget of section 8.2: the tree
+to the fine gates (50 ps), a fine gate (35 ps) and the bank tree (50 ps).
+Below a fine-grain gate it is the gate itself and the bank tree. A memory
 gate drives its macro's clock pin directly, and is clocked 35 ps ahead of the
 region's leaves, so its 65 ps is the lead and the gate's own delay.
 
-Hold at every gate is met with margin, because the launching flops are
-clocked after the gate's edge by at least the delay below the gate. In
+Hold at a gate needs the enable to change no earlier than the gate's edge.
+A launching flop in the gate's own region is clocked after the gate by the
+delay below it. One in another region can be early by up to the domain skew,
+which at FF was 57.4 ps in release 1.1 against about 60 ps below a
+fine-grain gate at FF, so hold at the gates is judged at FF by the project's
+gating check, which times the enable of every gate. In
 release 1.1 the worst regional enable had +502.6 ps of setup slack at SS and
 +134.7 ps of hold slack at FF.
 
@@ -1246,14 +1271,15 @@ Change                                                              Saving, mW
 memory gates on the checkpoint SRAMs (chip enable in 0.14% of       4.6
 cycles)
 memory gate on the descriptor store (1.8%)                          2.2
-memory gate on the window SRAM (17.6%)                              2.0
-memory gates on the tag banks (50%)                                 2.4
+memory gate on the window SRAM (17.6%)                              1.9
+memory gates on the tag banks (50%)                                 2.3
 fine-grain gates in ``message_control``                             2.3
 fine-grain gates in the layout iterators                            3.0
 fine-grain gates in ``descriptor_fetch``                            1.3
 fine-grain gates in ``request_generator``, ``tag_table`` and        1.7
 ``flow_control``
 one gate for each iterator                                          small
+clock pins of the new gates, about 0.005 mW each                    -0.5
 ==================================================================  ===========
 
 The gate of each iterator saves little on the workload, where both iterators
@@ -1465,7 +1491,9 @@ In all 19,060 flops were replaced, and the 60 flops of the nine synchronizer
 instances stay plain, as do the 8 asynchronous flops of the reset
 synchronizers. ``scan_en`` drives a buffer tree of three levels, a
 root buffer, one buffer for each chain and a buffer for each group of 24
-flops, and the test enables of the four regional gates hang on the root net.
+flops. The test enables of the regional gates hang on the root net, and
+those of the fine-grain and memory gates on the group buffer nearest to
+each.
 Each ``scan_out`` is driven by a buffer from its chain's last flop, which is
 the flop of the chain's domain nearest to that pin, so that the scan outputs
 meet their budgets. The ``reg_clk`` chain is the last one (``scan_in[15]`` to
@@ -2101,10 +2129,11 @@ checks and their limits are listed in the following table.
 
 Skew is the spread of the late arrivals at the clock pins of one corner. The
 gated share counts flops only. The SLVT share excludes taps, fill and decap
-cells. Neither SDC limits the clock-path transition, so the slew of the
-clock tree is judged only by sign-off's electrical check against the library
-limits. A clock-path transition limit belongs in the constraints of the next
-rebuild from RTL, where sign-off judges it.
+cells. Both SDCs limit the clock-path transition to 75 ps (section 8.2), which
+sign-off's electrical check judges at every corner. The clock-slew check
+measures the slew at every pin of the clock tree on the final layout at each
+corner and mode against the same limit, which it reads from the constraints,
+and fails if the constraints set none.
 
 CI runs the floorplan check, and the scan shift, reset and cell-mix checks on
 the stitched netlist of global placement. The clock checks need the clock
