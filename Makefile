@@ -561,3 +561,19 @@ $(ECO_LAYOUT_PICTURE): $(ECO_FINAL) flow/picture.tcl
 
 .PHONY: eco-picture
 eco-picture: $(ECO_LAYOUT_PICTURE)
+
+# =============================================================================
+# Power profile
+# =============================================================================
+
+# Sign-off's power of the release layout by kind, clock region, unit and
+# register bank, with each bank's data changes counted on the RTL workload
+POWER_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
+POWER_NETLIST     ?= $(STAGE_DIR)/9_final.v
+POWER_DIR          = $(BUILD_PATH)/power_profile
+
+.PHONY: power-profile
+power-profile:
+	VERILATE="$(run_verilate)" python3 scripts/power_profile.py --signoff-dir $(POWER_SIGNOFF_DIR) \
+	  --netlist $(POWER_NETLIST) --build-dir $(POWER_DIR) --jobs $(NUM_CORES) \
+	  --report $(POWER_DIR)/power_profile.rpt
