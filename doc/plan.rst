@@ -1251,8 +1251,8 @@ only during its window walk, while software must not write it.
 On the workload (``test=workload``) sign-off gave release 1.1 70.4 mW at TT.
 Of this, 24.0 mW is the 3 mW that the specification assumes for each SRAM,
 15.2 mW comes from the SRAMs' own views, 19.5 mW from flops, 7.2 mW from the
-clock tree and 4.5 mW from combinational cells. Leakage is 0.06 mW, so a
-change of threshold voltage saves nothing. Most flop power is clock-pin
+clock tree and 4.5 mW from combinational cells. The standard cells
+leak about 0.07 mW, so a change of threshold voltage saves nothing. Most flop power is clock-pin
 energy in units whose flops hardly change on the workload, because a
 regional gate stays open while any message slot is active. Each SRAM's
 typical view charges about 2.3 pJ at every clock edge whatever its chip
@@ -1272,19 +1272,24 @@ memory gates on the checkpoint SRAMs (chip enable in 0.14% of       4.6
 cycles)
 memory gate on the descriptor store (1.8%)                          2.2
 memory gate on the window SRAM (17.6%)                              1.9
-memory gates on the tag banks (50%)                                 2.3
-fine-grain gates in ``message_control``                             2.3
-fine-grain gates in the layout iterators                            3.0
-fine-grain gates in ``descriptor_fetch``                            1.3
-fine-grain gates in ``request_generator``, ``tag_table`` and        1.7
-``flow_control``
-one gate for each iterator                                          small
+memory gates on the tag banks (50%)                                 2.0
+fine-grain gates on the message slots' context                      1.5
+fine-grain gates on the iterators' level and checkpoint registers   2.2
+fine-grain gates on the descriptor fetch buffers                    1.4
+fine-grain gates on the staging registers of ``tag_table`` and      0.8
+``request_generator``
+one gate for each iterator, beyond the fine-grain gates             1.4
 clock pins of the new gates, about 0.005 mW each                    -0.5
 ==================================================================  ===========
 
-The gate of each iterator saves little on the workload, where both iterators
-walk, and serves messages that use one iterator. The release's target is at
-most 59.5 mW on the same workload, which is 15% below release 1.1.
+The sum is about 17.5 mW, so release 1.2 should draw about 53 mW against
+the target of at most 59.5 mW, which is 15% below release 1.1. The tree's
+leaf nets below closed gates stop switching too, which the figures do not
+credit.
+
+An iterator's own gate would clock it in about 41% of the cycles on the
+workload, against 85% for the iterator region, and it serves messages that
+use one iterator too.
 
 9 Resets
 ========

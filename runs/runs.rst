@@ -32,6 +32,7 @@ Run  Record                     Stage reached     WNS (ps)  TNS (ps)  Hold (ps) 
 13   `13_reply_loss.rst`_       testbench         n/a       n/a       n/a        n/a       n/a  n/a     n/a         n/a          n/a        f7de496
 14   `14_functional_eco.rst`_   ECO sign-off      +26.1     0         +16.4      0         0    72,942  36,605      53.2 / 60.6  12,605     97c2cfa
 15   `15_release_1_1.rst`_      sign-off, both    +26.1     0         +16.4      0         0    72,942  36,605      53.2 / 60.6  12,605     55adbe4
+16   `16_power_profile.rst`_    power profile     n/a       n/a       n/a        n/a       n/a  72,942  36,605      n/a          12,605     run 15's release 1.1
 ===  =========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -49,3 +50,4 @@ Run  Record                     Stage reached     WNS (ps)  TNS (ps)  Hold (ps) 
 .. _13_reply_loss.rst: 13_reply_loss.rst
 .. _14_functional_eco.rst: 14_functional_eco.rst
 .. _15_release_1_1.rst: 15_release_1_1.rst
+.. _16_power_profile.rst: 16_power_profile.rst
