@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// clock_gate.sv : regional clock gate on the kit ICG cell
+// clock_gate.sv : clock gate on the kit ICG cell
 // -----------------------------------------------------------------------------
 module clock_gate (
   input  logic clk,

@@ -9,6 +9,7 @@ module descriptor_fetch
   input  logic                              clk,
   input  logic                              clk_free,
   input  logic                              rst,
+  input  logic                              test_enable,
   input  logic                              core_open,
 
   input  logic                              load_cmd_valid,
@@ -42,7 +43,7 @@ module descriptor_fetch
   localparam int GRANT_W    = (NUM_ITERATORS > 1) ? $clog2(NUM_ITERATORS) : 1;
 
   // ---------------------------------------------------------------------------
-  // Response register (ungated clock)
+  // Response register (free clock)
   // ---------------------------------------------------------------------------
   logic          response_valid;
   logic [255:0]  response_data;
@@ -54,9 +55,19 @@ module descriptor_fetch
       response_valid <= descrsp_valid;
   end
 
-  always_ff @(posedge clk_free) begin
-    if (descrsp_valid)
-      response_data <= descrsp_data;
+  // A response has no ready, so this gate hangs off clk_free and opens on the
+  // valid itself rather than waiting for the iterator region.
+  logic clk_response;
+
+  clock_gate u_response_gate (
+    .clk         (clk_free),
+    .enable      (descrsp_valid),
+    .test_enable (test_enable),
+    .clk_gated   (clk_response)
+  );
+
+  always_ff @(posedge clk_response) begin
+    response_data <= descrsp_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -162,9 +173,17 @@ module descriptor_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (landing)
-      fifo_entry[fifo_write] <= response_data;
+  logic clk_landing;
+
+  clock_gate u_landing_gate (
+    .clk         (clk),
+    .enable      (landing),
+    .test_enable (test_enable),
+    .clk_gated   (clk_landing)
+  );
+
+  always_ff @(posedge clk_landing) begin
+    fifo_entry[fifo_write] <= response_data;
   end
 
   always_ff @(posedge clk) begin
@@ -240,12 +259,13 @@ module descriptor_fetch
   end
 
   sram_256x128 u_desc_store (
-    .clk   (clk),
-    .ce    (store_enable),
-    .we    (drain),
-    .addr  (store_address),
-    .wdata (store_write_data),
-    .rdata (store_read_data)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (store_enable),
+    .we          (drain),
+    .addr        (store_address),
+    .wdata       (store_write_data),
+    .rdata       (store_read_data)
   );
 
   assign busy = load_busy || load_cmd_valid || read_any || (|store_read_valid);

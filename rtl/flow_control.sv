@@ -8,6 +8,7 @@ module flow_control
 ) (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              test_enable,
 
   output logic [NUM_ITERATORS*WINDOW_W-1:0] copy_window,
   input  logic                              take_valid,
@@ -113,12 +114,13 @@ module flow_control
   logic                 core_open_q;
 
   sram_256x64 u_window (
-    .clk   (clk),
-    .ce    (window_ce),
-    .we    (window_we),
-    .addr  (window_address),
-    .wdata (window_wdata),
-    .rdata (window_rdata)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (window_ce),
+    .we          (window_we),
+    .addr        (window_address),
+    .wdata       (window_wdata),
+    .rdata       (window_rdata)
   );
 
   // ===========================================================================

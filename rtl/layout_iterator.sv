@@ -6,6 +6,7 @@ module layout_iterator
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      test_enable,
 
   input  logic                      grant_valid,
   input  logic [SECTION_ID_W-1:0]   grant_section_id,
@@ -415,7 +416,22 @@ module layout_iterator
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gate opens for the whole of the positioning and length states, since
+  // multiply_start itself fans out to every operand register and is late
+  logic multiply_load;
+  logic clk_multiply;
+
+  assign multiply_load = positioning || state == STATE_LENGTH ||
+                         multiply_phase == MULTIPLY_TRIPLE || multiply_phase == MULTIPLY_DIGITS;
+
+  clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (multiply_load),
+    .test_enable (test_enable),
+    .clk_gated   (clk_multiply)
+  );
+
+  always_ff @(posedge clk_multiply) begin
     if (multiply_start) begin
       multiplicand   <= multiply_factor;
       multiplier     <= multiply_count_in;
@@ -449,9 +465,17 @@ module layout_iterator
       level_word_valid <= store_read_valid && expect_valid && expect_level;
   end
 
-  always_ff @(posedge clk) begin
-    if (store_read_valid)
-      level_word <= store_read_data[LVL_BLOCK_LO+BLOCK_W-1:0];
+  logic clk_level_word;
+
+  clock_gate u_level_word_gate (
+    .clk         (clk),
+    .enable      (store_read_valid),
+    .test_enable (test_enable),
+    .clk_gated   (clk_level_word)
+  );
+
+  always_ff @(posedge clk_level_word) begin
+    level_word <= store_read_data[LVL_BLOCK_LO+BLOCK_W-1:0];
   end
 
   // Idle copy of the state, for the wide selects and the port
@@ -590,24 +614,31 @@ module layout_iterator
   // ---------------------------------------------------------------------------
   // Section capture
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (state == STATE_IDLE && grant_valid) begin
-      section_id     <= grant_section_id;
-      section_peer   <= grant_peer;
-      section_copy   <= grant_copy;
-      type_address   <= grant_type;
-      local_base     <= grant_local;
-      outer_end      <= grant_checkpoint[CKPT_END0_LO +: INDEX_W];
-      outer_final    <= grant_checkpoint[CKPT_END0_LO +: INDEX_W] - 1'b1;
-      resume_done    <= grant_checkpoint[CKPT_DONE_LO +: CKPT_DONE_W];
-      packed_offset  <= grant_checkpoint[CKPT_PACKED_LO +: CKPT_PACKED_W];
-      start_index[0] <= grant_checkpoint[CKPT_IDX0_LO +: INDEX_W];
-      start_index[1] <= grant_checkpoint[CKPT_IDX1_LO +: INDEX_W];
-      start_index[2] <= grant_checkpoint[CKPT_IDX2_LO +: INDEX_W];
-      start_index[3] <= grant_checkpoint[CKPT_IDX3_LO +: INDEX_W];
-    end else if (emit) begin
-      packed_offset  <= packed_offset + CKPT_PACKED_W'(run_length);
-    end
+  logic section_load;
+  logic clk_section;
+
+  assign section_load = state == STATE_IDLE && grant_valid;
+
+  clock_gate u_section_gate (
+    .clk         (clk),
+    .enable      (section_load),
+    .test_enable (test_enable),
+    .clk_gated   (clk_section)
+  );
+
+  always_ff @(posedge clk_section) begin
+    section_id     <= grant_section_id;
+    section_peer   <= grant_peer;
+    section_copy   <= grant_copy;
+    type_address   <= grant_type;
+    local_base     <= grant_local;
+    outer_end      <= grant_checkpoint[CKPT_END0_LO +: INDEX_W];
+    outer_final    <= grant_checkpoint[CKPT_END0_LO +: INDEX_W] - 1'b1;
+    resume_done    <= grant_checkpoint[CKPT_DONE_LO +: CKPT_DONE_W];
+    start_index[0] <= grant_checkpoint[CKPT_IDX0_LO +: INDEX_W];
+    start_index[1] <= grant_checkpoint[CKPT_IDX1_LO +: INDEX_W];
+    start_index[2] <= grant_checkpoint[CKPT_IDX2_LO +: INDEX_W];
+    start_index[3] <= grant_checkpoint[CKPT_IDX3_LO +: INDEX_W];
   end
 
   // ---------------------------------------------------------------------------
@@ -619,8 +650,31 @@ module layout_iterator
                      ? outer_final
                      : level_word[LVL_COUNT_LO +: INDEX_W] - 1'b1;
 
-  always_ff @(posedge clk) begin
-    if (state == STATE_IDLE && grant_valid) begin
+  // Level registers change only at a grant and at each level word
+  logic level_load;
+  logic index_load;
+  logic clk_level;
+  logic clk_index;
+
+  assign level_load = section_load || level_capture;
+  assign index_load = section_load || level_capture || sweep_go;
+
+  clock_gate u_level_gate (
+    .clk         (clk),
+    .enable      (level_load),
+    .test_enable (test_enable),
+    .clk_gated   (clk_level)
+  );
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (index_load),
+    .test_enable (test_enable),
+    .clk_gated   (clk_index)
+  );
+
+  always_ff @(posedge clk_level) begin
+    if (section_load) begin
       load_capture_level <= 2'd0;
       for (int s = 0; s < LEVELS; s++) begin
         slot_indexed[s]    <= 1'b0;
@@ -628,9 +682,8 @@ module layout_iterator
         slot_index_base[s] <= '0;
         slot_final[s]      <= '0;
         slot_stride[s]     <= '0;
-        slot_index[s]      <= '0;
       end
-    end else if (level_capture) begin
+    end else begin
       load_capture_level <= load_capture_level + 1'b1;
       for (int s = 0; s < LEVELS - 1; s++) begin
         slot_indexed[s]    <= slot_indexed[s+1];
@@ -638,7 +691,6 @@ module layout_iterator
         slot_index_base[s] <= slot_index_base[s+1];
         slot_final[s]      <= slot_final[s+1];
         slot_stride[s]     <= slot_stride[s+1];
-        slot_index[s]      <= slot_index[s+1];
       end
       slot_indexed[LEVELS-1]    <= level_word[LVL_KIND_LO +: 2] == KIND_INDEXED;
       slot_contiguous[LEVELS-1] <= level_is_leaf
@@ -646,18 +698,45 @@ module layout_iterator
       slot_index_base[LEVELS-1] <= level_word[LVL_INDEX_LO +: STORE_W];
       slot_final[LEVELS-1]      <= level_final;
       slot_stride[LEVELS-1]     <= level_word[LVL_STRIDE_LO +: 32];
-      slot_index[LEVELS-1]      <= start_index[load_capture_level];
       block_bytes               <= level_word[LVL_BLOCK_LO +: BLOCK_W];
       depth_minus_one           <= load_capture_level;
+    end
+  end
+
+  always_ff @(posedge clk_index) begin
+    if (section_load) begin
+      for (int s = 0; s < LEVELS; s++)
+        slot_index[s] <= '0;
+    end else if (level_capture) begin
+      for (int s = 0; s < LEVELS - 1; s++)
+        slot_index[s] <= slot_index[s+1];
+      slot_index[LEVELS-1] <= start_index[load_capture_level];
     end else if (fire) begin
       slot_index[sweep_slot] <= target[sweep_slot];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      slot_address[sweep_slot] <= sum;
-      slot_last[sweep_slot]    <= fire_last;
+  // Each level's address and last flag load only when the sweep fires on it.
+  // The gates open on sweep_go, because the word hits behind fire arrive too
+  // late for a gate enable.
+  for (genvar s = 0; s < LEVELS; s++) begin : gen_level
+    logic address_load;
+    logic clk_address;
+
+    assign address_load = sweep_go && sweep_slot == 2'(s);
+
+    clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (address_load),
+      .test_enable (test_enable),
+      .clk_gated   (clk_address)
+    );
+
+    always_ff @(posedge clk_address) begin
+      if (fire) begin
+        slot_address[s] <= sum;
+        slot_last[s]    <= fire_last;
+      end
     end
   end
 
@@ -693,19 +772,40 @@ module layout_iterator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (index_capture) begin
-      for (int s = 0; s < LEVELS - 1; s++) begin
-        if (expect_slot == 2'(s) && expect_index == '0)
-          first_displacement[s] <= captured_displacement;
-        if (expect_slot == 2'(s) && expect_index != '0) begin
-          next_displacement[s] <= captured_displacement;
-          next_index[s]        <= expect_index;
-        end
-      end
-      if (expect_slot == 2'd3) begin
-        leaf_word        <= store_read_data;
-        leaf_word_number <= expect_index[INDEX_W-1:2];
+  logic leaf_load;
+  logic displacement_load;
+  logic clk_leaf;
+  logic clk_displacement;
+
+  assign leaf_load         = index_capture && expect_slot == 2'd3;
+  assign displacement_load = index_capture && expect_slot != 2'd3;
+
+  clock_gate u_leaf_gate (
+    .clk         (clk),
+    .enable      (leaf_load),
+    .test_enable (test_enable),
+    .clk_gated   (clk_leaf)
+  );
+
+  clock_gate u_displacement_gate (
+    .clk         (clk),
+    .enable      (displacement_load),
+    .test_enable (test_enable),
+    .clk_gated   (clk_displacement)
+  );
+
+  always_ff @(posedge clk_leaf) begin
+    leaf_word        <= store_read_data;
+    leaf_word_number <= expect_index[INDEX_W-1:2];
+  end
+
+  always_ff @(posedge clk_displacement) begin
+    for (int s = 0; s < LEVELS - 1; s++) begin
+      if (expect_slot == 2'(s) && expect_index == '0)
+        first_displacement[s] <= captured_displacement;
+      if (expect_slot == 2'(s) && expect_index != '0) begin
+        next_displacement[s] <= captured_displacement;
+        next_index[s]        <= expect_index;
       end
     end
   end
@@ -761,9 +861,26 @@ module layout_iterator
   assign store_read_addr = request_address;
 
   // ---------------------------------------------------------------------------
-  // Run lengths and remote address
+  // Run lengths, remote address and packed offset
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  logic run_state_load;
+  logic clk_run_state;
+
+  assign run_state_load = section_load || (iterator_idle && grant_valid) || emit || state == STATE_LENGTH;
+
+  clock_gate u_run_state_gate (
+    .clk         (clk),
+    .enable      (run_state_load),
+    .test_enable (test_enable),
+    .clk_gated   (clk_run_state)
+  );
+
+  always_ff @(posedge clk_run_state) begin
+    if (section_load)
+      packed_offset <= grant_checkpoint[CKPT_PACKED_LO +: CKPT_PACKED_W];
+    else if (emit)
+      packed_offset <= packed_offset + CKPT_PACKED_W'(run_length);
+
     if ((iterator_idle && grant_valid) || emit)
       remote_address <= remote_sum;
 
@@ -793,7 +910,19 @@ module layout_iterator
       run_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  logic run_load;
+  logic clk_run;
+
+  assign run_load = first_cycle || (emit && !skip_first);
+
+  clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (run_load),
+    .test_enable (test_enable),
+    .clk_gated   (clk_run)
+  );
+
+  always_ff @(posedge clk_run) begin
     if (first_cycle) begin
       run_local       <= slot_address[LEVELS-1] + ADDR_W'(resume_done);
       run_remote      <= remote_sum;
@@ -802,7 +931,7 @@ module layout_iterator
       out_index_field <= index_field;
       out_done        <= resume_done;
       out_packed      <= packed_offset;
-    end else if (emit && !skip_first) begin
+    end else begin
       run_local       <= slot_address[LEVELS-1];
       run_remote      <= remote_address;
       run_bytes       <= run_length;

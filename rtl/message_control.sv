@@ -8,6 +8,7 @@ module message_control
 ) (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              test_enable,
 
   input  logic                              post_valid,
   output logic                              post_ready,
@@ -21,6 +22,7 @@ module message_control
 
   input  logic [NUM_ITERATORS-1:0]          iterator_idle,
   output logic [NUM_ITERATORS-1:0]          grant_valid,
+  output logic [NUM_ITERATORS-1:0]          grant_soon,
   output logic [SECTION_ID_W-1:0]           grant_section_id,
   output logic [PEER_W-1:0]                 grant_peer,
   output logic [COPY_W-1:0]                 grant_copy,
@@ -69,6 +71,9 @@ module message_control
   localparam int REMAINDER_W   = 3;
   localparam int PRODUCT_W     = CKPT_PACKED_W;
   localparam int HALF_W        = PRODUCT_W / 2;
+  localparam int GROUP_SLOTS   = 8;
+  localparam int GROUPS        = SLOTS / GROUP_SLOTS;
+  localparam int GROUP_W       = SLOT_W - $clog2(GROUP_SLOTS);
 
   // With three sections or fewer, checkpoint word 3 of each slot is free and
   // holds the message's base addresses (local low, remote high).
@@ -86,6 +91,9 @@ module message_control
   logic [SECTIONS-1:0]       section_parked;
   logic [SECTIONS-1:0]       section_done;
   logic [SLOTS-1:0]          slot_waiting;
+  logic [GROUPS-1:0]         clk_fields;
+  logic [GROUPS-1:0]         clk_count;
+  logic [GROUPS-1:0]         clk_section;
 
   // ===========================================================================
   // Checkpoint store
@@ -97,21 +105,23 @@ module message_control
   logic [CHECKPOINT_W-1:0]   store_rdata;
 
   sram_256x64 u_ckpt_lo (
-    .clk   (clk),
-    .ce    (store_ce),
-    .we    (store_we),
-    .addr  (store_address),
-    .wdata (store_wdata[63:0]),
-    .rdata (store_rdata[63:0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (store_ce),
+    .we          (store_we),
+    .addr        (store_address),
+    .wdata       (store_wdata[63:0]),
+    .rdata       (store_rdata[63:0])
   );
 
   sram_256x64 u_ckpt_hi (
-    .clk   (clk),
-    .ce    (store_ce),
-    .we    (store_we),
-    .addr  (store_address),
-    .wdata (store_wdata[127:64]),
-    .rdata (store_rdata[127:64])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (store_ce),
+    .we          (store_we),
+    .addr        (store_address),
+    .wdata       (store_wdata[127:64]),
+    .rdata       (store_rdata[127:64])
   );
 
   // ===========================================================================
@@ -329,13 +339,10 @@ module message_control
       POST_DIVIDE: begin
         post_step     <= post_step + 5'd1;
         post_dividend <= post_dividend << 1;
-        if (post_trial >= (REMAINDER_W + 1)'(N)) begin
-          post_partial  <= REMAINDER_W'(post_trial - (REMAINDER_W + 1)'(N));
-          post_quotient <= {post_quotient[COUNT_W-2:0], 1'b1};
-        end else begin
-          post_partial  <= REMAINDER_W'(post_trial);
-          post_quotient <= {post_quotient[COUNT_W-2:0], 1'b0};
-        end
+        if (post_trial >= (REMAINDER_W + 1)'(N))
+          post_partial <= REMAINDER_W'(post_trial - (REMAINDER_W + 1)'(N));
+        else
+          post_partial <= REMAINDER_W'(post_trial);
         if (post_step == 5'd11)
           post_step <= '0;
       end
@@ -344,22 +351,15 @@ module message_control
       // twelve rotations restore the quotient
       POST_MULTIPLY: begin
         post_step <= post_step + 5'd1;
-        if (!post_step[0]) begin
-          post_product_low <= {1'b0, post_product[HALF_W-2:0], 1'b0} + {1'b0, post_addend[HALF_W-1:0]};
-        end else begin
-          post_product  <= {post_product[PRODUCT_W-2:HALF_W-1] + post_addend[PRODUCT_W-1:HALF_W] +
-                            (PRODUCT_W - HALF_W)'(post_product_low[HALF_W]),
-                            post_product_low[HALF_W-1:0]};
-          post_quotient <= {post_quotient[COUNT_W-2:0], post_quotient[COUNT_W-1]};
+        if (post_step[0]) begin
+          post_product <= {post_product[PRODUCT_W-2:HALF_W-1] + post_addend[PRODUCT_W-1:HALF_W] +
+                           (PRODUCT_W - HALF_W)'(post_product_low[HALF_W]),
+                           post_product_low[HALF_W-1:0]};
         end
-        if (post_step == 5'd23)
-          post_remainder <= post_partial;
       end
 
       POST_CARRY: begin
-        post_end     <= post_start + post_quotient + COUNT_W'(post_carry);
         post_running <= post_carry ? post_running_sum - REMAINDER_W'(N) : post_running_sum;
-        post_carry_q <= post_carry;
       end
 
       POST_WRITE: begin
@@ -368,6 +368,47 @@ module message_control
           post_start   <= post_end;
           post_packed  <= post_carry_q ? post_carry_sum : post_sum;
         end
+      end
+
+      default: ;
+    endcase
+  end
+
+  // Quotient, product and section end registers
+  logic post_arithmetic;
+  logic clk_post;
+
+  assign post_arithmetic = post_state == POST_DIVIDE || post_state == POST_MULTIPLY ||
+                           post_state == POST_CARRY;
+
+  clock_gate u_post_gate (
+    .clk         (clk),
+    .enable      (post_arithmetic),
+    .test_enable (test_enable),
+    .clk_gated   (clk_post)
+  );
+
+  always_ff @(posedge clk_post) begin
+    case (post_state)
+      POST_DIVIDE: begin
+        if (post_trial >= (REMAINDER_W + 1)'(N))
+          post_quotient <= {post_quotient[COUNT_W-2:0], 1'b1};
+        else
+          post_quotient <= {post_quotient[COUNT_W-2:0], 1'b0};
+      end
+
+      POST_MULTIPLY: begin
+        if (!post_step[0])
+          post_product_low <= {1'b0, post_product[HALF_W-2:0], 1'b0} + {1'b0, post_addend[HALF_W-1:0]};
+        else
+          post_quotient <= {post_quotient[COUNT_W-2:0], post_quotient[COUNT_W-1]};
+        if (post_step == 5'd23)
+          post_remainder <= post_partial;
+      end
+
+      POST_CARRY: begin
+        post_end     <= post_start + post_quotient + COUNT_W'(post_carry);
+        post_carry_q <= post_carry;
       end
 
       default: ;
@@ -500,17 +541,53 @@ module message_control
       grant_peer_q  <= slot_peer[grant_slot];
       grant_type_q  <= slot_type[grant_slot];
     end
-    if (grant_state == GRANT_CAPTURE_CHECKPOINT)
-      grant_checkpoint_q <= store_rdata;
-    if (BASES_IN_STORE && grant_state == GRANT_CAPTURE_BASE) begin
+    if (grant_state == GRANT_ACQUIRE && acquire_done)
+      grant_copy_q <= acquire_copy;
+  end
+
+  // Granted checkpoint and bases
+  logic checkpoint_load;
+  logic base_load;
+  logic clk_checkpoint;
+  logic clk_base;
+
+  assign checkpoint_load = grant_state == GRANT_CAPTURE_CHECKPOINT;
+  assign base_load       = BASES_IN_STORE ? grant_state == GRANT_CAPTURE_BASE : grant_take;
+
+  clock_gate u_checkpoint_gate (
+    .clk         (clk),
+    .enable      (checkpoint_load),
+    .test_enable (test_enable),
+    .clk_gated   (clk_checkpoint)
+  );
+
+  clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (base_load),
+    .test_enable (test_enable),
+    .clk_gated   (clk_base)
+  );
+
+  always_ff @(posedge clk_checkpoint) begin
+    grant_checkpoint_q <= store_rdata;
+  end
+
+  always_ff @(posedge clk_base) begin
+    if (BASES_IN_STORE) begin
       grant_local_q  <= store_rdata[ADDR_W-1:0];
       grant_remote_q <= store_rdata[2*ADDR_W-1:ADDR_W];
-    end else if (!BASES_IN_STORE && grant_take) begin
+    end else begin
       grant_local_q  <= flop_bases[ADDR_W-1:0];
       grant_remote_q <= flop_bases[2*ADDR_W-1:ADDR_W];
     end
-    if (grant_state == GRANT_ACQUIRE && acquire_done)
-      grant_copy_q <= acquire_copy;
+  end
+
+  // The chosen iterator's gate opens on this a cycle ahead, so that it is
+  // clocked at the edge that takes the grant pulse and at the one after
+  always_comb begin
+    grant_soon = '0;
+    if (grant_state == GRANT_ACQUIRE || grant_state == GRANT_SEND)
+      grant_soon[grant_iterator] = 1'b1;
   end
 
   // Four sections fill the store, so the bases stay in flops
@@ -606,7 +683,7 @@ module message_control
                             post_slot_q == SLOT_W'(s) && post_section == SECTION_W'(k);
       assign granted_here = grant_take && grant_slot == SLOT_W'(s) && grant_first == SECTION_W'(k);
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge clk_section[s / GROUP_SLOTS]) begin
         if (rst || (post_begin && post_slot_q == SLOT_W'(s))) begin
           section_ready[INDEX]  <= 1'b0;
           section_parked[INDEX] <= 1'b0;
@@ -665,21 +742,70 @@ module message_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (rst)
-        outstanding[s] <= '0;
-      else if (count_up[s] && !count_down[s])
-        outstanding[s] <= outstanding[s] + 1'b1;
-      else if (count_down[s] && !count_up[s])
-        outstanding[s] <= outstanding[s] - 1'b1;
-    end
-  end
+  // ===========================================================================
+  // Slot group gates
+  // ===========================================================================
+  // Each group of eight slots has one gate for its peer and type fields, one
+  // for its outstanding counts and one for its section state. A group whose
+  // slots are all free stays closed apart from a POST into it and reset. The
+  // section gate opens for any grant search in its group, because the found
+  // section comes through the wide ready select too late for the gate.
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_slot_group
+    localparam int FIRST = g * GROUP_SLOTS;
+    logic in_post;
+    logic fields_load;
+    logic count_change;
+    logic section_change;
 
-  always_ff @(posedge clk) begin
-    if (post_begin) begin
-      slot_peer[post_slot_q] <= post_peer_q;
-      slot_type[post_slot_q] <= post_type_q;
+    assign in_post        = post_slot_q[SLOT_W-1 -: GROUP_W] == GROUP_W'(g);
+    assign fields_load    = post_begin && in_post;
+    assign count_change   = rst || (|(count_up[FIRST +: GROUP_SLOTS] ^ count_down[FIRST +: GROUP_SLOTS]));
+    assign section_change = rst
+                         || (post_begin && in_post)
+                         || (post_state == POST_WRITE && post_go && in_post)
+                         || (parked_valid && parked_section_id[SECTION_ID_W-1 -: GROUP_W] == GROUP_W'(g))
+                         || (grant_state == GRANT_SECTION && grant_slot[SLOT_W-1 -: GROUP_W] == GROUP_W'(g))
+                         || (|wake_slot[FIRST +: GROUP_SLOTS]);
+
+    clock_gate u_fields_gate (
+      .clk         (clk),
+      .enable      (fields_load),
+      .test_enable (test_enable),
+      .clk_gated   (clk_fields[g])
+    );
+
+    clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (count_change),
+      .test_enable (test_enable),
+      .clk_gated   (clk_count[g])
+    );
+
+    clock_gate u_section_gate (
+      .clk         (clk),
+      .enable      (section_change),
+      .test_enable (test_enable),
+      .clk_gated   (clk_section[g])
+    );
+
+    for (genvar j = 0; j < GROUP_SLOTS; j++) begin : gen_member
+      localparam int SLOT = FIRST + j;
+
+      always_ff @(posedge clk_fields[g]) begin
+        if (post_slot_q == SLOT_W'(SLOT)) begin
+          slot_peer[SLOT] <= post_peer_q;
+          slot_type[SLOT] <= post_type_q;
+        end
+      end
+
+      always_ff @(posedge clk_count[g]) begin
+        if (rst)
+          outstanding[SLOT] <= '0;
+        else if (count_up[SLOT] && !count_down[SLOT])
+          outstanding[SLOT] <= outstanding[SLOT] + 1'b1;
+        else if (count_down[SLOT] && !count_up[SLOT])
+          outstanding[SLOT] <= outstanding[SLOT] - 1'b1;
+      end
     end
   end
 
@@ -718,7 +844,21 @@ module message_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic active_change;
+  logic clk_active;
+
+  // Any finished slot opens the gate, which keeps the wide completion pick
+  // off the enable
+  assign active_change = rst || post_begin || (|finished_q);
+
+  clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (active_change),
+    .test_enable (test_enable),
+    .clk_gated   (clk_active)
+  );
+
+  always_ff @(posedge clk_active) begin
     if (rst)
       slot_active <= '0;
     else begin

@@ -8,6 +8,7 @@ module request_generator
 ) (
   input  logic                                  clk,
   input  logic                                  rst,
+  input  logic                                  test_enable,
 
   input  logic [NUM_ITERATORS-1:0]              run_valid,
   output logic [NUM_ITERATORS-1:0]              run_ready,
@@ -289,8 +290,31 @@ module request_generator
     end
   end
 
+  // Take stage gates
+  logic take_run_load;
+  logic take_step_load;
+  logic clk_take_run;
+  logic clk_take_step;
+
+  assign take_run_load  = load && !take_step;
+  assign take_step_load = take_step || load;
+
+  clock_gate u_take_run_gate (
+    .clk         (clk),
+    .enable      (take_run_load),
+    .test_enable (test_enable),
+    .clk_gated   (clk_take_run)
+  );
+
+  clock_gate u_take_step_gate (
+    .clk         (clk),
+    .enable      (take_step_load),
+    .test_enable (test_enable),
+    .clk_gated   (clk_take_step)
+  );
+
   // A step and a load never meet: the stage holds a long run during a step
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_take_step) begin
     if (take_step) begin
       for (int k = 0; k < CHUNKS; k++) begin
         if (local_carry[k])
@@ -302,21 +326,24 @@ module request_generator
       take_done <= take_done + DONE_STEP;
       take_cap  <= rest_cap;
       take_fits <= rest_fits;
-    end else if (load) begin
-      take_iterator   <= pick_index;
-      take_yield      <= yield_now;
-      take_local      <= pick_local;
-      take_remote     <= pick_remote;
-      take_left       <= pick_bytes;
-      take_cap        <= pick_cap;
-      take_fits       <= pick_fits;
-      take_checkpoint <= pick_checkpoint;
-      take_done       <= pick_checkpoint[CKPT_DONE_LO +: CKPT_DONE_W];
-      take_last       <= pick_last;
-      take_section    <= pick_section;
-      take_peer       <= pick_peer;
-      take_copy_q     <= pick_copy;
+    end else begin
+      take_local  <= pick_local;
+      take_remote <= pick_remote;
+      take_left   <= pick_bytes;
+      take_cap    <= pick_cap;
+      take_fits   <= pick_fits;
+      take_done   <= pick_checkpoint[CKPT_DONE_LO +: CKPT_DONE_W];
     end
+  end
+
+  always_ff @(posedge clk_take_run) begin
+    take_iterator   <= pick_index;
+    take_yield      <= yield_now;
+    take_checkpoint <= pick_checkpoint;
+    take_last       <= pick_last;
+    take_section    <= pick_section;
+    take_peer       <= pick_peer;
+    take_copy_q     <= pick_copy;
   end
 
   // A full read of a long run advances the stage in the following cycle,
@@ -398,13 +425,37 @@ module request_generator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_read && (queue_count == 2'd0 || (queue_count == 2'd1 && pop)))
-      head <= incoming;
-    else if (pop && queue_count == 2'd2)
-      head <= tail;
-    if (issue_read && ((queue_count == 2'd1 && !pop) || (queue_count == 2'd2 && pop)))
-      tail <= incoming;
+  // Queue entry gates
+  logic head_from_incoming;
+  logic head_load;
+  logic tail_load;
+  logic clk_head;
+  logic clk_tail;
+
+  assign head_from_incoming = issue_read && (queue_count == 2'd0 || (queue_count == 2'd1 && pop));
+  assign head_load          = head_from_incoming || (pop && queue_count == 2'd2);
+  assign tail_load          = issue_read && ((queue_count == 2'd1 && !pop) || (queue_count == 2'd2 && pop));
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (test_enable),
+    .clk_gated   (clk_head)
+  );
+
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (test_enable),
+    .clk_gated   (clk_tail)
+  );
+
+  always_ff @(posedge clk_head) begin
+    head <= head_from_incoming ? incoming : tail;
+  end
+
+  always_ff @(posedge clk_tail) begin
+    tail <= incoming;
   end
 
   assign issue_valid = (queue_count != 2'd0);
@@ -461,29 +512,46 @@ module request_generator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (park_any) begin
-      if (park_done)
-        park_stage_kind <= PARK_DONE;
-      else if (park_yield)
-        park_stage_kind <= PARK_YIELD;
-      else
-        park_stage_kind <= PARK_WINDOW;
-      park_stage_section    <= take_section;
-      park_stage_peer       <= take_peer;
-      park_stage_copy       <= take_copy_q;
-      park_stage_checkpoint <= take_checkpoint;
-      park_stage_done       <= take_done;
-      park_stage_add        <= issue_read ? read_bytes : '0;
-    end
-    if (park_stage_valid) begin
-      park_kind       <= park_stage_kind;
-      park_section_id <= park_stage_section;
-      park_peer       <= park_stage_peer;
-      park_copy       <= park_stage_copy;
-      park_checkpoint <= park_stage_checkpoint;
-      park_checkpoint[CKPT_DONE_LO +: CKPT_DONE_W] <= park_stage_done + CKPT_DONE_W'(park_stage_add);
-    end
+  // Park stage gates
+  logic clk_park_stage;
+  logic clk_park_output;
+
+  clock_gate u_park_stage_gate (
+    .clk         (clk),
+    .enable      (park_any),
+    .test_enable (test_enable),
+    .clk_gated   (clk_park_stage)
+  );
+
+  clock_gate u_park_output_gate (
+    .clk         (clk),
+    .enable      (park_stage_valid),
+    .test_enable (test_enable),
+    .clk_gated   (clk_park_output)
+  );
+
+  always_ff @(posedge clk_park_stage) begin
+    if (park_done)
+      park_stage_kind <= PARK_DONE;
+    else if (park_yield)
+      park_stage_kind <= PARK_YIELD;
+    else
+      park_stage_kind <= PARK_WINDOW;
+    park_stage_section    <= take_section;
+    park_stage_peer       <= take_peer;
+    park_stage_copy       <= take_copy_q;
+    park_stage_checkpoint <= take_checkpoint;
+    park_stage_done       <= take_done;
+    park_stage_add        <= issue_read ? read_bytes : '0;
+  end
+
+  always_ff @(posedge clk_park_output) begin
+    park_kind       <= park_stage_kind;
+    park_section_id <= park_stage_section;
+    park_peer       <= park_stage_peer;
+    park_copy       <= park_stage_copy;
+    park_checkpoint <= park_stage_checkpoint;
+    park_checkpoint[CKPT_DONE_LO +: CKPT_DONE_W] <= park_stage_done + CKPT_DONE_W'(park_stage_add);
   end
 
   assign park_valid = park_valid_q;

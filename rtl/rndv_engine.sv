@@ -282,6 +282,7 @@ module rndv_engine
 
   // Section grants
   logic [N-1:0] grant_valid;
+  logic [N-1:0] grant_soon;
   logic [N-1:0] iterator_idle;
   logic [7:0]   grant_section_id;
   logic [7:0]   grant_peer;
@@ -347,8 +348,7 @@ module rndv_engine
   logic [N-1:0] busy_iterator;
   logic         busy_descriptor_fetch;
 
-  assign busy_iterator_region = busy_message_control | busy_request_generator |
-                                (|busy_iterator) | busy_descriptor_fetch;
+  assign busy_iterator_region = busy_message_control | busy_request_generator | busy_descriptor_fetch;
   assign busy_tables_region   = busy_tag_table | busy_flow_control;
   assign busy_scatter_region  = busy_scatter;
   assign busy_buffer_region   = busy_reply_buffer;
@@ -535,6 +535,7 @@ module rndv_engine
   tag_table u_tag_table (
     .clk           (clk_tables),
     .rst           (rst_tables_q),
+    .test_enable   (scan_en),
     .core_open     (core_open),
     .lookup_valid  (lookup_valid),
     .lookup_tag    (lookup_tag),
@@ -564,6 +565,7 @@ module rndv_engine
   ) u_flow_control (
     .clk              (clk_tables),
     .rst              (rst_tables_q),
+    .test_enable      (scan_en),
     .copy_window      (copy_window),
     .take_valid       (take_valid),
     .take_copy        (take_copy),
@@ -598,6 +600,7 @@ module rndv_engine
   ) u_message_control (
     .clk                (clk_iterator),
     .rst                (rst_iterator_q),
+    .test_enable        (scan_en),
     .post_valid         (post_valid),
     .post_ready         (post_ready),
     .post_slot          (post_slot),
@@ -609,6 +612,7 @@ module rndv_engine
     .post_remote        (post_remote),
     .iterator_idle      (iterator_idle),
     .grant_valid        (grant_valid),
+    .grant_soon         (grant_soon),
     .grant_section_id   (grant_section_id),
     .grant_peer         (grant_peer),
     .grant_copy         (grant_copy),
@@ -649,6 +653,7 @@ module rndv_engine
   ) u_request_generator (
     .clk               (clk_iterator),
     .rst               (rst_iterator_q),
+    .test_enable       (scan_en),
     .run_valid         (run_valid),
     .run_ready         (run_ready),
     .run_local         (run_local),
@@ -686,10 +691,32 @@ module rndv_engine
   // ---------------------------------------------------------------------------
   // Walk
   // ---------------------------------------------------------------------------
+  // Each iterator has a regional gate of its own. Its enable also takes the
+  // grant that message_control is about to send and the iterator's own store
+  // request, because a grant pulse and a store answer reach an iterator that
+  // may already be idle.
   for (genvar i = 0; i < N; i++) begin : gen_iterator
+    logic busy_walk;
+    logic enable_q;
+    logic clk_walk;
+
+    assign busy_walk = busy_iterator[i] | grant_soon[i] | store_read_req[i];
+
+    always_ff @(posedge core_root) begin
+      enable_q <= busy_walk | core_reset;
+    end
+
+    clock_gate u_iterator_gate (
+      .clk         (core_root),
+      .enable      (enable_q),
+      .test_enable (scan_en),
+      .clk_gated   (clk_walk)
+    );
+
     layout_iterator u_layout_iterator (
-      .clk              (clk_iterator),
+      .clk              (clk_walk),
       .rst              (rst_iterator_q),
+      .test_enable      (scan_en),
       .grant_valid      (grant_valid[i]),
       .grant_section_id (grant_section_id),
       .grant_peer       (grant_peer),
@@ -717,6 +744,20 @@ module rndv_engine
       .store_read_valid (store_read_valid[i]),
       .busy             (busy_iterator[i])
     );
+
+`ifndef SYNTHESIS
+    // Inputs that are not held handshakes must meet an open gate
+    always_ff @(posedge core_root) begin
+      if (enable_q == 1'b0) begin
+        assert (!grant_valid[i]);
+        assert (!flush[i]);
+        assert (!run_ready[i]);
+        assert (!store_read_grant[i]);
+        assert (!store_read_valid[i]);
+        assert (!rst_iterator_q);
+      end
+    end
+`endif
   end
 
   // The descriptor response register runs on the ungated clock
@@ -726,6 +767,7 @@ module rndv_engine
     .clk              (clk_iterator),
     .clk_free         (core_root),
     .rst              (rst_iterator_q),
+    .test_enable      (scan_en),
     .core_open        (core_open),
     .load_cmd_valid   (load_cmd_valid),
     .load_cmd_ready   (load_cmd_ready),

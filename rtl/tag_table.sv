@@ -6,6 +6,7 @@ module tag_table
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 test_enable,
   input  logic                 core_open,
 
   input  logic                 lookup_valid,
@@ -42,7 +43,9 @@ module tag_table
   // ---------------------------------------------------------------------------
   // Declarations
   // ---------------------------------------------------------------------------
+  /* verilator lint_off MULTIDRIVEN */
   logic [TAGS-1:0]         available;
+  /* verilator lint_on MULTIDRIVEN */
   logic [TAG_W:0]          allocated_count;
   logic                    offer_valid;
   logic [TAG_W-1:0]        offer_tag;
@@ -82,21 +85,23 @@ module tag_table
   end
 
   sram_256x128 u_tag_bank0 (
-    .clk   (clk),
-    .ce    (bank_lookup[0] | bank_write[0]),
-    .we    (~bank_lookup[0]),
-    .addr  (bank_lookup[0] ? lookup_tag[7:0] : pending_request[0][REQ_TAG_LO +: 8]),
-    .wdata ({{(ENTRY_W - ENTRY_USED){1'b0}}, pending_entry[0]}),
-    .rdata (bank_rdata[0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (bank_lookup[0] | bank_write[0]),
+    .we          (~bank_lookup[0]),
+    .addr        (bank_lookup[0] ? lookup_tag[7:0] : pending_request[0][REQ_TAG_LO +: 8]),
+    .wdata       ({{(ENTRY_W - ENTRY_USED){1'b0}}, pending_entry[0]}),
+    .rdata       (bank_rdata[0])
   );
 
   sram_256x128 u_tag_bank1 (
-    .clk   (clk),
-    .ce    (bank_lookup[1] | bank_write[1]),
-    .we    (~bank_lookup[1]),
-    .addr  (bank_lookup[1] ? lookup_tag[7:0] : pending_request[1][REQ_TAG_LO +: 8]),
-    .wdata ({{(ENTRY_W - ENTRY_USED){1'b0}}, pending_entry[1]}),
-    .rdata (bank_rdata[1])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (bank_lookup[1] | bank_write[1]),
+    .we          (~bank_lookup[1]),
+    .addr        (bank_lookup[1] ? lookup_tag[7:0] : pending_request[1][REQ_TAG_LO +: 8]),
+    .wdata       ({{(ENTRY_W - ENTRY_USED){1'b0}}, pending_entry[1]}),
+    .rdata       (bank_rdata[1])
   );
 
   always_ff @(posedge clk) begin
@@ -211,17 +216,34 @@ module tag_table
   assign release_take = release_valid & release_ready;
   assign offer_load   = (~offer_valid | alloc_take) & choose_valid;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      available <= '1;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (offer_load & (choose_bank == b[0])) begin
-          available[b * BANK_TAGS + int'(candidate_index[b])] <= 1'b0;
+  // One gate for each bank's half of the map
+  for (genvar b = 0; b < 2; b++) begin : gen_map
+    logic offer_here;
+    logic release_here;
+    logic map_load;
+    logic clk_map;
+
+    assign offer_here   = offer_load & (choose_bank == 1'(b));
+    assign release_here = release_take & (release_tag[TAG_W-1] == 1'(b));
+    assign map_load     = rst | offer_here | release_here;
+
+    clock_gate u_map_gate (
+      .clk         (clk),
+      .enable      (map_load),
+      .test_enable (test_enable),
+      .clk_gated   (clk_map)
+    );
+
+    // Bit by bit, so that each half's process drives only its own bits
+    always_ff @(posedge clk_map) begin
+      for (int i = 0; i < BANK_TAGS; i++) begin
+        if (rst) begin
+          available[b * BANK_TAGS + i] <= 1'b1;
+        end else if (release_here && release_tag[TAG_W-2:0] == 8'(i)) begin
+          available[b * BANK_TAGS + i] <= 1'b1;
+        end else if (offer_here && candidate_index[b] == 8'(i)) begin
+          available[b * BANK_TAGS + i] <= 1'b0;
         end
-      end
-      if (release_take) begin
-        available[release_tag] <= 1'b1;
       end
     end
   end
@@ -262,9 +284,18 @@ module tag_table
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_pending;
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (alloc_take),
+    .test_enable (test_enable),
+    .clk_gated   (clk_pending)
+  );
+
+  always_ff @(posedge clk_pending) begin
     for (int b = 0; b < 2; b++) begin
-      if (alloc_take & (offer_bank == b[0])) begin
+      if (offer_bank == b[0]) begin
         pending_entry[b]   <= issue_entry[ENTRY_USED-1:0];
         pending_request[b] <= issued_request;
       end
