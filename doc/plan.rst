@@ -1144,16 +1144,20 @@ Unit                       Banks behind fine gates                              
 ``message_control``        slot fields, outstanding counts and section state, in groups of   28     2,417
                            8 slots; active flags; POST arithmetic; grant checkpoint and
                            bases
-``layout_iterator``, each  section and level registers, level addresses, offered run, run    13     1,730
+``layout_iterator``, each  section and level registers, level addresses, offered run, run    13     1,728
                            state, index words and displacements, serial multiplier, level
                            word
-``descriptor_fetch``       the four landing entries, and the response register under its     5      1,280
-                           own gate on the ungated clock
-``request_generator``      take registers, queue head and tail, park stage and output        6      999
-``tag_table``              the two halves of the free map, pending allocations, second       5      774
-                           queue entry
-``flow_control``           window entry staging, drain, load and read registers, write data  9      360
+``descriptor_fetch``       the landing entries, and the response register under its own      2      1,280
+                           gate on the ungated clock
+``request_generator``      take registers, queue head and tail, park stage and output        6      943
+``tag_table``              the two halves of the free map, pending allocations               3      898
 =========================  ================================================================  =====  =======
+
+``flow_control`` has no fine gate. Its banks are small (360 flops, about
+0.3 mW on the workload), and the equivalence check of section 14.3 found its
+gated window write data different from release 1.1's at the window SRAM's
+data pins, which a bench run does not see. The difference was not traced
+within this release, so the unit keeps release 1.1's clocking.
 
 The descriptor response register stays on the ungated clock, because a
 response has no ready and may arrive while the iterator region is closed.
