@@ -370,15 +370,24 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
        pauses less often, and the run took 10,141 cycles against 9,133 in
        release 1.0.
      - minor
-     - None in release 1.1, because the fix changes the lookup of the tag
-       banks and the buffer write, which a functional ECO should not touch.
-       A buffered beat at the head that finds the buffer empty, two credits
-       and a release entry free would turn direct. On a copy of the RTL the
-       run then took 7,285 cycles with every run passing. It is planned for
-       the next rebuild from RTL, with the reply model (P 3.1, P 3.5).
-     - the cycle count of the reply path on ``test=descriptors`` (runs,
-       record 13)
-     - Open
+     - A beat bound for the buffer has its path chosen again at the head of
+       the input queue, and turns direct when the buffer is empty, two
+       credits are free and fewer than eight release entries are reserved. It
+       then reserves its credits and release entry and is looked up like a
+       direct beat, behind a beat in the drain slot. In release 1.2
+       ``test=descriptors`` took 7,285 cycles, and the reply rate at a pool of
+       8 credits rose from 0.501 to 0.667 beats a cycle (P 3.1, P 3.3, P 3.5,
+       P 3.7). Not in release 1.1, because a functional ECO should not touch
+       the lookup of the tag banks and the buffer write.
+     - the cycle count of ``test=descriptors``, the reply path's cycle count
+       of ``make reply-loss`` (runs, record 13), assertions in ``scatter``
+       that at most one of a direct take, a turn and a drain reserves credits
+       at an edge, that no direct beat waits at the head while the buffer
+       holds a beat, and that the reserved release entries equal the last
+       beats past their reservation plus the queued releases, and the reply
+       model, whose acceptance rule already takes a beat into the write path
+       whenever the buffer is empty
+     - Fixed in release 1.2, runs and model pass
    * - G1
      - The insertion budget still read 315 ps while a fine-grain gate level
        was added. With 160 ps below the tables gate in release 1.1, another
@@ -418,7 +427,7 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
      - assertions on the turn, the credit count and the release
        reservations in the RTL, the host model's credit assertion and
        ``test=crossing``
-     - Plan fixed
+     - Plan and RTL fixed, runs pass
    * - G4
      - The turn as first written needed an empty drain slot, which never
        holds in the S7 pattern, because each beat is accepted at the edge at
@@ -432,7 +441,7 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
        registered at the edge that starts the beat's cycle, as for a drain
        (P 3.5).
      - the cycle count of the reply path on ``test=descriptors``
-     - Plan fixed
+     - Plan and RTL fixed, 7,285 cycles
    * - G5
      - No cell was named for the memory gate, which drives a 25 fF SRAM clock
        pin. The wrapper's ``ICGx2`` slews 118 ps there at SS, and an

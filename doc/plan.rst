@@ -140,9 +140,11 @@ The reply port feeds two ungated registers, the input register and the skid
 register, which form a queue of two beats. A beat is accepted at the edge at
 which ``reply_valid`` and ``reply_ready`` are both high, called edge 0, and
 its path is chosen at that edge. The beat takes the direct path when the
-reply buffer holds no beat, no beat is on its way into the buffer, and at
-least two host credits are free. Both credits are then reserved. Otherwise
-the beat is written into the reply buffer at edge 1.
+reply buffer holds no beat, no beat bound for the buffer waits in the queue,
+and at least two host credits are free. Both credits are then reserved.
+Otherwise the beat is bound for the buffer, and its path is chosen again in
+the cycle in which it is at the head of the queue. It then either turns
+direct (section 3.5) or is written into the buffer at the next edge.
 
 3.2 Pipeline
 ------------
@@ -154,7 +156,8 @@ Edge  Work
 ====  ===========================================================================
 0     beat into the input register, path chosen, two credits reserved
 1     tag bank read, addressed by ``lookup_tag`` in the cycle before, free bit
-      registered, beat into stage 1
+      registered, beat into stage 1. A beat bound for the buffer turns direct
+      with two credits reserved, or is written into the buffer
 2     entry registered, rotate amount (destination bits 5:0) and line end
       formed, one credit returned for a beat within one line and two for a
       dropped beat, ``drop_pulse`` raised, buffer macros read for a drained beat
@@ -174,11 +177,15 @@ host writes, are given in the Interface Specification, section 4.2.
 The host credit counter is 8 bits wide and on the ungated clock, so the host
 may hold at most 255 credits granted and not yet consumed. A
 ``hostwr_credit`` pulse is registered before it is counted. Two credits are
-reserved for every beat that enters the write path, directly or from the
-buffer, because the line split is known only after the table lookup. The
-spare credit is returned at edge 2 when the beat stays within one line, and a
-beat dropped at its lookup returns both. No beat is accepted on the direct
-path or drained with fewer than two free credits.
+reserved for every beat that enters the write path, at its acceptance, when
+it turns direct at the head of the queue, or when it is drained, because the
+line split is known only after the table lookup. The spare credit is returned
+at edge 2 when the beat stays within one line, and a beat dropped at its
+lookup returns both. No beat is taken directly, turned direct or drained with
+fewer than two free credits. At most one beat reserves credits at an edge,
+because a beat is taken directly or turns direct only while the buffer is
+empty, a drain needs a buffered beat, and a beat bound for the buffer at the
+head keeps the beat behind it off the direct path.
 
 3.4 Line-crossing beats
 -----------------------
@@ -202,8 +209,9 @@ The reply buffer holds 64 beats. Beat data is kept in ``u_rbuf_lo`` (data bits
 255:0) and ``u_rbuf_hi`` (bits 511:256), and tag, offset, byte count and last
 flag are kept in 64 x 29 flops without reset. The macros are single-ported,
 so at each edge the buffer either writes one beat or reads one, never both.
-While the buffer holds a beat, or a beat is on its way into it, every
-accepted beat is written behind it.
+While the buffer holds a beat, or a beat bound for it waits in the queue,
+every accepted beat is bound for the buffer. Such a beat is written behind
+the buffered beats unless it turns direct at the head of the queue.
 
 A beat that was bound for the buffer turns direct at the head of the input
 register at an edge at which all of the following hold:
@@ -235,7 +243,9 @@ next cycle, ahead of the input register, and its data is read from the buffer
 at the edge that moves it into stage 2. Drains follow each other every cycle
 while credits last. These rules keep every beat of a tag ahead of the tag's
 last beat, because a later beat can neither pass the buffer nor take a
-returned credit ahead of its head.
+returned credit ahead of its head. A beat turns direct only at the head of the
+queue with the buffer empty, so every beat taken before it has been looked
+up or waits in the drain slot, which is looked up first.
 
 3.6 Reply ready
 ---------------
@@ -249,7 +259,7 @@ that starts the cycle:
 - the drain slot is empty,
 - at most 62 buffer entries are in use or on their way,
 - fewer than eight release entries are reserved, counting a last beat that may
-  be accepted at that edge.
+  be accepted at that edge and a last beat that turns direct at that edge.
 
 3.7 Dropped beats and releases
 ------------------------------
@@ -274,11 +284,14 @@ window and ``message_control`` lowers the slot's outstanding count.
 ``tag_table`` and ``message_control`` always take a release, and
 ``flow_control`` can refuse one (section 5.6).
 
-A release entry is reserved when a last beat is accepted on the direct path
-or drained, and is returned when its release transfers or the beat is
-dropped. A beat enters the write path only while an entry can be reserved for
-every last beat already in the path and for this beat, so the queue never
-overflows while releases are refused.
+A release entry is reserved when a last beat is accepted on the direct path,
+turns direct at the head of the queue or is drained, and is returned when its
+release transfers or the beat is dropped. A beat enters the write path only
+while an entry can be reserved for every last beat already in the path and
+for this beat, so the queue never overflows while releases are refused. The
+count of reserved entries equals the last beats past their reservation, in
+the queue, the drain slot, stages 1 to 4 and the output register, plus the
+queued releases, and an assertion checks it in every run.
 
 An entry is held over eight edges, from the acceptance of its last beat at
 edge 0 to the transfer of its release at edge 7 at the earliest, and the
@@ -297,8 +310,8 @@ from the Statement of Work (Known risks) is 7 cycles without contention. The
 testbench checks it in every run on each beat that is taken while every beat
 ahead of it went by the direct path and the credits counted cover two for it
 and two for each beat ahead (section 14.1). The figures are those seen in the
-runs named, and the buffered case follows from the pipeline and is not
-measured.
+runs named, and the cases of beats bound for the buffer follow from the
+pipeline and are not measured.
 
 =============================================  ==================================================  =====================
 Case                                           Edges from acceptance to ``hostwr_valid``           Seen in
@@ -306,6 +319,8 @@ Case                                           Edges from acceptance to ``hostwr
 first or only write, no crossing beat ahead    5, checked to be exactly 5                          every run
 first write behind crossing beats              up to 7                                             ``test=crossing``
 second write of a line-crossing beat           6, and up to 8 behind other crossing beats          ``test=crossing``
+beat bound for the buffer that turns direct    5 when it turns at edge 1 with the drain slot     not measured
+                                               empty, later behind a drained beat
 beat through the reply buffer                  d + 5, where d is the edge at which its drain is    not measured
                                                decided and is at least 2, so at least 7
 =============================================  ==================================================  =====================

@@ -183,10 +183,17 @@ module scatter
   // ---------------------------------------------------------------------------
   // Lookup slot: drained beat first, else a direct beat at the head
   // ---------------------------------------------------------------------------
+  logic              head_turn;
   logic              lookup_from_head;
   logic [META_W-1:0] lookup_meta;
 
-  assign lookup_from_head = ~slot_valid & head_valid & head_direct;
+  // A beat bound for the buffer turns direct at the head when the buffer is
+  // empty and two credits and a release entry are free. Otherwise one buffered
+  // beat keeps every later beat behind it, and the path alternates a fill and
+  // a drain at half a beat a cycle.
+  assign head_turn        = head_valid & ~head_direct & (count_q == 7'd0) & credit_two
+                          & (reserved_q != RESERVE_W'(RELEASE_DEPTH));
+  assign lookup_from_head = ~slot_valid & head_valid & (head_direct | head_turn);
   assign lookup_valid     = slot_valid | lookup_from_head;
   assign lookup_meta      = slot_valid ? slot_meta : head_meta;
   assign lookup_tag       = lookup_meta[META_TAG_LO +: TAG_W];
@@ -264,7 +271,8 @@ module scatter
   logic       unreserve;
   logic       release_pop;
 
-  assign head_pop = head_valid & (~head_direct | (lookup_from_head & ~hold));
+  assign buffer_write = head_valid & ~head_direct & ~head_turn;
+  assign head_pop     = buffer_write | (lookup_from_head & ~hold);
 
   // Drains are decided from the credit count of the previous edge. reply_ready
   // is low in every cycle the drain slot holds a beat, so that a drain never
@@ -273,7 +281,6 @@ module scatter
   assign slot_next = drain_go | (slot_valid & hold);
   assign skid_next = skid_valid ? ~head_pop : (transfer & head_valid & ~head_pop);
 
-  assign buffer_write = head_valid & ~head_direct;
   assign buffer_read  = s1_valid & s1_drained;
   assign buffer_used  = count_q
                       + {6'd0, slot_valid}
@@ -282,10 +289,15 @@ module scatter
                       + {6'd0, skid_valid & ~skid_direct};
   assign buffer_room  = buffer_used <= 7'(BUFFER_LIMIT);
 
-  assign reserve      = (direct_take & reply_last) | (drain_go & buffer_head_last);
+  assign reserve      = (direct_take & reply_last)
+                      | (drain_go & buffer_head_last)
+                      | (head_turn & head_meta[META_LAST]);
   assign unreserve    = s1_drop & s1_meta[META_LAST];
   assign release_pop  = release_valid_q & release_ready;
-  assign release_need = reserved_q + RESERVE_W'(transfer & reply_last) + RESERVE_W'(drain_go & buffer_head_last);
+  assign release_need = reserved_q
+                      + RESERVE_W'(transfer & reply_last)
+                      + RESERVE_W'(drain_go & buffer_head_last)
+                      + RESERVE_W'(head_turn & head_meta[META_LAST]);
   assign release_room = release_need < RESERVE_W'(RELEASE_DEPTH);
 
   // ---------------------------------------------------------------------------
@@ -293,7 +305,7 @@ module scatter
   // ---------------------------------------------------------------------------
   logic [CREDIT_W-1:0] credit_take;
 
-  assign credit_take = (direct_take | drain_go) ? CREDIT_W'(2) : CREDIT_W'(0);
+  assign credit_take = (direct_take | drain_go | head_turn) ? CREDIT_W'(2) : CREDIT_W'(0);
 
   always_ff @(posedge clk_free) begin
     if (rst) begin
@@ -346,6 +358,8 @@ module scatter
         entry_direct[i] <= direct_ok;
         entry_meta[i]   <= port_meta;
         entry_data[i]   <= reply_data;
+      end else if (head_turn & (read_entry == 1'(i))) begin
+        entry_direct[i] <= 1'b1;
       end
     end
   end
@@ -619,5 +633,34 @@ module scatter
       assert (!(release_push && release_count == RESERVE_W'(RELEASE_DEPTH) && !release_pop));
     end
   end
+
+`ifndef SYNTHESIS
+  // These checks relate flops across the path, so they wait for a reset that
+  // has reached the gated stages. The first edge's reset may be a random start
+  // value with the gate closed, so two edges in reset are counted.
+  logic [1:0] reset_edges = 2'd0;
+
+  always_ff @(posedge clk_free) begin
+    if (rst) begin
+      if (reset_edges != 2'd2) reset_edges <= reset_edges + 2'd1;
+    end else if (reset_edges == 2'd2) begin
+      // Beat order and credit takes
+      assert ($onehot0({direct_take, drain_go, head_turn}));
+      assert (!(head_valid && head_direct && count_q != 7'd0));
+      assert (!(skid_valid && skid_direct && !head_direct));
+
+      // Release reservations
+      assert (reserved_q == RESERVE_W'({entry_valid[0] & entry_direct[0] & entry_meta[0][META_LAST]})
+                          + RESERVE_W'({entry_valid[1] & entry_direct[1] & entry_meta[1][META_LAST]})
+                          + RESERVE_W'(slot_valid & slot_meta[META_LAST])
+                          + RESERVE_W'(s1_valid & s1_meta[META_LAST])
+                          + RESERVE_W'(s2_valid & s2_last)
+                          + RESERVE_W'(s3_valid & s3_last)
+                          + RESERVE_W'(s4_valid & s4_last)
+                          + RESERVE_W'(out_valid & out_last)
+                          + release_count);
+    end
+  end
+`endif
 
 endmodule
