@@ -415,22 +415,39 @@ $(EQUIV_DIR)/%/pass: $(EQUIV_DIR)/%/job.yaml
 equivalence: $(foreach job,$(EQUIV_JOBS),$(EQUIV_DIR)/$(job)/pass)
 
 # The gated RTL against the RTL of release 1.1, with the clock gates taken as
-# enables. The base is the commit that folded the release 1.1 ECO into rtl/.
+# enables. The base is the commit that folded the release 1.1 ECO into rtl/,
+# and the candidate the commit of the gated RTL, before the reply path change
+# of S7 (rtl/ of the working tree when GATING_RTL is empty). The macros are
+# compared at their pins, where a gated clock differs from a free one, so the
+# candidate keeps release 1.1's SRAM wrappers with the new port added, and the
+# memory gates inside the wrappers are left to the testbench.
 GATING_BASE      ?= 710798f
+GATING_RTL       ?= 09a9658
 GATING_DIR        = $(EQUIV_DIR)/gating
-GATING_RTL_FILES  = $(addprefix $(GATING_DIR)/base/,$(RTL_FILES))
+GATING_WRAPPERS   = rtl/sram_256x64.sv rtl/sram_256x128.sv
+GATING_NETLIST    = $(GATING_DIR)/build/synth/$(DESIGN_TOP).v
 
 .PHONY: gating-equivalence
-$(GATING_DIR)/reference.v: tools/tools.mk
-	rm -rf $(GATING_DIR) && mkdir -p $(GATING_DIR)/base
+$(GATING_DIR)/reference.v: tools/tools.mk FORCE
+	rm -rf $(GATING_DIR) && mkdir -p $(GATING_DIR)/base $(GATING_DIR)/candidate
 	git archive $(GATING_BASE) rtl | tar -x -C $(GATING_DIR)/base
-	$(call run_reference,$@,$(GATING_RTL_FILES)) > $(GATING_DIR)/reference.log 2>&1 \
+	$(if $(GATING_RTL),git archive $(GATING_RTL) rtl | tar -x -C $(GATING_DIR)/candidate,cp -r rtl $(GATING_DIR)/candidate/)
+	@for file in $(GATING_WRAPPERS); do \
+	  sed '/^  input  logic            clk,$$/a\  input  logic            test_enable,' $(GATING_DIR)/base/$$file \
+	    > $(GATING_DIR)/candidate/$$file; \
+	  test "$$(grep -c test_enable $(GATING_DIR)/candidate/$$file)" = 1 || { echo "gating: no port added to $$file"; exit 1; }; \
+	done
+	$(call run_reference,$@,$(addprefix $(GATING_DIR)/base/,$(RTL_FILES))) > $(GATING_DIR)/reference.log 2>&1 \
 	  || { tail -20 $(GATING_DIR)/reference.log; false; }
 
-$(GATING_DIR)/job/job.yaml: $(GATING_DIR)/reference.v $(NETLIST) tools/eqcheck_gating.yaml tools/equiv_netlist.py
+$(GATING_NETLIST): $(GATING_DIR)/reference.v
+	$(MAKE) synth BUILD=$(GATING_DIR)/build RTL_FILES="$(addprefix $(GATING_DIR)/candidate/,$(RTL_FILES))" \
+	  > $(GATING_DIR)/synth.log 2>&1 || { tail -20 $(GATING_DIR)/synth.log; false; }
+
+$(GATING_DIR)/job/job.yaml: $(GATING_NETLIST) tools/eqcheck_gating.yaml tools/equiv_netlist.py
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	cp $(GATING_DIR)/reference.v $(@D)/in/
-	python3 tools/equiv_netlist.py $(DESIGN_TOP) $(NETLIST) $(@D)/in/synth.v
+	python3 tools/equiv_netlist.py $(DESIGN_TOP) $(GATING_NETLIST) $(@D)/in/synth.v
 	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),"$(lib)",)|' \
 	    -e 's|,]|]|' -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(NUM_CORES)|' \
 	    -e "s|@GOLDEN_X@|$(call golden_x_setting,$(GATING_DIR)/reference.v.findings)|" \
