@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 11: first sign-off of the RTL changed after freeze
-=====================================================
+======================================================
 
 The RTL of commit de3b54f closes the handshake ports at the asynchronous
 assertion of each reset and restarts the window walk after a register reset

@@ -29,7 +29,7 @@ The counts over the whole interval of each layout on the release 1.0 RTL are
 given below in cycles.
 
 =======================================  =================  =================
-Cause                                    Unaligned, 5 beats  Aligned, 4 beats
+Cause                                    Unaligned 5 beats  Aligned 4 beats
 =======================================  =================  =================
 interval, first read to last write       10,413             8,583
 host writes                              10,000             8,000
@@ -96,9 +96,9 @@ same edge with four entries recovered only 171 of the 379 cycles
 
 The counts of ``make reply-loss-eco`` on the patched copy are given below.
 
-=======================================  ==================  =================
-Cause                                    Unaligned, 5 beats  Aligned, 4 beats
-=======================================  ==================  =================
+=======================================  =================  =================
+Cause                                    Unaligned 5 beats  Aligned 4 beats
+=======================================  =================  =================
 interval, first read to last write       10,035              8,031
 host writes                              10,000              8,000
 pipeline fill before the first read      6                   6
@@ -106,7 +106,7 @@ first read's round trip                  28                  22
 transport idle, no beat due yet          1                   3
 ``reply_ready`` low, release entries     0                   0
 payload rate                             408.2 Gb/s          510.0 Gb/s
-=======================================  ==================  =================
+=======================================  =================  =================
 
 All twelve runs of the testbench pass on the patched copy, under sign-off's
 bench check. The workload run rose from 475.0 to 508.4 Gb/s, the 128-byte
