@@ -89,8 +89,8 @@ module layout_iterator
   logic [INDEX_W-1:0]        slot_final      [LEVELS];
   logic [31:0]               slot_stride     [LEVELS];
   logic [INDEX_W-1:0]        slot_index      [LEVELS];
-  logic                      slot_last       [LEVELS];
-  logic [ADDR_W-1:0]         slot_address    [LEVELS];
+  logic [LEVELS-1:0]                   slot_last;
+  logic [LEVELS-1:0][ADDR_W-1:0]       slot_address;
   logic [127:0]              leaf_word;
   logic [INDEX_W-3:0]        leaf_word_number;
   logic                      leaf_word_valid;

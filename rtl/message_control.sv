@@ -84,9 +84,9 @@ module message_control
   // Slot and section state
   // ===========================================================================
   logic [SLOTS-1:0]          slot_active;
-  logic [PEER_W-1:0]         slot_peer   [SLOTS];
-  logic [STORE_W-1:0]        slot_type   [SLOTS];
-  logic [OUTSTANDING_W-1:0]  outstanding [SLOTS];
+  logic [SLOTS-1:0][PEER_W-1:0]        slot_peer;
+  logic [SLOTS-1:0][STORE_W-1:0]       slot_type;
+  logic [SLOTS-1:0][OUTSTANDING_W-1:0] outstanding;
   logic [SECTIONS-1:0]       section_ready;
   logic [SECTIONS-1:0]       section_parked;
   logic [SECTIONS-1:0]       section_done;
