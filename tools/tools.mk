@@ -30,6 +30,7 @@ EQUIV_TOOL     = eqcheck
 EQUIV_WALL_S   = 1500
 run_equivalence = cd $(1) && $(EQUIV_TOOL) --config job.yaml
 EQUIV_TEMPLATE  = tools/eqcheck_%.yaml
+GATING_TEMPLATE = tools/eqcheck_gating.yaml
 equivalence_verdict = grep -h "Verdict" $(1) | sed 's/.*Verdict/$(2) Verdict/' | cut -c1-160
 golden_x_setting = $$(grep -q '^x ' $(1) && echo dont_care || echo free)
 
