@@ -444,14 +444,14 @@ $(GATING_NETLIST): $(GATING_DIR)/reference.v
 	$(MAKE) synth BUILD=$(GATING_DIR)/build RTL_FILES="$(addprefix $(GATING_DIR)/candidate/,$(RTL_FILES))" \
 	  > $(GATING_DIR)/synth.log 2>&1 || { tail -20 $(GATING_DIR)/synth.log; false; }
 
-$(GATING_DIR)/job/job.yaml: $(GATING_NETLIST) tools/eqcheck_gating.yaml tools/equiv_netlist.py
+$(GATING_DIR)/job/job.yaml: $(GATING_NETLIST) $(GATING_TEMPLATE) tools/equiv_netlist.py
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	cp $(GATING_DIR)/reference.v $(@D)/in/
 	python3 tools/equiv_netlist.py $(DESIGN_TOP) $(GATING_NETLIST) $(@D)/in/synth.v
 	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),"$(lib)",)|' \
 	    -e 's|,]|]|' -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(NUM_CORES)|' \
 	    -e "s|@GOLDEN_X@|$(call golden_x_setting,$(GATING_DIR)/reference.v.findings)|" \
-	    tools/eqcheck_gating.yaml > $@
+	    $(GATING_TEMPLATE) > $@
 
 gating-equivalence: $(GATING_DIR)/job/job.yaml
 	$(call run_equivalence,$(GATING_DIR)/job) > $(GATING_DIR)/job/run.log 2>&1 \
