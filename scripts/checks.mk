@@ -26,6 +26,7 @@ CHECKS_PATH          = $(abspath $(CHECKS_DIR))
 CHECKS_WORK          = $(CHECKS_PATH)/work
 CHECK_LIBS_slow      = $(SLOW_LIBS) $(MACRO_LIBS)
 CHECK_LIBS_fast      = $(subst _SS_,_FF_,$(SLOW_LIBS)) $(MACRO_LIBS)
+CHECK_LIBS_typical   = $(subst _SS_,_TT_,$(SLOW_LIBS)) $(MACRO_LIBS)
 CELL_MODELS         ?= $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS         = $(foreach macro,$(MACROS),$(CURDIR)/sim/$(macro).v)
 RTL_MODELS           = $(filter-out $(MACRO_MODELS),$(wildcard $(CURDIR)/sim/*.v $(CURDIR)/sim/*.sv)) $(MACRO_MODELS)
@@ -68,7 +69,8 @@ check_layout_env = NUM_CORES=$(NUM_CORES) CHECK_LIBS="$(CHECK_LIBS_$(1))" CHECK_
   INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
   GATED_SHARE_LIMIT=$(GATED_SHARE_LIMIT)
 
-OWN_CHECKS = scan-shift reset-outputs reset-ports clock-tree clock-gating cell-mix abstract timing-model
+OWN_CHECKS = scan-shift reset-outputs reset-ports clock-tree clock-gating clock-slew cell-mix abstract \
+             timing-model
 
 .PHONY: own-checks own-checks-bad $(addprefix own-check-,$(OWN_CHECKS))
 
@@ -118,10 +120,12 @@ own-check-reset-outputs:
 # 3 and 4. Clock tree and gating at both corners
 # =============================================================================
 
-# Arguments: script, check name, mode, corner
+# Arguments: script, check name, mode, corner, and optionally the design and
+# parasitics in place of the checked database's
 define layout_check
 rm -f $(CHECKS_WORK)/$(2)_$(3)_$(4).txt; \
 $(call check_layout_env,$(4)) CHECK_MODE=$(3) \
+  $(if $(5),CHECK_DESIGN=$(abspath $(5)) CHECK_SPEF=$(6)) \
   CHECK_SDC=$(if $(filter shift,$(3)),$(SHIFT_SDC),$(FUNC_SDC)) \
   CHECK_RESULT=$(CHECKS_WORK)/$(2)_$(3)_$(4).txt \
   timeout $(CHECK_TIMEOUT) $(call run_layout,$(CURDIR)/scripts/$(1).tcl,$(CHECKS_WORK)/$(2)_$(3)_$(4).log) \
@@ -314,6 +318,58 @@ own-check-timing-model-bad:
 	 echo "own-check-timing-model-bad: the swapped models failed at the fast corner and nowhere else"
 
 # =============================================================================
+# 8. Clock network slew at three corners
+# =============================================================================
+
+# Every pin of the clock network is held to the limit that the constraints
+# give in their variable clock_transition. The check reads the final DEF with
+# its extracted parasitics.
+SLEW_CORNERS        = slow typical fast
+SLEW_DESIGN        ?= $(CHECK_DEF)
+SLEW_SPEF          ?= $(or $(CHECK_SPEF),$(if $(filter %.odb,$(CHECK_DATABASE)),$(wildcard $(CHECK_DATABASE:.odb=.spef))))
+SLEW_RESULTS        = $(foreach mode,func shift,$(foreach corner,$(SLEW_CORNERS),$(CHECKS_WORK)/clock_slew_$(mode)_$(corner).txt))
+
+own-check-clock-slew:
+	@mkdir -p $(CHECKS_WORK)
+	@failed=0; \
+	 $(foreach mode,func shift,$(foreach corner,$(SLEW_CORNERS),\
+	   $(call layout_check,clock_slew,clock_slew,$(mode),$(corner),$(SLEW_DESIGN),$(SLEW_SPEF)) || failed=1;)) \
+	 cat $(SLEW_RESULTS) > $(CHECKS_PATH)/clock_slew.txt 2> /dev/null; exit $$failed
+
+# A small netlist against three faulty limits: one below its slews, one
+# missing and one that is no number. Each must fail in every functional run
+# for its own reason.
+SLEW_CASES                = below_limit no_limit not_number
+SLEW_REASON_below_limit   = [1-9][0-9]* of [0-9]+ clock pins over, [a-z ]+$$
+SLEW_REASON_no_limit      = sets no clock_transition
+SLEW_REASON_not_number    = is not a positive number
+SLEW_SHIFT_SDC_below_limit = $(BAD_CASES)/clock_slew/shift_below_limit.sdc
+
+.PHONY: own-check-clock-slew-bad
+own-checks-bad: own-check-clock-slew-bad
+
+own-check-clock-slew-bad:
+	@wrong=""; \
+	$(foreach case,$(SLEW_CASES),\
+	  mkdir -p $(BAD_DIR)/clock_slew_$(case); \
+	  if $(MAKE) --no-print-directory own-check-clock-slew CHECKS_DIR=$(BAD_DIR)/clock_slew_$(case) \
+	       CHECK_DATABASE=$(BAD_CASES)/clock_tree/rndv_engine.v CHECK_SPEF= \
+	       FUNC_SDC=$(BAD_CASES)/clock_slew/func_$(case).sdc \
+	       $(if $(SLEW_SHIFT_SDC_$(case)),SHIFT_SDC=$(SLEW_SHIFT_SDC_$(case))) \
+	       > $(BAD_DIR)/clock_slew_$(case)/make.out 2>&1; then \
+	    wrong="$$wrong $(case)(passed)"; \
+	  fi; \
+	  grep -E '^FAIL clock_slew func ' $(BAD_DIR)/clock_slew_$(case)/clock_slew.txt; \
+	  if grep -qE '^FAIL .*(run ended with status|no verdict)' $(BAD_DIR)/clock_slew_$(case)/make.out; then \
+	    wrong="$$wrong $(case)(did not run)"; \
+	  elif [ "$$(grep -E '^FAIL clock_slew func ' $(BAD_DIR)/clock_slew_$(case)/clock_slew.txt \
+	             | grep -cE '$(SLEW_REASON_$(case))')" -ne $(words $(SLEW_CORNERS)) ]; then \
+	    wrong="$$wrong $(case)(not failed for its reason at every corner)"; \
+	  fi;) \
+	if [ -n "$$wrong" ]; then echo "own-check-clock-slew-bad: wrong on faulty limits:$$wrong"; exit 1; fi; \
+	echo "own-check-clock-slew-bad: each faulty limit failed for its own reason at every corner"
+
+# =============================================================================
 # Faulty inputs
 # =============================================================================
 
@@ -330,6 +386,9 @@ BAD_ARGS_reset-ports   = CHECK_DATABASE=$(BAD_CASES)/timing_model/rndv_engine.v
 BAD_ARGS_clock-gating  = CHECK_DATABASE=$(BAD_CASES)/clock_gating/rndv_engine.v
 BAD_ARGS_cell-mix      = CHECK_SYNTH_NETLIST=$(BAD_CASES)/cell_mix/rndv_engine.v \
                          CHECK_DEF=$(BAD_CASES)/cell_mix/layout.def
+BAD_ARGS_clock-slew    = CHECK_DATABASE=$(BAD_CASES)/clock_tree/rndv_engine.v CHECK_SPEF= \
+                         FUNC_SDC=$(BAD_CASES)/clock_slew/func_below_limit.sdc \
+                         SHIFT_SDC=$(BAD_CASES)/clock_slew/shift_below_limit.sdc
 
 own-checks-bad:
 	@mkdir -p $(BAD_DIR)

@@ -2,11 +2,8 @@
 # clock_sinks.tcl : register clock pins by domain and region
 # -----------------------------------------------------------------------------
 
-set ::regional_gates [dict create \
-  u_iterator_gate/u_icg iterator \
-  u_tables_gate/u_icg   tables \
-  u_scatter_gate/u_icg  scatter \
-  u_buffer_gate/u_icg   buffer]
+# Regions in the order of the reports, named after their gates
+set ::regions {iterator tables scatter buffer}
 set ::clock_ports {core_clk reg_clk}
 
 proc driver_iterm {net} {
@@ -43,13 +40,35 @@ proc root_port {inst} {
   return ""
 }
 
-# Domain, region and tree depth of a clock net, traced back through buffers,
-# inverters and gates to a root mux
+# Region of a regional gate, from its wrapper at the top (u_tables_gate/u_icg is
+# the tables region, and each iterator's own gate gen_iterator[i].u_iterator_gate
+# belongs to the iterator region), or "" for a gate inside a unit
+proc regional_gate {name} {
+  if {[regexp {^(?:gen_iterator\[\d+\]\.)?u_([a-z]+)_gate[./]u_icg$} [string map {\\ ""} $name] -> region]} {
+    return $region
+  }
+  return ""
+}
+
+# Region of the outermost gate of a chain. A unit's own gate on the root, such
+# as the descriptor response gate on the free clock, stays in the ungated region.
+proc gate_region {name} {
+  set region [regional_gate $name]
+  return [expr {$region eq "" ? "ungated" : $region}]
+}
+
+proc is_iterator_gate {name} {
+  return [string match *gen_iterator* $name]
+}
+
+# Domain, region, tree depth and gates of a clock net, traced back through
+# buffers, inverters and any chain of gates to a root mux. The gates are
+# listed from the root down, and the region is that of the outermost one.
 proc trace_clock_net {net} {
   if {[info exists ::traced($net)]} {
     return $::traced($net)
   }
-  set region ungated
+  set gates {}
   set depth 0
   set current $net
   set domain ""
@@ -64,13 +83,7 @@ proc trace_clock_net {net} {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
-      if {$region ne "ungated"} {
-        set domain "nested gate $name"
-      } elseif {[dict exists $::regional_gates $name]} {
-        set region [dict get $::regional_gates $name]
-      } else {
-        set region "gate $name"
-      }
+      set gates [linsert $gates 0 $name]
       set current [[$inst findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       incr depth
@@ -84,11 +97,18 @@ proc trace_clock_net {net} {
       set domain "open input of $name"
     }
   }
-  set ::traced($net) [list $domain $region $depth]
+  set region [expr {[llength $gates] ? [gate_region [lindex $gates 0]] : "ungated"}]
+  set ::traced($net) [list $domain $region $depth $gates]
   return $::traced($net)
 }
 
-# Flops and SRAMs with their clock pin: {pin_name kind domain region depth}
+# Spare cells carry this prefix and are not part of the function
+proc is_spare {name} {
+  return [string match spare_* [string map {\\ ""} $name]]
+}
+
+# Flops, spare flops and SRAMs with their clock pin:
+# {pin_name kind domain region depth gates}
 proc clock_sinks {} {
   set sinks {}
   foreach inst [$::block getInsts] {
@@ -97,17 +117,17 @@ proc clock_sinks {} {
       set kind sram
       set iterm [$inst findITerm clk]
     } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
-      set kind flop
+      set kind [expr {[is_spare [$inst getName]] ? "spare" : "flop"}]
       set iterm [$inst findITerm CLK]
     } else {
       continue
     }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      lappend sinks [list "[$inst getName]/?" $kind "unclocked" ungated 0]
+      lappend sinks [list "[$inst getName]/?" $kind "unclocked" ungated 0 {}]
       continue
     }
-    lassign [trace_clock_net [$iterm getNet]] domain region depth
-    lappend sinks [list "[$inst getName]/[[$iterm getMTerm] getName]" $kind $domain $region $depth]
+    lassign [trace_clock_net [$iterm getNet]] domain region depth gates
+    lappend sinks [list "[$inst getName]/[[$iterm getMTerm] getName]" $kind $domain $region $depth $gates]
   }
   return $sinks
 }
