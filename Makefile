@@ -37,6 +37,7 @@ FLOORPLAN        = $(STAGE_DIR)/1_floorplan.odb
 POWER_GRID       = $(STAGE_DIR)/2_power_grid.odb
 SCAN_SWAP        = $(STAGE_DIR)/3_scan_swap.odb
 GLOBAL_PLACE     = $(STAGE_DIR)/4_global_place.odb
+SPARES           = $(STAGE_DIR)/4_spares.odb
 DETAIL_PLACE     = $(STAGE_DIR)/5_detail_place.odb
 PLACED_DEF       = $(PLACE_DIR)/$(DESIGN_TOP).def
 MODES            = func shift
@@ -114,15 +115,20 @@ $(eval $(call layout_stage,4_global_place,global_place.tcl,$(SCAN_SWAP),\
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(SCAN_CHAINS) \
   $(SCAN_GROUP_SIZE) $(SCAN_BUFFER)))
 
-$(eval $(call layout_stage,5_detail_place,detail_place.tcl,$(GLOBAL_PLACE),\
+# Spare cells go in after global placement, where the clock regions' flops
+# have their places, and ahead of legalization
+$(eval $(call layout_stage,4_spares,spares.tcl,$(GLOBAL_PLACE),\
+  flow/spares.tcl,$(SPARE_CELLS) $(SPARE_TIE) $(SPARE_REGION_FLOPS)))
+
+$(eval $(call layout_stage,5_detail_place,detail_place.tcl,$(SPARES),\
   flow/detail_place.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
 
 $(eval $(call layout_stage,6_cts,cts.tcl,$(DETAIL_PLACE),\
   flow/cts.tcl flow/scenes.tcl flow/port_buffers.tcl constraints/shift.sdc,\
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CORNERS) $(FAST_LIBS) $(TIMED_MODES) \
   $(CTS_WIRE_LAYER) $(CTS_TRUNK_LAYERS) $(CTS_MAX_SKEW) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
-  $(CTS_MUX_CELL) $(CTS_GATE_CELL) $(CTS_MEMORY_BUFFER) $(CTS_MEMORY_STAGE_LENGTH) \
-  $(CTS_MEMORY_STAGE_DELAY) $(CTS_MEMORY_LEAD) $(CTS_DELAY_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN)))
+  $(CTS_MUX_CELL) $(CTS_GATE_CELL) $(CTS_MEMORY_LEAD) $(CTS_MEMORY_GATE_CELL) \
+  $(CTS_DELAY_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN)))
 
 # Insertion delay and skew for each gate and corner, and slack for each mode
 $(STAGE_DIR)/6_cts.clock.rpt: $(STAGE_DIR)/6_cts.odb flow/report_clock.tcl flow/scenes.tcl

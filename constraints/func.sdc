@@ -12,6 +12,10 @@ create_clock -name reg_clk  -period 8000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# Sign-off's 60 ps clock-pin slew at TT, times the least SS/TT ratio of 1.26
+set clock_transition 75
+set_max_transition -clock_path $clock_transition [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

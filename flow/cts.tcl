@@ -15,7 +15,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 set block [ord::get_db_block]
-set gates {u_iterator_gate u_tables_gate u_scatter_gate u_buffer_gate}
 
 proc centre {insts} {
   set x 0
@@ -66,8 +65,54 @@ proc load_insts {net} {
   return $insts
 }
 
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# The database counts a clock gate as sequential, for its latch
 proc is_register {inst} {
-  return [expr {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]}]
+  set master [$inst getMaster]
+  return [expr {![is_gate $inst] && ([$master isSequential] || [$master isBlock])}]
+}
+
+# Clock gates that a net reaches through buffers and inverters
+proc gates_below {net} {
+  set gates {}
+  set open [list $net]
+  while {[llength $open]} {
+    set net [lindex $open 0]
+    set open [lrange $open 1 end]
+    foreach inst [load_insts $net] {
+      if {[is_gate $inst]} {
+        lappend gates $inst
+      } elseif {![is_register $inst] && [set next [output_net $inst]] ne "NULL"} {
+        lappend open $next
+      }
+    }
+  }
+  return $gates
+}
+
+# Register and SRAM clock pins that a net reaches without passing a gate
+proc pins_below {net} {
+  set pins {}
+  set open [list $net]
+  while {[llength $open]} {
+    set net [lindex $open 0]
+    set open [lrange $open 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[is_register $inst]} {
+        lappend pins $load
+      } elseif {![is_gate $inst] && [set next [output_net $inst]] ne "NULL"} {
+        lappend open $next
+      }
+    }
+  }
+  return $pins
 }
 
 proc move_to {inst x y} {
@@ -123,10 +168,6 @@ proc remove_chain {cells iterm} {
   $iterm connect $net
 }
 
-proc plain_name {name} {
-  return [string map {\\ "" / _ [ _ ] _ . _ $ _} $name]
-}
-
 # Clock pins of the registers below a net, through buffers and gates
 proc register_pins {net} {
   set pins {}
@@ -163,7 +204,7 @@ proc mean_arrival {pins scene} {
 }
 
 # =============================================================================
-# Root mux and regional gates
+# Root mux and clock gates
 # =============================================================================
 
 # The mux stays at the core_clk entry on the east edge
@@ -185,6 +226,33 @@ foreach iterm [$scan_clock_net getITerms] {
   }
 }
 
+# Regional gates hang on the trunk from the root mux. Below them, a gate whose
+# own branch reaches a macro clock pin is an SRAM gate, and any other is a
+# fine gate on a register bank.
+set regional_gates [gates_below [output_net $root_mux]]
+set memory_gates {}
+set fine_gates {}
+set open $regional_gates
+while {[llength $open]} {
+  set below [gates_below [output_net [lindex $open 0]]]
+  set open [concat [lrange $open 1 end] $below]
+  foreach gate $below {
+    set macro_pins [lmap pin [pins_below [output_net $gate]] {
+      if {[[[$pin getInst] getMaster] isBlock]} { set pin } else continue
+    }]
+    if {[llength $macro_pins]} {
+      lappend memory_gates $gate
+    } else {
+      lappend fine_gates $gate
+    }
+  }
+}
+if {![llength $regional_gates]} {
+  error "no clock gate on the trunk from [$root_mux getName]"
+}
+puts [format "clock gates: %d regional, %d SRAM, %d fine" \
+  [llength $regional_gates] [llength $memory_gates] [llength $fine_gates]]
+
 # Host write output registers, traced back from the ports through buffers
 set output_registers {}
 foreach bterm [$block getBTerms] {
@@ -202,136 +270,108 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Each gate at the centroid of the registers that it clocks, except the
-# scatter gate, which stands beside the host write output registers
-foreach gate $gates {
-  set icg [$block findInst $gate/u_icg]
-  set registers [lmap inst [load_insts [output_net $icg]] {
-    if {[is_register $inst]} { set inst } else continue
-  }]
-  if {$gate eq "u_scatter_gate"} {
+# Each regional gate at the centroid of the registers and SRAMs below it,
+# except the gate of the host write output registers, which stands beside
+# those registers
+foreach gate $regional_gates {
+  set sinks [lmap pin [register_pins [output_net $gate]] { $pin getInst }]
+  set outputs [lmap inst $output_registers { if {$inst in $sinks} { set inst } else continue }]
+  if {[llength $outputs] > [llength $output_registers] / 2} {
     set place [centre $output_registers]
   } else {
-    set place [centre $registers]
+    set place [centre $sinks]
   }
-  move_to $icg {*}$place
-  puts [format "%s: %d registers, placed at %.1f %.1f um" $gate [llength $registers] \
+  move_to $gate {*}$place
+  puts [format "%s: %d sinks, placed at %.1f %.1f um" [$gate getName] [llength $sinks] \
     [expr {[lindex $place 0] / 1000.0}] [expr {[lindex $place 1] / 1000.0}]]
 }
 
-# The mux and the gates take the clock cells' flavour and strength
+# Each SRAM gate drives a macro clock pin of 25 fF, which the wrapper's cell
+# would give an edge of over 100 ps at SS, so it takes a strong cell and
+# stands just west of the pin.
+foreach gate $memory_gates {
+  set pin [lindex [pins_below [output_net $gate]] 0]
+  set box [$pin getBBox]
+  move_to $gate [expr {[$box xMin] - [um 3]}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  $gate swapMaster [[ord::get_db] findMaster $::env(CTS_MEMORY_GATE_CELL)]
+}
+
+# Each fine gate stands at the centroid of its register bank
+foreach gate $fine_gates {
+  move_to $gate {*}[centre [lmap pin [register_pins [output_net $gate]] { $pin getInst }]]
+}
+
+# The mux and the regional and fine gates take the clock cells' flavour and
+# strength
 $root_mux swapMaster [[ord::get_db] findMaster $::env(CTS_MUX_CELL)]
-foreach gate $gates {
-  [$block findInst $gate/u_icg] swapMaster [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+foreach gate [concat $regional_gates $fine_gates] {
+  $gate swapMaster [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
 }
 
 detailed_placement
-foreach inst [concat [list $root_mux] [lmap gate $gates { $block findInst $gate/u_icg }]] {
+foreach inst [concat [list $root_mux] $regional_gates $memory_gates $fine_gates] {
   $inst setPlacementStatus FIRM
-}
-
-# =============================================================================
-# Memory clock pins
-# =============================================================================
-
-# The tree builder would give the SRAMs a tree of their own and clock them
-# early, so their clock pins are taken off here and hung on the register
-# tree of their region once it is built.
-set memory_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set iterm [$inst findITerm clk]
-  lappend memory_clocks [list $iterm [[driver_of [$iterm getNet]] getInst]]
-  $iterm disconnect
 }
 
 # =============================================================================
 # Trees
 # =============================================================================
 
+# Each SRAM clock pin is a sink of its region's tree and leads the region's
+# registers by CTS_MEMORY_LEAD. The tree builder takes the lead as a negative
+# pin latency, builds it as skew within the skew bound and removes it. The
+# slew aim at the registers follows the clock-path limit of the constraints.
+set memory_pins [lmap pin [register_pins [output_net $root_mux]] {
+  if {[[[$pin getInst] getMaster] isBlock]} { set pin } else continue
+}]
+if {[llength $memory_pins]} {
+  set_clock_latency -$::env(CTS_MEMORY_LEAD) [lmap pin $memory_pins { sta::db_to_sta_pin $pin }]
+}
+
 clock_tree_synthesis \
   -root_buf   $::env(CTS_ROOT_BUFFER) \
   -buf_list   $::env(CTS_BUFFERS) \
   -max_skew   $::env(CTS_MAX_SKEW) \
   -apply_ndr  none \
-  -no_gate_clones
+  -no_gate_clones \
+  -latency_as_skew
 
 detailed_placement
 estimate_parasitics -placement
 
 # =============================================================================
-# Memory branches
+# SRAM leads as built
 # =============================================================================
 
-# Each SRAM gets a short chain of buffers from the net of its region's tree
-# that brings its clock nearest the target: the mean arrival at the region's
-# registers less a lead. The lead is taken from the 50 ps hold time of the
-# SRAM inputs, where setup has over 100 ps to spare. Candidates are ranked by
-# an estimate of a stage's delay, and the best few are built and timed.
-set stage_length [um $::env(CTS_MEMORY_STAGE_LENGTH)]
-set stage_delay  $::env(CTS_MEMORY_STAGE_DELAY)
-set chain_cells  {}
-
-foreach entry $memory_clocks {
-  lassign $entry iterm gate
-  set memory [[$iterm getInst] getName]
-  set pin [$iterm getBBox]
-
-  set nets {}
-  set open [list [output_net $gate]]
-  while {[llength $open]} {
-    set net [lindex $open 0]
-    set open [lrange $open 1 end]
-    lappend nets $net
-    foreach inst [load_insts $net] {
-      if {![is_register $inst] && $inst ni $chain_cells && [set next [output_net $inst]] ne "NULL"} {
-        lappend open $next
-      }
+# A latency left on a pin would time it as ideal, and its arrival would then
+# lie before that of its own regional gate.
+foreach gate $regional_gates {
+  set pins [register_pins [output_net $gate]]
+  set memories [lmap pin $pins { if {$pin in $memory_pins} { set pin } else continue }]
+  if {![llength $memories]} {
+    continue
+  }
+  set registers [lmap pin $pins { if {$pin in $memory_pins} continue else { set pin } }]
+  set register_mean [mean_arrival $registers func_slow]
+  set gate_arrival [arrival [$gate findITerm CLK]]
+  foreach pin $memories {
+    set memory_arrival [arrival $pin]
+    if {$memory_arrival <= $gate_arrival} {
+      error "[[$pin getInst] getName]: clock at $memory_arrival ps, before its gate, so a latency is left on the pin"
     }
+    puts [format "%s: %.1f ps ahead of the registers of %s" [[$pin getInst] getName] \
+      [expr {$register_mean - $memory_arrival}] [$gate getName]]
   }
-  set target [expr {[mean_arrival [register_pins [output_net $gate]] func_slow] - $::env(CTS_MEMORY_LEAD)}]
-
-  set ranked {}
-  foreach net $nets {
-    set driver [driver_of $net]
-    lassign [location [$driver getInst]] x y
-    set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
-    set stages [expr {max(1, int(ceil(double($distance) / $stage_length)))}]
-    set estimate [expr {[arrival $driver] + $stages * $stage_delay}]
-    lappend ranked [list [expr {abs($estimate - $target)}] $net $stages]
-  }
-
-  set best ""
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 3] {
-    lassign $candidate -> net stages
-    lassign [location [[driver_of $net] getInst]] x y
-    foreach count [list $stages [expr {$stages + 1}]] {
-      set cells [buffer_chain [plain_name $memory]_clock $net $iterm $count $::env(CTS_MEMORY_BUFFER) $x $y]
-      estimate_parasitics -placement
-      set error [expr {[arrival $iterm] - $target}]
-      remove_chain $cells $iterm
-      if {$best eq "" || abs($error) < abs([lindex $best 0])} {
-        set best [list $error $net $count]
-      }
-    }
-  }
-  lassign $best error net stages
-  lassign [location [[driver_of $net] getInst]] x y
-  lappend chain_cells {*}[buffer_chain [plain_name $memory]_clock $net $iterm $stages $::env(CTS_MEMORY_BUFFER) $x $y]
-  puts [format "%s: %d buffers from %s, %+.1f ps from the target of %.1f ps" \
-    $memory $stages [$net getName] $error $target]
 }
 
 # =============================================================================
 # Trunk
 # =============================================================================
 
-# Nets from the root mux to the gates' clock pins
+# Nets from the root mux to the regional gates' clock pins
 set trunk {}
-foreach gate $gates {
-  set net [[[$block findInst $gate/u_icg] findITerm CLK] getNet]
+foreach gate $regional_gates {
+  set net [[$gate findITerm CLK] getNet]
   while {$net ne "NULL" && [lsearch -exact $trunk $net] < 0} {
     lappend trunk $net
     set driver [[driver_of $net] getInst]

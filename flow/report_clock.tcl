@@ -23,8 +23,9 @@ proc is_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
 
-# Register clock pins below a net, through buffers, stopping at clock gates
-proc clock_sinks {net} {
+# Register clock pins below a net, through buffers and the gates below it,
+# stopping at the gates listed
+proc clock_sinks {net {stops {}}} {
   set sinks {}
   set open [list $net]
   while {[llength $open]} {
@@ -35,10 +36,14 @@ proc clock_sinks {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[is_gate $inst]} {
+      if {[$inst getName] in $stops} {
         continue
       }
-      if {[is_register $inst]} {
+      if {[is_gate $inst]} {
+        if {[$iterm getMTerm] ne [[$inst getMaster] findMTerm CLK]} {
+          continue
+        }
+      } elseif {[is_register $inst]} {
         lappend sinks $iterm
         continue
       }
@@ -155,14 +160,36 @@ proc port_matches {name patterns} {
 # =============================================================================
 
 set root_net [output_net [$block findInst u_core_clock_mux/u_mux]]
-set gates    {u_iterator_gate u_tables_gate u_scatter_gate u_buffer_gate}
+
+# Regional gates are the gates clocked from the root net through buffers
+set gates {}
+set open [list $root_net]
+while {[llength $open]} {
+  set net [lindex $open 0]
+  set open [lrange $open 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [is_register $inst]} {
+      continue
+    }
+    if {[is_gate $inst]} {
+      if {[string match */u_icg [$inst getName]] && [string first . [$inst getName]] < 0
+          || [string match gen_iterator* [$inst getName]]} {
+        lappend gates [$inst getName]
+      }
+      continue
+    }
+    lappend open [output_net $inst]
+  }
+}
+set gates [lsort $gates]
 
 # Every group but the last three is part of the core_clk skew
 set groups {}
 foreach gate $gates {
   dict set groups "$gate registers" {}
   dict set groups "$gate SRAMs" {}
-  foreach iterm [clock_sinks [output_net [$block findInst $gate/u_icg]]] {
+  foreach iterm [clock_sinks [output_net [$block findInst $gate]]] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       dict lappend groups "$gate SRAMs" $iterm
     } else {
@@ -170,12 +197,19 @@ foreach gate $gates {
     }
   }
 }
-dict set groups "ungated registers" [clock_sinks $root_net]
+dict set groups "ungated registers" [clock_sinks $root_net $gates]
 set skew_groups [dict keys $groups]
-dict set groups "gate clock pins" [lmap gate $gates { [$block findInst $gate/u_icg] findITerm CLK }]
-dict set groups "gate enable registers" [lmap gate {iterator tables scatter buffer} {
-  [$block findInst "enable_${gate}_q\$_SDFF_PP1_"] findITerm CLK
-}]
+dict set groups "gate clock pins" [lmap gate $gates { [$block findInst $gate] findITerm CLK }]
+set enable_pins {}
+foreach gate $gates {
+  set driver [[[$block findInst $gate] findITerm ENA] getNet]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [is_register [$iterm getInst]]} {
+      lappend enable_pins [[$iterm getInst] findITerm CLK]
+    }
+  }
+}
+dict set groups "gate enable registers" $enable_pins
 dict set groups "hostwr_ output registers"  [output_registers hostwr_*]
 dict set groups "readreq_ output registers" [output_registers readreq_*]
 dict set groups "other output registers"    [output_registers {reply_ready descreq_*}]

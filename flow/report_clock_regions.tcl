@@ -17,20 +17,29 @@ read_spef $::env(SPEF_FILE)
 set block  [ord::get_db_block]
 set mode   $::env(MODE)
 set corner $::env(CORNER)
+set memory_lead $::env(CTS_MEMORY_LEAD)
 
 # =============================================================================
 # Clock pins by region
 # =============================================================================
 
-set regional_gates [dict create \
-  u_iterator_gate/u_icg iterator \
-  u_tables_gate/u_icg   tables \
-  u_scatter_gate/u_icg  scatter \
-  u_buffer_gate/u_icg   buffer]
+# Name of a region after its gate: u_tables_gate/u_icg is tables,
+# gen_iterator[0].u_iterator_gate/u_icg is iterator[0], and
+# u_descriptor_fetch.u_response_gate/u_icg is descriptor_fetch.response
+proc region_name {gate} {
+  set name [string map {\\ ""} [file dirname $gate]]
+  if {[regexp {^gen_\w+(\[\d+\])\.u_(\w+)_gate$} $name -> index base]} {
+    return $base$index
+  }
+  set parts [lmap part [split $name .] { regsub {^u_} $part "" }]
+  return [regsub {_gate$} [join $parts .] ""]
+}
 
 # Register and SRAM clock pins below a clock port, each with its region: the
-# tree is followed through every cell but registers, and a clock gate starts
-# a region. The clock pins of the gates are kept in gate_pins.
+# tree is followed through every cell but registers, and a clock gate on the
+# trunk starts a region. Gates below a region (SRAM and fine gates) stay in
+# it and are counted in gate_counts. The regional gates' clock pins are kept
+# in gate_pins.
 proc trace_sinks {port} {
   set bterm [$::block findBTerm $port]
   if {$bterm eq "NULL"} {
@@ -57,12 +66,13 @@ proc trace_sinks {port} {
         if {$pin ne "CLK"} {
           error "$port reaches [$inst getName]/$pin"
         }
-        if {$region ne "ungated"} {
-          error "gate [$inst getName] below the $region gate"
+        set gate_region $region
+        if {$region eq "ungated"} {
+          set gate_region [region_name [$inst getName]]
+          dict set ::gate_pins $gate_region [list [$inst getName] $iterm]
+        } else {
+          dict incr ::gate_counts $region
         }
-        set name [$inst getName]
-        set gate_region [expr {[dict exists $::regional_gates $name] ? [dict get $::regional_gates $name] : $name}]
-        dict set ::gate_pins $gate_region [list $name $iterm]
         lappend open [list [[$inst findITerm GCLK] getNet] $gate_region]
       } elseif {[$master isBlock] || [$master isSequential]} {
         if {$pin ni {CLK clk}} {
@@ -111,6 +121,7 @@ proc output_registers {pattern} {
 }
 
 set ::gate_pins [dict create]
+set ::gate_counts [dict create]
 set sinks [trace_sinks core_clk]
 set register_sinks [trace_sinks reg_clk]
 
@@ -130,7 +141,7 @@ proc arrival {iterm} {
 }
 
 set groups [dict create]
-foreach region {iterator tables scatter buffer ungated} {
+foreach region [concat [lsort [dict keys $::gate_pins]] ungated] {
   dict set groups $region {}
 }
 set by_instance [dict create]
@@ -160,20 +171,24 @@ foreach sink $register_sinks {
   lappend register_tree [concat [arrival [lindex $sink 0]] [lindex $sink 2]]
 }
 
-# Sinks, SRAMs, early min, late min, late max, skew and skew with derates
+# Sinks, SRAMs, early min, late min, late max, skew, skew with derates and
+# skew with each SRAM's late arrival moved later by its lead
 proc summary {figures} {
   if {![llength $figures]} {
-    return {0 0 - - - - -}
+    return {0 0 - - - - - -}
   }
   set earlies [lmap item $figures { lindex $item 0 }]
   set lates   [lmap item $figures { lindex $item 1 }]
+  set leads   [lmap item $figures { expr {[lindex $item 1] + [lindex $item 2] * $::memory_lead} }]
   set count_srams [tcl::mathop::+ {*}[lmap item $figures { lindex $item 2 }]]
   set early_min [tcl::mathfunc::min {*}$earlies]
   set late_min  [tcl::mathfunc::min {*}$lates]
   set late_max  [tcl::mathfunc::max {*}$lates]
+  set lead_skew [expr {[tcl::mathfunc::max {*}$leads] - [tcl::mathfunc::min {*}$leads]}]
   return [list [llength $figures] $count_srams \
     [format %.1f $early_min] [format %.1f $late_min] [format %.1f $late_max] \
-    [format %.1f [expr {$late_max - $late_min}]] [format %.1f [expr {$late_max - $early_min}]]]
+    [format %.1f [expr {$late_max - $late_min}]] [format %.1f [expr {$late_max - $early_min}]] \
+    [format %.1f $lead_skew]]
 }
 
 # =============================================================================
@@ -199,32 +214,44 @@ if {$first} {
   puts $report "of late arrivals, and the skew with derates is the latest late arrival less the earliest early"
   puts $report "arrival. Gate is the late arrival at the clock pin of the region's gate. The slow corner takes"
   puts $report "the SS libraries and the fast corner the FF libraries. The reg_clk tree is listed for comparison"
-  puts $report "and is not part of the core_clk domain."
+  puts $report "and is not part of the core_clk domain. Gates counts the SRAM and fine clock gates below a regional"
+  puts $report "gate. The skew with lead takes each SRAM clock pin $::memory_lead ps later, as the tree builder balances it,"
+  puts $report "and the tree's skew bound of $::env(CTS_MAX_SKEW) ps applies to it in each region."
 }
 
 set clock [expr {$mode eq "shift" ? "scan_clk" : "core_clk"}]
-set columns "%-22s %-22s %7s %6s %5s %9s %9s %9s %7s %12s"
+set columns "%-26s %-42s %7s %5s %6s %5s %9s %9s %9s %7s %12s %9s"
 puts $report ""
 puts $report "# [string repeat - 100]"
 puts $report "# Mode $mode, corner $corner: $clock through the core_clk tree"
 puts $report "# [string repeat - 100]"
 puts $report ""
-puts $report [format $columns Group "Gate instance" "Gate" Sinks SRAMs "Early min" "Late min" "Late max" Skew "With derates"]
+puts $report [format $columns Group "Gate instance" "Gate" Gates Sinks SRAMs "Early min" "Late min" "Late max" Skew \
+  "With derates" "With lead"]
+set worst_region ""
+set worst_lead_skew 0
 dict for {name figures} $groups {
   set gate_instance -
   set gate_arrival -
+  set gate_count -
   if {[dict exists $::gate_pins $name]} {
     lassign [dict get $::gate_pins $name] gate_instance gate_iterm
     set gate_arrival [format %.1f [lindex [arrival $gate_iterm] 1]]
+    set gate_count [expr {[dict exists $::gate_counts $name] ? [dict get $::gate_counts $name] : 0}]
   }
   if {$name eq "whole domain"} {
     set domain [summary $figures]
     continue
   }
-  puts $report [format $columns $name $gate_instance $gate_arrival {*}[summary $figures]]
+  set figures [summary $figures]
+  puts $report [format $columns $name $gate_instance $gate_arrival $gate_count {*}$figures]
+  if {![string match "* output flops" $name] && [lindex $figures end] ne "-" && [lindex $figures end] > $worst_lead_skew} {
+    set worst_region $name
+    set worst_lead_skew [lindex $figures end]
+  }
 }
-puts $report [format $columns "whole domain" - - {*}$domain]
-puts $report [format $columns "reg_clk tree" - - {*}[summary $register_tree]]
+puts $report [format $columns "whole domain" - - - {*}$domain]
+puts $report [format $columns "reg_clk tree" - - - {*}[summary $register_tree]]
 
 puts $report ""
 puts $report "SRAM clock pins"
@@ -237,7 +264,11 @@ foreach sram [lsort -index 0 $srams] {
 lassign $domain count count_srams early_min late_min late_max skew
 set line [format "Summary %-5s %-4s: %d sinks (%d SRAMs), insertion %s ps, skew %s ps (core_clk limits %s and %s ps)" \
   $mode $corner $count $count_srams $late_max $skew $::env(INSERTION_LIMIT_PS) $::env(SKEW_LIMIT_PS)]
+set region_line [format "Regions %-5s %-4s: widest skew with lead %s ps, in %s (tree bound %s ps)" \
+  $mode $corner $worst_lead_skew $worst_region $::env(CTS_MAX_SKEW)]
 puts $report ""
 puts $report $line
+puts $report $region_line
 close $report
 puts $line
+puts $region_line

@@ -92,6 +92,14 @@ export SCAN_GROUP_SIZE   = 24
 export SCAN_BUFFER       = BUFx4_ASAP7_75t_L
 export SCAN_SKIP         = sync_cell reset_sync
 
+# Spare cells for later ECOs, MASTER:COUNT for each bank. A clock region
+# gets a bank for each SPARE_REGION_FLOPS of its flops or part of them.
+export SPARE_CELLS        = DFFHQNx1_ASAP7_75t_R:4 ICGx1_ASAP7_75t_R:1 NAND2xp5_ASAP7_75t_R:4 \
+                            NOR2xp33_ASAP7_75t_R:4 INVx2_ASAP7_75t_R:4 AOI22xp5_ASAP7_75t_R:2 \
+                            OAI22xp5_ASAP7_75t_R:2 AO22x1_ASAP7_75t_R:2 BUFx4_ASAP7_75t_R:2
+export SPARE_TIE          = TIELOx1_ASAP7_75t_R
+export SPARE_REGION_FLOPS = 3000
+
 # =============================================================================
 # Clock tree
 # =============================================================================
@@ -105,17 +113,19 @@ export CTS_WIRE_LAYER   = M5
 export CTS_TRUNK_LAYERS = M6-M7
 export CTS_MAX_SKEW     = 40
 
-# SLVT clock cells save about 40 ps of insertion over LVT
+# SLVT clock cells save about 40 ps of insertion over LVT. With a fine-grain
+# gate below each regional gate, BUFx16f and the stronger gate took the latest
+# sink from 359.1 to 338.5 ps at SS.
 export CTS_ROOT_BUFFER  = BUFx12f_ASAP7_75t_SL
-export CTS_BUFFERS      = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_BUFFERS      = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_MUX_CELL     = AO22x2_ASAP7_75t_SL
-export CTS_GATE_CELL    = ICGx4_ASAP7_75t_SL
+export CTS_GATE_CELL    = ICGx5p33DC_ASAP7_75t_SL
 
-# SRAM clock branches: stage length in um, stage delay and lead in ps
-export CTS_MEMORY_BUFFER       = BUFx12f_ASAP7_75t_SL
-export CTS_MEMORY_STAGE_LENGTH = 60
-export CTS_MEMORY_STAGE_DELAY  = 35
-export CTS_MEMORY_LEAD         = 35
+# SRAM branches: the lead of each SRAM clock pin on its region's registers in
+# ps, for the 50 ps hold time of the SRAM inputs, and the cell of an SRAM
+# clock gate, which drives a 25 fF macro clock pin
+export CTS_MEMORY_LEAD      = 35
+export CTS_MEMORY_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 
 # Shift clock delay into the register domain
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_R
