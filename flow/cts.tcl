@@ -435,6 +435,15 @@ puts [format "shift delay: %d buffers of %.1f ps for a gap of %.1f ps, %.1f ps l
 # Timing repair
 # =============================================================================
 
+# The select inverter of each clock mux is placed beside its mux, once the
+# tree builder has placed the register mux. The register mux's inverter was
+# left at the core mux, 44 um away, and its smallest cell then slewed 337 ps
+# at the mux input against the library's 320.
+foreach mux [list $root_mux $register_mux] {
+  set select [[driver_of [[$mux findITerm A2] getNet]] getInst]
+  move_to $select {*}[location $mux]
+}
+
 detailed_placement
 estimate_parasitics -placement
 
