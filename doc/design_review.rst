@@ -1,5 +1,5 @@
 ======================================
-rndv_engine Design Review, Release 1.1
+rndv_engine Design Review, Release 1.2
 ======================================
 
 The architecture plan was reviewed before design work by working concrete
@@ -399,7 +399,7 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
        of the regions must agree within about 25 ps (P 8.2, P 8.4).
      - the clock-tree check (latest insertion and skew at SS and FF in both
        modes, by region and gate) on the release layout
-     - Plan fixed
+     - Fixed, 338.5 ps and 54.1 ps at SS in release 1.2
    * - G2
      - A fine-gate enable taken as "the write strobe from the unit's own
        flops" or "including a held valid" did not equal the bank's load
@@ -415,7 +415,7 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
      - the equivalence check of the gated RTL against release 1.1's RTL with
        the gates taken as enables, ``test=reorder``, ``test=types`` and
        ``test=window``
-     - Plan fixed
+     - Plan fixed, runs pass; the equivalence check did not close (P 14.3)
    * - G3
      - A beat that turned direct (S7) while a crossing beat held the lookup
        slot was not defined in the next cycle. Decided again, it either took
@@ -451,7 +451,7 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
        and the insertion offset of its branch counts its delay (P 8.2).
      - sign-off's electrical check, the clock-slew check at SS on the SRAM
        clock pins and the SRAM rows of the clock-tree check
-     - Plan fixed
+     - Fixed, checks pass in release 1.2
    * - G6
      - The fine-grain column of the enable budget left out the gate's own
        delay, and the hold argument held only for launching flops of the
@@ -461,19 +461,20 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
      - The budget is corrected (about 585 ps left), and hold at every gate is
        judged at FF by the gating check (P 8.4).
      - the gating check, which times the enable of every gate at SS and FF
-     - Plan fixed
+     - Fixed, check passes in release 1.2
    * - G7
      - The scan section still hung four test enables on the root of the
        ``scan_en`` tree, where now about 90 gates need one, and the sign-off
        section still said that no clock-path limit and no clock-slew check
        exist.
      - minor
-     - The test enables of fine-grain and memory gates hang on the nearest
-       group buffer, and the sign-off section gives the limit and the
-       clock-slew check (P 10, P 14.3).
+     - The test enables of all gates hang on the root of the ``scan_en``
+       tree, which the design repair buffers by load and slew, and the
+       sign-off section gives the limit and the clock-slew check (P 10,
+       P 14.3).
      - sign-off's electrical checks in shift mode, the scan shift check and
        the clock-slew check with its faulty case
-     - Plan fixed
+     - Fixed, checks pass in release 1.2
    * - G8
      - The plan kept counters and state machines off fine gates while its
        table gated the slots' outstanding counts and section state. A
@@ -483,7 +484,7 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
      - The rule is that every term that changes a gated bank is in its
        enable, and the section state's terms are listed (P 8.3).
      - the gating equivalence check, ``test=window`` and ``test=release``
-     - Plan fixed
+     - Plan fixed, runs pass; the equivalence check did not close (P 14.3)
    * - G9
      - The savings of the window SRAM and the tag banks were overstated by
        0.1 mW each, the clock pins of the new gates were left out, and the
@@ -493,7 +494,7 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
      - The figures are corrected, the gates' clock pins are subtracted, and
        the power record is committed ahead of the RTL change (P 8.6).
      - sign-off's power on ``test=workload`` against the 59.5 mW goal
-     - Plan fixed
+     - Fixed, record 16 committed; power met in release 1.2
 
 The pin density in the budget table of the plan was also corrected. The four
 west-edge buses take 1,638 pins, which are placed over 169.7 um of the

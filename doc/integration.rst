@@ -1,5 +1,5 @@
 ==========================================
-rndv_engine Integration Notes, Release 1.1
+rndv_engine Integration Notes, Release 1.2
 ==========================================
 
 1 Design

@@ -1,5 +1,5 @@
 ================================================
-rndv_engine Interface Specification, Release 1.1
+rndv_engine Interface Specification, Release 1.2
 ================================================
 
 1 Overview

@@ -1,5 +1,5 @@
 ===============================================
-rndv_engine Plan and Specification, Release 1.1
+rndv_engine Plan and Specification, Release 1.2
 ===============================================
 
 1 Design
@@ -319,7 +319,7 @@ Case                                           Edges from acceptance to ``hostwr
 first or only write, no crossing beat ahead    5, checked to be exactly 5                          every run
 first write behind crossing beats              up to 7                                             ``test=crossing``
 second write of a line-crossing beat           6, and up to 8 behind other crossing beats          ``test=crossing``
-beat bound for the buffer that turns direct    5 when it turns at edge 1 with the drain slot     not measured
+beat bound for the buffer that turns direct    5 when it turns at edge 1 with the drain slot       not measured
                                                empty, later behind a drained beat
 beat through the reply buffer                  d + 5, where d is the edge at which its drain is    not measured
                                                decided and is at least 2, so at least 7
@@ -973,41 +973,55 @@ figures at SS.
 The 470 ps at the pin is the period less the 500 ps output budget of
 ``hostwr_*`` and the 30 ps setup uncertainty.
 
-The tree is built as follows. The root mux is placed at the ``core_clk``
-entry and fixed there, with one root buffer between the port and the mux. Each
-regional gate is an SLVT ``ICGx4`` placed at the centroid of the registers it
-clocks. Each memory gate drives an SRAM clock pin of about 25 fF directly, so
-it is a strong SLVT gate (``ICGx8DC``, about 30 ps into 28 fF at SS, where an
-``ICGx2`` would slew 118 ps) placed beside the macro's clock pin. The scatter gate stands at the
-centroid of the 635 ``hostwr_*`` output registers. Five trunk nets run from the mux west to the scatter gate through
-``BUFx12f`` and ``BUFx8`` SLVT buffers, with a rule of double width and
-spacing. The region trees use SLVT ``BUFx4``, ``BUFx8`` and ``BUFx12f``
-buffers with a 40 ps skew bound, because LVT buffers gave 40 ps more
-insertion and the latest register then arrived 363 ps late. Each SRAM is clocked
-35 ps before the region's mean register arrival. This covers most of the
-50 ps hold time of the SRAM inputs, and setup into the SRAMs keeps over
+The tree is built as follows. The root mux is placed at the ``core_clk`` entry
+and fixed there, with one root buffer between the port and the mux. Each
+regional gate is an SLVT ``ICGx5p33DC`` placed at the centroid of the
+registers it clocks (an ``ICGx4`` in releases 1.0 and 1.1). Each memory gate
+drives an SRAM clock pin of about 25 fF directly, so it is a strong SLVT gate
+(``ICGx8DC``, 27 ps of delay and 35 ps of transition into the pin at SS, where
+an ``ICGx2`` would slew 118 ps) placed beside the macro's clock pin. The
+scatter gate stands at the centroid of the 635 ``hostwr_*`` output registers.
+Five trunk nets run from the mux west to the scatter gate through ``BUFx12f``
+and ``BUFx8`` SLVT buffers, with a rule of double width and spacing. The
+region trees use SLVT ``BUFx4``, ``BUFx8``, ``BUFx12f`` and, from release 1.2,
+``BUFx16f`` buffers with a 40 ps skew bound, because LVT buffers gave 40 ps
+more insertion and the latest register then arrived 363 ps late. Each SRAM is
+clocked 35 ps before the region's mean register arrival. This covers most of
+the 50 ps hold time of the SRAM inputs, and setup into the SRAMs keeps over
 100 ps. In releases 1.0 and 1.1 the SRAM clock pins were taken off the tree
 before it was built and hung afterwards on chains of one to four ``BUFx12f``
-buffers, so the skew bound did not cover them. From release 1.2 the clock
-pin of each SRAM branch (the memory gate of section 8.3, or the macro's own
-pin for the reply buffer) is a sink of its region's tree with the 35 ps lead,
-plus the memory gate's delay, given to the tree builder as an insertion
-offset, and the 40 ps bound applies to the whole region with the SRAM
-branches in it.
+buffers, so the skew bound did not cover them. From release 1.2 each SRAM
+clock pin is a sink of its region's tree. Before the tree is built, each macro
+clock pin is given a clock latency of -35 ps, which the tree builder takes as
+skew to build, so that the pin is clocked 35 ps ahead of the region under the
+same 40 ps bound, and the latency is removed once the tree is built. A memory
+gate stands 3 um from its macro's clock pin and is crossed by the tree builder
+like a buffer. The layout flow stops if an SRAM pin arrives ahead of its
+regional gate, which would show a latency left in place. Each fine-grain gate
+is placed at the centroid of its bank and takes the regional gates' SLVT
+``ICGx5p33DC``. With ``ICGx4`` gates and no ``BUFx16f`` the latest sink of
+release 1.2 came at 359.1 ps at SS, because the fine-grain level adds a gate
+and a bank tree below each regional gate, and the stronger cells took it to
+338.5 ps.
 
 Every clock path is held to a transition limit, set in both constraints files
 and met at SS. Sign-off holds the slew at register and macro clock pins to
-60 ps at TT. The output transition of the SLVT clock buffers at SS is about
-1.4 times that at TT for the same load and input slew (``BUFx12f`` and
-``BUFx4`` in the kit's tables), so the 60 ps at TT corresponds to about 84 ps
-at SS. The limit is set at 75 ps at SS, which leaves about 6 ps at TT for
-the wire and the tables' spread. The project's clock-slew check
+60 ps at TT, and its electrical check judges the constraints' limit at every
+corner, where SS binds. The SS limit is therefore the 60 ps times the
+smallest ratio of SS to TT slew that a clock pin can have. The kit's tables
+give 1.34 to 1.49 for the SLVT clock buffers and gates, but wire resistance
+is the same at every corner, so the ratio falls as the wire's share of an
+edge grows. On the extracted layouts the smallest ratio at register clock
+pins slower than 40 ps at SS was 1.26, which gives 75.6 ps. The limit is set
+at 75 ps at SS, in the variable ``clock_transition`` of both constraints
+files. The tree builder aims its slew at the limit, and the timing repair
+does not buffer clock nets, so the tree alone keeps it. The project's clock-slew check
 measures the slew at every pin of the tree on the final layout at each
 corner and mode against the same limit. In shift mode ``scan_clk`` reaches the ``reg_clk`` tree through three
 delay buffers, so that both trees are level within about 25 ps.
 
 The figures of the routed layouts, from the project's clock-tree check on the
-extracted final layouts of the release runs (runs, records 12 and 15), are
+extracted final layouts of the release runs (runs, records 12, 15 and 17), are
 given below. In shift mode ``scan_clk`` enters through a port buffer of the
 root buffer's cell and gives the same tree within 1 ps. The ECO of release
 1.1 gave its 146 new flops four leaf buffers of their own and upsized one
@@ -1020,6 +1034,8 @@ latest insertion, flop or SRAM, 1.0        315.5 ps    201.4 ps    316.4 ps    2
 skew across the domain, 1.0                74.7 ps     43.3 ps     74.7 ps     43.3 ps
 latest insertion, flop or SRAM, 1.1        317.4 ps    216.1 ps    318.3 ps    215.8 ps
 skew across the domain, 1.1                75.4 ps     57.4 ps     75.4 ps     57.4 ps
+latest insertion, flop or SRAM, 1.2        337.9 ps    220.5 ps    338.8 ps    220.3 ps
+skew across the domain, 1.2                55.2 ps     36.7 ps     55.2 ps     36.7 ps
 =========================================  ==========  ==========  ==========  ==========
 
 The region trees were built with the 40 ps skew bound given above, but the
@@ -1040,6 +1056,27 @@ In release 1.1 the spreads are 53.2, 57.4, 46.5 and 21.5 ps in the same
 order, and the scatter region's latest sinks are the 146 flops that the ECO
 added on leaf buffers of their own (runs, record 14).
 
+In release 1.2 the bound applies to each region with its SRAM pins taken at
+their arrival plus the 35 ps lead, as the tree builder balances them. The
+spreads of each regional gate's sinks at SS in func mode (runs, record 17)
+are listed below, as built and with the lead counted.
+
+=========================  ===========  ===============  ===============  ===================
+Region or gate             Skew bound   Spread as built  With the lead    Latest late arrival
+=========================  ===========  ===============  ===============  ===================
+iterator, own gate         40 ps        45.7 ps          20.1 ps          334.1 ps
+iterator, first iterator   40 ps        16.9 ps          16.9 ps          336.6 ps
+iterator, second iterator  40 ps        17.1 ps          17.1 ps          337.9 ps
+tables                     40 ps        51.6 ps          16.7 ps          334.3 ps
+scatter                    40 ps        8.9 ps           8.9 ps           321.8 ps
+buffer                     40 ps        39.5 ps          6.6 ps           327.5 ps
+ungated                    40 ps        9.8 ps           9.8 ps           326.3 ps
+=========================  ===========  ===============  ===============  ===================
+
+Every region lies within the bound once the lead is counted, and the spread
+as built is the lead itself where a region has SRAMs. Over the whole domain
+the late arrivals spread over 55.2 ps, or 25.0 ps with the lead.
+
 The earliest sink of the iterator and tables regions is an SRAM clock pin,
 which is hung 35 ps ahead of its region on purpose, and the latest is a
 register. The worst setup path at SS runs inside the iterator region from a
@@ -1049,7 +1086,8 @@ tree from RTL in three ways. Each iterator has a gate of its own, so that
 each gate drives one compact group of about 1,800 sinks. The SRAM branches
 are built as sinks of the region's tree with their lead as an insertion
 offset, so that the skew bound covers them. A clock-path transition limit of
-75 ps is set in the constraints.
+75 ps is set in the constraints. Spare cells for a later metal-only ECO are
+placed in every region (section 11.2).
 
 8.3 Regional gates
 ------------------
@@ -1101,8 +1139,11 @@ The ungated branch was planned at about 8% of the ``core_clk`` flops,
 against a limit of at most 15%. The integration synthesis of the top level
 (73,097 cells) had 15,988 of its 17,686 ``core_clk`` flops behind the four
 gates, which is 90.4%, as listed below. On the final netlists the project's
-gating check measured 90.5% of 17,899 flops in release 1.0 and 90.6% of
-18,045 in release 1.1 (runs, records 12 and 15).
+gating check measured 90.5% of 17,899 flops in release 1.0, 90.6% of
+18,045 in release 1.1 and 92.0% of 18,047 in release 1.2 (runs, records 12,
+15 and 17). In release 1.2, 8,994 of the gated flops are also behind a
+fine-grain gate, and the 256 flops of the descriptor response register
+count as gated by their own gate on the ungated clock.
 
 ==========  ======
 Region      Flops
@@ -1149,9 +1190,10 @@ slot's outstanding count or section state, is gated only with every term
 that changes it in its enable (for the section state: POST, grant, park,
 wake and reset). Valid bits and handshake flops stay on the regional clock.
 Flops that load in almost every cycle are left there too, because a gate
-would save nothing. Every enable is proved by the equivalence check of the
-gated RTL against release 1.1's RTL with the gates taken as enables
-(section 14.3). The banks are listed below.
+would save nothing. The enables are checked against release 1.1's RTL by an
+equivalence check with the gates taken as enables, which did not close for
+the whole design, and by the testbench (section 14.3). The banks are listed
+below.
 
 =========================  ================================================================  =====  =======
 Unit                       Banks behind fine gates                                           Gates  Flops
@@ -1228,9 +1270,20 @@ A launching flop in the gate's own region is clocked after the gate by the
 delay below it. One in another region can be early by up to the domain skew,
 which at FF was 57.4 ps in release 1.1 against about 60 ps below a
 fine-grain gate at FF, so hold at the gates is judged at FF by the project's
-gating check, which times the enable of every gate. In
-release 1.1 the worst regional enable had +502.6 ps of setup slack at SS and
-+134.7 ps of hold slack at FF.
+gating check, which times the enable of every gate. On the final layout of
+release 1.2 (runs, record 17) the worst enables are listed below.
+
+============  =====  ==================  =================
+Class         Gates  Setup slack at SS   Hold slack at FF
+============  =====  ==================  =================
+regional      4      +476.1 ps           +136.5 ps
+iterator      2      +544.9 ps           +148.6 ps
+fine-grain    65     +105.5 ps           +93.4 ps
+memory        6      +130.1 ps           +127.6 ps
+============  =====  ==================  =================
+
+In release 1.1 the worst regional enable had +502.6 ps of setup slack at SS
+and +134.7 ps of hold slack at FF.
 
 8.5 Clock-domain crossings
 --------------------------
@@ -1515,9 +1568,8 @@ In all 19,060 flops were replaced, and the 60 flops of the nine synchronizer
 instances stay plain, as do the 8 asynchronous flops of the reset
 synchronizers. ``scan_en`` drives a buffer tree of three levels, a
 root buffer, one buffer for each chain and a buffer for each group of 24
-flops. The test enables of the regional gates hang on the root net, and
-those of the fine-grain and memory gates on the group buffer nearest to
-each.
+flops. The test enables of all 77 clock gates hang on the root net, which
+the design repair splits over buffers of its own by load and slew.
 Each ``scan_out`` is driven by a buffer from its chain's last flop, which is
 the flop of the chain's domain nearest to that pin, so that the scan outputs
 meet their budgets. The ``reg_clk`` chain is the last one (``scan_in[15]`` to
@@ -1583,6 +1635,20 @@ macro column B      102.2 to 118.9    ``u_tag_bank0`` and ``u_tag_bank1``, pins 
 east region         118.9 to 174.1    iterators and message control, ``u_ckpt_lo``, ``u_ckpt_hi`` and
                                       ``u_window`` at the east edge, register block and crossings
 ==================  ================  ===================================================================
+
+Spare cells for a later metal-only ECO are placed after global placement,
+in a stage of their own ahead of legalization. Each clock region gets a bank
+of 25 cells for each 3,000 of its flops or part of them: four flops on the
+region's gated clock with their data tied low, a clock gate with its inputs
+tied low, and four each of NAND2, NOR2 and INV, two each of AOI22, OAI22,
+AO22 and BUF. Every input has its own tie cell, so that an ECO can free one
+pin alone. A bank stands at the register nearest the centroid of its slice
+of the region's registers, so it lies among the logic it can serve. The
+gates and ties are held from repair, and the flops are left free for the
+tree builder. Release 1.2 has nine banks, 225 cells and 477 ties: two in the
+iterator region's own part, one for each iterator, two in scatter, and one
+each in tables, buffer and the ungated part. The spare flops are left out of
+the gated share.
 
 Reply, table and buffer traffic leaves the west pins, crosses to the macros
 and returns to the same edge, so the macros that it uses sit in the first two
@@ -2106,6 +2172,14 @@ with known faults, which it must reject. ``make signoff`` rebuilds the design
 from a clean checkout to GDS and runs the full sign-off with the project's
 checks.
 
+``make gating-equivalence`` compares the gated RTL of release 1.2, as it
+stood before the S7 change, with release 1.1's RTL, with clock gates taken
+as enables. The macros are compared at their pins, where a gated clock
+differs from a free one, so the candidate keeps release 1.1's SRAM wrappers
+and the memory gates are left to the testbench. The check did not close (see
+the release 1.2 record of the runs). The testbench, whose 17 items gave
+release 1.1's figures on the gated RTL, stands in for it.
+
 Both equivalence checks pass on the current RTL. The reads of
 ``copy_window`` in ``message_control`` and ``request_generator`` are guarded
 loops over the copies, so the RTL holds no unknown value that the check must
@@ -2136,8 +2210,11 @@ checks and their limits are listed in the following table.
      - ``core_clk`` insertion at most 350 ps and skew at most 80 ps at SS and FF in both modes, for each region and gate, with the ``hostwr_`` and ``readreq_`` output flops shown apart
      - ``clock_tree.tcl``
    * - clock gating
-     - at least 85% of ``core_clk`` flops behind a regional gate, every gate enable met at SS and FF
+     - at least 85% of ``core_clk`` flops behind a chain of one or more gates, the enable of every regional, iterator, fine-grain and memory gate met at SS and FF, spare flops left out
      - ``clock_gating.tcl``
+   * - clock slew
+     - the slew at every pin of the clock tree (buffers, gates, muxes, register and SRAM clock pins) within the constraints' ``clock_transition`` at SS, TT and FF in both modes, failing where the constraints set no limit
+     - ``clock_slew.tcl``
    * - cell mix
      - SLVT at most 28% of the cells, starting utilization 53% within one point
      - ``cell_mix.py``
@@ -2218,3 +2295,26 @@ order and the outline of release 1.0 are held, and sign-off's frozen check
 compares them. The ECO has its own sign-off configuration, with the same
 limits and with goals that hold the unaligned layout to 400 Gb/s and the
 workload and the two bounded single-section layouts to release 1.0's rates.
+
+Release 1.2 is rebuilt from the RTL, with release 1.1's eight-entry release
+queue folded into ``rtl/``, and keeps release 1.0's outline, pins, pin order,
+floorplan and power grid. It cuts the power spent on clocks that carry no
+work (sections 8.3 and 8.6) and turns a buffered beat direct at the head of
+the input queue (section 3.5, review finding S7). Its tree is rebuilt with
+the SRAM branches as sinks of their regions and a clock-path transition
+limit (section 8.2), and it carries spare cells (section 11.2). Release 1.1
+is built from its own commit. The ECO scripts in ``eco/`` stay for the next
+functional ECO of release 1.2 and run only once a patch is placed there.
+
+==========================  ==========================  ==========================
+Item                        Release 1.1                 Release 1.2
+==========================  ==========================  ==========================
+regional gates              4                           6, with one for each
+                                                        iterator
+fine-grain gates            none                        65, over 8,994 flops
+memory gates                none                        6
+buffered beat at the head   stays on the buffer path    turns direct when credits
+                                                        and a release entry are
+                                                        free
+``test=descriptors``        10,141 cycles               7,285 cycles
+==========================  ==========================  ==========================
