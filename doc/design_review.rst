@@ -399,7 +399,7 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
        of the regions must agree within about 25 ps (P 8.2, P 8.4).
      - the clock-tree check (latest insertion and skew at SS and FF in both
        modes, by region and gate) on the release layout
-     - Fixed, 338.5 ps and 54.1 ps at SS in release 1.2
+     - Fixed, 338.8 ps and 55.2 ps at SS in release 1.2
    * - G2
      - A fine-gate enable taken as "the write strobe from the unit's own
        flops" or "including a held valid" did not equal the bank's load

@@ -16,19 +16,20 @@ for 1.0 GHz, with its eight SRAM macros inside. It has three clocks
 Interface Specification, and its architecture in the rndv_engine Plan and
 Specification.
 
-Release 1.1 is the routed layout of release 1.0 with one functional ECO,
-which gives the release queue of the reply path eight entries in place of
-four. The pins, their order and the outline of release 1.0 are unchanged, so
-a parent built around release 1.0 takes release 1.1 without a change of
-floorplan. The figures of these notes are those of release 1.1 unless
-stated.
+Release 1.2 is rebuilt from the RTL of release 1.1 with clock gates on the
+register banks and SRAMs that hold, one regional gate for each iterator, a
+change of the reply path's buffer choice, a rebuilt clock tree and spare
+cells. No port's behaviour changes. The pins, their order and the outline of
+release 1.0 are unchanged, so a parent built around release 1.0 or 1.1 takes
+release 1.2 without a change of floorplan. The figures of these notes are
+those of release 1.2 (runs, record 17) unless stated.
 
 1.2 Hand-off views
 ------------------
 
-``make eco-handoff`` builds release 1.1 and writes its views into
-``build/eco/handoff/``, and ``make handoff`` writes those of release 1.0 into
-``build/handoff/``. Both sets have the files listed below.
+``make handoff`` builds the release and writes its views into
+``build/handoff/``, with the files listed below. Release 1.1 is built from
+its own commit (55adbe4).
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +95,8 @@ separate file.
 
 The source constraints give each port path the reconvergence credit of the
 clock path that it shares with the reference register of its budget, up to
-42.4 ps on an output at SS in release 1.1 (41.6 ps in release 1.0). The
+42.4 ps on an output at SS in release 1.1 (41.6 ps in release 1.0; not
+measured again for release 1.2). The
 stand-alone constraints carry that credit port by port,
 so that each port's worst slack equals the signed-off one. A register outside
 the block shares none of the block's clock path, so a parent that needs the
@@ -157,9 +159,10 @@ are listed below.
 
 Slack through an SRAM rests on typical views in both the model and the flat
 block, so the timing model check marks those figures as estimates. In the
-release run of release 1.1 (runs, record 15) the models agreed with the flat
-block within 1.06 ps in every group, mode and corner, and the abstract check
-passed all 12 of its items, as in release 1.0 (runs, record 12).
+release run of release 1.2 (runs, record 17) the models agreed with the flat
+block within 1.92 ps in every group, mode and corner (1.06 ps in release
+1.1), and the abstract check passed all 12 of its items, as in releases 1.0
+and 1.1.
 
 2 Size and outline
 ==================
@@ -222,7 +225,7 @@ The four wide interfaces sit on the west edge, from north to south in the
 order of the transport engine, at a pitch of 0.1 um with a gap of 2.0 um
 between interfaces. They are listed below with their ports from north to
 south. The positions are pin centres, measured from the die's south edge on
-the final layout of release 1.1, and equal those of release 1.0 and of
+the final layout of release 1.2, and equal those of releases 1.0 and 1.1 and of
 sign-off run 08.
 
 .. list-table::
@@ -323,22 +326,25 @@ power of the testbench's workload run, with 3 mW added for each SRAM (24 mW
 for the eight), and with ideal supplies at the block's M9 pins. The release
 runs give the figures below.
 
-=========================  ===============  ===============
-Figure                     Release 1.0      Release 1.1
-=========================  ===============  ===============
-power, whole block         70.0 mW          70.4 mW
-static drop on ``VSS``     17.0 mV, 2.43%   16.9 mV, 2.42%
-static drop on ``VDD``     16.2 mV, 2.31%   16.1 mV, 2.30%
-=========================  ===============  ===============
+=========================  ===============  ===============  ===============
+Figure                     Release 1.0      Release 1.1      Release 1.2
+=========================  ===============  ===============  ===============
+power, whole block         70.0 mW          70.4 mW          48.3 mW
+static drop on ``VSS``     17.0 mV, 2.43%   16.9 mV, 2.42%   10.9 mV, 1.56%
+static drop on ``VDD``     16.2 mV, 2.31%   16.1 mV, 2.30%   10.4 mV, 1.48%
+=========================  ===============  ===============  ===============
 
 Sign-off takes the percentages against a supply of 0.70 V. Against the SS
-supply of 0.63 V the same 16.9 mV is 2.7%, which is also within the limit.
+supply of 0.63 V the same 10.9 mV is 1.7%, which is also within the limit.
+The clock gates of release 1.2 make the block's current follow its work more
+closely than before, so a parent that analyses dynamic drop should take the
+gates' opening at the start of a message as a step of load.
 
 The block was closed with the whole limit, because it was built flat. In a
 hierarchy the drop of the parent's grid down to the block's M9 straps adds to
 the drop inside the block, so the limit must be shared out between the
-levels. If the chip keeps 3% in all, the parent's grid has 0.58% (4.1 mV at
-0.70 V) left at the block's pins.
+levels. If the chip keeps 3% in all, the parent's grid has 1.44% (10.1 mV at
+0.70 V) left at the block's pins in release 1.2.
 
 4 Clocks
 ========
@@ -368,18 +374,19 @@ section 8.2).
 For balancing, the parent aligns its registers that talk to the block with the
 block's registers, not with the block's clock pin. The ``core_clk`` tree of
 the block, measured by the project's clock tree check on the extracted layout
-of release 1.1, is given below in ps for the functional mode. The figures
+of release 1.2, is given below in ps for the functional mode. The figures
 are late arrivals from the clock pin. In shift mode, through ``scan_clk``, every
-figure lies within 1.5 ps of these. In release 1.0 the whole domain had
-17,907 sinks, 240.8 to 315.5 ps at SS and 158.0 to 201.4 ps at FF (runs,
-record 12).
+figure lies within 1 ps of these. In release 1.1 the whole domain had
+18,053 sinks, 241.9 to 317.4 ps at SS and 158.7 to 216.1 ps at FF (runs,
+record 15). The earliest sinks are SRAM clock pins, which are clocked 35 ps
+ahead of their regions.
 
 ================================  ===========  =========  =======  ===========  =========  =======
 Sinks                             SS earliest  SS latest  SS skew  FF earliest  FF latest  FF skew
 ================================  ===========  =========  =======  ===========  =========  =======
-whole domain, 18,053              241.9        317.4      75.4     158.7        216.1      57.4
-``hostwr_*`` output flops, 635    273.2        288.8      15.6     177.3        188.0      10.8
-``readreq_*`` output flops, 101   274.8        314.5      39.8     177.5        197.8      20.3
+whole domain, 18,091              282.6        337.9      55.2     183.7        220.5      36.7
+``hostwr_*`` output flops, 635    316.6        321.7      5.1      207.2        211.1      3.9
+``readreq_*`` output flops, 101   319.8        331.7      11.9     207.4        218.4      11.0
 ================================  ===========  =========  =======  ===========  =========  =======
 
 The insertion delay of ``core_clk`` is limited to 350 ps and its skew to
@@ -387,15 +394,18 @@ The insertion delay of ``core_clk`` is limited to 350 ps and its skew to
 tree report (section 1.2).
 
 The port budgets count from the mean clock arrival at the block's registers.
-The mean arrivals of each clock in release 1.1, from sign-off, are given
-below in ps.
+The mean arrivals of each clock in release 1.2, from sign-off, are given
+below in ps. They are 35.1 ps later at SS than in release 1.1 for
+``core_clk``, because the fine-grain gates add a level below the regional
+gates, so a parent balanced to release 1.1 must move its registers that talk
+to the block by that much.
 
 ==============  =====  =====  =====
 Clock           Mode   SS     FF
 ==============  =====  =====  =====
-``core_clk``    func   266.3  173.1
-``reg_clk``     func   123.5  79.0
-``scan_clk``    shift  266.5  171.4
+``core_clk``    func   301.4  197.2
+``reg_clk``     func   124.5  80.3
+``scan_clk``    shift  301.4  195.1
 ==============  =====  =====  =====
 
 4.3 Uncertainty and derates
@@ -662,24 +672,20 @@ layout, so a parent simulated with the RTL has no working scan.
 ----------
 
 Every flop except those of the synchronizers is a scan flop, and the flops are
-stitched by location into 16 chains, each within one clock domain. The ECO
-put its 146 new flops into chains 2, 4, 5, 6 and 7, each ahead of the nearest
-chained flop.
-The chains of release 1.1 are listed below.
+stitched by location into 16 chains, each within one clock domain. The 36
+spare flops are plain flops on no chain. The chains of release 1.2 are listed
+below.
 
 =========================  ============  =================  =====================
 Chains                     Domain        Flops each         Output inverted
 =========================  ============  =================  =====================
-0, 1, 3, 8 to 14           ``core_clk``  1,192              no
-2, 4, 5                    ``core_clk``  1,232              no
-6                          ``core_clk``  1,217              yes
-7                          ``core_clk``  1,194              no
+0 to 6, 8 to 14            ``core_clk``  1,202              no
+7                          ``core_clk``  1,201              yes
 15                         ``reg_clk``   1,179              yes
 =========================  ============  =================  =====================
 
-In release 1.0 chains 0 to 14 held 1,192 flops each, except chain 7 with
-1,193 and an inverted output. The chains of release 1.1 hold 19,206 scan
-flops in all. ASAP7 scan flops have only an
+The chains of release 1.2 hold 19,208 scan flops in all. In release 1.1 the
+ECO's new flops made chains 2, 4 and 5 1,232 long. ASAP7 scan flops have only an
 inverted output, so every stage inverts, and a chain of odd length gives its
 pattern inverted at ``scan_out``. The order of the flops in each chain is
 read from the placed layout, and the flops keep their RTL names.
@@ -689,7 +695,7 @@ read from the placed layout, and the flops keep their RTL names.
 
 For shift, ``scan_mode`` and ``scan_en`` are set to 1 and ``scan_clk`` runs at
 100 MHz with the budgets of section 5.3. A chain is loaded or unloaded in as
-many cycles as it has flops, 1,193 for the longest. The project's scan shift
+many cycles as it has flops, 1,202 for the longest. The project's scan shift
 simulation shifts a pattern through all 16 chains of the final netlist and
 checks it at each ``scan_out``.
 
@@ -738,9 +744,9 @@ The following was not checked on the block or its views.
   LVS.
 - The kit's technology file has no antenna rules, so no antenna check was
   made.
-- In the release runs the DRC deck ran on 80 of 396 windows, and 44,938
-  markers of rules that stock blocks break were not counted in release 1.1
-  (43,664 in release 1.0).
+- In the release runs the DRC deck ran on 80 of 396 windows, and 44,237
+  markers of rules that stock blocks break were not counted in release 1.2
+  (44,938 in release 1.1, 43,664 in release 1.0).
 - No ATPG was run and no at-speed capture was timed. The scan check shifts a
   pattern through all 16 chains.
 - One SPEF serves both corners, so no spread of the wiring between corners is

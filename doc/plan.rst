@@ -1075,7 +1075,10 @@ ungated                    40 ps        9.8 ps           9.8 ps           326.3 
 
 Every region lies within the bound once the lead is counted, and the spread
 as built is the lead itself where a region has SRAMs. Over the whole domain
-the late arrivals spread over 55.2 ps, or 25.0 ps with the lead.
+the late arrivals spread over 55.2 ps, or 25.0 ps with the lead. Hold into
+the SRAM inputs at FF is met by +14.0 ps at worst (a write data pin of
+``u_tag_bank0``) in a timing session of the final layout under the
+functional constraints, and sign-off's hold check passes every path at FF.
 
 The earliest sink of the iterator and tables regions is an SRAM clock pin,
 which is hung 35 ps ahead of its region on purpose, and the latest is a
@@ -1362,6 +1365,24 @@ credit.
 An iterator's own gate would clock it in about 41% of the cycles on the
 workload, against 85% for the iterator region, and it serves messages that
 use one iterator too.
+
+Sign-off gave release 1.2 48.3 mW on the same workload (runs, record 17),
+22.1 mW or 31% below release 1.1, against the 17.5 mW estimated. Its figures
+are compared below in mW. The flops lost 8.8 mW against about 7 mW
+estimated, and the clock tree 2.4 mW, which the estimate did not credit. The
+SRAMs' own views lost 10.8 mW, as estimated.
+
+==============================  ===========  ===========
+Figure                          Release 1.1  Release 1.2
+==============================  ===========  ===========
+power                           70.4         48.3
+clock tree                      7.2          4.8
+sequential                      19.5         10.7
+combinational                   4.5          4.3
+SRAMs, own views                15.2         4.4
+SRAMs, 3 mW each                24.0         24.0
+workload energy (nJ)            358.2        245.6
+==============================  ===========  ===========
 
 9 Resets
 ========
@@ -1754,33 +1775,37 @@ M1 and M2 rails and the macro grids        1.0%
 =========================================  =============
 
 Each SRAM is taken at 3 mW, so the eight macros draw 24 mW, or 38 mA. On the
-workload activity sign-off gives 70.0 mW in all and a static drop of 2.43%
-(17.0 mV), within the 3% limit, so the strap pitch of 21.6 um on M7 to M9 is
-kept.
+workload activity sign-off gave release 1.0 70.0 mW in all and a static drop
+of 2.43% (17.0 mV), within the 3% limit, so the strap pitch of 21.6 um on M7
+to M9 is kept. Release 1.2 draws 48.3 mW and drops 1.56% (10.9 mV) on
+``VSS``. The power record gives no reason to change the grid, which is kept
+as it was.
 
 13 Budgets
 ==========
 
 The budgets are recomputed at each synthesis and placement. The table gives
-each limit, its plan and the figure as built in release 1.1, the ECO layout,
-with release 1.0's in parentheses where it differs.
+each limit, its plan and the figure as built in release 1.2, with release
+1.1's in parentheses where it differs.
 
 ===============================  ============================  =========================  ==================================================
 Budget                           Limit                         Plan                       As built
 ===============================  ============================  =========================  ==================================================
-synthesized cells                                              72,000 (corrected)         72,942 patched RTL (71,752 release RTL; 72,227 frozen)
-placed cells                     100,000 (sign-off ceiling)                               89,165 with taps, no fill (86,499)
+synthesized cells                                              72,000 (corrected)         69,975 (72,942)
+placed cells                     100,000 (sign-off ceiling)                               88,242 with taps and spares, no fill (89,165)
 macro area                                                     9,432 um2                  9,432 um2 (from the macro LEF)
-starting utilization             53%                           core 174.26 x 210.06 um    53.2% patched RTL (52.9%), fixed outline
-placed utilization                                                                        60.6% (60.0%), no fill
+starting utilization             53%                           core 174.26 x 210.06 um    52.5% (53.2%), fixed outline
+placed utilization                                                                        60.7% (60.6%), no fill
 west-edge pins                                                 1,638 in 170 um            1,638 in 169.7 um (floorplan)
-SLVT cells                       at most 28%                                              7.3% (6.5%)
-gated ``core_clk`` flops         at least 85%                  about 92%                  90.6% of 18,045 (90.5% of 17,899), final netlist
-setup slack at SS                0 ps                                                     +26.1 ps func, +351.5 ps shift (+34.1, +370.1), sign-off
-hold slack at FF                 0 ps                                                     +16.4 ps in both modes (+15.8), sign-off
-insertion delay                  350 ps                        315 ps                     318.3 ps at SS, 216.1 ps at FF, both modes (316.4, 201.4)
-skew                             80 ps                                                    75.4 ps at SS, 57.4 ps at FF (74.7, 43.3)
-gate enable path                                               about 500 ps left          +502.6 ps setup at SS, +134.7 ps hold at FF (+515.3, +125.4)
+SLVT cells                       at most 28%                                              6.6% (7.3%)
+gated ``core_clk`` flops         at least 85%                  about 92%                  92.0% of 18,047 (90.6% of 18,045), final netlist
+setup slack at SS                0 ps                                                     +58.2 ps func, +497.7 ps shift (+26.1, +351.5), sign-off
+hold slack at FF                 0 ps                                                     +14.9 ps in both modes (+16.4), sign-off
+insertion delay                  350 ps                        330 ps                     338.8 ps at SS, 220.5 ps at FF, both modes (318.3, 216.1)
+skew                             80 ps                                                    55.2 ps at SS, 36.7 ps at FF (75.4, 57.4)
+clock-path transition            75 ps                                                    58.0 ps at SS, 49.1 ps at TT (not limited)
+gate enable path                                               545 to 615 ps left         +105.5 ps setup at SS, +93.4 ps hold at FF, all gates (+502.6, +134.7 regional)
+power on the workload            59.5 mW (release goal)        about 53 mW                48.3 mW (70.4 mW), sign-off
 reply latency                    7 cycles                      5 cycles                   5 on an empty path (every testbench run), at most
                                                                                           7 behind crossing beats (``test=crossing``)
 reply throughput                 0.88 beats per cycle          1 beat per cycle           1.000 beats per cycle at 16 credits
@@ -1788,13 +1813,13 @@ reply throughput                 0.88 beats per cycle          1 beat per cycle 
 issue rate at 256-byte blocks    56 bytes per cycle            64 bytes per cycle         one read a cycle from the request generator, 64
                                                                                           bytes per cycle per iterator on four levels
                                                                                           (``test=types``)
-payload rate                     400 Gb/s                                                 508.4 Gb/s (475.0), testbench workload run
-static IR drop                   3% per rail                   1% a layer pair            2.42%, 16.9 mV (2.43%, 17.0 mV), sign-off
+payload rate                     400 Gb/s                                                 508.4 Gb/s, testbench workload run
+static IR drop                   3% per rail                   1% a layer pair            1.56%, 10.9 mV (2.42%, 16.9 mV), sign-off
 ===============================  ============================  =========================  ==================================================
 
 The reply latency, reply throughput and issue rate come from the testbench
 runs named (section 14.1). The figures of the final layouts come from the
-release runs (runs, records 12 and 15) and the project's checks on the
+release runs (runs, records 15 and 17) and the project's checks on the
 extracted layout of the same runs.
 
 14 Verification
@@ -1933,9 +1958,18 @@ the benches caught 28 of 30 mutants and 19 of 20 in control logic, against
 bars of 26 and 14. On the patched RTL of release 1.1 (runs, record 15) the
 bench check gave 508.4 Gb/s and 4,125 cycles, the gate-level check passed on
 the patched netlist and the ECO's final netlist, and coverage and mutants
-gave the same figures.
+gave the same figures. On the RTL of release 1.2 (runs, record 17) the bench
+gave the same workload figures, coverage was 99.58% of lines and 99.17% of
+branches, and the benches caught 29 of 30 mutants and 18 of 20 in control
+logic. The draw of mutants follows the RTL, so it differs from release 1.1's.
+Three survive: the SRAM chip enable held high (the second case below), the
+run-length register (the third), and in ``request_generator`` the quantum
+pick of a read stuck at 0 for one of the picks, a line that release 1.2 did
+not change. The last has not been analysed, and the testbench, which is
+locked, has no run that tells it apart. Sign-off set one more aside.
 
-Three mutants survive, and an assertion in a wrapper cannot catch any of them.
+In release 1.1 three mutants survived, and an assertion in a wrapper cannot
+catch any of them.
 The mutant runs simulate a flattened netlist of the design that keeps neither
 the wrappers nor any assertion, and the first two mutants act on a cell pin
 inside a wrapper, behind its ports.
