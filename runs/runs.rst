@@ -33,6 +33,7 @@ Run  Record                     Stage reached     WNS (ps)  TNS (ps)  Hold (ps) 
 14   `14_functional_eco.rst`_   ECO sign-off      +26.1     0         +16.4      0         0    72,942  36,605      53.2 / 60.6  12,605     97c2cfa
 15   `15_release_1_1.rst`_      sign-off, both    +26.1     0         +16.4      0         0    72,942  36,605      53.2 / 60.6  12,605     55adbe4
 16   `16_power_profile.rst`_    power profile     n/a       n/a       n/a        n/a       n/a  72,942  36,605      n/a          12,605     run 15's release 1.1
+17   `17_release_1_2.rst`_      sign-off          +58.2     0         +14.9      0         0    69,975  36,605      52.5 / 60.7  12,613     9743d63
 ===  =========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -51,3 +52,4 @@ Run  Record                     Stage reached     WNS (ps)  TNS (ps)  Hold (ps) 
 .. _14_functional_eco.rst: 14_functional_eco.rst
 .. _15_release_1_1.rst: 15_release_1_1.rst
 .. _16_power_profile.rst: 16_power_profile.rst
+.. _17_release_1_2.rst: 17_release_1_2.rst

@@ -8,7 +8,7 @@ beat straight to its host address through a 512-bit byte rotator. It is built
 flat in ASAP7 at 1.0 GHz with eight SRAM macros, three clocks (`core_clk`,
 `reg_clk`, `scan_clk`) and two modes (`func`, `shift`).
 
-![routed layout of release 1.1](runs/layout_eco.png)
+![routed layout of release 1.2](runs/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -17,138 +17,143 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 ## Status
 
-**Release 1.1, signed off.** Release 1.1 is the routed layout of release 1.0
-with one functional ECO: the release queue of the reply path has eight
-entries in place of four, so that 256-byte blocks that start inside a host
-line reach the line rate (review finding S6). The RTL, constraints and flow of
-release 1.0 are unchanged in `rtl/`, `constraints/` and `flow/`, and the
-ECO's RTL patch and scripts are in `eco/`. `make signoff` on a clean checkout
-of commit 55adbe4 rebuilt release 1.0 from synthesis to GDS and then the
-ECO on its routed database, wrote the hand-off views of both, and gave
-**SIGNOFF PASS** with the release bars for each (`signoff/rndv_engine.toml`
-and `signoff/rndv_engine_eco.toml`), and every own check passed on both
-layouts ([runs/15_release_1_1.rst](runs/15_release_1_1.rst)). The figures below
-come from that run. The loss that the ECO removes is traced in
-[runs/13_reply_loss.rst](runs/13_reply_loss.rst), and the ECO itself in
-[runs/14_functional_eco.rst](runs/14_functional_eco.rst).
-
-The outline is fixed at the frozen netlist's die of 178.58 x 214.38 um
-(38,284 um2) and core of 174.26 x 210.06 um, and the ECO kept the pins, their
-order and the outline, as sign-off's frozen check confirms. `make eco-handoff`
-writes the views of release 1.1 into `build/eco/handoff/`, and `make handoff`
-those of release 1.0 into `build/handoff/`. The clock tree reports by region
-and gate of run 15 are [runs/clock_regions.rpt](runs/clock_regions.rpt)
-(release 1.0) and [runs/clock_regions_eco.rpt](runs/clock_regions_eco.rpt)
-(release 1.1).
+**Release 1.2: built and checked, not signed off (two rate goals missed).**
+Release 1.2 is rebuilt from the RTL, with release 1.1's eight-entry release
+queue folded into `rtl/`, and cuts the power spent on clocks that carry no
+work: one regional gate for each iterator, 65 fine-grain gates on register
+banks that load from a strobe and otherwise hold (8,994 flops), and a gate on
+the clock pin of each of the six SRAMs of the iterator and tables regions,
+opened by its chip enable. A buffered reply beat now turns direct at the head
+of the input queue (review finding S7), the clock tree is rebuilt with the
+SRAM branches as sinks of their regions and a 75 ps clock-path transition
+limit, and nine banks of spare cells are placed for a later metal-only ECO.
+The outline, pins, pin order, floorplan and grid of release 1.0 are kept.
+`make signoff` on a clean checkout of commit 9743d63 rebuilt release 1.2 from
+synthesis to GDS, wrote its hand-off views and ran the whole sign-off with the
+release bars and every own check in 26 min 24 s
+([runs/17_release_1_2.rst](runs/17_release_1_2.rst)). Sign-off gave **SIGNOFF
+FAIL**: every check passed except the goals, where the single-section rates of
+256-byte blocks on host lines came out at 509.7 and 509.3 Gb/s against release
+1.1's 510.0 and 509.5. Both are listed in `signoff/pending` with their cause,
+but the release bars fail a pending item too, so release 1.2 is not signed
+off. Every own check passed. The power goal is met: 48.3 mW against at most
+59.5 mW, 31% below release 1.1. The figures of release 1.2 below come from
+that run, and those of release 1.1 from run 15 on commit 55adbe4, which still
+builds release 1.1. The power of release 1.1 by region, unit and bank, which
+is the reason for the changes, is in
+[runs/16_power_profile.rst](runs/16_power_profile.rst).
 
 The table below gives each target against the figures measured on the two
 release layouts. "Sign-off" is the `signoff` command, "own check" a script of
 `scripts/` on the same extracted layout.
 
-| Target | Limit | Release 1.0 | Release 1.1 (ECO) | Source |
+| Target | Limit | Release 1.1 | Release 1.2 | Source |
 |---|---|---|---|---|
-| Setup slack, func, SS / TT / FF | at least 0 | +34.1 / +184.3 / +246.5 ps | +26.1 / +178.3 / +241.5 ps | sign-off |
-| Hold slack, func, SS / TT / FF | at least 0 | +36.3 / +23.8 / +15.8 ps | +39.2 / +26.1 / +16.4 ps | sign-off |
-| Setup slack, shift, SS / TT / FF | at least 0 | +370.1 / +561.7 / +666.6 ps | +351.5 / +548.5 / +656.9 ps | sign-off |
-| Hold slack, shift, SS / TT / FF | at least 0 | +36.3 / +23.8 / +15.8 ps | +39.2 / +26.1 / +16.4 ps | sign-off |
+| Power on the workload, TT | release goal at most 59.5 mW | 70.4 mW | 48.3 mW | sign-off (power, goals) |
+| Clock, sequential, combinational, macro power | | 7.2, 19.5, 4.5, 39.2 mW | 4.8, 10.7, 4.3, 28.4 mW | sign-off (power) |
+| Workload energy | | 358.2 nJ | 245.6 nJ | sign-off (power) |
+| Setup slack, func, SS / TT / FF | at least 0 | +26.1 / +178.3 / +241.5 ps | +58.2 / +178.0 / +240.0 ps | sign-off |
+| Hold slack, func, SS / TT / FF | at least 0 | +39.2 / +26.1 / +16.4 ps | +26.7 / +20.8 / +14.9 ps | sign-off |
+| Setup slack, shift, SS / TT / FF | at least 0 | +351.5 / +548.5 / +656.9 ps | +497.7 / +644.9 / +731.3 ps | sign-off |
+| Hold slack, shift, SS / TT / FF | at least 0 | +39.2 / +26.1 / +16.4 ps | +26.7 / +20.8 / +14.9 ps | sign-off |
 | Clock uncertainty | setup 30 ps, hold 8 ps | as limited | as limited | sign-off (sdc) |
 | Port budgets | reply 400, descriptor response 450, read request 450, host write 500, register port 3,600 ps | as limited | as limited | sign-off (sdc) |
-| `core_clk` insertion delay, func / shift | at most 350 ps | 315.5 / 316.4 ps SS, 201.4 / 201.1 ps FF | 317.4 / 318.3 ps SS, 216.1 / 215.8 ps FF | own check |
-| `core_clk` skew, whole domain, both modes | at most 80 ps | 74.7 ps SS, 43.3 ps FF | 75.4 ps SS, 57.4 ps FF | own check |
-| Gated `core_clk` flops | at least 85% | 90.5% of 17,899, enables +515.3 ps setup, +125.4 ps hold | 90.6% of 18,045, enables +502.6 ps setup, +134.7 ps hold | own check |
-| SLVT cells | at most 28% | 6.5% | 7.3% | own check |
-| Starting utilization | 53% | 52.9% (60.0% placed, no fill) | 53.2% of the patched netlist (60.6% placed) | own check |
-| Die area (outline goal) | at most 38,284 um2 | 38,284 um2 | 38,284 um2, outline, pins and pin order unchanged | sign-off (goals, frozen) |
-| Static IR drop | at most 3% per rail | 2.43% VSS, 2.31% VDD | 2.42% VSS, 2.30% VDD | sign-off |
-| Outline | 1.2:1, long side west | 178.58 x 214.38 um | same | sign-off, floorplan check |
+| Clock-path transition | 75 ps at every corner (release 1.2's constraints) | not limited | 58.0 ps SS, 49.1 ps TT, 48.6 ps FF at worst over 21,448 clock pins | sign-off (electrical), own check |
+| `core_clk` insertion delay, func / shift | at most 350 ps | 317.4 / 318.3 ps SS, 216.1 / 215.8 ps FF | 337.9 / 338.8 ps SS, 220.5 / 220.3 ps FF | own check |
+| `core_clk` skew, whole domain, both modes | at most 80 ps | 75.4 ps SS, 57.4 ps FF | 55.2 ps SS, 36.7 ps FF | own check |
+| Widest region spread at SS, as built / with the SRAM lead counted | tree bound 40 ps | 57.4 ps (tables) / not reported | 51.6 ps (tables) / 20.1 ps (iterator) | clock report |
+| Gated `core_clk` flops | at least 85% | 90.6% of 18,045 | 92.0% of 18,047, 8,994 behind fine gates; enables +105.5 ps setup, +93.4 ps hold | own check |
+| SLVT cells | at most 28% | 7.3% | 6.6% | own check |
+| Starting utilization | 53% | 53.2% (60.6% placed) | 52.5% (60.7% placed) | own check |
+| Die area (outline goal) | at most 38,284 um2 | 38,284 um2 | 38,284 um2, outline, pins and pin order of release 1.0 | sign-off (goals) |
+| Static IR drop | at most 3% per rail | 2.42% VSS, 2.30% VDD | 1.56% VSS, 1.48% VDD | sign-off |
 | Signal layers | M1 to M7 | M2 to M7, 0 router violations | same | sign-off (routing) |
 | DRC, LVS | clean | pass | pass | sign-off |
-| Reset to handshake outputs | at most 500 ps (specification) | 391.0 ps | 392.3 ps | own check |
-| Payload rate, workload | at least 400 Gb/s | 475.0 Gb/s | 508.4 Gb/s | bench `test=workload` |
-| One section, 256-byte blocks on host lines | at least 400 Gb/s; 1.1 no lower than 1.0 | 477.2 and 476.1 Gb/s | 510.0 and 509.5 Gb/s | bench `test=types`, ECO goals |
-| One section, 256-byte blocks inside host lines | at least 400 Gb/s | 393.4 Gb/s | 408.2 Gb/s | bench `test=types`, ECO goal |
-| Coverage, mutants | 90%, 85% and 70% | lines 99.6%, branches 99.3%, mutants 28 of 30 and 19 of 20 | same | sign-off |
-| Planted faults of the review table | each fails the bench | 15 of 15 | not listed for the ECO | sign-off (faults) |
-| Placed cells | about 50,000 planned | 71,752 synthesized, 86,499 placed | 72,942 synthesized, 89,165 placed | sign-off |
-| ECO changes against release 1.0 | ports, pins, pin order and outline held | | 3,440 cells added, 774 removed, 1 resized, 46 moved, 7,532 nets rerouted | sign-off (frozen) |
+| Reset to handshake outputs | at most 500 ps (specification) | 392.3 ps | 392.3 ps | own check |
+| Payload rate, workload | at least 400 Gb/s; 1.2 at least 508.4 | 508.4 Gb/s | 508.4 Gb/s | bench `test=workload`, goals |
+| One section, 256-byte blocks on host lines | at least 400 Gb/s; 1.2 at least 510.0 and 509.5 | 510.0 and 509.5 Gb/s | 509.7 and 509.3 Gb/s, **missed** | bench `test=types`, goals |
+| One section, 256-byte blocks inside host lines | at least 400 Gb/s; 1.2 at least 408.2 | 408.2 Gb/s | 408.5 Gb/s | bench `test=types`, goals |
+| Reply path, 16 credits (`test=descriptors`) | | 10,141 cycles | 7,285 cycles | bench |
+| Coverage, mutants | 90%, 85% and 70% | lines 99.6%, branches 99.3%, mutants 28 of 30 and 19 of 20 | lines 99.6%, branches 99.2%, mutants 29 of 30 and 18 of 20 | sign-off |
+| Planted faults of the review table | each fails the bench | 15 of 15 (release 1.0) | 15 of 15 | sign-off (faults) |
+| Placed cells | about 50,000 planned | 72,942 synthesized, 89,165 placed | 69,975 synthesized, 88,242 placed | sign-off |
 
-Closed in release 1.1: the line rate for 256-byte blocks that start inside a
-host line (S6), as a functional ECO on the routed release 1.0 database with
-its own sign-off. The own clock-slew check, which passed whenever the
-constraints set no clock-path limit, is removed, and the clock report names
-its inputs by their path in the repository. Closed in release 1.0: the fixed
-outline, the reset handshakes (C1) and the window walk after a register reset
-(C2), the post-route ECO stage, the hand-off SDC and timing models of both
-modes with their check, the abstract check, the clock tree report for each
-region and gate, and the integration notes.
+Closed in release 1.2: the power goal (48.3 mW against at most 59.5 mW on
+the locked workload), review finding S7 (`test=descriptors` takes 7,285
+cycles against 10,141), the region spreads of the tree against its bound
+(every region within 40 ps with the SRAM lead counted, the widest 20.1 ps),
+a clock-path transition limit in the constraints with an own check of every
+clock pin, and spare cells. Closed in release 1.1: the line rate for
+256-byte blocks that start inside a host line (S6). Closed in release 1.0:
+the fixed outline, the reset handshakes (C1), the window walk after a
+register reset (C2), the post-route ECO stage, the hand-off views and their
+checks, and the integration notes.
 
-Open or weak, none of which fails a check:
+Open or weak:
 
-- With a short host credit pool, one buffered beat keeps every later beat on
-  the reply buffer's path at half a beat a cycle until the input pauses
-  (review finding S7). With eight release entries the input pauses less, and
-  `test=descriptors` (16 credits) took 10,141 cycles against 9,133 in release
-  1.0. A fix was tried on a copy of the RTL and is left to the next rebuild
-  from RTL, because it touches the tag bank lookup.
-- Unaligned 256-byte blocks run at 408.2 Gb/s against a bound of 409.6 Gb/s
-  at one beat a cycle, so a transport slower than the testbench's gives no
-  margin.
-- The late arrivals within the iterator, tables and scatter regions, SRAM
-  clock pins included, spread over 53.2, 57.4 and 46.5 ps at SS in release
-  1.1 (52.3, 57.5 and 15.8 ps in release 1.0) against the tree builder's
-  40 ps bound. The scatter region's latest sinks are the ECO's new flops. The
-  plan's section 8.2 states the spreads and what the next rebuild of the tree
-  would try, with a clock-path transition limit in its constraints.
-- The ECO's setup slack at SS is +26.1 ps, on a path from a tag bank SRAM to
-  the host credit counter, and rests on the SRAMs' typical views. The SRAMs
-  have typical timing views only, so every path through them is an estimate
-  at SS and FF.
-- The ECO's sign-off lists no planted fault, since no check that can catch a
-  fault sees the rate of one section; only its goals bound that rate.
-- ASAP7 has no LVS deck and no antenna rules in the kit's technology file;
-  sign-off's DRC deck ran on 80 of 396 windows and left out 44,938 markers of
-  rules that stock blocks break (43,664 in release 1.0).
+- The single-section rates of 256-byte blocks on host lines are 509.7 and
+  509.3 Gb/s, 0.3 and 0.2 Gb/s below release 1.1's, against goals set at
+  release 1.1's figures. The reply path loses no cycle on the vector layout
+  (`make reply-loss`); its first read's round trip through the testbench's
+  transport took 25 cycles against 20, because the S7 turn ends the earlier
+  layouts of `test=types` sooner and moves the transport model's random
+  draws. The two goals are pending, so release 1.2 is not signed off.
+- The gated RTL was not proved equal to release 1.1's RTL. With the clock
+  gates taken as enables, the equivalence check ended inconclusive after its
+  25-minute budget, with and without the reset named. Gated window write data
+  in `flow_control` gave a difference at the window SRAM's data pins that was
+  not traced, so that unit keeps release 1.1's clocking. The memory gates are
+  left out of the check, because the macros are compared at their pins. The
+  testbench, which gave release 1.1's figures on the gated RTL before the S7
+  change, stands in (plan, section 14.3).
+- The memory gates' saving rests on the SRAMs' typical views, which charge
+  the same energy at every clock edge whatever the chip enable. The SRAMs
+  have typical timing views only, so every path through them is an estimate.
+- Three mutants survive (29 of 30 and 18 of 20 caught, above the limits):
+  the reply buffer SRAM's chip enable held high and the iterator's
+  run-length register, both explained in the plan's section 14.1, and a
+  quantum pick in `request_generator`, on a line release 1.2 did not change,
+  which has not been analysed. The locked testbench has no run that tells
+  them apart.
+- The power profile script (`make power-profile`) stops on the spare cells,
+  whose outputs are not connected, so the figures of release 1.2 by unit in
+  the run record are summed from sign-off's instance report directly.
+- The starting utilization is 52.5%, within a point of 53%, because the gates
+  removed hold muxes from a netlist placed in the fixed outline.
+- The unaligned 256-byte blocks run at 408.5 Gb/s against a bound of 409.6
+  Gb/s at one beat a cycle.
+- ASAP7 has no LVS deck and no antenna rules in the kit's technology file,
+  and sign-off's DRC deck runs on 80 of 396 windows.
 - The reset bound to `csr_ack` is timed by the own reset-port check, not by
-  sign-off, because its 3.6 ns output delay cannot be absorbed by a reset
-  bound of at most 1 ns.
-- The stand-alone SDC keeps the reconvergence credit of the block's clock
-  tree in its output budgets (up to 42.4 ps at SS in release 1.1), which a
-  parent's registers do not share; the integration notes, section 1.3, say
-  how to take it off.
-- Three mutants survive in each release: the iterator's run-length register,
-  which by reasoning (not proof) no port can show, and two that change only
-  `hostwr_data` while `hostwr_valid` is low (a clock gate's test enable, an
-  SRAM enable while idle). The specification's section 14.1 gives the
-  reasons.
-- The S1 case of `test=release` hits a window one cycle wide; a pipeline
-  change of more than about five cycles fails the bench's range check.
-- The hand-off views were written and checked against the block, but not used
-  at a level above it. No ATPG was run; the scan check shifts a pattern
-  through every chain.
+  sign-off. The stand-alone SDC keeps the reconvergence credit of the block's
+  clock tree in its output budgets (integration notes, section 1.3).
+- The S1 case of `test=release` hits a window one cycle wide. No ATPG was
+  run, and the hand-off views were not used at a level above the block.
 
 The runs and their records are in [runs/runs.rst](runs/runs.rst).
 
 ## Building and testing
 
 The test command is `make ci`. It runs the function checks of sign-off (lock,
-design, bench, coverage and mutants) on the RTL and on the ECO's patched copy,
-the flow through global placement with its timing, floorplan and scan checks,
-the equivalence proof of the placed netlist against the RTL, the early
-sign-off of the placed design, the own checks that need no clock tree, and the
-faulty cases that every own check must reject. It took 9 min 33 s on a fresh
-clone of 55adbe4 with an empty environment.
+design, bench, coverage and mutants) on the RTL, the flow through global
+placement with its timing, floorplan and scan checks, the equivalence proof
+of the placed netlist against the RTL, the early sign-off of the placed
+design, the own checks that need no clock tree, and the faulty cases that
+every own check must reject. It took 6 min 15 s on a fresh clone of 9743d63
+with an empty environment.
 
 | Target | Result |
 |---|---|
-| `make` | synthesis to detailed placement, and equivalence |
+| `make` | synthesis to detailed placement, spare cells included, and equivalence |
 | `make route` | clock tree, routing, the post-route ECO, final database and GDS, with timing of each mode and corner |
-| `make eco` | release 1.1: the patches of `eco/` applied to a copy of the RTL, its synthesis, the edits of the routed release 1.0 database, incremental routing, the timing repair, the final database and GDS, with timing of each mode and corner |
-| `make eco-equivalence` | the patched RTL against the ECO's synthesized netlist, and that against the ECO's final netlist |
-| `make signoff` | everything again from a clean build for both releases, their hand-off views, the whole sign-off of each with the release bars and the own checks on each layout |
-| `make handoff`, `make eco-handoff` | GDS, LEF, netlist, SPEF, the source SDC of each mode, and a stand-alone SDC and a Liberty model for each mode and corner, with the clock tree report, in `build/handoff/` (release 1.0) or `build/eco/handoff/` (release 1.1) |
+| `make signoff` | everything again from a clean build, the hand-off views, the whole sign-off with the release bars and the own checks |
+| `make handoff` | GDS, LEF, netlist, SPEF, the source SDC of each mode, and a stand-alone SDC and a Liberty model for each mode and corner, with the clock tree report, in `build/handoff/` |
 | `make ci` | the CI checks above |
-| `make own-checks`, `make eco-own-checks`, `make own-checks-bad` | the project's own checks on release 1.0 or 1.1, and their faulty cases |
-| `make reply-loss`, `make reply-loss-eco` | every cycle of the single-section layouts of `test=types` charged to a host write or a cause of loss, on the RTL or the patched copy |
+| `make own-checks`, `make own-checks-bad` | the project's own checks on the release layout, and their faulty cases |
+| `make gating-equivalence` | release 1.1's RTL against the gated RTL of 09a9658, clock gates taken as enables (inconclusive, see above) |
+| `make power-profile` | sign-off's power by kind, region, unit and register bank, with each bank's clocked and changing cycles (run on release 1.1) |
+| `make reply-loss` | every cycle of the single-section vector layouts of `test=types` charged to a host write or a cause of loss |
+| `make eco`, `make eco-equivalence`, `make eco-handoff`, `make eco-own-checks` | a functional ECO of the patches in `eco/` on the routed release layout; there is no patch in release 1.2, so these are not run |
 | `make model` | both protocol models (outside CI) |
 
 The project needs the `signoff` command (the sign-off of record), OpenROAD,
@@ -169,8 +174,8 @@ versions and the step each one runs are given in
 | `protocol/` | Murphi models of the reply protocol and the window pipeline |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | one Tcl script per layout stage, settings by stage |
-| `eco/` | the RTL patch of release 1.1 and the scripts of its functional ECO |
-| `scripts/` | the project's own checks, and the reply path's cycle count |
+| `eco/` | the scripts of a functional ECO on the routed layout, run once a patch is placed there |
+| `scripts/` | the project's own checks, the power profile and the reply path's cycle count |
 | `tools/` | tool-specific scripts and command lines |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review and integration notes |
