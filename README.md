@@ -177,6 +177,6 @@ versions and the step each one runs are given in
 | `eco/` | the scripts of a functional ECO on the routed layout, run once a patch is placed there |
 | `scripts/` | the project's own checks, the power profile and the reply path's cycle count |
 | `tools/` | tool-specific scripts and command lines |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, the locked limits and the list of pending items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs, their records, the recorded sign-off figures and the pictures |
