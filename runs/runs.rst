@@ -14,27 +14,28 @@ core, no fill), and the cell area (um2) is sign-off's figure for the final
 layout. A figure that no record gives is n/a. Each record gives the cause and
 the fix that followed.
 
-===  =========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
-Run  Record                     Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Cells   Core (um2)  Util. (%)    Cell area  Commit
-===  =========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
-01   `01_first_synthesis.rst`_  synthesis         n/a       n/a       n/a        n/a       n/a  71,874  n/a         n/a          9,918      82bd3a3
-02   `02_first_placement.rst`_  detail placement  -23.4     -30.5     +6.3       n/a       n/a  71,874  36,524      53.0 / 58.7  n/a        82bd3a3
-03   `03_ci_placement.rst`_     global placement  -203.7    -12,236   +9.8       n/a       n/a  72,052  n/a         n/a          n/a        0af8734
-04   `04_placed_closure.rst`_   detail placement  +44.2     0         +12.8      n/a       n/a  72,227  36,605      53.0 / n/a   n/a        de41165
-05   `05_clock_tree.rst`_       clock tree        +24.3     0         +4.8       n/a       n/a  72,227  36,605      53.0 / n/a   n/a        tree before 0583370
-06   `06_first_signoff.rst`_    sign-off          -3.1      n/a       +4.4       0         0    72,227  36,605      53.0 / n/a   n/a        tree before 0583370
-07   `07_second_signoff.rst`_   sign-off          +85.3     0         +7.5       0         0    72,227  36,605      53.0 / 59.5  n/a        tree before 0583370
-08   `08_signoff_pass.rst`_     sign-off          +53.2     0         +8.9       0         0    72,227  36,605      53.0 / 59.6  12,222     0583370
-09   `09_make_signoff.rst`_     sign-off          +53.2     0         +8.9       0         0    72,227  36,605      53.0 / 59.6  12,222     d392dbb
-10   `10_post_route_eco.rst`_   post-route ECO    +52.9     0         +15.5      0         0    72,227  36,605      53.0 / 60.0  12,357     d392dbb + ECO
-11   `11_closure_signoff.rst`_  sign-off          +34.1     0         +15.8      0         0    71,752  36,605      52.9 / 60.0  12,377     0e72728
-12   `12_release.rst`_          sign-off          +34.1     0         +15.8      0         0    71,752  36,605      52.9 / 60.0  12,377     58ad62d
-13   `13_reply_loss.rst`_       testbench         n/a       n/a       n/a        n/a       n/a  n/a     n/a         n/a          n/a        f7de496
-14   `14_functional_eco.rst`_   ECO sign-off      +26.1     0         +16.4      0         0    72,942  36,605      53.2 / 60.6  12,605     97c2cfa
-15   `15_release_1_1.rst`_      sign-off, both    +26.1     0         +16.4      0         0    72,942  36,605      53.2 / 60.6  12,605     55adbe4
-16   `16_power_profile.rst`_    power profile     n/a       n/a       n/a        n/a       n/a  72,942  36,605      n/a          12,605     run 15's release 1.1
-17   `17_release_1_2.rst`_      sign-off          +58.2     0         +14.9      0         0    69,975  36,605      52.5 / 60.7  12,613     9743d63
-===  =========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
+===  ===========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
+Run  Record                       Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Cells   Core (um2)  Util. (%)    Cell area  Commit
+===  ===========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
+01   `01_first_synthesis.rst`_    synthesis         n/a       n/a       n/a        n/a       n/a  71,874  n/a         n/a          9,918      82bd3a3
+02   `02_first_placement.rst`_    detail placement  -23.4     -30.5     +6.3       n/a       n/a  71,874  36,524      53.0 / 58.7  n/a        82bd3a3
+03   `03_ci_placement.rst`_       global placement  -203.7    -12,236   +9.8       n/a       n/a  72,052  n/a         n/a          n/a        0af8734
+04   `04_placed_closure.rst`_     detail placement  +44.2     0         +12.8      n/a       n/a  72,227  36,605      53.0 / n/a   n/a        de41165
+05   `05_clock_tree.rst`_         clock tree        +24.3     0         +4.8       n/a       n/a  72,227  36,605      53.0 / n/a   n/a        tree before 0583370
+06   `06_first_signoff.rst`_      sign-off          -3.1      n/a       +4.4       0         0    72,227  36,605      53.0 / n/a   n/a        tree before 0583370
+07   `07_second_signoff.rst`_     sign-off          +85.3     0         +7.5       0         0    72,227  36,605      53.0 / 59.5  n/a        tree before 0583370
+08   `08_signoff_pass.rst`_       sign-off          +53.2     0         +8.9       0         0    72,227  36,605      53.0 / 59.6  12,222     0583370
+09   `09_make_signoff.rst`_       sign-off          +53.2     0         +8.9       0         0    72,227  36,605      53.0 / 59.6  12,222     d392dbb
+10   `10_post_route_eco.rst`_     post-route ECO    +52.9     0         +15.5      0         0    72,227  36,605      53.0 / 60.0  12,357     d392dbb + ECO
+11   `11_closure_signoff.rst`_    sign-off          +34.1     0         +15.8      0         0    71,752  36,605      52.9 / 60.0  12,377     0e72728
+12   `12_release.rst`_            sign-off          +34.1     0         +15.8      0         0    71,752  36,605      52.9 / 60.0  12,377     58ad62d
+13   `13_reply_loss.rst`_         testbench         n/a       n/a       n/a        n/a       n/a  n/a     n/a         n/a          n/a        f7de496
+14   `14_functional_eco.rst`_     ECO sign-off      +26.1     0         +16.4      0         0    72,942  36,605      53.2 / 60.6  12,605     97c2cfa
+15   `15_release_1_1.rst`_        sign-off, both    +26.1     0         +16.4      0         0    72,942  36,605      53.2 / 60.6  12,605     55adbe4
+16   `16_power_profile.rst`_      power profile     n/a       n/a       n/a        n/a       n/a  72,942  36,605      n/a          12,605     run 15's release 1.1
+17   `17_release_1_2.rst`_        sign-off          +58.2     0         +14.9      0         0    69,975  36,605      52.5 / 60.7  12,613     9743d63
+18   `18_power_profile_1_2.rst`_  power profile     n/a       n/a       n/a        n/a       n/a  69,975  36,605      n/a          12,613     run 17's release 1.2
+===  ===========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
 .. _02_first_placement.rst: 02_first_placement.rst
@@ -53,3 +54,4 @@ Run  Record                     Stage reached     WNS (ps)  TNS (ps)  Hold (ps) 
 .. _15_release_1_1.rst: 15_release_1_1.rst
 .. _16_power_profile.rst: 16_power_profile.rst
 .. _17_release_1_2.rst: 17_release_1_2.rst
+.. _18_power_profile_1_2.rst: 18_power_profile_1_2.rst

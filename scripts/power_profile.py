@@ -34,15 +34,19 @@ PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB\d|INV|CKINV)")
-GATE_NAME = re.compile(r"^u_(\w+)_gate/")
+REGIONAL_GATE = re.compile(r"^(?:gen_\w+\[(\d+)\]\.)?u_(\w+)_gate/")
+
+# Instance prefix of the spare cells placed by the layout
+SPARE = re.compile(r"^spare_")
 
 KINDS = ["flop internal", "flop switching", "clock tree", "clock gate", "macro", "combinational",
-         "physical", "leakage"]
+         "spare", "physical", "leakage"]
 ALLOWANCE = "SRAM allowance"
 TOP_UNIT = "top level"
+SPARE_UNIT = "spare cells"
 NO_CLOCK = "no clock"
 
-# Registers of the planned fine-grain gates
+# Banks that the plan gave fine-grain gates, reported as planned or as built
 PLANNED_GATES = [
     ("message slot context", ["u_message_control.slot_peer", "u_message_control.slot_type",
                               "u_message_control.outstanding"]),
@@ -58,13 +62,26 @@ PLANNED_GATES = [
     ("request_generator take stage", ["u_request_generator.take_*"]),
 ]
 
-# An iterator with a gate of its own needs its clock while busy or offered a grant
+# Enable taken for an iterator's own gate where none is built: busy or offered a grant
 ITERATOR_MODULE = "layout_iterator"
 ITERATOR_ENABLE = ["busy", "grant_valid"]
 
 
 class Failure(Exception):
     pass
+
+
+def region_label(gate):
+    """Region opened by a regional gate (iterator, tables, iterator 0), else None."""
+    match = REGIONAL_GATE.match(gate)
+    if not match:
+        return None
+    index, label = match.groups()
+    return "%s %s" % (label, index) if index is not None else label
+
+
+def gate_label(gate):
+    return gate[:-len("/u_icg")] if gate.endswith("/u_icg") else gate
 
 
 def milliwatts(watts):
@@ -225,7 +242,7 @@ class Design:
                     pins[pin] = [net]
             self.cells[name] = (master, pins)
             outputs = [pin for pin in pins if pin in OUTPUT_PINS]
-            if not outputs and not PHYSICAL.match(master):
+            if not outputs and not PHYSICAL.match(master) and not SPARE.match(name):
                 raise Failure("%s (%s) has no known output pin" % (name, master))
             for pin, nets in pins.items():
                 for net in nets:
@@ -235,9 +252,12 @@ class Design:
                         self.drivers[net] = (name, pin)
                     else:
                         self.loads[net].append((name, pin))
+        self.spares, self.spares_used = self.find_spares()
         self.kind = {}
         for name, (master, _) in self.cells.items():
-            if master in macros:
+            if name in self.spares:
+                self.kind[name] = "spare"
+            elif master in macros:
                 self.kind[name] = "macro"
             elif SEQUENTIAL.match(master):
                 self.kind[name] = "flop"
@@ -248,6 +268,35 @@ class Design:
             else:
                 self.kind[name] = "combinational"
         self.source_memo = {}
+
+    def find_spares(self):
+        """Spare cells left unused, with their ties, and the spares taken into use."""
+        unused = set()
+        driving = []
+        for name, (master, pins) in self.cells.items():
+            if not SPARE.match(name):
+                continue
+            outputs = [net for pin, nets in pins.items() if pin in OUTPUT_PINS for net in nets]
+            if outputs:
+                driving.append((name, outputs))
+            else:
+                unused.add(name)
+
+        # A spare whose output is connected but read by nothing is neither unused
+        # nor taken into use, so it is refused rather than given a kind.
+        spares = set(unused)
+        used = []
+        for name, outputs in driving:
+            for net in outputs:
+                if not self.loads.get(net) and net not in self.ports:
+                    raise Failure("spare cell %s (%s) drives %s, which nothing reads"
+                                  % (name, self.cells[name][0], net))
+            loads = {load for net in outputs for load, _ in self.loads.get(net, [])}
+            if loads <= unused and not any(net in self.ports for net in outputs):
+                spares.add(name)
+            else:
+                used.append(name)
+        return spares, used
 
     def net(self, name, pin):
         nets = self.cells[name][1].get(pin)
@@ -265,7 +314,7 @@ class Design:
             net = pending.pop()
             for cell, pin in self.loads.get(net, []):
                 kind = self.kind[cell]
-                if kind in ("flop", "macro") or (kind == "clock gate" and pin != "CLK"):
+                if kind in ("flop", "macro", "spare") or (kind == "clock gate" and pin != "CLK"):
                     continue
                 if kind == "clock gate" or kind == "combinational":
                     if kind == "combinational":
@@ -282,20 +331,20 @@ class Design:
         return network
 
     def clock_source(self, net, functional, depth=0):
-        """Root clock port and regional gate behind a clock net."""
+        """Root clock port behind a clock net, with the gates on the way from the root down."""
         if net in self.source_memo:
             return self.source_memo[net]
         if depth > 200:
             raise Failure("clock trace too deep at %s" % net)
-        result = (None, None)
+        result = (None, ())
         if net in self.ports:
-            result = (net, None)
+            result = (net, ())
         elif net in self.drivers:
             cell, _ = self.drivers[net]
             master, pins = self.cells[cell]
             if self.kind[cell] == "clock gate":
-                clock, _ = self.clock_source(pins["CLK"][0], functional, depth + 1)
-                result = (clock, cell)
+                clock, chain = self.clock_source(pins["CLK"][0], functional, depth + 1)
+                result = (clock, chain + (cell,))
             elif BUFFER.match(master) and "A" in pins:
                 result = self.clock_source(pins["A"][0], functional, depth + 1)
             else:
@@ -308,13 +357,12 @@ class Design:
         self.source_memo[net] = result
         return result
 
-    def region_of_source(self, source, gated_clocks):
-        clock, gate = source
+    def region_of_source(self, source, gated_clocks, regional):
+        clock, chain = source
         if clock is None:
             return NO_CLOCK
-        if gate is not None:
-            match = GATE_NAME.match(gate)
-            return match.group(1) if match else gate
+        if chain and chain[0] in regional:
+            return region_label(chain[0])
         return "ungated " + clock if clock in gated_clocks else clock
 
 
@@ -425,9 +473,59 @@ def resolve(modules, top, path):
     return module, bool(declaration.group(1).strip())
 
 
-def probe_source(banks, clocks, labels, macros, enables, iterators):
+BLOCK_TOKEN = re.compile(r"\bbegin\b(?:\s*:\s*(\w+))?|\bend\b")
+
+
+def named_blocks(body):
+    """Outermost named begin-end blocks of a body by label, and the text outside them."""
+    blocks = {}
+    outside = []
+    depth = 0
+    opened = None
+    last = 0
+    for token in BLOCK_TOKEN.finditer(body):
+        if token.group(0) == "end":
+            depth -= 1
+            if opened and depth == opened[0]:
+                blocks[opened[1]] = body[opened[2]:token.start()]
+                last = token.end()
+                opened = None
+        else:
+            if opened is None and token.group(1):
+                outside.append(body[last:token.start()])
+                opened = (depth, token.group(1), token.end())
+            depth += 1
+    outside.append(body[last:])
+    return blocks, "".join(outside)
+
+
+def gate_enable(modules, top, gate):
+    """RTL path of the signal on the enable of a clock gate wrapper, or None."""
+    parts = gate.split("/")[0].split(".")
+    body = modules[top]
+    for part in parts[:-1]:
+        plain = re.sub(r"\[\d+\]$", "", part)
+        blocks, outside = named_blocks(body)
+        inner = instance_module(modules, outside, plain)
+        if inner:
+            body = modules[inner]
+        elif plain in blocks:
+            body = blocks[plain]
+        else:
+            return None
+    found = re.search(r"\b%s\s*\((.*?)\);" % re.escape(parts[-1]), named_blocks(body)[1], re.S)
+    signal = found and re.search(r"\.enable\s*\(\s*(\w+)\s*\)", found.group(1))
+    return ".".join(parts[:-1] + [signal.group(1)]) if signal else None
+
+
+def probe_source(banks, clocks, labels, macros, enables, iterators, gates=(), flats=()):
     """Probe top that counts, once a cycle, each bank's changes, the enabled cycles and the SRAM accesses."""
     core_clock = clocks[0]
+
+    def bank_value(index):
+        path, unpacked, _ = banks[index]
+        return "{>>{bench.dut.%s}}" % path if unpacked else "bench.dut." + path
+
     lines = ["`timescale 1ns / 1ps", "", "module power_probe;", "", "  rndv_engine_tb bench ();", "",
              "  string  counts_path;",
              "  longint cycles [%d];" % len(clocks),
@@ -436,6 +534,12 @@ def probe_source(banks, clocks, labels, macros, enables, iterators):
              "  longint changes [%d];" % max(1, len(banks))]
     for index, (path, _, _) in enumerate(banks):
         lines.append("  logic [$bits(bench.dut.%s)-1:0] last_%d;" % (path, index))
+    for index, path in enumerate(flats):
+        lines.append("  logic [$bits(bench.dut.%s)-1:0] flat_%d;" % (path, index))
+    for index, (_, _, parts) in enumerate(gates):
+        for part, (_, ranges) in enumerate(parts):
+            width = sum(high - low + 1 for high, low in ranges)
+            lines.append("  logic [%d:0] part_%d_%d;" % (width - 1, index, part))
     lines += ["", "  initial begin",
               "    if (!$value$plusargs(\"counts=%s\", counts_path)) counts_path = \"power_probe.counts\";",
               "    foreach (cycles[index]) begin cycles[index] = 0; started[index] = 1'b0; end",
@@ -451,6 +555,8 @@ def probe_source(banks, clocks, labels, macros, enables, iterators):
         lines.append("  always @(negedge bench.%s) begin" % clock)
         lines.append("    cycles[%d] += 1;" % clock_index)
         if clock == core_clock:
+            for index, path in enumerate(flats):
+                lines.append("    flat_%d = bench.dut.%s;" % (index, path))
             for region, signal in sorted(enables.items()):
                 counted("enable " + region, "bench.dut." + signal)
             for unit, path in iterators:
@@ -464,9 +570,22 @@ def probe_source(banks, clocks, labels, macros, enables, iterators):
         for index, (path, unpacked, root) in enumerate(banks):
             if root != clock:
                 continue
-            value = "{>>{bench.dut.%s}}" % path if unpacked else "bench.dut." + path
-            lines.append("    if (started[%d] && %s != last_%d) changes[%d] += 1;" % (clock_index, value, index, index))
-            lines.append("    last_%d <= %s;" % (index, value))
+            lines.append("    if (started[%d] && %s != last_%d) changes[%d] += 1;"
+                         % (clock_index, bank_value(index), index, index))
+            lines.append("    last_%d <= %s;" % (index, bank_value(index)))
+
+        # Fine gates: a change of any of their flops, whole banks or parts of banks
+        if clock == core_clock:
+            for index, (label, whole, parts) in enumerate(gates):
+                terms = ["%s != last_%d" % (bank_value(bank), bank) for bank in whole]
+                updates = []
+                for part, (flat, ranges) in enumerate(parts):
+                    select = "{%s}" % ", ".join("flat_%d[%d:%d]" % (flat, high, low) for high, low in ranges)
+                    terms.append("%s != part_%d_%d" % (select, index, part))
+                    updates.append("    part_%d_%d <= %s;" % (index, part, select))
+                lines.append("    if (started[%d] && (%s)) count[%d] += 1;"
+                             % (clock_index, " || ".join(terms), labels.index("change " + label)))
+                lines.extend(updates)
         lines.append("    started[%d] = 1'b1;" % clock_index)
         lines.append("  end")
         lines.append("")
@@ -479,6 +598,29 @@ def probe_source(banks, clocks, labels, macros, enables, iterators):
         lines.append("    foreach (changes[index]) $fwrite(handle, \"bank %0d %0d\\n\", index, changes[index]);")
     lines += ["    $fclose(handle);", "  end", "", "endmodule"]
     return "\n".join(lines) + "\n"
+
+
+def flat_bits(bank, names):
+    """Bit of each flop in its packed bank, from names such as bank[103], or None."""
+    bits = []
+    for name in names:
+        plain = re.sub(r"\$.*$", "", name).replace("/", ".")
+        match = re.fullmatch(r"\[(\d+)\]", plain[len(bank):])
+        if not plain.startswith(bank) or not match:
+            return None
+        bits.append(int(match.group(1)))
+    return bits
+
+
+def bit_ranges(bits):
+    """Runs of adjacent bits as (high, low), highest first."""
+    ranges = []
+    for bit in sorted(set(bits), reverse=True):
+        if ranges and ranges[-1][1] == bit + 1:
+            ranges[-1] = (ranges[-1][0], bit)
+        else:
+            ranges.append((bit, bit))
+    return ranges
 
 
 def bench_sources(design, probe):
@@ -584,6 +726,12 @@ def settled_change(info):
     return info["bounds"][1] if info["bounds"] else None
 
 
+def built_status(behind, flops):
+    if flops and behind == flops:
+        return "built"
+    return "part" if behind else "planned"
+
+
 def kind_columns(table):
     return [milliwatts(table.get(kind, 0.0)) for kind in KINDS] + [milliwatts(sum(table.values()))]
 
@@ -651,7 +799,9 @@ def profile(args, report):
         raise Failure("netlist has no clock port %s" % " ".join(missing))
     design.clock_network(clocks)
     gates = [name for name, kind in design.kind.items() if kind == "clock gate"]
-    gated_clocks = {design.clock_source(design.net(gate, "CLK"), functional)[0] for gate in gates}
+    gate_source = {gate: design.clock_source(design.net(gate, "CLK"), functional) for gate in gates}
+    gated_clocks = {source[0] for source in gate_source.values()}
+    regional = sorted(gate for gate in gates if not gate_source[gate][1] and region_label(gate))
     root_rate = {clock: activity.get(clock, (0.0, 0.0))[0] for clock in functional}
     for clock, rate in root_rate.items():
         if rate <= 0:
@@ -660,14 +810,21 @@ def profile(args, report):
     fixed = {}
     region = {}
     clock_rate = {}
+    source_of = {}
     for name, kind in design.kind.items():
         if name not in design.cells:
             fixed[name] = (TOP_UNIT, NO_CLOCK)
             continue
-        if kind in ("flop", "macro", "clock gate"):
+        if kind == "spare":
             pin = design.clock_pin(name)
-            source = design.clock_source(design.net(name, pin), functional) if pin else (None, None)
-            region[name] = design.region_of_source(source, gated_clocks)
+            source = design.clock_source(design.net(name, pin), functional) if pin else (None, ())
+            region[name] = design.region_of_source(source, gated_clocks, regional)
+            fixed[name] = (SPARE_UNIT, region[name])
+        elif kind in ("flop", "macro", "clock gate"):
+            pin = design.clock_pin(name)
+            source = design.clock_source(design.net(name, pin), functional) if pin else (None, ())
+            source_of[name] = source
+            region[name] = design.region_of_source(source, gated_clocks, regional)
             if source[0] is None:
                 failures.append("%s: clock pin reaches no functional clock" % name)
             rate = activity.get("%s.%s" % (activity_key(name), pin))
@@ -677,9 +834,30 @@ def profile(args, report):
             fixed[name] = (unit_of_name(name), region[name])
         elif kind == "clock tree":
             output = next(nets[0] for pin, nets in design.cells[name][1].items() if pin in OUTPUT_PINS)
-            region[name] = design.region_of_source(design.clock_source(output, functional), gated_clocks)
+            source_of[name] = design.clock_source(output, functional)
+            region[name] = design.region_of_source(source_of[name], gated_clocks, regional)
         elif "." in name or "/" in name:
             fixed[name] = (unit_of_name(name), None)
+
+    # Gates below the regions: memory gates clock SRAMs alone, fine gates flops
+    below = defaultdict(list)
+    tree_below = defaultdict(list)
+    for name, (_, chain) in source_of.items():
+        lower = [gate for gate in chain if gate not in regional]
+        if design.kind[name] == "clock tree":
+            if lower:
+                tree_below[lower[-1]].append(name)
+        elif design.kind[name] in ("flop", "macro") and lower:
+            if len(lower) > 1:
+                raise Failure("%s is below %s, more than one gate within its region" % (name, " and ".join(lower)))
+            below[lower[0]].append(name)
+    memory_gates = sorted(gate for gate, sinks in below.items() if all(design.kind[sink] == "macro" for sink in sinks))
+    fine_gates = sorted(gate for gate in below if gate not in memory_gates)
+    memory_of = {sink: gate for gate in memory_gates for sink in below[gate]}
+    fine_of = {sink: gate for gate in fine_gates for sink in below[gate]}
+    empty = [gate for gate in gates if gate not in regional and gate not in below]
+    if empty:
+        failures.append("%d clock gates clock no flop or SRAM: %s" % (len(empty), " ".join(sorted(empty))))
     homes = assign_homes(design, {name: value for name, value in fixed.items() if value[1] is not None})
     for name, value in fixed.items():
         if value[1] is None:
@@ -733,23 +911,42 @@ def profile(args, report):
                % tuple(milliwatts(part) for part in tree_parts))
     report.add("pins of the flops and SRAMs.")
 
-    header = ["", "flop int", "flop sw", "tree", "gate", "macro", "comb", "phys", "leak", "total"]
-    widths = [-22] + [9] * 9
+    # Gate and spare figures
+    classes = [("regional", regional), ("fine-grain", fine_gates), ("memory", memory_gates)]
+    report.add("Clock gates: " + ", ".join("%d %s %.4f mW" % (len(members), label, milliwatts(
+        sum(instances[gate][1] + instances[gate][2] for gate in members))) for label, members in classes))
+    spare_flops = [name for name in design.spares if SEQUENTIAL.match(design.cells[name][0])]
+    spare_ties = [name for name in design.spares if any(pin in OUTPUT_PINS for pin in design.cells[name][1])]
+    report.add("Spare cells: %d unused, of which %d flops and %d ties, %.4f mW with leakage (flops %.4f mW "
+               "internal); %d taken into use and counted by their cell"
+               % (len(design.spares), len(spare_flops), len(spare_ties),
+                  milliwatts(sum(sum(instances[name][1:]) for name in design.spares)),
+                  milliwatts(sum(instances[name][1] for name in spare_flops)), len(design.spares_used)))
+
+    header = ["", "flop int", "flop sw", "tree", "gate", "macro", "comb", "spare", "phys", "leak", "total"]
+    widths = [-22] + [9] * 10
     report.title("2 Power by clock region (mW)")
     order = sorted(by_region, key=lambda key: -sum(by_region[key].values()))
     rows = [[name] + kind_columns(by_region[name]) for name in order]
-    rows.append([ALLOWANCE] + [0.0] * 8 + [milliwatts(allowance_w)])
+    rows.append([ALLOWANCE] + [0.0] * 9 + [milliwatts(allowance_w)])
     report.table(header, rows, widths)
     flop_counts = Counter(region[name] for name, kind in design.kind.items() if kind == "flop")
     report.add()
     report.add("flops by region: " + ", ".join("%s %d" % (name, flop_counts[name])
                                                for name in order if flop_counts[name]))
+    for name in order:
+        fine_here = [gate for gate in fine_gates if region[gate] == name]
+        memory_here = [gate for gate in memory_gates if region[gate] == name]
+        if fine_here or memory_here:
+            gated = sum(1 for flop in fine_of if region[flop] == name and design.kind[flop] == "flop")
+            report.add("%s: %d fine-grain gates over %d flops, %d memory gates"
+                       % (name, len(fine_here), gated, len(memory_here)))
 
     report.title("3 Power by unit (mW)")
     order = sorted(by_unit, key=lambda key: -sum(by_unit[key].values()))
     rows = [[name] + kind_columns(by_unit[name]) for name in order]
-    rows.append([ALLOWANCE] + [0.0] * 8 + [milliwatts(allowance_w)])
-    report.table(header, rows, [-26] + [9] * 9)
+    rows.append([ALLOWANCE] + [0.0] * 9 + [milliwatts(allowance_w)])
+    report.table(header, rows, [-26] + [9] * 10)
 
     # Clock pin energy of each flop cell, from flops whose data never moved
     flops = [name for name, kind in design.kind.items() if kind == "flop"]
@@ -799,7 +996,8 @@ def profile(args, report):
             bounds = (max(bit_rates) / cycle_rate, min(1.0, sum(bit_rates) / cycle_rate))
         bank_info[bank] = {"flops": len(members), "root": root, "regions": regions, "internal": internal,
                            "clock_pin": clock_pin, "total": total, "clock": clock_share, "bounds": bounds,
-                           "unit": unit[members[0]]}
+                           "unit": unit[members[0]], "fine": {fine_of[name] for name in members if name in fine_of},
+                           "behind": sum(1 for name in members if name in fine_of)}
         if root is None:
             failures.append("bank %s has flops on more than one root clock" % bank)
 
@@ -815,15 +1013,41 @@ def profile(args, report):
         else:
             probed.append((bank, unpacked, info["root"]))
     enables = {}
-    body = modules[top]
-    for gate in gates:
-        match = GATE_NAME.match(gate)
-        wrapper = gate.split("/")[0]
-        found = re.search(r"\b%s\s*\((.*?)\);" % re.escape(wrapper), body, re.S)
-        signal = found and re.search(r"\.enable\s*\(\s*(\w+)\s*\)", found.group(1))
-        if not match or not signal:
+    for gate in regional:
+        signal = gate_enable(modules, top, gate)
+        if not signal:
             raise Failure("no enable signal in the RTL for gate %s" % gate)
-        enables[match.group(1)] = signal.group(1)
+        enables[region_label(gate)] = signal
+
+    # Flops of each fine gate in the probe: whole banks, or bits of a packed bank
+    # that several gates share
+    bank_index = {bank: index for index, (bank, _, _) in enumerate(probed)}
+    flats = []
+    gate_groups = []
+    gate_not_probed = {}
+    for gate in fine_gates:
+        members = defaultdict(list)
+        for name in below[gate]:
+            if design.kind[name] == "flop":
+                members[bank_of_name(name)].append(name)
+        whole, parts, missing = [], [], []
+        for bank, names in sorted(members.items()):
+            if bank not in bank_index or bank_info[bank]["root"] != core_clock:
+                missing.append(bank)
+            elif len(names) == bank_info[bank]["flops"]:
+                whole.append(bank_index[bank])
+            else:
+                bits = flat_bits(bank, names)
+                if bits is None or probed[bank_index[bank]][1]:
+                    missing.append(bank)
+                    continue
+                if bank not in flats:
+                    flats.append(bank)
+                parts.append((flats.index(bank), bit_ranges(bits)))
+        if missing:
+            gate_not_probed[gate] = missing
+        else:
+            gate_groups.append((gate, whole, parts))
     iterators = []
     for unit_name in sorted(set(unit.values())):
         path = unit_name + ".u_layout_iterator"
@@ -831,13 +1055,15 @@ def profile(args, report):
             iterators.append((unit_name, path))
     macro_probes = [(name, name, enables.get(region[name])) for name in sorted(macro_cells)]
     labels = (["enable " + name for name in sorted(enables)] + ["iterator " + name for name, _ in iterators] +
-              ["%s %s" % (access, name) for name in sorted(macro_cells) for access in ("write", "read", "stray")])
+              ["%s %s" % (access, name) for name in sorted(macro_cells) for access in ("write", "read", "stray")] +
+              ["change " + gate for gate, _, _ in gate_groups])
 
     counts_path = args.counts or os.path.join(args.build_dir, "power_probe.counts")
     if not args.counts:
         probe_path = os.path.join(args.build_dir, "power_probe.sv")
         with open(probe_path, "w") as handle:
-            handle.write(probe_source(probed, functional, labels, macro_probes, enables, iterators))
+            handle.write(probe_source(probed, functional, labels, macro_probes, enables, iterators,
+                                      gate_groups, flats))
         run_probe(args.build_dir, args.verilate, args.jobs, bench_sources(rtl_design, probe_path),
                   period_ns, counts_path, not args.no_build)
     cycles, counts, changes = read_counts(counts_path, len(probed), labels)
@@ -857,28 +1083,63 @@ def profile(args, report):
         core_clock, cycles[core_clock], figures["workload_ns"], period_ns))
     rows = []
     region_share = {}
-    for gate in sorted(gates):
-        name = GATE_NAME.match(gate).group(1)
+    for gate in regional:
+        name = region_label(gate)
         probe_share = counts.get("enable " + name, 0) / cycles[core_clock]
         gated = activity.get("%s.GCLK" % activity_key(gate), (0.0,))[0] / root_rate[core_clock]
         region_share[name] = gated
         rows.append((name, enables[name], share(probe_share), share(gated), "%+.4f" % (probe_share - gated)))
         if abs(probe_share - gated) > SHARE_TOLERANCE:
             failures.append("enable of %s high in %.4f of cycles, its gate passes %.4f" % (name, probe_share, gated))
-    report.table(["region", "enable", "enabled", "gate runs", "diff"], rows, [-10, -20, 9, 10, 8])
+    report.table(["region", "enable", "enabled", "gate runs", "diff"], rows, [-12, -26, 9, 10, 8])
     outside = []
     for bank, info in bank_info.items():
         if "change" in info and info["bounds"]:
             low, high = info["bounds"]
             if info["change"] < low - SHARE_TOLERANCE or info["change"] > high + SHARE_TOLERANCE:
                 outside.append("%s %.4f not in %.4f..%.4f" % (bank, info["change"], low, high))
+
+    # Fine gates: clock from the gate's output, changes from the probe
+    gate_info = {}
+    probed_gates = {gate for gate, _, _ in gate_groups}
+    for gate in fine_gates:
+        names = [name for name in below[gate] if design.kind[name] == "flop"]
+        root = gate_source[gate][0]
+        rate = activity.get("%s.GCLK" % activity_key(gate))
+        if rate is None or root not in root_rate:
+            raise Failure("activity has no gated clock rate for %s" % gate)
+        bit_rates = [activity.get("%s.QN" % activity_key(name), (None,))[0] for name in names]
+        bounds = None
+        if names and None not in bit_rates:
+            cycle_rate = root_rate[root] / 2.0
+            bounds = (max(bit_rates) / cycle_rate, min(1.0, sum(bit_rates) / cycle_rate))
+        info = {"flops": len(names), "banks": len({bank_of_name(name) for name in names}),
+                "internal": sum(instances[name][1] for name in names),
+                "switching": sum(instances[name][2] for name in names),
+                "tree": sum(instances[name][1] + instances[name][2] for name in tree_below[gate] + [gate]),
+                "clock": rate[0] / root_rate[root], "bounds": bounds}
+        if gate in probed_gates:
+            info["change"] = counts["change " + gate] / cycles[root]
+            if info["change"] > info["clock"] + SHARE_TOLERANCE:
+                failures.append("flops of %s change in %.4f of cycles, its clock runs in %.4f"
+                                % (gate_label(gate), info["change"], info["clock"]))
+            low, high = bounds or (0.0, 1.0)
+            if info["change"] < low - SHARE_TOLERANCE or info["change"] > high + SHARE_TOLERANCE:
+                outside.append("%s %.4f not in %.4f..%.4f" % (gate_label(gate), info["change"], *bounds))
+        change = settled_change(info)
+        info["idle"] = 0.0
+        if change is not None and change < info["clock"]:
+            info["idle"] = info["internal"] * (1 - change / info["clock"])
+        gate_info[gate] = info
+
     report.add()
-    report.add("%d banks probed, %d not probed; %d probed banks outside their bounds from the pin rates"
-               % (len(probed), len(not_probed), len(outside)))
+    report.add("%d banks probed, %d not probed; %d fine-grain gates probed, %d not probed; %d probed outside "
+               "their bounds from the pin rates" % (len(probed), len(not_probed), len(probed_gates),
+                                                   len(gate_not_probed), len(outside)))
     for line in outside:
         report.add("  " + line)
     if outside:
-        failures.append("%d banks change outside the bounds of sign-off's pin rates" % len(outside))
+        failures.append("%d banks or gates change outside the bounds of sign-off's pin rates" % len(outside))
 
     # Banks
     report.title("5 Register banks")
@@ -887,6 +1148,8 @@ def profile(args, report):
     report.add("end then sets the idle cost).")
     report.add("Clock pin is the flop clock pin's share of internal power, estimated from flops of the")
     report.add("same cell whose data pins never toggled. Idle is internal x (1 - change / clock).")
+    report.add("Fine is the number of fine-grain gates over the bank. For a bank split between gates the clock")
+    report.add("is the mean over its flops and the change is that of any bit, so section 6 judges it by gate.")
     report.add("Flop clock pin energy (fJ a toggle, with the flops it was taken from): " + ", ".join(
         "%s %.3f%s" % (master, clock_energy[master] * 1e15,
                        " (upper bound)" if master in bounded else " (%d)" % len(samples[master]))
@@ -906,13 +1169,14 @@ def profile(args, report):
             change = "<%.4f..%.4f" % info["bounds"]
         else:
             change = "n/a"
-        return [bank, ",".join(info["regions"]), "%d" % info["flops"], milliwatts(info["internal"]),
-                milliwatts(info["clock_pin"]), milliwatts(info["total"]), share(info["clock"]), change,
-                milliwatts(info["idle"]), milliwatts(info["idle_pin"])]
+        return [bank, ",".join(info["regions"]), "%d" % len(info["fine"]) if info["fine"] else "-",
+                "%d" % info["flops"], milliwatts(info["internal"]), milliwatts(info["clock_pin"]),
+                milliwatts(info["total"]), share(info["clock"]), change, milliwatts(info["idle"]),
+                milliwatts(info["idle_pin"])]
 
-    bank_header = ["bank", "region", "flops", "internal", "clk pin", "total", "clock", "change", "idle",
+    bank_header = ["bank", "region", "fine", "flops", "internal", "clk pin", "total", "clock", "change", "idle",
                    "idle pin"]
-    bank_widths = [-56, -16, 6, 9, 9, 9, 7, 15, 8, 8]
+    bank_widths = [-56, -16, 4, 6, 9, 9, 9, 7, 15, 8, 8]
     report.table(bank_header, [bank_row(bank) for bank in sorted(bank_info, key=lambda key: -bank_info[key]["total"])],
                  bank_widths)
     report.add()
@@ -922,8 +1186,44 @@ def profile(args, report):
     report.add("flop internal %.3f mW, of which clock pins %.3f mW (estimate)"
                % (milliwatts(flop_internal), milliwatts(flop_pin)))
 
+    # Fine gates by region
+    report.title("6 Fine-grain gates")
+    report.add("Each gate below its region. Flop is the internal and switching power of its flops, tree that")
+    report.add("of the gate and the buffers below it. Clock is the share of cycles in which the gate passes")
+    report.add("the clock, region that of the region's gate, and change the share in which any of its flops")
+    report.add("changes, from the probe. Idle is the flops' internal x (1 - change / clock).")
+    rows = []
+    region_order = sorted({region[gate] for gate in fine_gates}, key=lambda key: -sum(by_region[key].values()))
+    for name in region_order:
+        members = [gate for gate in fine_gates if region[gate] == name]
+        for gate in members:
+            info = gate_info[gate]
+            if "change" in info:
+                change = "%.4f" % info["change"]
+            elif info["bounds"]:
+                change = "<%.4f..%.4f" % info["bounds"]
+            else:
+                change = "n/a"
+            rows.append([gate_label(gate), name, "%d" % info["flops"], "%d" % info["banks"],
+                         milliwatts(info["internal"] + info["switching"]), milliwatts(info["tree"]),
+                         share(info["clock"]), share(region_share.get(name, 1.0)), change, milliwatts(info["idle"])])
+        infos = [gate_info[gate] for gate in members]
+        rows.append(["all %d of %s" % (len(members), name), "", "%d" % sum(info["flops"] for info in infos), "",
+                     milliwatts(sum(info["internal"] + info["switching"] for info in infos)),
+                     milliwatts(sum(info["tree"] for info in infos)), "", "", "",
+                     milliwatts(sum(info["idle"] for info in infos))])
+    if rows:
+        report.table(["gate", "region", "flops", "banks", "flop", "tree", "clock", "region", "change", "idle"],
+                     rows, [-58, -16, 6, 5, 8, 8, 7, 7, 15, 8])
+        report.add()
+        unprobed = ["%s (%s)" % (gate_label(gate), " ".join(banks)) for gate, banks in sorted(gate_not_probed.items())]
+        report.add("Not probed (a bank without an RTL name or split other than by bit): "
+                   + (", ".join(unprobed) or "none"))
+    else:
+        report.add("The netlist has no fine-grain gates.")
+
     # Macros
-    report.title("6 SRAM macros")
+    report.title("7 SRAM macros")
     energy = read_macro_views(args.signoff_dir, {design.cells[name][0] for name in macro_cells})
     macro_rows = []
     macro_idle = {}
@@ -950,18 +1250,28 @@ def profile(args, report):
         accessed = reads + writes
         idle = pin_power * (1 - accessed / clock_share) if clock_share > accessed else 0.0
         macro_idle[name] = (idle, clock_share, accessed)
-        macro_rows.append([name, master, region[name], share(clock_share), share(duty), share(accessed),
+        gate = memory_of.get(name)
+        gate_share = "none"
+        if gate:
+            gate_rate = activity.get("%s.GCLK" % activity_key(gate))
+            gate_share = share(gate_rate[0] / root_rate[root]) if gate_rate and root in root_rate else "n/a"
+            if clock_share < accessed - SHARE_TOLERANCE:
+                failures.append("%s: clocked in %.4f of cycles behind %s, accessed in %.4f"
+                                % (name, clock_share, gate_label(gate), accessed))
+        macro_rows.append([name, master, region[name], gate_share, share(clock_share), share(duty), share(accessed),
                            share(reads), share(writes), milliwatts(pin_power), milliwatts(sum(instances[name][1:])),
                            milliwatts(idle)])
-    report.add("ce on is the share of time that sign-off's activity has the chip enable asserted, with the")
-    report.add("polarity of the SRAM model. Access, read and write are clocked cycles with ce_in asserted,")
-    report.add("from the probe. Clock pin is the clock pin energy of the macro's view at its pin rate, and")
-    report.add("idle is that power times the share of clocked cycles without an access.")
-    report.table(["macro", "cell", "region", "clock", "ce on", "access", "read", "write", "clk pin",
-                  "own view", "idle"], macro_rows, [-40, -16, -9, 7, 7, 7, 7, 7, 8, 8, 7])
+    report.add("Gate is the share of cycles in which the macro's own memory gate passes the clock, and clock")
+    report.add("that of the macro's clock pin. ce on is the share of time that sign-off's activity has the chip")
+    report.add("enable asserted, with the polarity of the SRAM model. Access, read and write are cycles with")
+    report.add("the region clocked and ce_in asserted, from the probe. Clock pin is the clock pin energy of the")
+    report.add("macro's view at its pin rate, and idle is that power times the share of clocked cycles")
+    report.add("without an access.")
+    report.table(["macro", "cell", "region", "gate", "clock", "ce on", "access", "read", "write", "clk pin",
+                  "own view", "idle"], macro_rows, [-40, -16, -9, 7, 7, 7, 7, 7, 7, 8, 8, 7])
 
     # Clocked while holding
-    report.title("7 Clocked while holding")
+    report.title("8 Clocked while holding")
     holding = [bank for bank, info in bank_info.items() if info["clock"] and info["idle"] > 0
                and settled_change(info) < HOLD_RATIO * info["clock"]]
     holding.sort(key=lambda key: -bank_info[key]["idle"])
@@ -980,9 +1290,10 @@ def profile(args, report):
                   for name in idle_macros],
                  [-40, 7, 7, 8])
 
-    # Planned gates
-    report.title("8 Planned clock gates (estimates)")
-    report.add("a) Fine-grain gates on the listed banks, each clocked only when its data changes.")
+    # Planned gates, estimated or as built
+    report.title("9 Planned clock gates, estimated or built")
+    report.add("a) Fine-grain gates on the listed banks, each clocked only when its data changes. A group is")
+    report.add("built when its flops are behind fine-grain gates, and its idle is then what the gates leave.")
     rows = []
     fine_grain = set()
     for label, patterns in PLANNED_GATES:
@@ -990,57 +1301,90 @@ def profile(args, report):
         fine_grain.update(members)
         if not members:
             failures.append("planned gate %s matches no bank" % label)
-        rows.append([label, "%d" % len(members), "%d" % sum(bank_info[bank]["flops"] for bank in members),
+        count = sum(bank_info[bank]["flops"] for bank in members)
+        behind = sum(bank_info[bank]["behind"] for bank in members)
+        rows.append([label, built_status(behind, count), "%d" % len(members), "%d" % count, "%d" % behind,
                      milliwatts(sum(bank_info[bank]["internal"] for bank in members)),
                      milliwatts(sum(bank_info[bank]["idle"] for bank in members)),
                      milliwatts(sum(bank_info[bank]["idle_pin"] for bank in members))])
-    rows.append(["all"] + ["%d" % sum(int(row[column]) for row in rows) for column in (1, 2)] +
-                [sum(row[column] for row in rows) for column in (3, 4, 5)])
-    report.table(["group", "banks", "flops", "internal", "idle", "idle pin"], rows, [-28, 6, 6, 9, 8, 9])
-    fine_grain_idle = rows[-1][4]
-    report.add("a) fine-grain gates: %s flops, %.3f mW idle (clock pins %.3f mW)"
-               % (rows[-1][2], rows[-1][4], rows[-1][5]), True)
+    rows.append(["all", built_status(sum(int(row[4]) for row in rows), sum(int(row[3]) for row in rows))] +
+                ["%d" % sum(int(row[column]) for row in rows) for column in (2, 3, 4)] +
+                [sum(row[column] for row in rows) for column in (5, 6, 7)])
+    report.table(["group", "status", "banks", "flops", "gated", "internal", "idle", "idle pin"], rows,
+                 [-28, -7, 6, 6, 6, 9, 8, 9])
+    fine_grain_idle = rows[-1][6]
+    if fine_gates:
+        gated = sum(info["flops"] for info in gate_info.values())
+        report.add("a) fine-grain gates: %d built over %d flops; the planned banks (%s flops, %s gated) keep "
+                   "%.3f mW idle (clock pins %.3f mW)"
+                   % (len(fine_gates), gated, rows[-1][3], rows[-1][4], rows[-1][6], rows[-1][7]), True)
+    else:
+        report.add("a) fine-grain gates: %s flops, %.3f mW idle (clock pins %.3f mW)"
+                   % (rows[-1][3], rows[-1][6], rows[-1][7]), True)
 
     report.add()
-    report.add("b) One regional gate per iterator, open while the iterator is busy or offered a grant.")
+    report.add("b) One regional gate per iterator. Built, its clock share is that of its own gate. Planned, the")
+    report.add("saving takes an enable of %s, counted by the probe." % " or ".join(ITERATOR_ENABLE))
     rows = []
     overlap = 0.0
-    for unit_name, _ in iterators:
+    built = []
+    for unit_name, path in iterators:
         own = counts.get("iterator " + unit_name, 0) / cycles[core_clock]
         cells = [name for name in design.kind if unit.get(name) == unit_name]
-        flop_internal = sum(instances[name][1] for name in cells if design.kind[name] == "flop")
+        walk_flops = [name for name in cells if design.kind[name] == "flop" and name.startswith(path + ".")]
+        flop_internal = sum(instances[name][1] for name in walk_flops)
         tree = sum(instances[name][1] + instances[name][2] for name in cells if design.kind[name] == "clock tree")
-        regions = {region[name] for name in cells if design.kind[name] == "flop"}
-        base = region_share.get(regions.pop()) if len(regions) == 1 else None
+        regions = {region[name] for name in walk_flops}
+        name = regions.pop() if len(regions) == 1 else None
+        base = region_share.get(name)
         if base is None:
             failures.append("%s flops are not behind one regional gate" % unit_name)
+            continue
+        if any(gate.startswith(unit_name + ".") and region_label(gate) == name for gate in regional):
+            built.append((unit_name, base, own))
+            rows.append([unit_name, "built", share(base), share(own), milliwatts(flop_internal), milliwatts(tree),
+                         "n/a"])
             continue
         saving = (flop_internal + tree) * (1 - own / base) if base > own else 0.0
         if base > own:
             overlap += sum(bank_info[bank]["internal"] for bank in fine_grain
                            if bank_info[bank]["unit"] == unit_name) * (1 - own / base)
-        rows.append([unit_name, share(base), share(own), milliwatts(flop_internal), milliwatts(tree),
+        rows.append([unit_name, "planned", share(base), share(own), milliwatts(flop_internal), milliwatts(tree),
                      milliwatts(saving)])
-    report.table(["iterator", "region", "own", "flop int", "tree", "saving"], rows, [-18, 7, 7, 9, 8, 8])
-    report.add("b) gate per iterator: %.3f mW" % sum(row[5] for row in rows), True)
-    report.add("a) and b) together: %.3f mW, since the iterator banks of a) save %.3f mW of b) already"
-               % (fine_grain_idle + sum(row[5] for row in rows) - milliwatts(overlap), milliwatts(overlap)), True)
+    report.table(["iterator", "status", "clock", "busy/grant", "flop int", "tree", "saving"], rows,
+                 [-18, -7, 7, 10, 9, 8, 8])
+    saving = sum(row[6] for row in rows if row[1] != "built")
+    if built:
+        report.add("b) gate per iterator: built on %d, clocked in %s of cycles (%s: %s)" % (
+            len(built), " and ".join(share(base) for _, base, _ in built), " or ".join(ITERATOR_ENABLE),
+            " and ".join(share(own) for _, _, own in built)), True)
+    else:
+        report.add("b) gate per iterator: %.3f mW" % saving, True)
+    if not built and not fine_gates:
+        report.add("a) and b) together: %.3f mW, since the iterator banks of a) save %.3f mW of b) already"
+                   % (fine_grain_idle + saving - milliwatts(overlap), milliwatts(overlap)), True)
 
     report.add()
     report.add("c) A clock gate on each SRAM clock pin, opened by its chip enable.")
-    report.add("The typical view charges clock pin energy whatever the chip enable, so this is an estimate.")
+    report.add("The typical view charges clock pin energy whatever the chip enable, so the idle is an estimate.")
     macro_saving = milliwatts(sum(value[0] for value in macro_idle.values()))
-    report.add("c) SRAM clock gates: %d macros, clock pins %.3f mW, %.3f mW idle"
-               % (len(macro_cells), sum(row[8] for row in macro_rows), macro_saving), True)
+    gated_macros = [name for name in macro_cells if name in memory_of]
+    if gated_macros:
+        report.add("c) SRAM clock gates: built on %d of %d macros, clock pins %.3f mW, %.3f mW idle"
+                   % (len(gated_macros), len(macro_cells), sum(row[9] for row in macro_rows), macro_saving), True)
+    else:
+        report.add("c) SRAM clock gates: %d macros, clock pins %.3f mW, %.3f mW idle"
+                   % (len(macro_cells), sum(row[9] for row in macro_rows), macro_saving), True)
 
-    report.title("9 Verdict")
+    report.title("10 Verdict")
     for failure in failures:
         report.add("FAIL power_profile: %s" % failure, True)
     if failures:
         return 1
-    report.add("PASS power_profile: %.3f mW in %d kinds, %d regions, %d units, %d banks (%d probed), %d macros"
+    report.add("PASS power_profile: %.3f mW in %d kinds, %d regions, %d units, %d banks (%d probed), %d macros, "
+               "%d fine-grain gates (%d probed), %d spare cells"
                % (total_mw, len(KINDS) + 1, len(by_region), len(by_unit), len(bank_info), len(probed),
-                  len(macro_cells)), True)
+                  len(macro_cells), len(fine_gates), len(probed_gates), len(design.spares)), True)
     return 0
 
 
