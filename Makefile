@@ -488,7 +488,7 @@ ci-function:
 CI_CORES ?= 8
 
 ci: tools-present ci-function ci-flow check-floorplan check-floorplan-bad equivalence early \
-    ci-own-checks own-checks-bad
+    ci-own-checks own-checks-bad quantum-yield quantum-yield-bad
 
 # The own checks that need no clock tree, on the stitched global placement
 .PHONY: ci-own-checks
@@ -584,6 +584,43 @@ $(ECO_LAYOUT_PICTURE): $(ECO_FINAL) flow/picture.tcl
 
 .PHONY: eco-picture
 eco-picture: $(ECO_LAYOUT_PICTURE)
+
+# =============================================================================
+# Quantum yield of the request generator
+# =============================================================================
+
+# The unit alone on its own testbench, with the package and the clock gate
+# model. QUANTUM_RTL names another copy of the unit.
+QUANTUM_RTL     ?= rtl/request_generator.sv
+QUANTUM_DIR     ?= $(BUILD_PATH)/quantum_yield
+QUANTUM_FILES    = rtl/rndv_pkg.sv rtl/clock_gate.sv sim/ICGx2_ASAP7_75t_L.sv
+QUANTUM_TIMEOUT  = 300
+
+.PHONY: quantum-yield quantum-yield-bad
+quantum-yield:
+	@mkdir -p $(QUANTUM_DIR)
+	@cd $(QUANTUM_DIR) && timeout $(QUANTUM_TIMEOUT) $(call run_simulation,quantum_yield_tb,\
+	   $(abspath $(QUANTUM_FILES) $(QUANTUM_RTL)) $(CURDIR)/scripts/quantum_yield_tb.sv) > run.log 2>&1; \
+	 $(call check_verdict,quantum_yield,$(QUANTUM_DIR)/run.log,$(QUANTUM_DIR)/verdict,$(QUANTUM_DIR)/run.log)
+
+# The surviving mutant of sign-off, with the quantum pick stuck at 0, must
+# fail on the testbench's own verdict and not because the run broke.
+QUANTUM_BAD_DIR  = $(BUILD_PATH)/quantum_yield_bad
+QUANTUM_MUTANT   = $(QUANTUM_BAD_DIR)/request_generator.sv
+
+quantum-yield-bad:
+	@rm -rf $(QUANTUM_BAD_DIR) && mkdir -p $(QUANTUM_BAD_DIR)
+	@patch -s -o $(QUANTUM_MUTANT) rtl/request_generator.sv scripts/quantum_yield_mutant.patch
+	@if $(MAKE) --no-print-directory quantum-yield QUANTUM_RTL=$(QUANTUM_MUTANT) QUANTUM_DIR=$(QUANTUM_BAD_DIR)/run \
+	     > $(QUANTUM_BAD_DIR)/make.out 2>&1; then \
+	   echo "quantum-yield-bad: the mutant passed"; exit 1; \
+	 fi; \
+	 grep -E '^FAIL quantum_yield' $(QUANTUM_BAD_DIR)/run/verdict; \
+	 if ! grep -qE '^FAIL quantum_yield: [0-9]+ misses, ' $(QUANTUM_BAD_DIR)/run/verdict || \
+	    grep -qE '^FAIL .*(run ended with status|no verdict)' $(QUANTUM_BAD_DIR)/make.out; then \
+	   echo "quantum-yield-bad: the testbench did not reach its verdict"; exit 1; \
+	 fi; \
+	 echo "quantum-yield-bad: the mutant failed on the testbench's verdict"
 
 # =============================================================================
 # Power profile
