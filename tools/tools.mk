@@ -15,6 +15,14 @@ run_reference  = $(SYNTH_TOOL) ref --top $(DESIGN_TOP) --threads $(NUM_CORES) \
                    $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
                    --findings $(1).findings -o $(1) $(or $(2),$(RTL_FILES))
 
+# One unit of the RTL as a reference (top, output, libraries, files), and the
+# same unit synthesized as a netlist to be proved against one. Memories are
+# built from registers up to a 256 x 128 macro model.
+run_unit_reference = $(SYNTH_TOOL) ref --top $(1) --threads $(NUM_CORES) \
+                       $(foreach lib,$(3),--lib $(lib)) --findings $(2).findings -o $(2) $(4)
+run_unit_synthesis = $(SYNTH_TOOL) --top $(1) --threads $(NUM_CORES) $(foreach lib,$(3),--lib $(lib)) \
+                       --mem-max-bits 32768 --same-polarity --dont-use 'DFFHQx4*' -o $(2) $(4)
+
 # =============================================================================
 # Layout
 # =============================================================================
@@ -31,6 +39,7 @@ EQUIV_WALL_S   = 1500
 run_equivalence = cd $(1) && $(EQUIV_TOOL) --config job.yaml
 EQUIV_TEMPLATE  = tools/eqcheck_%.yaml
 GATING_TEMPLATE = tools/eqcheck_gating.yaml
+UNIT_TEMPLATE   = tools/eqcheck_unit.yaml
 equivalence_verdict = grep -h "Verdict" $(1) | sed 's/.*Verdict/$(2) Verdict/' | cut -c1-160
 golden_x_setting = $$(grep -q '^x ' $(1) && echo dont_care || echo free)
 
