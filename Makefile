@@ -421,48 +421,118 @@ $(EQUIV_DIR)/%/pass: $(EQUIV_DIR)/%/job.yaml
 equivalence: $(foreach job,$(EQUIV_JOBS),$(EQUIV_DIR)/$(job)/pass)
 
 # The gated RTL against the RTL of release 1.1, with the clock gates taken as
-# enables. The base is the commit that folded the release 1.1 ECO into rtl/,
-# and the candidate the commit of the gated RTL, before the reply path change
-# of S7 (rtl/ of the working tree when GATING_RTL is empty). The macros are
-# compared at their pins, where a gated clock differs from a free one, so the
-# candidate keeps release 1.1's SRAM wrappers with the new port added, and the
-# memory gates inside the wrappers are left to the testbench.
+# enables and the test enable held low. The base is the commit that folded
+# the release 1.1 ECO into rtl/, and the candidate the commit of the gated RTL
+# before the reply path change of S7 (rtl/ of the working tree when
+# GATING_RTL is empty). The whole block does not settle in the time given
+# (gating-equivalence-top), so each unit that release 1.2 changed is proved
+# on its own. A base unit gets the candidate's test_enable port, and an output
+# that only the candidate has is taken off its netlist. The units keep release
+# 1.1's SRAM wrappers with the port added, since a macro is compared at its
+# pins, where a gated clock differs from a free one. The two wrappers with a
+# memory gate are compared alone (gating-equivalence-memories), with the
+# macro's simulation model as logic, whose read data after an edge without a
+# read is x.
 GATING_BASE      ?= 710798f
 GATING_RTL       ?= 09a9658
-GATING_DIR        = $(EQUIV_DIR)/gating
-GATING_WRAPPERS   = rtl/sram_256x64.sv rtl/sram_256x128.sv
-GATING_NETLIST    = $(GATING_DIR)/build/synth/$(DESIGN_TOP).v
+GATING_PATCH     ?=
+GATING_DIR       ?= $(EQUIV_DIR)/gating
+GATING_UNITS      = message_control layout_iterator descriptor_fetch request_generator tag_table flow_control
+GATING_MEMORIES   = sram_256x64 sram_256x128
+GATING_ONLY_message_control = grant_soon
 
-.PHONY: gating-equivalence
-$(GATING_DIR)/reference.v: tools/tools.mk FORCE
+gating_memory    = $(filter $(GATING_MEMORIES),$(1))
+gating_libs      = $(if $(call gating_memory,$(1)),$(SLOW_LIBS),$(SLOW_LIBS) $(MACRO_LIBS))
+gating_files     = $(if $(call gating_memory,$(1)),$(CURDIR)/sim/$(subst sram_,fakeram_,$(1)).v \
+                     $(2)/rtl/clock_gate.sv $(2)/rtl/$(1).sv,$(addprefix $(2)/,$(RTL_FILES)))
+gating_candidate = $(GATING_DIR)/$(if $(call gating_memory,$(1)),candidate,units)
+
+.PHONY: gating-equivalence gating-equivalence-memories gating-equivalence-top gating-equivalence-bad
+$(GATING_DIR)/trees: scripts/port_like.py FORCE
 	rm -rf $(GATING_DIR) && mkdir -p $(GATING_DIR)/base $(GATING_DIR)/candidate
 	git archive $(GATING_BASE) rtl | tar -x -C $(GATING_DIR)/base
 	$(if $(GATING_RTL),git archive $(GATING_RTL) rtl | tar -x -C $(GATING_DIR)/candidate,cp -r rtl $(GATING_DIR)/candidate/)
-	@for file in $(GATING_WRAPPERS); do \
-	  sed '/^  input  logic            clk,$$/a\  input  logic            test_enable,' $(GATING_DIR)/base/$$file \
-	    > $(GATING_DIR)/candidate/$$file; \
-	  test "$$(grep -c test_enable $(GATING_DIR)/candidate/$$file)" = 1 || { echo "gating: no port added to $$file"; exit 1; }; \
+	$(if $(GATING_PATCH),patch -s -d $(GATING_DIR)/candidate -p1 < $(GATING_PATCH))
+	cp -r $(GATING_DIR)/base $(GATING_DIR)/ported
+	cp -r $(GATING_DIR)/candidate $(GATING_DIR)/units
+	@for unit in $(GATING_UNITS) $(GATING_MEMORIES); do \
+	  python3 scripts/port_like.py $(GATING_DIR)/ported/rtl/$$unit.sv $(GATING_DIR)/candidate/rtl/$$unit.sv \
+	    test_enable || exit 1; \
 	done
-	$(call run_reference,$@,$(addprefix $(GATING_DIR)/base/,$(RTL_FILES))) > $(GATING_DIR)/reference.log 2>&1 \
-	  || { tail -20 $(GATING_DIR)/reference.log; false; }
+	cp $(foreach memory,$(GATING_MEMORIES),$(GATING_DIR)/ported/rtl/$(memory).sv) $(GATING_DIR)/units/rtl/
+	touch $@
 
-$(GATING_NETLIST): $(GATING_DIR)/reference.v
-	$(MAKE) synth BUILD=$(GATING_DIR)/build RTL_FILES="$(addprefix $(GATING_DIR)/candidate/,$(RTL_FILES))" \
-	  > $(GATING_DIR)/synth.log 2>&1 || { tail -20 $(GATING_DIR)/synth.log; false; }
-
-$(GATING_DIR)/job/job.yaml: $(GATING_NETLIST) $(GATING_TEMPLATE) tools/equiv_netlist.py
+$(GATING_DIR)/%/verdict: $(GATING_DIR)/trees $(UNIT_TEMPLATE) tools/equiv_netlist.py tools/tools.mk
 	rm -rf $(@D) && mkdir -p $(@D)/in
-	cp $(GATING_DIR)/reference.v $(@D)/in/
-	python3 tools/equiv_netlist.py $(DESIGN_TOP) $(GATING_NETLIST) $(@D)/in/synth.v
+	$(call run_unit_reference,$*,$(@D)/in/reference.v,$(call gating_libs,$*),\
+	  $(call gating_files,$*,$(GATING_DIR)/ported)) > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; false; }
+	$(call run_unit_synthesis,$*,$(@D)/netlist.v,$(call gating_libs,$*),\
+	  $(call gating_files,$*,$(call gating_candidate,$*))) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
+	$(if $(GATING_ONLY_$*),python3 tools/equiv_netlist.py $* $(@D)/netlist.v $(@D)/in/unit.v $(GATING_ONLY_$*),\
+	  cp $(@D)/netlist.v $(@D)/in/unit.v)
+	sed -e 's|@TOP@|$*|g' -e 's|@LIBS@|$(foreach lib,$(call gating_libs,$*),"$(lib)",)|' \
+	    -e 's|,]|]|' -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(NUM_CORES)|' \
+	    -e "s|@GOLDEN_X@|$(call golden_x_setting,$(@D)/in/reference.v.findings)|" $(UNIT_TEMPLATE) > $(@D)/job.yaml
+	$(call run_equivalence,$(@D)) > $(@D)/run.log 2>&1 || { $(call equivalence_verdict,$(@D)/run.log,$*); false; }
+	$(call equivalence_verdict,$(@D)/run.log,$*) | tee $@
+
+gating-equivalence: $(foreach unit,$(GATING_UNITS),$(GATING_DIR)/$(unit)/verdict)
+
+# The memory wrappers end inconclusive, so the testbench stands in for them
+gating-equivalence-memories: $(foreach memory,$(GATING_MEMORIES),$(GATING_DIR)/$(memory)/verdict)
+
+# Each faulty candidate must be refused with a difference: a tag map gate
+# that misses the release, and a take stage gate that misses the step
+GATING_BAD_DIR   = $(EQUIV_DIR)/gating_bad
+GATING_BAD_CASES = tag_table request_generator
+
+gating-equivalence-bad:
+	@mkdir -p $(GATING_BAD_DIR)
+	@for unit in $(GATING_BAD_CASES); do \
+	  if $(MAKE) --no-print-directory $(GATING_BAD_DIR)/$$unit/$$unit/verdict GATING_DIR=$(GATING_BAD_DIR)/$$unit \
+	       GATING_PATCH=tests/cases/gating/$$unit.patch > $(GATING_BAD_DIR)/$$unit.out 2>&1; then \
+	    echo "gating-equivalence-bad: the faulty $$unit passed"; exit 1; \
+	  fi; \
+	  grep -q "^$$unit Verdict: NOT-EQUIVALENT" $(GATING_BAD_DIR)/$$unit.out \
+	    || { tail -5 $(GATING_BAD_DIR)/$$unit.out; echo "gating-equivalence-bad: $$unit gave no difference"; exit 1; }; \
+	  grep "^$$unit Verdict" $(GATING_BAD_DIR)/$$unit.out; \
+	done
+	@echo "gating-equivalence-bad: every faulty unit was refused"
+
+# The whole block in one job, which ended inconclusive
+GATING_TOP_DIR      = $(EQUIV_DIR)/gating_top
+GATING_WRAPPERS     = rtl/sram_256x64.sv rtl/sram_256x128.sv
+GATING_TOP_NETLIST  = $(GATING_TOP_DIR)/build/synth/$(DESIGN_TOP).v
+
+$(GATING_TOP_DIR)/reference.v: tools/tools.mk FORCE
+	rm -rf $(GATING_TOP_DIR) && mkdir -p $(GATING_TOP_DIR)/base $(GATING_TOP_DIR)/candidate
+	git archive $(GATING_BASE) rtl | tar -x -C $(GATING_TOP_DIR)/base
+	$(if $(GATING_RTL),git archive $(GATING_RTL) rtl | tar -x -C $(GATING_TOP_DIR)/candidate,cp -r rtl $(GATING_TOP_DIR)/candidate/)
+	@for file in $(GATING_WRAPPERS); do \
+	  sed '/^  input  logic            clk,$$/a\  input  logic            test_enable,' $(GATING_TOP_DIR)/base/$$file \
+	    > $(GATING_TOP_DIR)/candidate/$$file; \
+	  test "$$(grep -c test_enable $(GATING_TOP_DIR)/candidate/$$file)" = 1 || { echo "gating: no port added to $$file"; exit 1; }; \
+	done
+	$(call run_reference,$@,$(addprefix $(GATING_TOP_DIR)/base/,$(RTL_FILES))) > $(GATING_TOP_DIR)/reference.log 2>&1 \
+	  || { tail -20 $(GATING_TOP_DIR)/reference.log; false; }
+
+$(GATING_TOP_NETLIST): $(GATING_TOP_DIR)/reference.v
+	$(MAKE) synth BUILD=$(GATING_TOP_DIR)/build RTL_FILES="$(addprefix $(GATING_TOP_DIR)/candidate/,$(RTL_FILES))" \
+	  > $(GATING_TOP_DIR)/synth.log 2>&1 || { tail -20 $(GATING_TOP_DIR)/synth.log; false; }
+
+$(GATING_TOP_DIR)/job/job.yaml: $(GATING_TOP_NETLIST) $(GATING_TEMPLATE) tools/equiv_netlist.py
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	cp $(GATING_TOP_DIR)/reference.v $(@D)/in/
+	python3 tools/equiv_netlist.py $(DESIGN_TOP) $(GATING_TOP_NETLIST) $(@D)/in/synth.v
 	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),"$(lib)",)|' \
 	    -e 's|,]|]|' -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(NUM_CORES)|' \
-	    -e "s|@GOLDEN_X@|$(call golden_x_setting,$(GATING_DIR)/reference.v.findings)|" \
+	    -e "s|@GOLDEN_X@|$(call golden_x_setting,$(GATING_TOP_DIR)/reference.v.findings)|" \
 	    $(GATING_TEMPLATE) > $@
 
-gating-equivalence: $(GATING_DIR)/job/job.yaml
-	$(call run_equivalence,$(GATING_DIR)/job) > $(GATING_DIR)/job/run.log 2>&1 \
-	  || { tail -30 $(GATING_DIR)/job/run.log; false; }
-	$(call equivalence_verdict,$(GATING_DIR)/job/run.log,gating)
+gating-equivalence-top: $(GATING_TOP_DIR)/job/job.yaml
+	$(call run_equivalence,$(GATING_TOP_DIR)/job) > $(GATING_TOP_DIR)/job/run.log 2>&1 \
+	  || { tail -30 $(GATING_TOP_DIR)/job/run.log; false; }
+	$(call equivalence_verdict,$(GATING_TOP_DIR)/job/run.log,gating)
 
 # =============================================================================
 # Early sign-off
