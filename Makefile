@@ -642,6 +642,20 @@ reply-loss:
 	VERILATE="$(run_verilate)" python3 scripts/reply_loss.py --build-dir $(REPLY_LOSS_DIR)/release \
 	  --jobs $(NUM_CORES)
 
+# Spread of the single-section rates over transport seeds, for this RTL and
+# the RTL of RATE_BASE
+RATE_BASE  ?= 710798f
+RATE_SEEDS ?= 500
+RATE_DIR    = $(BUILD_PATH)/rate_spread
+
+.PHONY: rate-spread
+rate-spread:
+	rm -rf $(RATE_DIR)/base_rtl && mkdir -p $(RATE_DIR)/base_rtl
+	git archive $(RATE_BASE) rtl | tar -x -C $(RATE_DIR)/base_rtl
+	VERILATE="$(run_verilate)" python3 scripts/rate_spread.py --build-dir $(RATE_DIR) \
+	  --base-rtl $(RATE_DIR)/base_rtl/rtl --base-name $(RATE_BASE) --name rtl/ --seeds $(RATE_SEEDS) \
+	  --jobs $(NUM_CORES)
+
 # Picture of the ECO's routed layout, for the README
 ECO_LAYOUT_PICTURE ?= runs/layout_eco.png
 
