@@ -415,7 +415,8 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
      - the equivalence check of the gated RTL against release 1.1's RTL with
        the gates taken as enables, ``test=reorder``, ``test=types`` and
        ``test=window``
-     - Plan fixed, runs pass; the equivalence check did not close (P 14.3)
+     - Fixed, runs pass; each gated unit is proved equal to release 1.1's
+       unit (P 14.3)
    * - G3
      - A beat that turned direct (S7) while a crossing beat held the lookup
        slot was not defined in the next cycle. Decided again, it either took
@@ -484,7 +485,8 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
      - The rule is that every term that changes a gated bank is in its
        enable, and the section state's terms are listed (P 8.3).
      - the gating equivalence check, ``test=window`` and ``test=release``
-     - Plan fixed, runs pass; the equivalence check did not close (P 14.3)
+     - Fixed, runs pass; ``message_control``, which holds the section
+       state, is proved equal to release 1.1's unit (P 14.3)
    * - G9
      - The savings of the window SRAM and the tag banks were overstated by
        0.1 mW each, the clock pins of the new gates were left out, and the

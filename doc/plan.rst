@@ -849,6 +849,16 @@ to spare for a slower transport. In release 1.0, whose release queue had four
 entries, the reply path lost about 0.2 cycles a read to release entries, and
 the same layouts gave 477.2, 476.1 and 393.4 Gb/s (review finding S6).
 
+In release 1.2 the first two layouts gave 509.7 and 509.3 Gb/s (runs, record
+17). These figures depend on the transport model's random draws, which move
+whenever the design takes a different number of cycles earlier in the run.
+Over 500 seeds of ``test=types`` (``make rate-spread``, runs, record 19) the
+two layouts average 509.77 and 509.31 Gb/s on release 1.2's RTL and 509.80
+and 509.32 on release 1.1's, with a spread of about 0.2 Gb/s. Most of the
+cycles lost on them are the first read's round trip, whose expected length
+follows from the drawn latencies and the iterator's pitch of one run every 3
+cycles before the first beat returns.
+
 The reply path rate for 4 KiB reads cut into 64-byte beats depends on the host
 credit pool and its return delay as below. The rates are measured in the
 ``test=crossing`` run, from the first beat taken to the last. The delay counts
@@ -1194,8 +1204,9 @@ that changes it in its enable (for the section state: POST, grant, park,
 wake and reset). Valid bits and handshake flops stay on the regional clock.
 Flops that load in almost every cycle are left there too, because a gate
 would save nothing. The enables are checked against release 1.1's RTL by an
-equivalence check with the gates taken as enables, which did not close for
-the whole design, and by the testbench (section 14.3). The banks are listed
+equivalence check with the gates taken as enables, which proves each gated
+unit equal to its release 1.1 RTL but did not close for the whole design,
+and by the testbench (section 14.3). The banks are listed
 below.
 
 =========================  ================================================================  =====  =======
@@ -1217,7 +1228,8 @@ Unit                       Banks behind fine gates                              
 0.3 mW on the workload), and the equivalence check of section 14.3 found its
 gated window write data different from release 1.1's at the window SRAM's
 data pins, which a bench run does not see. The difference was not traced
-within this release, so the unit keeps release 1.1's clocking.
+within this release, so the unit keeps release 1.1's clocking, and as built
+it is proved equal to release 1.1's unit.
 
 The descriptor response register stays on the ungated clock, because a
 response has no ready and may arrive while the iterator region is closed.
@@ -1383,6 +1395,14 @@ SRAMs, own views                15.2         4.4
 SRAMs, 3 mW each                24.0         24.0
 workload energy (nJ)            358.2        245.6
 ==============================  ===========  ===========
+
+The profile of release 1.2 (runs, record 18) adds up to the same 48.3 mW.
+The banks that the fine-grain gates cover keep 0.044 mW of clock on cycles
+in which they hold, against 5.8 mW estimated for them in release 1.1, and
+the SRAM clock pins draw 3.3 mW, against 14.0 mW. The clock still reaching
+banks that hold costs 3.2 mW in all, most of it in ``message_control``,
+``flow_control``, the queues of ``csr_block`` and the release queue of
+``scatter``.
 
 9 Resets
 ========
@@ -1965,8 +1985,14 @@ logic. The draw of mutants follows the RTL, so it differs from release 1.1's.
 Three survive: the SRAM chip enable held high (the second case below), the
 run-length register (the third), and in ``request_generator`` the quantum
 pick of a read stuck at 0 for one of the picks, a line that release 1.2 did
-not change. The last has not been analysed, and the testbench, which is
-locked, has no run that tells it apart. Sign-off set one more aside.
+not change. With it no section parks with kind yield after its quantum. The
+testbench's yields case counts open sections, which window parks and slow
+descriptor fetches also raise, so it does not tell the mutant apart, and the
+testbench is locked. A testbench of the request generator alone
+(``make quantum-yield``, in CI) checks the yield rule of section 5.4 and
+fails on this mutant (``make quantum-yield-bad``, runs, record 19). Sign-off
+runs its mutants on the project testbench only, so the mutant still counts
+as a survivor there. Sign-off set one more aside.
 
 In release 1.1 three mutants survived, and an assertion in a wrapper cannot
 catch any of them.
@@ -2208,11 +2234,19 @@ checks.
 
 ``make gating-equivalence`` compares the gated RTL of release 1.2, as it
 stood before the S7 change, with release 1.1's RTL, with clock gates taken
-as enables. The macros are compared at their pins, where a gated clock
-differs from a free one, so the candidate keeps release 1.1's SRAM wrappers
-and the memory gates are left to the testbench. The check did not close (see
-the release 1.2 record of the runs). The testbench, whose 17 items gave
-release 1.1's figures on the gated RTL, stands in for it.
+as enables and the test enable held low, one unit at a time. Each of the six
+units that release 1.2 changed (``message_control``, ``layout_iterator``,
+``descriptor_fetch``, ``request_generator``, ``tag_table`` and
+``flow_control``) is proved equivalent, on that commit and on the current
+RTL, and ``make gating-equivalence-bad`` shows two faulty gate enables
+refused (runs, record 19). The macros are compared at their pins, where a
+gated clock differs from a free one, so the units keep release 1.1's SRAM
+wrappers. Three parts have no proof. The per-iterator gates of the top level
+rest on the testbench assertions at each gate and on the testbench. The
+memory gates in the SRAM wrappers, compared with the macro's simulation
+model as logic, and the whole block in one job both end inconclusive, and
+the testbench, whose 17 items gave release 1.1's figures on the gated RTL,
+stands in for them.
 
 Both equivalence checks pass on the current RTL. The reads of
 ``copy_window`` in ``message_control`` and ``request_generator`` are guarded

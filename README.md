@@ -41,7 +41,12 @@ off. Every own check passed. The power goal is met: 48.3 mW against at most
 that run, and those of release 1.1 from run 15 on commit 55adbe4, which still
 builds release 1.1. The power of release 1.1 by region, unit and bank, which
 is the reason for the changes, is in
-[runs/16_power_profile.rst](runs/16_power_profile.rst).
+[runs/16_power_profile.rst](runs/16_power_profile.rst), and that of release
+1.2 in [runs/18_power_profile_1_2.rst](runs/18_power_profile_1_2.rst). The
+checks of the RTL made after that run (the gates proved unit by unit, the
+rates over 500 seeds and the quantum yield testbench) are in
+[runs/19_gates_and_rates.rst](runs/19_gates_and_rates.rst), on commit
+49723d9, which changes no RTL, constraint or layout file of 9743d63.
 
 The table below gives each target against the figures measured on the two
 release layouts. "Sign-off" is the `signoff` command, "own check" a script of
@@ -83,7 +88,9 @@ the locked workload), review finding S7 (`test=descriptors` takes 7,285
 cycles against 10,141), the region spreads of the tree against its bound
 (every region within 40 ps with the SRAM lead counted, the widest 20.1 ps),
 a clock-path transition limit in the constraints with an own check of every
-clock pin, and spare cells. Closed in release 1.1: the line rate for
+clock pin, spare cells, the equivalence of each gated unit with its release
+1.1 RTL, and a testbench of the quantum yield that catches the mutant which
+sign-off leaves alive. Closed in release 1.1: the line rate for
 256-byte blocks that start inside a host line (S6). Closed in release 1.0:
 the fixed outline, the reset handshakes (C1), the window walk after a
 register reset (C2), the post-route ECO stage, the hand-off views and their
@@ -97,27 +104,32 @@ Open or weak:
   (`make reply-loss`); its first read's round trip through the testbench's
   transport took 25 cycles against 20, because the S7 turn ends the earlier
   layouts of `test=types` sooner and moves the transport model's random
-  draws. The two goals are pending, so release 1.2 is not signed off.
-- The gated RTL was not proved equal to release 1.1's RTL. With the clock
-  gates taken as enables, the equivalence check ended inconclusive after its
-  25-minute budget, with and without the reset named. Gated window write data
-  in `flow_control` gave a difference at the window SRAM's data pins that was
-  not traced, so that unit keeps release 1.1's clocking. The memory gates are
-  left out of the check, because the macros are compared at their pins. The
-  testbench, which gave release 1.1's figures on the gated RTL before the S7
-  change, stands in (plan, section 14.3).
+  draws. Over 500 seeds (`make rate-spread`, run 19) the two layouts average
+  509.77 and 509.31 Gb/s on release 1.2's RTL and 509.80 and 509.32 on
+  release 1.1's, and release 1.1's RTL meets its own goals on 135 and 107 of
+  the 500 seeds. A higher expected rate needs a shorter iterator carry before
+  the first reads return, which this release does not change. The two goals
+  are pending, so release 1.2 is not signed off.
+- The gating is proved unit by unit (`make gating-equivalence`, run 19): each
+  of the six changed units equals its release 1.1 RTL with the clock gates
+  taken as enables. Three parts are not proved. The per-iterator gates of the
+  top level rest on the testbench assertions at each gate and on the
+  testbench. The memory gates, compared with the macro's simulation model as
+  logic, and the whole block in one job end inconclusive, and the testbench
+  stands in (plan, section 14.3). Gated window write data in `flow_control`
+  gave a difference at the window SRAM's data pins that was not traced, so
+  that unit keeps release 1.1's clocking.
 - The memory gates' saving rests on the SRAMs' typical views, which charge
   the same energy at every clock edge whatever the chip enable. The SRAMs
   have typical timing views only, so every path through them is an estimate.
-- Three mutants survive (29 of 30 and 18 of 20 caught, above the limits):
-  the reply buffer SRAM's chip enable held high and the iterator's
-  run-length register, both explained in the plan's section 14.1, and a
-  quantum pick in `request_generator`, on a line release 1.2 did not change,
-  which has not been analysed. The locked testbench has no run that tells
-  them apart.
-- The power profile script (`make power-profile`) stops on the spare cells,
-  whose outputs are not connected, so the figures of release 1.2 by unit in
-  the run record are summed from sign-off's instance report directly.
+- Three mutants survive sign-off's mutation check (29 of 30 and 18 of 20
+  caught, above the limits): the reply buffer SRAM's chip enable held high
+  and the iterator's run-length register, both explained in the plan's
+  section 14.1, and the quantum pick of `request_generator` stuck at 0. The
+  last stops quantum yields, which the locked testbench does not tell apart
+  from window parks. The request generator's own testbench
+  (`make quantum-yield`, in CI) fails on it, but sign-off runs its mutants on
+  the project testbench only.
 - The starting utilization is 52.5%, within a point of 53%, because the gates
   removed hold muxes from a netlist placed in the fixed outline.
 - The unaligned 256-byte blocks run at 408.5 Gb/s against a bound of 409.6
@@ -138,8 +150,9 @@ The test command is `make ci`. It runs the function checks of sign-off (lock,
 design, bench, coverage and mutants) on the RTL, the flow through global
 placement with its timing, floorplan and scan checks, the equivalence proof
 of the placed netlist against the RTL, the early sign-off of the placed
-design, the own checks that need no clock tree, and the faulty cases that
-every own check must reject. It took 6 min 15 s on a fresh clone of 9743d63
+design, the own checks that need no clock tree, the faulty cases that
+every own check must reject, and the request generator's quantum yield
+testbench with its mutant. It took 5 min 56 s on a fresh clone of 49723d9
 with an empty environment.
 
 | Target | Result |
@@ -150,8 +163,10 @@ with an empty environment.
 | `make handoff` | GDS, LEF, netlist, SPEF, the source SDC of each mode, and a stand-alone SDC and a Liberty model for each mode and corner, with the clock tree report, in `build/handoff/` |
 | `make ci` | the CI checks above |
 | `make own-checks`, `make own-checks-bad` | the project's own checks on the release layout, and their faulty cases |
-| `make gating-equivalence` | release 1.1's RTL against the gated RTL of 09a9658, clock gates taken as enables (inconclusive, see above) |
-| `make power-profile` | sign-off's power by kind, region, unit and register bank, with each bank's clocked and changing cycles (run on release 1.1) |
+| `make gating-equivalence` | each gated unit of 09a9658 against its release 1.1 RTL, clock gates taken as enables (`GATING_RTL=` for the working tree); `-bad` refuses two faulty gates, `-memories` and `-top` end inconclusive |
+| `make power-profile` | sign-off's power by kind, region, gate, unit and register bank, with each bank's and gate's clocked and changing cycles (run on releases 1.1 and 1.2) |
+| `make rate-spread` | the single-section rates over 500 transport seeds, for this RTL and release 1.1's |
+| `make quantum-yield` | the request generator's testbench of the quantum yield; `-bad` runs it on the surviving mutant |
 | `make reply-loss` | every cycle of the single-section vector layouts of `test=types` charged to a host write or a cause of loss |
 | `make eco`, `make eco-equivalence`, `make eco-handoff`, `make eco-own-checks` | a functional ECO of the patches in `eco/` on the routed release layout; there is no patch in release 1.2, so these are not run |
 | `make model` | both protocol models (outside CI) |
@@ -175,7 +190,7 @@ versions and the step each one runs are given in
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | one Tcl script per layout stage, settings by stage |
 | `eco/` | the scripts of a functional ECO on the routed layout, run once a patch is placed there |
-| `scripts/` | the project's own checks, the power profile and the reply path's cycle count |
+| `scripts/` | the project's own checks, the power profile, the reply path's cycle count, the rate spread and the quantum yield testbench |
 | `tools/` | tool-specific scripts and command lines |
 | `signoff/` | sign-off configuration, the locked limits and the list of pending items |
 | `doc/` | specification, interface, design review and integration notes |
