@@ -57,7 +57,9 @@ Three parts remain without a proof.
   state, which the checker does not find. A trial of one iterator behind a
   gate opened by exactly those terms, against the free-running iterator,
   ended NOT-EQUIVALENT at ``store_read_addr[0]`` with registers free, so it
-  also covers start states that the design never reaches. The testbench
+  also covers start states that the design never reaches. A second trial
+  by hand, with the run and store address outputs masked by their valid in
+  both designs and the reset named, ended INCONCLUSIVE after 442 s. The testbench
   assertions at each iterator gate (an input that is not a held handshake
   meets an open gate) and the 17 runs of the testbench stand in.
 - The memory gates inside the six 256-word SRAM wrappers. With the macro's
@@ -129,3 +131,18 @@ Sign-off's mutant count is unchanged by this, since its mutants run on the
 project's testbench only, so the mutant still counts as a survivor there.
 The unit testbench does not cover window parks, runs longer than one read,
 resumed runs or the cycle in which ``sections_waiting`` is sampled.
+
+4 Release run
+=============
+
+``make signoff`` on a clean checkout of 999ccb9, which holds the changes
+above, rebuilt release 1.2 from synthesis to GDS and ran sign-off with the
+release bars and every own check in 27 min 4 s. Its figures line equals run
+17's, every own check passed, and the verdict is the same.
+
+.. code-block:: text
+
+   FAIL  goals        6 of 8 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF FAIL rndv_engine (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels
+   own-checks: all passed

@@ -47,6 +47,8 @@ checks of the RTL made after that run (the gates proved unit by unit, the
 rates over 500 seeds and the quantum yield testbench) are in
 [runs/19_gates_and_rates.rst](runs/19_gates_and_rates.rst), on commit
 49723d9, which changes no RTL, constraint or layout file of 9743d63.
+`make signoff` on a clean checkout of 999ccb9 gave the same figures and the
+same verdict in 27 min 4 s.
 
 The table below gives each target against the figures measured on the two
 release layouts. "Sign-off" is the `signoff` command, "own check" a script of
