@@ -746,7 +746,9 @@ The following was not checked on the block or its views.
   made.
 - In the release runs the DRC deck ran on 80 of 396 windows, and 44,237
   markers of rules that stock blocks break were not counted in release 1.2
-  (44,938 in release 1.1, 43,664 in release 1.0).
+  (44,938 in release 1.1, 43,664 in release 1.0). Four more draws of 80
+  windows on the release 1.2 layout also passed. The draws overlap, and the
+  windows covered in all were not counted.
 - No ATPG was run and no at-speed capture was timed. The scan check shifts a
   pattern through all 16 chains.
 - One SPEF serves both corners, so no spread of the wiring between corners is

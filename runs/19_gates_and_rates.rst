@@ -146,3 +146,20 @@ release bars and every own check in 27 min 4 s. Its figures line equals run
    PASS  record       26 of 26 items passed, 0 s
    SIGNOFF FAIL rndv_engine (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels
    own-checks: all passed
+
+5 More DRC windows
+==================
+
+Sign-off's DRC deck runs on 80 of the die's 396 windows, drawn by the seed.
+On the layout of the release run above it was run again alone with seeds 2
+to 5 (``signoff run --only drc --seed N``), four runs side by side at 3
+cores each. Every draw passed, in 671 to 682 s each.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 671 s
+           note: the deck ran on 80 of the die's 396 windows; --seed draws others
+           note: 44476 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The draws overlap, and the windows covered by the five draws in all were not
+counted, so part of the die has still not been checked.

@@ -137,7 +137,9 @@ Open or weak:
 - The unaligned 256-byte blocks run at 408.5 Gb/s against a bound of 409.6
   Gb/s at one beat a cycle.
 - ASAP7 has no LVS deck and no antenna rules in the kit's technology file,
-  and sign-off's DRC deck runs on 80 of 396 windows.
+  and sign-off's DRC deck runs on 80 of 396 windows a run. Four more draws
+  of 80 windows on the release layout (seeds 2 to 5, run 19) passed too, but
+  the draws overlap and the windows covered in all were not counted.
 - The reset bound to `csr_ack` is timed by the own reset-port check, not by
   sign-off. The stand-alone SDC keeps the reconvergence credit of the block's
   clock tree in its output budgets (integration notes, section 1.3).
