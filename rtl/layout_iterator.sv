@@ -318,6 +318,51 @@ module layout_iterator
   end
 
   // ---------------------------------------------------------------------------
+  // Folded sweep
+  // ---------------------------------------------------------------------------
+  // A slot that is not indexed takes its parent's address at element 0, so
+  // when every slot inside the fired one is such a slot, they all take the
+  // fired slot's new address, element 0 and their last flag at element 0 in
+  // the same cycle, and the next run is ready in the cycle after the fire.
+  logic [LEVELS-1:0]         plain_inside;
+  logic [LEVELS-1:0]         first_last;
+  logic                      sweep_fold;
+  logic                      fold;
+  logic [LEVELS-1:0]         last_after_fold;
+
+  always_comb begin
+    plain_inside[LEVELS-1] = 1'b1;
+    for (int s = LEVELS - 2; s >= 0; s--)
+      plain_inside[s] = plain_inside[s+1] && !slot_indexed[s+1];
+    for (int s = 0; s < LEVELS; s++)
+      first_last[s] = slot_contiguous[s] || slot_final[s] == '0;
+    sweep_fold = (state == STATE_READY || state == STATE_SWEEP)
+              && sweep_slot != 2'd3 && plain_inside[sweep_slot];
+    fold = fire && sweep_fold;
+    for (int s = 0; s < LEVELS; s++) begin
+      if (2'(s) < sweep_slot)
+        last_after_fold[s] = last_vector[s];
+      else if (2'(s) == sweep_slot)
+        last_after_fold[s] = fire_last;
+      else
+        last_after_fold[s] = first_last[s];
+    end
+  end
+
+  // An outer indexed slot that fires asks for the displacement of the element
+  // after the one it takes, so that it is in place two cycles later
+  logic                      lead_fetch;
+  logic [INDEX_W-1:0]        lead_index;
+  logic [STORE_W-1:0]        lead_address;
+
+  always_comb begin
+    lead_fetch   = fire && (state == STATE_READY || state == STATE_SWEEP)
+                && sweep_slot != 2'd3 && slot_indexed[sweep_slot] && !fire_last;
+    lead_index   = target[sweep_slot] + 1'b1;
+    lead_address = slot_index_base[sweep_slot] + lead_index[STORE_W+1:2];
+  end
+
+  // ---------------------------------------------------------------------------
   // Remote address and packed offset
   // ---------------------------------------------------------------------------
   logic [ADDR_W-1:0]         remote_a;
@@ -508,6 +553,8 @@ module layout_iterator
         if (!(emit && all_last) && fire) begin
           if (sweep_slot == 2'd3)
             sweep_slot_next = carry_slot(last_after_fire);
+          else if (sweep_fold)
+            sweep_slot_next = carry_slot(last_after_fold);
           else
             sweep_slot_next = sweep_slot + 1'b1;
         end
@@ -569,7 +616,7 @@ module layout_iterator
           if (emit && all_last) begin
             state <= STATE_DONE;
           end else if (fire) begin
-            if (sweep_slot == 2'd3) begin
+            if (sweep_slot == 2'd3 || sweep_fold) begin
               state      <= STATE_READY;
               sweep_step <= 1'b1;
             end else begin
@@ -713,17 +760,21 @@ module layout_iterator
       slot_index[LEVELS-1] <= start_index[load_capture_level];
     end else if (fire) begin
       slot_index[sweep_slot] <= target[sweep_slot];
+      for (int s = 0; s < LEVELS; s++) begin
+        if (fold && 2'(s) > sweep_slot)
+          slot_index[s] <= '0;
+      end
     end
   end
 
-  // Each level's address and last flag load only when the sweep fires on it.
-  // The gates open on sweep_go, because the word hits behind fire arrive too
-  // late for a gate enable.
+  // Each level's address and last flag load only when the sweep fires on it
+  // or folds over it. The gates open on sweep_go, because the word hits
+  // behind fire arrive too late for a gate enable.
   for (genvar s = 0; s < LEVELS; s++) begin : gen_level
     logic address_load;
     logic clk_address;
 
-    assign address_load = sweep_go && sweep_slot == 2'(s);
+    assign address_load = sweep_go && (sweep_slot == 2'(s) || (sweep_fold && sweep_slot < 2'(s)));
 
     clock_gate u_address_gate (
       .clk         (clk),
@@ -733,9 +784,12 @@ module layout_iterator
     );
 
     always_ff @(posedge clk_address) begin
-      if (fire) begin
+      if (fire && sweep_slot == 2'(s)) begin
         slot_address[s] <= sum;
         slot_last[s]    <= fire_last;
+      end else if (fold && sweep_slot < 2'(s)) begin
+        slot_address[s] <= sum;
+        slot_last[s]    <= first_last[s];
       end
     end
   end
@@ -825,7 +879,7 @@ module layout_iterator
         if (state == STATE_LOAD)
           request_valid <= load_request_level != 3'd4;
         else
-          request_valid <= fetch_valid;
+          request_valid <= fetch_valid || lead_fetch;
       end
     end
   end
@@ -848,11 +902,16 @@ module layout_iterator
         request_slot    <= 2'd0;
         request_index   <= '0;
         request_address <= type_address + STORE_W'(load_request_level[1:0]);
-      end else begin
+      end else if (fetch_valid || !lead_fetch) begin
         request_level   <= 1'b0;
         request_slot    <= fetch_slot;
         request_index   <= fetch_index;
         request_address <= fetch_address;
+      end else begin
+        request_level   <= 1'b0;
+        request_slot    <= sweep_slot;
+        request_index   <= lead_index;
+        request_address <= lead_address;
       end
     end
   end
