@@ -558,7 +558,7 @@ ci-function:
 CI_CORES ?= 8
 
 ci: tools-present ci-function ci-flow check-floorplan check-floorplan-bad equivalence early \
-    ci-own-checks own-checks-bad quantum-yield quantum-yield-bad
+    ci-own-checks own-checks-bad quantum-yield quantum-yield-bad iterator-prefetch iterator-prefetch-bad
 
 # The own checks that need no clock tree, on the stitched global placement
 .PHONY: ci-own-checks
@@ -705,6 +705,43 @@ quantum-yield-bad:
 	   echo "quantum-yield-bad: the testbench did not reach its verdict"; exit 1; \
 	 fi; \
 	 echo "quantum-yield-bad: the mutant failed on the testbench's verdict"
+
+# =============================================================================
+# Outer displacement prefetch of the layout iterator
+# =============================================================================
+
+# The iterator alone against a model of the type store. ITERATOR_RTL names
+# another copy of the unit.
+ITERATOR_RTL     ?= rtl/layout_iterator.sv
+ITERATOR_DIR     ?= $(BUILD_PATH)/iterator_prefetch
+ITERATOR_FILES    = rtl/rndv_pkg.sv rtl/clock_gate.sv sim/ICGx2_ASAP7_75t_L.sv
+ITERATOR_TIMEOUT  = 300
+
+.PHONY: iterator-prefetch iterator-prefetch-bad
+iterator-prefetch:
+	@mkdir -p $(ITERATOR_DIR)
+	@cd $(ITERATOR_DIR) && timeout $(ITERATOR_TIMEOUT) $(call run_simulation,iterator_prefetch_tb,\
+	   $(abspath $(ITERATOR_FILES) $(ITERATOR_RTL)) $(CURDIR)/scripts/iterator_prefetch_tb.sv) > run.log 2>&1; \
+	 $(call check_verdict,iterator_prefetch,$(ITERATOR_DIR)/run.log,$(ITERATOR_DIR)/verdict,$(ITERATOR_DIR)/run.log)
+
+# The surviving mutant of sign-off, which asks for an outer displacement only
+# when the level steps, must fail on the testbench's own verdict.
+ITERATOR_BAD_DIR  = $(BUILD_PATH)/iterator_prefetch_bad
+ITERATOR_MUTANT   = $(ITERATOR_BAD_DIR)/layout_iterator.sv
+
+iterator-prefetch-bad:
+	@rm -rf $(ITERATOR_BAD_DIR) && mkdir -p $(ITERATOR_BAD_DIR)
+	@patch -s -o $(ITERATOR_MUTANT) rtl/layout_iterator.sv scripts/iterator_prefetch_mutant.patch
+	@if $(MAKE) --no-print-directory iterator-prefetch ITERATOR_RTL=$(ITERATOR_MUTANT) ITERATOR_DIR=$(ITERATOR_BAD_DIR)/run \
+	     > $(ITERATOR_BAD_DIR)/make.out 2>&1; then \
+	   echo "iterator-prefetch-bad: the mutant passed"; exit 1; \
+	 fi; \
+	 grep -E '^FAIL iterator_prefetch' $(ITERATOR_BAD_DIR)/run/verdict; \
+	 if ! grep -qE '^FAIL iterator_prefetch: [0-9]+ misses, ' $(ITERATOR_BAD_DIR)/run/verdict || \
+	    grep -qE '^FAIL .*(run ended with status|no verdict)' $(ITERATOR_BAD_DIR)/make.out; then \
+	   echo "iterator-prefetch-bad: the testbench did not reach its verdict"; exit 1; \
+	 fi; \
+	 echo "iterator-prefetch-bad: the mutant failed on the testbench's verdict"
 
 # =============================================================================
 # Power profile
