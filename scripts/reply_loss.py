@@ -138,14 +138,22 @@ class Trace:
 
 
 def find_message(trace, name, written):
+    """The bench prints the layouts in the order it runs them, so two layouts
+    with the same reads and cycles are told apart by that order."""
     if name not in written:
         raise Failure("the bench printed no figures for %s" % name)
-    reads, cycles = written[name]
-    found = [message for message in trace.messages
-             if message["reads"] == reads and message["last"] - message["first"] + 1 == cycles]
-    if len(found) != 1:
-        raise Failure("%d messages match %s (%d reads in %d cycles)" % (len(found), name, reads, cycles))
-    return found[0]
+    after = -1
+    for printed, (reads, cycles) in written.items():
+        found = [message for message in trace.messages
+                 if message["first"] > after and message["reads"] == reads
+                 and message["last"] - message["first"] + 1 == cycles]
+        if not found:
+            raise Failure("no message after cycle %d matches %s (%d reads in %d cycles)"
+                          % (after, printed, reads, cycles))
+        if printed == name:
+            return found[0]
+        after = found[0]["first"]
+    raise Failure("the bench printed no figures for %s" % name)
 
 
 # -----------------------------------------------------------------------------
