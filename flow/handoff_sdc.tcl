@@ -50,23 +50,28 @@ set text [string range $text [string first "current_design" $text] end]
 # The flat block also gives each port's worst path the reconvergence credit
 # of the clock path that it shares with the reference pin. A delay from the
 # port edge gets none, so the credit is taken off each port's delay to keep
-# the slack that the mode's own constraints give.
+# the slack that the mode's own constraints give. A path under a maximum or
+# minimum delay (the reset to an output) ignores clock latency and has no
+# credit, so it is passed over even where it is the port's worst.
 proc reconvergence_credit {port direction side} {
   if {$direction eq "input"} {
     set ends [find_timing_paths -from $port -path_delay $side]
   } else {
     set ends [find_timing_paths -to $port -path_delay $side]
   }
-  if {![llength $ends]} {
-    return 0.0
-  }
 
   # One path comes for each path group, so the worst is taken
-  set worst [lindex $ends 0]
+  set worst ""
   foreach end $ends {
-    if {[get_property $end slack] < [get_property $worst slack]} {
+    if {[$end is_path_delay]} {
+      continue
+    }
+    if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
       set worst $end
     }
+  }
+  if {$worst eq ""} {
+    return 0.0
   }
   return [sta::time_sta_ui [$worst check_crpr]]
 }

@@ -118,13 +118,39 @@ set groups {
   reset      {core_rst_n reg_rst_n}
 }
 
+# Slack of a port on one side over its clocked paths. A path under a maximum
+# or minimum delay (the reset to an output) ignores clock latency, which the
+# hand-off constraints carry as numbers, so it is judged in the reset group.
+proc clocked_slack {port side} {
+  if {[get_property $port direction] eq "input"} {
+    set ends [find_timing_paths -from $port -path_delay $side]
+  } else {
+    set ends [find_timing_paths -to $port -path_delay $side]
+  }
+  set slack "INF"
+  foreach end $ends {
+    if {[$end is_path_delay]} {
+      continue
+    }
+    set value [get_property $end slack]
+    if {$slack eq "INF" || $value < $slack} {
+      set slack $value
+    }
+  }
+  return $slack
+}
+
 # Worst slack, timed ports and the worst port of a group on one side
-proc worst {ports side} {
+proc worst {ports side {clocked 1}} {
   set worst ""
   set worst_port ""
   set timed 0
   foreach port $ports {
-    set slack [get_property $port slack_$side]
+    if {$clocked} {
+      set slack [clocked_slack $port $side]
+    } else {
+      set slack [get_property $port slack_$side]
+    }
     if {$slack eq "INF" || $slack eq ""} {
       continue
     }
@@ -154,11 +180,16 @@ if {![llength $::sram_cells]} {
 }
 
 # Whether the worst path through a port passes an SRAM
-proc through_sram {port side} {
+proc through_sram {port side clocked} {
   if {$port eq ""} {
     return "-"
   }
-  set ends [find_timing_paths -through $port -path_delay $side]
+  set ends {}
+  foreach end [find_timing_paths -through $port -path_delay $side] {
+    if {!$clocked || ![$end is_path_delay]} {
+      lappend ends $end
+    }
+  }
   if {![llength $ends]} {
     error "no path through [get_full_name $port]"
   }
@@ -181,10 +212,11 @@ foreach {group patterns} $groups {
   if {![llength $ports]} {
     error "no ports in group $group"
   }
-  lassign [worst $ports max] setup setup_timed setup_port
-  lassign [worst $ports min] hold hold_timed hold_port
+  set clocked [expr {$group ne "reset"}]
+  lassign [worst $ports max $clocked] setup setup_timed setup_port
+  lassign [worst $ports min $clocked] hold hold_timed hold_port
   set sram "-"
-  if {$view eq "flat" && ([through_sram $setup_port max] eq "sram" || [through_sram $hold_port min] eq "sram")} {
+  if {$view eq "flat" && ([through_sram $setup_port max $clocked] eq "sram" || [through_sram $hold_port min $clocked] eq "sram")} {
     set sram "sram"
   }
   puts $stream [format "group %-10s ports %4d setup %10s timed %4d hold %10s timed %4d path %s" \
