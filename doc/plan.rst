@@ -453,20 +453,22 @@ are never high in the same cycle for one iterator. ``busy`` is the inverse of
 An iterator requests at most one store read a cycle, from flops, and takes
 the data in the cycle after the grant. The leaf level keeps one 128-bit index
 word. Each outer indexed level keeps the displacement of its element 0 and
-that of its next element. The next element's displacement is requested in
-the cycle after the level takes an element. Where another store read of the
-iterator takes precedence in that cycle (an index word that an inner level
-needs), it is requested while the inner levels are updated, or else when the
-level steps. The iterator holds the level words, index words and
-displacements for the whole section, so a LOAD must not rewrite the words of
-a type or its index lists while a section of that type is granted.
+that of its next element. After a level takes an element in a step or a
+carry, the next element's displacement is requested in the following cycle,
+unless the level already holds it. Where the request register is still
+waiting for a grant, or another read of the iterator is due (an inner level's
+index word or another level's next displacement), the displacement is
+requested once the sweep has passed the level, or when the level is the next
+to step. The iterator holds the level words, index words and displacements
+for the whole section, so a LOAD must not rewrite the words of a type or its
+index lists while a section of that type is granted.
 
-A carry updates the levels inside the carried one, one level a cycle, from
-the carried level inward. Where none of those inner levels is indexed, each
-of them takes the carried level's new address at its element 0 in the same
-cycle, because a vector or contiguous level adds nothing at element 0, and
-the next run is then ready in the cycle after the carry. The cycles per run
-are given in section 6.2.
+A carry updates the levels inside the carried one from the carried level
+inward, one level a cycle, until it reaches a level with no indexed level
+inside it. That level and every level inside it are updated in the same
+cycle, the inner ones at element 0 taking its new address, because a vector
+or contiguous level adds nothing at element 0. The cycles per run are given
+in section 6.2.
 
 4.8 Descriptor loads
 --------------------
