@@ -455,7 +455,8 @@ the data in the cycle after the grant. The leaf level keeps one 128-bit index
 word. Each outer indexed level keeps the displacement of its element 0 and
 that of its next element. After a level takes an element in a step or a
 carry, the next element's displacement is requested in the following cycle,
-unless the level already holds it. Where the request register is still
+also where the level already holds it, so an indexed level of count 2 reads
+its element 1 again at every outer carry. Where the request register is still
 waiting for a grant, or another read of the iterator is due (an inner level's
 index word or another level's next displacement), the displacement is
 requested once the sweep has passed the level, or when the level is the next
