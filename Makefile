@@ -707,7 +707,7 @@ quantum-yield-bad:
 	 echo "quantum-yield-bad: the mutant failed on the testbench's verdict"
 
 # =============================================================================
-# Outer displacement prefetch of the layout iterator
+# Carry pace and prefetch of the layout iterator
 # =============================================================================
 
 # The iterator alone against a model of the type store. ITERATOR_RTL names
@@ -724,24 +724,34 @@ iterator-prefetch:
 	   $(abspath $(ITERATOR_FILES) $(ITERATOR_RTL)) $(CURDIR)/scripts/iterator_prefetch_tb.sv) > run.log 2>&1; \
 	 $(call check_verdict,iterator_prefetch,$(ITERATOR_DIR)/run.log,$(ITERATOR_DIR)/verdict,$(ITERATOR_DIR)/run.log)
 
-# The surviving mutant of sign-off, which asks for an outer displacement only
-# when the level steps, must fail on the testbench's own verdict.
+# Each mutant must fail on the testbench's own verdict: sign-off's surviving
+# mutant, which asks for an outer displacement only when the level steps, a
+# sweep that never folds, and a level that never asks for its next
+# displacement as it takes an element.
 ITERATOR_BAD_DIR  = $(BUILD_PATH)/iterator_prefetch_bad
-ITERATOR_MUTANT   = $(ITERATOR_BAD_DIR)/layout_iterator.sv
+ITERATOR_MUTANTS  = prefetch fold lead
 
 iterator-prefetch-bad:
 	@rm -rf $(ITERATOR_BAD_DIR) && mkdir -p $(ITERATOR_BAD_DIR)
-	@patch -s -o $(ITERATOR_MUTANT) rtl/layout_iterator.sv scripts/iterator_prefetch_mutant.patch
-	@if $(MAKE) --no-print-directory iterator-prefetch ITERATOR_RTL=$(ITERATOR_MUTANT) ITERATOR_DIR=$(ITERATOR_BAD_DIR)/run \
-	     > $(ITERATOR_BAD_DIR)/make.out 2>&1; then \
-	   echo "iterator-prefetch-bad: the mutant passed"; exit 1; \
-	 fi; \
-	 grep -E '^FAIL iterator_prefetch' $(ITERATOR_BAD_DIR)/run/verdict; \
-	 if ! grep -qE '^FAIL iterator_prefetch: [0-9]+ misses, ' $(ITERATOR_BAD_DIR)/run/verdict || \
-	    grep -qE '^FAIL .*(run ended with status|no verdict)' $(ITERATOR_BAD_DIR)/make.out; then \
-	   echo "iterator-prefetch-bad: the testbench did not reach its verdict"; exit 1; \
-	 fi; \
-	 echo "iterator-prefetch-bad: the mutant failed on the testbench's verdict"
+	@status=0; \
+	 for mutant in $(ITERATOR_MUTANTS); do \
+	   dir=$(ITERATOR_BAD_DIR)/$$mutant; \
+	   mkdir -p $$dir; \
+	   if ! patch -s -o $$dir/layout_iterator.sv rtl/layout_iterator.sv scripts/iterator_$${mutant}_mutant.patch; then \
+	     echo "iterator-prefetch-bad: the $$mutant mutant does not apply"; status=1; continue; \
+	   fi; \
+	   if $(MAKE) --no-print-directory iterator-prefetch ITERATOR_RTL=$$dir/layout_iterator.sv ITERATOR_DIR=$$dir/run \
+	        > $$dir/make.out 2>&1; then \
+	     echo "iterator-prefetch-bad: the $$mutant mutant passed"; status=1; continue; \
+	   fi; \
+	   grep -E '^FAIL iterator_prefetch' $$dir/run/verdict; \
+	   if ! grep -qE '^FAIL iterator_prefetch: [0-9]+ misses, ' $$dir/run/verdict || \
+	      grep -qE '^FAIL .*(run ended with status|no verdict)' $$dir/make.out; then \
+	     echo "iterator-prefetch-bad: the testbench did not reach its verdict on the $$mutant mutant"; status=1; continue; \
+	   fi; \
+	   echo "iterator-prefetch-bad: the $$mutant mutant failed on the testbench's verdict"; \
+	 done; \
+	 exit $$status
 
 # =============================================================================
 # Power profile
