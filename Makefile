@@ -126,7 +126,7 @@ $(eval $(call layout_stage,5_detail_place,detail_place.tcl,$(SPARES),\
 $(eval $(call layout_stage,6_cts,cts.tcl,$(DETAIL_PLACE),\
   flow/cts.tcl flow/scenes.tcl flow/port_buffers.tcl constraints/shift.sdc,\
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CORNERS) $(FAST_LIBS) $(TIMED_MODES) \
-  $(CTS_WIRE_LAYER) $(CTS_TRUNK_LAYERS) $(CTS_MAX_SKEW) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
+  $(MIN_CLOCK_LAYER) $(RCX_RULES) $(CTS_TRUNK_LAYERS) $(CTS_MAX_SKEW) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
   $(CTS_MUX_CELL) $(CTS_GATE_CELL) $(CTS_MEMORY_LEAD) $(CTS_MEMORY_GATE_CELL) \
   $(CTS_DELAY_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN)))
 

@@ -11,8 +11,13 @@ read_db $::env(STAGE_IN)
 define_scenes func
 source $::env(RC_FILE)
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+# The tree is estimated on the router's clock layers and by the extraction
+# rules. On the placement estimate alone its long wires were up to 6 ps a
+# stage slower than extracted, so the builder padded the other branches to
+# meet them, and the padded branches came last once routed.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_extraction_rules_file $::env(RCX_RULES)
 
 set block [ord::get_db_block]
 

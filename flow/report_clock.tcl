@@ -9,7 +9,9 @@ set ::clock_tree_built 1
 define_scenes $::env(TIMED_MODES)
 reread_constraints $::env(TIMED_MODES)
 source $::env(RC_FILE)
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_extraction_rules_file $::env(RCX_RULES)
 estimate_parasitics -placement
 
 set block  [ord::get_db_block]

@@ -109,7 +109,6 @@ export CORNERS          = slow fast
 export FAST_LIBS        = $(subst _SS_,_FF_,$(SLOW_LIBS))
 export TIMED_MODES      = func shift
 
-export CTS_WIRE_LAYER   = M5
 export CTS_TRUNK_LAYERS = M6-M7
 export CTS_MAX_SKEW     = 40
 
