@@ -455,8 +455,7 @@ the data in the cycle after the grant. The leaf level keeps one 128-bit index
 word. Each outer indexed level keeps the displacement of its element 0 and
 that of its next element. After a level takes an element in a step or a
 carry, the next element's displacement is requested in the following cycle,
-also where the level already holds it, so an indexed level of count 2 reads
-its element 1 again at every outer carry. Where the request register is still
+unless the level already holds it. Where the request register is still
 waiting for a grant, or another read of the iterator is due (an inner level's
 index word or another level's next displacement), the displacement is
 requested once the sweep has passed the level, or when the level is the next
@@ -790,7 +789,9 @@ host credit pool               at least 12 + R credits, where R is the number of
 The cycles between runs of one iterator are given below, with ``run_ready``
 always high and no store read lost in arbitration. They are measured at the
 read request port by the pace cases of the ``test=types`` run, in which every
-run is one read, and each case is checked against its figure. Each store read
+run is one read, and each case is checked against its bound there. The last
+three rows are measured by the iterator's own testbench
+(``make iterator-prefetch``), which checks each of them. Each store read
 lost in arbitration adds one cycle.
 
 ========================================  ====================================  ======================================
@@ -799,77 +800,84 @@ Layout                                    Cycles per run                        
 innermost step, vector leaf               1                                     300 runs in 300 cycles
 innermost step, indexed leaf              1 within an index word and 4 when     200 runs in 346 cycles
                                           the word changes, 1.75 on average
-contiguous leaf, carry into the next      2                                     150 runs in 298 cycles
+contiguous leaf, carry into the next      1                                     150 runs in 150 cycles
 level
-carry through four vector levels          4                                     60 runs in 236 or 237 cycles on each
-                                                                                iterator
-carry through four levels with indexed    4, and 7 at most while an indexed     60 runs in 236 to 240 cycles on each
-levels, both iterators sharing the        displacement is not yet fetched       iterator, largest gap 7
-store
-grant to the first run                    about 17 to 60 by estimate            not measured
+carry through four vector levels, both    1, and 2 while both iterators         60 runs in 104 cycles on each
+iterators                                 share the request generator           iterator, largest gap 2
+carry into an indexed level 0 over a      3, and up to 6 while the store is     60 runs in 181 cycles on each
+vector, an indexed level and a vector     shared                                iterator, largest gap 6
+leaf, both iterators
+carry through four indexed levels, or     4, and 7 at most while an indexed     60 runs in 236 to 240 cycles on each
+an inner indexed leaf, both iterators     displacement is not yet fetched       iterator, largest gap 7
+sharing the store
+carry over plain levels into a vector     1                                     59 carries of 1 cycle
+level
+carry over plain levels into an indexed   3, and 4 for its first carry          38 carries of 3 cycles, 1 of 4
+level
+carry into an indexed level whose         4                                     39 carries of 4 cycles
+indexed leaf changes index word
+grant to the first run                    16 in the iterator's own testbench    16 cycles, one layout
 ========================================  ====================================  ======================================
 
 At 256-byte blocks one iterator therefore yields at least 64 bytes a cycle on
 a four-level layout that carries on every run, within the 8 cycles a run
 allowed above. The vector-leaf case issued one read a cycle, which is the
-sustained rate of the request generator (section 5.3). The start of a section
-costs about 17 to 60 cycles by estimate against a quantum of 64 runs, so when
+sustained rate of the request generator (section 5.3). The start of a
+section costs about 16 to 60 cycles against a quantum of 64 runs, so when
 sections wait and the layout gives a run every cycle, a yield costs about as
 long as the quantum takes.
 
 A message of outer count 1 has one section and runs on one iterator. The
 ``test=types`` run measures such messages one at a time, with the transport
 and host of the workload run, from the first read to the last host write.
-The layouts and their rates in release 1.1 are listed below, from the run
-of the testbench on the patched RTL (runs, record 13). Blocks are 256 bytes
-and start on a 64-byte host line unless stated otherwise.
+The layouts and their rates as built are listed below (runs, record 20),
+with release 1.1's rates from record 13. Blocks are 256 bytes and start on a
+64-byte host line unless stated otherwise.
 
-====================================================  ======  ===========  ===========  ============
-Layout                                                Reads   Cycles to    Cycles to    Payload rate
-                                                              issue        write        (Gb/s)
-====================================================  ======  ===========  ===========  ============
-level 1 a vector of 2,000 over two single-element     2,000   6,025        8,031        510.0
+====================================================  ======  ===========  ===========  ============  ============
+Layout                                                Reads   Cycles to    Cycles to    Payload rate  Release 1.1
+                                                              issue        write        (Gb/s)        (Gb/s)
+====================================================  ======  ===========  ===========  ============  ============
+level 1 a vector of 2,000 over two single-element     2,000   6,037        8,028        510.2         510.0
 levels
-level 1 a vector of 250, level 2 indexed of 8 over    2,000   7,748        8,040        509.5
+level 1 a vector of 250, level 2 indexed of 8 over    2,000   6,023        8,032        510.0         509.5
 two index words, single-element leaf
-level 1 a vector of 400, indexed leaf of 5 over two   2,000   6,024        8,029        510.2
+level 1 a vector of 400, indexed leaf of 5 over two   2,000   6,031        8,028        510.2         510.2
 index words
-four indexed levels, 900 elements on level 1, a       900     3,599        3,649        505.1
+four indexed levels, 900 elements on level 1, a       900     2,704        3,640        506.4         505.1
 carry into level 1 on every run
-the same with 128-byte blocks                         900     3,598        3,638        253.3
-the same with 128-byte blocks and outer count 2, on   1,800   3,674        3,715        496.2
+the same with 128-byte blocks                         900     2,700        2,737        336.7         253.3
+the same with 128-byte blocks and outer count 2, on   1,800   3,211        3,645        505.7         496.2
 two sections
-the first layout with its blocks 1 to 63 bytes into   2,000   7,525        10,035       408.2
+the first layout with its blocks 1 to 63 bytes into   2,000   7,527        10,028       408.5         408.2
 a host line
-====================================================  ======  ===========  ===========  ============
+====================================================  ======  ===========  ===========  ============  ============
 
-One iterator issues runs of 256-byte blocks every 3.2 to 4.0 cycles on these
-layouts, faster than the 5.1 cycles that line rate needs, so it carries every
-256-byte layout measured at line rate when the blocks start on host lines.
-The first two layouts are held to 400 Gb/s. The runs are written more slowly
-than they are issued, at one beat a cycle once the first reads return, so
-the reply path sets the rate. Among the cases of the first table, only the
-carry of 7 cycles before a displacement is fetched is slower than 5.1 cycles,
-and it comes once a section. One iterator therefore falls short of line rate
-only on smaller blocks. At 128-byte blocks a layout that carries on every run
-is limited by the iterator on one section and by the reply path on two.
+The first reads leave one a cycle on the vector layout and one every 3
+cycles on the layout with an indexed level of 8. In the trace of
+the vector layout, ``issue_ready`` then lets about two reads in three cycles
+pass, and near the end the reads wait for the 512 tags, which the writes
+free at one read in four cycles. The runs are written at one beat a cycle once the first
+reads return, so the reply path sets the rate of every 256-byte layout
+measured here that starts on host lines. At 128-byte blocks a layout that
+carries on every run is limited by the iterator on one section, at 3 cycles
+a run, and by the reply path on two.
 
 A 256-byte block that starts inside a host line spans five lines and arrives
 as five beats. One beat a cycle then carries at most 409.6 Gb/s, and the
-reply path carries 408.2 Gb/s, so the layout runs at line rate with no margin
-to spare for a slower transport. In release 1.0, whose release queue had four
-entries, the reply path lost about 0.2 cycles a read to release entries, and
-the same layouts gave 477.2, 476.1 and 393.4 Gb/s (review finding S6).
+reply path carries 408.5 Gb/s, so the layout runs at line rate with little
+margin to spare for a slower transport. In release 1.0, whose release queue
+had four entries, the reply path lost about 0.2 cycles a read to release
+entries, and the same layouts gave 477.2, 476.1 and 393.4 Gb/s (review
+finding S6).
 
-In release 1.2 the first two layouts gave 509.7 and 509.3 Gb/s (runs, record
-17). These figures depend on the transport model's random draws, which move
+These figures depend on the transport model's random draws, which move
 whenever the design takes a different number of cycles earlier in the run.
-Over 500 seeds of ``test=types`` (``make rate-spread``, runs, record 19) the
-two layouts average 509.77 and 509.31 Gb/s on release 1.2's RTL and 509.80
-and 509.32 on release 1.1's, with a spread of about 0.2 Gb/s. Most of the
-cycles lost on them are the first read's round trip, whose expected length
-follows from the drawn latencies and the iterator's pitch of one run every 3
-cycles before the first beat returns.
+Over 500 seeds of ``test=types`` (``make rate-spread``, runs, record 20) the
+first two layouts average 510.17 and 509.73 Gb/s, with a spread of about 0.2
+Gb/s, against 509.77 and 509.31 Gb/s before the iterator's carry was folded
+(record 19). Most of the cycles still lost on them are the first read's
+round trip, 22 cycles on the vector layout at seed 1.
 
 The reply path rate for 4 KiB reads cut into 64-byte beats depends on the host
 credit pool and its return delay as below. The rates are measured in the
@@ -1043,7 +1051,7 @@ corner and mode against the same limit. In shift mode ``scan_clk`` reaches the `
 delay buffers, so that both trees are level within about 25 ps.
 
 The figures of the routed layouts, from the project's clock-tree check on the
-extracted final layouts of the release runs (runs, records 12, 15 and 17), are
+extracted final layouts of the release runs (runs, records 12, 15 and 20), are
 given below. In shift mode ``scan_clk`` enters through a port buffer of the
 root buffer's cell and gives the same tree within 1 ps. The ECO of release
 1.1 gave its 146 new flops four leaf buffers of their own and upsized one
@@ -1056,8 +1064,8 @@ latest insertion, flop or SRAM, 1.0        315.5 ps    201.4 ps    316.4 ps    2
 skew across the domain, 1.0                74.7 ps     43.3 ps     74.7 ps     43.3 ps
 latest insertion, flop or SRAM, 1.1        317.4 ps    216.1 ps    318.3 ps    215.8 ps
 skew across the domain, 1.1                75.4 ps     57.4 ps     75.4 ps     57.4 ps
-latest insertion, flop or SRAM, 1.2        337.9 ps    220.5 ps    338.8 ps    220.3 ps
-skew across the domain, 1.2                55.2 ps     36.7 ps     55.2 ps     36.7 ps
+latest insertion, flop or SRAM, 1.2        343.2 ps    221.0 ps    343.8 ps    220.9 ps
+skew across the domain, 1.2                54.8 ps     35.1 ps     54.8 ps     35.1 ps
 =========================================  ==========  ==========  ==========  ==========
 
 The region trees were built with the 40 ps skew bound given above, but the
@@ -1080,27 +1088,28 @@ added on leaf buffers of their own (runs, record 14).
 
 In release 1.2 the bound applies to each region with its SRAM pins taken at
 their arrival plus the 35 ps lead, as the tree builder balances them. The
-spreads of each regional gate's sinks at SS in func mode (runs, record 17)
+spreads of each regional gate's sinks at SS in func mode (runs, record 20)
 are listed below, as built and with the lead counted.
 
 =========================  ===========  ===============  ===============  ===================
 Region or gate             Skew bound   Spread as built  With the lead    Latest late arrival
 =========================  ===========  ===============  ===============  ===================
-iterator, own gate         40 ps        45.7 ps          20.1 ps          334.1 ps
-iterator, first iterator   40 ps        16.9 ps          16.9 ps          336.6 ps
-iterator, second iterator  40 ps        17.1 ps          17.1 ps          337.9 ps
-tables                     40 ps        51.6 ps          16.7 ps          334.3 ps
-scatter                    40 ps        8.9 ps           8.9 ps           321.8 ps
-buffer                     40 ps        39.5 ps          6.6 ps           327.5 ps
-ungated                    40 ps        9.8 ps           9.8 ps           326.3 ps
+iterator, own gate         40 ps        47.1 ps          18.7 ps          335.6 ps
+iterator, first iterator   40 ps        11.3 ps          11.3 ps          341.0 ps
+iterator, second iterator  40 ps        12.7 ps          12.7 ps          343.2 ps
+tables                     40 ps        41.4 ps          15.0 ps          334.8 ps
+scatter                    40 ps        11.8 ps          11.8 ps          327.8 ps
+buffer                     40 ps        35.5 ps          3.6 ps           331.1 ps
+ungated                    40 ps        14.8 ps          14.8 ps          331.4 ps
 =========================  ===========  ===============  ===============  ===================
 
 Every region lies within the bound once the lead is counted, and the spread
 as built is the lead itself where a region has SRAMs. Over the whole domain
-the late arrivals spread over 55.2 ps, or 25.0 ps with the lead. Hold into
-the SRAM inputs at FF is met by +14.0 ps at worst (a write data pin of
-``u_tag_bank0``) in a timing session of the final layout under the
-functional constraints, and sign-off's hold check passes every path at FF.
+the late arrivals spread over 54.8 ps, or 27.3 ps with the lead. On the
+layout of record 17, hold into the SRAM inputs at FF was met by +14.0 ps at
+worst (a write data pin of ``u_tag_bank0``) in a timing session under the
+functional constraints. On every release layout sign-off's hold check passes
+every path at FF.
 
 The earliest sink of the iterator and tables regions is an SRAM clock pin,
 which is hung 35 ps ahead of its region on purpose, and the latest is a
@@ -1298,15 +1307,15 @@ delay below it. One in another region can be early by up to the domain skew,
 which at FF was 57.4 ps in release 1.1 against about 60 ps below a
 fine-grain gate at FF, so hold at the gates is judged at FF by the project's
 gating check, which times the enable of every gate. On the final layout of
-release 1.2 (runs, record 17) the worst enables are listed below.
+release 1.2 (runs, record 20) the worst enables are listed below.
 
 ============  =====  ==================  =================
 Class         Gates  Setup slack at SS   Hold slack at FF
 ============  =====  ==================  =================
-regional      4      +476.1 ps           +136.5 ps
-iterator      2      +544.9 ps           +148.6 ps
-fine-grain    65     +105.5 ps           +93.4 ps
-memory        6      +130.1 ps           +127.6 ps
+regional      4      +405.9 ps           +151.8 ps
+iterator      2      +547.7 ps           +148.8 ps
+fine-grain    65     +143.4 ps           +99.8 ps
+memory        6      +158.6 ps           +113.1 ps
 ============  =====  ==================  =================
 
 In release 1.1 the worst regional enable had +502.6 ps of setup slack at SS
@@ -1409,6 +1418,8 @@ workload energy (nJ)            358.2        245.6
 ==============================  ===========  ===========
 
 The profile of release 1.2 (runs, record 18) adds up to the same 48.3 mW.
+The layout rebuilt with the folded iterator sweep (runs, record 20) draws
+48.2 mW on the workload (245.4 nJ), and its profile was not taken again.
 The banks that the fine-grain gates cover keep 0.044 mW of clock on cycles
 in which they hold, against 5.8 mW estimated for them in release 1.1, and
 the SRAM clock pins draw 3.3 mW, against 14.0 mW. The clock still reaching
@@ -1809,7 +1820,7 @@ M1 and M2 rails and the macro grids        1.0%
 Each SRAM is taken at 3 mW, so the eight macros draw 24 mW, or 38 mA. On the
 workload activity sign-off gave release 1.0 70.0 mW in all and a static drop
 of 2.43% (17.0 mV), within the 3% limit, so the strap pitch of 21.6 um on M7
-to M9 is kept. Release 1.2 draws 48.3 mW and drops 1.56% (10.9 mV) on
+to M9 is kept. Release 1.2 draws 48.2 mW and drops 1.56% (10.9 mV) on
 ``VSS``. The power record gives no reason to change the grid, which is kept
 as it was.
 
@@ -1823,21 +1834,21 @@ each limit, its plan and the figure as built in release 1.2, with release
 ===============================  ============================  =========================  ==================================================
 Budget                           Limit                         Plan                       As built
 ===============================  ============================  =========================  ==================================================
-synthesized cells                                              72,000 (corrected)         69,975 (72,942)
-placed cells                     100,000 (sign-off ceiling)                               88,242 with taps and spares, no fill (89,165)
+synthesized cells                                              72,000 (corrected)         69,913 (72,942)
+placed cells                     100,000 (sign-off ceiling)                               87,454 with taps and spares, no fill (89,165)
 macro area                                                     9,432 um2                  9,432 um2 (from the macro LEF)
 starting utilization             53%                           core 174.26 x 210.06 um    52.5% (53.2%), fixed outline
-placed utilization                                                                        60.7% (60.6%), no fill
+placed utilization                                                                        60.6% (60.6%), no fill
 west-edge pins                                                 1,638 in 170 um            1,638 in 169.7 um (floorplan)
-SLVT cells                       at most 28%                                              6.6% (7.3%)
+SLVT cells                       at most 28%                                              8.3% (7.3%)
 gated ``core_clk`` flops         at least 85%                  about 92%                  92.0% of 18,047 (90.6% of 18,045), final netlist
-setup slack at SS                0 ps                                                     +58.2 ps func, +497.7 ps shift (+26.1, +351.5), sign-off
-hold slack at FF                 0 ps                                                     +14.9 ps in both modes (+16.4), sign-off
-insertion delay                  350 ps                        330 ps                     338.8 ps at SS, 220.5 ps at FF, both modes (318.3, 216.1)
-skew                             80 ps                                                    55.2 ps at SS, 36.7 ps at FF (75.4, 57.4)
-clock-path transition            75 ps                                                    58.0 ps at SS, 49.1 ps at TT (not limited)
-gate enable path                                               545 to 615 ps left         +105.5 ps setup at SS, +93.4 ps hold at FF, all gates (+502.6, +134.7 regional)
-power on the workload            59.5 mW (release goal)        about 53 mW                48.3 mW (70.4 mW), sign-off
+setup slack at SS                0 ps                                                     +61.7 ps func, +461.4 ps shift (+26.1, +351.5), sign-off
+hold slack at FF                 0 ps                                                     +16.3 ps func, +14.7 ps shift (+16.4), sign-off
+insertion delay                  350 ps                        330 ps                     343.8 ps at SS, 221.0 ps at FF, both modes (318.3, 216.1)
+skew                             80 ps                                                    54.8 ps at SS, 35.1 ps at FF (75.4, 57.4)
+clock-path transition            75 ps                                                    64.1 ps at SS, 47.8 ps at TT (not limited)
+gate enable path                                               545 to 615 ps left         +143.4 ps setup at SS, +99.8 ps hold at FF, all gates (+502.6, +134.7 regional)
+power on the workload            59.5 mW (release goal)        about 53 mW                48.2 mW (70.4 mW), sign-off
 reply latency                    7 cycles                      5 cycles                   5 on an empty path (every testbench run), at most
                                                                                           7 behind crossing beats (``test=crossing``)
 reply throughput                 0.88 beats per cycle          1 beat per cycle           1.000 beats per cycle at 16 credits
@@ -2005,6 +2016,15 @@ testbench is locked. A testbench of the request generator alone
 fails on this mutant (``make quantum-yield-bad``, runs, record 19). Sign-off
 runs its mutants on the project testbench only, so the mutant still counts
 as a survivor there. Sign-off set one more aside.
+
+With the folded sweep (runs, record 20) the benches catch 29 of 30 mutants
+and 17 of 20 in control logic, with one more proved equivalent. The fourth
+survivor holds off the prefetch of an outer displacement while the inner
+levels are updated, which the lead fetch of section 4.7 now mostly does. The
+iterator's own testbench (``make iterator-prefetch``, in CI) fails on it with
+20 carries of 6 cycles against 4, and also on a sweep that never folds and
+on a missing lead fetch (``make iterator-prefetch-bad``). It too counts as a
+survivor in sign-off.
 
 In release 1.1 three mutants survived, and an assertion in a wrapper cannot
 catch any of them.

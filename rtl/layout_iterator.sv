@@ -350,16 +350,23 @@ module layout_iterator
   end
 
   // An outer indexed slot that fires asks for the displacement of the element
-  // after the one it takes, so that it is in place two cycles later
+  // after the one it takes, unless it holds it already, so that it is in
+  // place two cycles later
   logic                      lead_fetch;
   logic [INDEX_W-1:0]        lead_index;
   logic [STORE_W-1:0]        lead_address;
+  logic                      lead_held;
 
   always_comb begin
-    lead_fetch   = fire && (state == STATE_READY || state == STATE_SWEEP)
-                && sweep_slot != 2'd3 && slot_indexed[sweep_slot] && !fire_last;
     lead_index   = target[sweep_slot] + 1'b1;
     lead_address = slot_index_base[sweep_slot] + lead_index[STORE_W+1:2];
+    lead_held    = 1'b0;
+    for (int s = 0; s < LEVELS - 1; s++) begin
+      if (sweep_slot == 2'(s))
+        lead_held = next_valid[s] && next_index[s] == lead_index;
+    end
+    lead_fetch   = fire && (state == STATE_READY || state == STATE_SWEEP)
+                && sweep_slot != 2'd3 && slot_indexed[sweep_slot] && !fire_last && !lead_held;
   end
 
   // ---------------------------------------------------------------------------
