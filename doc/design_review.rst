@@ -9,7 +9,9 @@ the interfaces and the window pipeline. F1 and F2 come from the protocol
 models, C1 and C2 from a closure review of the repository, S7 from the
 cycle count of the reply path made for release 1.1 (runs, record 13), and G1
 to G9 from a review of the clock power changes of release 1.2, made on the
-plan before the RTL was changed. In the table,
+plan before the RTL was changed. I1 to I4 come from a review of the folded
+iterator sweep of release 1.2, made on the plan and the RTL after the change
+with a random testbench of the iterator (runs, record 20). In the table,
 P refers to the sections of the rndv_engine Plan and Specification and I to
 those of the rndv_engine Interface Specification. The testbench runs named
 are those of P 14.1, and the model mutations are listed in P 14.2.
@@ -399,7 +401,7 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
        of the regions must agree within about 25 ps (P 8.2, P 8.4).
      - the clock-tree check (latest insertion and skew at SS and FF in both
        modes, by region and gate) on the release layout
-     - Fixed, 338.8 ps and 55.2 ps at SS in release 1.2
+     - Fixed, 336.8 ps and 59.3 ps at SS in release 1.2 (runs, record 20)
    * - G2
      - A fine-gate enable taken as "the write strobe from the unit's own
        flops" or "including a held valid" did not equal the bank's load
@@ -497,6 +499,46 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
        the power record is committed ahead of the RTL change (P 8.6).
      - sign-off's power on ``test=workload`` against the 59.5 mW goal
      - Fixed, record 16 committed; power met in release 1.2
+   * - I1
+     - The lead fetch asks again for a displacement that the level already
+       holds. An indexed level of count 2, swept back to element 0 at every
+       outer carry, reads its element 1 again each time (105 store reads
+       against 6 on one layout), and with two iterators each extra read can
+       take the store port from the other.
+     - minor
+     - Skip the lead where the level holds the element, the term that the
+       prefetch during the sweep already has (P 4.7). Its first layout
+       clocked the latest sink at 353.5 ps against 350 ps, which the clock
+       tree estimate of record 20 then corrected.
+     - the review's random testbench, which gave the old read counts with
+       the fix, ``make iterator-prefetch`` and its lead mutant
+     - Fixed in release 1.2 (runs, record 20)
+   * - I2
+     - P 4.7 did not describe the fold from an indexed level that the sweep
+       reaches with plain levels inside it, which takes 3 cycles a run where
+       the text implied 4.
+     - minor
+     - The text states the fold from whichever level has no indexed level
+       inside it (P 4.7), and the cycles are in P 6.2.
+     - ``make iterator-prefetch``, the pace cases of ``test=types``
+     - Fixed
+   * - I3
+     - P 4.7 did not say that the lead gives way to a request still waiting
+       for its grant and to another level's prefetch, and that no lead is
+       made while positioning.
+     - minor
+     - The precedence is stated (P 4.7).
+     - ``make iterator-prefetch`` with store reads refused
+     - Fixed
+   * - I4
+     - A section whose only run is resumed with run_done other than 0 leaves
+       its iterator idle one cycle later than P 4.6 says, in release 1.1 and
+       1.2 alike.
+     - minor
+     - Go to idle from the ready state when that run is taken. Not in this
+       release, which changes no other logic of the iterator.
+     - the review's random testbench (893 late idles in 40 seeds)
+     - Open, one cycle for each such section
 
 The pin density in the budget table of the plan was also corrected. The four
 west-edge buses take 1,638 pins, which are placed over 169.7 um of the

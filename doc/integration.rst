@@ -22,7 +22,9 @@ change of the reply path's buffer choice, a rebuilt clock tree and spare
 cells. No port's behaviour changes. The pins, their order and the outline of
 release 1.0 are unchanged, so a parent built around release 1.0 or 1.1 takes
 release 1.2 without a change of floorplan. The figures of these notes are
-those of release 1.2 (runs, record 17) unless stated.
+those of release 1.2 as rebuilt with the folded iterator sweep (runs, record
+20) where they were measured again, and otherwise those of its first build
+(runs, record 17).
 
 1.2 Hand-off views
 ------------------
@@ -159,8 +161,8 @@ are listed below.
 
 Slack through an SRAM rests on typical views in both the model and the flat
 block, so the timing model check marks those figures as estimates. In the
-release run of release 1.2 (runs, record 17) the models agreed with the flat
-block within 1.92 ps in every group, mode and corner (1.06 ps in release
+release run of release 1.2 (runs, record 20) the models agreed with the flat
+block within 1.11 ps in every group, mode and corner (1.06 ps in release
 1.1), and the abstract check passed all 12 of its items, as in releases 1.0
 and 1.1.
 
@@ -329,9 +331,9 @@ runs give the figures below.
 =========================  ===============  ===============  ===============
 Figure                     Release 1.0      Release 1.1      Release 1.2
 =========================  ===============  ===============  ===============
-power, whole block         70.0 mW          70.4 mW          48.3 mW
+power, whole block         70.0 mW          70.4 mW          48.4 mW
 static drop on ``VSS``     17.0 mV, 2.43%   16.9 mV, 2.42%   10.9 mV, 1.56%
-static drop on ``VDD``     16.2 mV, 2.31%   16.1 mV, 2.30%   10.4 mV, 1.48%
+static drop on ``VDD``     16.2 mV, 2.31%   16.1 mV, 2.30%   10.4 mV, 1.49%
 =========================  ===============  ===============  ===============
 
 Sign-off takes the percentages against a supply of 0.70 V. Against the SS
@@ -384,9 +386,9 @@ ahead of their regions.
 ================================  ===========  =========  =======  ===========  =========  =======
 Sinks                             SS earliest  SS latest  SS skew  FF earliest  FF latest  FF skew
 ================================  ===========  =========  =======  ===========  =========  =======
-whole domain, 18,091              282.6        337.9      55.2     183.7        220.5      36.7
-``hostwr_*`` output flops, 635    316.6        321.7      5.1      207.2        211.1      3.9
-``readreq_*`` output flops, 101   319.8        331.7      11.9     207.4        218.4      11.0
+whole domain, 18,091              276.6        335.9      59.3     180.8        220.0      39.2
+``hostwr_*`` output flops, 635    321.1        326.2      5.2      208.7        214.7      6.0
+``readreq_*`` output flops, 101   323.6        329.0      5.4      208.6        213.9      5.4
 ================================  ===========  =========  =======  ===========  =========  =======
 
 The insertion delay of ``core_clk`` is limited to 350 ps and its skew to
@@ -395,7 +397,7 @@ tree report (section 1.2).
 
 The port budgets count from the mean clock arrival at the block's registers.
 The mean arrivals of each clock in release 1.2, from sign-off, are given
-below in ps. They are 35.1 ps later at SS than in release 1.1 for
+below in ps. They are 37.4 ps later at SS than in release 1.1 for
 ``core_clk``, because the fine-grain gates add a level below the regional
 gates, so a parent balanced to release 1.1 must move its registers that talk
 to the block by that much.
@@ -403,9 +405,9 @@ to the block by that much.
 ==============  =====  =====  =====
 Clock           Mode   SS     FF
 ==============  =====  =====  =====
-``core_clk``    func   301.4  197.2
-``reg_clk``     func   124.5  80.3
-``scan_clk``    shift  301.4  195.1
+``core_clk``    func   303.7  199.7
+``reg_clk``     func   124.6  80.1
+``scan_clk``    shift  303.4  197.2
 ==============  =====  =====  =====
 
 4.3 Uncertainty and derates
@@ -744,11 +746,11 @@ The following was not checked on the block or its views.
   LVS.
 - The kit's technology file has no antenna rules, so no antenna check was
   made.
-- In the release runs the DRC deck ran on 80 of 396 windows, and 44,237
+- In the release runs the DRC deck ran on 80 of 396 windows, and 45,266
   markers of rules that stock blocks break were not counted in release 1.2
   (44,938 in release 1.1, 43,664 in release 1.0). Four more draws of 80
-  windows on the release 1.2 layout also passed. The draws overlap, and the
-  windows covered in all were not counted.
+  windows on the first release 1.2 layout (runs, record 19) also passed. The
+  draws overlap, and the windows covered in all were not counted.
 - No ATPG was run and no at-speed capture was timed. The scan check shifts a
   pattern through all 16 chains.
 - One SPEF serves both corners, so no spread of the wiring between corners is

@@ -1032,7 +1032,13 @@ is placed at the centroid of its bank and takes the regional gates' SLVT
 ``ICGx5p33DC``. With ``ICGx4`` gates and no ``BUFx16f`` the latest sink of
 release 1.2 came at 359.1 ps at SS, because the fine-grain level adds a gate
 and a bank tree below each regional gate, and the stronger cells took it to
-338.5 ps.
+338.5 ps. The tree builder estimates its wires on the router's clock layers,
+M4 to M7, by the extraction rules. With a clock wire setting that its
+estimate ignored, it saw the sinks 23 to 27 ps later than they were routed,
+the wire-heavy regions most, and padded the other branches to them, so the
+padded branches ended latest. The estimate now lies within 2.4 ps of the
+extracted layout on average, and the latest sink fell by 18 to 22 ps
+(runs, record 20).
 
 Every clock path is held to a transition limit, set in both constraints files
 and met at SS. Sign-off holds the slew at register and macro clock pins to
@@ -1064,8 +1070,8 @@ latest insertion, flop or SRAM, 1.0        315.5 ps    201.4 ps    316.4 ps    2
 skew across the domain, 1.0                74.7 ps     43.3 ps     74.7 ps     43.3 ps
 latest insertion, flop or SRAM, 1.1        317.4 ps    216.1 ps    318.3 ps    215.8 ps
 skew across the domain, 1.1                75.4 ps     57.4 ps     75.4 ps     57.4 ps
-latest insertion, flop or SRAM, 1.2        343.2 ps    221.0 ps    343.8 ps    220.9 ps
-skew across the domain, 1.2                54.8 ps     35.1 ps     54.8 ps     35.1 ps
+latest insertion, flop or SRAM, 1.2        335.9 ps    220.0 ps    336.8 ps    219.6 ps
+skew across the domain, 1.2                59.3 ps     39.2 ps     59.3 ps     39.2 ps
 =========================================  ==========  ==========  ==========  ==========
 
 The region trees were built with the 40 ps skew bound given above, but the
@@ -1094,18 +1100,18 @@ are listed below, as built and with the lead counted.
 =========================  ===========  ===============  ===============  ===================
 Region or gate             Skew bound   Spread as built  With the lead    Latest late arrival
 =========================  ===========  ===============  ===============  ===================
-iterator, own gate         40 ps        47.1 ps          18.7 ps          335.6 ps
-iterator, first iterator   40 ps        11.3 ps          11.3 ps          341.0 ps
-iterator, second iterator  40 ps        12.7 ps          12.7 ps          343.2 ps
-tables                     40 ps        41.4 ps          15.0 ps          334.8 ps
-scatter                    40 ps        11.8 ps          11.8 ps          327.8 ps
-buffer                     40 ps        35.5 ps          3.6 ps           331.1 ps
-ungated                    40 ps        14.8 ps          14.8 ps          331.4 ps
+iterator, own gate         40 ps        57.3 ps          22.3 ps          334.0 ps
+iterator, first iterator   40 ps        11.8 ps          11.8 ps          334.0 ps
+iterator, second iterator  40 ps        16.7 ps          16.7 ps          335.9 ps
+tables                     40 ps        42.2 ps          12.5 ps          332.4 ps
+scatter                    40 ps        6.6 ps           6.6 ps           327.0 ps
+buffer                     40 ps        42.7 ps          7.7 ps           326.3 ps
+ungated                    40 ps        6.7 ps           6.7 ps           330.7 ps
 =========================  ===========  ===============  ===============  ===================
 
 Every region lies within the bound once the lead is counted, and the spread
 as built is the lead itself where a region has SRAMs. Over the whole domain
-the late arrivals spread over 54.8 ps, or 27.3 ps with the lead. On the
+the late arrivals spread over 59.3 ps, or 24.3 ps with the lead. On the
 layout of record 17, hold into the SRAM inputs at FF was met by +14.0 ps at
 worst (a write data pin of ``u_tag_bank0``) in a timing session under the
 functional constraints. On every release layout sign-off's hold check passes
@@ -1312,10 +1318,10 @@ release 1.2 (runs, record 20) the worst enables are listed below.
 ============  =====  ==================  =================
 Class         Gates  Setup slack at SS   Hold slack at FF
 ============  =====  ==================  =================
-regional      4      +405.9 ps           +151.8 ps
-iterator      2      +547.7 ps           +148.8 ps
-fine-grain    65     +143.4 ps           +99.8 ps
-memory        6      +158.6 ps           +113.1 ps
+regional      4      +459.0 ps           +170.7 ps
+iterator      2      +454.0 ps           +202.2 ps
+fine-grain    65     +99.2 ps            +83.5 ps
+memory        6      +199.5 ps           +116.2 ps
 ============  =====  ==================  =================
 
 In release 1.1 the worst regional enable had +502.6 ps of setup slack at SS
@@ -1419,7 +1425,7 @@ workload energy (nJ)            358.2        245.6
 
 The profile of release 1.2 (runs, record 18) adds up to the same 48.3 mW.
 The layout rebuilt with the folded iterator sweep (runs, record 20) draws
-48.2 mW on the workload (245.4 nJ), and its profile was not taken again.
+48.4 mW on the workload (246.3 nJ), and its profile was not taken again.
 The banks that the fine-grain gates cover keep 0.044 mW of clock on cycles
 in which they hold, against 5.8 mW estimated for them in release 1.1, and
 the SRAM clock pins draw 3.3 mW, against 14.0 mW. The clock still reaching
@@ -1820,7 +1826,7 @@ M1 and M2 rails and the macro grids        1.0%
 Each SRAM is taken at 3 mW, so the eight macros draw 24 mW, or 38 mA. On the
 workload activity sign-off gave release 1.0 70.0 mW in all and a static drop
 of 2.43% (17.0 mV), within the 3% limit, so the strap pitch of 21.6 um on M7
-to M9 is kept. Release 1.2 draws 48.2 mW and drops 1.56% (10.9 mV) on
+to M9 is kept. Release 1.2 draws 48.4 mW and drops 1.56% (10.9 mV) on
 ``VSS``. The power record gives no reason to change the grid, which is kept
 as it was.
 
@@ -1834,21 +1840,21 @@ each limit, its plan and the figure as built in release 1.2, with release
 ===============================  ============================  =========================  ==================================================
 Budget                           Limit                         Plan                       As built
 ===============================  ============================  =========================  ==================================================
-synthesized cells                                              72,000 (corrected)         69,913 (72,942)
-placed cells                     100,000 (sign-off ceiling)                               87,454 with taps and spares, no fill (89,165)
+synthesized cells                                              72,000 (corrected)         70,361 (72,942)
+placed cells                     100,000 (sign-off ceiling)                               87,297 with taps and spares, no fill (89,165)
 macro area                                                     9,432 um2                  9,432 um2 (from the macro LEF)
-starting utilization             53%                           core 174.26 x 210.06 um    52.5% (53.2%), fixed outline
-placed utilization                                                                        60.6% (60.6%), no fill
+starting utilization             53%                           core 174.26 x 210.06 um    52.6% (53.2%), fixed outline
+placed utilization                                                                        60.4% (60.6%), no fill
 west-edge pins                                                 1,638 in 170 um            1,638 in 169.7 um (floorplan)
-SLVT cells                       at most 28%                                              8.3% (7.3%)
+SLVT cells                       at most 28%                                              7.3% (7.3%)
 gated ``core_clk`` flops         at least 85%                  about 92%                  92.0% of 18,047 (90.6% of 18,045), final netlist
-setup slack at SS                0 ps                                                     +61.7 ps func, +461.4 ps shift (+26.1, +351.5), sign-off
-hold slack at FF                 0 ps                                                     +16.3 ps func, +14.7 ps shift (+16.4), sign-off
-insertion delay                  350 ps                        330 ps                     343.8 ps at SS, 221.0 ps at FF, both modes (318.3, 216.1)
-skew                             80 ps                                                    54.8 ps at SS, 35.1 ps at FF (75.4, 57.4)
-clock-path transition            75 ps                                                    64.1 ps at SS, 47.8 ps at TT (not limited)
-gate enable path                                               545 to 615 ps left         +143.4 ps setup at SS, +99.8 ps hold at FF, all gates (+502.6, +134.7 regional)
-power on the workload            59.5 mW (release goal)        about 53 mW                48.2 mW (70.4 mW), sign-off
+setup slack at SS                0 ps                                                     +48.0 ps func, +436.8 ps shift (+26.1, +351.5), sign-off
+hold slack at FF                 0 ps                                                     +14.6 ps func, +14.1 ps shift (+16.4), sign-off
+insertion delay                  350 ps                        330 ps                     336.8 ps at SS, 220.0 ps at FF, both modes (318.3, 216.1)
+skew                             80 ps                                                    59.3 ps at SS, 39.2 ps at FF (75.4, 57.4)
+clock-path transition            75 ps                                                    64.4 ps at SS, 58.2 ps at TT (not limited)
+gate enable path                                               545 to 615 ps left         +99.2 ps setup at SS, +83.5 ps hold at FF, all gates (+502.6, +134.7 regional)
+power on the workload            59.5 mW (release goal)        about 53 mW                48.4 mW (70.4 mW), sign-off
 reply latency                    7 cycles                      5 cycles                   5 on an empty path (every testbench run), at most
                                                                                           7 behind crossing beats (``test=crossing``)
 reply throughput                 0.88 beats per cycle          1 beat per cycle           1.000 beats per cycle at 16 credits
