@@ -213,3 +213,19 @@ passed on the same layout.
    own-checks: all passed
 
 The release run on a clean checkout is recorded in the next section.
+
+8 Release run
+=============
+
+``make signoff`` on a clean checkout of 2dd686f rebuilt release 1.2 from
+synthesis to GDS, wrote the hand-off views and ran sign-off with the release
+bars and every own check in 23 min 22 s. Its figures line equals that of the
+record run above, and ``make ci`` (``.ci/run`` in an empty environment on a
+fresh clone of the same commit) passed in 5 min 44 s.
+
+.. code-block:: text
+
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS rndv_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   own-checks: all passed

@@ -36,7 +36,7 @@ Run  Record                       Stage reached     WNS (ps)  TNS (ps)  Hold (ps
 17   `17_release_1_2.rst`_        sign-off          +58.2     0         +14.9      0         0    69,975  36,605      52.5 / 60.7  12,613     9743d63
 18   `18_power_profile_1_2.rst`_  power profile     n/a       n/a       n/a        n/a       n/a  69,975  36,605      n/a          12,613     run 17's release 1.2
 19   `19_gates_and_rates.rst`_    RTL checks        n/a       n/a       n/a        n/a       n/a  69,975  n/a         n/a          n/a        49723d9
-20   `20_iterator_fold.rst`_      sign-off          +48.0     0         +14.6      0         0    70,361  36,605      52.6 / 60.4  12,506     ea5d44d
+20   `20_iterator_fold.rst`_      sign-off          +48.0     0         +14.6      0         0    70,361  36,605      52.6 / 60.4  12,506     2dd686f
 ===  ===========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst

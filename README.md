@@ -17,8 +17,9 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 ## Status
 
-**Release 1.2: built and checked; sign-off passes without the release bars,
-and the release run on a clean checkout is in progress.**
+**Release 1.2: signed off. `make signoff` on a clean checkout of commit
+2dd686f gave SIGNOFF PASS with the release bars, and every own check
+passed.**
 Release 1.2 is rebuilt from the RTL, with release 1.1's eight-entry release
 queue folded into `rtl/`, and cuts the power spent on clocks that carry no
 work: one regional gate for each iterator, 65 fine-grain gates on register
@@ -32,13 +33,16 @@ The layout iterator folds a carry over inner levels that are not indexed
 into one cycle and asks for an outer level's next displacement as the level
 takes an element, which brings the single-section rates of 256-byte blocks
 to release 1.1's goals, and the clock tree is now estimated on the router's
-clock layers, which took 18 ps off its latest sink
+clock layers, which took 18 to 22 ps off its latest sink
 ([runs/20_iterator_fold.rst](runs/20_iterator_fold.rst)). The outline, pins,
-pin order, floorplan and grid of release 1.0 are kept. `signoff run
---record` on the build of commit ea5d44d gave SIGNOFF PASS without the
-release bars, and every own check passed on that layout. The figures of
-release 1.2 below come from that run, and those of release 1.1 from run 15
-on commit 55adbe4, which still builds release 1.1. The first build of
+pin order, floorplan and grid of release 1.0 are kept. `make signoff` on a
+clean checkout of commit 2dd686f rebuilt release 1.2 from synthesis to GDS,
+wrote its hand-off views and ran the whole sign-off with the release bars
+and every own check in 23 min 22 s: 30 checks passed, nothing is pending,
+and every own check passed (run 20). Its figures equal those of `signoff run
+--record` on the build of ea5d44d, which renewed `runs/signoff.csv`. The
+figures of release 1.2 below come from that run, and those of release 1.1
+from run 15 on commit 55adbe4, which still builds release 1.1. The first build of
 release 1.2 (run 17, commit 9743d63) missed the two rate goals, and runs 18
 and 19 hold its power profile, the gates proved unit by unit, the rate
 spread that explained the miss and the quantum yield testbench. The power of
@@ -156,7 +160,7 @@ of the placed netlist against the RTL, the early sign-off of the placed
 design, the own checks that need no clock tree, the faulty cases that
 every own check must reject, and the unit testbenches of the request
 generator's quantum yield and of the iterator's carries with their mutants.
-The CI time on this release is given in run 20.
+It took 5 min 44 s on a fresh clone of 2dd686f with an empty environment.
 
 | Target | Result |
 |---|---|
