@@ -92,7 +92,8 @@ and a copy of the RTL without the level gates in lockstep, with no
 difference. The equivalence checker, given the unit's gates as enables,
 proved the gated iterator equal to the same RTL with its address, index,
 run-state and multiplier gates replaced by the plain clock, and refused a
-copy without the fold term in the address gate enable. The review also
+copy without the fold term in the address gate enable. The review's random
+testbench and proof jobs are not part of the repository. The review also
 found the following.
 
 - The lead fetch asks again for a displacement that the level already holds,
