@@ -194,7 +194,36 @@ static drop, ``VSS`` / ``VDD``                   1.56% / 1.48%                 1
 mutants caught, all / control                    29 of 30, 18 of 20            29 of 30, 17 of 20
 ===============================================  ============================  ============================
 
-7 Sign-off
+7 Power profile
+===============
+
+``make power-profile`` on the sign-off results of the record run below and
+the final netlist (5.3 s at 8 threads) adds up to sign-off's 48.425 mW with
+no difference. Against run 18's profile of the first layout, the kinds in mW
+are:
+
+=========================================  ==============  ==============
+Kind                                       Run 18          This layout
+=========================================  ==============  ==============
+flops, internal and switching              9.711, 0.986    9.712, 1.007
+clock tree buffers and inverters           4.647           4.868
+clock gates                                0.147           0.135
+SRAMs, own timing views                    3.364           3.357
+combinational                              4.283           4.188
+spare cells, leakage                       0.029, 1.127    0.029, 1.131
+total with the SRAM allowance              48.293          48.425
+=========================================  ==============  ==============
+
+The clock tree draws 0.2 mW more, and each iterator's gate is open in 0.42
+and 0.43 of the cycles, as before. The planned banks keep 0.044 mW of
+clock while they hold, and the SRAM clock pins draw 3.281 mW.
+
+.. code-block:: text
+
+   b) gate per iterator: built on 2, clocked in 0.4186 and 0.4263 of cycles (busy or grant_valid: 0.4079 and 0.4163)
+   PASS power_profile: 48.425 mW in 10 kinds, 10 regions, 12 units, 426 banks (426 probed), 8 macros, 65 fine-grain gates (65 probed), 702 spare cells
+
+8 Sign-off
 ==========
 
 ``signoff run --record`` on the build of ea5d44d (21 min 3 s at 8 cores)
@@ -215,7 +244,7 @@ passed on the same layout.
 
 The release run on a clean checkout is recorded in the next section.
 
-8 Release run
+9 Release run
 =============
 
 ``make signoff`` on a clean checkout of 2dd686f rebuilt release 1.2 from

@@ -145,9 +145,7 @@ Open or weak:
   sign-off. The stand-alone SDC keeps the reconvergence credit of the block's
   clock tree in its output budgets (integration notes, section 1.3).
 - The S1 case of `test=release` hits a window one cycle wide. No ATPG was
-  run, and the hand-off views were not used at a level above the block. The
-  power profile by unit (run 18) was taken on the first release 1.2 layout
-  and not repeated.
+  run, and the hand-off views were not used at a level above the block.
 
 The runs and their records are in [runs/runs.rst](runs/runs.rst).
 
