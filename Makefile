@@ -558,7 +558,8 @@ ci-function:
 CI_CORES ?= 8
 
 ci: tools-present ci-function ci-flow check-floorplan check-floorplan-bad equivalence early \
-    ci-own-checks own-checks-bad quantum-yield quantum-yield-bad iterator-prefetch iterator-prefetch-bad
+    ci-own-checks own-checks-bad quantum-yield quantum-yield-bad iterator-prefetch iterator-prefetch-bad \
+    iterator-idle iterator-idle-release iterator-end-review iterator-end-review-release
 
 # The own checks that need no clock tree, on the stitched global placement
 .PHONY: ci-own-checks
@@ -609,6 +610,8 @@ clean:
 	rm -rf $(SYNTH_DIR) $(STAGE_DIR) $(PLACE_DIR) $(STAMPS) $(EQUIV_DIR) $(EARLY_DIR) $(HANDOFF_DIR) $(ECO_DIR)
 
 include eco/eco.mk
+include scripts/iterator_idle.mk
+include scripts/iterator_end_review.mk
 
 # =============================================================================
 # ECO views, checks and sign-off

@@ -1,5 +1,5 @@
 ======================================
-rndv_engine Design Review, Release 1.2
+rndv_engine Design Review, Release 1.3
 ======================================
 
 The architecture plan was reviewed before design work by working concrete
@@ -11,7 +11,12 @@ cycle count of the reply path made for release 1.1 (runs, record 13), and G1
 to G9 from a review of the clock power changes of release 1.2, made on the
 plan before the RTL was changed. I1 to I4 come from a review of the folded
 iterator sweep of release 1.2, made on the plan and the RTL after the change
-with a random testbench of the iterator (runs, record 20). In the table,
+with a random testbench of the iterator (runs, record 20). J1 to J3 come
+from a review of the release 1.3 fix for I4, made on its patch against P 4.6
+and P 8 before any layout work, with a testbench that runs the iterator
+behind a model of its own gate beside a free-running copy (``make
+iterator-end-review``) and a bounded proof of the closed gate (runs, record
+21). In the table,
 P refers to the sections of the rndv_engine Plan and Specification and I to
 those of the rndv_engine Interface Specification. The testbench runs named
 are those of P 14.1, and the model mutations are listed in P 14.2.
@@ -535,10 +540,44 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
        its iterator idle one cycle later than P 4.6 says, in release 1.1 and
        1.2 alike.
      - minor
-     - Go to idle from the ready state when that run is taken. Not in this
-       release, which changes no other logic of the iterator.
-     - the review's random testbench (893 late idles in 40 seeds)
-     - Open, one cycle for each such section
+     - A resumed run is already offered when the ready state emits it. Where
+       it is the section's last run and is taken in that cycle, the state
+       goes straight to idle and ``iterator_idle`` is set on the same edge
+       (P 4.6). The change is the patch ``eco/resumed_end.patch`` of
+       release 1.3, which changes the next state of the state and idle
+       registers only.
+     - ``make iterator-idle`` (36 late idles on release 1.2, none with the
+       fix), ``make iterator-end-review`` (1,133 late idles on release 1.2,
+       none with the fix), and the testbench's 17 runs on the patched RTL
+     - Fixed in release 1.3 (runs, record 21)
+   * - J1
+     - The I4 row still gave the finding as open once the fix was written.
+     - note
+     - The row gives the fix and its tests. P 4.6 needs no change, since
+       the RTL now does what it says.
+     - ``make iterator-idle`` and ``make iterator-end-review``, with their
+       release targets
+     - Fixed
+   * - J2
+     - The fix moves the schedule of the testbench, since an iterator goes
+       idle and is granted earlier. ``test=window`` takes 16,950 cycles
+       against 16,806, ``test=stray`` 40,022 against 40,166 and
+       ``test=release`` 63,412 against 63,436. The goal rates are unchanged.
+     - note
+     - None. The cause of the longer window run was not traced.
+     - the testbench's 17 runs and sign-off's goals on release 1.3
+     - Open, not traced
+   * - J3
+     - Older than the fix. In shift mode with an iterator's gate closed,
+       the open fine gates load the level bank, and ``step_stride`` keeps
+       its old value until the next grant once ``scan_en`` falls.
+     - note
+     - None. A core reset follows every scan test, and ``step_stride``
+       follows ``slot_stride`` at every clocked edge while the iterator is
+       busy, before any step uses it.
+     - the shift case of ``make iterator-end-review``, which resets the core
+       after it
+     - Accepted
 
 The pin density in the budget table of the plan was also corrected. The four
 west-edge buses take 1,638 pins, which are placed over 169.7 um of the
