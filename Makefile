@@ -323,13 +323,22 @@ handoff: $(HANDOFF_LAYOUT:.odb=.gds) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_D
 SIGNOFF_CORES   ?= 8
 SIGNOFF_DIR      = $(BUILD_PATH)/signoff
 
+# Release 1.3 is the ECO on this layout, signed off in its own configuration
+ECO_SIGNOFF_CONFIG = signoff/rndv_engine_eco.toml
+ECO_SIGNOFF_DIR    = $(BUILD_PATH)/signoff_eco
+
 signoff:
 	$(MAKE) clean
 	$(MAKE) route
 	$(MAKE) handoff
+	$(MAKE) eco eco-handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) own-checks CHECK_DATABASE=$(FINAL) CHECK_SPEF=$(FINAL_SPEF) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(ECO_SIGNOFF_DIR) \
+	  || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # =============================================================================
@@ -559,7 +568,9 @@ CI_CORES ?= 8
 
 ci: tools-present ci-function ci-flow check-floorplan check-floorplan-bad equivalence early \
     ci-own-checks own-checks-bad quantum-yield quantum-yield-bad iterator-prefetch iterator-prefetch-bad \
-    iterator-idle iterator-idle-release iterator-end-review iterator-end-review-release
+    iterator-idle iterator-idle-release iterator-end-review iterator-end-review-release \
+    ci-eco-function eco-spares-check
+
 
 # The own checks that need no clock tree, on the stitched global placement
 .PHONY: ci-own-checks
@@ -612,6 +623,7 @@ clean:
 include eco/eco.mk
 include scripts/iterator_idle.mk
 include scripts/iterator_end_review.mk
+include scripts/gds_layers.mk
 
 # =============================================================================
 # ECO views, checks and sign-off
@@ -622,7 +634,7 @@ include scripts/iterator_end_review.mk
 ECO_HANDOFF_DIR = $(ECO_DIR)/handoff
 ECO_CHECK_ARGS  = HANDOFF_LAYOUT=$(ECO_FINAL) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
                   CHECK_DATABASE=$(ECO_FINAL) CHECK_SPEF=$(ECO_FINAL_SPEF) CHECKS_DIR=$(ECO_DIR)/checks \
-                  CHECK_SYNTH_NETLIST=$(ECO_NETLIST) CHECK_SCAN_REPORT=$(ECO_STAGE_DIR)/scan_chains.rpt \
+                  CHECK_SYNTH_NETLIST=$(ECO_NETLIST) CHECK_SCAN_REPORT=$(RELEASE_SCAN) \
                   RESET_RTL_FILES="$(ECO_RTL_FILES)"
 
 .PHONY: eco-handoff eco-own-checks
@@ -631,6 +643,13 @@ eco-handoff: $(ECO_FINAL_GDS)
 
 eco-own-checks: $(ECO_FINAL_GDS)
 	$(MAKE) own-checks $(ECO_CHECK_ARGS)
+
+# The function checks of release 1.3 on its patched RTL, for CI
+CI_ECO_SIGNOFF_DIR = $(BUILD_PATH)/signoff_eco_ci
+
+.PHONY: ci-eco-function
+ci-eco-function: $(ECO_DESIGN)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(CI_CORES) --only $(CI_CHECKS) --out $(CI_ECO_SIGNOFF_DIR)
 
 # =============================================================================
 # Reply path cycles
@@ -657,6 +676,15 @@ rate-spread:
 	git archive $(RATE_BASE) rtl | tar -x -C $(RATE_DIR)/base_rtl
 	VERILATE="$(run_verilate)" python3 scripts/rate_spread.py --build-dir $(RATE_DIR) \
 	  --base-rtl $(RATE_DIR)/base_rtl/rtl --base-name $(RATE_BASE) --name rtl/ --seeds $(RATE_SEEDS) \
+	  --jobs $(NUM_CORES)
+
+# The same spread for the ECO's patched RTL, against this RTL
+ECO_RATE_DIR = $(BUILD_PATH)/rate_spread_eco
+
+.PHONY: eco-rate-spread
+eco-rate-spread: $(ECO_DESIGN)
+	VERILATE="$(run_verilate)" python3 scripts/rate_spread.py --build-dir $(ECO_RATE_DIR) \
+	  --base-rtl rtl --base-name rtl/ --rtl $(ECO_RTL_DIR) --name patched --seeds $(RATE_SEEDS) \
 	  --jobs $(NUM_CORES)
 
 # Picture of the ECO's routed layout, for the README

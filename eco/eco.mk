@@ -16,28 +16,18 @@ ECO_DESIGN        = $(ECO_DIR)/design.json
 ECO_RTL_FILES    := $(patsubst rtl/%,$(BUILD)/eco/rtl/%,$(RTL_FILES))
 ECO_SYNTH_DIR     = $(ECO_DIR)/synth
 ECO_NETLIST       = $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
-ECO_EDITS         = $(ECO_DIR)/edits.tcl
 ECO_STAGE_DIR     = $(ECO_DIR)/layout
-ECO_PATCHED       = $(ECO_STAGE_DIR)/8_patch.odb
-ECO_REPAIRED      = $(ECO_STAGE_DIR)/8_eco.odb
+ECO_CHANGE         = $(ECO_STAGE_DIR)/8_change.odb
 ECO_FINAL         = $(ECO_STAGE_DIR)/9_final.odb
 ECO_FINAL_SPEF    = $(ECO_STAGE_DIR)/9_final.spef
 ECO_FINAL_GDS     = $(ECO_STAGE_DIR)/9_final.gds
 ECO_THREADS      ?= $(NUM_CORES)
 
-# Setup margin in ps of the new cones' repair on placement estimates, which
-# read about 25 ps better than the routed layout in the release's stages
-export ECO_PATCH_SETUP_MARGIN = 40
-
-# Skew in ps at SS beyond which a core_clk leaf is upsized after the first
-# repair: the release's own skew
-export ECO_SKEW_TARGET = 75
-
 RELEASE_NETLIST   = $(STAGE_DIR)/9_final.v
 RELEASE_SCAN      = $(STAGE_DIR)/scan_chains.rpt
 RELEASE_FILES     = $(NETLIST) $(RELEASE_NETLIST) $(FINAL) $(FINAL_DEF) $(RELEASE_SCAN)
 
-.PHONY: eco eco-rtl eco-synth eco-edits eco-route eco-equivalence
+.PHONY: eco eco-rtl eco-synth eco-compare eco-route eco-equivalence
 
 # =============================================================================
 # Release layout
@@ -96,82 +86,121 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth
 eco-synth: $(ECO_NETLIST)
 
 # =============================================================================
-# Edit script
+# Registers that the patch changes
 # =============================================================================
 
-$(ECO_EDITS): $(ECO_NETLIST) $(ECO_STAMPS)/release eco/cones.py
-	python3 eco/cones.py --release $(NETLIST) --patched $(ECO_NETLIST) --routed $(RELEASE_NETLIST) \
-	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) \
-	  --macros "$(MACROS)" \
-	  --output $@ > $(ECO_DIR)/cones.log 2>&1 || { tail -30 $(ECO_DIR)/cones.log; false; }
-	@grep "^cones:" $(ECO_DIR)/cones.log
+# The release's synthesized netlist against the patched RTL's, register by
+# register. The check must find a difference, and the registers at which it
+# does are the change.
+ECO_COMPARE_DIR = $(or $(realpath $(BUILD)),$(BUILD_PATH))/eco/compare
+ECO_POINTS      = $(ECO_COMPARE_DIR)/points.txt
 
-eco-edits: $(ECO_EDITS)
+$(ECO_POINTS): $(ECO_NETLIST) $(ECO_STAMPS)/release $(COMPARE_TEMPLATE) tools/tools.mk
+	rm -rf $(ECO_COMPARE_DIR) && mkdir -p $(ECO_COMPARE_DIR)/in
+	cp $(NETLIST) $(ECO_COMPARE_DIR)/in/release.v
+	cp $(ECO_NETLIST) $(ECO_COMPARE_DIR)/in/patched.v
+	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),"$(lib)",)|' \
+	    -e 's|,]|]|' -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(NUM_CORES)|' \
+	    $(COMPARE_TEMPLATE) > $(ECO_COMPARE_DIR)/job.yaml
+	$(call run_comparison,$(ECO_COMPARE_DIR),$@)
+	@echo "eco: $$(wc -l < $@) registers changed"; cat $@
+
+eco-compare: $(ECO_POINTS)
+
+# =============================================================================
+# Change in spare cells
+# =============================================================================
+
+# The change as a netlist of the spare kinds is generated and committed, and
+# the generator checks it against its equations over every input value
+ECO_SPARES       = eco/resumed_end_spares.v
+SPARE_CHANGE     = python3 eco/spare_change.py
+SPARE_CHANGE_LIBS = $(foreach lib,$(SLOW_LIBS),--liberty $(lib))
+
+.PHONY: eco-spares eco-spares-check eco-cones
+eco-spares:
+	$(SPARE_CHANGE) write $(SPARE_CHANGE_LIBS) --spare-cells "$(SPARE_CELLS)" --output $(ECO_SPARES)
+
+# The committed netlist must be what the generator writes
+eco-spares-check:
+	@mkdir -p $(ECO_DIR)
+	$(SPARE_CHANGE) write $(SPARE_CHANGE_LIBS) --spare-cells "$(SPARE_CELLS)" --output $(ECO_DIR)/spares.v
+	@diff -u $(ECO_SPARES) $(ECO_DIR)/spares.v && echo "eco-spares-check: $(ECO_SPARES) is the generator's"
+
+# Cells of the changed registers' cones in the resynthesized netlist, by kind,
+# against one bank
+eco-cones: $(ECO_POINTS)
+	$(SPARE_CHANGE) cones $(SPARE_CHANGE_LIBS) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	  --macros "$(MACROS)" --spare-cells "$(SPARE_CELLS)" --release $(NETLIST) --patched $(ECO_NETLIST) \
+	  --points $(ECO_POINTS) | tee $(ECO_DIR)/cones.rpt
+
+# =============================================================================
+# Nets of the change's inputs
+# =============================================================================
+
+ECO_MATCHES     = $(ECO_DIR)/matches.txt
+ECO_MATCH_SIGNALS = $(foreach index,$(shell seq 0 $$(($(NUM_ITERATORS) - 1))),\
+                      --signal 'gen_iterator[$(index)].u_layout_iterator.run_ready' \
+                      --signal 'u_request_generator.pick[$(index)]') \
+                    --signal 'u_request_generator.load' 
+
+# The release RTL and the release's final netlist, simulated side by side
+$(ECO_MATCHES): $(ECO_STAMPS)/release $(RTL_FILES) design.json eco/match_nets.py eco/eco.mk
+	@mkdir -p $(ECO_DIR)/match
+	python3 eco/match_nets.py --netlist $(RELEASE_NETLIST) --liberty $(SLOW_LIBS) $(MACRO_LIBS) \
+	  --design design.json --parameter NUM_ITERATORS=$(NUM_ITERATORS) --threads $(NUM_CORES) \
+	  --work-dir $(ECO_DIR)/match $(ECO_MATCH_SIGNALS) \
+	  --output $@ > $(ECO_DIR)/match.log 2>&1 || { tail -30 $(ECO_DIR)/match.log; false; }
+	@grep -E "^signal|^  net" $@
+
+# The change's cells are new cells of the spare kinds, placed beside the
+# logic they serve (ECO_CELLS = new), or the spares of each iterator's bank
+# (ECO_CELLS = spares), the metal-only change, which missed setup at SS.
+# ECO_MAPPING names the mapping onto the spare kinds, ECO_NETS the nets
+# that the rebuilt mapping reads (ITERATOR:ROLE=NET), and ECO_NET_LAYERS
+# holds the change's new and rerouted nets to a range of layers at
+# ECO_NET_SPACING times the spacing.
+export ECO_CELLS       ?= new
+ECO_MAPPING            ?= direct
+ECO_NETS               ?=
+export ECO_NET_LAYERS  ?=
+export ECO_NET_SPACING ?= 2
+ECO_CHANGE_EDITS        = $(ECO_STAGE_DIR)/change_edits.tcl
+ECO_LAYOUT_STAMPS       = $(ECO_STAGE_DIR)/stamps
+
+$(ECO_LAYOUT_STAMPS)/edits: $(ECO_MATCHES) $(ECO_SPARES) eco/spare_change.py FORCE
+	$(call content_stamp,$(ECO_MAPPING) $(ECO_NETS) $(SPARE_CELLS) $(NUM_ITERATORS),$(ECO_MATCHES) eco/spare_change.py)
+
+$(ECO_CHANGE_EDITS): $(ECO_LAYOUT_STAMPS)/edits
+	$(SPARE_CHANGE) edits --mapping $(ECO_MAPPING) --spare-cells "$(SPARE_CELLS)" --matches $(ECO_MATCHES) \
+	  --iterators $(NUM_ITERATORS) $(foreach net,$(ECO_NETS),--net $(net)) --output $@
 
 # =============================================================================
 # Layout
 # =============================================================================
 
-# Edits, placement of the new cells and routing of the touched nets
-$(ECO_STAMPS)/8_patch: $(ECO_EDITS) $(ECO_STAMPS)/release eco/patch.tcl flow/open.tcl FORCE
+# The change's cells are wired on the release's final database, and only
+# the nets that the change joins are routed
+$(ECO_LAYOUT_STAMPS)/8_change: $(ECO_CHANGE_EDITS) $(ECO_STAMPS)/release eco/change.tcl flow/open.tcl FORCE
 	$(call content_stamp,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) \
-	  $(ROUTE_ITERATIONS) $(ANTENNA_ROUNDS) $(FILL_CELLS) $(SLOW_LIBS) $(MACRO_LIBS) $(ECO_PATCH_SETUP_MARGIN) \
-	  $(SCAN_CHAINS) $(CTS_BUFFERS),\
-	  $(ECO_EDITS) $(ECO_STAMPS)/release eco/patch.tcl flow/open.tcl)
+	  $(ROUTE_ITERATIONS) $(SLOW_LIBS) $(MACRO_LIBS) $(ECO_NET_LAYERS) $(ECO_NET_SPACING) $(ECO_CELLS) $(FILL_CELLS),\
+	  $(ECO_CHANGE_EDITS) $(ECO_STAMPS)/release eco/change.tcl flow/open.tcl)
 
-$(ECO_PATCHED): $(ECO_STAMPS)/8_patch
+$(ECO_CHANGE): $(ECO_LAYOUT_STAMPS)/8_change
 	@mkdir -p $(ECO_STAGE_DIR)
 	cd $(ECO_STAGE_DIR) && NUM_CORES=$(ECO_THREADS) STAGE_DIR=$(ECO_STAGE_DIR) STAGE_IN=$(FINAL) \
-	  ECO_EDITS=$(ECO_EDITS) RELEASE_SCAN=$(RELEASE_SCAN) \
-	  timeout 3600 $(call run_layout,$(CURDIR)/eco/patch.tcl,$(ECO_STAGE_DIR)/8_patch.log) \
-	  > /dev/null || { tail -30 $(ECO_STAGE_DIR)/8_patch.log; false; }
-	@grep "^patch:" $(ECO_STAGE_DIR)/8_patch.log
+	  ECO_EDITS=$(ECO_CHANGE_EDITS) \
+	  timeout 3600 $(call run_layout,$(CURDIR)/eco/change.tcl,$(ECO_STAGE_DIR)/8_change.log) \
+	  > /dev/null || { tail -30 $(ECO_STAGE_DIR)/8_change.log; false; }
+	@grep "^change:" $(ECO_STAGE_DIR)/8_change.log
 
-# The release's own timing repair and final stage, unchanged, on the ECO's
-# folders, each redone when the content of its inputs or settings changes.
-# Arguments: folder, stage, script, input, stamp.
-ECO_STAGE_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(TIMED_MODES) \
-                     $(CORNERS) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(RCX_RULES) $(ECO_SETUP_MARGIN) \
-                     $(ECO_HOLD_MARGIN) $(ROUTE_ITERATIONS) $(ANTENNA_ROUNDS) $(FILL_CELLS)
-ECO_STAGE_FILES    = flow/open.tcl flow/scenes.tcl flow/port_buffers.tcl constraints/func.sdc \
-                     constraints/shift.sdc
+$(ECO_LAYOUT_STAMPS)/9_final: $(ECO_CHANGE) flow/final.tcl flow/open.tcl FORCE
+	$(call content_stamp,$(RCX_RULES) $(SLOW_LIBS) $(MACRO_LIBS),$(ECO_CHANGE) flow/final.tcl flow/open.tcl)
 
-define eco_stage
-$(ECO_STAMPS)/$(5): $(4) flow/$(3) $(ECO_STAGE_FILES) FORCE
-	$$(call content_stamp,$$(ECO_STAGE_SETTINGS),$(4) flow/$(3) $(ECO_STAGE_FILES))
-
-$(1)/$(2).odb: $(ECO_STAMPS)/$(5)
-	@mkdir -p $(1)
-	cd $(1) && NUM_CORES=$(ECO_THREADS) STAGE_DIR=$(1) STAGE_IN=$(4) \
-	  timeout 3600 $$(call run_layout,$(FLOW_DIR)/$(3),$(1)/$(2).log) \
-	  > /dev/null || { tail -30 $(1)/$(2).log; false; }
-	@grep -E "^eco: (after|nothing|[0-9]+ cells)" $(1)/$(2).log || true
-endef
-
-# The repair runs twice, since the new cells' loads on old nets can leave
-# slew faults that one pass does not clear, and the second pass also repairs
-# what the upsized clock leaves changed. A pass with nothing to repair passes
-# the layout on.
-ECO_FIRST_REPAIR  = $(ECO_STAGE_DIR)/first_repair/8_eco.odb
-
-$(eval $(call eco_stage,$(ECO_STAGE_DIR)/first_repair,8_eco,eco.tcl,$(ECO_PATCHED),8_eco_first))
-
-# Leaves of old trees that the patch's wires slowed are upsized between the
-# two repairs
-ECO_CLOCK         = $(ECO_STAGE_DIR)/8_clock.odb
-
-$(ECO_STAMPS)/8_clock: $(ECO_FIRST_REPAIR) eco/clock_skew.tcl flow/open.tcl FORCE
-	$(call content_stamp,$(ECO_STAGE_SETTINGS) $(ECO_SKEW_TARGET) $(CTS_BUFFERS),\
-	  $(ECO_FIRST_REPAIR) eco/clock_skew.tcl flow/open.tcl)
-
-$(ECO_CLOCK): $(ECO_STAMPS)/8_clock
-	cd $(ECO_STAGE_DIR) && NUM_CORES=$(ECO_THREADS) STAGE_DIR=$(ECO_STAGE_DIR) STAGE_IN=$(ECO_FIRST_REPAIR) \
-	  timeout 3600 $(call run_layout,$(CURDIR)/eco/clock_skew.tcl,$(ECO_STAGE_DIR)/8_clock.log) \
-	  > /dev/null || { tail -30 $(ECO_STAGE_DIR)/8_clock.log; false; }
-	@grep "^clock_skew:" $(ECO_STAGE_DIR)/8_clock.log
-
-$(eval $(call eco_stage,$(ECO_STAGE_DIR),8_eco,eco.tcl,$(ECO_CLOCK),8_eco))
-$(eval $(call eco_stage,$(ECO_STAGE_DIR),9_final,final.tcl,$(ECO_REPAIRED),9_final))
+$(ECO_FINAL): $(ECO_LAYOUT_STAMPS)/9_final
+	cd $(ECO_STAGE_DIR) && NUM_CORES=$(ECO_THREADS) STAGE_DIR=$(ECO_STAGE_DIR) STAGE_IN=$(ECO_CHANGE) \
+	  timeout 3600 $(call run_layout,$(FLOW_DIR)/final.tcl,$(ECO_STAGE_DIR)/9_final.log) \
+	  > /dev/null || { tail -30 $(ECO_STAGE_DIR)/9_final.log; false; }
 
 $(ECO_FINAL_SPEF) $(ECO_STAGE_DIR)/9_final.def $(ECO_STAGE_DIR)/9_final.v: $(ECO_FINAL) ;
 
@@ -196,6 +225,55 @@ $(ECO_STAGE_DIR)/9_final.timing: $(ECO_FINAL) flow/route_timing.tcl constraints/
 	done; done
 	@mv $@.next $@
 	@cat $@
+
+# Slack through each cell of the change and the wire of each net that the
+# change joined, in each mode at SS, TT and FF
+ECO_CHANGE_REPORT = $(ECO_STAGE_DIR)/9_final.change.rpt
+ECO_CORNER_LIBS_slow    = $(SLOW_LIBS) $(MACRO_LIBS)
+ECO_CORNER_LIBS_typical = $(subst _SS_,_TT_,$(SLOW_LIBS)) $(MACRO_LIBS)
+ECO_CORNER_LIBS_fast    = $(FAST_LIBS) $(MACRO_LIBS)
+
+$(ECO_CHANGE_REPORT): $(ECO_FINAL) eco/report_change.tcl constraints/func.sdc constraints/shift.sdc
+	@rm -f $@.next
+	@nets="$$(awk '$$1 == "net" {print $$2}' $(ECO_STAGE_DIR)/8_change_cells.rpt)"; \
+	for mode in $(MODES); do for corner in slow typical fast; do \
+	  case $$corner in slow) libs="$(ECO_CORNER_LIBS_slow)";; typical) libs="$(ECO_CORNER_LIBS_typical)";; \
+	    fast) libs="$(ECO_CORNER_LIBS_fast)";; esac; \
+	  cd $(ECO_STAGE_DIR) && NUM_CORES=$(ECO_THREADS) MODE=$$mode CORNER=$$corner CORNER_LIBS="$$libs" \
+	    FLOW_SDC=$(CURDIR)/constraints/$$mode.sdc STAGE_IN=$< SPEF_FILE=$(ECO_FINAL_SPEF) REPORT_FILE=$@.next \
+	    CHANGE_CELLS='$(if $(filter new,$(ECO_CELLS)),eco_resumed_*,spare_iterator_[0-9]_0_*)' CHANGE_NETS="$$nets" \
+	    timeout 1800 $(call run_layout,$(CURDIR)/eco/report_change.tcl,$(ECO_STAGE_DIR)/change.$$mode.$$corner.log) \
+	    > /dev/null || { tail -20 $(ECO_STAGE_DIR)/change.$$mode.$$corner.log; exit 1; }; \
+	done; done
+	@mv $@.next $@
+
+# Cells and nets that the ECO changed, against the release: only the change's
+# cells are added, fill aside, and only the nets that it changed are routed
+# again, apart from those that the router moved to make way for new cells
+ECO_REROUTED = $(ECO_STAGE_DIR)/9_final.rerouted.rpt
+ECO_REROUTED_ARGS = --before $(FINAL_DEF) --after $(ECO_STAGE_DIR)/9_final.def \
+                    --changed $(ECO_STAGE_DIR)/8_change_cells.rpt
+
+.PHONY: eco-rerouted eco-rerouted-bad eco-masks eco-checks
+eco-rerouted: $(ECO_FINAL)
+	python3 eco/rerouted.py $(ECO_REROUTED_ARGS) --report $(ECO_REROUTED) \
+	  $(if $(filter new,$(ECO_CELLS)),--added 'eco_resumed_*' --fill 'FILLER_*' --neighbours)
+
+# With no cell allowed in, the new cells and the moved neighbours must fail
+eco-rerouted-bad: $(ECO_FINAL)
+	@if python3 eco/rerouted.py $(ECO_REROUTED_ARGS) --report $(ECO_DIR)/rerouted_bad.rpt; then \
+	  echo "eco-rerouted-bad: the ECO passed as a metal-only change"; exit 1; \
+	fi; \
+	grep -q "^FAIL rerouted: " $(ECO_DIR)/rerouted_bad.rpt || { echo "eco-rerouted-bad: no verdict"; exit 1; }; \
+	echo "eco-rerouted-bad: refused as expected"
+
+# Layers of the GDS that the ECO changed, which a respin recuts
+eco-masks: $(ECO_FINAL_GDS)
+	$(MAKE) gds-layers GDS_LAYERS_B=$(ECO_FINAL_GDS) \
+	  $(if $(filter new,$(ECO_CELLS)),GDS_LAYERS_ADDED='eco_resumed_*' GDS_LAYERS_FILL='FILLER_*')
+
+eco-checks: eco-compare eco-cones eco-equivalence eco-rerouted eco-rerouted-bad eco-masks gds-layers-bad \
+            $(ECO_CHANGE_REPORT)
 
 eco-route: $(ECO_FINAL)
 

@@ -108,6 +108,7 @@ def main():
     parser.add_argument("--base-rtl", help="rtl/ of the design compared against")
     parser.add_argument("--base-name", default="base")
     parser.add_argument("--name", default="this")
+    parser.add_argument("--rtl", help="rtl/ of the design under test, by default the repository's")
     parser.add_argument("--seeds", type=int, default=500)
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--verilate", default=os.environ.get("VERILATE"),
@@ -123,7 +124,7 @@ def main():
             designs[args.base_name] = run_design(args.base_name, args.base_rtl,
                                                  os.path.join(args.build_dir, args.base_name), seeds,
                                                  args.jobs, args.verilate)
-        designs[args.name] = run_design(args.name, None, os.path.join(args.build_dir, args.name), seeds,
+        designs[args.name] = run_design(args.name, args.rtl, os.path.join(args.build_dir, args.name), seeds,
                                         args.jobs, args.verilate)
         report(designs, seeds, goals())
     except Failure as error:
