@@ -548,7 +548,8 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
        registers only.
      - ``make iterator-idle`` (36 late idles on release 1.2, none with the
        fix), ``make iterator-end-review`` (1,133 late idles on release 1.2,
-       none with the fix), and the testbench's 17 runs on the patched RTL
+       none with the fix), and sign-off's bench check on the patched RTL (17 of 17
+       items)
      - Fixed in release 1.3 (runs, record 21)
    * - J1
      - The I4 row still gave the finding as open once the fix was written.
@@ -560,12 +561,13 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
      - Fixed
    * - J2
      - The fix moves the schedule of the testbench, since an iterator goes
-       idle and is granted earlier. ``test=window`` takes 16,950 cycles
-       against 16,806, ``test=stray`` 40,022 against 40,166 and
-       ``test=release`` 63,412 against 63,436. The goal rates are unchanged.
+       idle and is granted earlier. In sign-off's runs ``test=window`` takes
+       16,829 cycles against 16,757 and ``test=stray`` 39,973 against
+       40,045, and ``test=release`` is unchanged at 63,363 (runs, records 20
+       and 21). The goal rates are unchanged.
      - note
      - None. The cause of the longer window run was not traced.
-     - the testbench's 17 runs and sign-off's goals on release 1.3
+     - sign-off's bench check and goals on release 1.3
      - Open, not traced
    * - J3
      - Older than the fix. In shift mode with an iterator's gate closed,

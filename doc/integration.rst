@@ -1,5 +1,5 @@
 ==========================================
-rndv_engine Integration Notes, Release 1.2
+rndv_engine Integration Notes, Release 1.3
 ==========================================
 
 1 Design
@@ -165,6 +165,48 @@ release run of release 1.2 (runs, record 20) the models agreed with the flat
 block within 1.11 ps in every group, mode and corner (1.06 ps in release
 1.1), and the abstract check passed all 12 of its items, as in releases 1.0
 and 1.1.
+
+1.5 Release 1.3
+---------------
+
+Release 1.3 is the routed layout of release 1.2 with one ECO. An iterator
+whose section ends with a resumed run taken in the cycle it is first offered
+now goes idle in the next cycle, as the Plan and Specification, section 4.6,
+states, where release 1.2 went idle one cycle later (review finding I4). The
+engine's ports keep their protocol, but when a resumed section ends that way
+the next grant and the reads behind it may come one cycle sooner. 31 cells
+are added beside the iterators' state and idle registers, and no cell of
+release 1.2 moves or goes. ``make eco-handoff`` writes the views of release
+1.3 into ``build/eco/handoff/``, with the files of section 1.2.
+
+The views of release 1.3 compare with those of release 1.2 as listed below
+(``scripts/compare_views.py`` and the own checks, runs, record 21).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Release 1.3 against release 1.2
+   * - abstract
+     - unchanged: the same size, and the same 1,762 pins with the same
+       layers and shapes
+   * - constraints
+     - the same commands; the port budgets, which follow the tree, move by
+       at most 0.062 ps
+   * - timing models
+     - the same arcs; every table within 0.23 ps (func, SS), 0.21 ps
+       (func, FF), 0.46 ps (shift, SS) and 0.17 ps (shift, FF) of release
+       1.2's. The timing model check passes with its largest difference at
+       1.105 ps, as in release 1.2.
+   * - layout, netlist, parasitics
+     - 31 cells added (25 logic cells and 6 tie cells) and the nets that
+       they join; filler cells in their rows placed again
+   * - clock tree report
+     - the same tree; insertion within 0.1 ps of release 1.2's
+
+A parent built around release 1.2 takes release 1.3 by exchanging the views,
+without a change of floorplan, pins or constraints.
 
 2 Size and outline
 ==================

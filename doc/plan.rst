@@ -447,6 +447,12 @@ next cycle. A flush while idle has no effect. ``flush`` and ``grant_valid``
 are never high in the same cycle for one iterator. ``busy`` is the inverse of
 ``iterator_idle``.
 
+The rule holds for a resumed run as well. Such a run is offered from the
+cycle in which the ready state emits it, and where it is the section's last
+run and is taken in that cycle, the section ends there and the iterator is
+idle in the next cycle. Releases 1.1 and 1.2 left it idle one cycle later in
+that case (review finding I4), and release 1.3 is the first to meet the rule.
+
 4.7 Store reads
 ---------------
 
@@ -1719,7 +1725,8 @@ gates and ties are held from repair, and the flops are left free for the
 tree builder. Release 1.2 has nine banks, 225 cells and 477 ties: two in the
 iterator region's own part, one for each iterator, two in scatter, and one
 each in tables, buffer and the ungated part. The spare flops are left out of
-the gated share.
+the gated share. Release 1.3 uses none of them (section 15), so all 225
+are still free.
 
 Reply, table and buffer traffic leaves the west pins, crosses to the macros
 and returns to the same edge, so the macros that it uses sit in the first two
@@ -2032,6 +2039,21 @@ iterator's own testbench (``make iterator-prefetch``, in CI) fails on it with
 20 carries of 6 cycles against 4, and also on a sweep that never folds and
 on a missing lead fetch (``make iterator-prefetch-bad``). It too counts as a
 survivor in sign-off.
+
+The end of a section is checked by two more testbenches of the iterator
+alone, both in CI. ``make iterator-idle`` drives 462 sections, 270 of them
+resumed with their last run, at three run_done values on each leaf kind,
+with ``run_ready`` in the first offered cycle or up to four cycles later, a
+flush before, at or after the take, and a grant in the first idle cycle. It
+checks the cycle in which ``iterator_idle`` rises against section 4.6.
+``make iterator-end-review`` runs the iterator behind a model of its own
+gate beside a copy on the free clock, over 36 directed and 4,000 random
+sections, and checks that both copies hold the same state in every cycle and
+that no input meets a closed gate. On release 1.2's iterator the first finds
+36 late idles and the second 1,133, and with the patch of release 1.3 none
+(``make iterator-idle-release`` and ``make iterator-end-review-release``
+succeed only on those failures). On the patched RTL, sign-off's bench
+check passes all 17 items, its 12 runs included.
 
 In release 1.1 three mutants survived, and an assertion in a wrapper cannot
 catch any of them.
@@ -2410,8 +2432,7 @@ work (sections 8.3 and 8.6) and turns a buffered beat direct at the head of
 the input queue (section 3.5, review finding S7). Its tree is rebuilt with
 the SRAM branches as sinks of their regions and a clock-path transition
 limit (section 8.2), and it carries spare cells (section 11.2). Release 1.1
-is built from its own commit. The ECO scripts in ``eco/`` stay for the next
-functional ECO of release 1.2 and run only once a patch is placed there.
+is built from its own commit.
 
 ==========================  ==========================  ==========================
 Item                        Release 1.1                 Release 1.2
@@ -2425,3 +2446,44 @@ buffered beat at the head   stays on the buffer path    turns direct when credit
                                                         free
 ``test=descriptors``        10,141 cycles               7,285 cycles
 ==========================  ==========================  ==========================
+
+Release 1.3 is the routed release 1.2 layout with one ECO, so that the RTL,
+constraints and flow of release 1.2 stay as they are and still rebuild its
+database. The change is the patch ``eco/resumed_end.patch`` (section 4.6,
+review finding I4), which changes the next state of each iterator's three
+state registers and its idle register and nothing else. It was meant to be
+made in the metal and via layers alone, on the spare cells of section 11.2.
+It fits one bank of each iterator, but the banks lie 20 to 50 um from the
+registers that it changes and from the minimum-size gate that drives
+``run_ready``, and each of four mappings onto the banks missed setup at SS
+by 73 to 126 ps (runs, record 21). Release 1.3 therefore places new cells of
+the same kinds beside the logic that they serve. No cell of release 1.2
+moves or goes, and the tree, pins, pin order and outline are kept.
+
+==========================  ==========================  ==========================
+Item                        Release 1.2                 Release 1.3
+==========================  ==========================  ==========================
+resumed section whose last  idle two cycles after the   idle in the next cycle
+run is taken at its first   take
+offer
+placed cells                87,297                      87,328, with 25 logic
+                                                        cells and 6 tie cells
+                                                        added
+spare cells in use          none of 225                 none of 225
+setup slack, func, SS       +48.0 ps                    +48.0 ps
+==========================  ==========================  ==========================
+
+``make eco`` applies the patch to a copy of the RTL and synthesizes it with
+the release's settings. ``make eco-compare`` proves the two synthesized
+netlists different, register by register, and lists the registers whose
+next state differs. ``eco/spare_change.py`` maps the change onto the kinds
+of a spare bank, checks the mapping against the patch's equations over all
+input values and writes it as ``eco/resumed_end_spares.v``. The nets that
+carry the mapping's inputs are found in the release's final netlist by
+simulating it beside the RTL (``eco/match_nets.py``). ``eco/change.tcl``
+then wires the cells on the release's final database, either the banks'
+spares or new cells placed at the mean place of the pins that they join,
+routes only the nets that the change joins, and hands the database to the
+release's own final stage. The ECO has its own sign-off configuration, with
+release 1.2's limits and goals and a frozen check that keeps the placement,
+the tree, the pins, their order and the outline of release 1.2.

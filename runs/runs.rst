@@ -37,6 +37,7 @@ Run  Record                       Stage reached     WNS (ps)  TNS (ps)  Hold (ps
 18   `18_power_profile_1_2.rst`_  power profile     n/a       n/a       n/a        n/a       n/a  69,975  36,605      n/a          12,613     run 17's release 1.2
 19   `19_gates_and_rates.rst`_    RTL checks        n/a       n/a       n/a        n/a       n/a  69,975  n/a         n/a          n/a        49723d9
 20   `20_iterator_fold.rst`_      sign-off          +48.0     0         +14.6      0         0    70,361  36,605      52.6 / 60.4  12,506     2dd686f
+21   `21_resumed_end_eco.rst`_    ECO sign-off      +48.0     0         +14.6      0         0    70,444  36,605      52.6 / 60.4  12,508     e9827ee
 ===  ===========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -59,3 +60,4 @@ Run  Record                       Stage reached     WNS (ps)  TNS (ps)  Hold (ps
 .. _18_power_profile_1_2.rst: 18_power_profile_1_2.rst
 .. _19_gates_and_rates.rst: 19_gates_and_rates.rst
 .. _20_iterator_fold.rst: 20_iterator_fold.rst
+.. _21_resumed_end_eco.rst: 21_resumed_end_eco.rst

@@ -27,23 +27,23 @@ rndv_engine-eco,bench_cycles,4125
 rndv_engine-eco,bench_payload_gbps,508.4
 rndv_engine-eco,bench_reply_beats_per_cycle_16,1
 rndv_engine-eco,bench_reply_beats_per_cycle_crossing,0.834
-rndv_engine-eco,bench_single_section_four_indexed_128_gbps,253.3
-rndv_engine-eco,bench_single_section_four_indexed_gbps,505.1
-rndv_engine-eco,bench_single_section_indexed_gbps,509.5
+rndv_engine-eco,bench_single_section_four_indexed_128_gbps,336.7
+rndv_engine-eco,bench_single_section_four_indexed_gbps,506.4
+rndv_engine-eco,bench_single_section_indexed_gbps,510
 rndv_engine-eco,bench_single_section_indexed_leaf_gbps,510.2
-rndv_engine-eco,bench_single_section_vector_gbps,510
-rndv_engine-eco,bench_single_section_vector_unaligned_gbps,408.2
-rndv_engine-eco,bench_two_section_four_indexed_128_gbps,496.2
-rndv_engine-eco,cell_area_um2,12605.2
+rndv_engine-eco,bench_single_section_vector_gbps,510.2
+rndv_engine-eco,bench_single_section_vector_unaligned_gbps,408.5
+rndv_engine-eco,bench_two_section_four_indexed_128_gbps,505.7
+rndv_engine-eco,cell_area_um2,12507.8
 rndv_engine-eco,core_area_um2,36604.6
 rndv_engine-eco,die_area_um2,38283.6
-rndv_engine-eco,excepted_endpoints,6434
+rndv_engine-eco,excepted_endpoints,5422
 rndv_engine-eco,exceptions,16
-rndv_engine-eco,hold_slack_ns,0.016396
+rndv_engine-eco,hold_slack_ns,0.014098
 rndv_engine-eco,max_delays_ns,1.95
 rndv_engine-eco,period_ns,1
-rndv_engine-eco,power_mw,70.4317
-rndv_engine-eco,setup_slack_ns,0.026075
-rndv_engine-eco,synth_cells,72942
-rndv_engine-eco,timed_endpoints,100074
-rndv_engine-eco,wire_length_um,661869
+rndv_engine-eco,power_mw,48.4257
+rndv_engine-eco,setup_slack_ns,0.047972
+rndv_engine-eco,synth_cells,70444
+rndv_engine-eco,timed_endpoints,100303
+rndv_engine-eco,wire_length_um,624839
