@@ -168,12 +168,15 @@ export ECO_NET_SPACING ?= 2
 ECO_CHANGE_EDITS        = $(ECO_STAGE_DIR)/change_edits.tcl
 ECO_LAYOUT_STAMPS       = $(ECO_STAGE_DIR)/stamps
 
-$(ECO_LAYOUT_STAMPS)/edits: $(ECO_MATCHES) $(ECO_SPARES) eco/spare_change.py FORCE
-	$(call content_stamp,$(ECO_MAPPING) $(ECO_NETS) $(SPARE_CELLS) $(NUM_ITERATORS),$(ECO_MATCHES) eco/spare_change.py)
+# The edits must change exactly the registers at which the release's and the
+# patched RTL's netlists differ
+$(ECO_LAYOUT_STAMPS)/edits: $(ECO_MATCHES) $(ECO_POINTS) $(ECO_SPARES) eco/spare_change.py FORCE
+	$(call content_stamp,$(ECO_MAPPING) $(ECO_NETS) $(SPARE_CELLS) $(NUM_ITERATORS),\
+	  $(ECO_MATCHES) $(ECO_POINTS) eco/spare_change.py)
 
 $(ECO_CHANGE_EDITS): $(ECO_LAYOUT_STAMPS)/edits
 	$(SPARE_CHANGE) edits --mapping $(ECO_MAPPING) --spare-cells "$(SPARE_CELLS)" --matches $(ECO_MATCHES) \
-	  --iterators $(NUM_ITERATORS) $(foreach net,$(ECO_NETS),--net $(net)) --output $@
+	  --points $(ECO_POINTS) --iterators $(NUM_ITERATORS) $(foreach net,$(ECO_NETS),--net $(net)) --output $@
 
 # =============================================================================
 # Layout
@@ -277,7 +280,7 @@ eco-checks: eco-compare eco-cones eco-equivalence eco-rerouted eco-rerouted-bad 
 
 eco-route: $(ECO_FINAL)
 
-eco: $(ECO_FINAL_GDS) $(ECO_STAGE_DIR)/9_final.timing
+eco: $(ECO_NETLIST) $(ECO_FINAL_GDS) $(ECO_STAGE_DIR)/9_final.timing
 
 # =============================================================================
 # Equivalence

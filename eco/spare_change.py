@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter
@@ -369,8 +370,9 @@ def write_edits(args):
         if match is None:
             cones.fail("can't read --net %s" % entry)
         chosen["%s:%s" % match.group(1, 2)] = match.group(3)
+    moved = set()
     roles = {}
-    with open(args.output, "w") as script:
+    with open(args.output + ".next", "w") as script:
         script.write("# Edits of the ECO, made by spare_change.py from the\n")
         script.write("# change in spare kinds and the nets that carry its inputs\n")
         for iterator in range(args.iterators):
@@ -420,7 +422,17 @@ def write_edits(args):
                         script.write("eco_tie %d %s %s %s\n" % (iterator, tcl(bank + name), master, pin))
             for bit in range(STATE_BITS):
                 script.write("eco_move %d %s D state_d_%d\n" % (iterator, tcl(flop["state_%d" % bit]), bit))
+                moved.add(flop["state_%d" % bit])
             script.write("eco_move %d %s D idle_d\n" % (iterator, tcl(flop["idle"])))
+            moved.add(flop["idle"])
+    if args.points:
+        changed = {line.split()[0] for line in open(args.points) if line.strip()}
+        if changed != moved:
+            cones.fail("the edits change %s, the netlists differ at %s"
+                       % (" ".join(sorted(moved - changed)) or "nothing more",
+                          " ".join(sorted(changed - moved)) or "nothing more"))
+        print("spare_change: the edits change exactly the %d registers that the netlists differ at" % len(moved))
+    os.replace(args.output + ".next", args.output)
     print("spare_change: edits of %d iterators in %s" % (args.iterators, args.output))
 
 
