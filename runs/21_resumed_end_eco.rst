@@ -95,7 +95,11 @@ iterator's ``run_ready``, iterator 1's inverted), which takes a fourth INV.
 
 Each attempt wired the change onto the spares of each iterator's bank on the
 routed release 1.2 database, freed only the pins that it used from their
-ties, and routed the changed nets (``ECO_CELLS=spares``). No cell moved in
+ties, and routed the changed nets (``ECO_CELLS=spares``). The change takes
+no cell's function away, since every old driver keeps its net and gains a
+load in the bank. The freed tie cells (43 in the first attempt) stay in
+place with their outputs unconnected, and ``8_change_cells.rpt`` of each
+attempt lists them with the spares used. No cell moved in
 any of them. In the first two the rerouted check found no net outside the
 change rerouted, and the GDS comparison of the first named M2 to M7 and V1
 to V6 as the masks to recut, with every base layer unchanged. None met
@@ -131,9 +135,13 @@ but the only inverted copies of the load term are an INVxp33 that feeds
 second was taken (``ECO_NETS="0:load_n=net11727 0:pick_n=net8152
 1:load_n=net11727 1:pick_n=net8150"``). The worst path then ran from
 ``slot_index`` through the old OAI32xp33 to the bank and back, -73.2 ps.
-Intercepting inputs of the old drivers with the spares instead, so that the
-latest input keeps its wire, was considered and not tried. The metal-only
-aim is a miss, and release 1.3 goes on as a placement ECO.
+A fifth mapping was considered and not tried: forcing the old drivers'
+output through their other inputs, so that the latest input keeps its wire.
+It still needs ``run_ready`` or a copy of the load term in the bank, and that
+load alone cost the state flops' paths about 150 ps in the first attempt
+(87 ps on the NOR2xp33 and 70 ps on the gate behind it), which leaves them
+no margin. The metal-only aim is a miss, and release 1.3 goes on as a
+placement ECO.
 
 5 Release 1.3
 =============
@@ -162,7 +170,9 @@ recuts the seven base layers above and every metal and via layer up to M7.
 refusing faulty pairs. Sign-off of the ECO's configuration
 (``signoff/rndv_engine_eco.toml``) gave SIGNOFF PASS with 29 checks, the
 frozen check counting 31 cells added and none moved, removed or resized,
-and every own check passed on the ECO's layout.
+and every own check passed on the ECO's layout. Its frozen check keeps the
+placement, the tree, the pins, their order and the outline. It cannot keep
+the base layers, which the new cells change.
 
 6 Before and after
 ==================
@@ -244,11 +254,41 @@ Sign-off's figures at seed 1 are 510.2, 510.0 and 408.5 Gb/s, and every
 goal is met. ``test=window`` takes 72 cycles more and ``test=stray`` 72
 fewer (review finding J2).
 
-9 Not checked
+9 Release run
 =============
 
+``make signoff`` on a clean checkout of commit 217fbfe rebuilt release 1.2
+from synthesis to GDS, built its ECO, wrote the hand-off views of both and
+ran both sign-offs with the release bars, the own checks on both layouts
+and ``make eco-checks``, in 55 min 38 s. A first release run, on a15a4a5,
+had found the ECO's sign-off without the patched RTL's netlist, since the
+ECO's edits did not depend on it, and commit 217fbfe makes them depend on
+the comparison of the two netlists.
+
+.. code-block:: text
+
+   SIGNOFF PASS rndv_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   own-checks: all passed
+   SIGNOFF PASS rndv_engine-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   own-checks: all passed
+   eco: 8 registers changed
+   eco rtl Verdict: EQUIVALENT (exit 0) ...
+   eco layout Verdict: EQUIVALENT (exit 0) ...
+   PASS rerouted: 526370 cells compared, 0 moved or resized, 31 added, 0 removed, 125 filler changes; ...
+   eco-rerouted-bad: refused as expected
+   PASS gds_layers: placement ECO, masks to recut GCut Active LIG LISD SDT SLVT LVT M1 M2 M3 M4 M5 M6
+        M7 V0 V1 V2 V3 V4 V5 V6, base layers change only under 31 added cells and 125 filler cells
+   gds-layers-bad: every edited pair gave its expected verdict
+
+Both record checks passed, and every figure but the simulation time equals
+that of the record runs.
+CI passes on 217fbfe in 10 min 43 s.
+
+10 Not checked
+==============
+
 - The metal-only change does not meet setup at SS, so release 1.3 changes
-  base layers. The fifth mapping named in section 4 was not tried.
+  base layers. The fifth mapping of section 4 was not tried.
 - The review's bounded proof rests on four state conditions that were not
   proved, and it is not in the repository.
 - The mutation check of sign-off keeps its four survivors of release 1.2.
