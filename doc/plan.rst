@@ -2053,7 +2053,9 @@ that no input meets a closed gate. On release 1.2's iterator the first finds
 36 late idles and the second 1,133, and with the patch of release 1.3 none
 (``make iterator-idle-release`` and ``make iterator-end-review-release``
 succeed only on those failures). On the patched RTL, sign-off's bench
-check passes all 17 items, its 12 runs included.
+check passes all 17 items, its 12 runs included. The reference model gives
+the runs of a message and their order, not their cycles, so the idle cycle
+is checked by these testbenches alone.
 
 In release 1.1 three mutants survived, and an assertion in a wrapper cannot
 catch any of them.
