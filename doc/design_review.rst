@@ -566,9 +566,23 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
        40,045, and ``test=release`` is unchanged at 63,363 (runs, records 20
        and 21). The goal rates are unchanged.
      - note
-     - None. The cause of the longer window run was not traced.
-     - sign-off's bench check and goals on release 1.3
-     - Open, not traced
+     - None needed. In ``test=window`` the fix first shows at cycle 1,432,
+       where iterator 1 goes idle a cycle earlier after the resumed last run
+       of a section. Its grant search then starts a cycle earlier, its
+       checkpoint read goes ahead of that section's park write instead of
+       behind it (P 5.1), and slot 1 is granted 2 cycles earlier, so its
+       read request leaves at cycle 1,460 against 1,462. The transport model
+       takes every latency, beat order and ``readreq_ready`` from one random
+       stream, so every later draw differs. Slot 1's 42 one-byte round trips
+       then take 907 cycles of latency against 859, and the testbench sees
+       the group complete three 24-cycle polls of the completion register
+       later (72 cycles). ``test=stray`` comes out three polls earlier in
+       the same way. With each read's latency fixed by its request and the
+       oldest beat always picked, a copy of the transport model gives equal
+       totals for both RTLs (window 17,165, stray 39,677 cycles).
+     - a cycle trace of grants, parks, wakes, window commands and transport
+       draws on both RTLs (runs, record 22)
+     - Traced, a legal change of schedule (P 4.4, 4.6, 5.1, 5.2)
    * - J3
      - Older than the fix. In shift mode with an iterator's gate closed,
        the open fine gates load the level bank, and ``step_stride`` keeps
