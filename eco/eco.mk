@@ -108,25 +108,13 @@ $(ECO_POINTS): $(ECO_NETLIST) $(ECO_STAMPS)/release $(COMPARE_TEMPLATE) tools/to
 eco-compare: $(ECO_POINTS)
 
 # =============================================================================
-# Change in spare cells
+# Cones of the change
 # =============================================================================
 
-# The change as a netlist of the spare kinds is generated and committed, and
-# the generator checks it against its equations over every input value
-ECO_SPARES       = eco/resumed_end_spares.v
-SPARE_CHANGE     = python3 eco/spare_change.py
+SPARE_CHANGE      = python3 eco/spare_change.py
 SPARE_CHANGE_LIBS = $(foreach lib,$(SLOW_LIBS),--liberty $(lib))
 
-.PHONY: eco-spares eco-spares-check eco-cones
-eco-spares:
-	$(SPARE_CHANGE) write $(SPARE_CHANGE_LIBS) --spare-cells "$(SPARE_CELLS)" --output $(ECO_SPARES)
-
-# The committed netlist must be what the generator writes
-eco-spares-check:
-	@mkdir -p $(ECO_DIR)
-	$(SPARE_CHANGE) write $(SPARE_CHANGE_LIBS) --spare-cells "$(SPARE_CELLS)" --output $(ECO_DIR)/spares.v
-	@diff -u $(ECO_SPARES) $(ECO_DIR)/spares.v && echo "eco-spares-check: $(ECO_SPARES) is the generator's"
-
+.PHONY: eco-cones
 # Cells of the changed registers' cones in the resynthesized netlist, by kind,
 # against one bank
 eco-cones: $(ECO_POINTS)

@@ -7,7 +7,6 @@
 # =============================================================================
 
 ITERATOR_IDLE_DIR      ?= $(BUILD_PATH)/iterator_idle
-ITERATOR_IDLE_PATCHED   = $(ITERATOR_IDLE_DIR)/layout_iterator.sv
 ITERATOR_IDLE_FILES     = rtl/rndv_pkg.sv rtl/clock_gate.sv sim/ICGx2_ASAP7_75t_L.sv
 ITERATOR_IDLE_TIMEOUT   = 120
 
@@ -19,22 +18,22 @@ iterator_idle_run = mkdir -p $(1) && cd $(1) && timeout $(ITERATOR_IDLE_TIMEOUT)
 
 .PHONY: iterator-idle iterator-idle-release
 
-# Release 1.2 with the resumed-end fix applied
 iterator-idle:
 	@mkdir -p $(ITERATOR_IDLE_DIR)
-	@rm -f $(ITERATOR_IDLE_PATCHED)
-	@patch -s -o $(ITERATOR_IDLE_PATCHED) rtl/layout_iterator.sv eco/resumed_end.patch
-	@$(call iterator_idle_run,$(ITERATOR_IDLE_DIR)/patched,$(ITERATOR_IDLE_PATCHED))
+	@$(call iterator_idle_run,$(ITERATOR_IDLE_DIR)/rtl,$(abspath rtl/layout_iterator.sv))
 
 # Release 1.2 itself leaves a resumed single-run section idle one cycle late,
 # so it must fail on the testbench's own verdict, with late idles and with no
 # other miss.
 ITERATOR_IDLE_RELEASE_DIR  = $(ITERATOR_IDLE_DIR)/release
-ITERATOR_IDLE_RELEASE_RTL ?= rtl/layout_iterator.sv
+ITERATOR_IDLE_RELEASE_RTL  = $(ITERATOR_IDLE_RELEASE_DIR)/layout_iterator.sv
+RELEASE_1_2_COMMIT         = 2dd686f
 
 iterator-idle-release:
 	@rm -rf $(ITERATOR_IDLE_RELEASE_DIR) && mkdir -p $(ITERATOR_IDLE_RELEASE_DIR)
-	@if ( $(call iterator_idle_run,$(ITERATOR_IDLE_RELEASE_DIR),$(abspath $(ITERATOR_IDLE_RELEASE_RTL))) ) \
+	@git show $(RELEASE_1_2_COMMIT):rtl/layout_iterator.sv > $(ITERATOR_IDLE_RELEASE_RTL) \
+	  || { echo "iterator-idle-release: no release 1.2 unit at $(RELEASE_1_2_COMMIT)"; exit 1; }
+	@if ( $(call iterator_idle_run,$(ITERATOR_IDLE_RELEASE_DIR),$(ITERATOR_IDLE_RELEASE_RTL)) ) \
 	     > $(ITERATOR_IDLE_RELEASE_DIR)/make.out 2>&1; then \
 	   echo "iterator-idle-release: release 1.2 passed"; exit 1; \
 	 fi; \
