@@ -594,6 +594,12 @@ module iterator_end_review_tb;
     if (scan_en && !enable_q)
       scan_edges++;
 
+  // Idle flag only in the idle state, on both copies, as the idle proof assumes
+  assert property (@(posedge clk) disable iff (rst) !gated.iterator_idle || gated.state == STATE_IDLE)
+    else miss($sformatf("gated copy idle in state %0d", $sampled(gated.state)));
+  assert property (@(posedge clk) disable iff (rst) !free.iterator_idle || free.state == STATE_IDLE)
+    else miss($sformatf("free copy idle in state %0d", $sampled(free.state)));
+
   always @(posedge clk) begin
     cycle++;
     if (!rst) begin

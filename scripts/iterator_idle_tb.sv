@@ -105,6 +105,12 @@ module iterator_idle_tb;
 
   always #0.5 clk = ~clk;
 
+  // Idle flag only in the idle state, as the idle proof assumes
+  localparam logic [2:0] STATE_IDLE = 3'd0;
+
+  assert property (@(posedge clk) disable iff (rst) !dut.iterator_idle || dut.state == STATE_IDLE)
+    else miss($sformatf("iterator idle in state %0d", $sampled(dut.state)));
+
   // ===========================================================================
   // Layout
   // ===========================================================================
