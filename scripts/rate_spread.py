@@ -4,6 +4,8 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import json
+import math
 import os
 import statistics
 import subprocess
@@ -23,23 +25,70 @@ class Failure(Exception):
     pass
 
 
-def goals():
-    with open(os.path.join(ROOT, "signoff", "rndv_engine.toml"), "rb") as handle:
-        config = tomllib.load(handle)
-    found = {}
+def load_config(path, seen=()):
+    """Goals of a sign-off configuration and of the files it includes. Where
+    two files set a floor on one figure the higher floor is kept."""
+    full = os.path.join(ROOT, path)
+    if full in seen:
+        raise Failure("%s includes itself" % path)
+    try:
+        with open(full, "rb") as handle:
+            config = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Failure("cannot read %s: %s" % (path, error))
+    floors = {}
+    if "include" in config:
+        floors = load_config(config["include"], seen + (full,))[1]
     for goal in config.get("goal", []):
-        name = goal["figure"]
-        if name.startswith("bench_") and name[len("bench_"):] in FIGURES and "min" in goal:
-            found[name[len("bench_"):]] = goal["min"]
-    return found
+        if "min" in goal:
+            floors[goal["figure"]] = max(goal["min"], floors.get(goal["figure"], goal["min"]))
+    return config, floors
+
+
+def core_period(path):
+    try:
+        with open(os.path.join(ROOT, path)) as handle:
+            design = json.load(handle)
+    except (OSError, json.JSONDecodeError) as error:
+        raise Failure("cannot read %s: %s" % (path, error))
+    for clock in design.get("clocks", []):
+        if clock.get("port") == "core_clk" and clock.get("period_ns"):
+            return float(clock["period_ns"])
+    raise Failure("%s gives no core_clk period" % path)
+
+
+def goals(config_path, period_ns):
+    config, floors = load_config(config_path)
+
+    # The goals of one speed grade only hold at that grade's period
+    if "design" not in config:
+        raise Failure("%s names no design description" % config_path)
+    design_period = core_period(config["design"])
+    if abs(design_period - period_ns) > 1e-9:
+        raise Failure("%s is for a core_clk period of %r ns (%s), not %r ns"
+                      % (config_path, design_period, config["design"], period_ns))
+
+    found = {}
+    others = {}
+    for name, floor in floors.items():
+        if not name.startswith("bench_"):
+            continue
+        if name[len("bench_"):] in FIGURES:
+            found[name[len("bench_"):]] = floor
+        else:
+            others[name] = floor
+    if not found:
+        raise Failure("%s sets no goal on a single-section rate" % config_path)
+    return found, others
 
 
 # -----------------------------------------------------------------------------
 # Runs
 # -----------------------------------------------------------------------------
-def run_seed(binary, seed, log_dir):
+def run_seed(binary, seed, log_dir, period_ns):
     log_path = os.path.join(log_dir, "%d.log" % seed)
-    command = [binary, "+test=types", reply_loss.PERIOD, "+seed=%d" % seed, "+trace=/dev/null"]
+    command = [binary, "+test=types", reply_loss.period_plusarg(period_ns), "+seed=%d" % seed,
+               "+trace=/dev/null"]
     try:
         with open(log_path, "w") as log:
             status = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
@@ -58,7 +107,7 @@ def run_seed(binary, seed, log_dir):
     return figures
 
 
-def run_design(name, rtl, build_dir, seeds, jobs, verilate):
+def run_design(name, rtl, build_dir, seeds, jobs, verilate, period_ns):
     os.makedirs(build_dir, exist_ok=True)
     try:
         reply_loss.build(build_dir, rtl and os.path.abspath(rtl), jobs, verilate)
@@ -68,43 +117,62 @@ def run_design(name, rtl, build_dir, seeds, jobs, verilate):
     log_dir = os.path.join(build_dir, "seeds")
     os.makedirs(log_dir, exist_ok=True)
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        results = list(pool.map(lambda seed: run_seed(binary, seed, log_dir), seeds))
+        try:
+            results = list(pool.map(lambda seed: run_seed(binary, seed, log_dir, period_ns), seeds))
+        except Failure:
+            pool.shutdown(cancel_futures=True)
+            raise
     return {figure: [result[figure] for result in results] for figure in FIGURES}
 
 
 # -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
-def report(designs, seeds, targets):
+def report(designs, seeds, targets, others, period_ns, config_path):
     names = list(designs)
-    print("test=types over seeds %d to %d, %d runs for each design" % (seeds[0], seeds[-1], len(seeds)))
+    print("test=types at a core_clk period of %r ns over seeds %d to %d, %d runs for each design"
+          % (period_ns, seeds[0], seeds[-1], len(seeds)))
+    print("goals of %s" % config_path)
     print()
-    header = "  %-38s %-10s %8s %6s %7s %7s %7s %12s" % ("figure (Gb/s)", "design", "mean", "sd", "min",
-                                                          "max", "seed 1", "goal met")
-    print(header)
+    print("  %-38s %-12s %8s %6s %7s %7s %7s %12s" % ("figure (Gb/s)", "design", "mean", "sd", "min", "max",
+                                                     "seed 1", "goal met"))
     for figure in FIGURES:
         for name in names:
             values = designs[name][figure]
             goal = targets.get(figure)
-            met = "%d of %d" % (sum(value >= goal for value in values), len(values)) if goal else ""
-            first = values[seeds.index(1)] if 1 in seeds else float("nan")
-            print("  %-38s %-10s %8.2f %6.2f %7.1f %7.1f %7.1f %12s" % (
+            met = "%d of %d" % (sum(value >= goal for value in values), len(values)) if goal is not None else ""
+            first = values[seeds.index(1)] if 1 in seeds else math.nan
+            print("  %-38s %-12s %8.2f %6.2f %7.1f %7.1f %7.1f %12s" % (
                 figure, name, statistics.mean(values), statistics.pstdev(values), min(values), max(values),
                 first, met))
         if len(names) == 2:
             first, second = (designs[name][figure] for name in names)
             difference = statistics.mean(second) - statistics.mean(first)
             error = (statistics.pvariance(first) / len(first) + statistics.pvariance(second) / len(second)) ** 0.5
-            print("  %-38s %-10s %8.2f %6.2f" % ("", "difference", difference, error))
+            print("  %-38s %-12s %8.2f %6.2f" % ("", "difference", difference, error))
     print()
+    for name in names:
+        every = sum(all(designs[name][figure][index] >= goal for figure, goal in targets.items())
+                    for index in range(len(seeds)))
+        print("  %s meets every goal below on %d of %d seeds" % (name, every, len(seeds)))
     for figure, goal in sorted(targets.items()):
         print("  goal %s at least %.1f" % (figure, goal))
+
+    # Figures of other bench runs, such as the payload rate of test=workload
+    for figure, goal in sorted(others.items()):
+        print("  goal %s at least %.1f is not a figure of test=types and is not judged here" % (figure, goal))
 
 
 def main():
     parser = argparse.ArgumentParser(description="Run test=types over many transport seeds and give the "
-                                     "spread of each single-section rate, for this RTL and a base RTL.")
+                                     "spread of each single-section rate, for this RTL and a base RTL, "
+                                     "against the goals of one speed grade.")
     parser.add_argument("--build-dir", default=os.path.join(ROOT, "build", "rate_spread"))
+    parser.add_argument("--config", required=True, metavar="signoff/NAME.toml",
+                        help="sign-off configuration of the speed grade, whose goals the rates are held to")
+    period = parser.add_mutually_exclusive_group(required=True)
+    period.add_argument("--period", type=float, metavar="NS", help="core_clk period of the bench runs")
+    period.add_argument("--design", metavar="FILE", help="design description whose core_clk period is used")
     parser.add_argument("--base-rtl", help="rtl/ of the design compared against")
     parser.add_argument("--base-name", default="base")
     parser.add_argument("--name", default="this")
@@ -117,16 +185,23 @@ def main():
     if not args.verilate:
         print("FAIL rate_spread: no compile command (VERILATE)")
         return 1
+    if args.seeds < 1 or args.jobs < 1:
+        print("FAIL rate_spread: --seeds and --jobs must be at least 1")
+        return 1
     seeds = list(range(1, args.seeds + 1))
     try:
+        period_ns = args.period if args.period is not None else core_period(args.design)
+        if not period_ns > 0:
+            raise Failure("core_clk period %r ns is not a positive number" % period_ns)
+        targets, others = goals(args.config, period_ns)
         designs = {}
         if args.base_rtl:
             designs[args.base_name] = run_design(args.base_name, args.base_rtl,
                                                  os.path.join(args.build_dir, args.base_name), seeds,
-                                                 args.jobs, args.verilate)
+                                                 args.jobs, args.verilate, period_ns)
         designs[args.name] = run_design(args.name, args.rtl, os.path.join(args.build_dir, args.name), seeds,
-                                        args.jobs, args.verilate)
-        report(designs, seeds, goals())
+                                        args.jobs, args.verilate, period_ns)
+        report(designs, seeds, targets, others, period_ns, args.config)
     except Failure as error:
         print("FAIL rate_spread: %s" % error)
         return 1

@@ -12,7 +12,7 @@ from collections import Counter
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PROBE = os.path.join(ROOT, "scripts", "reply_loss_probe.sv")
-PERIOD = "+period_ns=1.0"
+PERIOD_NS = 1.0
 LAYOUTS = ["single_section_vector_unaligned_gbps", "single_section_vector_gbps"]
 RUN_SECONDS = 600
 
@@ -43,6 +43,10 @@ CAUSES = [
 
 class Failure(Exception):
     pass
+
+
+def period_plusarg(period_ns):
+    return "+period_ns=%r" % period_ns
 
 
 # -----------------------------------------------------------------------------
@@ -76,9 +80,9 @@ def build(build_dir, rtl_dir, jobs, verilate):
         raise Failure("build failed, see %s" % os.path.join(build_dir, "build.log"))
 
 
-def simulate(build_dir, test, trace_path, log_path):
+def simulate(build_dir, test, trace_path, log_path, period_ns):
     binary = os.path.join(build_dir, "obj", "reply_loss_probe")
-    command = [binary, "+test=" + test, PERIOD, "+trace=" + trace_path]
+    command = [binary, "+test=" + test, period_plusarg(period_ns), "+trace=" + trace_path]
     try:
         with open(log_path, "w") as log:
             status = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
@@ -271,7 +275,7 @@ def runs_of(causes, cause):
     return sum(1 for position, cycle in enumerate(cycles) if position == 0 or cycles[position - 1] != cycle - 1)
 
 
-def report(trace, name, message, figure, causes):
+def report(trace, name, message, figure, causes, period_ns):
     first, last = message["first"], message["last"]
     cycles = last - first + 1
     writes = sum(trace.get("hw", cycle) for cycle in range(first, last + 1))
@@ -281,7 +285,7 @@ def report(trace, name, message, figure, causes):
     if writes + sum(lost.values()) != cycles:
         raise Failure("%s: %d writes and %d lost cycles do not fill %d cycles"
                       % (name, writes, sum(lost.values()), cycles))
-    rate = data * 8.0 / cycles
+    rate = data * 8.0 / (cycles * period_ns)
     if figure is not None and abs(rate - figure) > 0.05:
         raise Failure("%s: %.1f Gb/s from the trace against %.1f from the bench" % (name, rate, figure))
 
@@ -291,7 +295,7 @@ def report(trace, name, message, figure, causes):
     print("  %-44s %8d %10s %12.1f" % ("host writes", writes, "", rate))
     for cause in CAUSES:
         if lost[cause]:
-            without = data * 8.0 / (cycles - lost[cause])
+            without = data * 8.0 / ((cycles - lost[cause]) * period_ns)
             print("  %-44s %8d %10.3f %12.1f %8d" % (cause, lost[cause], lost[cause] / reads, without,
                                                     runs_of(causes, cause)))
     print("  %-44s %8d %10.3f" % ("lost in all", cycles - writes, (cycles - writes) / reads))
@@ -330,6 +334,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--verilate", default=os.environ.get("VERILATE"),
                         help="command that compiles the probe, with the options of Verilator (make gives it)")
+    parser.add_argument("--period", type=float, default=PERIOD_NS, metavar="NS",
+                        help="core_clk period of the bench run or of --trace, %r ns unless given" % PERIOD_NS)
     parser.add_argument("--no-build", action="store_true", help="run the probe already built")
     parser.add_argument("--trace", help="analyse this trace and its bench log, without a run")
     parser.add_argument("--log", help="bench log of --trace")
@@ -345,6 +351,8 @@ def main():
     args = parser.parse_args()
 
     try:
+        if not args.period > 0:
+            raise Failure("core_clk period %r ns is not a positive number" % args.period)
         if args.trace:
             trace_path = args.trace
             log_path = args.log or os.path.splitext(args.trace)[0] + ".log"
@@ -356,7 +364,7 @@ def main():
                 if not args.verilate:
                     raise Failure("no compile command: give --verilate or VERILATE")
                 build(args.build_dir, args.rtl and os.path.abspath(args.rtl), args.jobs, args.verilate)
-            simulate(args.build_dir, args.test, trace_path, log_path)
+            simulate(args.build_dir, args.test, trace_path, log_path, args.period)
 
         figures, written = read_log(log_path)
         trace = Trace(trace_path)
@@ -377,7 +385,7 @@ def main():
         for name, message, figure in chosen:
             first, last = message["first"], message["last"]
             causes = classify(trace, first, last, first_transfer(trace, first, last))
-            report(trace, name, message, figure, causes)
+            report(trace, name, message, figure, causes, args.period)
             if args.show:
                 if args.show not in CAUSES:
                     raise Failure("unknown cause %r" % args.show)
