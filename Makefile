@@ -12,7 +12,13 @@ include scripts/checks.mk
 
 export NUM_CORES ?= 4
 
-BUILD            ?= build
+# Design description of each speed grade
+DESIGN_FILE_1g0   = design.json
+DESIGN_FILE_1g1   = design_1g1.json
+DESIGN_FILE       = $(DESIGN_FILE_$(GRADE))
+
+# Each speed grade builds in a folder of its own
+BUILD            ?= $(if $(filter 1g0,$(GRADE)),build,build/$(GRADE))
 BUILD_PATH        = $(abspath $(BUILD))
 SYNTH_DIR         = $(BUILD_PATH)/synth
 PLACE_DIR         = $(BUILD_PATH)/place
@@ -20,7 +26,9 @@ STAMPS            = $(BUILD_PATH)/stamps
 EQUIV_DIR         = $(or $(realpath $(BUILD)),$(BUILD_PATH))/equivalence
 EARLY_DIR         = $(BUILD_PATH)/early
 PICTURE          ?= runs/placement.png
-SIGNOFF_CONFIG   ?= signoff/rndv_engine.toml
+SIGNOFF_CONFIG_1g0 = signoff/rndv_engine.toml
+SIGNOFF_CONFIG_1g1 = signoff/rndv_engine-1g1.toml
+SIGNOFF_CONFIG   ?= $(SIGNOFF_CONFIG_$(GRADE))
 
 export FLOW_DIR   = $(CURDIR)/flow
 export STAGE_DIR  = $(BUILD_PATH)/layout
@@ -29,7 +37,7 @@ export FLOW_SDC   = $(CURDIR)/constraints/func.sdc
 
 # Sources in the order of the design description
 ifeq ($(origin RTL_FILES),undefined)
-RTL_FILES        := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES        := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 endif
 export RTL_FILES
 
@@ -72,7 +80,7 @@ FORCE:
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
 
 $(STAMPS)/synth: $(SYNTH_INPUTS) FORCE
-	$(call content_stamp,$(NUM_ITERATORS) $(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) \
+	$(call content_stamp,$(CORE_PERIOD_PS) $(NUM_ITERATORS) $(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) \
 	  $(SLVT_MAX_PCT) $(RTL_FILES),$(SYNTH_INPUTS))
 
 $(NETLIST): $(STAMPS)/synth
@@ -90,7 +98,7 @@ synth: $(NETLIST)
 # stage name, script, input, files and settings that the stage reads
 define layout_stage
 $(STAMPS)/$(1): $(3) $(4) flow/open.tcl constraints/func.sdc FORCE
-	$$(call content_stamp,$(5) $$(SLOW_LIBS) $$(MACRO_LIBS),$(3) $(4) flow/open.tcl constraints/func.sdc)
+	$$(call content_stamp,$$(CORE_PERIOD_PS) $(5) $$(SLOW_LIBS) $$(MACRO_LIBS),$(3) $(4) flow/open.tcl constraints/func.sdc)
 
 $(STAGE_DIR)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $(STAGE_DIR)
@@ -118,7 +126,7 @@ $(eval $(call layout_stage,4_global_place,global_place.tcl,$(SCAN_SWAP),\
 # Spare cells go in after global placement, where the clock regions' flops
 # have their places, and ahead of legalization
 $(eval $(call layout_stage,4_spares,spares.tcl,$(GLOBAL_PLACE),\
-  flow/spares.tcl,$(SPARE_CELLS) $(SPARE_TIE) $(SPARE_REGION_FLOPS)))
+  flow/spares.tcl,$(SPARE_CELLS) $(SPARE_TIE) $(SPARE_CONTROL_BITS) $(SPARE_REACH)))
 
 $(eval $(call layout_stage,5_detail_place,detail_place.tcl,$(SPARES),\
   flow/detail_place.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
@@ -148,7 +156,7 @@ $(STAGE_DIR)/%.def $(STAGE_DIR)/%.v: $(STAGE_DIR)/%.odb ;
 TIMING_INPUTS = flow/report_timing.tcl constraints/func.sdc constraints/shift.sdc
 
 $(STAMPS)/%.timing: $(STAGE_DIR)/%.odb $(TIMING_INPUTS) FORCE
-	$(call content_stamp,$(MODES),$(STAGE_DIR)/$*.odb $(TIMING_INPUTS))
+	$(call content_stamp,$(CORE_PERIOD_PS) $(MODES),$(STAGE_DIR)/$*.odb $(TIMING_INPUTS))
 
 $(STAGE_DIR)/%.func.rpt $(STAGE_DIR)/%.shift.rpt: $(STAMPS)/%.timing
 	@for mode in $(MODES); do \
@@ -249,7 +257,8 @@ route: $(FINAL_GDS) $(ROUTED_TIMING)
 # Hand-off views
 # =============================================================================
 
-HANDOFF_DIR     ?= $(BUILD_PATH)/handoff
+# The views of each speed grade go in a folder named for it
+HANDOFF_DIR     ?= $(BUILD_PATH)/handoff_$(GRADE)
 HANDOFF_LAYOUT  ?= $(FINAL)
 HANDOFF_SPEF     = $(HANDOFF_LAYOUT:.odb=.spef)
 HANDOFF_VIEWS    = $(foreach mode,$(MODES),$(addprefix $(mode)_,$(CORNERS)))
@@ -310,36 +319,40 @@ handoff: $(HANDOFF_LAYOUT:.odb=.gds) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_D
 	cp $(HANDOFF_LAYOUT:.odb=.gds) $(HANDOFF_DIR)/$(DESIGN_TOP).gds
 	cp $(HANDOFF_LAYOUT:.odb=.v) $(HANDOFF_DIR)/$(DESIGN_TOP).v
 	cp $(HANDOFF_SPEF) $(HANDOFF_DIR)/$(DESIGN_TOP).spef
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	for mode in $(MODES); do \
+	  sed 's/\$$::env(CORE_PERIOD_PS)/$(CORE_PERIOD_PS)/' constraints/$$mode.sdc > $(HANDOFF_DIR)/$$mode.sdc; \
+	  ! grep -n 'env(' $(HANDOFF_DIR)/$$mode.sdc || exit 1; \
+	done
 	cp $(CLOCK_REPORT) $(HANDOFF_DIR)/$(DESIGN_TOP).clock_regions.rpt
 
 # =============================================================================
 # Sign-off
 # =============================================================================
 
-# Every stage and hand-off view of the release is built again from a clean
-# tree. The sign-off run takes the release bars, so no item may be pending,
-# and the sign-off run and the own checks both run, either failing the target.
+# Every stage and hand-off view of both speed grades is built again from a
+# clean tree. Each sign-off run takes the release bars, so no item may be
+# pending, and the sign-off runs and the own checks of both grades all run,
+# any of them failing the target. The runs go one after the other, since one
+# takes most of the memory.
 SIGNOFF_CORES   ?= 8
 SIGNOFF_DIR      = $(BUILD_PATH)/signoff
-
-# Release 1.3 is the ECO on this layout, signed off in its own configuration
-ECO_SIGNOFF_CONFIG = signoff/rndv_engine_eco.toml
-ECO_SIGNOFF_DIR    = $(BUILD_PATH)/signoff_eco
+GRADES           = 1g0 1g1
 
 signoff:
-	$(MAKE) clean
-	$(MAKE) route
-	$(MAKE) handoff
-	$(MAKE) eco eco-handoff
+	$(foreach grade,$(GRADES),$(MAKE) clean GRADE=$(grade) && $(MAKE) route handoff GRADE=$(grade) &&) true
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) own-checks CHECK_DATABASE=$(FINAL) CHECK_SPEF=$(FINAL_SPEF) || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(ECO_SIGNOFF_DIR) \
-	  || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	$(MAKE) eco-checks || status=1; \
+	$(foreach grade,$(GRADES),\
+	  $(MAKE) signoff-run GRADE=$(grade) || status=1; \
+	  $(MAKE) signoff-own-checks GRADE=$(grade) || status=1;) \
 	exit $$status
+
+# One grade's sign-off run, and its own checks on the final layout
+.PHONY: signoff-run signoff-own-checks
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_DIR)
+
+signoff-own-checks:
+	$(MAKE) own-checks CHECK_DATABASE=$(FINAL) CHECK_SPEF=$(FINAL_SPEF)
 
 # =============================================================================
 # Picture
@@ -569,7 +582,16 @@ CI_CORES ?= 8
 ci: tools-present ci-function ci-flow check-floorplan check-floorplan-bad equivalence early \
     ci-own-checks own-checks-bad quantum-yield quantum-yield-bad iterator-prefetch iterator-prefetch-bad \
     iterator-idle iterator-idle-release iterator-end-review iterator-end-review-release \
-    ci-eco-function eco-spares-check
+    iterator-idle-proof iterator-idle-proof-bad ci-1g1
+
+# The 1.1 GHz grade: the testbench and coverage at its period, and its own
+# flow through placement with the early sign-off. The mutants see the same
+# RTL and testbench as in the 1.0 GHz grade, so they run there only.
+CI_CHECKS_1g1 = lock,design,bench,coverage
+
+.PHONY: ci-1g1
+ci-1g1:
+	$(MAKE) ci-function check-floorplan early GRADE=1g1 CI_CHECKS=$(CI_CHECKS_1g1)
 
 
 # The own checks that need no clock tree, on the stitched global placement
@@ -624,6 +646,9 @@ include eco/eco.mk
 include scripts/iterator_idle.mk
 include scripts/iterator_end_review.mk
 include scripts/gds_layers.mk
+include scripts/rate_spread.mk
+include scripts/timing_classes.mk
+include formal/formal.mk
 
 # =============================================================================
 # ECO views, checks and sign-off
@@ -644,13 +669,6 @@ eco-handoff: $(ECO_FINAL_GDS)
 eco-own-checks: $(ECO_FINAL_GDS)
 	$(MAKE) own-checks $(ECO_CHECK_ARGS)
 
-# The function checks of release 1.3 on its patched RTL, for CI
-CI_ECO_SIGNOFF_DIR = $(BUILD_PATH)/signoff_eco_ci
-
-.PHONY: ci-eco-function
-ci-eco-function: $(ECO_DESIGN)
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(CI_CORES) --only $(CI_CHECKS) --out $(CI_ECO_SIGNOFF_DIR)
-
 # =============================================================================
 # Reply path cycles
 # =============================================================================
@@ -662,29 +680,6 @@ REPLY_LOSS_DIR = $(BUILD_PATH)/reply_loss
 .PHONY: reply-loss
 reply-loss:
 	VERILATE="$(run_verilate)" python3 scripts/reply_loss.py --build-dir $(REPLY_LOSS_DIR)/release \
-	  --jobs $(NUM_CORES)
-
-# Spread of the single-section rates over transport seeds, for this RTL and
-# the RTL of RATE_BASE
-RATE_BASE  ?= 710798f
-RATE_SEEDS ?= 500
-RATE_DIR    = $(BUILD_PATH)/rate_spread
-
-.PHONY: rate-spread
-rate-spread:
-	rm -rf $(RATE_DIR)/base_rtl && mkdir -p $(RATE_DIR)/base_rtl
-	git archive $(RATE_BASE) rtl | tar -x -C $(RATE_DIR)/base_rtl
-	VERILATE="$(run_verilate)" python3 scripts/rate_spread.py --build-dir $(RATE_DIR) \
-	  --base-rtl $(RATE_DIR)/base_rtl/rtl --base-name $(RATE_BASE) --name rtl/ --seeds $(RATE_SEEDS) \
-	  --jobs $(NUM_CORES)
-
-# The same spread for the ECO's patched RTL, against this RTL
-ECO_RATE_DIR = $(BUILD_PATH)/rate_spread_eco
-
-.PHONY: eco-rate-spread
-eco-rate-spread: $(ECO_DESIGN)
-	VERILATE="$(run_verilate)" python3 scripts/rate_spread.py --build-dir $(ECO_RATE_DIR) \
-	  --base-rtl rtl --base-name rtl/ --rtl $(ECO_RTL_DIR) --name patched --seeds $(RATE_SEEDS) \
 	  --jobs $(NUM_CORES)
 
 # Picture of the ECO's routed layout, for the README
@@ -796,6 +791,6 @@ POWER_DIR          = $(BUILD_PATH)/power_profile
 
 .PHONY: power-profile
 power-profile:
-	VERILATE="$(run_verilate)" python3 scripts/power_profile.py --signoff-dir $(POWER_SIGNOFF_DIR) \
+	VERILATE="$(run_verilate)" python3 scripts/power_profile.py --signoff-dir $(POWER_SIGNOFF_DIR) --design $(DESIGN_FILE) \
 	  --netlist $(POWER_NETLIST) --build-dir $(POWER_DIR) --jobs $(NUM_CORES) \
 	  --report $(POWER_DIR)/power_profile.rpt

@@ -6,8 +6,11 @@
 # Clocks
 # =============================================================================
 
-create_clock -name core_clk -period 1000 [get_ports core_clk]
-create_clock -name reg_clk  -period 8000 [get_ports reg_clk]
+# The speed grade's core_clk period comes from the build's setting.
+set core_period $::env(CORE_PERIOD_PS)
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name reg_clk  -period 8000         [get_ports reg_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
@@ -125,7 +128,7 @@ set ::sta_preset_clear_arcs_enabled 1
 
 # Every path from a reset pin is bounded to one core period and has no hold
 # check, because the synchronizers resolve the release.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # Each core handshake output falls at most 500 ps after core_rst_n, pin to
@@ -149,9 +152,9 @@ set_false_path -setup -from [get_ports reg_rst_n] -to [get_ports csr_ack]
 # The two clocks are asynchronous. Every path between them ends at a
 # synchronizer or at queue storage read behind synchronized pointers, so each
 # is bounded to one core period and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # The same bound in the other direction.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]

@@ -8,6 +8,9 @@
 
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
+# Reset bounds count in core_clk periods of the build's speed grade
+set core_period $::env(CORE_PERIOD_PS)
+
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
@@ -77,7 +80,7 @@ set ::sta_preset_clear_arcs_enabled 1
 
 # Every path from a reset pin is bounded to one core period and has no hold
 # check, because the synchronizers resolve the release.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # The handshake outputs carry no transfer in shift, and their 4 ns output

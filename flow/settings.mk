@@ -29,6 +29,21 @@ export SITE          = asap7sc7p5t
 export TAP_CELL      = TAPCELL_ASAP7_75t_L
 
 # =============================================================================
+# Speed grade
+# =============================================================================
+
+# One RTL in two grades, each with its own layout: 1g0 runs core_clk at
+# 1.0 GHz and 1g1 at 1.1 GHz. The constraints read the period from here.
+export GRADE          ?= 1g0
+CORE_PERIOD_PS_1g0    = 1000
+CORE_PERIOD_PS_1g1    = 909
+export CORE_PERIOD_PS = $(CORE_PERIOD_PS_$(GRADE))
+
+ifeq ($(CORE_PERIOD_PS),)
+$(error unknown speed grade $(GRADE))
+endif
+
+# =============================================================================
 # Synthesis
 # =============================================================================
 
@@ -92,13 +107,17 @@ export SCAN_GROUP_SIZE   = 24
 export SCAN_BUFFER       = BUFx4_ASAP7_75t_L
 export SCAN_SKIP         = sync_cell reset_sync
 
-# Spare cells for later ECOs, MASTER:COUNT for each bank. A clock region
-# gets a bank for each SPARE_REGION_FLOPS of its flops or part of them.
-export SPARE_CELLS        = DFFHQNx1_ASAP7_75t_R:4 ICGx1_ASAP7_75t_R:1 NAND2xp5_ASAP7_75t_R:4 \
-                            NOR2xp33_ASAP7_75t_R:4 INVx2_ASAP7_75t_R:4 AOI22xp5_ASAP7_75t_R:2 \
-                            OAI22xp5_ASAP7_75t_R:2 AO22x1_ASAP7_75t_R:2 BUFx4_ASAP7_75t_R:2
+# Spare cells for later ECOs, MASTER:COUNT for each bank. Banks stand among
+# each clock region's control flops, those of registers of at most
+# SPARE_CONTROL_BITS bits, so that each such flop lies within SPARE_REACH um
+# of a bank. The drives are x1 and up, since an xp33 driver lost 87 ps on a
+# 7 fF branch to a spare in the ECO of release 1.3.
+export SPARE_CELLS        = DFFHQNx2_ASAP7_75t_R:2 ICGx2_ASAP7_75t_R:1 NAND2x1p5_ASAP7_75t_R:2 \
+                            NOR2x1p5_ASAP7_75t_R:2 INVx3_ASAP7_75t_R:2 AOI22x1_ASAP7_75t_R:1 \
+                            OAI22x1_ASAP7_75t_R:1 AO22x2_ASAP7_75t_R:1 BUFx4_ASAP7_75t_R:1
 export SPARE_TIE          = TIELOx1_ASAP7_75t_R
-export SPARE_REGION_FLOPS = 3000
+export SPARE_CONTROL_BITS = 16
+export SPARE_REACH        = 12
 
 # =============================================================================
 # Clock tree

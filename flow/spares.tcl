@@ -106,56 +106,127 @@ foreach inst [clock_loads $root_net] {
 }
 lappend regions [list ungated $root_net $ungated]
 
+# The register port's flops on reg_clk, past its own root mux, form one more
+set register_roots [clock_loads [[$block findBTerm reg_clk] getNet]]
+if {[llength $register_roots] != 1} {
+  error "spares: reg_clk reaches [llength $register_roots] cells past its buffers, one root mux expected"
+}
+set register_net [output_net [lindex $register_roots 0]]
+lappend regions [list register $register_net [region_flops $register_net]]
+
 # =============================================================================
 # Bank sites
 # =============================================================================
 
-# A region gets a bank for every SPARE_REGION_FLOPS of its flops or part of
-# them. Its flops are cut into that many slices of equal count along the longer
-# side of their bounding box, and each bank stands at the flop nearest the
-# centroid of its slice, which keeps it on placed logic and off the macros.
-proc bank_sites {flops banks} {
-  set points [lmap inst $flops { centre $inst }]
-  set xs [lmap point $points { lindex $point 0 }]
-  set ys [lmap point $points { lindex $point 1 }]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set order [lsort -integer -index $axis $points]
-  set sites {}
-  set count [llength $order]
-  for {set bank 0} {$bank < $banks} {incr bank} {
-    set slice [lrange $order [expr {$bank * $count / $banks}] [expr {($bank + 1) * $count / $banks - 1}]]
-    set x 0.0
-    set y 0.0
-    foreach point $slice {
-      set x [expr {$x + [lindex $point 0]}]
-      set y [expr {$y + [lindex $point 1]}]
-    }
-    set x [expr {$x / [llength $slice]}]
-    set y [expr {$y / [llength $slice]}]
+# Register of a flop, its name without bit index and the suffix of synthesis
+proc register_name {inst} {
+  set name [string map {\\ ""} [$inst getName]]
+  regsub {\$.*$} $name "" name
+  regsub {\[[0-9]+\]$} $name "" name
+  return $name
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Distance from each point to the nearest site
+proc nearest_distances {points sites} {
+  set distances {}
+  foreach point $points {
     set best ""
-    foreach point $slice {
-      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance {*}$point]
+    foreach site $sites {
+      set d [distance $point $site]
+      if {$best eq "" || $d < $best} {
+        set best $d
       }
     }
-    lappend sites [lrange $best 1 2]
+    lappend distances $best
+  }
+  return $distances
+}
+
+# Sites among a region's control flops such that each lies within reach of
+# one. A site is first put on the flop furthest from every site so far, then
+# each site moves to the flop nearest the centroid of the flops that it
+# serves, which keeps it on placed logic and off the macros, and any flop
+# left out of reach gets a site of its own.
+proc bank_sites {points reach} {
+  set sites [list [lindex $points 0]]
+  while 1 {
+    set distances [nearest_distances $points $sites]
+    set worst [tcl::mathfunc::max {*}$distances]
+    if {$worst <= $reach} {
+      break
+    }
+    lappend sites [lindex $points [lsearch -exact $distances $worst]]
+  }
+
+  for {set round 0} {$round < 4} {incr round} {
+    set members [lrepeat [llength $sites] {}]
+    foreach point $points {
+      set best 0
+      for {set index 1} {$index < [llength $sites]} {incr index} {
+        if {[distance $point [lindex $sites $index]] < [distance $point [lindex $sites $best]]} {
+          set best $index
+        }
+      }
+      lset members $best [concat [lindex $members $best] [list $point]]
+    }
+    set moved {}
+    foreach site $sites group $members {
+      if {![llength $group]} {
+        continue
+      }
+      set x 0.0
+      set y 0.0
+      foreach point $group {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+      }
+      set centroid [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+      set best [lindex $group 0]
+      foreach point $group {
+        if {[distance $point $centroid] < [distance $best $centroid]} {
+          set best $point
+        }
+      }
+      lappend moved $best
+    }
+    set sites $moved
+    while 1 {
+      set distances [nearest_distances $points $sites]
+      set worst [tcl::mathfunc::max {*}$distances]
+      if {$worst <= $reach} {
+        break
+      }
+      lappend sites [lindex $points [lsearch -exact $distances $worst]]
+    }
   }
   return $sites
 }
+
+# A control flop belongs to a register of at most SPARE_CONTROL_BITS bits:
+# state, valid, count and pointer registers, where an ECO lands, rather than
+# the wide data and address banks.
+set register_bits [dict create]
+foreach inst [$block getInsts] {
+  if {[is_flop $inst]} {
+    dict incr register_bits [register_name $inst]
+  }
+}
+set reach [um $::env(SPARE_REACH)]
 
 # =============================================================================
 # Banks
 # =============================================================================
 
-# Every input pin is tied low by a tie cell of its own, as the repair wants
-# for constant nets, so a spare taken into use frees its pins one at a time.
-# The spares, their ties and the tie nets are dont_touch except the flops,
-# because a dont_touch sink stops the tree builder. The flops take the
-# region's clock. The clock gate's clock is tied as well, so that it is never
-# taken for a gate of the tree.
+# The inputs of each spare are tied low by one tie cell of its own, so a spare
+# taken into use frees its pins from that net one at a time. The spares, their
+# ties and the tie nets are dont_touch except the flops, because a dont_touch
+# sink stops the tree builder. The flops take the region's clock. The clock
+# gate's clock is tied as well, so that it is never taken for a gate of the
+# tree.
 set tie_master [$db findMaster $::env(SPARE_TIE)]
 if {$tie_master eq "NULL"} {
   error "spares: no tie cell $::env(SPARE_TIE)"
@@ -173,10 +244,10 @@ foreach entry $::env(SPARE_CELLS) {
   }
 }
 
-# Cells stand in a block of six columns, two rows apart, around the site
+# Cells stand in a block of four columns, two rows apart, around the site
 set pitch_x [um 2.0]
 set pitch_y [um 0.54]
-set columns 6
+set columns 4
 set rows    [expr {([llength $cells] + $columns - 1) / $columns}]
 set total_cells 0
 set total_ties  0
@@ -186,9 +257,17 @@ foreach region $regions {
     puts "spares: region $label has no flops, no bank"
     continue
   }
-  set banks [expr {max(1, int(ceil([llength $flops] / double($::env(SPARE_REGION_FLOPS)))))}]
+  set control {}
+  foreach inst $flops {
+    if {[dict get $register_bits [register_name $inst]] <= $::env(SPARE_CONTROL_BITS)} {
+      lappend control [centre $inst]
+    }
+  }
+  if {![llength $control]} {
+    lappend control [centre [lindex $flops [expr {[llength $flops] / 2}]]]
+  }
   set bank 0
-  foreach site [bank_sites $flops $banks] {
+  foreach site [bank_sites $control $reach] {
     lassign $site x0 y0
     set position 0
     foreach cell $cells {
@@ -202,7 +281,7 @@ foreach region $regions {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       set flop [is_flop $inst]
-      set tie_x [expr {$x + [$master getWidth]}]
+      set tie_net ""
       foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         if {![$iterm isInputSignal]} {
@@ -212,24 +291,27 @@ foreach region $regions {
           $iterm connect $clock_net
           continue
         }
-        set tie [odb::dbInst_create $block $tie_master ${name}_tie_$pin]
-        $tie setLocation $tie_x $y
-        $tie setPlacementStatus PLACED
-        set tie_x [expr {$tie_x + [$tie_master getWidth]}]
-        set tie_net [odb::dbNet_create $block ${name}_tie_$pin]
-        [output_iterm $tie] connect $tie_net
+        if {$tie_net eq ""} {
+          set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+          $tie setLocation [expr {$x + [$master getWidth]}] $y
+          $tie setPlacementStatus PLACED
+          set tie_net [odb::dbNet_create $block ${name}_tie]
+          [output_iterm $tie] connect $tie_net
+          incr total_ties
+        }
         $iterm connect $tie_net
+      }
+      if {$tie_net ne ""} {
         $tie_net setDoNotTouch 1
         $tie setDoNotTouch 1
-        incr total_ties
       }
       if {!$flop} {
         $inst setDoNotTouch 1
       }
       incr total_cells
     }
-    puts [format "spares: bank %s_%d of %d cells at %.1f %.1f um, for %d flops" $label $bank \
-      [llength $cells] [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [llength $flops]]
+    puts [format "spares: bank %s_%d of %d cells at %.1f %.1f um, for %d control flops of %d" $label $bank \
+      [llength $cells] [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [llength $control] [llength $flops]]
     incr bank
   }
 }

@@ -44,6 +44,10 @@ GATED_SHARE_LIMIT    = 85
 RESET_PORT_LIMIT_PS  = 500
 SLVT_LIMIT_PCT       = 28
 
+# Spares: a bank within SPARE_REACH of each control flop, and every cell of
+# a bank within 6 um of its site once legalized
+SPARE_KIND_REACH_UM  = $(shell echo $$(($(SPARE_REACH) + 6)))
+
 # =============================================================================
 # Verdicts
 # =============================================================================
@@ -70,7 +74,7 @@ check_layout_env = NUM_CORES=$(NUM_CORES) CHECK_LIBS="$(CHECK_LIBS_$(1))" CHECK_
   GATED_SHARE_LIMIT=$(GATED_SHARE_LIMIT)
 
 OWN_CHECKS = scan-shift reset-outputs reset-ports clock-tree clock-gating clock-slew cell-mix abstract \
-             timing-model
+             timing-model spare-reach
 
 .PHONY: own-checks own-checks-bad $(addprefix own-check-,$(OWN_CHECKS))
 
@@ -168,6 +172,17 @@ own-check-cell-mix:
 	   --slvt-limit $(SLVT_LIMIT_PCT) --utilization $(CORE_UTILIZATION) > $(CHECKS_WORK)/cell_mix.log 2>&1; \
 	 $(call check_verdict,cell_mix,$(CHECKS_WORK)/cell_mix.log,$(CHECKS_WORK)/cell_mix.verdict,$(CHECKS_WORK)/cell_mix.log); \
 	 status=$$?; cat $(CHECKS_WORK)/cell_mix.log > $(CHECKS_PATH)/cell_mix.txt; exit $$status
+
+# =============================================================================
+# Spare cells near the control flops
+# =============================================================================
+
+own-check-spare-reach:
+	@mkdir -p $(CHECKS_WORK)
+	@python3 scripts/spare_reach.py --def $(CHECK_DEF) --control-bits $(SPARE_CONTROL_BITS) \
+	   --limit $(SPARE_KIND_REACH_UM) --report $(CHECKS_WORK)/spare_reach.rpt > $(CHECKS_WORK)/spare_reach.log 2>&1; \
+	 $(call check_verdict,spare_reach,$(CHECKS_WORK)/spare_reach.log,$(CHECKS_WORK)/spare_reach.verdict,$(CHECKS_WORK)/spare_reach.log); \
+	 status=$$?; cat $(CHECKS_WORK)/spare_reach.log > $(CHECKS_PATH)/spare_reach.txt; exit $$status
 
 # =============================================================================
 # 6. Hand-off abstract against the final DEF
@@ -384,6 +399,7 @@ BAD_ARGS_reset-outputs = RESET_RTL_FILES=$(BAD_CASES)/reset_outputs/rndv_engine.
 BAD_ARGS_clock-tree    = CHECK_DATABASE=$(BAD_CASES)/clock_tree/rndv_engine.v
 BAD_ARGS_reset-ports   = CHECK_DATABASE=$(BAD_CASES)/timing_model/rndv_engine.v
 BAD_ARGS_clock-gating  = CHECK_DATABASE=$(BAD_CASES)/clock_gating/rndv_engine.v
+BAD_ARGS_spare-reach   = CHECK_DEF=$(BAD_CASES)/spare_reach/layout.def
 BAD_ARGS_cell-mix      = CHECK_SYNTH_NETLIST=$(BAD_CASES)/cell_mix/rndv_engine.v \
                          CHECK_DEF=$(BAD_CASES)/cell_mix/layout.def
 BAD_ARGS_clock-slew    = CHECK_DATABASE=$(BAD_CASES)/clock_tree/rndv_engine.v CHECK_SPEF= \

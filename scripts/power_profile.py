@@ -6,6 +6,7 @@
 import argparse
 import fnmatch
 import json
+import math
 import os
 import re
 import statistics
@@ -431,8 +432,8 @@ def assign_homes(design, fixed):
 # -----------------------------------------------------------------------------
 # RTL names and the bench probe
 # -----------------------------------------------------------------------------
-def rtl_modules():
-    with open(os.path.join(ROOT, "design.json")) as handle:
+def rtl_modules(design_path):
+    with open(design_path) as handle:
         design = json.load(handle)
     modules = {}
     for name in design["files"]:
@@ -743,6 +744,7 @@ def main():
     parser.add_argument("--signoff-dir", required=True, help="sign-off run folder of the layout")
     parser.add_argument("--netlist", required=True, help="final netlist of the same layout")
     parser.add_argument("--limits", default=os.path.join(ROOT, "signoff", "rndv_engine.limits.toml"))
+    parser.add_argument("--design", required=True, help="design description of the grade, with its clocks")
     parser.add_argument("--build-dir", default=os.path.join(ROOT, "build", "power_profile"))
     parser.add_argument("--report", help="report file, default power_profile.rpt in the build folder")
     parser.add_argument("--verilate", default=os.environ.get("VERILATE"),
@@ -772,7 +774,7 @@ def profile(args, report):
     allowance = read_allowance(args.limits)
     instances = read_instances(args.signoff_dir)
     activity = read_activity(args.signoff_dir)
-    rtl_design, modules = rtl_modules()
+    rtl_design, modules = rtl_modules(args.design)
     design = Design(args.netlist, set(allowance))
     failures = []
 
@@ -1070,7 +1072,10 @@ def profile(args, report):
     for clock in functional:
         if cycles.get(clock, 0) <= 0:
             raise Failure("the probe counted no cycles of %s" % clock)
-    expected = figures["workload_ns"] / period_ns
+    # The testbench toggles its clock every half period rounded to its 1 ps
+    # precision, so 0.909 ns runs as 0.910 ns.
+    simulated_ns = 2 * math.floor(period_ns * 1000.0 / 2 + 0.5) / 1000.0
+    expected = figures["workload_ns"] / simulated_ns
     if abs(cycles[core_clock] - expected) > CYCLE_TOLERANCE:
         failures.append("the probe ran %d %s cycles, sign-off's workload %.1f"
                         % (cycles[core_clock], core_clock, expected))
@@ -1080,7 +1085,7 @@ def profile(args, report):
     # Probe against sign-off's activity
     report.title("4 Probe run against sign-off's activity")
     report.add("%s cycles: probe %d, sign-off workload %.1f ns at %g ns" % (
-        core_clock, cycles[core_clock], figures["workload_ns"], period_ns))
+        core_clock, cycles[core_clock], figures["workload_ns"], simulated_ns))
     rows = []
     region_share = {}
     for gate in regional:

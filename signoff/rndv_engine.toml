@@ -1,5 +1,5 @@
-# Sign-off configuration of the rendezvous datatype engine
-include = "signoff/rndv_engine.limits.toml"
+# Sign-off configuration of the rendezvous datatype engine, 1.0 GHz grade
+include = "signoff/rndv_engine.common.toml"
 design = "design.json"
 
 # Build folder of the layout, the default make run's unless given by -D build=...
@@ -12,8 +12,8 @@ synth = "$build/synth/rndv_engine.v"
 def   = "$build/layout/9_final.def"
 gds   = "$build/layout/9_final.gds"
 
-# Release 1.2 targets: power 15% below release 1.1's 70.4 mW on the same
-# workload, and every bench rate at least release 1.1's
+# Targets of the 1.0 GHz grade: power 15% below release 1.1's 70.4 mW on
+# the same workload, and every bench rate at least release 1.1's
 [[goal]]
 figure = "power_mw"
 max = 59.5
@@ -34,158 +34,13 @@ min = 509.5
 figure = "bench_single_section_vector_unaligned_gbps"
 min = 408.2
 
-# Activity from the sustained workload run of the testbench
-[power]
-workload = "test=workload"
-
-# Macros, with the project's own simulation models
-[[macro]]
-name  = "fakeram_256x128"
-model = ["sim/fakeram_256x128.v"]
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["sim/fakeram_256x64.v"]
-
-[[macro]]
-name  = "fakeram7_64x256"
-model = ["sim/fakeram7_64x256.v"]
-
-# Modes
+# Modes, with the grade's core_clk period in ps
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
-
-# Crossings between core_clk and reg_clk
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n", "reg_rst_n"]
-reason = "asynchronous reset inputs, each released through a reset synchronizer in both domains"
-
-[[crossing]]
-scheme   = "synchroniser"
-from     = ["u_csr_block.u_command_queue.write_gray_q",
-            "u_csr_block.u_command_queue.read_gray_q",
-            "u_csr_block.u_completion_queue.write_gray_q",
-            "u_csr_block.u_completion_queue.read_gray_q",
-            "u_csr_block.u_drop_counter.gray_q"]
-gated_by = ["rst_core_cross_q", "rst_reg_cross_q"]
-reason   = "Gray-coded queue pointers and dropped-beat count, two flops a bit, cleared by the crossing resets"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_csr_block.u_command_queue.entry_q*"]
-reason = "command words are held from the push until the core has read them, and read only after the write pointer has crossed"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_csr_block.u_completion_queue.entry_q*"]
-reason = "completion slots are held from the push until the pop, and read only after the write pointer has crossed"
-
-[[crossing]]
-scheme = "static"
-from   = ["u_csr_block.default_window*"]
-reason = "DEFAULT_WINDOW is read by the core only during its window walk, which stops and restarts while a register reset is seen in the core, and software does not write it during a core reset or the walk"
-
-# Scan
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops replace the RTL flops after the floorplan and the chains are stitched after global placement"
-
-[[allow]]
-what   = "constant_output"
-names  = ["hostwr_addr[0]", "hostwr_addr[1]", "hostwr_addr[2]", "hostwr_addr[3]", "hostwr_addr[4]", "hostwr_addr[5]",
-          "readreq_data[100]", "readreq_data[101]", "readreq_data[102]", "readreq_data[103]", "readreq_data[104]",
-          "readreq_data[105]", "readreq_data[106]", "readreq_data[107]", "readreq_data[108]", "readreq_data[109]",
-          "readreq_data[110]", "readreq_data[111]", "readreq_data[112]", "readreq_data[113]", "readreq_data[114]",
-          "readreq_data[115]", "readreq_data[116]", "readreq_data[117]", "readreq_data[118]", "readreq_data[119]",
-          "readreq_data[120]", "readreq_data[121]", "readreq_data[122]", "readreq_data[123]", "readreq_data[124]",
-          "readreq_data[125]", "readreq_data[126]", "readreq_data[127]"]
-reason = "host writes are whole 64-byte lines, so address bits 5:0 are zero, and read request bits 127:100 are reserved as zero by the interface specification"
-
-[[allow]]
-what   = "unread_input"
-names  = ["csr_addr[0]", "csr_addr[1]"]
-reason = "registers are word aligned and the byte address bits are ignored"
-
-# Planted faults of the review table
-[[fault]]
-name  = "r1_one_credit_per_beat"
-patch = "tests/cases/faults/r1_one_credit_per_beat.patch"
-fails = "bench"
-
-[[fault]]
-name  = "r2_direct_beat_passes_buffer"
-patch = "tests/cases/faults/r2_direct_beat_passes_buffer.patch"
-fails = "bench"
-
-[[fault]]
-name  = "r3_command_queue_one_side_reset"
-patch = "tests/cases/faults/r3_command_queue_one_side_reset.patch"
-fails = "bench"
-
-[[fault]]
-name  = "r4_stray_beat_not_dropped"
-patch = "tests/cases/faults/r4_stray_beat_not_dropped.patch"
-fails = "bench"
-
-[[fault]]
-name  = "r5_gates_closed_in_reset"
-patch = "tests/cases/faults/r5_gates_closed_in_reset.patch"
-fails = "bench"
-
-[[fault]]
-name  = "r6_read_waits_for_whole_window"
-patch = "tests/cases/faults/r6_read_waits_for_whole_window.patch"
-fails = "bench"
-
-[[fault]]
-name  = "r7_release_queue_not_merging"
-patch = "tests/cases/faults/r7_release_queue_not_merging.patch"
-fails = "bench"
-
-[[fault]]
-name  = "r8_descriptor_request_without_entry"
-patch = "tests/cases/faults/r8_descriptor_request_without_entry.patch"
-fails = "bench"
-
-[[fault]]
-name  = "r9_message_on_one_iterator"
-patch = "tests/cases/faults/r9_message_on_one_iterator.patch"
-fails = "bench"
-
-[[fault]]
-name  = "s1_park_without_retest"
-patch = "tests/cases/faults/s1_park_without_retest.patch"
-fails = "bench"
-
-[[fault]]
-name  = "s2_release_lost_at_load"
-patch = "tests/cases/faults/s2_release_lost_at_load.patch"
-fails = "bench"
-
-[[fault]]
-name  = "s5_read_request_without_alignment"
-patch = "tests/cases/faults/s5_read_request_without_alignment.patch"
-fails = "bench"
-
-[[fault]]
-name  = "f2_release_meets_window_command"
-patch = "tests/cases/faults/f2_release_meets_window_command.patch"
-fails = "bench"
-
-[[fault]]
-name  = "c1_ports_open_in_reset"
-patch = "tests/cases/faults/c1_ports_open_in_reset.patch"
-fails = "bench"
-
-[[fault]]
-name  = "c2_walk_ignores_register_reset"
-patch = "tests/cases/faults/c2_walk_ignores_register_reset.patch"
-fails = "bench"
+vars = { CORE_PERIOD_PS = "1000" }
