@@ -1,5 +1,5 @@
 ======================================
-rndv_engine Design Review, Release 1.3
+rndv_engine Design Review, Release 1.4
 ======================================
 
 The architecture plan was reviewed before design work by working concrete
@@ -16,7 +16,12 @@ from a review of the release 1.3 fix for I4, made on its patch against P 4.6
 and P 8 before any layout work, with a testbench that runs the iterator
 behind a model of its own gate beside a free-running copy (``make
 iterator-end-review``) and a bounded proof of the closed gate (runs, record
-21). In the table,
+21). That proof assumed four state conditions that were not recorded, and it
+is replaced by the proof job of record 22 (``make iterator-idle-proof``),
+whose one state condition is proved from reset and asserted in both
+iterator testbenches. P1 to P6 come from a review of the plan of the 1.1 GHz
+speed grade, made against the requirements and the design as built before
+any layout, and K1 to K4 from a review of release 1.3. In the table,
 P refers to the sections of the rndv_engine Plan and Specification and I to
 those of the rndv_engine Interface Specification. The testbench runs named
 are those of P 14.1, and the model mutations are listed in P 14.2.
@@ -594,6 +599,108 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
      - the shift case of ``make iterator-end-review``, which resets the core
        after it
      - Accepted
+
+   * - P1
+     - The binding gate enables are the fine-grain ones (+99.2 ps at SS in
+       release 1.2), not the regional ones (+459.0 ps). At 0.833 ns they
+       come to about -68 ps, and an enable formed a cycle early would load a
+       bank that must hold, since each fine-grain enable equals its bank's
+       load condition.
+     - serious
+     - The faster grade is 1.1 GHz, where release 1.3's fine-grain enables
+       keep +8.2 ps. The fine-grain enables are budgeted as their own class
+       (P 8.7). A bank that missed would keep a per-flop load select, get a
+       shorter tree below its gate, or lose its gate with its power counted.
+       None misses in the 1.1 GHz layout.
+     - the own gating check of both grades at SS and FF, by class, and the
+       slack report by class (runs, record 22)
+     - Fixed in release 1.4
+   * - P2
+     - With one RTL, the 1.0 GHz payload goal is met with no margin:
+       2,097,152 bits in 4,125 cycles is 508.4 Gb/s, and 4,126 cycles gives
+       508.3, a miss.
+     - serious
+     - Every RTL change made for timing keeps the cycle counts of the rate
+       runs equal to release 1.3's at both periods, checked before layout.
+       No RTL change was needed, and ``rtl/`` is release 1.3's RTL with its
+       fix folded in, file for file.
+     - the testbench's cycle counts at 1.0 and 0.909 ns against release
+       1.3's, and ``make rate-spread`` at both periods (runs, record 22)
+     - Fixed in release 1.4
+   * - P3
+     - ``reg_clk`` stays at 8 ns, so the transport model's draws at another
+       period are a new draw. Release 1.2's rate goals times 1.2 asked
+       610.0 Gb/s of a workload that release 1.3's RTL runs at 609.6 Gb/s at
+       0.833 ns.
+     - serious
+     - The rate goals of the 1.1 GHz grade are release 1.3's RTL in the
+       testbench at 0.909 ns: 558.5, 561.3, 560.7 and 449.3 Gb/s (P 8.7).
+     - sign-off's goals of ``rndv_engine-1g1``, and ``make rate-spread`` at
+       both periods
+     - Fixed in release 1.4
+   * - P4
+     - The testbench fails below about 0.85 ns. ``test=release`` finds its
+       last-wake sweep short, and ``test=resets`` stops with the
+       simulator's scheduling error. Every run passes at 0.909 ns.
+     - serious
+     - The grade is 1.1 GHz. The limit is listed as a weakness of the
+       testbench, to be fixed before a faster grade (P 8.7).
+     - sign-off's testbench runs of ``rndv_engine-1g1`` in CI
+     - Fixed for 1.1 GHz, the testbench's limit listed
+   * - P5
+     - A power goal of 59.5 mW times the clock ratio also scales the 24.0 mW
+       assumed for the eight SRAMs, which does not depend on the clock.
+     - minor
+     - 24.0 + 35.5 x 1.1 = 63.05, so the goal is at most 63.0 mW.
+     - sign-off's power goal of ``rndv_engine-1g1``
+     - Fixed in release 1.4
+   * - P6
+     - Both grades' views carry the same names, and the integration notes
+       gave one set of mean clock arrivals, so a parent balanced to one
+       grade is wrong for the other.
+     - minor
+     - Each grade's views are written into a folder named for it, and the
+       integration notes give the arrivals, budgets and timing model check
+       of each grade.
+     - the hand-off checks of both grades (abstract, timing model)
+     - Fixed in release 1.4
+   * - K1
+     - Four metal-only mappings of I4 missed setup at SS by 73 to 126 ps,
+       because the spare banks stood 20 to 50 um from the logic with xp33
+       drives.
+     - serious
+     - Banks of x1 drives and up, with spare flops, are placed among the
+       control flops of every region so that each lies within 12 um of one,
+       a spacing derived from record 21's figures (P 11.2).
+     - the own spare check on both grades, with its faulty case, and the
+       spares' share of cells and power (runs, record 22)
+     - Fixed in release 1.4
+   * - K2
+     - The run record of release 1.3 did not give the worst paths with their
+       stages, the slack by unit before and after, the clock report by
+       region and gate, or both layouts' pictures.
+     - minor
+     - Each grade's record gives them, as record 12 did.
+     - runs, record 22
+     - Fixed in release 1.4
+   * - K3
+     - Review note J2 was not traced, and ``eco/resumed_end.patch`` stayed
+       out of ``rtl/``.
+     - minor
+     - J2 is traced (a legal change of schedule), and the patch is folded
+       into ``rtl/``. Release 1.3 stays buildable from its commit, 217fbfe.
+     - the J2 row, ``make iterator-idle`` and ``make iterator-end-review``
+       with their release targets
+     - Fixed in release 1.4
+   * - K4
+     - The review of I4 cited a bounded proof that was not in the repository
+       and whose four assumptions were not recorded.
+     - minor
+     - The proof is a job of the repository with its one state condition,
+       proved from reset and asserted in both iterator testbenches, and a
+       mutant that it must refuse.
+     - ``make iterator-idle-proof`` and ``-bad``, in CI
+     - Fixed in release 1.4
 
 The pin density in the budget table of the plan was also corrected. The four
 west-edge buses take 1,638 pins, which are placed over 169.7 um of the

@@ -1,5 +1,5 @@
 ==========================================
-rndv_engine Integration Notes, Release 1.3
+rndv_engine Integration Notes, Release 1.4
 ==========================================
 
 1 Design
@@ -9,29 +9,32 @@ rndv_engine Integration Notes, Release 1.3
 ---------
 
 ``rndv_engine`` is the rendezvous datatype engine of one port of a dual-port
-400 Gb/s NIC. It is delivered as a hard block, placed and routed flat in ASAP7
-for 1.0 GHz, with its eight SRAM macros inside. It has three clocks
-(``core_clk``, ``reg_clk`` and ``scan_clk``) and two modes (``func`` and
-``shift``). Its ports, handshakes and registers are given in the rndv_engine
-Interface Specification, and its architecture in the rndv_engine Plan and
+400 Gb/s NIC. It is delivered as a hard block, placed and routed flat in
+ASAP7, with its eight SRAM macros inside, in two speed grades: ``core_clk``
+at 1.0 GHz and at 1.1 GHz. It has three clocks (``core_clk``, ``reg_clk``
+and ``scan_clk``) and two modes (``func`` and ``shift``). Its ports,
+handshakes and registers are given in the rndv_engine Interface
+Specification, and its architecture in the rndv_engine Plan and
 Specification.
 
-Release 1.2 is rebuilt from the RTL of release 1.1 with clock gates on the
-register banks and SRAMs that hold, one regional gate for each iterator, a
-change of the reply path's buffer choice, a rebuilt clock tree and spare
-cells. No port's behaviour changes. The pins, their order and the outline of
-release 1.0 are unchanged, so a parent built around release 1.0 or 1.1 takes
-release 1.2 without a change of floorplan. The figures of these notes are
-those of release 1.2 as rebuilt with the folded iterator sweep (runs, record
-20) where they were measured again, and otherwise those of its first build
-(runs, record 17).
+Release 1.4 builds both grades from one RTL, that of release 1.3, each with
+a layout of its own from synthesis to GDS. No port's behaviour changes. The
+pins, their order and the outline of release 1.0 are the same in both
+grades, so a parent built around an earlier release takes either grade
+without a change of floorplan. The grades differ in their clock tree,
+timing views and mean clock arrivals, which section 1.5 gives for each. The
+figures of these notes are those of the 1.0 GHz grade of release 1.4 (runs,
+record 22) where they were measured again, and otherwise those of release
+1.2 (runs, records 17 and 20).
 
 1.2 Hand-off views
 ------------------
 
-``make handoff`` builds the release and writes its views into
-``build/handoff/``, with the files listed below. Release 1.1 is built from
-its own commit (55adbe4).
+``make handoff`` builds the 1.0 GHz grade and writes its views into
+``build/handoff_1g0/``, and ``make handoff GRADE=1g1`` builds the 1.1 GHz
+grade and writes its views into ``build/1g1/handoff_1g1/``. Each folder
+holds the files listed below, under the same names, so the folder names the
+grade. Release 1.3 is built from its own commit (217fbfe).
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +69,8 @@ its own commit (55adbe4).
        the mode once the clock tree is built
    * - source constraints
      - ``func.sdc``, ``shift.sdc``
-     - copies of the constraints that built and signed off the block
+     - copies of the constraints that built and signed off the block, with
+       the grade's ``core_clk`` period written in
    * - clock tree report
      - ``rndv_engine_clock.rpt``
      - the final database and its SPEF, at SS and FF in both modes
@@ -160,53 +164,55 @@ are listed below.
        shown apart
 
 Slack through an SRAM rests on typical views in both the model and the flat
-block, so the timing model check marks those figures as estimates. In the
-release run of release 1.2 (runs, record 20) the models agreed with the flat
-block within 1.11 ps in every group, mode and corner (1.06 ps in release
-1.1), and the abstract check passed all 12 of its items, as in releases 1.0
-and 1.1.
+block, so the timing model check marks those figures as estimates. In
+release 1.4 (runs, record 22) the models of the 1.1 GHz grade agreed with
+the flat block within 0.825 ps in every group, mode and corner, and those of
+the 1.0 GHz grade within 1.7 ps but for one figure, which is 5.516 ps off
+(section 1.5). Release 1.2's agreed within 1.11 ps. The abstract check
+passed all 12 of its items in both grades, as in every release before.
 
-1.5 Release 1.3
----------------
+1.5 Speed grades
+----------------
 
-Release 1.3 is the routed layout of release 1.2 with one ECO. An iterator
-whose section ends with a resumed run taken in the cycle it is first offered
-now goes idle in the next cycle, as the Plan and Specification, section 4.6,
-states, where release 1.2 went idle one cycle later (review finding I4). The
-engine's ports keep their protocol, but when a resumed section ends that way
-the next grant and the reads behind it may come one cycle sooner. 31 cells
-are added beside the iterators' state and idle registers, and no cell of
-release 1.2 moves or goes. ``make eco-handoff`` writes the views of release
-1.3 into ``build/eco/handoff/``, with the files of section 1.2.
+The two grades share the RTL, the outline, the pins and their order, the
+port budgets in ps and the constraints, which take the ``core_clk`` period
+of the grade. Each grade has its own clock tree and its own views, and a
+parent must be balanced to the grade that it takes. The figures of each
+grade, from its sign-off and the project's checks on its final layout
+(runs, record 22), are given below in ps.
 
-The views of release 1.3 compare with those of release 1.2 as listed below
-(``scripts/compare_views.py`` and the own checks, runs, record 21).
+=============================================  =================  =================
+Figure                                         1.0 GHz grade      1.1 GHz grade
+=============================================  =================  =================
+``core_clk`` period                            1,000              909
+hand-off folder                                ``handoff_1g0``    ``handoff_1g1``
+mean arrival of ``core_clk``, func, SS / FF    298.3 / 195.8      307.7 / 202.9
+mean arrival of ``reg_clk``, func, SS / FF     130.8 / 83.2       127.6 / 80.8
+mean arrival of ``scan_clk``, shift, SS / FF   298.2 / 193.7      307.3 / 200.3
+``core_clk`` sinks, earliest to latest, SS     237.9 to 330.1     248.2 to 337.5
+``core_clk`` sinks, earliest to latest, FF     155.6 to 222.4     162.9 to 224.9
+``hostwr_*`` output flops, SS                  318.2 to 325.1     330.0 to 336.1
+``readreq_*`` output flops, SS                 318.2 to 323.2     325.6 to 330.8
+``reply_*`` inputs, time left inside           600                509
+``descrsp_*`` in, ``readreq_*`` out, inside    550                459
+``hostwr_*`` outputs, time left inside         500                409
+timing model check, largest model difference   5.516 (fails       0.825
+                                               its 5.0 ps)
+=============================================  =================  =================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
+The port budgets count from the mean clock arrival of the grade. A parent
+that moves from one grade to the other moves its registers that talk to the
+block by the difference of the mean arrivals, 9.4 ps at SS for
+``core_clk``.
 
-   * - View
-     - Release 1.3 against release 1.2
-   * - abstract
-     - unchanged: the same size, and the same 1,762 pins with the same
-       layers and shapes
-   * - constraints
-     - the same commands; the port budgets, which follow the tree, move by
-       at most 0.062 ps
-   * - timing models
-     - the same arcs; every table within 0.23 ps (func, SS), 0.21 ps
-       (func, FF), 0.46 ps (shift, SS) and 0.17 ps (shift, FF) of release
-       1.2's. The timing model check passes with its largest difference at
-       1.105 ps, as in release 1.2.
-   * - layout, netlist, parasitics
-     - 31 cells added (25 logic cells and 6 tie cells) and the nets that
-       they join; filler cells in their rows placed again
-   * - clock tree report
-     - the same tree; insertion within 0.1 ps of release 1.2's
-
-A parent built around release 1.2 takes release 1.3 by exchanging the views,
-without a change of floorplan, pins or constraints.
+The timing model check of the 1.0 GHz grade fails on one figure. Under the
+stand-alone constraints of shift mode at SS, the model gives the hold slack
+of ``csr_wdata[16]`` as 42.133 ps, where the flat block gives 47.649 ps.
+The model writer sets that one input's hold check 5.5 ps above the path
+that the same session times, and none of the other 866 inputs differs by
+more than 1.7 ps (runs, record 22). The model is pessimistic there, so a
+parent that uses it sees less hold slack than the block has. Every other
+group agrees within 1.7 ps in both grades.
 
 2 Size and outline
 ==================
@@ -401,7 +407,8 @@ The three clocks enter on the east edge (section 2.3). They are listed below.
 ==============  ========  ===================================  ==========================
 Clock           Period    Source                               Mode
 ==============  ========  ===================================  ==========================
-``core_clk``    1.0 ns    NIC PLL                              func
+``core_clk``    1.0 ns    NIC PLL, 1.0 GHz grade               func
+``core_clk``    0.909 ns  NIC PLL, 1.1 GHz grade               func
 ``reg_clk``     8.0 ns    management block, asynchronous       func
 ``scan_clk``    10.0 ns   tester                               shift
 ==============  ========  ===================================  ==========================
@@ -417,20 +424,19 @@ section 8.2).
 
 For balancing, the parent aligns its registers that talk to the block with the
 block's registers, not with the block's clock pin. The ``core_clk`` tree of
-the block, measured by the project's clock tree check on the extracted layout
-of release 1.2, is given below in ps for the functional mode. The figures
-are late arrivals from the clock pin. In shift mode, through ``scan_clk``, every
-figure lies within 1 ps of these. In release 1.1 the whole domain had
-18,053 sinks, 241.9 to 317.4 ps at SS and 158.7 to 216.1 ps at FF (runs,
-record 15). The earliest sinks are SRAM clock pins, which are clocked 35 ps
-ahead of their regions.
+the 1.0 GHz grade, measured by the project's clock tree check on its
+extracted layout, is given below in ps for the functional mode. The figures
+are late arrivals from the clock pin. In shift mode, through ``scan_clk``,
+every figure lies within 1 ps of these. The earliest sinks are SRAM clock
+pins, which are clocked 35 ps ahead of their regions. Section 1.5 gives the
+1.1 GHz grade's.
 
 ================================  ===========  =========  =======  ===========  =========  =======
 Sinks                             SS earliest  SS latest  SS skew  FF earliest  FF latest  FF skew
 ================================  ===========  =========  =======  ===========  =========  =======
-whole domain, 18,091              276.6        335.9      59.3     180.8        220.0      39.2
-``hostwr_*`` output flops, 635    321.1        326.2      5.2      208.7        214.7      6.0
-``readreq_*`` output flops, 101   323.6        329.0      5.4      208.6        213.9      5.4
+whole domain, 18,269              237.9        330.1      51.4     155.6        222.4      41.4
+``hostwr_*`` output flops, 635    318.2        325.1      6.9      205.0        212.1      7.1
+``readreq_*`` output flops, 101   318.2        323.2      5.0      205.1        211.8      6.7
 ================================  ===========  =========  =======  ===========  =========  =======
 
 The insertion delay of ``core_clk`` is limited to 350 ps and its skew to
@@ -438,18 +444,16 @@ The insertion delay of ``core_clk`` is limited to 350 ps and its skew to
 tree report (section 1.2).
 
 The port budgets count from the mean clock arrival at the block's registers.
-The mean arrivals of each clock in release 1.2, from sign-off, are given
-below in ps. They are 37.4 ps later at SS than in release 1.1 for
-``core_clk``, because the fine-grain gates add a level below the regional
-gates, so a parent balanced to release 1.1 must move its registers that talk
-to the block by that much.
+The mean arrivals of each clock in the 1.0 GHz grade, from sign-off, are
+given below in ps, and those of the 1.1 GHz grade in section 1.5. The
+``core_clk`` arrival at SS is 5.4 ps earlier than in release 1.2 (303.7 ps).
 
 ==============  =====  =====  =====
 Clock           Mode   SS     FF
 ==============  =====  =====  =====
-``core_clk``    func   303.7  199.7
-``reg_clk``     func   124.6  80.1
-``scan_clk``    shift  303.4  197.2
+``core_clk``    func   298.3  195.8
+``reg_clk``     func   130.8  83.2
+``scan_clk``    shift  298.2  193.7
 ==============  =====  =====  =====
 
 4.3 Uncertainty and derates
@@ -465,7 +469,8 @@ the block with larger values must time it again flat.
 
 ``reg_clk`` is asynchronous to ``core_clk``. Each path between the two ends
 at a synchronizer or at queue storage read behind synchronized pointers, and
-is bounded to 1.0 ns without a hold check. The parent treats the two clocks as
+is bounded to one ``core_clk`` period of the grade (1.0 or 0.909 ns) without
+a hold check. The parent treats the two clocks as
 asynchronous, and the bound on the paths between them inside the block stays
 in force. The ``reg_clk`` tree stays in the register region near the east
 edge.
@@ -605,13 +610,13 @@ paths to the scan flops and the gate test enables are timed.
 ------------------------
 
 ``core_rst_n`` and ``reg_rst_n`` have no port budget. The path from each reset
-pin into its synchronizers is bounded to 1.0 ns without a hold check in both
-modes. In the functional mode the paths from ``core_rst_n`` to the four core
+pin into its synchronizers is bounded to one ``core_clk`` period of the
+grade (1.0 or 0.909 ns) without a hold check in both modes. In the functional mode the paths from ``core_rst_n`` to the four core
 handshake outputs are bounded to the 500 ps of section 6.2 pin to pin, and the
 path from ``reg_rst_n`` to ``csr_ack``, whose 3.6 ns output delay no bound of
-at most 1 ns can absorb, has no setup bound in the constraints and is timed
-pin to pin by the block's reset-port check instead. Every other path from a
-reset pin is bounded to 1.0 ns. Besides these and the case analysis of each
+at most one period can absorb, has no setup bound in the constraints and is
+timed pin to pin by the block's reset-port check instead. Every other path
+from a reset pin is bounded to one period. Besides these and the case analysis of each
 mode, the crossings of section 4.4 are the only exceptions.
 
 6 Resets
@@ -638,7 +643,8 @@ Reset            ``core_clk`` cycles  ``reg_clk`` cycles  At the nominal clocks
 
 The handshake outputs of a domain are forced low within 500 ps of its reset
 pin falling, pin to pin at SS, and the inputs that start a transfer are
-ignored at every edge that comes 1 ns or more after the fall. From then on no
+ignored at every edge that comes one ``core_clk`` period (1 ns, or 0.909 ns
+in the 1.1 GHz grade) or more after the fall. From then on no
 transfer is taken on that domain's ports, as listed below.
 
 =================  ==============  =============================================

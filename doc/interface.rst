@@ -39,7 +39,7 @@ The clock, reset and scan ports are the following.
 ==============  ===  =====  ======  ======  ==================================================================
 Port            Dir  Width  Clock   Budget  Description
 ==============  ===  =====  ======  ======  ==================================================================
-``core_clk``    in   1                      1.0 GHz, datapath and control
+``core_clk``    in   1                      1.0 GHz, or 1.1 GHz in that grade, datapath and control
 ``reg_clk``     in   1                      125 MHz, asynchronous to ``core_clk``, register port
 ``scan_clk``    in   1                      100 MHz, scan shift only
 ``core_rst_n``  in   1      async           core reset, active low, asserted asynchronously

@@ -451,7 +451,8 @@ The rule holds for a resumed run as well. Such a run is offered from the
 cycle in which the ready state emits it, and where it is the section's last
 run and is taken in that cycle, the section ends there and the iterator is
 idle in the next cycle. Releases 1.1 and 1.2 left it idle one cycle later in
-that case (review finding I4), and release 1.3 is the first to meet the rule.
+that case (review finding I4). Release 1.3 is the first to meet the rule,
+and from release 1.4 on the fix is part of ``rtl/``.
 
 4.7 Store reads
 ---------------
@@ -1440,6 +1441,85 @@ banks that hold costs 3.2 mW in all, most of it in ``message_control``,
 ``flow_control``, the queues of ``csr_block`` and the release queue of
 ``scatter``.
 
+8.7 Speed grades
+----------------
+
+The RTL is built in two speed grades, each with its own layout from
+synthesis to GDS and its own sign-off configuration. They differ only in the
+``core_clk`` period, which the constraints read from the build's setting
+(``GRADE``, which gives ``CORE_PERIOD_PS``). The bound of one core period on
+the crossings and on the reset paths follows it. ``reg_clk``, ``scan_clk``,
+the uncertainty, the port budgets in ps, the outline, the pins and their
+order are the same in both grades. The grades are listed below.
+
+==================  =====================  ======================  ==========================================  ==========
+Grade               Configuration          ``core_clk``            Rate goals, payload / vector / indexed /    Power goal
+                                                                   unaligned vector (Gb/s)
+==================  =====================  ======================  ==========================================  ==========
+1.0 GHz (``1g0``)   ``rndv_engine``        1.000 ns                508.4 / 510.0 / 509.5 / 408.2               59.5 mW
+1.1 GHz (``1g1``)   ``rndv_engine-1g1``    0.909 ns                558.5 / 561.3 / 560.7 / 449.3               63.0 mW
+==================  =====================  ======================  ==========================================  ==========
+
+The rate goals of the 1.1 GHz grade are release 1.3's RTL in the testbench at
+0.909 ns. ``reg_clk`` stays at 8 ns, so the transport model's draws at
+another period are a new draw and not a scaled one. The power goal is the
+24.0 mW assumed for the SRAMs plus the other 35.5 mW of the 1.0 GHz goal
+scaled by 1.1. The testbench fails below about 0.85 ns, so a grade faster
+than about 1.15 GHz needs the testbench fixed first (section 14.1).
+
+The 0.909 ns budget is taken from release 1.3's routed layout timed at
+0.909 ns with no new layout (``runs/timing_classes_1g3_909.rpt``, runs,
+record 22). Every setup path loses 91 ps and hold is unchanged. Because the
+port budgets are fixed in ps, an input or output path loses the whole 91 ps
+inside the block: the reply inputs keep 509 ps of the cycle, the descriptor
+response inputs and read request outputs 459 ps, and the host write outputs
+409 ps. The classes that fail at SS, and the closest of those that pass, are
+listed below. Every class passes at TT and FF and in shift mode.
+
+==============================  ==========  =======  ===================
+Class at SS, func               Endpoints   Failing  Worst setup slack
+==============================  ==========  =======  ===================
+register to register            34,908      99       -53.5 ps
+input ports ``readreq_ready``   203         46       -20.5 ps
+input ports ``descreq_ready``,  328         18       -22.4 ps
+``descrsp_*``
+input ports ``reply_*``         1,096       3        -15.0 ps
+fine-grain gate enables         64          0        +8.2 ps
+host write and descriptor       700         0        +20.3 ps
+request outputs
+SRAM reads                      716         0        +39.1 ps
+SRAM writes                     1,094       0        +56.2 ps
+crossings                       286         0        +416.8 ps
+resets                          1,209       0        +130.9 ps
+==============================  ==========  =======  ===================
+
+The register misses lie in ``tag_table`` (46), the two iterators (35 and 21),
+``flow_control`` (26, down to -38.3 ps from the window SRAM's read data to
+its write data), ``message_control`` (15, the worst, from a slot's down
+count to its outstanding count) and ``scatter`` (5). No class misses by more
+than the 91 ps lost. Each failing path was synthesized and repaired for 1 ns
+in the 1.0 GHz layout, so the 1.1 GHz grade is synthesized against 0.909 ns
+and repaired against it at every stage, before any change of structure is
+considered. That closed every class (runs, record 22). No pipeline or enable
+of the RTL is changed for the grade, so the two latencies that the
+specification fixes (a reply beat at the host write port in at most 7
+cycles, the window check and decrement in one cycle) are kept, and the cycle
+counts of every testbench run equal release 1.3's at both periods.
+
+The binding gate enables at 0.909 ns are the fine-grain ones, as their own
+class. Each equals its bank's load condition in the same cycle (section
+8.3), so it can't be formed a cycle early. With the period of 909 ps the
+budget of section 8.4 leaves about 454 ps for the wire, buffers and logic to
+a regional gate, 494 ps to a fine-grain gate and 524 ps to a memory gate. A
+bank whose enable could not meet its gate would keep a per-flop load select
+under a wider registered enable, get a shorter tree below its gate, or lose
+its gate with its power counted. In the 1.1 GHz layout none needs to. Its
+gating check gives the request generator's park stage gate, the worst of
+release 1.3 at 0.909 ns with +8.2 ps, +154.2 ps at SS, and the worst
+fine-grain enable is the descriptor response gate's on the ungated clock,
++92.9 ps (+87.3 ps in release 1.3 at 0.909 ns). The hold of every enable at
+FF is at least +86.7 ps (runs, record 22).
+
 9 Resets
 ========
 
@@ -1714,19 +1794,44 @@ east region         118.9 to 174.1    iterators and message control, ``u_ckpt_lo
 ==================  ================  ===================================================================
 
 Spare cells for a later metal-only ECO are placed after global placement,
-in a stage of their own ahead of legalization. Each clock region gets a bank
-of 25 cells for each 3,000 of its flops or part of them: four flops on the
-region's gated clock with their data tied low, a clock gate with its inputs
-tied low, and four each of NAND2, NOR2 and INV, two each of AOI22, OAI22,
-AO22 and BUF. Every input has its own tie cell, so that an ECO can free one
-pin alone. A bank stands at the register nearest the centroid of its slice
-of the region's registers, so it lies among the logic it can serve. The
-gates and ties are held from repair, and the flops are left free for the
-tree builder. Release 1.2 has nine banks, 225 cells and 477 ties: two in the
-iterator region's own part, one for each iterator, two in scatter, and one
-each in tables, buffer and the ungated part. The spare flops are left out of
-the gated share. Release 1.3 uses none of them (section 15), so all 225
-are still free.
+in a stage of their own ahead of legalization. In release 1.3 the banks
+stood at the centroids of their regions, 20 to 50 um from the logic that the
+change needed, and four mappings onto them missed setup at SS by 73 to
+126 ps (runs, record 21). There a branch of about 35 um and 6.8 fF to a
+bank took an xp33 driver from 80 to 167 ps, about 0.19 fF and 2.5 ps a
+micron. At SS the kit's tables give an xp33 NOR2 19 ps a femtofarad of load,
+against 4.3 for NOR2x1p5, 3.9 for NAND2x1p5, 2.1 for INVx3 and 6.3 for
+AOI22x1, so a spare of these drives adds 0.8 to 1.2 ps a micron. A change
+taken out to a bank at a distance d and back then adds about 3.3 to 3.7 ps a
+micron of d. The state flops that such a change meets have 44 to 145 ps of
+slack at 0.909 ns (135 to 236 ps at 1 ns, less 91), so a detour of at most
+about 40 ps, and a bank within 12 um of every control flop, is needed.
+
+A control flop is one of a register of at most 16 bits (state, valid, count
+and pointer registers, 1,733 flops), where an ECO lands, rather than a wide
+data or address bank. In each clock region, and in the ``reg_clk`` domain,
+bank sites are put among the region's control flops until each lies within
+12 um of one (``SPARE_REACH``), and each site then moves to the control flop
+nearest the centroid of those it serves. A bank holds 13 cells in four
+columns around its site: two flops on the region's clock with their data
+tied low, a clock gate with its inputs tied low, two each of NAND2x1p5,
+NOR2x1p5 and INVx3, and one each of AOI22x1, OAI22x1, AO22x2 and BUFx4. Each
+spare's inputs share one tie cell of its own, so an ECO frees its pins one
+at a time. The gates and ties are held from repair, and the flops are left
+free for the tree builder and out of the gated share. Once legalized, every
+cell of a bank lies within 6 um of its site, so every control flop must lie
+within 18 um of a spare of each kind, which the own spare check measures on
+the final layout. The banks of the two grades are listed below (runs,
+record 22).
+
+=================================================  =================  =================
+Spare cells                                        1.0 GHz grade      1.1 GHz grade
+=================================================  =================  =================
+banks                                              112                117
+spare cells and their ties                         1,456 and 1,456    1,521 and 1,521
+share of cells without fill and taps               3.25%              3.40%
+largest distance from a control flop, by kind      9.8 to 12.9 um     9.2 to 13.9 um
+=================================================  =================  =================
 
 Reply, table and buffer traffic leaves the west pins, crosses to the macros
 and returns to the same edge, so the macros that it uses sit in the first two
@@ -2049,11 +2154,24 @@ checks the cycle in which ``iterator_idle`` rises against section 4.6.
 ``make iterator-end-review`` runs the iterator behind a model of its own
 gate beside a copy on the free clock, over 36 directed and 4,000 random
 sections, and checks that both copies hold the same state in every cycle and
-that no input meets a closed gate. On release 1.2's iterator the first finds
-36 late idles and the second 1,133, and with the patch of release 1.3 none
-(``make iterator-idle-release`` and ``make iterator-end-review-release``
-succeed only on those failures). On the patched RTL, sign-off's bench
-check passes all 17 items, its 12 runs included. The reference model gives
+that no input meets a closed gate. Both assert in every cycle that
+``iterator_idle`` is set only in the idle state. On release 1.2's iterator,
+taken from its commit, the first finds 36 late idles and the second 1,133,
+and on ``rtl/`` none (``make iterator-idle-release`` and ``make
+iterator-end-review-release`` succeed only on those failures). ``make
+iterator-idle-proof`` proves that an idle iterator changes none of its flops
+at the edges that its registered gate enable takes away, once the inputs
+that may not meet a closed gate are low, with that state condition proved
+from reset, and ``-bad`` shows it refusing a mutant that reloads an address
+while idle.
+
+The testbench runs at the period that ``+period_ns`` gives, and it passes
+every run at 1.0 and 0.909 ns. It rounds its half period to its 1 ps
+precision, so 0.909 ns runs as 0.910 ns, and its rates divide the cycles by
+the period given. Below about 0.85 ns it fails: ``test=release`` finds its
+last-wake sweep short, and ``test=resets`` stops with the simulator's
+scheduling error, so a grade faster than about 1.15 GHz needs the testbench
+fixed first. The reference model gives
 the runs of a message and their order, not their cycles, so the idle cycle
 is checked by these testbenches alone.
 
@@ -2480,7 +2598,7 @@ the release's settings. ``make eco-compare`` proves the two synthesized
 netlists different, register by register, and lists the registers whose
 next state differs. ``eco/spare_change.py`` maps the change onto the kinds
 of a spare bank, checks the mapping against the patch's equations over all
-input values and writes it as ``eco/resumed_end_spares.v``. The nets that
+input values and wrote it as ``eco/resumed_end_spares.v``. The nets that
 carry the mapping's inputs are found in the release's final netlist by
 simulating it beside the RTL (``eco/match_nets.py``). ``eco/change.tcl``
 then wires the cells on the release's final database, either the banks'
@@ -2489,3 +2607,23 @@ routes only the nets that the change joins, and hands the database to the
 release's own final stage. The ECO has its own sign-off configuration, with
 release 1.2's limits and goals and a frozen check that keeps the placement,
 the tree, the pins, their order and the outline of release 1.2.
+
+Release 1.4 folds the patch of release 1.3 into ``rtl/`` and builds that
+RTL in two speed grades, each with its own layout from synthesis to GDS and
+its own sign-off configuration (section 8.7). Both keep release 1.0's
+outline, pins, pin order, floorplan and power grid, and both carry the new
+spare banks of section 11.2. Release 1.3 is built from its own commit.
+The patch, its spare netlist and the ECO's sign-off configuration have left
+``eco/``, whose stage scripts map release 1.3's change.
+
+==========================  ==========================  ==========================  ==========================
+Item                        Release 1.3                 1.4, 1.0 GHz                1.4, 1.1 GHz
+==========================  ==========================  ==========================  ==========================
+``core_clk``                1.0 ns                      1.0 ns                      0.909 ns
+setup slack, func, SS       +48.0 ps                    +48.6 ps                    +29.7 ps
+spare banks                 9, at the regions'          112, a site within 12 um    117, a site within 12 um
+                            centroids                   of each control flop        of each control flop
+payload rate, workload      508.4 Gb/s                  508.4 Gb/s                  558.5 Gb/s
+power on the workload       48.4 mW                     48.5 mW                     50.8 mW
+==========================  ==========================  ==========================  ==========================
+

@@ -38,6 +38,8 @@ Run  Record                       Stage reached     WNS (ps)  TNS (ps)  Hold (ps
 19   `19_gates_and_rates.rst`_    RTL checks        n/a       n/a       n/a        n/a       n/a  69,975  n/a         n/a          n/a        49723d9
 20   `20_iterator_fold.rst`_      sign-off          +48.0     0         +14.6      0         0    70,361  36,605      52.6 / 60.4  12,506     2dd686f
 21   `21_resumed_end_eco.rst`_    ECO sign-off      +48.0     0         +14.6      0         0    70,444  36,605      52.6 / 60.4  12,508     e9827ee
+22   `22_speed_grades.rst`_       sign-off, 1.0     +48.6     0         +16.0      0         0    70,444  36,605      52.6 / 61.1  12,779     1dd4232
+22   `22_speed_grades.rst`_       sign-off, 1.1     +29.7     0         +16.2      0         0    70,363  36,605      52.6 / 61.1  12,780     1dd4232
 ===  ===========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -61,3 +63,4 @@ Run  Record                       Stage reached     WNS (ps)  TNS (ps)  Hold (ps
 .. _19_gates_and_rates.rst: 19_gates_and_rates.rst
 .. _20_iterator_fold.rst: 20_iterator_fold.rst
 .. _21_resumed_end_eco.rst: 21_resumed_end_eco.rst
+.. _22_speed_grades.rst: 22_speed_grades.rst
