@@ -387,7 +387,28 @@ in ``signoff/pending``.
 The 1.0 GHz grade is on the left and the 1.1 GHz grade on the right. The
 floorplan, macros and pins are those of release 1.0 in both.
 
-12 Not checked
+12 Release run
+==============
+
+``make signoff`` on a clean checkout of commit 227b494 rebuilt both grades
+from synthesis to GDS, wrote the hand-off views of both, and ran both
+sign-offs with the release bars and the own checks on both layouts, in
+57 min 39 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS rndv_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   own-checks: failed: timing-model
+   FAIL timing_model: shift slow csr hold: model 42.133 against flat 47.649 (-5.516 ps, tolerance 5.0 ps)
+   SIGNOFF PASS rndv_engine-1g1: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   own-checks: all passed
+
+Both record checks passed, and every figure but the simulation time equals
+that of the record runs. The target ends with an error because of the one
+own check, which stands in ``signoff/pending``. CI passes on 227b494 in
+9 min 35 s, beside the release run.
+
+13 Not checked
 ==============
 
 - The timing model check of the 1.0 GHz grade misses at one input (section
