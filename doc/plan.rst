@@ -952,6 +952,7 @@ The block has three clocks. Their names are used by the sign-off limits.
 Clock           Period    Source                          Use
 ==============  ========  ==============================  =============================
 ``core_clk``    1.0 ns    NIC PLL                         all datapath and control
+``core_clk``    0.909 ns  NIC PLL, 1.1 GHz grade          the same (section 8.7)
 ``reg_clk``     8.0 ns    management block, asynchronous  register port
 ``scan_clk``    10.0 ns   tester                          scan shift only
 ==============  ========  ==============================  =============================
@@ -1339,7 +1340,8 @@ and +134.7 ps of hold slack at FF.
 
 The crossings between ``reg_clk`` and ``core_clk`` are listed below.
 Synchronizers are ``sync_cell`` instances of two flops for each bit, and every
-path between the clocks is bounded to 1 ns in the functional constraints.
+path between the clocks is bounded to one ``core_clk`` period of the grade
+(1 ns or 0.909 ns) in the functional constraints.
 
 ===============================================  ===========================================  =============================================  ========================
 Crossing                                         From                                         To                                             Scheme
@@ -1984,6 +1986,13 @@ runs named (section 14.1). The figures of the final layouts come from the
 release runs (runs, records 15 and 17) and the project's checks on the
 extracted layout of the same runs.
 
+Release 1.4 rebuilds the layout in two grades (section 8.7), and each meets
+every budget above (runs, record 22). The 1.0 GHz grade has 89,603 placed
+cells, +48.6 ps of setup slack at SS, 330.4 ps of insertion and 48.5 mW,
+and the 1.1 GHz grade 89,540 cells, +29.7 ps, 338.3 ps and 50.8 mW against
+its own goal of 63.0 mW. The spare banks of section 11.2 add about 2,900
+cells to each.
+
 14 Verification
 ===============
 
@@ -2476,6 +2485,9 @@ checks and their limits are listed in the following table.
    * - timing model
      - each port group's worst setup and hold slack of the hand-off model of each mode and corner within 5 ps of the flat block's
      - ``check_timing_model.tcl``
+   * - spare reach
+     - every control flop (of a register of at most 16 bits) within 18 um of a spare cell of each kind on the final layout (section 11.2)
+     - ``spare_reach.py``
 
 Skew is the spread of the late arrivals at the clock pins of one corner. The
 gated share counts flops only. The SLVT share excludes taps, fill and decap
@@ -2510,7 +2522,10 @@ capacitance, which moves the driver's delay by less than 0.69 RC of the wire,
 3.1 ps for the longest (``descreq_ready``, 748 ohm and 6.0 fF). An output can
 thus be off by 4.6 ps and an input by 3.5 ps, and the larger is rounded up to
 the tolerance. ``make own-check-timing-model`` on the final layouts of both
-releases measured at most 1.06 ps. The reset ports are shown and not compared, because their bounds ignore clock
+releases measured at most 1.06 ps. In release 1.4 one input of the 1.0 GHz
+grade falls outside these terms: its hold check in shift mode at SS is
+5.5 ps pessimistic in the model, which the model writer sets above the path
+that its own session times, so the check fails there (runs, record 22). The reset ports are shown and not compared, because their bounds ignore clock
 latency and the model's reset checks include it.
 
 15 Releases
