@@ -22,10 +22,11 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 grade misses by 0.5 ps, so release 1.4 is not signed off.** `make signoff`
 on a clean checkout of commit 227b494 rebuilt both grades from synthesis to
 GDS with their hand-off views, and gave SIGNOFF PASS with the release bars
-for both (30 checks each, nothing pending in sign-off's keys) in 57 min
-39 s. Every own check passed on the 1.1 GHz grade, and every one but the
-timing model check on the 1.0 GHz grade. Every figure but the simulation
-time equals that of the record runs.
+for both (30 checks each, no sign-off item pending) in 57 min 39 s. Every
+own check passed on the 1.1 GHz grade, and every one but the timing model
+check on the 1.0 GHz grade. Every figure but the simulation time equals
+that of the record runs.
+
 Release 1.4 builds the RTL of release 1.3, with its fix of review finding
 I4 folded into `rtl/`, in two grades, each with its own layout from
 synthesis to GDS and its own sign-off configuration: `rndv_engine` at
@@ -155,8 +156,9 @@ runs the faulty cases that every own check must reject, the unit testbenches
 of the request generator's quantum yield and of the iterator's carries with
 their mutants, the iterator's two testbenches of the section end on `rtl/`
 and on release 1.2's unit, and the proof that an idle iterator changes no
-flop behind its closed gate, with its mutant. It took 9 min 35 s on a
-fresh clone of 227b494 with an empty environment, beside the release run.
+flop behind its closed gate, with its mutant. It took 8 min 19 s on a
+fresh clone of a834483 with an empty environment (9 min 35 s on 227b494,
+beside the release run).
 
 Each speed grade builds in its own folder: `make TARGET` builds the 1.0 GHz
 grade in `build/`, and `make TARGET GRADE=1g1` the 1.1 GHz grade in
