@@ -48,6 +48,7 @@ equivalence_verdict = grep -h "Verdict" $(1) | sed 's/.*Verdict/$(2) Verdict/' |
 COMPARE_TEMPLATE = tools/eqcheck_compare.yaml
 run_comparison   = cd $(1) && { $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
                      test $$status -eq 1 || { tail -20 run.log; echo "comparison: exit $$status, no difference found"; exit 1; }; \
+                     grep -q '"differences_truncated":false' report.json || { echo "comparison: the list of differences is cut short"; exit 1; }; \
                      grep -h "Found difference for PO:" eqcheck.log | sed 's/.*PO: //; s/:data .*//; s/:data$$//' \
                        | sort -u > $(2); test -s $(2); }
 golden_x_setting = $$(grep -q '^x ' $(1) && echo dont_care || echo free)
