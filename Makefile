@@ -339,11 +339,15 @@ SIGNOFF_DIR      = $(BUILD_PATH)/signoff
 GRADES           = 1g0 1g1
 
 signoff:
-	$(foreach grade,$(GRADES),$(MAKE) clean GRADE=$(grade) && $(MAKE) route handoff GRADE=$(grade) &&) true
+	$(foreach grade,$(GRADES),$(MAKE) clean GRADE=$(grade) && $(MAKE) route handoff GRADE=$(grade) && \
+	  $(MAKE) eco eco-handoff GRADE=$(grade) &&) true
 	status=0; \
 	$(foreach grade,$(GRADES),\
 	  $(MAKE) signoff-run GRADE=$(grade) || status=1; \
-	  $(MAKE) signoff-own-checks GRADE=$(grade) || status=1;) \
+	  $(MAKE) signoff-own-checks GRADE=$(grade) || status=1; \
+	  $(MAKE) eco-signoff-run GRADE=$(grade) || status=1; \
+	  $(MAKE) eco-own-checks GRADE=$(grade) || status=1; \
+	  $(MAKE) eco-checks GRADE=$(grade) || status=1;) \
 	exit $$status
 
 # One grade's sign-off run, and its own checks on the final layout
@@ -353,6 +357,16 @@ signoff-run:
 
 signoff-own-checks:
 	$(MAKE) own-checks CHECK_DATABASE=$(FINAL) CHECK_SPEF=$(FINAL_SPEF)
+
+# The ECO of each grade, release 1.5, on its own configuration
+ECO_SIGNOFF_CONFIG_1g0 = signoff/rndv_engine-eco.toml
+ECO_SIGNOFF_CONFIG_1g1 = signoff/rndv_engine-1g1-eco.toml
+ECO_SIGNOFF_CONFIG    ?= $(ECO_SIGNOFF_CONFIG_$(GRADE))
+ECO_SIGNOFF_DIR        = $(BUILD_PATH)/signoff_eco
+
+.PHONY: eco-signoff-run
+eco-signoff-run:
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(ECO_SIGNOFF_DIR)
 
 # =============================================================================
 # Picture
@@ -582,7 +596,7 @@ CI_CORES ?= 8
 ci: tools-present ci-function ci-flow check-floorplan check-floorplan-bad equivalence early \
     ci-own-checks own-checks-bad quantum-yield quantum-yield-bad iterator-prefetch iterator-prefetch-bad \
     iterator-idle iterator-idle-release iterator-end-review iterator-end-review-release \
-    iterator-idle-proof iterator-idle-proof-bad ci-1g1
+    iterator-idle-proof iterator-idle-proof-bad ci-1g1 eco-bench eco-bench-release ci-eco
 
 # The 1.1 GHz grade: the testbench and coverage at its period, and its own
 # flow through placement with the early sign-off. The mutants see the same
@@ -592,6 +606,16 @@ CI_CHECKS_1g1 = lock,design,bench,coverage
 .PHONY: ci-1g1
 ci-1g1:
 	$(MAKE) ci-function check-floorplan early GRADE=1g1 CI_CHECKS=$(CI_CHECKS_1g1)
+
+# Release 1.5's patched RTL and testbench under the ECO configurations, the
+# completion cases counted in the coverage as the extra bench
+CI_CHECKS_ECO = lock,design,bench,coverage
+
+.PHONY: ci-eco
+ci-eco:
+	$(foreach grade,$(GRADES),$(MAKE) eco-rtl GRADE=$(grade) && \
+	  signoff run $(ECO_SIGNOFF_CONFIG_$(grade)) -D build=$(if $(filter 1g0,$(grade)),build,build/$(grade)) \
+	    -j $(CI_CORES) --only $(CI_CHECKS_ECO) --out $(BUILD_PATH)/ci_eco_$(grade) &&) true
 
 
 # The own checks that need no clock tree, on the stitched global placement
@@ -643,6 +667,7 @@ clean:
 	rm -rf $(SYNTH_DIR) $(STAGE_DIR) $(PLACE_DIR) $(STAMPS) $(EQUIV_DIR) $(EARLY_DIR) $(HANDOFF_DIR) $(ECO_DIR)
 
 include eco/eco.mk
+include eco/bench.mk
 include scripts/iterator_idle.mk
 include scripts/iterator_end_review.mk
 include scripts/gds_layers.mk

@@ -6,6 +6,7 @@
 import argparse
 import gzip
 import hashlib
+import json
 import random
 import re
 import sys
@@ -460,20 +461,61 @@ def digest(*parts):
     return hashlib.blake2b("\x1f".join(parts).encode(), digest_size=16).hexdigest()
 
 
-WIDTH = 4096
+RANDOM_WIDTH = 4096
+WIDTH = RANDOM_WIDTH
 MASK = (1 << WIDTH) - 1
-QUARTER = WIDTH // 4
+QUARTER = RANDOM_WIDTH // 4
+
+# Leaf values under which the release and the patched netlist differ, each
+# given to a group of simulated cycles, with the other leaves random there
+WITNESSES = []
+WITNESS_COPIES = 32
+
+
+def read_witnesses(path):
+    """Witnesses of the netlist comparison's report, by leaf key."""
+    global WIDTH, MASK
+    with open(path) as report:
+        differences = json.load(report)["comparison"]["differences"]
+    for difference in differences:
+        values = {}
+        for name, value in difference["witness"].items():
+            if name.startswith("$"):
+                continue
+            # The value of a register is that of its output pin, which
+            # the kit's flops give inverted
+            if name.endswith(":q"):
+                base = register_base(name[:-2])
+                values["register\x1f%s\x1fQN" % base] = value
+                values["register\x1f%s\x1fQ" % base] = 1 - value
+            else:
+                values["port\x1f%s" % name] = value
+        WITNESSES.append(values)
+    WIDTH = RANDOM_WIDTH + WITNESS_COPIES * len(WITNESSES)
+    MASK = (1 << WIDTH) - 1
+    return len(WITNESSES)
 
 
 def leaf_pattern(key):
     """Values of a leaf in every simulated cycle: half of them even, a
     quarter mostly low and a quarter mostly high, so that wide compares and
-    decoders also fire."""
+    decoders also fire, then the witnesses."""
     generator = random.Random(key)
-    even = generator.getrandbits(WIDTH // 2)
+    even = generator.getrandbits(RANDOM_WIDTH // 2)
     low = generator.getrandbits(QUARTER) & generator.getrandbits(QUARTER) & generator.getrandbits(QUARTER)
     high = generator.getrandbits(QUARTER) | generator.getrandbits(QUARTER) | generator.getrandbits(QUARTER)
-    return even | (low << (WIDTH // 2)) | (high << (3 * QUARTER))
+    pattern = even | (low << (RANDOM_WIDTH // 2)) | (high << (3 * QUARTER))
+    group = (1 << WITNESS_COPIES) - 1
+    # The comparison names registers of kept modules with a dot
+    plain_key = key.replace("/", ".")
+    for index, witness in enumerate(WITNESSES):
+        value = witness.get(plain_key)
+        if value is None:
+            bits = generator.getrandbits(WITNESS_COPIES)
+        else:
+            bits = group if value else 0
+        pattern |= bits << (RANDOM_WIDTH + index * WITNESS_COPIES)
+    return pattern
 
 
 SUPPORT_BITS = 4096
@@ -764,6 +806,7 @@ class Plan:
         self.counter = 0
         self.lines = {"nets": [], "flops": [], "cells": [], "rewires": [], "removals": [], "renames": []}
         self.targets = {}
+        self.points = None
         self.new_registers = {}
         self.counts = defaultdict(int)
         self.tie_masters = {}
@@ -1029,12 +1072,23 @@ class Plan:
                 fail("endpoint %s is not in the patched netlist" % " ".join(key))
         changed = []
         for key, net in sorted(patched_points.items()):
+            if self.points is not None:
+                if key[0] == "register" and key[1] in self.points:
+                    changed.append((key, net))
+                elif key not in release_points:
+                    fail("endpoint %s is new in the patched netlist" % " ".join(key))
+                continue
             if key in release_points:
                 if self.patched_cones.same(net, self.release_cones, release_points[key], strict=False):
                     continue
             elif not (key[0] == "register" and key[1] not in self.release_registers):
                 fail("endpoint %s is new in the patched netlist" % " ".join(key))
             changed.append((key, net))
+        if self.points is not None:
+            found = {key[1] for key, _ in changed}
+            missing = sorted(self.points - found)
+            if missing:
+                fail("changed registers %s have no data pin in the patched netlist" % ", ".join(missing))
         print("cones: %d endpoints of %d changed" % (len(changed), len(patched_points)))
 
         self.plan_new_registers()
@@ -1093,10 +1147,14 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--macros", required=True)
     parser.add_argument("--top", default="rndv_engine")
+    parser.add_argument("--witnesses", help="report of the netlist comparison, whose witnesses join the simulated cycles")
+    parser.add_argument("--points", help="registers whose next state changes, one a line; no other endpoint is edited")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
     try:
+        if args.witnesses:
+            print("cones: %d witnesses of the netlist comparison" % read_witnesses(args.witnesses))
         lef_pins = read_lefs(args.lef)
         functions = read_functions(args.liberty)
         macros = set(args.macros.split())
@@ -1106,6 +1164,11 @@ def main():
         print("cones: %d, %d and %d cells in the release, patched and routed netlists"
               % (len(release.cells), len(patched.cells), len(routed.cells)))
         plan = Plan(release, patched, routed, macros, lef_pins, functions)
+        if args.points:
+            with open(args.points) as points:
+                plan.points = {register_base(line.strip()) for line in points if line.strip()}
+            if not plan.points:
+                fail("%s lists no register" % args.points)
         plan.plan()
         plan.write(args.output)
     except EcoError as error:

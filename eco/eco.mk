@@ -9,14 +9,16 @@
 # The patches apply in name order to a copy of rtl/, and the ECO starts from
 # the release layout, which this file never rebuilds.
 ECO_PATCHES      ?= $(sort $(wildcard eco/*.patch))
-ECO_DIR           = $(BUILD_PATH)/eco
+# ECO_NAME gives the ECO's folder, so that trial mappings can be kept apart
+ECO_NAME         ?= eco
+ECO_DIR           = $(BUILD_PATH)/$(ECO_NAME)
 ECO_STAMPS        = $(ECO_DIR)/stamps
 ECO_RTL_DIR       = $(ECO_DIR)/rtl
 ECO_DESIGN        = $(ECO_DIR)/design.json
-ECO_RTL_FILES    := $(patsubst rtl/%,$(BUILD)/eco/rtl/%,$(RTL_FILES))
+ECO_BENCH_DIR     = $(ECO_DIR)/tb
+ECO_RTL_FILES    := $(patsubst rtl/%,$(BUILD)/$(ECO_NAME)/rtl/%,$(RTL_FILES))
 ECO_SYNTH_DIR     = $(ECO_DIR)/synth
 ECO_NETLIST       = $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
-ECO_STAGE_DIR     = $(ECO_DIR)/layout
 ECO_CHANGE         = $(ECO_STAGE_DIR)/8_change.odb
 ECO_FINAL         = $(ECO_STAGE_DIR)/9_final.odb
 ECO_FINAL_SPEF    = $(ECO_STAGE_DIR)/9_final.spef
@@ -45,11 +47,12 @@ $(ECO_STAMPS)/release: FORCE
 # Patched RTL
 # =============================================================================
 
-$(ECO_STAMPS)/rtl: $(RTL_FILES) $(ECO_PATCHES) design.json FORCE
-	$(call content_stamp,$(ECO_PATCHES) $(BUILD),$(RTL_FILES) $(ECO_PATCHES) design.json)
+$(ECO_STAMPS)/rtl: $(RTL_FILES) $(ECO_PATCHES) $(DESIGN_FILE) eco/eco.mk FORCE
+	$(call content_stamp,$(ECO_PATCHES) $(BUILD),$(RTL_FILES) $(ECO_PATCHES) $(DESIGN_FILE) eco/eco.mk)
 
 # A patch may only change files of the design's source list
-$(ECO_DESIGN): $(ECO_STAMPS)/rtl
+# The design description names the patched RTL and the patched testbench
+$(ECO_DESIGN): $(ECO_STAMPS)/rtl $(ECO_BENCH_DIR)
 	rm -rf $(ECO_RTL_DIR) $@
 	mkdir -p $(ECO_RTL_DIR)
 	cp -p rtl/* $(ECO_RTL_DIR)/
@@ -64,8 +67,10 @@ $(ECO_DESIGN): $(ECO_STAMPS)/rtl
 	  patch -p1 --no-backup-if-mismatch -d $(ECO_DIR) -i $$(readlink -f $$patch) || exit 1; \
 	done
 	@test -n "$(ECO_PATCHES)" || echo "eco: no patch given, the ECO repeats the release"
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
-	  design["files"] = sys.argv[1:]; json.dump(design, open("$@", "w"), indent=2)' $(ECO_RTL_FILES)
+	python3 -c 'import json, os, sys; design = json.load(open("$(DESIGN_FILE)")); \
+	  design["files"] = sys.argv[1:]; \
+	  design["bench"]["files"] = [os.path.join("$(BUILD)/$(ECO_NAME)/tb", os.path.basename(name)) for name in design["bench"]["files"]]; \
+	  json.dump(design, open("$@", "w"), indent=2)' $(ECO_RTL_FILES)
 
 eco-rtl: $(ECO_DESIGN)
 
@@ -74,7 +79,7 @@ eco-rtl: $(ECO_DESIGN)
 # =============================================================================
 
 $(ECO_STAMPS)/synth: $(ECO_DESIGN) tools/synth.tcl constraints/func.sdc FORCE
-	$(call content_stamp,$(NUM_ITERATORS) $(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) \
+	$(call content_stamp,$(CORE_PERIOD_PS) $(NUM_ITERATORS) $(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) \
 	  $(SLVT_MAX_PCT) $(ECO_RTL_FILES),$(ECO_RTL_FILES) tools/synth.tcl constraints/func.sdc)
 
 $(ECO_NETLIST): $(ECO_STAMPS)/synth
@@ -92,7 +97,7 @@ eco-synth: $(ECO_NETLIST)
 # The release's synthesized netlist against the patched RTL's, register by
 # register. The check must find a difference, and the registers at which it
 # does are the change.
-ECO_COMPARE_DIR = $(or $(realpath $(BUILD)),$(BUILD_PATH))/eco/compare
+ECO_COMPARE_DIR = $(or $(realpath $(BUILD)),$(BUILD_PATH))/$(ECO_NAME)/compare
 ECO_POINTS      = $(ECO_COMPARE_DIR)/points.txt
 
 $(ECO_POINTS): $(ECO_NETLIST) $(ECO_STAMPS)/release $(COMPARE_TEMPLATE) tools/tools.mk
@@ -108,82 +113,71 @@ $(ECO_POINTS): $(ECO_NETLIST) $(ECO_STAMPS)/release $(COMPARE_TEMPLATE) tools/to
 eco-compare: $(ECO_POINTS)
 
 # =============================================================================
-# Cones of the change
+# Cells of the change
 # =============================================================================
 
-SPARE_CHANGE      = python3 eco/spare_change.py
-SPARE_CHANGE_LIBS = $(foreach lib,$(SLOW_LIBS),--liberty $(lib))
+# ECO_CELLS = spares maps the change onto the release's spare cells, a change
+# of the metal and via layers alone; ECO_SPARE_MAPPING is direct (an AO22
+# spare for each slot_active bit) or packed (two bits a bank). ECO_CELLS =
+# new copies the changed registers' fan-in cones of the patched netlist onto
+# the release's final netlist wherever no net of the release carries the
+# same function, as new cells beside the logic. Nets are matched by
+# simulation, with the comparison's witnesses among the cycles, and the
+# equivalence check proves the result.
+ECO_CELLS         ?= new
+ECO_SPARE_MAPPING ?= packed
+ECO_EDITS          = $(ECO_DIR)/edits.tcl
+ECO_EDITS_REPORT   = $(ECO_DIR)/edits.rpt
+ECO_STAGE_DIR      = $(ECO_DIR)/layout
+ECO_LAYOUT_STAMPS  = $(ECO_STAGE_DIR)/stamps
+ECO_CONE_ARGS      = $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+                     $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) --macros "$(MACROS)"
+ECO_SCRIPT_spares  = eco/spare_wire.tcl
+ECO_SCRIPT_new     = eco/insert.tcl
+ECO_SCRIPT         = $(ECO_SCRIPT_$(ECO_CELLS))
 
-.PHONY: eco-cones
-# Cells of the changed registers' cones in the resynthesized netlist, by kind,
-# against one bank
-eco-cones: $(ECO_POINTS)
-	$(SPARE_CHANGE) cones $(SPARE_CHANGE_LIBS) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
-	  --macros "$(MACROS)" --spare-cells "$(SPARE_CELLS)" --release $(NETLIST) --patched $(ECO_NETLIST) \
-	  --points $(ECO_POINTS) | tee $(ECO_DIR)/cones.rpt
+$(ECO_STAMPS)/edits: $(ECO_POINTS) $(ECO_NETLIST) $(ECO_STAMPS)/release eco/cones.py eco/spare_map.py FORCE
+	$(call content_stamp,$(ECO_CELLS) $(ECO_SPARE_MAPPING) $(SLOW_LIBS),\
+	  $(ECO_POINTS) $(ECO_NETLIST) $(ECO_STAMPS)/release eco/cones.py eco/spare_map.py)
 
-# =============================================================================
-# Nets of the change's inputs
-# =============================================================================
+$(ECO_EDITS): $(ECO_STAMPS)/edits
+ifeq ($(ECO_CELLS),spares)
+	python3 eco/spare_map.py --routed $(RELEASE_NETLIST) --patched $(ECO_NETLIST) --def $(FINAL_DEF) \
+	  $(ECO_CONE_ARGS) --points $(ECO_POINTS) --mode $(ECO_SPARE_MAPPING) --output $@ \
+	  --report $(ECO_EDITS_REPORT) > $(ECO_DIR)/edits.log 2>&1 || { cat $(ECO_DIR)/edits.log; rm -f $@; false; }
+else
+	python3 eco/cones.py --release $(NETLIST) --patched $(ECO_NETLIST) --routed $(RELEASE_NETLIST) \
+	  $(ECO_CONE_ARGS) --points $(ECO_POINTS) --witnesses $(ECO_COMPARE_DIR)/report.json \
+	  --output $@ > $(ECO_DIR)/edits.log 2>&1 || { cat $(ECO_DIR)/edits.log; rm -f $@; false; }
+endif
+	@cat $(ECO_DIR)/edits.log
 
-ECO_MATCHES     = $(ECO_DIR)/matches.txt
-ECO_MATCH_SIGNALS = $(foreach index,$(shell seq 0 $$(($(NUM_ITERATORS) - 1))),\
-                      --signal 'gen_iterator[$(index)].u_layout_iterator.run_ready' \
-                      --signal 'u_request_generator.pick[$(index)]') \
-                    --signal 'u_request_generator.load' 
-
-# The release RTL and the release's final netlist, simulated side by side
-$(ECO_MATCHES): $(ECO_STAMPS)/release $(RTL_FILES) design.json eco/match_nets.py eco/eco.mk
-	@mkdir -p $(ECO_DIR)/match
-	python3 eco/match_nets.py --netlist $(RELEASE_NETLIST) --liberty $(SLOW_LIBS) $(MACRO_LIBS) \
-	  --design design.json --parameter NUM_ITERATORS=$(NUM_ITERATORS) --threads $(NUM_CORES) \
-	  --work-dir $(ECO_DIR)/match $(ECO_MATCH_SIGNALS) \
-	  --output $@ > $(ECO_DIR)/match.log 2>&1 || { tail -30 $(ECO_DIR)/match.log; false; }
-	@grep -E "^signal|^  net" $@
-
-# The change's cells are new cells of the spare kinds, placed beside the
-# logic they serve (ECO_CELLS = new), or the spares of each iterator's bank
-# (ECO_CELLS = spares), the metal-only change, which missed setup at SS.
-# ECO_MAPPING names the mapping onto the spare kinds, ECO_NETS the nets
-# that the rebuilt mapping reads (ITERATOR:ROLE=NET), and ECO_NET_LAYERS
-# holds the change's new and rerouted nets to a range of layers at
-# ECO_NET_SPACING times the spacing.
-export ECO_CELLS       ?= new
-ECO_MAPPING            ?= direct
-ECO_NETS               ?=
-export ECO_NET_LAYERS  ?=
-export ECO_NET_SPACING ?= 2
-ECO_CHANGE_EDITS        = $(ECO_STAGE_DIR)/change_edits.tcl
-ECO_LAYOUT_STAMPS       = $(ECO_STAGE_DIR)/stamps
-
-# The edits must change exactly the registers at which the release's and the
-# patched RTL's netlists differ
-$(ECO_LAYOUT_STAMPS)/edits: $(ECO_MATCHES) $(ECO_POINTS) $(ECO_SPARES) eco/spare_change.py FORCE
-	$(call content_stamp,$(ECO_MAPPING) $(ECO_NETS) $(SPARE_CELLS) $(NUM_ITERATORS),\
-	  $(ECO_MATCHES) $(ECO_POINTS) eco/spare_change.py)
-
-$(ECO_CHANGE_EDITS): $(ECO_LAYOUT_STAMPS)/edits
-	$(SPARE_CHANGE) edits --mapping $(ECO_MAPPING) --spare-cells "$(SPARE_CELLS)" --matches $(ECO_MATCHES) \
-	  --points $(ECO_POINTS) --iterators $(NUM_ITERATORS) $(foreach net,$(ECO_NETS),--net $(net)) --output $@
+.PHONY: eco-edits
+eco-edits: $(ECO_EDITS)
 
 # =============================================================================
 # Layout
 # =============================================================================
 
-# The change's cells are wired on the release's final database, and only
-# the nets that the change joins are routed
-$(ECO_LAYOUT_STAMPS)/8_change: $(ECO_CHANGE_EDITS) $(ECO_STAMPS)/release eco/change.tcl flow/open.tcl FORCE
-	$(call content_stamp,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) \
-	  $(ROUTE_ITERATIONS) $(SLOW_LIBS) $(MACRO_LIBS) $(ECO_NET_LAYERS) $(ECO_NET_SPACING) $(ECO_CELLS) $(FILL_CELLS),\
-	  $(ECO_CHANGE_EDITS) $(ECO_STAMPS)/release eco/change.tcl flow/open.tcl)
+# The change is wired on the release's final database and only the nets
+# whose pins changed are routed, with the clock wires held. New cells are
+# placed beside the logic with every release cell locked, and sized with the
+# release's cells held.
+export ECO_SETUP_MARGIN_PS ?= 20
+ECO_ADDED = eco_*
+
+$(ECO_LAYOUT_STAMPS)/8_change: $(ECO_EDITS) $(ECO_STAMPS)/release $(ECO_SCRIPT) flow/open.tcl FORCE
+	$(call content_stamp,$(ECO_CELLS) $(CORE_PERIOD_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+	  $(MIN_CLOCK_LAYER) $(ROUTE_ITERATIONS) $(SLOW_LIBS) $(MACRO_LIBS) $(ECO_SETUP_MARGIN_PS) $(FILL_CELLS),\
+	  $(ECO_EDITS) $(ECO_STAMPS)/release $(ECO_SCRIPT) flow/open.tcl)
 
 $(ECO_CHANGE): $(ECO_LAYOUT_STAMPS)/8_change
 	@mkdir -p $(ECO_STAGE_DIR)
 	cd $(ECO_STAGE_DIR) && NUM_CORES=$(ECO_THREADS) STAGE_DIR=$(ECO_STAGE_DIR) STAGE_IN=$(FINAL) \
-	  ECO_EDITS=$(ECO_CHANGE_EDITS) \
-	  timeout 3600 $(call run_layout,$(CURDIR)/eco/change.tcl,$(ECO_STAGE_DIR)/8_change.log) \
+	  ECO_EDITS=$(ECO_EDITS) ECO_SETUP_MARGIN=$$(echo "$(ECO_SETUP_MARGIN_PS) / 1000" | bc -l) \
+	  timeout 3600 $(call run_layout,$(CURDIR)/$(ECO_SCRIPT),$(ECO_STAGE_DIR)/8_change.log) \
 	  > /dev/null || { tail -30 $(ECO_STAGE_DIR)/8_change.log; false; }
-	@grep "^change:" $(ECO_STAGE_DIR)/8_change.log
+	@grep -E "^(insert|spare_wire): [0-9]" $(ECO_STAGE_DIR)/8_change.log
 
 $(ECO_LAYOUT_STAMPS)/9_final: $(ECO_CHANGE) flow/final.tcl flow/open.tcl FORCE
 	$(call content_stamp,$(RCX_RULES) $(SLOW_LIBS) $(MACRO_LIBS),$(ECO_CHANGE) flow/final.tcl flow/open.tcl)
@@ -232,7 +226,7 @@ $(ECO_CHANGE_REPORT): $(ECO_FINAL) eco/report_change.tcl constraints/func.sdc co
 	    fast) libs="$(ECO_CORNER_LIBS_fast)";; esac; \
 	  cd $(ECO_STAGE_DIR) && NUM_CORES=$(ECO_THREADS) MODE=$$mode CORNER=$$corner CORNER_LIBS="$$libs" \
 	    FLOW_SDC=$(CURDIR)/constraints/$$mode.sdc STAGE_IN=$< SPEF_FILE=$(ECO_FINAL_SPEF) REPORT_FILE=$@.next \
-	    CHANGE_CELLS='$(if $(filter new,$(ECO_CELLS)),eco_resumed_*,spare_iterator_[0-9]_0_*)' CHANGE_NETS="$$nets" \
+	    CHANGE_CELLS='$(ECO_ADDED)' CHANGE_NETS="$$nets" \
 	    timeout 1800 $(call run_layout,$(CURDIR)/eco/report_change.tcl,$(ECO_STAGE_DIR)/change.$$mode.$$corner.log) \
 	    > /dev/null || { tail -20 $(ECO_STAGE_DIR)/change.$$mode.$$corner.log; exit 1; }; \
 	done; done
@@ -248,7 +242,7 @@ ECO_REROUTED_ARGS = --before $(FINAL_DEF) --after $(ECO_STAGE_DIR)/9_final.def \
 .PHONY: eco-rerouted eco-rerouted-bad eco-masks eco-checks
 eco-rerouted: $(ECO_FINAL)
 	python3 eco/rerouted.py $(ECO_REROUTED_ARGS) --report $(ECO_REROUTED) \
-	  $(if $(filter new,$(ECO_CELLS)),--added 'eco_resumed_*' --fill 'FILLER_*' --neighbours)
+	  --added '$(ECO_ADDED)' --fill 'FILLER_*' --neighbours
 
 # With no cell allowed in, the new cells and the moved neighbours must fail
 eco-rerouted-bad: $(ECO_FINAL)
@@ -258,15 +252,52 @@ eco-rerouted-bad: $(ECO_FINAL)
 	grep -q "^FAIL rerouted: " $(ECO_DIR)/rerouted_bad.rpt || { echo "eco-rerouted-bad: no verdict"; exit 1; }; \
 	echo "eco-rerouted-bad: refused as expected"
 
+# A copy of the ECO's DEF with one wire of one clock net moved must fail,
+# even with the new cells and the router's neighbours allowed
+ECO_CLOCK_BAD_DEF = $(ECO_DIR)/rerouted_clock_bad.def
+
+.PHONY: eco-rerouted-clock-bad
+eco-rerouted-clock-bad: $(ECO_FINAL)
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  match = re.search(r"\+ USE CLOCK[^;]*?\+ ROUTED \S+ \( (\d+) ", text); \
+	  match or sys.exit("eco-rerouted-clock-bad: no routed clock net"); \
+	  open(sys.argv[2], "w").write(text[:match.start(1)] + str(int(match.group(1)) + 54) + text[match.end(1):])' \
+	  $(ECO_STAGE_DIR)/9_final.def $(ECO_CLOCK_BAD_DEF)
+	@if python3 eco/rerouted.py --before $(FINAL_DEF) --after $(ECO_CLOCK_BAD_DEF) \
+	      --changed $(ECO_STAGE_DIR)/8_change_cells.rpt --report $(ECO_DIR)/rerouted_clock_bad.rpt \
+	      --added '$(ECO_ADDED)' --fill 'FILLER_*' --neighbours; then \
+	  echo "eco-rerouted-clock-bad: a moved clock wire passed"; exit 1; \
+	fi; \
+	grep -q "^rerouted clock net" $(ECO_DIR)/rerouted_clock_bad.rpt || { echo "eco-rerouted-clock-bad: no clock net named"; exit 1; }; \
+	rm -f $(ECO_CLOCK_BAD_DEF); \
+	echo "eco-rerouted-clock-bad: refused as expected"
+
 # Layers of the GDS that the ECO changed, which a respin recuts
 eco-masks: $(ECO_FINAL_GDS)
 	$(MAKE) gds-layers GDS_LAYERS_B=$(ECO_FINAL_GDS) \
-	  $(if $(filter new,$(ECO_CELLS)),GDS_LAYERS_ADDED='eco_resumed_*' GDS_LAYERS_FILL='FILLER_*')
+	  GDS_LAYERS_ADDED='$(ECO_ADDED)' GDS_LAYERS_FILL='FILLER_*'
 
-eco-checks: eco-compare eco-cones eco-equivalence eco-rerouted eco-rerouted-bad eco-masks gds-layers-bad \
-            $(ECO_CHANGE_REPORT)
+eco-checks: eco-compare eco-equivalence eco-rerouted eco-rerouted-bad eco-rerouted-clock-bad eco-masks gds-layers-bad \
+            $(ECO_CHANGE_REPORT) eco-bench eco-bench-release eco-bench-cycles
 
 eco-route: $(ECO_FINAL)
+
+.PHONY: eco-timing eco-spare-attempts
+eco-timing: $(ECO_STAGE_DIR)/9_final.timing
+
+# The metal-only mappings, each in a folder of its own, with their timing at
+# every corner and their equivalence with the patched RTL
+ECO_SPARE_MAPPINGS = packed direct grouped
+
+eco-spare-attempts:
+	@status=0; \
+	for mapping in $(ECO_SPARE_MAPPINGS); do \
+	  $(MAKE) --no-print-directory eco-timing eco-equivalence ECO_NAME=eco_spares_$$mapping ECO_CELLS=spares \
+	    ECO_SPARE_MAPPING=$$mapping > $(BUILD_PATH)/eco_spares_$$mapping.log 2>&1 || status=1; \
+	  grep -E "^spare_map:|^spare_wire: [0-9]|^eco 9_final func (slow|fast)|Verdict" $(BUILD_PATH)/eco_spares_$$mapping.log \
+	    | grep -v "^grep" | cut -c1-120 | sed "s/^/$$mapping: /"; \
+	done; \
+	exit $$status
 
 eco: $(ECO_NETLIST) $(ECO_FINAL_GDS) $(ECO_STAGE_DIR)/9_final.timing
 
@@ -276,7 +307,7 @@ eco: $(ECO_NETLIST) $(ECO_FINAL_GDS) $(ECO_STAGE_DIR)/9_final.timing
 
 # The patched RTL against the ECO's synthesized netlist, guided by its
 # stages, then that netlist against the ECO's final netlist
-ECO_EQUIV_DIR     = $(or $(realpath $(BUILD)),$(BUILD_PATH))/eco/equivalence
+ECO_EQUIV_DIR     = $(or $(realpath $(BUILD)),$(BUILD_PATH))/$(ECO_NAME)/equivalence
 ECO_EQUIV_NETLIST = $(ECO_STAGE_DIR)/9_final.v
 
 $(ECO_EQUIV_DIR)/reference.v: private RTL_FILES = $(ECO_RTL_FILES)

@@ -116,15 +116,21 @@ def main():
     if not args.neighbours:
         faults += len(unexpected)
 
+    # The clock nets keep their wires, whatever else the router moved
+    clocks = sorted(name for name in rerouted if "+ USE CLOCK" in before_nets[name][1])
+    for name in clocks:
+        lines.append("rerouted clock net %s (not allowed)" % name)
+    faults += len(clocks)
+
     def count(names):
         return len([name for name in names if not filler(name)])
 
     summary = ("%d cells compared, %d moved or resized, %d added, %d removed, %d filler changes; "
                "%d nets compared, %d new, %d removed, %d rerouted, %d with changed pins; "
-               "%d special nets changed; %d nets rerouted that the edit did not change"
+               "%d special nets changed; %d nets rerouted that the edit did not change; %d clock nets rerouted"
                % (len(before_cells), count(moved), count(added), count(removed), fill_changes,
                   len(before_nets), len(new_nets), len(gone_nets), len(rerouted), len(repinned),
-                  len(special_changed), len(unexpected)))
+                  len(special_changed), len(unexpected), len(clocks)))
     verdict = ("PASS rerouted: " if faults == 0 else "FAIL rerouted: ") + summary
     with open(args.report, "w") as report:
         report.write("\n".join(lines + [verdict]) + "\n")

@@ -19,7 +19,7 @@ GDS_LAYERS_THREADS ?= 4
 GDS_LAYERS_TIMEOUT  = 1800
 
 # Placement ECO: globs of the instances B adds and of the fillers it places
-# again, e.g. GDS_LAYERS_ADDED='eco_resumed_*' GDS_LAYERS_FILL='FILLER_*'
+# again, e.g. GDS_LAYERS_ADDED='eco_*' GDS_LAYERS_FILL='FILLER_*'
 GDS_LAYERS_ADDED   ?=
 GDS_LAYERS_FILL    ?=
 GDS_LAYERS_ECO      = $(foreach pattern,$(GDS_LAYERS_ADDED),--added '$(pattern)') \
@@ -60,8 +60,8 @@ GDS_LAYERS_EDIT_self   =
 GDS_LAYERS_EDIT_gate   = --add-box 'Gate drawing'
 GDS_LAYERS_EDIT_move   = --move-cell $(GDS_LAYERS_SITE)
 GDS_LAYERS_EDIT_metal  = --add-box 'M3 drawing'
-GDS_LAYERS_EDIT_eco    = --add-box 'Gate drawing' --swap-fillers eco_resumed_variant
-GDS_LAYERS_MODE_eco    = --added 'eco_resumed_*' --fill 'FILLER_*'
+GDS_LAYERS_EDIT_eco    = --add-box 'Gate drawing' --swap-fillers eco_variant
+GDS_LAYERS_MODE_eco    = --added 'eco_*' --fill 'FILLER_*'
 GDS_LAYERS_STATUS_self  = 0
 GDS_LAYERS_STATUS_gate  = 1
 GDS_LAYERS_STATUS_move  = 1

@@ -1,5 +1,5 @@
 # Sign-off configuration of the rendezvous datatype engine, 1.1 GHz grade
-include = "signoff/rndv_engine.common.toml"
+include = "signoff/rndv_engine.release.toml"
 design = "design_1g1.json"
 
 # Build folder of the layout, the default make run's unless given by -D build=...
