@@ -596,7 +596,8 @@ CI_CORES ?= 8
 ci: tools-present ci-function ci-flow check-floorplan check-floorplan-bad equivalence early \
     ci-own-checks own-checks-bad quantum-yield quantum-yield-bad iterator-prefetch iterator-prefetch-bad \
     iterator-idle iterator-idle-release iterator-end-review iterator-end-review-release \
-    iterator-idle-proof iterator-idle-proof-bad ci-1g1 eco-bench eco-bench-release ci-eco
+    iterator-idle-proof iterator-idle-proof-bad completion-accept-proof completion-accept-proof-bad ci-1g1 \
+    eco-bench eco-bench-release ci-eco
 
 # The 1.1 GHz grade: the testbench and coverage at its period, and its own
 # flow through placement with the early sign-off. The mutants see the same
@@ -674,6 +675,7 @@ include scripts/gds_layers.mk
 include scripts/rate_spread.mk
 include scripts/timing_classes.mk
 include formal/formal.mk
+include formal/completion_accept.mk
 
 # =============================================================================
 # ECO views, checks and sign-off
