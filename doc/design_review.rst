@@ -1,5 +1,5 @@
 ======================================
-rndv_engine Design Review, Release 1.4
+rndv_engine Design Review, Release 1.5
 ======================================
 
 The architecture plan was reviewed before design work by working concrete
@@ -21,7 +21,16 @@ is replaced by the proof job of record 22 (``make iterator-idle-proof``),
 whose one state condition is proved from reset and asserted in both
 iterator testbenches. P1 to P6 come from a review of the plan of the 1.1 GHz
 speed grade, made against the requirements and the design as built before
-any layout, and K1 to K4 from a review of release 1.3. In the table,
+any layout, and K1 to K4 from a review of release 1.3. M1 to M4 come from
+a reading of release 1.4's RTL and documents against the Interface
+Specification, each defect confirmed by a short directed simulation, and E1
+to E3 from a review of the plan of release 1.5 against the requirements and
+the design as built. V1 to V5 come from one independent review of the two
+patches of release 1.5 against the Interface Specification, made before any
+layout with directed cases on release 1.4 and on the patches at both
+periods, a side-by-side testbench of ``message_control``, an induction
+proof of the clear and a word-level equivalence of ``csr_block`` (runs,
+record 23). In the table,
 P refers to the sections of the rndv_engine Plan and Specification and I to
 those of the rndv_engine Interface Specification. The testbench runs named
 are those of P 14.1, and the model mutations are listed in P 14.2.
@@ -701,6 +710,127 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
        mutant that it must refuse.
      - ``make iterator-idle-proof`` and ``-bad``, in CI
      - Fixed in release 1.4
+
+   * - M1
+     - With a completion of slot 5 queued and crossed, ``core_rst_n`` falls.
+       STATUS bit 0 reads 1 at the next ``reg_clk`` edge, while the
+       completion queue's register side is cleared only at the edge after. A
+       COMPLETION read taken at that edge returned 0x80000005, set STATUS
+       bit 1, and the entry was then discarded.
+     - serious
+     - ``csr_block`` qualifies the COMPLETION read value by ``core_down``, as
+       the DROPPED read already is (``eco/m1_completion_read.patch``).
+     - the completion run (``make eco-bench``, and 2 misses at each period
+       on release 1.4 in ``make eco-bench-release``); the ECO's equivalence
+     - Fixed in release 1.5
+   * - M2
+     - Eight POSTs of count 0 to slots 0 to 7 fill the completion queue. A
+       POST of count 0 to slot 8 finishes and is offered while the queue is
+       full, and ``slot_active[8]`` was cleared at the offer. A second POST
+       to slot 8 was taken as a new message and slot 8 was reported twice,
+       and with a count above 0 it also sent reads (I 6).
+     - serious
+     - ``message_control`` clears the offered slot when the queue accepts
+       it (``eco/m2_slot_active_at_accept.patch``), and P 5.8 states it.
+     - the completion run, with 9 misses at each period on release 1.4; the
+       accept proof (``make completion-accept-proof`` and ``-bad``)
+     - Fixed in release 1.5
+   * - M3
+     - P 3.5 read as if a last beat could not turn direct at the buffer's
+       head with seven release entries reserved, which the RTL allows.
+     - minor
+     - P 3.5 states the rule as built: fewer than eight reserved before the
+       turn.
+     - reading of ``scatter.sv`` (``head_turn``)
+     - Fixed in release 1.5
+   * - M4
+     - I 4.2 and I 9 said that a reply cannot find an unwritten tag entry,
+       but a stray beat for a tag that was freed and allocated again reads
+       the old entry until the new one is written.
+     - minor
+     - I 4.2, I 9 and the integration rules say that the rules exclude
+       such beats and that the block then writes through the entry it
+       finds, the previous read's until the new entry is written.
+     - reading of ``tag_table.sv``
+     - Fixed in release 1.5
+   * - E1
+     - With a frozen table of placement, tree, pins, pin order and outline,
+       an ECO that adds cells beside the logic still passes, because
+       placement refuses only a moved or removed start cell.
+     - serious
+     - A metal-only ECO would keep base layers and hold M1, M8, M9 and
+       their vias. Each of three metal-only mappings missed setup at SS by
+       272 to 383 ps, so release 1.5 adds new cells under a table without
+       base layers, holds M8, M9, V7 and V8, and lists the metal-only miss.
+       M1 cannot be held, since the new cells' pins take vias from M2.
+     - the frozen check of both ECO configurations; the GDS layer
+       comparison (``make eco-masks``); the pending row
+       ``eco_metal_only``
+     - Open: metal-only miss listed
+   * - E2
+     - Release 1.4 passes every testbench run at both periods with both
+       defects in it, so an empty or wrong patch would pass.
+     - serious
+     - Directed cases of both defects in a new completion run of the
+       patched testbench, failing on release 1.4 and passing on the patch;
+       the completion check refuses a bit-31 read while STATUS bit 0 is
+       set. Sign-off holds twelve bench runs at most, so the run is each
+       ECO configuration's extra bench, counted in coverage and mutants.
+     - ``make eco-bench`` and ``eco-bench-release`` in CI; the extra bench
+       of both ECO configurations
+     - Fixed in release 1.5
+   * - E3
+     - The ECO route could move a ``core_clk`` wire, and the frozen tree
+       would still pass, since it compares only the tree's cells, places and
+       sinks.
+     - minor
+     - The clock nets are fixed wiring while the changed nets are routed,
+       and the rerouted check refuses a moved clock wire.
+     - ``make eco-rerouted`` (0 clock nets rerouted in both grades) and
+       ``eco-rerouted-clock-bad``; the own clock checks of both ECO layouts
+     - Fixed in release 1.5
+   * - V1
+     - In the first ``reg_clk`` cycle of ``core_down``, STATUS reads 0x09
+       with a completion queued and 0x05 with the command queue full, and
+       CMD_SPACE reads 0, one edge before the queues are cleared.
+     - minor
+     - No change, since no access acts on it. I 7.1 states the one-cycle
+       window.
+     - the review's reset sweep
+     - Stated in release 1.5
+   * - V2
+     - P 5.8 said that a slot becomes inactive when it is offered, which the
+       M2 patch makes untrue.
+     - minor
+     - P 5.8 states the clear at the accept.
+     - reading
+     - Fixed in release 1.5
+   * - V3
+     - The M2 clear lands only because the offered slot's finished flag
+       holds the ``slot_active`` gate open, which no comment stated. A
+       mutant that drops the finished slots from the gate's enable loses the
+       clear.
+     - minor
+     - The patch's comment states it, and the accept proof is a check of
+       the repository with that mutant as its faulty case.
+     - ``make completion-accept-proof`` and ``-bad``
+     - Fixed in release 1.5
+   * - V4
+     - Neither defect shows in any existing testbench run: the full logs on
+       release 1.4 and on the patches are identical.
+     - minor
+     - The completion run (E2).
+     - ``make eco-bench-release``
+     - Fixed in release 1.5
+   * - V5
+     - With ``+verilator+seed`` 8 or 10 instead of 7, the last resets run
+       trips the RTL's own assertions in ``rndv_engine.sv`` and
+       ``scatter.sv`` at 0.5 ns, before reset reaches them.
+     - note
+     - No change. The assertions are not guarded by reset, and the run is
+       kept at seed 7.
+     - none
+     - Open, listed
 
 The pin density in the budget table of the plan was also corrected. The four
 west-edge buses take 1,638 pins, which are placed over 169.7 um of the

@@ -1,5 +1,5 @@
 ==========================================
-rndv_engine Integration Notes, Release 1.4
+rndv_engine Integration Notes, Release 1.5
 ==========================================
 
 1 Design
@@ -213,6 +213,43 @@ that the same session times, and none of the other 866 inputs differs by
 more than 1.7 ps (runs, record 22). The model is pessimistic there, so a
 parent that uses it sees less hold slack than the block has. Every other
 group agrees within 1.7 ps in both grades.
+
+1.6 Release 1.5
+---------------
+
+Release 1.5 fixes two faults of the register interface of release 1.4, in
+both grades, as an ECO on each grade's routed release 1.4 layout. Its
+outline, pins, pin order, clock tree and every placed cell of release 1.4
+are unchanged, and 423 cells in the 1.0 GHz grade and 375 in the 1.1 GHz
+grade are added beside the logic they serve. The base layers change under
+these cells, so a respin recuts every layer up to M7 (runs, record 23).
+Each grade's views are written again from its ECO layout into its own
+folder, ``eco/handoff`` of the grade's build, and replace release 1.4's.
+
+The first fault (M1) lies in the cycle in which a core reset reaches the
+register side. With a completion queued and crossed, STATUS bit 0 reads 1
+from the first ``reg_clk`` edge after ``core_rst_n`` falls that sees it, but
+the queue's register side is cleared only at the edge after. A COMPLETION
+read taken at that first edge was acknowledged with the head entry, bit 31
+set and the slot number, and also set STATUS bit 1, and the entry was then
+discarded by the reset. Software thus saw a completion that the engine
+counted as lost. Software that reads no COMPLETION while a core reset may be
+asserted, or that reads STATUS after the accesses around a core reset and
+drops what they returned once bit 1 is set, never acted on it. Release 1.5
+reads 0 there, as the Interface Specification, section 5.3, requires.
+
+The second fault (M2) lies in a full completion queue. A slot that finished
+while the queue held eight unread entries was made inactive when it was
+offered, not when the queue took it. A POST to that slot in the meantime was
+taken as a new message, sent read requests if its count was above 0, and
+the slot was then reported twice. Software that waits for a slot's own
+completion before it posts to the slot again, as the Interface
+Specification, section 6, asks, never met it. Release 1.5 keeps the slot
+active until the queue accepts its completion, so such a POST is ignored.
+
+Neither fix changes what an access does where release 1.4 met the
+specification, and every run of the project's testbench keeps release 1.4's
+cycle count at both periods.
 
 2 Size and outline
 ==================
@@ -759,7 +796,10 @@ The surrounding blocks and software must keep the rules below.
   before a core reset.
 - The transport returns each read as given in the Interface Specification,
   section 4.2, and splits beats at the host lines that the read's destination
-  alignment gives.
+  alignment gives. It sends no beat for a tag after that tag's last beat, so
+  that no stray beat meets an allocated tag. The block writes such a beat
+  through the entry that its tag holds at the lookup, which can be the
+  entry of the tag's previous read (Interface Specification, section 4.2).
 - The descriptor source drops all responses to requests sent before a core
   reset, and sends none until it receives a request made after the reset.
 - At a core reset the host cancels the credits that it has granted and the

@@ -237,8 +237,13 @@ leave in the order in which their beats were accepted.
 Whether a beat's tag is free is tested when the beat is looked up, which for a
 beat held in the reply buffer is when it leaves the buffer. A beat whose tag
 is free then gives no write and increments DROPPED. A beat whose tag is
-allocated then is written as data of the read that holds the tag, even if it
-was sent for an earlier read of that tag.
+allocated then is written through the tag's entry as the lookup finds it.
+The beats of the read that holds the tag always find that read's entry,
+because a read is sent only after its entry is written. A stray beat, sent
+for an earlier read of the tag, breaks the integration rules (Integration
+Notes, section 8). It is written as data of the read that holds the tag, or,
+in the cycles between the tag's new allocation and the write of its new
+entry, as data of the tag's previous read.
 
 4.3 Tag table entry
 -------------------
@@ -483,7 +488,9 @@ the descriptor store.
 While the core is in reset as seen on ``reg_clk``, STATUS bit 0 reads 1 and
 the accesses that need the core behave as in section 5.3. A push with STATUS
 bit 0 set does not set STATUS bit 4. The command and completion queues are
-emptied and DROPPED returns to 0.
+emptied and DROPPED returns to 0. The queues' register sides are cleared one
+``reg_clk`` edge after STATUS bit 0 first reads 1, so a STATUS or CMD_SPACE
+read taken at that first edge may still show the queues as they were.
 
 After ``core_rst_n`` rises, STATUS bit 0 reads 0 from the fourth ``reg_clk``
 edge, or the fifth if the rise falls in the synchronizer's recovery window.
@@ -595,8 +602,8 @@ is given below, or the table states that their order is free.
    * - a stray beat (its tag is free)
      - No host write, its credits are returned, DROPPED counts it. A stray
        beat held in the reply buffer is tested when it leaves the buffer, and
-       is written as data of the tag's read if the tag has been allocated by
-       then (section 4.2).
+       is written through the entry that it finds if the tag has been
+       allocated by then (section 4.2).
    * - a beat for a tag being freed
      - A beat after a tag's last beat breaks section 4.2. If the tag is still
        allocated at its lookup, or has been sent again, the beat is written
@@ -604,9 +611,11 @@ is given below, or the table states that their order is free.
        dropped. The order between such a beat and the release is free.
    * - a lookup and an entry write on one tag bank
      - The lookup goes first and the write waits. A read is sent only after
-       its entry is written, so a reply cannot find an unwritten entry, and
-       reads whose entries are in different banks may leave in another order
-       than they were issued.
+       its entry is written, so the read's own beats cannot find its entry
+       unwritten, and reads whose entries are in different banks may leave
+       in another order than they were issued. A stray beat for an earlier
+       read of a newly allocated tag can meet the unwritten entry and is then
+       written through the previous read's entry (section 4.2).
    * - a descriptor store write and an iterator read
      - The landing FIFO drain wins when the FIFO holds four entries, or holds
        one and no response is outstanding. Otherwise iterator reads go first,

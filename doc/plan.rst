@@ -219,8 +219,8 @@ register at an edge at which all of the following hold:
 - the buffer holds no beat (the drain slot may still hold the last one),
 - at least two credits are free in the count registered at the edge that
   starts the beat's cycle, as for a drain,
-- fewer than eight release entries are reserved, counting the beat if it is
-  a last beat.
+- fewer than eight release entries are reserved before the turn, so that a
+  last beat can turn with seven reserved and take the eighth.
 
 The turn takes two credits and, for a last beat, a release entry, and sets
 the beat's direct flag, so that the beat is turned once and then waits at
@@ -741,9 +741,14 @@ by one for each release of the slot. Both events are registered first, and
 when they meet they apply at the same edge and leave the count unchanged. A
 slot completes when all its sections are done and its count is zero. It is
 offered on ``completion_valid`` two cycles later at the earliest, the lowest
-such slot first, is held until ``completion_ready``, and the slot becomes
-inactive when it is offered. The completion queue and the register that reads
-it are given in the Interface Specification, section 6.
+such slot first, and is held until ``completion_ready``. The slot stays
+active while it is offered and becomes inactive at the edge at which the
+completion queue accepts it, so a POST to it meanwhile is ignored. The clear
+needs the ``slot_active`` gate open at that edge, which the offered slot's
+registered finished flag holds. Releases up to 1.4 cleared the slot when it
+was offered, so that with the queue full a POST to it was taken as a new
+message (review finding M2). The completion queue and the register that
+reads it are given in the Interface Specification, section 6.
 
 6 Throughput
 ============
@@ -1835,6 +1840,15 @@ share of cells without fill and taps               3.25%              3.40%
 largest distance from a control flop, by kind      9.8 to 12.9 um     9.2 to 13.9 um
 =================================================  =================  =================
 
+The rule serves a change of a narrow register. Release 1.5 changes the 64
+``slot_active`` flops and seven ``csr_rdata`` bits, neither of them control
+registers, and the mappings give each ``slot_active`` bit a spare cell of its
+own. One bank lies within 12 um of the flops' centre and six within 25 um, and
+a mapping of the change takes 110 to 186 spares, so half of them lie more than
+50 um, and up to 123 um, from where they are needed. Each of three metal-only
+mappings missed setup at SS by 272 ps or more, on the old logic's weak last
+gates driving out to the banks (runs, record 23).
+
 Reply, table and buffer traffic leaves the west pins, crosses to the macros
 and returns to the same edge, so the macros that it uses sit in the first two
 columns. The loop from the tag lookup in ``scatter`` to the banks in column B
@@ -2118,6 +2132,21 @@ Run                              Checks
 ``test=resets +sweep=8``         the resets run from a random start state with a shorter sweep and two of the walk
                                  checks
 ===============================  ==========================================================================================
+
+Release 1.5 runs a patched copy of this testbench
+(``eco/bench/completion_cases.patch``). It adds ``test=completion``, the
+directed cases of review findings M1 and M2: accesses that need the core at
+each ``reg_clk`` edge around a core reset, its release and the end of the
+walk, and POSTs to a slot whose completion waits in a full queue. In every
+run it refuses a COMPLETION read with bit 31 set at an edge where STATUS
+bit 0 must be set. The run fails on release 1.4 and passes on the patched
+RTL at both periods, every other run keeps release 1.4's cycle count, and
+sign-off takes the run as the ECO configurations' extra bench, since its
+bench check holds twelve runs (runs, record 23). ``make
+completion-accept-proof`` proves by induction that the ``slot_active`` gate
+is open and the offered slot still active at every accept, and that the
+slot is inactive after it, and ``-bad`` finds both faults from reset on
+release 1.4's unit and on a mutant gate enable.
 
 The workload run prints the payload rate and the cycle count for the
 sign-off figures. In the release run (runs, record 12) the sign-off bench
@@ -2608,18 +2637,12 @@ spare cells in use          none of 225                 none of 225
 setup slack, func, SS       +48.0 ps                    +48.0 ps
 ==========================  ==========================  ==========================
 
-``make eco`` applies the patch to a copy of the RTL and synthesizes it with
-the release's settings. ``make eco-compare`` proves the two synthesized
-netlists different, register by register, and lists the registers whose
-next state differs. ``eco/spare_change.py`` maps the change onto the kinds
-of a spare bank, checks the mapping against the patch's equations over all
-input values and wrote it as ``eco/resumed_end_spares.v``. The nets that
-carry the mapping's inputs are found in the release's final netlist by
-simulating it beside the RTL (``eco/match_nets.py``). ``eco/change.tcl``
-then wires the cells on the release's final database, either the banks'
-spares or new cells placed at the mean place of the pins that they join,
-routes only the nets that the change joins, and hands the database to the
-release's own final stage. The ECO has its own sign-off configuration, with
+``make eco`` applied the patch to a copy of the RTL and synthesized it with
+the release's settings, ``make eco-compare`` listed the registers whose next
+state differs, and the scripts of release 1.3's commit mapped the change
+onto the kinds of a spare bank or onto new cells, routed only the nets that
+the change joins, and handed the database to the release's own final
+stage. The ECO has its own sign-off configuration, with
 release 1.2's limits and goals and a frozen check that keeps the placement,
 the tree, the pins, their order and the outline of release 1.2.
 
@@ -2629,7 +2652,7 @@ its own sign-off configuration (section 8.7). Both keep release 1.0's
 outline, pins, pin order, floorplan and power grid, and both carry the new
 spare banks of section 11.2. Release 1.3 is built from its own commit.
 The patch, its spare netlist and the ECO's sign-off configuration have left
-``eco/``, whose stage scripts map release 1.3's change.
+``eco/``.
 
 ==========================  ==========================  ==========================  ==========================
 Item                        Release 1.3                 1.4, 1.0 GHz                1.4, 1.1 GHz
@@ -2640,5 +2663,34 @@ spare banks                 9, at the regions'          112, a site within 12 um
                             centroids                   of each control flop        of each control flop
 payload rate, workload      508.4 Gb/s                  508.4 Gb/s                  558.5 Gb/s
 power on the workload       48.4 mW                     48.5 mW                     50.8 mW
+==========================  ==========================  ==========================  ==========================
+
+Release 1.5 is the routed release 1.4 layout of each grade with one ECO,
+for review findings M1 and M2 (section 5.8 and the Interface
+Specification, sections 5.3 and 6). The patches in ``eco/`` apply to a copy
+of ``rtl/``. ``make eco-compare`` lists the 71 registers whose next state
+they change, and ``eco/cones.py`` copies those registers' cones of the
+patched netlist onto the release's final netlist wherever no release net
+carries the same function. ``eco/insert.tcl`` places the new cells beside
+the logic with every cell of release 1.4 locked and routes the changed
+nets with the clock wires fixed. The change was also mapped onto the spare
+banks of section 11.2 in three ways (``eco/spare_map.py`` and
+``eco/spare_wire.tcl``), and none met setup at SS, so release 1.5 adds
+cells. Each grade's ECO has its own sign-off configuration, with release
+1.4's limits and goals of the grade, the patched testbench with the
+completion run as its extra bench, and a frozen check that keeps release
+1.4's placement, tree, pins, pin order, outline and the layers M8 and M9.
+
+==========================  ==========================  ==========================  ==========================
+Item                        Release 1.4                 1.5, 1.0 GHz                1.5, 1.1 GHz
+==========================  ==========================  ==========================  ==========================
+COMPLETION read at the      head entry, bit 1 set       0, bit 1 set                0, bit 1 set
+first edge of a core reset
+slot offered to a full      inactive, a POST is taken   active, a POST is ignored   active, a POST is ignored
+completion queue
+cells added                 none                        423, none moved             375, none moved
+setup slack, func, SS       +48.6 and +29.7 ps          +48.6 ps                    +25.0 ps
+power on the workload       48.5 and 50.8 mW            48.6 mW                     50.9 mW
+spare cells in use          none                        none                        none
 ==========================  ==========================  ==========================  ==========================
 

@@ -40,6 +40,9 @@ Run  Record                       Stage reached     WNS (ps)  TNS (ps)  Hold (ps
 21   `21_resumed_end_eco.rst`_    ECO sign-off      +48.0     0         +14.6      0         0    70,444  36,605      52.6 / 60.4  12,508     e9827ee
 22   `22_speed_grades.rst`_       sign-off, 1.0     +48.6     0         +16.0      0         0    70,444  36,605      52.6 / 61.1  12,779     1dd4232
 22   `22_speed_grades.rst`_       sign-off, 1.1     +29.7     0         +16.2      0         0    70,363  36,605      52.6 / 61.1  12,780     1dd4232
+23   `23_interface_eco.rst`_      spare ECO, 1.0    -272.4    -4,880    +16.5      0         0    70,081  36,605      52.6 / 61.1  n/a        09bba3b
+23   `23_interface_eco.rst`_      ECO sign-off 1.0  +48.6     0         +15.7      0         0    70,081  36,605      52.6 / 61.2  12,813     09bba3b
+23   `23_interface_eco.rst`_      ECO sign-off 1.1  +25.0     0         +16.2      0         0    70,060  36,605      52.6 / 61.2  12,809     09bba3b
 ===  ===========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -64,3 +67,4 @@ Run  Record                       Stage reached     WNS (ps)  TNS (ps)  Hold (ps
 .. _20_iterator_fold.rst: 20_iterator_fold.rst
 .. _21_resumed_end_eco.rst: 21_resumed_end_eco.rst
 .. _22_speed_grades.rst: 22_speed_grades.rst
+.. _23_interface_eco.rst: 23_interface_eco.rst
