@@ -232,6 +232,26 @@ $(ECO_CHANGE_REPORT): $(ECO_FINAL) eco/report_change.tcl constraints/func.sdc co
 	done; done
 	@mv $@.next $@
 
+# Delay of each cell of the change, and of the wire into it, on its worst
+# setup path in func mode at SS
+ECO_DELAY_REPORT = $(ECO_STAGE_DIR)/9_final.delays.rpt
+
+$(ECO_DELAY_REPORT): $(ECO_FINAL) eco/report_delays.tcl constraints/func.sdc
+	cd $(ECO_STAGE_DIR) && NUM_CORES=$(ECO_THREADS) MODE=func CORNER=slow CORNER_LIBS="$(ECO_CORNER_LIBS_slow)" \
+	  FLOW_SDC=$(CURDIR)/constraints/func.sdc STAGE_IN=$< SPEF_FILE=$(ECO_FINAL_SPEF) REPORT_FILE=$@.next \
+	  CHANGE_CELLS='$(ECO_ADDED)' \
+	  timeout 1800 $(call run_layout,$(CURDIR)/eco/report_delays.tcl,$(ECO_STAGE_DIR)/delays.log) \
+	  > /dev/null || { tail -20 $(ECO_STAGE_DIR)/delays.log; exit 1; }
+	@mv $@.next $@
+
+.PHONY: eco-delays eco-spare-cells
+eco-delays: $(ECO_DELAY_REPORT)
+
+# A spare mapping's cells with their bank, distance and delay
+eco-spare-cells: $(ECO_DELAY_REPORT)
+	python3 eco/spare_cells.py --edits $(ECO_EDITS_REPORT) --delays $(ECO_DELAY_REPORT) \
+	  --report $(ECO_DIR)/spare_cells.rpt
+
 # Cells and nets that the ECO changed, against the release: only the change's
 # cells are added, fill aside, and only the nets that it changed are routed
 # again, apart from those that the router moved to make way for new cells
@@ -294,7 +314,9 @@ eco-spare-attempts:
 	for mapping in $(ECO_SPARE_MAPPINGS); do \
 	  $(MAKE) --no-print-directory eco-timing eco-equivalence ECO_NAME=eco_spares_$$mapping ECO_CELLS=spares \
 	    ECO_SPARE_MAPPING=$$mapping > $(BUILD_PATH)/eco_spares_$$mapping.log 2>&1 || status=1; \
-	  grep -E "^spare_map:|^spare_wire: [0-9]|^eco 9_final func (slow|fast)|Verdict" $(BUILD_PATH)/eco_spares_$$mapping.log \
+	  $(MAKE) --no-print-directory eco-spare-cells ECO_NAME=eco_spares_$$mapping ECO_CELLS=spares \
+	    ECO_SPARE_MAPPING=$$mapping ECO_ADDED='spare_*' >> $(BUILD_PATH)/eco_spares_$$mapping.log 2>&1 || status=1; \
+	  grep -E "^spare_map:|^spare_wire: [0-9]|^spare_cells:|^eco 9_final func (slow|fast)|Verdict" $(BUILD_PATH)/eco_spares_$$mapping.log \
 	    | grep -v "^grep" | cut -c1-120 | sed "s/^/$$mapping: /"; \
 	done; \
 	exit $$status

@@ -143,7 +143,26 @@ bank (264.0 ps). The second gave each bit one AO22 but took banks up to
 123 um away, and the old logic's last gate, an OAI22xp33, spent 447.1 ps
 driving out to its bank and the AO22 246.5 ps back. The third kept each
 bit's gates together and buffered the far sources and the lines, and the
-old logic's last OAI22xp33 still spent 357.4 ps on the wire to its bank. The spare rule of the plan,
+old logic's last OAI22xp33 still spent 357.4 ps on the wire to its bank. For each spare of a mapping, ``spare_cells.rpt`` gives its bank, its
+distance from where it is needed and, on its worst setup path at SS, the
+delay of the wire into it and its own. The third mapping's figures by kind
+follow, in um and ps.
+
+=========  ======  ========================  ==========================
+Function   Spares  Distance, median / max    Wire and cell, median / max
+=========  ======  ========================  ==========================
+AO22       35      62.3 / 92.0               147.2 / 192.8
+NOR2       69      65.0 / 95.8               63.7 / 157.4
+INV        38      62.3 / 92.7               67.6 / 100.3
+NAND2      17      22.3 / 29.5               70.4 / 107.0
+BUF        18      48.2 / 69.3               107.6 / 125.8
+AND2       8       15.8 / 30.2               72.4 / 81.4
+=========  ======  ========================  ==========================
+
+These figures leave out the delay that the old logic's last gate adds when
+it drives the long wire out to its spare, which was the largest stage of
+each worst path above. The constant-one inverter is on no timed path. The
+spare rule of the plan,
 section 11.2, places banks among registers of at most 16 bits, and
 ``slot_active`` is 64 bits wide. The metal-only aim is a miss, and release
 1.5 places new cells, listed in ``signoff/pending`` as ``eco_metal_only``.
@@ -336,9 +355,8 @@ free, since the ECO uses none.
 - The metal-only ECO is a miss (section 4). Its best mapping missed setup at
   SS by 272.4 ps in the 1.0 GHz grade, and none was laid out in the
   1.1 GHz grade, whose state flops have less slack.
-- The per-cell report of the mappings gives each spare's bank and distance
-  and the slack through it, not the delay that each adds alone. The worst
-  paths above give the stage delays.
+- The per-cell delays of the mappings (section 4) were made after the
+  release run, on the mappings' own layouts, with ``make eco-spare-cells``.
 - The ECO configurations list no planted faults, because the faults patch
   ``rtl/``. They run on release 1.4's configurations.
 - The completion run is an extra bench of sign-off, not one of its bench

@@ -180,9 +180,12 @@ runs the faulty cases that every own check must reject, the unit testbenches
 of the request generator's quantum yield and of the iterator's carries with
 their mutants, the iterator's two testbenches of the section end on `rtl/`
 and on release 1.2's unit, and the proof that an idle iterator changes no
-flop behind its closed gate, with its mutant. It took 8 min 19 s on a
-fresh clone of a834483 with an empty environment (9 min 35 s on 227b494,
-beside the release run).
+flop behind its closed gate, with its mutant. For release 1.5 it runs the
+completion cases on the patched RTL and on `rtl/` at both periods, the
+proof of the `slot_active` clear with its two faulty units, and the lock,
+design, bench and coverage checks of both ECO configurations. It took
+11 min 18 s on a fresh clone of 6bb5a33 with an empty environment, beside
+the release run.
 
 Each speed grade builds in its own folder: `make TARGET` builds the 1.0 GHz
 grade in `build/`, and `make TARGET GRADE=1g1` the 1.1 GHz grade in
