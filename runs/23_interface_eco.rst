@@ -349,7 +349,34 @@ The row ``timing_model_1g0`` of ``signoff/pending`` carries the new figure.
 The spare reach check passed on both ECO layouts with every spare still
 free, since the ECO uses none.
 
-10 Not done or not checked
+10 Release run
+==============
+
+``make signoff`` on a clean checkout of commit f6de841 rebuilt both grades
+of release 1.4 from synthesis to GDS with their hand-off views, built both
+ECOs with theirs, and ran all four sign-offs with the release bars, the own
+checks on all four layouts and the ECO checks of both grades, in 1 h 51 min
+36 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS rndv_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   own-checks: failed: timing-model
+   SIGNOFF PASS rndv_engine-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   own-checks: failed: timing-model
+   SIGNOFF PASS rndv_engine-1g1: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   own-checks: all passed
+   SIGNOFF PASS rndv_engine-1g1-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   own-checks: all passed
+
+The record checks passed, and every sign-off figure of both ECO
+configurations but the simulation time equals that of the record runs. The
+ECO checks of both grades passed, with the figures of sections 2, 3 and 5.
+The target ends with an error because of the timing model check of the
+1.0 GHz grade, which stands in ``signoff/pending``. CI passed on 6bb5a33 in
+11 min 18 s, beside the release run.
+
+11 Not done or not checked
 ==========================
 
 - The metal-only ECO is a miss (section 4). Its best mapping missed setup at

@@ -20,8 +20,14 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 **Release 1.5: both grades' ECO configurations pass sign-off, and one own
 check of the 1.0 GHz grade misses by 0.5 ps, as in release 1.4, so release
-1.5 is not signed off.** Each ECO configuration gave SIGNOFF PASS with
-29 checks in its record run on the builds of commit 09bba3b (run 23).
+1.5 is not signed off.** `make signoff` on a clean checkout of commit
+f6de841 rebuilt both grades of release 1.4 from synthesis to GDS and both
+ECOs with all their hand-off views, and gave SIGNOFF PASS with the release
+bars for all four configurations (30 checks each, the record check
+included, no sign-off item pending) in 1 h 51 min 36 s. Every own check and
+ECO check passed but the timing model check of the 1.0 GHz grade, in
+release 1.4 and in release 1.5, and every sign-off figure but the
+simulation time equals that of the record runs.
 
 Release 1.5 fixes two defects of release 1.4's register interface (review
 findings M1 and M2): a COMPLETION read taken in the first `reg_clk` cycle
