@@ -190,8 +190,8 @@ flop behind its closed gate, with its mutant. For release 1.5 it runs the
 completion cases on the patched RTL and on `rtl/` at both periods, the
 proof of the `slot_active` clear with its two faulty units, and the lock,
 design, bench and coverage checks of both ECO configurations. It took
-11 min 18 s on a fresh clone of 6bb5a33 with an empty environment, beside
-the release run.
+12 min 36 s on a fresh clone of 9b8ff5d with an empty environment (11 min
+18 s on 6bb5a33, beside the release run).
 
 Each speed grade builds in its own folder: `make TARGET` builds the 1.0 GHz
 grade in `build/`, and `make TARGET GRADE=1g1` the 1.1 GHz grade in
