@@ -12,12 +12,13 @@ include scripts/checks.mk
 
 export NUM_CORES ?= 4
 
-# Design description of each speed grade
-DESIGN_FILE_1g0   = design.json
-DESIGN_FILE_1g1   = design_1g1.json
-DESIGN_FILE       = $(DESIGN_FILE_$(GRADE))
+# Design description of each configuration
+DESIGN_FILE_1g0     = design.json
+DESIGN_FILE_1g1     = design_1g1.json
+DESIGN_FILE_compact = design.json
+DESIGN_FILE         = $(DESIGN_FILE_$(GRADE))
 
-# Each speed grade builds in a folder of its own
+# Each configuration builds in a folder of its own
 BUILD            ?= $(if $(filter 1g0,$(GRADE)),build,build/$(GRADE))
 BUILD_PATH        = $(abspath $(BUILD))
 SYNTH_DIR         = $(BUILD_PATH)/synth
@@ -28,6 +29,7 @@ EARLY_DIR         = $(BUILD_PATH)/early
 PICTURE          ?= runs/placement.png
 SIGNOFF_CONFIG_1g0 = signoff/rndv_engine.toml
 SIGNOFF_CONFIG_1g1 = signoff/rndv_engine-1g1.toml
+SIGNOFF_CONFIG_compact = signoff/rndv_engine-compact.toml
 SIGNOFF_CONFIG   ?= $(SIGNOFF_CONFIG_$(GRADE))
 
 export FLOW_DIR   = $(CURDIR)/flow
@@ -257,7 +259,7 @@ route: $(FINAL_GDS) $(ROUTED_TIMING)
 # Hand-off views
 # =============================================================================
 
-# The views of each speed grade go in a folder named for it
+# The views of each configuration go in a folder named for it
 HANDOFF_DIR     ?= $(BUILD_PATH)/handoff_$(GRADE)
 HANDOFF_LAYOUT  ?= $(FINAL)
 HANDOFF_SPEF     = $(HANDOFF_LAYOUT:.odb=.spef)
@@ -329,44 +331,30 @@ handoff: $(HANDOFF_LAYOUT:.odb=.gds) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_D
 # Sign-off
 # =============================================================================
 
-# Every stage and hand-off view of both speed grades is built again from a
+# Every stage and hand-off view of each configuration is built again from a
 # clean tree. Each sign-off run takes the release bars, so no item may be
-# pending, and the sign-off runs and the own checks of both grades all run,
-# any of them failing the target. The runs go one after the other, since one
-# takes most of the memory.
+# pending, and the sign-off runs and the own checks of every configuration
+# all run, any of them failing the target. The runs go one after the other,
+# since one takes most of the memory.
 SIGNOFF_CORES   ?= 8
 SIGNOFF_DIR      = $(BUILD_PATH)/signoff
-GRADES           = 1g0 1g1
+GRADES           = 1g0 1g1 compact
 
 signoff:
-	$(foreach grade,$(GRADES),$(MAKE) clean GRADE=$(grade) && $(MAKE) route handoff GRADE=$(grade) && \
-	  $(MAKE) eco eco-handoff GRADE=$(grade) &&) true
+	$(foreach grade,$(GRADES),$(MAKE) clean GRADE=$(grade) && $(MAKE) route handoff GRADE=$(grade) &&) true
 	status=0; \
 	$(foreach grade,$(GRADES),\
 	  $(MAKE) signoff-run GRADE=$(grade) || status=1; \
-	  $(MAKE) signoff-own-checks GRADE=$(grade) || status=1; \
-	  $(MAKE) eco-signoff-run GRADE=$(grade) || status=1; \
-	  $(MAKE) eco-own-checks GRADE=$(grade) || status=1; \
-	  $(MAKE) eco-checks GRADE=$(grade) || status=1;) \
+	  $(MAKE) signoff-own-checks GRADE=$(grade) || status=1;) \
 	exit $$status
 
-# One grade's sign-off run, and its own checks on the final layout
+# One configuration's sign-off run, and its own checks on the final layout
 .PHONY: signoff-run signoff-own-checks
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_DIR)
 
 signoff-own-checks:
 	$(MAKE) own-checks CHECK_DATABASE=$(FINAL) CHECK_SPEF=$(FINAL_SPEF)
-
-# The ECO of each grade, release 1.5, on its own configuration
-ECO_SIGNOFF_CONFIG_1g0 = signoff/rndv_engine-eco.toml
-ECO_SIGNOFF_CONFIG_1g1 = signoff/rndv_engine-1g1-eco.toml
-ECO_SIGNOFF_CONFIG    ?= $(ECO_SIGNOFF_CONFIG_$(GRADE))
-ECO_SIGNOFF_DIR        = $(BUILD_PATH)/signoff_eco
-
-.PHONY: eco-signoff-run
-eco-signoff-run:
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(ECO_SIGNOFF_DIR)
 
 # =============================================================================
 # Picture
@@ -399,7 +387,8 @@ CHECK_LEFS = $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 CHECK_ARGS = $(CHECK_LEFS) --aspect-ratio $(ASPECT_RATIO) --halo $(MACRO_HALO) \
              --narrow-channel $(NARROW_CHANNEL) --max-routing-layer $(MAX_ROUTING_LAYER) \
              --west-layers "$(WEST_PIN_LAYERS)" --west-pitch $(WEST_PIN_PITCH) \
-             --utilization-tolerance $(UTILIZATION_TOLERANCE)
+             --utilization-tolerance $(UTILIZATION_TOLERANCE) \
+             $(if $(MAX_DIE_AREA),--max-die-area $(MAX_DIE_AREA))
 PLACED_CHECK = $(CHECK_ARGS) --utilization $(CORE_UTILIZATION) --scan-chains $(SCAN_CHAINS) \
                --synth-counts $(SYNTH_DIR)/counts.rpt
 
@@ -417,6 +406,29 @@ check-floorplan-bad:
 	else \
 	  grep FAIL $(BUILD_PATH)/bad_floorplan.txt; echo "check-floorplan-bad: faults detected as expected"; \
 	fi
+
+# The compact derivative's check must refuse the 1.0 GHz grade's placement of
+# the same netlist in the release outline, on its starting utilization and
+# its die area
+COMPACT_BAD_BUILD = build
+COMPACT_BAD_DIR   = $(abspath $(COMPACT_BAD_BUILD))
+
+.PHONY: check-floorplan-compact-bad
+check-floorplan-compact-bad:
+	@test "$(GRADE)" = compact || { echo "check-floorplan-compact-bad: run with GRADE=compact"; exit 1; }
+	@test -f $(COMPACT_BAD_DIR)/layout/4_global_place.def -a -f $(COMPACT_BAD_DIR)/synth/counts.rpt \
+	  || { echo "check-floorplan-compact-bad: no placement in $(COMPACT_BAD_BUILD), make ci-flow builds it"; exit 1; }
+	@mkdir -p $(BUILD_PATH)
+	@if python3 scripts/check_floorplan.py $(CHECK_ARGS) --utilization $(CORE_UTILIZATION) \
+	      --scan-chains $(SCAN_CHAINS) --synth-counts $(COMPACT_BAD_DIR)/synth/counts.rpt \
+	      --def $(COMPACT_BAD_DIR)/layout/4_global_place.def > $(BUILD_PATH)/compact_bad_floorplan.txt 2>&1; then \
+	  cat $(BUILD_PATH)/compact_bad_floorplan.txt; echo "check-floorplan-compact-bad: the release outline passed"; false; \
+	fi; \
+	for check in utilization die_area; do \
+	  grep -E "^FAIL +$$check " $(BUILD_PATH)/compact_bad_floorplan.txt \
+	    || { echo "check-floorplan-compact-bad: $$check was not refused"; exit 1; }; \
+	done; \
+	echo "check-floorplan-compact-bad: refused as expected"
 
 # =============================================================================
 # Equivalence
@@ -596,8 +608,8 @@ CI_CORES ?= 8
 ci: tools-present ci-function ci-flow check-floorplan check-floorplan-bad equivalence early \
     ci-own-checks own-checks-bad quantum-yield quantum-yield-bad iterator-prefetch iterator-prefetch-bad \
     iterator-idle iterator-idle-release iterator-end-review iterator-end-review-release \
-    iterator-idle-proof iterator-idle-proof-bad completion-accept-proof completion-accept-proof-bad ci-1g1 \
-    eco-bench eco-bench-release ci-eco
+    iterator-idle-proof iterator-idle-proof-bad completion-accept-proof completion-accept-proof-bad \
+    completion-bench-release ci-1g1 ci-compact
 
 # The 1.1 GHz grade: the testbench and coverage at its period, and its own
 # flow through placement with the early sign-off. The mutants see the same
@@ -608,16 +620,12 @@ CI_CHECKS_1g1 = lock,design,bench,coverage
 ci-1g1:
 	$(MAKE) ci-function check-floorplan early GRADE=1g1 CI_CHECKS=$(CI_CHECKS_1g1)
 
-# Release 1.5's patched RTL and testbench under the ECO configurations, the
-# completion cases counted in the coverage as the extra bench
-CI_CHECKS_ECO = lock,design,bench,coverage
-
-.PHONY: ci-eco
-ci-eco:
-	$(foreach grade,$(GRADES),$(MAKE) eco-rtl GRADE=$(grade) && \
-	  signoff run $(ECO_SIGNOFF_CONFIG_$(grade)) -D build=$(if $(filter 1g0,$(grade)),build,build/$(grade)) \
-	    -j $(CI_CORES) --only $(CI_CHECKS_ECO) --out $(BUILD_PATH)/ci_eco_$(grade) &&) true
-
+# The compact derivative: its own flow through placement with its floorplan
+# check and the early sign-off. Its RTL and testbench are the 1.0 GHz
+# grade's, so the function checks run there only.
+.PHONY: ci-compact
+ci-compact:
+	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-compact-bad early GRADE=compact
 
 # The own checks that need no clock tree, on the stitched global placement
 .PHONY: ci-own-checks
@@ -668,7 +676,7 @@ clean:
 	rm -rf $(SYNTH_DIR) $(STAGE_DIR) $(PLACE_DIR) $(STAMPS) $(EQUIV_DIR) $(EARLY_DIR) $(HANDOFF_DIR) $(ECO_DIR)
 
 include eco/eco.mk
-include eco/bench.mk
+include scripts/completion_bench.mk
 include scripts/iterator_idle.mk
 include scripts/iterator_end_review.mk
 include scripts/gds_layers.mk
@@ -678,7 +686,7 @@ include formal/formal.mk
 include formal/completion_accept.mk
 
 # =============================================================================
-# ECO views, checks and sign-off
+# ECO views and checks
 # =============================================================================
 
 # The hand-off views and the own checks of the ECO's layout are made by the

@@ -6,16 +6,16 @@
 # Inputs
 # =============================================================================
 
-# The patches apply in name order to a copy of rtl/, and the ECO starts from
-# the release layout, which this file never rebuilds.
-ECO_PATCHES      ?= $(sort $(wildcard eco/*.patch))
+# The patches of a change, given as ECO_PATCHES, apply in the order given to
+# a copy of rtl/, and the ECO starts from the release layout, which this file
+# never rebuilds.
+ECO_PATCHES      ?=
 # ECO_NAME gives the ECO's folder, so that trial mappings can be kept apart
 ECO_NAME         ?= eco
 ECO_DIR           = $(BUILD_PATH)/$(ECO_NAME)
 ECO_STAMPS        = $(ECO_DIR)/stamps
 ECO_RTL_DIR       = $(ECO_DIR)/rtl
 ECO_DESIGN        = $(ECO_DIR)/design.json
-ECO_BENCH_DIR     = $(ECO_DIR)/tb
 ECO_RTL_FILES    := $(patsubst rtl/%,$(BUILD)/$(ECO_NAME)/rtl/%,$(RTL_FILES))
 ECO_SYNTH_DIR     = $(ECO_DIR)/synth
 ECO_NETLIST       = $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
@@ -50,9 +50,10 @@ $(ECO_STAMPS)/release: FORCE
 $(ECO_STAMPS)/rtl: $(RTL_FILES) $(ECO_PATCHES) $(DESIGN_FILE) eco/eco.mk FORCE
 	$(call content_stamp,$(ECO_PATCHES) $(BUILD),$(RTL_FILES) $(ECO_PATCHES) $(DESIGN_FILE) eco/eco.mk)
 
-# A patch may only change files of the design's source list
-# The design description names the patched RTL and the patched testbench
-$(ECO_DESIGN): $(ECO_STAMPS)/rtl $(ECO_BENCH_DIR)
+# A patch may only change files of the design's source list, and the design
+# description names the patched RTL
+$(ECO_DESIGN): $(ECO_STAMPS)/rtl
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no change given, name its patches in ECO_PATCHES"; exit 1; }
 	rm -rf $(ECO_RTL_DIR) $@
 	mkdir -p $(ECO_RTL_DIR)
 	cp -p rtl/* $(ECO_RTL_DIR)/
@@ -66,10 +67,8 @@ $(ECO_DESIGN): $(ECO_STAMPS)/rtl $(ECO_BENCH_DIR)
 	  echo "patch $$patch"; \
 	  patch -p1 --no-backup-if-mismatch -d $(ECO_DIR) -i $$(readlink -f $$patch) || exit 1; \
 	done
-	@test -n "$(ECO_PATCHES)" || echo "eco: no patch given, the ECO repeats the release"
-	python3 -c 'import json, os, sys; design = json.load(open("$(DESIGN_FILE)")); \
+	python3 -c 'import json, sys; design = json.load(open("$(DESIGN_FILE)")); \
 	  design["files"] = sys.argv[1:]; \
-	  design["bench"]["files"] = [os.path.join("$(BUILD)/$(ECO_NAME)/tb", os.path.basename(name)) for name in design["bench"]["files"]]; \
 	  json.dump(design, open("$@", "w"), indent=2)' $(ECO_RTL_FILES)
 
 eco-rtl: $(ECO_DESIGN)
@@ -116,40 +115,25 @@ eco-compare: $(ECO_POINTS)
 # Cells of the change
 # =============================================================================
 
-# ECO_CELLS = spares maps the change onto the release's spare cells, a change
-# of the metal and via layers alone; ECO_SPARE_MAPPING is direct (an AO22
-# spare for each slot_active bit) or packed (two bits a bank). ECO_CELLS =
-# new copies the changed registers' fan-in cones of the patched netlist onto
+# The changed registers' fan-in cones of the patched netlist are copied onto
 # the release's final netlist wherever no net of the release carries the
 # same function, as new cells beside the logic. Nets are matched by
 # simulation, with the comparison's witnesses among the cycles, and the
 # equivalence check proves the result.
-ECO_CELLS         ?= new
-ECO_SPARE_MAPPING ?= packed
 ECO_EDITS          = $(ECO_DIR)/edits.tcl
-ECO_EDITS_REPORT   = $(ECO_DIR)/edits.rpt
 ECO_STAGE_DIR      = $(ECO_DIR)/layout
 ECO_LAYOUT_STAMPS  = $(ECO_STAGE_DIR)/stamps
 ECO_CONE_ARGS      = $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
                      $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) --macros "$(MACROS)"
-ECO_SCRIPT_spares  = eco/spare_wire.tcl
-ECO_SCRIPT_new     = eco/insert.tcl
-ECO_SCRIPT         = $(ECO_SCRIPT_$(ECO_CELLS))
+ECO_SCRIPT         = eco/insert.tcl
 
-$(ECO_STAMPS)/edits: $(ECO_POINTS) $(ECO_NETLIST) $(ECO_STAMPS)/release eco/cones.py eco/spare_map.py FORCE
-	$(call content_stamp,$(ECO_CELLS) $(ECO_SPARE_MAPPING) $(SLOW_LIBS),\
-	  $(ECO_POINTS) $(ECO_NETLIST) $(ECO_STAMPS)/release eco/cones.py eco/spare_map.py)
+$(ECO_STAMPS)/edits: $(ECO_POINTS) $(ECO_NETLIST) $(ECO_STAMPS)/release eco/cones.py FORCE
+	$(call content_stamp,$(SLOW_LIBS),$(ECO_POINTS) $(ECO_NETLIST) $(ECO_STAMPS)/release eco/cones.py)
 
 $(ECO_EDITS): $(ECO_STAMPS)/edits
-ifeq ($(ECO_CELLS),spares)
-	python3 eco/spare_map.py --routed $(RELEASE_NETLIST) --patched $(ECO_NETLIST) --def $(FINAL_DEF) \
-	  $(ECO_CONE_ARGS) --points $(ECO_POINTS) --mode $(ECO_SPARE_MAPPING) --output $@ \
-	  --report $(ECO_EDITS_REPORT) > $(ECO_DIR)/edits.log 2>&1 || { cat $(ECO_DIR)/edits.log; rm -f $@; false; }
-else
 	python3 eco/cones.py --release $(NETLIST) --patched $(ECO_NETLIST) --routed $(RELEASE_NETLIST) \
 	  $(ECO_CONE_ARGS) --points $(ECO_POINTS) --witnesses $(ECO_COMPARE_DIR)/report.json \
 	  --output $@ > $(ECO_DIR)/edits.log 2>&1 || { cat $(ECO_DIR)/edits.log; rm -f $@; false; }
-endif
 	@cat $(ECO_DIR)/edits.log
 
 .PHONY: eco-edits
@@ -167,7 +151,7 @@ export ECO_SETUP_MARGIN_PS ?= 20
 ECO_ADDED = eco_*
 
 $(ECO_LAYOUT_STAMPS)/8_change: $(ECO_EDITS) $(ECO_STAMPS)/release $(ECO_SCRIPT) flow/open.tcl FORCE
-	$(call content_stamp,$(ECO_CELLS) $(CORE_PERIOD_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+	$(call content_stamp,$(CORE_PERIOD_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
 	  $(MIN_CLOCK_LAYER) $(ROUTE_ITERATIONS) $(SLOW_LIBS) $(MACRO_LIBS) $(ECO_SETUP_MARGIN_PS) $(FILL_CELLS),\
 	  $(ECO_EDITS) $(ECO_STAMPS)/release $(ECO_SCRIPT) flow/open.tcl)
 
@@ -177,7 +161,7 @@ $(ECO_CHANGE): $(ECO_LAYOUT_STAMPS)/8_change
 	  ECO_EDITS=$(ECO_EDITS) ECO_SETUP_MARGIN=$$(echo "$(ECO_SETUP_MARGIN_PS) / 1000" | bc -l) \
 	  timeout 3600 $(call run_layout,$(CURDIR)/$(ECO_SCRIPT),$(ECO_STAGE_DIR)/8_change.log) \
 	  > /dev/null || { tail -30 $(ECO_STAGE_DIR)/8_change.log; false; }
-	@grep -E "^(insert|spare_wire): [0-9]" $(ECO_STAGE_DIR)/8_change.log
+	@grep -E "^insert: [0-9]" $(ECO_STAGE_DIR)/8_change.log
 
 $(ECO_LAYOUT_STAMPS)/9_final: $(ECO_CHANGE) flow/final.tcl flow/open.tcl FORCE
 	$(call content_stamp,$(RCX_RULES) $(SLOW_LIBS) $(MACRO_LIBS),$(ECO_CHANGE) flow/final.tcl flow/open.tcl)
@@ -232,26 +216,6 @@ $(ECO_CHANGE_REPORT): $(ECO_FINAL) eco/report_change.tcl constraints/func.sdc co
 	done; done
 	@mv $@.next $@
 
-# Delay of each cell of the change, and of the wire into it, on its worst
-# setup path in func mode at SS
-ECO_DELAY_REPORT = $(ECO_STAGE_DIR)/9_final.delays.rpt
-
-$(ECO_DELAY_REPORT): $(ECO_FINAL) eco/report_delays.tcl constraints/func.sdc
-	cd $(ECO_STAGE_DIR) && NUM_CORES=$(ECO_THREADS) MODE=func CORNER=slow CORNER_LIBS="$(ECO_CORNER_LIBS_slow)" \
-	  FLOW_SDC=$(CURDIR)/constraints/func.sdc STAGE_IN=$< SPEF_FILE=$(ECO_FINAL_SPEF) REPORT_FILE=$@.next \
-	  CHANGE_CELLS='$(ECO_ADDED)' \
-	  timeout 1800 $(call run_layout,$(CURDIR)/eco/report_delays.tcl,$(ECO_STAGE_DIR)/delays.log) \
-	  > /dev/null || { tail -20 $(ECO_STAGE_DIR)/delays.log; exit 1; }
-	@mv $@.next $@
-
-.PHONY: eco-delays eco-spare-cells
-eco-delays: $(ECO_DELAY_REPORT)
-
-# A spare mapping's cells with their bank, distance and delay
-eco-spare-cells: $(ECO_DELAY_REPORT)
-	python3 eco/spare_cells.py --edits $(ECO_EDITS_REPORT) --delays $(ECO_DELAY_REPORT) \
-	  --report $(ECO_DIR)/spare_cells.rpt
-
 # Cells and nets that the ECO changed, against the release: only the change's
 # cells are added, fill aside, and only the nets that it changed are routed
 # again, apart from those that the router moved to make way for new cells
@@ -298,28 +262,12 @@ eco-masks: $(ECO_FINAL_GDS)
 	  GDS_LAYERS_ADDED='$(ECO_ADDED)' GDS_LAYERS_FILL='FILLER_*'
 
 eco-checks: eco-compare eco-equivalence eco-rerouted eco-rerouted-bad eco-rerouted-clock-bad eco-masks gds-layers-bad \
-            $(ECO_CHANGE_REPORT) eco-bench eco-bench-release eco-bench-cycles
+            $(ECO_CHANGE_REPORT)
 
 eco-route: $(ECO_FINAL)
 
-.PHONY: eco-timing eco-spare-attempts
+.PHONY: eco-timing
 eco-timing: $(ECO_STAGE_DIR)/9_final.timing
-
-# The metal-only mappings, each in a folder of its own, with their timing at
-# every corner and their equivalence with the patched RTL
-ECO_SPARE_MAPPINGS = packed direct grouped
-
-eco-spare-attempts:
-	@status=0; \
-	for mapping in $(ECO_SPARE_MAPPINGS); do \
-	  $(MAKE) --no-print-directory eco-timing eco-equivalence ECO_NAME=eco_spares_$$mapping ECO_CELLS=spares \
-	    ECO_SPARE_MAPPING=$$mapping > $(BUILD_PATH)/eco_spares_$$mapping.log 2>&1 || status=1; \
-	  $(MAKE) --no-print-directory eco-spare-cells ECO_NAME=eco_spares_$$mapping ECO_CELLS=spares \
-	    ECO_SPARE_MAPPING=$$mapping ECO_ADDED='spare_*' >> $(BUILD_PATH)/eco_spares_$$mapping.log 2>&1 || status=1; \
-	  grep -E "^spare_map:|^spare_wire: [0-9]|^spare_cells:|^eco 9_final func (slow|fast)|Verdict" $(BUILD_PATH)/eco_spares_$$mapping.log \
-	    | grep -v "^grep" | cut -c1-120 | sed "s/^/$$mapping: /"; \
-	done; \
-	exit $$status
 
 eco: $(ECO_NETLIST) $(ECO_FINAL_GDS) $(ECO_STAGE_DIR)/9_final.timing
 

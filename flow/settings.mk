@@ -32,16 +32,22 @@ export TAP_CELL      = TAPCELL_ASAP7_75t_L
 # Speed grade
 # =============================================================================
 
-# One RTL in two grades, each with its own layout: 1g0 runs core_clk at
-# 1.0 GHz and 1g1 at 1.1 GHz. The constraints read the period from here.
-export GRADE          ?= 1g0
-CORE_PERIOD_PS_1g0    = 1000
-CORE_PERIOD_PS_1g1    = 909
-export CORE_PERIOD_PS = $(CORE_PERIOD_PS_$(GRADE))
+# One RTL in three configurations, each with its own layout: 1g0 runs
+# core_clk at 1.0 GHz and 1g1 at 1.1 GHz in the release outline, and compact
+# at 1.0 GHz in the compact derivative's smaller outline. The constraints
+# read the period from here.
+export GRADE            ?= 1g0
+CORE_PERIOD_PS_1g0       = 1000
+CORE_PERIOD_PS_1g1       = 909
+CORE_PERIOD_PS_compact   = 1000
+export CORE_PERIOD_PS    = $(CORE_PERIOD_PS_$(GRADE))
 
 ifeq ($(CORE_PERIOD_PS),)
-$(error unknown speed grade $(GRADE))
+$(error unknown configuration $(GRADE))
 endif
+
+# Floorplan settings of the release outline, or of the compact one
+OUTLINE                  = $(if $(filter compact,$(GRADE)),compact,release)
 
 # =============================================================================
 # Synthesis
@@ -56,22 +62,42 @@ export SYNTH_DONT_USE = DFFHQx4_* DFFLQx4_* SDF* ICG*
 # Floorplan
 # =============================================================================
 
-# Outline of the frozen netlist at 53% starting utilization, in um. The
-# boxes stay fixed, so a larger netlist is placed in the same die.
-export DIE_AREA         = 0 0 178.578 214.38
-export CORE_AREA        = 2.16 2.16 176.418 212.22
+# Release outline of the frozen netlist at 53% starting utilization, in um.
+# The boxes stay fixed, so a larger netlist is placed in the same die.
+DIE_AREA_release        = 0 0 178.578 214.38
+CORE_AREA_release       = 2.16 2.16 176.418 212.22
+
+# Compact outline for a chip slot of at most 32,500 um2: a core of 715 rows
+# by 2,969 sites with the same 2.16 um inset, 32,496 um2 of die
+DIE_AREA_compact        = 0 0 164.646 197.37
+CORE_AREA_compact       = 2.16 2.16 162.486 195.21
+
+MAX_DIE_AREA_compact    = 32500
+
+export DIE_AREA         = $(DIE_AREA_$(OUTLINE))
+export MAX_DIE_AREA     = $(MAX_DIE_AREA_$(OUTLINE))
+export CORE_AREA        = $(CORE_AREA_$(OUTLINE))
 export ASPECT_RATIO     = 1.2
 
 # Starting utilization in percent, cells of the synthesized netlist and
 # macro outlines over the core: the target, the floorplan check's tolerance
-# and the bound above which the floorplan stage stops
-export CORE_UTILIZATION      = 53
+# and the bound above which the floorplan stage stops. The compact outline
+# gives what the same netlist takes of its smaller core.
+CORE_UTILIZATION_release  = 53
+CORE_UTILIZATION_compact  = 62.2
+UTILIZATION_LIMIT_release = 60
+UTILIZATION_LIMIT_compact = 64
+export CORE_UTILIZATION      = $(CORE_UTILIZATION_$(OUTLINE))
 export UTILIZATION_TOLERANCE = 1
-export UTILIZATION_LIMIT     = 60
+export UTILIZATION_LIMIT     = $(UTILIZATION_LIMIT_$(OUTLINE))
 
 # Bands from west to east, in um
-export WEST_BAND        = 45
-export TABLE_CHANNEL    = 24
+WEST_BAND_release       = 45
+TABLE_CHANNEL_release   = 24
+WEST_BAND_compact       = 39.6
+TABLE_CHANNEL_compact   = 19
+export WEST_BAND        = $(WEST_BAND_$(OUTLINE))
+export TABLE_CHANNEL    = $(TABLE_CHANNEL_$(OUTLINE))
 export MACRO_HALO       = 2
 export NARROW_CHANNEL   = 10
 
@@ -101,7 +127,9 @@ export MACRO_GRID_HALO  = 1
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PLACE_DENSITY     = 0.62
+PLACE_DENSITY_release    = 0.62
+PLACE_DENSITY_compact    = 0.70
+export PLACE_DENSITY     = $(PLACE_DENSITY_$(OUTLINE))
 export SCAN_CHAINS       = 16
 export SCAN_GROUP_SIZE   = 24
 export SCAN_BUFFER       = BUFx4_ASAP7_75t_L

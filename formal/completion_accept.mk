@@ -3,28 +3,14 @@
 # -----------------------------------------------------------------------------
 
 # =============================================================================
-# Patched unit
+# Unit
 # =============================================================================
 
-# The proof runs on message_control as the ECO builds it: a copy of rtl/
-# with every ECO patch that changes the unit applied in name order.
 ACCEPT_PROOF_DIR      = $(BUILD_PATH)/completion_accept_proof
 ACCEPT_PROOF_JOB      = formal/completion_accept_proof.sby
 ACCEPT_PROOF_UNIT     = rtl/message_control.sv
-ACCEPT_PROOF_PATCHES  = $(sort $(wildcard eco/*.patch))
 ACCEPT_PROOF_TIMEOUT  = 120
 SBY                  ?= sby
-
-# Patched copy of rtl/ in a folder (folder, target name)
-define accept_proof_patch
-rm -rf $(1) && mkdir -p $(1)/rtl && cp -p rtl/* $(1)/rtl/
-@for patch in $(ACCEPT_PROOF_PATCHES); do \
-  awk '/^\+\+\+ /{ sub("^[^/]*/", "", $$2); print $$2 }' $$patch | grep -qxF $(ACCEPT_PROOF_UNIT) || continue; \
-  echo "$(2): patch $$patch"; \
-  patch -s -p1 --no-backup-if-mismatch -d $(1) -i $(CURDIR)/$$patch < /dev/null \
-    || { echo "$(2): $$patch does not apply"; exit 1; }; \
-done
-endef
 
 # One task of the job on one unit (output prefix, absolute unit source, task)
 accept_proof_run = COMPLETION_ACCEPT_UNIT=$(2) timeout $(ACCEPT_PROOF_TIMEOUT) \
@@ -46,17 +32,16 @@ accept_proof_status = $$(cut -d' ' -f1 $(1)_$(2)/status 2> /dev/null)
 ACCEPT_PROOF_TASKS    = accept reach
 
 completion-accept-proof:
-	@rm -rf $(ACCEPT_PROOF_DIR)/patched $(ACCEPT_PROOF_DIR)/patched_*
-	@$(call accept_proof_patch,$(ACCEPT_PROOF_DIR)/patched,$@)
+	@rm -rf $(ACCEPT_PROOF_DIR)/head $(ACCEPT_PROOF_DIR)/head_* && mkdir -p $(ACCEPT_PROOF_DIR)
 	@status=0; \
 	 for task in $(ACCEPT_PROOF_TASKS); do \
-	   $(call accept_proof_run,$(ACCEPT_PROOF_DIR)/patched,$(ACCEPT_PROOF_DIR)/patched/$(ACCEPT_PROOF_UNIT),$$task); \
-	   result=$(call accept_proof_status,$(ACCEPT_PROOF_DIR)/patched,$$task); \
+	   $(call accept_proof_run,$(ACCEPT_PROOF_DIR)/head,$(CURDIR)/$(ACCEPT_PROOF_UNIT),$$task); \
+	   result=$(call accept_proof_status,$(ACCEPT_PROOF_DIR)/head,$$task); \
 	   echo "completion-accept-proof: $$task $${result:-ended with no status}"; \
 	   [ "$$result" = PASS ] || status=1; \
 	 done; \
 	 sed -nE 's/.*summary: +reached cover statement [^ .]+\.([^ ]+) at .* (step [0-9]+)$$/completion-accept-proof: \1 at \2/p' \
-	   $(ACCEPT_PROOF_DIR)/patched_reach/logfile.txt 2> /dev/null; \
+	   $(ACCEPT_PROOF_DIR)/head_reach/logfile.txt 2> /dev/null; \
 	 exit $$status
 
 # =============================================================================
@@ -65,19 +50,24 @@ completion-accept-proof:
 
 # An induction step that fails leaves the task undecided, so each unit runs
 # the trace task instead, which checks the same goals and invariants from
-# reset. Release 1.4 clears the slot when it is offered and must fail at
-# held_active. The mutant takes the finished slots off the active gate's
-# enable and must fail at accept_gate. Either must fail at that assertion
-# alone.
+# reset. Release 1.4, whose unit is taken from its commit, clears the slot
+# when it is offered and must fail at held_active. The mutant takes the
+# finished slots off the active gate's enable and must fail at accept_gate.
+# Either must fail at that assertion alone.
 ACCEPT_PROOF_MUTANT          = formal/active_gate_mutant.patch
-ACCEPT_PROOF_RELEASE_RTL     = $(CURDIR)/$(ACCEPT_PROOF_UNIT)
+ACCEPT_PROOF_RELEASE_COMMIT  = 1dd4232
+ACCEPT_PROOF_RELEASE_RTL     = $(ACCEPT_PROOF_DIR)/release/$(ACCEPT_PROOF_UNIT)
 ACCEPT_PROOF_MUTANT_RTL      = $(ACCEPT_PROOF_DIR)/mutant/$(ACCEPT_PROOF_UNIT)
 ACCEPT_PROOF_EXPECTED_release = held_active
 ACCEPT_PROOF_EXPECTED_mutant  = accept_gate
 
 completion-accept-proof-bad:
 	@rm -rf $(ACCEPT_PROOF_DIR)/release $(ACCEPT_PROOF_DIR)/release_* $(ACCEPT_PROOF_DIR)/mutant $(ACCEPT_PROOF_DIR)/mutant_*
-	@$(call accept_proof_patch,$(ACCEPT_PROOF_DIR)/mutant,$@)
+	@mkdir -p $(dir $(ACCEPT_PROOF_RELEASE_RTL)) $(dir $(ACCEPT_PROOF_MUTANT_RTL))
+	@git cat-file -e $(ACCEPT_PROOF_RELEASE_COMMIT)^{commit} 2> /dev/null \
+	  || { echo "completion-accept-proof-bad: commit $(ACCEPT_PROOF_RELEASE_COMMIT) is not in this clone"; exit 1; }
+	@git show $(ACCEPT_PROOF_RELEASE_COMMIT):$(ACCEPT_PROOF_UNIT) > $(ACCEPT_PROOF_RELEASE_RTL)
+	@cp $(ACCEPT_PROOF_UNIT) $(ACCEPT_PROOF_MUTANT_RTL)
 	@patch -s --no-backup-if-mismatch $(ACCEPT_PROOF_MUTANT_RTL) $(ACCEPT_PROOF_MUTANT) < /dev/null \
 	  || { echo "completion-accept-proof-bad: the mutant does not apply"; exit 1; }
 	@status=0; \

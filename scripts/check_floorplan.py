@@ -166,6 +166,9 @@ def check_outline(design, args, report):
     report.result("outline", abs(ratio - args.aspect_ratio) <= 0.01 * args.aspect_ratio,
                   "die %.2f x %.2f um, height/width %.3f (target %.2f, taller than wide)"
                   % (width, height, ratio, args.aspect_ratio))
+    if args.max_die_area is not None:
+        report.result("die_area", width * height <= args.max_die_area,
+                      "die %.1f um2 (at most %.0f um2)" % (width * height, args.max_die_area))
 
 
 def check_utilization(design, lef, args, report):
@@ -192,7 +195,7 @@ def check_utilization(design, lef, args, report):
         counts = dict(line.split()[:2] for line in open(args.synth_counts) if len(line.split()) >= 2)
         start = 100.0 * (float(counts["cell_area"]) + macros) / core_area
         ok = abs(start - args.utilization) <= args.utilization_tolerance
-        detail = "starting %.1f%% (target %.0f%%, tolerance %.1f points), " % (
+        detail = "starting %.1f%% (target %g%%, tolerance %.1f points), " % (
             start, args.utilization, args.utilization_tolerance) + detail
     else:
         ok = placed >= args.utilization - args.utilization_tolerance
@@ -484,6 +487,7 @@ def main():
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--utilization-tolerance", type=float, required=True)
     parser.add_argument("--aspect-ratio", type=float, required=True)
+    parser.add_argument("--max-die-area", type=float)
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--narrow-channel", type=float, required=True)
     parser.add_argument("--scan-chains", type=int, required=True)

@@ -1,5 +1,13 @@
-# Sign-off settings of each speed grade's release build, with the planted faults
+# Sign-off settings of each configuration's release build, with the planted faults
 include = "signoff/rndv_engine.common.toml"
+
+# The completion cases of the register interface, a thirteenth run, since the
+# bench holds twelve
+[[extra_bench]]
+top      = "rndv_engine_tb"
+files    = ["tb/rndv_tb_pkg.sv", "tb/transport_model.sv", "tb/host_model.sv",
+            "tb/descriptor_model.sv", "tb/port_checker.sv", "tb/rndv_engine_tb.sv"]
+plusargs = ["+test=completion"]
 
 # Planted faults of the review table
 [[fault]]

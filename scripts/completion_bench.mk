@@ -1,0 +1,156 @@
+# -----------------------------------------------------------------------------
+# completion_bench.mk : completion cases against earlier releases
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Inputs
+# =============================================================================
+
+# Release 1.4's RTL and release 1.5's sources come from their commits. Release
+# 1.5 was built as release 1.4's RTL and testbench with the patches in eco/
+# applied in name order.
+RELEASE_1_4_COMMIT  = 1dd4232
+RELEASE_1_5_COMMIT  = 2a271c1
+
+COMPLETION_ROOT     = $(BUILD_PATH)/completion_bench
+COMPLETION_TOP     := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["bench"]["top"])')
+COMPLETION_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
+COMPLETION_RUN      = +test=completion
+COMPLETION_PERIODS  = 1.0 0.909
+COMPLETION_THREADS  = 4
+COMPLETION_TIMEOUT  = 300
+
+COMPLETION_HEAD     = $(COMPLETION_ROOT)/head
+COMPLETION_1_4      = $(COMPLETION_ROOT)/release_1_4
+COMPLETION_1_5      = $(COMPLETION_ROOT)/release_1_5
+COMPLETION_CYCLES   = $(COMPLETION_ROOT)/cycles
+
+.PHONY: completion-bench-release bench-cycles
+
+# =============================================================================
+# Sources of the earlier releases
+# =============================================================================
+
+# A missing commit, as in a shallow clone, stops the target with its name
+completion_commit = git cat-file -e $(1)^{commit} 2> /dev/null \
+  || { echo "completion-bench: commit $(1) is not in this clone"; exit 1; }
+
+$(COMPLETION_1_4)/src/stamp:
+	rm -rf $(@D) && mkdir -p $(@D)
+	@$(call completion_commit,$(RELEASE_1_4_COMMIT))
+	git archive $(RELEASE_1_4_COMMIT) rtl | tar -x -C $(@D)
+	cp -r tb $(@D)/
+	touch $@
+
+$(COMPLETION_1_5)/src/stamp:
+	rm -rf $(@D) && mkdir -p $(@D)
+	@$(call completion_commit,$(RELEASE_1_5_COMMIT))
+	git archive $(RELEASE_1_5_COMMIT) rtl tb eco | tar -x -C $(@D)
+	@cd $(@D) && for patch in $$(ls eco/*.patch | sort) eco/bench/completion_cases.patch; do \
+	  echo "release 1.5: patch $$patch"; \
+	  patch -s -p1 --no-backup-if-mismatch -i $$patch || exit 1; \
+	done
+	touch $@
+
+$(COMPLETION_HEAD)/src/stamp: $(RTL_FILES) $(COMPLETION_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl tb $(@D)/
+	touch $@
+
+# =============================================================================
+# Builds
+# =============================================================================
+
+# One bench build from a source folder (build folder)
+define completion_build
+$(1)/obj/$(COMPLETION_TOP): $(1)/src/stamp
+	@test -n "$(COMPLETION_TOP)" -a -n "$(COMPLETION_FILES)" || { echo "completion-bench: no bench in $(DESIGN_FILE)"; exit 1; }
+	rm -rf $(1)/obj
+	$$(run_verilate) --binary --timing -Wno-fatal -j $(COMPLETION_THREADS) --top-module $(COMPLETION_TOP) \
+	  --Mdir $(1)/obj -o $(COMPLETION_TOP) $(RTL_MODELS) $(addprefix $(1)/src/,$(RTL_FILES) $(COMPLETION_FILES)) \
+	  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; echo "completion-bench: the build in $(1) failed"; exit 1; }
+endef
+
+$(eval $(call completion_build,$(COMPLETION_HEAD)))
+$(eval $(call completion_build,$(COMPLETION_1_4)))
+$(eval $(call completion_build,$(COMPLETION_1_5)))
+
+# =============================================================================
+# Runs
+# =============================================================================
+
+# One run (binary, plusargs, period, log). It sets code, millis, verdict,
+# cycles, counts and broke, which is empty for a run that reached its verdict.
+completion_run = begin=$$(date +%s%N); \
+  timeout $(COMPLETION_TIMEOUT) $(1) $(2) +period_ns=$(3) > $(4) 2>&1; code=$$?; \
+  millis=$$(( ($$(date +%s%N) - begin) / 1000000 )); \
+  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(4) | tail -n 1); \
+  cycles=$$(sed -n 's/^FIGURE cycles \([0-9][0-9]*\)$$/\1/p' $(4) | tail -n 1); \
+  counts=$$(sed -n 's/^completion: \([0-9][0-9]*\) reset access misses, \([0-9][0-9]*\) waiting slot misses$$/\1 \2/p' $(4) | tail -n 1); \
+  broke=""; \
+  if [ $$code -eq 124 ]; then broke="timed out after $(COMPLETION_TIMEOUT) s"; \
+  elif [ $$code -ne 0 ]; then broke="ended with status $$code"; \
+  elif [ -z "$$verdict" ]; then broke="printed no verdict"; \
+  elif grep -qE 'watchdog|stopped after' $(4); then broke="was stopped: $$verdict"; \
+  elif [ -z "$$cycles" ]; then broke="printed no cycle count"; fi
+
+# Release 1.4's RTL must fail the completion run on the bench's own verdict,
+# with misses of both kinds and no other error
+completion_expected = while STATUS bit 0 is set|: completion: [0-9]+ (accesses in a core reset|episodes with a waiting slot)
+
+completion-bench-release: $(COMPLETION_1_4)/obj/$(COMPLETION_TOP)
+	@status=0; \
+	for period in $(COMPLETION_PERIODS); do \
+	  log=$(COMPLETION_1_4)/completion_$$period.log; \
+	  $(call completion_run,$<,$(COMPLETION_RUN),$$period,$$log); \
+	  if [ -z "$$broke" ] && [ -z "$$counts" ]; then broke="printed no miss counts"; fi; \
+	  if [ -n "$$broke" ]; then \
+	    echo "completion-bench-release: $(COMPLETION_RUN) at $$period ns $$broke, see $$log"; status=1; continue; \
+	  fi; \
+	  set -- $$counts; \
+	  others=$$(grep '^ERROR' $$log | grep -cvE '$(completion_expected)'); \
+	  if [ "$$verdict" = "BENCH PASS" ]; then \
+	    echo "completion-bench-release: release 1.4 passed $(COMPLETION_RUN) at $$period ns"; status=1; \
+	  elif [ $$1 -eq 0 ] || [ $$2 -eq 0 ] || [ $$others -ne 0 ]; then \
+	    grep '^ERROR' $$log | grep -vE '$(completion_expected)' | head -n 10; \
+	    echo "completion-bench-release: at $$period ns $$1 reset access misses, $$2 waiting slot misses and $$others other errors, see $$log"; \
+	    status=1; \
+	  else \
+	    echo "completion-bench-release: release 1.4 at $$period ns: $$verdict, $$1 reset access misses, $$2 waiting slot misses, $$millis ms"; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Every bench run of the design description and the completion run on tb/
+# with rtl/ and on release 1.5, at both periods, with equal cycle counts
+bench-cycles: $(COMPLETION_1_5)/obj/$(COMPLETION_TOP) $(COMPLETION_HEAD)/obj/$(COMPLETION_TOP)
+	@rm -rf $(COMPLETION_CYCLES) && mkdir -p $(COMPLETION_CYCLES)
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))' \
+	  > $(COMPLETION_CYCLES)/runs.txt && test -s $(COMPLETION_CYCLES)/runs.txt \
+	  || { echo "bench-cycles: no bench runs in $(DESIGN_FILE)"; exit 1; }
+	@echo "$(COMPLETION_RUN)" >> $(COMPLETION_CYCLES)/runs.txt
+	@printf "%-76s %7s %10s %10s %8s %8s  %s\n" "run" "period" "cycles" "cycles" "ms" "ms" "verdicts"
+	@printf "%-76s %7s %10s %10s %8s %8s  %s\n" "" "ns" "1.5" "tb/ rtl/" "1.5" "tb/ rtl/" "1.5 and tb/ rtl/"
+	@status=0; number=0; failed=""; \
+	while IFS= read -r args; do \
+	  number=$$((number + 1)); \
+	  for period in $(COMPLETION_PERIODS); do \
+	    log=$(COMPLETION_CYCLES)/release_1_5_$${number}_$$period.log; \
+	    $(call completion_run,$(COMPLETION_1_5)/obj/$(COMPLETION_TOP),$$args,$$period,$$log); \
+	    base_cycles=$${cycles:--}; base_millis=$$millis; base_verdict=$${verdict:-none}; base_broke=$$broke; \
+	    log=$(COMPLETION_CYCLES)/head_$${number}_$$period.log; \
+	    $(call completion_run,$(COMPLETION_HEAD)/obj/$(COMPLETION_TOP),$$args,$$period,$$log); \
+	    note="$$base_verdict / $${verdict:-none}"; \
+	    if [ -n "$$base_broke" ]; then note="$$note, release 1.5 $$base_broke"; fi; \
+	    if [ -n "$$broke" ]; then note="$$note, tb/ with rtl/ $$broke"; fi; \
+	    if [ "$$base_cycles" != "$${cycles:--}" ]; then note="$$note, CYCLES DIFFER"; fi; \
+	    if [ "$$note" != "BENCH PASS / BENCH PASS" ]; then failed="$${failed:+$$failed, }$$args at $$period ns"; status=1; fi; \
+	    printf "%-76s %7s %10s %10s %8s %8s  %s\n" "$$args" "$$period" "$$base_cycles" "$${cycles:--}" \
+	      "$$base_millis" "$$millis" "$$note"; \
+	  done; \
+	done < $(COMPLETION_CYCLES)/runs.txt; \
+	if [ $$status -ne 0 ]; then \
+	  echo "bench-cycles: runs that broke, failed or changed their cycle count: $$failed"; \
+	  echo "bench-cycles: logs in $(COMPLETION_CYCLES)"; \
+	fi; \
+	exit $$status
