@@ -677,6 +677,7 @@ clean:
 
 include eco/eco.mk
 include scripts/completion_bench.mk
+include scripts/measure_bands.mk
 include scripts/iterator_idle.mk
 include scripts/iterator_end_review.mk
 include scripts/gds_layers.mk
