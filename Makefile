@@ -340,8 +340,14 @@ SIGNOFF_CORES   ?= 8
 SIGNOFF_DIR      = $(BUILD_PATH)/signoff
 GRADES           = 1g0 1g1 compact
 
+# The configurations build side by side, each in its own folder with
+# NUM_CORES threads
+.PHONY: $(addprefix signoff-build-,$(GRADES))
+$(addprefix signoff-build-,$(GRADES)): signoff-build-%:
+	$(MAKE) -j1 clean GRADE=$* && $(MAKE) -j1 route handoff GRADE=$*
+
 signoff:
-	$(foreach grade,$(GRADES),$(MAKE) clean GRADE=$(grade) && $(MAKE) route handoff GRADE=$(grade) &&) true
+	$(MAKE) -j $(words $(GRADES)) $(addprefix signoff-build-,$(GRADES))
 	status=0; \
 	$(foreach grade,$(GRADES),\
 	  $(MAKE) signoff-run GRADE=$(grade) || status=1; \
@@ -678,6 +684,7 @@ clean:
 include eco/eco.mk
 include scripts/completion_bench.mk
 include scripts/measure_bands.mk
+include scripts/congestion_map.mk
 include scripts/iterator_idle.mk
 include scripts/iterator_end_review.mk
 include scripts/gds_layers.mk

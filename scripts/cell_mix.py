@@ -116,12 +116,12 @@ def main():
         if share > args.slvt_limit:
             errors.append("%s SLVT share %.1f%% over %.0f%%" % (name, share, args.slvt_limit))
     if abs(start - args.utilization) > args.tolerance:
-        errors.append("starting utilization %.1f%% off %.0f%% by more than %.0f" % (start, args.utilization, args.tolerance))
+        errors.append("starting utilization %.1f%% off %g%% by more than %g" % (start, args.utilization, args.tolerance))
     if synth_macros and abs(synth_macros - layout_macros) > 0.01:
         errors.append("macro area %.1f um2 in synthesis, %.1f um2 in the layout" % (synth_macros, layout_macros))
     for error in errors:
         print("error:", error)
-    print("%s cell_mix: SLVT %.1f%% of %d cells (limit %.0f%%), utilization starting %.1f%% (target %.0f%%), placed %.1f%%"
+    print("%s cell_mix: SLVT %.1f%% of %d cells (limit %.0f%%), utilization starting %.1f%% (target %g%%), placed %.1f%%"
           % ("FAIL" if errors else "PASS", layout_share, layout_cells, args.slvt_limit, start, args.utilization, final))
     return 1 if errors else 0
 
