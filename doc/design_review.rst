@@ -1,5 +1,5 @@
 ======================================
-rndv_engine Design Review, Release 1.5
+rndv_engine Design Review, Release 1.6
 ======================================
 
 The architecture plan was reviewed before design work by working concrete
@@ -30,7 +30,10 @@ patches of release 1.5 against the Interface Specification, made before any
 layout with directed cases on release 1.4 and on the patches at both
 periods, a side-by-side testbench of ``message_control``, an induction
 proof of the clear and a word-level equivalence of ``csr_block`` (runs,
-record 23). In the table,
+record 23). D1 to D5 come from a review of the plan of release 1.6 (P 16)
+against the requirements before any change, and N1 to N5 from a review of
+release 1.5 as recorded, with a rebuild of its release target on another
+machine (runs, record 24). In the table,
 P refers to the sections of the rndv_engine Plan and Specification and I to
 those of the rndv_engine Interface Specification. The testbench runs named
 are those of P 14.1, and the model mutations are listed in P 14.2.
@@ -719,10 +722,12 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
        bit 1, and the entry was then discarded.
      - serious
      - ``csr_block`` qualifies the COMPLETION read value by ``core_down``, as
-       the DROPPED read already is (``eco/m1_completion_read.patch``).
-     - the completion run (``make eco-bench``, and 2 misses at each period
-       on release 1.4 in ``make eco-bench-release``); the ECO's equivalence
-     - Fixed in release 1.5
+       the DROPPED read already is (``eco/m1_completion_read.patch`` of
+       release 1.5, in ``rtl/`` from release 1.6).
+     - the completion run, the extra bench of every configuration, with 2
+       misses at each period on release 1.4 (``make
+       completion-bench-release``)
+     - Fixed in release 1.5, in ``rtl/`` from release 1.6
    * - M2
      - Eight POSTs of count 0 to slots 0 to 7 fill the completion queue. A
        POST of count 0 to slot 8 finishes and is offered while the queue is
@@ -731,10 +736,11 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
        and with a count above 0 it also sent reads (I 6).
      - serious
      - ``message_control`` clears the offered slot when the queue accepts
-       it (``eco/m2_slot_active_at_accept.patch``), and P 5.8 states it.
+       it (``eco/m2_slot_active_at_accept.patch`` of release 1.5, in ``rtl/``
+       from release 1.6), and P 5.8 states it.
      - the completion run, with 9 misses at each period on release 1.4; the
        accept proof (``make completion-accept-proof`` and ``-bad``)
-     - Fixed in release 1.5
+     - Fixed in release 1.5, in ``rtl/`` from release 1.6
    * - M3
      - P 3.5 read as if a last beat could not turn direct at the buffer's
        head with seven release entries reserved, which the RTL allows.
@@ -764,9 +770,10 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
        base layers, holds M8, M9, V7 and V8, and lists the metal-only miss.
        M1 cannot be held, since the new cells' pins take vias from M2.
      - the frozen check of both ECO configurations; the GDS layer
-       comparison (``make eco-masks``); the pending row
-       ``eco_metal_only``
-     - Open: metal-only miss listed
+       comparison (``make eco-masks``); the metal-only miss, listed in
+       release 1.5 (runs, record 23)
+     - Release 1.5 not metal-only, listed; its ECO configurations left the
+       head in release 1.6
    * - E2
      - Release 1.4 passes every testbench run at both periods with both
        defects in it, so an empty or wrong patch would pass.
@@ -776,9 +783,9 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
        the completion check refuses a bit-31 read while STATUS bit 0 is
        set. Sign-off holds twelve bench runs at most, so the run is each
        ECO configuration's extra bench, counted in coverage and mutants.
-     - ``make eco-bench`` and ``eco-bench-release`` in CI; the extra bench
-       of both ECO configurations
-     - Fixed in release 1.5
+     - the extra bench of every configuration, in CI at both periods;
+       ``make completion-bench-release`` in CI
+     - Fixed in release 1.5, in ``tb/`` from release 1.6
    * - E3
      - The ECO route could move a ``core_clk`` wire, and the frozen tree
        would still pass, since it compares only the tree's cells, places and
@@ -820,7 +827,7 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
        release 1.4 and on the patches are identical.
      - minor
      - The completion run (E2).
-     - ``make eco-bench-release``
+     - ``make completion-bench-release``
      - Fixed in release 1.5
    * - V5
      - With ``+verilator+seed`` 8 or 10 instead of 7, the last resets run
@@ -831,6 +838,131 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
        kept at seed 7.
      - none
      - Open, listed
+
+   * - D1
+     - The same netlist at 53% starting utilization needs the release core
+       of 36,600 um2, and a core of 30,950 um2 at 53% leaves room for 30%
+       fewer cells than the RTL synthesizes to. The plan exempted the
+       compact derivative's figure without giving one, so its floorplan
+       check would either fail or check nothing.
+     - serious
+     - The conflict is stated, and the compact starting utilization is the
+       figure that its outline gives, held within one point of 62.2% by the
+       floorplan check of its configuration. Release 1.4's 52.6% and the
+       frozen netlist's 53.0% are told apart (P 11.1, P 16.1).
+     - ``make check-floorplan GRADE=compact``, and ``make
+       check-floorplan-compact-bad``, which refuses the 1.0 GHz placement
+       on utilization and die area, both in CI
+     - Fixed in release 1.6
+   * - D2
+     - A fallback to the smallest outline that closes would sign off a
+       block that does not fit its 32,500 um2 slot, and an outline that
+       passed global route but failed on the routed layout, for example on
+       IR drop, was neither a miss nor closed.
+     - serious
+     - Each attempt is judged on its routed layout against every target.
+       After three misses the 32,500 um2 goal stays, the miss is listed with
+       its best routed figure and cause, and the derivative is released
+       from its best routed database and marked as not signed off. The
+       strap pitch is derived again from the first routed compact layout
+       before its IR figure counts (P 12, P 16.3).
+     - the ``die_area_um2`` goal of the compact configuration; runs,
+       record 24
+     - Fixed in release 1.6
+   * - D3
+     - Recovering all cell area with no cause in timing, hold or the spare
+       rule strips taps, ties, scan flops, the clock tree and slew,
+       capacitance and fanout buffers, so the scan, clock and electrical
+       checks fail and the recovery is over-reported.
+     - serious
+     - A cell is kept when it serves setup, hold, slew, capacitance or
+       fanout repair, scan, the clock targets, the spare rule or the kit's
+       taps and ties. Only the rest may be recovered, reported by kind
+       (P 16.2).
+     - the area by kind of ``make measure-bands`` (plan, runs, record 24);
+       sign-off's electrical, scan and clock checks
+     - Fixed in release 1.6
+   * - D4
+     - The compact derivative's clock targets cited a section that holds
+       none, and the per-iterator gates were left out of the insertion
+       budget.
+     - minor
+     - P 16.3 cites P 8.2 and P 8.3 and the specification: insertion at
+       most 350 ps to every flop and SRAM clock pin through every gate,
+       skew 80 ps, clock-path transition 75 ps, and the report by region
+       and gate.
+     - the own clock checks and the clock report of the compact layout
+     - Fixed in release 1.6
+   * - D5
+     - 164.6 x 197.5 um is 32,508.5 um2, over the cap, a 193.2 um core is
+       715.6 rows, and the blocked gaps were left out of the density.
+     - minor
+     - The outline is on the grid under the cap: a core of 715 rows by
+       2,969 sites (193.05 x 160.33 um) and a die of 164.65 x 197.37 um,
+       32,496 um2. The band widths count the blocked gaps out of the free
+       area (P 16.2).
+     - the ``die_area_um2`` goal; the floorplan check's ``die_area`` item
+     - Fixed in release 1.6
+   * - N1
+     - Release 1.5's three metal-only mappings were three placements of
+       one logic mapping, 64 per-bit clears fed by a decoded accept. A
+       change of another kind, such as offering a completion only when the
+       queue can take it, was not tried.
+     - minor
+     - Record 23 and the account of release 1.5 say so. The metal-only miss
+       belongs to release 1.5, whose ECO has left the head.
+     - reading
+     - Stated in release 1.6
+   * - N2
+     - The spare rule serves registers of at most 16 bits, and release
+       1.5's fix landed on a 64-bit state vector. The plan did not say what
+       the rule covers.
+     - minor
+     - P 11.2 states what the rule covers in each configuration.
+     - the own spare check of each configuration
+     - Stated in release 1.6
+   * - N3
+     - Release 1.5's worst 1.1 GHz path ran from ``readreq_ready`` through
+       92.6 ps of hold buffers into the tag table's request queue.
+     - minor
+     - The input needed no hold delay. In release 1.4's layout of the grade
+       every ``readreq_ready`` endpoint met hold by 14.1 ps or more, against
+       the 3 ps margin, before the global-route stage's hold repair, and that
+       repair, which also pads endpoints that pass narrowly, put 11 cells on
+       the cone. In release 1.6 the same paths are about 13 ps longer, the
+       worst end has 26.7 ps before the repair, and no hold cell lies on the
+       cone. Repairing only missed endpoints would be a flow change, which
+       the rebuilt grades do not make, so the padding stands for other
+       endpoints and is listed.
+     - the 559 cells and 203 endpoints of the cone in the rebuilt 1.1 GHz
+       layout (runs, record 24)
+     - Fixed by the rebuild; the padding listed
+   * - N4
+     - The README had grown to 252 lines of release history.
+     - minor
+     - The README holds the design, its picture, the table of targets
+       against results for each configuration, what is closed and open with
+       the commit of its figures, and the build table. The history of
+       releases 1.0 to 1.5 is a record of its own in ``runs/``.
+     - reading
+     - Fixed in release 1.6
+   * - N5
+     - ``make signoff`` on a clean checkout of release 1.5, on another
+       machine, stopped at the 1.0 GHz ECO's netlist comparison. The
+       equivalence tool named 60 of the 71 changed registers in about 5 s,
+       ran no SAT stage, left 40,796 points undecided and marked the list
+       cut short. Two more runs gave 61 and 60.
+     - serious
+     - The default search stops at its first difference and names the rest
+       from a diagnosis with a fixed share of the run time, so a loaded
+       machine names fewer. The comparison now decides every compare point
+       and fails with its reason on an undecided point, a list cut short or
+       no list. Release 1.5's account says that its release target can stop
+       there.
+     - ``make eco-compare`` against release 1.4's RTL on the rebuilt
+       1.0 GHz layout, the same 71 registers in three runs; a 1 s budget
+       refused (runs, record 24)
+     - Fixed in release 1.6
 
 The pin density in the budget table of the plan was also corrected. The four
 west-edge buses take 1,638 pins, which are placed over 169.7 um of the

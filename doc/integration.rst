@@ -1,5 +1,5 @@
 ==========================================
-rndv_engine Integration Notes, Release 1.5
+rndv_engine Integration Notes, Release 1.6
 ==========================================
 
 1 Design
@@ -10,31 +10,66 @@ rndv_engine Integration Notes, Release 1.5
 
 ``rndv_engine`` is the rendezvous datatype engine of one port of a dual-port
 400 Gb/s NIC. It is delivered as a hard block, placed and routed flat in
-ASAP7, with its eight SRAM macros inside, in two speed grades: ``core_clk``
-at 1.0 GHz and at 1.1 GHz. It has three clocks (``core_clk``, ``reg_clk``
-and ``scan_clk``) and two modes (``func`` and ``shift``). Its ports,
-handshakes and registers are given in the rndv_engine Interface
+ASAP7, with its eight SRAM macros inside. It has three clocks (``core_clk``,
+``reg_clk`` and ``scan_clk``) and two modes (``func`` and ``shift``). Its
+ports, handshakes and registers are given in the rndv_engine Interface
 Specification, and its architecture in the rndv_engine Plan and
 Specification.
 
-Release 1.4 builds both grades from one RTL, that of release 1.3, each with
-a layout of its own from synthesis to GDS. No port's behaviour changes. The
-pins, their order and the outline of release 1.0 are the same in both
-grades, so a parent built around an earlier release takes either grade
-without a change of floorplan. The grades differ in their clock tree,
-timing views and mean clock arrivals, which section 1.5 gives for each. The
-figures of these notes are those of the 1.0 GHz grade of release 1.4 (runs,
-record 22) where they were measured again, and otherwise those of release
-1.2 (runs, records 17 and 20).
+Release 1.6 is delivered in the three configurations listed below. All three
+are built from one RTL, that of release 1.5 with its two register interface
+fixes folded in (section 1.6), and each has a layout of its own from
+synthesis to GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 22 24
+
+   * - Configuration
+     - ``core_clk``
+     - Outline and pins
+     - Build folder
+   * - ``rndv_engine``, 1.0 GHz grade
+     - 1.0 GHz
+     - release
+     - ``build/``
+   * - ``rndv_engine-1g1``, 1.1 GHz grade
+     - 1.1 GHz
+     - release
+     - ``build/1g1/``
+   * - ``rndv_engine-compact``, compact derivative
+     - 1.0 GHz
+     - compact
+     - ``build/compact/``
+
+The two speed grades keep the outline, the pins, their order and the power
+grid of release 1.0, so a parent built around an earlier release takes
+either grade without a change of floorplan. They differ in their clock tree,
+timing views and mean clock arrivals (section 1.5). The compact derivative
+is the logic of the 1.0 GHz grade in a smaller outline. Its pins sit on the
+same edges in the same order but at other positions, so a parent floorplan
+made for the release outline does not take it (section 1.7). No port's
+behaviour differs between the configurations. The figures of these notes
+are those of the 1.0 GHz grade of release 1.6 (runs, record 24) where they
+were measured again, and otherwise those of the release named with them.
 
 1.2 Hand-off views
 ------------------
 
-``make handoff`` builds the 1.0 GHz grade and writes its views into
-``build/handoff_1g0/``, and ``make handoff GRADE=1g1`` builds the 1.1 GHz
-grade and writes its views into ``build/1g1/handoff_1g1/``. Each folder
-holds the files listed below, under the same names, so the folder names the
-grade. Release 1.3 is built from its own commit (217fbfe).
+``make handoff`` builds a configuration and writes its views into a folder
+named for it, as listed below.
+
+=======================  ==============================  ==================================
+Configuration            Command                         Folder
+=======================  ==============================  ==================================
+1.0 GHz grade            ``make handoff``                ``build/handoff_1g0/``
+1.1 GHz grade            ``make handoff GRADE=1g1``      ``build/1g1/handoff_1g1/``
+compact derivative       ``make handoff GRADE=compact``  ``build/compact/handoff_compact/``
+=======================  ==============================  ==================================
+
+Each folder holds the files listed below, under the same names, so the
+folder names the configuration. Release 1.5's ECO views are no longer built
+at the head, and release 1.5 is built from its own commit (2a271c1).
 
 .. list-table::
    :header-rows: 1
@@ -70,9 +105,9 @@ grade. Release 1.3 is built from its own commit (217fbfe).
    * - source constraints
      - ``func.sdc``, ``shift.sdc``
      - copies of the constraints that built and signed off the block, with
-       the grade's ``core_clk`` period written in
+       the configuration's ``core_clk`` period written in
    * - clock tree report
-     - ``rndv_engine_clock.rpt``
+     - ``rndv_engine.clock_regions.rpt``
      - the final database and its SPEF, at SS and FF in both modes
 
 The kit holds no layout for its SRAM macros, so the GDS keeps the eight
@@ -165,91 +200,146 @@ are listed below.
 
 Slack through an SRAM rests on typical views in both the model and the flat
 block, so the timing model check marks those figures as estimates. In
-release 1.4 (runs, record 22) the models of the 1.1 GHz grade agreed with
-the flat block within 0.825 ps in every group, mode and corner, and those of
-the 1.0 GHz grade within 1.7 ps but for one figure, which is 5.516 ps off
-(section 1.5). Release 1.2's agreed within 1.11 ps. The abstract check
-passed all 12 of its items in both grades, as in every release before.
+release 1.6 (runs, record 24) the models agree with the flat block in every
+group, mode and corner of all three configurations, within the figures of
+section 1.5. The abstract check passes all 12 of its items in all three, as
+in every release before.
 
-1.5 Speed grades
-----------------
+1.5 Configurations
+------------------
 
-The two grades share the RTL, the outline, the pins and their order, the
-port budgets in ps and the constraints, which take the ``core_clk`` period
-of the grade. Each grade has its own clock tree and its own views, and a
-parent must be balanced to the grade that it takes. The figures of each
-grade, from its sign-off and the project's checks on its final layout
-(runs, record 22), are given below in ps.
+The three configurations share the RTL, the port budgets in ps and the
+constraints, which take the ``core_clk`` period of each. Each has its own
+clock tree and its own views, and a parent must be balanced to the
+configuration that it takes. The figures of release 1.6, from the final
+layout of each configuration (runs, record 24), are given below in ps.
 
-=============================================  =================  =================
-Figure                                         1.0 GHz grade      1.1 GHz grade
-=============================================  =================  =================
-``core_clk`` period                            1,000              909
-hand-off folder                                ``handoff_1g0``    ``handoff_1g1``
-mean arrival of ``core_clk``, func, SS / FF    298.3 / 195.8      307.7 / 202.9
-mean arrival of ``reg_clk``, func, SS / FF     130.8 / 83.2       127.6 / 80.8
-mean arrival of ``scan_clk``, shift, SS / FF   298.2 / 193.7      307.3 / 200.3
-``core_clk`` sinks, earliest to latest, SS     237.9 to 330.1     248.2 to 337.5
-``core_clk`` sinks, earliest to latest, FF     155.6 to 222.4     162.9 to 224.9
-``hostwr_*`` output flops, SS                  318.2 to 325.1     330.0 to 336.1
-``readreq_*`` output flops, SS                 318.2 to 323.2     325.6 to 330.8
-``reply_*`` inputs, time left inside           600                509
-``descrsp_*`` in, ``readreq_*`` out, inside    550                459
-``hostwr_*`` outputs, time left inside         500                409
-timing model check, largest model difference   5.516 (fails       0.825
-                                               its 5.0 ps)
-=============================================  =================  =================
+=============================================  ===============  ===============  ===================
+Figure                                         1.0 GHz grade    1.1 GHz grade    compact derivative
+=============================================  ===============  ===============  ===================
+``core_clk`` period                            1,000            909              1,000
+hand-off folder                                ``handoff_1g0``  ``handoff_1g1``  ``handoff_compact``
+mean arrival of ``core_clk``, func, SS / FF    287.9 / 187.0    293.7 / 195.1    300.4 / 196.7
+mean arrival of ``reg_clk``, func, SS / FF     126.4 / 80.5     127.4 / 80.7     124.9 / 80.0
+mean arrival of ``scan_clk``, shift, SS / FF   288.4 / 185.3    293.7 / 192.8    300.2 / 194.4
+``core_clk`` sinks, earliest to latest, SS     229.5 to 319.6   235.3 to 325.2   242.0 to 333.4
+``core_clk`` sinks, earliest to latest, FF     144.8 to 207.0   155.6 to 215.7   154.5 to 219.5
+``hostwr_*`` output flops, SS                  308.5 to 313.7   314.1 to 320.8   321.3 to 331.3
+``readreq_*`` output flops, SS                 307.3 to 315.7   315.9 to 321.0   317.7 to 323.7
+``reply_*`` inputs, time left inside           600              509              600
+``descrsp_*`` in, ``readreq_*`` out, inside    550              459              550
+``hostwr_*`` outputs, time left inside         500              409              500
+timing model check, largest model difference   1.617            0.770            1.631
+=============================================  ===============  ===============  ===================
 
-The port budgets count from the mean clock arrival of the grade. A parent
-that moves from one grade to the other moves its registers that talk to the
-block by the difference of the mean arrivals, 9.4 ps at SS for
-``core_clk``.
+A mean arrival is taken over the registers of the domain, each at the
+midpoint of its early and late clock arrival, with the SRAMs left out, as
+the source constraints take it. The earliest sink of the domain is an SRAM
+clock pin at its early arrival, and the other ranges are late arrivals. The
+port budgets count from the mean clock arrival of the configuration. A
+parent that moves from one configuration to another moves its registers that
+talk to the block by the difference of the mean arrivals. At SS for
+``core_clk`` that is 5.8 ps from the 1.0 GHz grade to the 1.1 GHz grade, and
+12.5 ps from the 1.0 GHz grade to the compact derivative.
 
-The timing model check of the 1.0 GHz grade fails on one figure. Under the
-stand-alone constraints of shift mode at SS, the model gives the hold slack
-of ``csr_wdata[16]`` as 42.133 ps, where the flat block gives 47.649 ps.
-The model writer sets that one input's hold check 5.5 ps above the path
-that the same session times, and none of the other 866 inputs differs by
-more than 1.7 ps (runs, record 22). The model is pessimistic there, so a
-parent that uses it sees less hold slack than the block has. Every other
-group agrees within 1.7 ps in both grades.
+The timing model check passes in all three configurations, against its
+tolerance of 5.0 ps. The 1.0 GHz grade of releases 1.4 and 1.5 missed that
+tolerance by 0.5 ps on one hold figure of shift mode at SS, at
+``csr_wdata[16]``, where the model was pessimistic.
 
-1.6 Release 1.5
+1.6 Release 1.6
 ---------------
 
-Release 1.5 fixes two faults of the register interface of release 1.4, in
-both grades, as an ECO on each grade's routed release 1.4 layout. Its
-outline, pins, pin order, clock tree and every placed cell of release 1.4
-are unchanged, and 423 cells in the 1.0 GHz grade and 375 in the 1.1 GHz
-grade are added beside the logic they serve. The base layers change under
-these cells, so a respin recuts every layer up to M7 (runs, record 23).
-Each grade's views are written again from its ECO layout into its own
-folder, ``eco/handoff`` of the grade's build, and replace release 1.4's.
+Release 1.6 folds the two register interface fixes of release 1.5 into the
+RTL, so every configuration carries them. Release 1.5 had made them as an
+ECO on each grade's routed release 1.4 layout (runs, record 23). In release
+1.6 each configuration is built again from synthesis, and its views are
+written from its own layout.
 
-The first fault (M1) lies in the cycle in which a core reset reaches the
-register side. With a completion queued and crossed, STATUS bit 0 reads 1
-from the first ``reg_clk`` edge after ``core_rst_n`` falls that sees it, but
-the queue's register side is cleared only at the edge after. A COMPLETION
-read taken at that first edge was acknowledged with the head entry, bit 31
-set and the slot number, and also set STATUS bit 1, and the entry was then
-discarded by the reset. Software thus saw a completion that the engine
-counted as lost. Software that reads no COMPLETION while a core reset may be
-asserted, or that reads STATUS after the accesses around a core reset and
-drops what they returned once bit 1 is set, never acted on it. Release 1.5
-reads 0 there, as the Interface Specification, section 5.3, requires.
+The first fault (M1) lay in the cycle in which a core reset reaches the
+register side. With a completion queued and crossed, a COMPLETION read taken
+at the first ``reg_clk`` edge that sees ``core_rst_n`` low was acknowledged
+with the head entry and also set STATUS bit 1, and the reset then discarded
+the entry. Software thus saw a completion that the engine counted as lost.
+Software that reads no COMPLETION while a core reset may be asserted, or
+that drops what the accesses around a core reset returned once STATUS bit 1
+is set, never acted on it. The read now returns 0, as the Interface
+Specification, section 5.3, requires.
 
-The second fault (M2) lies in a full completion queue. A slot that finished
+The second fault (M2) lay in a full completion queue. A slot that finished
 while the queue held eight unread entries was made inactive when it was
-offered, not when the queue took it. A POST to that slot in the meantime was
-taken as a new message, sent read requests if its count was above 0, and
-the slot was then reported twice. Software that waits for a slot's own
-completion before it posts to the slot again, as the Interface
-Specification, section 6, asks, never met it. Release 1.5 keeps the slot
+offered, not when the queue took it, so a POST to that slot in the meantime
+was taken as a new message and the slot was reported twice. Software that
+waits for a slot's own completion before it posts to the slot again, as the
+Interface Specification, section 6, asks, never met it. The slot now stays
 active until the queue accepts its completion, so such a POST is ignored.
 
 Neither fix changes what an access does where release 1.4 met the
-specification, and every run of the project's testbench keeps release 1.4's
-cycle count at both periods.
+specification. Every run of the project's testbench keeps release 1.5's
+cycle count at 1.0 and 0.909 ns (runs, record 24).
+
+1.7 Compact derivative
+----------------------
+
+``rndv_engine-compact`` is the RTL of the two grades at 1.0 GHz, built for
+a chip slot of at most 32,500 um2. Its ports, budgets, constraints and
+behaviour are those of the 1.0 GHz grade. For the chip it differs in its
+outline, its pin positions and its views. Its outline is compared with the
+release outline below.
+
+===========================  ===========================  ===========================
+Item                         Release outline              Compact outline
+===========================  ===========================  ===========================
+die, width x height          178.578 x 214.38 um          164.646 x 197.37 um
+die area                     38,284 um2                   32,496 um2
+core, width x height         174.258 x 210.06 um          160.326 x 193.05 um
+core inset on each side      2.16 um                      2.16 um
+aspect                       1.2:1, taller than wide      1.2:1, taller than wide
+===========================  ===========================  ===========================
+
+The macros keep their columns and their order. The west band is 39.6 um
+wide instead of 45 um, and the table channel between the macro columns
+19.0 um instead of 24 um (Plan and Specification, section 16).
+
+The pins keep their edges, order, layers and pitch, and the 1,638 west pins
+span 169.7 um as in the release outline. Both edges are 17.01 um shorter, so
+every pin lies about 8.5 um further south. The pin centres of each final
+layout, measured from the die's south edge, are listed below in um.
+
+==================================  ===================  ===================
+Pins                                Release outline      Compact outline
+==================================  ===================  ===================
+west edge, 1,638                    192.108 to 22.416    183.564 to 13.904
+reply                               192.108 to 137.868   183.564 to 129.372
+read request                        135.760 to 122.892   127.312 to 114.396
+host write                          120.784 to 56.700    112.272 to 48.204
+descriptor                          54.608 to 22.416     46.096 to 13.904
+east edge, 122                      130.188 to 94.160    121.692 to 85.712
+``core_clk``                        107.196              98.700
+==================================  ===================  ===================
+
+The abstract has a size of 164.646 x 197.37 um. As in the release views it
+holds the 1,760 signal pins, the supply pins as eight M9 straps each, and
+obstructions over every metal layer, M8 and M9 included. The straps keep
+the centres of section 3.1 and run from 2.15 to 195.22 um in y. The abstract
+check passes all 12 of its items against the compact final layout.
+
+The compact derivative has its own timing models and stand-alone
+constraints for each mode and corner, in ``handoff_compact``. They must not
+be replaced by those of the 1.0 GHz grade, although the period is the same,
+because the tree differs. A parent balances to the compact derivative's mean
+arrivals of section 1.5.
+
+The power grid is built by the same script on the smaller core, with the
+same strap pitch, and the block keeps its supply pins on M9. The static IR
+drop of the compact derivative on the workload run is 0.97% (6.8 mV) on
+``VDD`` and 0.96% on ``VSS``, at 48.5 mW.
+
+The compact derivative is signed off in its own configuration, with the
+limits of the release layouts, a die area of at most 32,500 um2, and the
+power and rate goals of the 1.0 GHz grade of release 1.5. Its record run
+gave SIGNOFF PASS, and every own check passes on its final layout (runs,
+record 24).
 
 2 Size and outline
 ==================
@@ -257,23 +347,26 @@ cycle count at both periods.
 2.1 Outline
 -----------
 
-The outline is fixed. It was set when the RTL was frozen, and later netlists
-are placed in the same boxes. Its figures are given below.
+The release outline is fixed. It was set when the RTL was frozen, and later
+netlists of both speed grades are placed in the same boxes. The compact
+derivative has an outline of its own (section 1.7). The figures of both are
+given below.
 
-=================================  ===============================
-Item                               Figure
-=================================  ===============================
-die, width x height                178.58 x 214.38 um
-die area                           38,284 um2
-core, width x height               174.26 x 210.06 um
-core inset on each side            2.16 um
-aspect                             1.2:1, taller than wide
-die origin                         lower left corner at (0, 0)
-placement site                     ``asap7sc7p5t``, 0.054 x 0.270 um
-=================================  ===============================
+=================================  ==================================  ==================================
+Item                               Release outline                     Compact outline
+=================================  ==================================  ==================================
+die, width x height                178.58 x 214.38 um                  164.65 x 197.37 um
+die area                           38,284 um2                          32,496 um2
+core, width x height               174.26 x 210.06 um                  160.33 x 193.05 um
+core inset on each side            2.16 um                             2.16 um
+aspect                             1.2:1, taller than wide             1.2:1, taller than wide
+die origin                         lower left corner at (0, 0)         lower left corner at (0, 0)
+placement site                     ``asap7sc7p5t``, 0.054 x 0.270 um   ``asap7sc7p5t``, 0.054 x 0.270 um
+=================================  ==================================  ==================================
 
 The arrangement inside the core, with the macro positions and the blockages
-around them, is given in the Plan and Specification, section 11.
+around them, is given in the Plan and Specification, section 11, and the
+band widths of the compact outline in its section 16.
 
 2.2 Layers
 ----------
@@ -312,8 +405,9 @@ The four wide interfaces sit on the west edge, from north to south in the
 order of the transport engine, at a pitch of 0.1 um with a gap of 2.0 um
 between interfaces. They are listed below with their ports from north to
 south. The positions are pin centres, measured from the die's south edge on
-the final layout of release 1.2, and equal those of releases 1.0 and 1.1 and of
-sign-off run 08.
+the final layouts of both grades of release 1.6, and equal those of releases
+1.0 to 1.2 and of sign-off run 08. The compact derivative's are given in
+section 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +538,7 @@ The three clocks enter on the east edge (section 2.3). They are listed below.
 ==============  ========  ===================================  ==========================
 Clock           Period    Source                               Mode
 ==============  ========  ===================================  ==========================
-``core_clk``    1.0 ns    NIC PLL, 1.0 GHz grade               func
+``core_clk``    1.0 ns    NIC PLL, 1.0 GHz grade and compact   func
 ``core_clk``    0.909 ns  NIC PLL, 1.1 GHz grade               func
 ``reg_clk``     8.0 ns    management block, asynchronous       func
 ``scan_clk``    10.0 ns   tester                               shift
@@ -461,37 +555,30 @@ section 8.2).
 
 For balancing, the parent aligns its registers that talk to the block with the
 block's registers, not with the block's clock pin. The ``core_clk`` tree of
-the 1.0 GHz grade, measured by the project's clock tree check on its
-extracted layout, is given below in ps for the functional mode. The figures
-are late arrivals from the clock pin. In shift mode, through ``scan_clk``,
-every figure lies within 1 ps of these. The earliest sinks are SRAM clock
-pins, which are clocked 35 ps ahead of their regions. Section 1.5 gives the
-1.1 GHz grade's.
+the 1.0 GHz grade of release 1.6, from the clock tree report on its
+extracted final layout, is given below in ps for the functional mode. The
+earliest sink of the whole domain is given at its early arrival, and every
+other figure is a late arrival from the clock pin. In shift mode, through
+``scan_clk``, every figure lies within 1 ps of these. The earliest sinks are
+SRAM clock pins, which are clocked 35 ps ahead of their regions. Section 1.5
+gives the other configurations' figures.
 
 ================================  ===========  =========  =======  ===========  =========  =======
 Sinks                             SS earliest  SS latest  SS skew  FF earliest  FF latest  FF skew
 ================================  ===========  =========  =======  ===========  =========  =======
-whole domain, 18,269              237.9        330.1      51.4     155.6        222.4      41.4
-``hostwr_*`` output flops, 635    318.2        325.1      6.9      205.0        212.1      7.1
-``readreq_*`` output flops, 101   318.2        323.2      5.0      205.1        211.8      6.7
+whole domain, 18,273              229.5        319.6      49.3     144.8        207.0      38.2
+``hostwr_*`` output flops, 635    308.5        313.7      5.2      197.6        204.2      6.5
+``readreq_*`` output flops, 101   307.3        315.7      8.4      196.9        205.8      8.9
 ================================  ===========  =========  =======  ===========  =========  =======
 
 The insertion delay of ``core_clk`` is limited to 350 ps and its skew to
 80 ps at both corners. The figures for each regional gate are in the clock
 tree report (section 1.2).
 
-The port budgets count from the mean clock arrival at the block's registers.
-The mean arrivals of each clock in the 1.0 GHz grade, from sign-off, are
-given below in ps, and those of the 1.1 GHz grade in section 1.5. The
-``core_clk`` arrival at SS is 5.4 ps earlier than in release 1.2 (303.7 ps).
-
-==============  =====  =====  =====
-Clock           Mode   SS     FF
-==============  =====  =====  =====
-``core_clk``    func   298.3  195.8
-``reg_clk``     func   130.8  83.2
-``scan_clk``    shift  298.2  193.7
-==============  =====  =====  =====
+The port budgets count from the mean clock arrival at the block's registers,
+which section 1.5 gives for each clock and configuration. The ``core_clk``
+arrival of the 1.0 GHz grade at SS is 10.4 ps earlier than in release 1.4
+(298.3 ps).
 
 4.3 Uncertainty and derates
 ---------------------------

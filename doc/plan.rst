@@ -1,5 +1,5 @@
 ===============================================
-rndv_engine Plan and Specification, Release 1.2
+rndv_engine Plan and Specification, Release 1.6
 ===============================================
 
 1 Design
@@ -1776,6 +1776,8 @@ repair add, would exceed the global placement density of 62% of the free
 core. A netlist that no longer fits is recorded as a finding, and the outline
 is not changed. The frozen netlist measures 53.0%, and on the final layout the
 utilization is 60.0% (cells and taps with the macros, no fill).
+The compact derivative has an outline of its own and the starting
+utilization that it gives, 62.2% (section 16.1).
 
 11.2 Regions
 ------------
@@ -1848,6 +1850,23 @@ a mapping of the change takes 110 to 186 spares, so half of them lie more than
 50 um, and up to 123 um, from where they are needed. Each of three metal-only
 mappings missed setup at SS by 272 ps or more, on the old logic's weak last
 gates driving out to the banks (runs, record 23).
+
+The rule covers the same flops in each configuration: the 1,733 flops of
+registers of at most 16 bits, in every clock region and in the ``reg_clk``
+domain. It does not cover the wide registers, among them the 64
+``slot_active`` flops, ``csr_rdata`` and the data and address banks, whose
+changes must reach a bank of the nearby regions or be placed as new cells
+beside the logic, as in release 1.5. The banks of release 1.6 are listed
+below (runs, record 24).
+
+=================================================  ===============  ===============  ===============
+Spare cells, release 1.6                           1.0 GHz grade    1.1 GHz grade    compact
+=================================================  ===============  ===============  ===============
+banks                                              114              112              118
+spare cells and their ties                         1,482 and 1,482  1,456 and 1,456  1,534 and 1,534
+share of cells without fill and taps               3.34%            3.27%            3.40%
+largest distance from a control flop, by kind      9.0 to 12.0 um   10.5 to 17.4 um  8.7 to 14.3 um
+=================================================  ===============  ===============  ===============
 
 Reply, table and buffer traffic leaves the west pins, crosses to the macros
 and returns to the same edge, so the macros that it uses sit in the first two
@@ -1958,6 +1977,8 @@ of 2.43% (17.0 mV), within the 3% limit, so the strap pitch of 21.6 um on M7
 to M9 is kept. Release 1.2 draws 48.4 mW and drops 1.56% (10.9 mV) on
 ``VSS``. The power record gives no reason to change the grid, which is kept
 as it was.
+The compact derivative of section 16 is built by the same script on its
+smaller core with the same pitches, and drops 0.97% (section 16.3).
 
 13 Budgets
 ==========
@@ -2133,20 +2154,21 @@ Run                              Checks
                                  checks
 ===============================  ==========================================================================================
 
-Release 1.5 runs a patched copy of this testbench
-(``eco/bench/completion_cases.patch``). It adds ``test=completion``, the
-directed cases of review findings M1 and M2: accesses that need the core at
-each ``reg_clk`` edge around a core reset, its release and the end of the
-walk, and POSTs to a slot whose completion waits in a full queue. In every
-run it refuses a COMPLETION read with bit 31 set at an edge where STATUS
-bit 0 must be set. The run fails on release 1.4 and passes on the patched
-RTL at both periods, every other run keeps release 1.4's cycle count, and
-sign-off takes the run as the ECO configurations' extra bench, since its
-bench check holds twelve runs (runs, record 23). ``make
-completion-accept-proof`` proves by induction that the ``slot_active`` gate
-is open and the offered slot still active at every accept, and that the
-slot is inactive after it, and ``-bad`` finds both faults from reset on
-release 1.4's unit and on a mutant gate enable.
+The testbench also holds ``test=completion``, the directed cases of review
+findings M1 and M2, added in release 1.5 and part of ``tb/`` from release
+1.6: accesses that need the core at each ``reg_clk`` edge around a core
+reset, its release and the end of the walk, and POSTs to a slot whose
+completion waits in a full queue. In every run it refuses a COMPLETION read
+with bit 31 set at an edge where STATUS bit 0 must be set. Sign-off's bench
+check holds twelve runs, so the completion run is the extra bench of every
+configuration. It fails on release 1.4's RTL at both periods (``make
+completion-bench-release``), and every run keeps release 1.5's cycle count
+(``make bench-cycles``; runs, records 23 and 24). ``make
+completion-accept-proof`` proves by induction on ``rtl/`` that the
+``slot_active`` gate is open and the offered slot still active at every
+accept, and that the slot is inactive after it, and ``-bad`` finds both
+faults from reset on release 1.4's unit, taken from its commit, and on a
+mutant gate enable.
 
 The workload run prints the payload rate and the cycle count for the
 sign-off figures. In the release run (runs, record 12) the sign-off bench
@@ -2667,16 +2689,18 @@ power on the workload       48.4 mW                     48.5 mW                 
 
 Release 1.5 is the routed release 1.4 layout of each grade with one ECO,
 for review findings M1 and M2 (section 5.8 and the Interface
-Specification, sections 5.3 and 6). The patches in ``eco/`` apply to a copy
-of ``rtl/``. ``make eco-compare`` lists the 71 registers whose next state
+Specification, sections 5.3 and 6). Its patches, in ``eco/`` of its
+commit, apply to a copy of ``rtl/``. ``make eco-compare`` lists the 71 registers whose next state
 they change, and ``eco/cones.py`` copies those registers' cones of the
 patched netlist onto the release's final netlist wherever no release net
 carries the same function. ``eco/insert.tcl`` places the new cells beside
 the logic with every cell of release 1.4 locked and routes the changed
 nets with the clock wires fixed. The change was also mapped onto the spare
 banks of section 11.2 in three ways (``eco/spare_map.py`` and
-``eco/spare_wire.tcl``), and none met setup at SS, so release 1.5 adds
-cells. Each grade's ECO has its own sign-off configuration, with release
+``eco/spare_wire.tcl`` of its commit), and none met setup at SS, so release
+1.5 adds cells. The three were placements of one logic mapping, 64 per-bit
+clears fed by a decoded accept, and a change of another kind, such as
+offering a completion only when the queue can take it, was not tried. Each grade's ECO has its own sign-off configuration, with release
 1.4's limits and goals of the grade, the patched testbench with the
 completion run as its extra bench, and a frozen check that keeps release
 1.4's placement, tree, pins, pin order, outline and the layers M8 and M9.
@@ -2694,3 +2718,163 @@ power on the workload       48.5 and 50.8 mW            48.6 mW                 
 spare cells in use          none                        none                        none
 ==========================  ==========================  ==========================  ==========================
 
+
+Release 1.6 folds the two patches of release 1.5 into ``rtl/`` and the
+completion cases into the testbench, whose locked copy now holds them. The
+completion run is the extra bench of every configuration, since the bench
+holds twelve runs, and every other run keeps release 1.5's cycle count at
+both periods. Both grades are rebuilt from that RTL by ``make`` with no
+change of floorplan, constraints or flow, and the compact derivative of
+section 16 is added. Release 1.5 is built from its own commit, and its
+patches, ECO configurations and their targets have left the head. The ECO
+stage of ``eco/`` stays for a later change, given as ``ECO_PATCHES``.
+
+==========================  ==========================  ==========================  ==========================
+Item                        1.6, 1.0 GHz                1.6, 1.1 GHz                compact
+==========================  ==========================  ==========================  ==========================
+die                         38,284 um2                  38,284 um2                  32,496 um2
+setup slack, func, SS       +32.3 ps                    +36.7 ps                    +78.2 ps
+power on the workload       48.7 mW                     51.1 mW                     48.5 mW
+IR drop                     1.56%                       1.59%                       0.97%
+payload rate, workload      508.4 Gb/s                  558.5 Gb/s                  508.4 Gb/s
+==========================  ==========================  ==========================  ==========================
+
+16 Compact derivative
+=====================
+
+16.1 Outline
+------------
+
+``rndv_engine-compact`` is the RTL of the two speed grades, with
+``NUM_ITERATORS`` at 2, built at 1.0 GHz in both modes for a chip floorplan
+that gives each engine a slot of at most 32,500 um2, 85% of the release
+outline. It has its own layout (``GRADE=compact``, ``build/compact/``), its
+own hand-off views and its own sign-off configuration. Every target of the
+specification holds for it except the outline and the starting utilization.
+The two conflict: the netlist at 53% needs the release core of 36,600 um2,
+and a core of about 30,950 um2 at 53% would leave room for 30% fewer cells
+than the RTL synthesizes to. The compact outline is therefore a 1.2:1
+rectangle under the cap on the row and site grid, and its starting
+utilization is the figure that the outline gives, held within one point of
+62.2% by the floorplan check of its configuration. That check must refuse
+the 1.0 GHz grade's placement of the same netlist in the release outline,
+on both its utilization and its die area (``make
+check-floorplan-compact-bad``).
+
+The outline is compared with the release outline below.
+
+===============================  =================================  =================================
+Item                             Release outline                    Compact outline
+===============================  =================================  =================================
+die, width x height              178.58 x 214.38 um, 38,284 um2     164.65 x 197.37 um, 32,496 um2
+core, width x height             174.26 x 210.06 um, 36,605 um2     160.33 x 193.05 um (2,969 sites
+                                                                    by 715 rows), 30,951 um2
+macros                           9,432 um2                          9,432 um2
+starting utilization             53% target, 52.6% as built         62.2% target
+west-edge pins                   1,638 over 169.7 of 210.06 um      1,638 over 169.7 of 193.05 um
+power, rates at 1.0 GHz          59.5 mW; 508.4, 510.0, 509.5 and   the same
+                                 408.2 Gb/s
+===============================  =================================  =================================
+
+16.2 Measurement and band widths
+--------------------------------
+
+The band widths come from release 1.4's routed 1.0 GHz layout, measured
+band by band before the first compact layout (``make measure-bands``). The
+cells that it holds outside the fill, by kind, are listed below in um2,
+with their share of each band's free area (the band less macros and
+blockages).
+
+=============================  ==========  ==========  ==========  ==========  ==========  ==========
+Kind                           west band   column A    table       column B    east        total
+                                                       channel                 region
+=============================  ==========  ==========  ==========  ==========  ==========  ==========
+logic from synthesis           3,463.0     750.1       1,650.5     210.9       3,699.2     9,773.7
+scan flop growth               556.2       96.6        226.2       28.0        493.2       1,400.3
+sizing growth                  10.4        4.9         16.8        4.4         23.5        60.1
+setup and hold repair          207.7       26.7        116.9       17.9        159.1       528.2
+placement and slew repair      161.9       25.8        54.0        8.5         113.3       363.6
+port and scan buffers          98.0        1.3         3.4         0.9         23.1        126.6
+clock tree                     50.3        16.6        64.3        12.0        87.4        230.6
+spares, ties and taps          98.4        36.0        100.2       21.6        199.3       455.3
+all cells                      4,645.8     957.9       2,232.3     304.2       4,798.0     12,938.3
+free area                      9,448.9     2,330.2     5,039.3     690.2       9,425.2     26,933.8
+share                          49.2%       41.1%       44.3%       44.1%       50.9%       48.0%
+=============================  ==========  ==========  ==========  ==========  ==========  ==========
+
+Only the sizing growth of logic has none of the roles that keep a cell:
+setup, hold, slew, capacitance or fanout repair, scan, the clock targets,
+the spare rule, and the kit's taps and ties. It is 33.8 um2 over 1,296
+cells, 0.3% of the cell area, so the budget keeps every cell and leaves
+that growth for recovery only if the compact layout misses.
+With the macros in the same columns
+and order, the compact core leaves 21,262 um2 of free area, and the
+12,938 um2 of cells fill it to 60.9% if every band takes the same share.
+Each band's width is its cell area over that share and the core height of
+193.05 um, as below. The east region takes what is left.
+
+===================  ==============  ==================  ==================  ===================
+Band                 Release width   Cells, um2          Free area at        Compact width
+                                                         60.9%, um2
+===================  ==============  ==================  ==================  ===================
+west band            45.0 um         4,645.8             7,635               39.6 um
+macro column A       33.25 um        957.9               1,756 (fixed)       33.25 um
+table channel        24.0 um         2,232.3             3,668               19.0 um
+macro column B       16.72 um        304.2               401 (fixed)         16.72 um
+east region          55.3 um         4,798.0             rest                51.8 um, 16.72 of
+                                                                             them the macros
+===================  ==============  ==================  ==================  ===================
+
+The routing allows these widths. The global router's guides used at most
+25.3% of the tracks of a layer in any band of release 1.4 (M4 in the west
+band), and 34.2% of the open M4 in column B. Held wire over 79% of the free
+area raises that to about 32% and 43%, below the 75% of tracks that the
+router keeps after its layer adjustment. Column A keeps 54.6% of its
+smaller free area, and column B's cells, which would fill 75.8% of its 401
+um2, spread into the channel and the east region.
+
+Global placement aims at a density of 0.70, 1.20 times the 58.5% that the
+placed cells take of the placer's free area in the compact core (release
+1.4: 0.62 over 45.1%, 1.37 times). It cannot go much lower, since the
+placer's minimum feasible density there is 0.61. A higher target packs the
+clusters tighter, while the 14% of the final cell area that repair, the
+tree and the spares add later (1,764 of 12,938 um2 in release 1.4) must
+still fit beside them. The value 0.70 was the first tried and was kept,
+since the layout met every target with no band above 65% of its free area.
+The repair margins and the tree builder's settings are those of the release
+layouts, since the measured repair and tree area fits the budget as it is.
+
+16.3 Clock, power and spares
+----------------------------
+
+The tree keeps the structure of section 8.2 as built in the release
+layouts, with the regional gates and the fine-grain, memory and
+per-iterator gates of section 8.3, and every clock figure is measured on
+the compact layout's own final layout: insertion at most 350 ps to every
+flop and SRAM clock pin through every gate, skew at most 80 ps,
+clock-path transition at most 75 ps, and the report by region and gate.
+The power grid is built by the same script on the smaller core, and its
+strap pitch is derived again from the first routed compact layout before
+its IR figure counts (section 12). The spare rule of section 11.2 holds.
+
+On the compact layout the latest sink is 333.4 ps at SS, the skew 47.4 ps
+and the clock-path transition 60.0 ps, and every enable of the 77 gates
+meets setup and hold at SS and FF. The first routed compact layout drops
+0.97% on ``VDD`` and 0.96% on ``VSS`` at 48.5 mW, with the release grid's
+strap pitch of 21.6 um on M7 to M9. Were the drop to grow with the square
+of the pitch, the 3% limit would allow 38 um, so the pitch is kept. The 118
+spare banks put every control flop within 14.3 um of each kind (runs,
+record 24).
+
+16.4 Misses
+-----------
+
+Ideas are compared at placement or global route, and each attempt is judged
+on its routed layout against every target. Had the derivative failed to
+close at 32,500 um2 after three different, well-founded attempts, each with
+its cause found, the goal would stay in its configuration, the miss would
+be listed in ``signoff/pending`` with the best routed figure and its cause,
+and the derivative would be released from its best routed database with its
+views and marked as not signed off. The layout of section 16.2 met every
+target at its first attempt with the measured band widths, so no fallback
+was used.

@@ -394,3 +394,20 @@ The target ends with an error because of the timing model check of the
   cycle in which the POST meets the accept is inferred from the outcome.
 - Reads of STATUS and CMD_SPACE at the first edge of a core reset may still
   show the queues (V1); the Interface Specification states it.
+
+12 Later findings
+=================
+
+The three metal-only mappings of section 4 were three placements of one
+logic mapping, 64 per-bit clears of ``slot_active`` fed by a decoded accept
+with the pick pins tied off (N1). A change of another kind, such as
+offering a completion only when the queue can take it, was not tried.
+
+``make signoff`` on a clean checkout of 2a271c1 can stop at the netlist
+comparison of the 1.0 GHz grade's ECO (N5). On another machine the
+equivalence tool reported 60 of the 71 differing points in about 5 s, ran
+no SAT stage, left 40,796 points undecided and marked the list cut short.
+The comparison target refused the list, so nothing was signed off. Two more
+runs there gave 61 and 60 points. On the project's build machine every run
+listed all 71 points (section 3). The cause and the fix at the head are in
+the record of release 1.6.

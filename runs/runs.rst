@@ -13,6 +13,7 @@ is the starting figure and the placed one (cells, taps and macros over the
 core, no fill), and the cell area (um2) is sign-off's figure for the final
 layout. A figure that no record gives is n/a. Each record gives the cause and
 the fix that followed.
+`Releases 1.0 to 1.5 <releases.rst>`_ lists each release and its commit.
 
 ===  ===========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
 Run  Record                       Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Cells   Core (um2)  Util. (%)    Cell area  Commit
@@ -43,6 +44,9 @@ Run  Record                       Stage reached     WNS (ps)  TNS (ps)  Hold (ps
 23   `23_interface_eco.rst`_      spare ECO, 1.0    -272.4    -4,880    +16.5      0         0    70,081  36,605      52.6 / 61.1  n/a        09bba3b
 23   `23_interface_eco.rst`_      ECO sign-off 1.0  +48.6     0         +15.7      0         0    70,081  36,605      52.6 / 61.2  12,813     09bba3b
 23   `23_interface_eco.rst`_      ECO sign-off 1.1  +25.0     0         +16.2      0         0    70,060  36,605      52.6 / 61.2  12,809     09bba3b
+24   `24_release_1_6.rst`_        sign-off, 1.0     +32.3     0         +13.9      0         0    70,081  36,605      52.6 / 60.9  12,710     ae98f1a
+24   `24_release_1_6.rst`_        sign-off, 1.1     +36.7     0         +13.0      0         0    70,060  36,605      52.6 / 61.1  12,758     ae98f1a
+24   `24_release_1_6.rst`_        compact sign-off  +78.2     0         +15.3      0         0    70,081  30,951      62.2 / 72.6  12,877     ae98f1a
 ===  ===========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -68,3 +72,4 @@ Run  Record                       Stage reached     WNS (ps)  TNS (ps)  Hold (ps
 .. _21_resumed_end_eco.rst: 21_resumed_end_eco.rst
 .. _22_speed_grades.rst: 22_speed_grades.rst
 .. _23_interface_eco.rst: 23_interface_eco.rst
+.. _24_release_1_6.rst: 24_release_1_6.rst
