@@ -410,4 +410,4 @@ no SAT stage, left 40,796 points undecided and marked the list cut short.
 The comparison target refused the list, so nothing was signed off. Two more
 runs there gave 61 and 60 points. On the project's build machine every run
 listed all 71 points (section 3). The cause and the fix at the head are in
-the record of release 1.6.
+run 24, section 4.

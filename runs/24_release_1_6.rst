@@ -219,12 +219,21 @@ and the layout met every target with it.
 5.4 Congestion, clock and power
 -------------------------------
 
+The routed compact layout is shown below (``runs/layout_compact.png``), with
+the same columns and order of macros as the release layouts.
+
+.. image:: layout_compact.png
+   :width: 50%
+
 The congestion map of the global route is ``runs/congestion_compact.png``
 (``make congestion-map GRADE=compact``), drawn from the router's own usage
 of each global cell. Four cells are over capacity, against seven in the
 1.0 GHz grade, and the peak of 102.9% lies in both at the table channel's
 edge against the south tag bank. 14.3% of the cells are at 90% or more,
 against 10.2%, and the busy area of the west band is wider.
+
+.. image:: congestion_compact.png
+   :width: 50%
 
 The tree keeps the release layouts' structure and gates. Its report by
 region and gate is ``runs/clock_regions_compact.rpt``:

@@ -271,4 +271,4 @@ Two findings on release 1.5 were made after its release run.
   The comparison target refused the list, so nothing was signed off. Two
   more runs there gave 61 and 60 points. On the project's build machine
   every run listed all 71 points. The cause and the fix at the head are in
-  the record of release 1.6.
+  run 24, section 4.
