@@ -91,7 +91,9 @@ export CORE_UTILIZATION      = $(CORE_UTILIZATION_$(OUTLINE))
 export UTILIZATION_TOLERANCE = 1
 export UTILIZATION_LIMIT     = $(UTILIZATION_LIMIT_$(OUTLINE))
 
-# Bands from west to east, in um
+# Bands from west to east, in um. The compact widths give each band the
+# cell area that it held in release 1.4's routed layout at an equal share of
+# the smaller core's free area, 60.9% (Plan and Specification, section 16.2).
 WEST_BAND_release       = 45
 TABLE_CHANNEL_release   = 24
 WEST_BAND_compact       = 39.6
@@ -127,6 +129,9 @@ export MACRO_GRID_HALO  = 1
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Global placement density, above the compact core's minimum feasible
+# density of 0.61 (Plan and Specification, section 16.2)
 PLACE_DENSITY_release    = 0.62
 PLACE_DENSITY_compact    = 0.70
 export PLACE_DENSITY     = $(PLACE_DENSITY_$(OUTLINE))
