@@ -353,8 +353,31 @@ the three layouts, among them the floorplan check of the compact outline at
 62.2% starting utilization, and ``check-floorplan-compact-bad`` refused the
 1.0 GHz grade's placement on its utilization and its die area.
 
-9 Not checked
-=============
+9 Release run
+==============
+
+``make signoff`` on a clean checkout of commit ae98f1a built the three
+configurations side by side from synthesis to GDS with their hand-off views,
+then ran the three sign-offs with the release bars and the own checks on
+each layout, in 1 h 9 min 7 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS rndv_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   own-checks: all passed
+   SIGNOFF PASS rndv_engine-1g1: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   own-checks: all passed
+   SIGNOFF PASS rndv_engine-compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   own-checks: all passed
+
+Each record check passed its 26 items, and every one of the 119 sign-off
+figures of each configuration equals that of its record run, except the
+simulation time. CI passed on a fresh clone of ad688e6 with an empty
+environment in 12 min 37 s, beside the release run, and on 10df0f5 in
+11 min 51 s, beside the record runs.
+
+10 Not checked
+==============
 
 No area was recovered in the compact layout, and none was needed. The
 padding of the global-route stage's hold repair stands in all three
