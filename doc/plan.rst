@@ -2807,9 +2807,10 @@ setup, hold, slew, capacitance or fanout repair, scan, the clock targets,
 the spare rule, and the kit's taps and ties. It is 33.8 um2 over 1,296
 cells, 0.3% of the cell area, so the budget keeps every cell and leaves
 that growth for recovery only if the compact layout misses.
-With the macros in the same columns
-and order, the compact core leaves 21,262 um2 of free area, and the
-12,938 um2 of cells fill it to 60.9% if every band takes the same share.
+
+With the macros in the same columns and order, the compact core leaves
+21,262 um2 of free area, and the 12,938 um2 of cells fill it to 60.9% if
+every band takes the same share.
 Each band's width is its cell area over that share and the core height of
 193.05 um, as below. The east region takes what is left.
 
@@ -2850,7 +2851,7 @@ layouts, since the measured repair and tree area fits the budget as it is.
 The tree keeps the structure of section 8.2 as built in the release
 layouts, with the regional gates and the fine-grain, memory and
 per-iterator gates of section 8.3, and every clock figure is measured on
-the compact layout's own final layout: insertion at most 350 ps to every
+the compact derivative's own final layout: insertion at most 350 ps to every
 flop and SRAM clock pin through every gate, skew at most 80 ps,
 clock-path transition at most 75 ps, and the report by region and gate.
 The power grid is built by the same script on the smaller core, and its
