@@ -125,8 +125,9 @@ and coverage at 0.909 ns with its placement, floorplan check and early
 sign-off, and the compact derivative's placement with its floorplan checks and
 early sign-off (`ci-compact`). It also runs the faulty cases of the own
 checks, the unit testbenches and proofs with their mutants, and the
-completion run on release 1.4's RTL, which must fail. It took 12 min 37 s on
-a fresh clone of ad688e6 with an empty environment, beside the release run.
+completion run on release 1.4's RTL, which must fail. It took 11 min 52 s on
+a fresh clone of e5cc611 with an empty environment (12 min 37 s on ad688e6,
+beside the release run).
 
 `make TARGET` builds the 1.0 GHz grade in `build/`, and `GRADE=1g1` or
 `GRADE=compact` the other configurations in `build/1g1/` or `build/compact/`.
