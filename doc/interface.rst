@@ -307,8 +307,8 @@ Bits    Field
 35:24   idx2
 47:36   idx3
 59:48   end0, the end of the section on level 0, not included
-87:60   run_done, bytes of the current run already issued
-127:88  packed offset of the current run's first byte
+83:60   run_done, bytes of the current run already issued
+127:84  packed offset of the current run's first byte
 ======  =====================================================
 
 Words at 4 x slot + section for sections N and above hold no checkpoint. With

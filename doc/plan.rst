@@ -378,14 +378,17 @@ A POST with outer count C splits level 0 into N sections. Section s covers the
 outer elements from floor(s x C / N) up to, but not including,
 floor((s + 1) x C / N). Its start checkpoint has idx0 equal to the start,
 the other indices 0, end0 equal to the end, run_done 0 and packed offset equal
-to start x ``element bytes`` modulo 2^40. A section whose start equals its end
+to start x ``element bytes``. A section whose start equals its end
 is done at the POST. Checkpoint words of sections N and above are not used
 for checkpoints.
 
 A checkpoint names the run at indices (idx0 to idx3) and states that the
 first run_done bytes of that run have been issued. The next byte to issue has
-packed offset packed + run_done. The format and address of a checkpoint are
-given in the Interface Specification, section 4.5.
+packed offset packed + run_done. The packed offset has 44 bits, which hold
+every offset of a message in the command ranges (below 4,095 x 2^32), and
+run_done has 24 bits, which hold every run (at most 4,095 x 4,096 bytes). The
+format and address of a checkpoint are given in the Interface Specification,
+section 4.5.
 
 4.4 Section start
 -----------------

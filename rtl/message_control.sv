@@ -261,8 +261,8 @@ module message_control
   assign post_carry        = post_running_sum >= REMAINDER_W'(N);
   assign post_last_section = (post_section == SECTION_W'(N - 1));
 
-  // The 40-bit sums are split into halves with the carry registered between
-  // them, so each adds 20 bits a cycle. The section sums run freely and are
+  // The 44-bit sums are split into halves with the carry registered between
+  // them, so each adds 22 bits a cycle. The section sums run freely and are
   // complete three cycles after their operands settle, which the step, carry
   // and settle cycles cover before the write.
   assign post_addend = post_quotient[COUNT_W-1] ? PRODUCT_W'(post_element) : '0;

@@ -56,9 +56,9 @@ package rndv_pkg;
   localparam int CKPT_IDX3_LO   = 36;
   localparam int CKPT_END0_LO   = 48;
   localparam int CKPT_DONE_LO   = 60;
-  localparam int CKPT_DONE_W    = 28;
-  localparam int CKPT_PACKED_LO = 88;
-  localparam int CKPT_PACKED_W  = 40;
+  localparam int CKPT_DONE_W    = 24;
+  localparam int CKPT_PACKED_LO = 84;
+  localparam int CKPT_PACKED_W  = 44;
 
   // Command fields
   localparam int CMD_OPCODE_LO  = 0;

@@ -247,11 +247,11 @@ module iterator_end_review_tb;
     return widen(level_stride[level]) * ADDR_W'(index);
   endfunction
 
-  function automatic logic [39:0] packed_of(int index [LEVELS]);
+  function automatic logic [CKPT_PACKED_W-1:0] packed_of(int index [LEVELS]);
     longint position = 0;
     for (int k = 0; k < depth; k++)
       position = position * count_of(k) + index[k];
-    return 40'(position * block);
+    return CKPT_PACKED_W'(position * block);
   endfunction
 
   function automatic logic [47:0] index_field_of(int index [LEVELS]);

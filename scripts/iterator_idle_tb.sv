@@ -320,12 +320,12 @@ module iterator_idle_tb;
   run_t runs_expected [$];
 
   function automatic run_t run_at(int layout, position_t at, int end0, int done);
-    run_t              run;
-    int                leaf = DEPTH[layout] - 1;
-    logic [ADDR_W-1:0] address = LOCAL_BASE;
-    longint            linear = 0;
-    logic [39:0]       packed_offset;
-    bit                last = (at[0] == end0 - 1);
+    run_t                     run;
+    int                       leaf = DEPTH[layout] - 1;
+    logic [ADDR_W-1:0]        address = LOCAL_BASE;
+    longint                   linear = 0;
+    logic [CKPT_PACKED_W-1:0] packed_offset;
+    bit                       last = (at[0] == end0 - 1);
 
     for (int level = 0; level <= leaf; level++) begin
       address = address + offset_of(layout, level, at[level]);
@@ -333,7 +333,7 @@ module iterator_idle_tb;
       if (level > 0 && at[level] != COUNT[layout][level] - 1 && !(level == leaf && contiguous_leaf(layout)))
         last = 1'b0;
     end
-    packed_offset = 40'(linear * BLOCK_BYTES[layout]);
+    packed_offset = CKPT_PACKED_W'(linear * BLOCK_BYTES[layout]);
 
     run.local_address  = address + ADDR_W'(done);
     run.remote_address = REMOTE_BASE + ADDR_W'(packed_offset) + ADDR_W'(done);

@@ -152,8 +152,8 @@ module iterator_prefetch_tb;
     return LOCAL_BASE + outer_offset + leaf_offset;
   endfunction
 
-  function automatic logic [39:0] packed_of(int layout, int outer, int leaf);
-    return 40'((outer * LEAF_COUNT[layout] + leaf) * BLOCK_BYTES[layout]);
+  function automatic logic [CKPT_PACKED_W-1:0] packed_of(int layout, int outer, int leaf);
+    return CKPT_PACKED_W'((outer * LEAF_COUNT[layout] + leaf) * BLOCK_BYTES[layout]);
   endfunction
 
   function automatic logic [CHECKPOINT_W-1:0] checkpoint_of(int layout, int outer, int leaf, int done);

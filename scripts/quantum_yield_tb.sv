@@ -79,7 +79,7 @@ module quantum_yield_tb;
     point[11:0]   = 12'(run);
     point[23:12]  = 12'(section);
     point[59:48]  = 12'(runs);
-    point[127:88] = (40'(section) << 24) + 40'(run) * 40'd4096;
+    point[127:84] = (44'(section) << 24) + 44'(run) * 44'd4096;
     return point;
   endfunction
 
@@ -198,7 +198,7 @@ module quantum_yield_tb;
       reads_expected.push_back(outcome);
       if (outcome.last) begin
         outcome.kind = KIND_DONE;
-        outcome.park_point[87:60] = outcome.park_point[87:60] + 28'(length);
+        outcome.park_point[83:60] = outcome.park_point[83:60] + 24'(length);
         parks_expected.push_back(outcome);
       end
     end
