@@ -210,7 +210,8 @@ released, which follows the host write of its last beat.
 Each peer has a window, a byte count that never goes below zero. It is
 DEFAULT_WINDOW after a core reset and is set by a WINDOW command. It falls by
 the length of a read when the read is sent, and rises by it at the read's
-release. Because the release follows the host write of the read's last beat,
+release, up to 0xFFFFFFFF. A release that would take the window above
+0xFFFFFFFF leaves it at 0xFFFFFFFF, so a window never wraps. Because the release follows the host write of the read's last beat,
 a checker that adds the length back at that write does not see the count below
 zero.
 
@@ -319,8 +320,9 @@ local base address in ``u_ckpt_lo`` and its remote base address in
 4.6 Window
 ----------
 
-A peer's window is an unsigned 32-bit byte count, held in bits 31:0 of the
-peer's word in ``u_window``. Bits 63:32 are zero.
+A peer's window is an unsigned 32-bit byte count, from 0 to 0xFFFFFFFF
+(section 4.1), held in bits 31:0 of the peer's word in ``u_window``. Bits
+63:32 are zero.
 
 5 Registers
 ===========
@@ -436,7 +438,8 @@ completes without reads.
 A WINDOW command sets the peer's window to the given value and wakes the
 peer's parked sections. Reads released before the command do not add to the
 new value, and reads still outstanding add their length to it at their
-release, including a read sent in the cycle in which the command is applied. A release comes a few cycles after the host write of the read's last
+release, up to 0xFFFFFFFF (section 4.1), including a read sent in the cycle
+in which the command is applied. A release comes a few cycles after the host write of the read's last
 beat, so a read whose last beat is written just before the command may still
 add to the new value.
 

@@ -694,6 +694,10 @@ and take saw the window left by the read before it in the same cycle. A release 
 the peer's copy if one exists, otherwise to the peer's queue entry, otherwise
 to a free entry, and it is added at the next edge. The queue has four
 entries, at most one for each peer, and drains take the entries in turn.
+Every sum that adds released bytes to a window, in a copy, at a load, at a
+write-back and at a drain, saturates at 0xFFFFFFFF. An entry holds released
+bytes of a peer without a copy, at most the 2 MiB that 512 tags can have
+outstanding, so its own sum never wraps.
 ``release_ready`` is low in the following cases:
 
 - while the reset walk runs,

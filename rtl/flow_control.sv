@@ -360,6 +360,12 @@ module flow_control
   // ===========================================================================
   // Flop copies
   // ===========================================================================
+  // Every sum that adds released bytes to a window saturates at the largest
+  // window, so that a WINDOW value near 2^32 never wraps to a small one.
+  function automatic logic [WINDOW_W-1:0] saturate(input logic [WINDOW_W+1:0] sum);
+    return (sum[WINDOW_W+1:WINDOW_W] != 2'd0) ? '1 : sum[WINDOW_W-1:0];
+  endfunction
+
   logic [WINDOW_W-1:0] next_value [COPIES];
 
   always_comb begin
@@ -377,12 +383,16 @@ module flow_control
                     (copy_value[c][LEN_W-1:0] <= take_bytes);
       release_add = (stage_valid && stage_copy[c]) ? WINDOW_W'(stage_bytes) : '0;
 
-      // Both sums are formed, and the late take selects between them
-      take_total = copy_value[c] + ~WINDOW_W'(take_bytes) + release_add + WINDOW_W'(1);
+      // Both sums are formed, and the late take selects between them. The
+      // take sum is used only when the window exceeds the take, so it never
+      // goes below zero.
+      take_total = saturate((WINDOW_W + 2)'(copy_value[c]) + (WINDOW_W + 2)'(release_add)
+                            - (WINDOW_W + 2)'(take_bytes));
       if (load_sum)
-        other_total = copy_value[c] + read_data + load_queued;
+        other_total = saturate((WINDOW_W + 2)'(copy_value[c]) + (WINDOW_W + 2)'(read_data)
+                               + (WINDOW_W + 2)'(load_queued));
       else
-        other_total = copy_value[c] + release_add;
+        other_total = saturate((WINDOW_W + 2)'(copy_value[c]) + (WINDOW_W + 2)'(release_add));
 
       if ((state == SEQ_COMMAND_APPLY) && command_copy[c])
         next_value[c] = window_cmd_bytes;
@@ -438,6 +448,8 @@ module flow_control
   // ===========================================================================
   logic [WINDOW_W-1:0] entry_next [ENTRIES];
 
+  // An entry holds released bytes of a peer without a copy, at most the 2 MiB
+  // that 512 tags can hold outstanding, so its sum never wraps.
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
       logic [WINDOW_W-1:0] base;
@@ -500,7 +512,7 @@ module flow_control
           write_back_add = WINDOW_W'(stage_bytes);
       end
     end
-    write_back_value = write_back_base + write_back_add;
+    write_back_value = saturate((WINDOW_W + 2)'(write_back_base) + (WINDOW_W + 2)'(write_back_add));
   end
 
   // ===========================================================================
@@ -552,7 +564,7 @@ module flow_control
           window_ce      <= 1'b1;
           window_we      <= 1'b1;
           window_address <= drain_peer;
-          window_wdata   <= {32'd0, read_data + drain_amount};
+          window_wdata   <= {32'd0, saturate((WINDOW_W + 2)'(read_data) + (WINDOW_W + 2)'(drain_amount))};
         end
         default: ;
       endcase
