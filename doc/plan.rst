@@ -219,8 +219,8 @@ register at an edge at which all of the following hold:
 - the buffer holds no beat (the drain slot may still hold the last one),
 - at least two credits are free in the count registered at the edge that
   starts the beat's cycle, as for a drain,
-- fewer than eight release entries are reserved before the turn, so that a
-  last beat can turn with seven reserved and take the eighth.
+- fewer than nine release entries are reserved before the turn, so that a
+  last beat can turn with eight reserved and take the ninth.
 
 The turn takes two credits and, for a last beat, a release entry, and sets
 the beat's direct flag, so that the beat is turned once and then waits at
@@ -235,7 +235,7 @@ A drain is decided at an edge when all of the following hold:
 
 - the buffer holds a beat,
 - at least two credits were free in the cycle before that edge,
-- fewer than eight release entries are reserved (section 3.7).
+- fewer than nine release entries are reserved (section 3.7).
 
 The drain reserves two credits and moves the oldest beat's tag, offset, byte
 count and last flag into the drain slot. The drain slot is looked up in the
@@ -258,7 +258,7 @@ that starts the cycle:
 - the skid register is empty,
 - the drain slot is empty,
 - at most 62 buffer entries are in use or on their way,
-- fewer than eight release entries are reserved, counting a last beat that may
+- fewer than nine release entries are reserved, counting a last beat that may
   be accepted at that edge and a last beat that turns direct at that edge.
 
 3.7 Dropped beats and releases
@@ -274,7 +274,7 @@ by its lookup, and the integration rule that resets the transport with the
 core keeps such beats away (rndv_engine Integration Notes, section 8).
 
 A tag is released after the final host write of its last beat, which for a
-crossing beat is the second write. The release enters a queue of eight entries
+crossing beat is the second write. The release enters a queue of nine entries
 in ``scatter`` at the edge after the cycle that carried that write, and
 ``release_valid`` is high at the earliest in the following cycle. The release
 carries the tag, peer, length, slot and section, and no unit uses the
@@ -294,13 +294,13 @@ the queue, the drain slot, stages 1 to 4 and the output register, plus the
 queued releases, and an assertion checks it in every run.
 
 An entry is held over eight edges, from the acceptance of its last beat at
-edge 0 to the transfer of its release at edge 7 at the earliest, and the
-ready flop does not count a transfer at the same edge. Since at most one last
-beat is accepted a cycle, eight entries keep ``reply_ready`` high while
+edge 0 to the transfer of its release at edge 7 at the earliest. The ready
+flop loaded at edge 7 does not count a transfer at that edge, so with one
+last beat accepted a cycle it counts the entries of the beats taken at edges
+0 to 6 and of the beat that may be taken at edge 7, which makes eight. Nine
+entries therefore keep ``reply_ready`` high at one last beat a cycle while
 releases are taken, and it falls for release entries only while
-``flow_control`` refuses releases. Release 1.0 had four entries, and
-``reply_ready`` then fell whenever four last beats came within about eight
-cycles (review finding S6). Release 1.1 has eight.
+``flow_control`` refuses releases (review finding S6).
 
 3.8 Latency
 -----------

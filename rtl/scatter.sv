@@ -66,9 +66,10 @@ module scatter
   localparam int BUFFER_DEPTH  = 64;
   localparam int BUFFER_LIMIT  = BUFFER_DEPTH - 2;
   // A last beat holds its release entry over eight edges, from its acceptance
-  // to the transfer of its release, so eight entries keep reply_ready high at
-  // one last beat a cycle while releases are taken.
-  localparam int RELEASE_DEPTH = 8;
+  // to the transfer of its release. The ready flop does not count a transfer
+  // at its own edge, so nine entries keep reply_ready high at one last beat a
+  // cycle while releases are taken.
+  localparam int RELEASE_DEPTH = 9;
   localparam int RESERVE_W     = $clog2(RELEASE_DEPTH + 1);
   localparam int RELEASE_W     = TAG_W + PEER_W + LEN_W + SLOT_W + SECTION_W;
 
