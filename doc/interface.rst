@@ -170,9 +170,10 @@ dropped.
 
 The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and
 ``csr_wdata`` stable, and holds them until it sees ``csr_ack``. The engine takes
-an access at an edge at which ``csr_req`` is high and ``csr_ack`` is low, and
-raises ``csr_ack`` for one cycle at the next edge, with ``csr_rdata`` valid in
-that cycle. A requester that keeps ``csr_req`` high for a following access
+an access at an edge at which ``csr_req`` is high and ``csr_ack`` is low.
+``csr_ack`` is high in the cycle that follows the edge that takes the access,
+so the requester sees it at the next edge, with ``csr_rdata`` valid in that
+cycle. A requester that keeps ``csr_req`` high for a following access
 presents its new fields in the cycle after the acknowledge, so that accesses
 can follow every two cycles. The engine takes no access while its register
 logic is in reset.
@@ -495,20 +496,20 @@ emptied and DROPPED returns to 0. The queues' register sides are cleared one
 ``reg_clk`` edge after STATUS bit 0 first reads 1, so a STATUS or CMD_SPACE
 read taken at that first edge may still show the queues as they were.
 
-After ``core_rst_n`` rises, STATUS bit 0 reads 0 from the fourth ``reg_clk``
-edge, or the fifth if the rise falls in the synchronizer's recovery window.
-The window walk then ends at the 260th ``core_clk`` edge after the rise (the
-261st), and ``reply_ready``, ``readreq_valid`` and ``descreq_valid`` stay low
+A STATUS read taken at the fourth ``reg_clk`` edge after ``core_rst_n`` rises
+(the fifth if the rise falls in the synchronizer's recovery window) or later
+returns bit 0 clear, and an access that needs the core is refused as in
+section 5.3 exactly when it is taken at an edge at which such a read would
+return bit 0 set. The window walk then ends at the 260th ``core_clk`` edge
+after the rise (the 261st), and ``reply_ready``, ``readreq_valid`` and ``descreq_valid`` stay low
 until then. A register reset before that restarts the walk (section 7.2).
 ``reply_ready`` rises without any credit held, and the host grants its pool
 only after that rise (Integration Notes, section 8). A beat offered in the first cycle after
 ``core_rst_n`` rises waits until ``reply_ready`` rises. Commands pushed after
 STATUS bit 0 falls wait in the queue until the walk has ended.
 
-A CMD_PUSH in the first ``reg_clk`` cycle after a core reset either has no
-effect and sets STATUS bit 1, or is executed once. A COMPLETION read in the
-``reg_clk`` cycles before the register side sees a core reset may still pop a
-completion queued just before the reset. Software waits for STATUS bit 0 to
+A COMPLETION read in the ``reg_clk`` cycles before the register side sees a
+core reset may still pop a completion queued just before the reset. Software waits for STATUS bit 0 to
 read 0 before its first push after a core reset.
 
 7.2 Register reset
@@ -528,9 +529,12 @@ synchronizer's recovery window, and is acknowledged one cycle later.
 
 A register reset discards the commands in the queue, including one that the
 core side holds and has not dispatched, and the completions in the queue.
-DROPPED returns to 0. Completions produced while the register reset is seen
-in the core wait and are queued after it. The core is not reset, and its
-messages, reads, replies and host writes go on.
+DROPPED returns to 0 and does not count beats dropped while the register
+reset is seen in the core. Completions produced while the register reset is
+seen in the core wait and are queued after it. The core is not reset, and its
+messages, reads, replies and host writes go on. Software cannot tell which
+completions were discarded, so after a register reset with messages active it
+resets the core before it posts again.
 
 A register reset that reaches the core before the window walk after a core
 reset has ended restarts the walk. The walk stops at most three ``core_clk``

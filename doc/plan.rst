@@ -1634,7 +1634,8 @@ A register reset with ``core_rst_n`` high has the effects below.
   and 4 to 0. The new DEFAULT_WINDOW takes effect at the next window walk.
 - Both sides of both queues are cleared, so queued commands are discarded,
   including one that the core side holds and no unit has taken, and queued
-  completions are discarded. DROPPED returns to 0.
+  completions are discarded. DROPPED returns to 0 and does not count beats
+  dropped while the register reset is seen in the core.
 - ``completion_ready`` is low while the register reset is seen in the core, so
   completions produced then wait in ``message_control`` and are queued after
   the reset.
