@@ -1,13 +1,14 @@
 # Sign-off settings of each configuration's release build, with the planted faults
 include = "signoff/rndv_engine.common.toml"
 
-# The completion cases of the register interface, a thirteenth run, since the
-# bench holds twelve
+# Directed cases beyond the bench's twelve runs: the completion cases of the
+# register interface, packed offsets above 2^40, a window that saturates at
+# its release, and one-beat replies at one a cycle
 [[extra_bench]]
 top      = "rndv_engine_tb"
 files    = ["tb/rndv_tb_pkg.sv", "tb/transport_model.sv", "tb/host_model.sv",
             "tb/descriptor_model.sv", "tb/port_checker.sv", "tb/rndv_engine_tb.sv"]
-plusargs = ["+test=completion"]
+plusargs = ["+test=completion", "+test=packed_width", "+test=window_limit", "+test=last_beats"]
 
 # Planted faults of the review table
 [[fault]]

@@ -361,6 +361,7 @@ module rndv_engine_tb;
   longint reg_release_cycle;
   bit     poll_enable;
   realtime poll_resume;
+  bit     wide_reads;
 
   initial begin
     cycle = 0;
@@ -419,6 +420,7 @@ module rndv_engine_tb;
     reg_release_cycle = 0;
     poll_enable = 1'b1;
     poll_resume = 0.0;
+    wide_reads = 1'b0;
   end
 
   // -----------------------------------------------------------------------------
@@ -527,6 +529,31 @@ module rndv_engine_tb;
   // -----------------------------------------------------------------------------
   // Reads at readreq
   // -----------------------------------------------------------------------------
+  // Opens the record of a read, whose host writes are then expected
+  function automatic void open_read(input int index, input int section, input logic [63:0] first_local,
+                                    input logic [63:0] remote, input int length, input int tag, input int peer);
+    logic [63:0] first_line;
+    logic [63:0] last_line;
+    read_record record;
+    record.post = index;
+    record.section = section;
+    record.local_address = first_local;
+    record.remote = remote;
+    record.length = length;
+    record.tag = tag;
+    record.peer = peer;
+    record.written = 0;
+    record.open = 1'b1;
+    reads.push_back(record);
+    tag_read[tag] = reads.size() - 1;
+    first_line = {first_local[63:6], 6'd0};
+    last_line = first_local + 64'(length) - 64'd1;
+    last_line = {last_line[63:6], 6'd0};
+    for (logic [63:0] line = first_line; line <= last_line && line >= first_line; line += 64'd64) begin
+      line_reads[line].push_back(reads.size() - 1);
+    end
+  endfunction
+
   function automatic void check_read(input logic [127:0] request);
     logic [63:0] remote;
     int length;
@@ -541,9 +568,6 @@ module rndv_engine_tb;
     longint run_start;
     longint repeat_index;
     logic [63:0] first_local;
-    logic [63:0] first_line;
-    logic [63:0] last_line;
-    read_record record;
 
     remote = request[63:0];
     length = int'(request[76:64]);
@@ -614,23 +638,7 @@ module rndv_engine_tb;
                       tag, reads[tag_read[tag]].length, reads[tag_read[tag]].written));
     end
 
-    record.post = index;
-    record.section = section;
-    record.local_address = first_local;
-    record.remote = remote;
-    record.length = length;
-    record.tag = tag;
-    record.peer = peer;
-    record.written = 0;
-    record.open = 1'b1;
-    reads.push_back(record);
-    tag_read[tag] = reads.size() - 1;
-    first_line = {first_local[63:6], 6'd0};
-    last_line = first_local + 64'(length) - 64'd1;
-    last_line = {last_line[63:6], 6'd0};
-    for (logic [63:0] line = first_line; line <= last_line && line >= first_line; line += 64'd64) begin
-      line_reads[line].push_back(reads.size() - 1);
-    end
+    open_read(index, section, first_local, remote, length, tag, peer);
 
     // Advance the covered prefix, taking in reads that came ahead of it
     if (offset == section_frontier[index][section]) begin
@@ -696,6 +704,11 @@ module rndv_engine_tb;
     end
   endfunction
 
+  // A release adds to a window up to the largest one, 0xFFFFFFFF
+  function automatic longint window_sum(input longint window, input longint bytes);
+    return (window + bytes > 64'hFFFFFFFF) ? 64'hFFFFFFFF : window + bytes;
+  endfunction
+
   function automatic void read_written(input int number);
     int peer;
     int index;
@@ -705,7 +718,7 @@ module rndv_engine_tb;
     if (cycle - recent_cycle[peer] > 200) recent_bytes[peer] = 0;
     recent_bytes[peer] += longint'(reads[number].length);
     recent_cycle[peer] = cycle;
-    if (cycle <= guard_until[peer]) window_limit[peer] += longint'(reads[number].length);
+    if (cycle <= guard_until[peer]) window_limit[peer] = window_sum(window_limit[peer], longint'(reads[number].length));
     close_read(number);
     if (msg_written[index] == post_total(index)) msg_data_done[index] = cycle;
   endfunction
@@ -967,7 +980,8 @@ module rndv_engine_tb;
       if (reply_valid && reply_ready) count_beat(int'(reply_tag), int'(reply_offset), int'(reply_bytes));
       path_credit_edge(hostwr_credit);
       if (readreq_valid && readreq_ready) begin
-        check_read(readreq_data);
+        if (wide_reads) check_wide_read(readreq_data);
+        else check_read(readreq_data);
       end
       if (hostwr_valid) begin
         check_write(hostwr_addr, hostwr_be, hostwr_data);
@@ -1438,7 +1452,7 @@ module rndv_engine_tb;
   function automatic void note_window(input int peer, input logic [31:0] bytes);
     if (peer_busy(peer)) begin
       longint bound;
-      bound = longint'(bytes) + in_flight[peer] + recent_bytes[peer];
+      bound = window_sum(longint'(bytes), in_flight[peer] + recent_bytes[peer]);
       if (bound > window_limit[peer]) window_limit[peer] = bound;
       guard_until[peer] = cycle + 600;
     end else begin
@@ -3969,6 +3983,505 @@ module rndv_engine_tb;
   endtask
 
   // -----------------------------------------------------------------------------
+  // Messages made by a run
+  // -----------------------------------------------------------------------------
+  localparam logic [1:0] LEVEL_VECTOR = 2'd1;
+
+  function automatic logic [127:0] level_word(input logic [1:0] kind, input bit leaf, input int count,
+                                              input logic [31:0] stride, input int block);
+    logic [127:0] word;
+    word = '0;
+    word[1:0] = kind;
+    word[2] = leaf;
+    word[27:16] = 12'(count);
+    word[63:32] = stride;
+    word[76:64] = 13'(block);
+    return word;
+  endfunction
+
+  // Level words into the store from the type address, one LOAD an entry
+  task automatic load_type(input int type_address, input logic [127:0] words [$]);
+    int entries;
+    entries = (words.size() + 1) / 2;
+    for (int entry = 0; entry < entries; entry++) begin
+      u_descriptors.image[entry][127:0] = words[2 * entry];
+      u_descriptors.image[entry][255:128] = (2 * entry + 1 < words.size()) ? words[2 * entry + 1] : 128'd0;
+    end
+    u_descriptors.entries = entries;
+    for (int entry = 0; entry < entries; entry++) push_command(entry_load(type_address + 2 * entry, entry));
+  endtask
+
+  function automatic int add_post(input int peer, input int type_address, input int outer, input logic [31:0] element,
+                                  input logic [63:0] local_base, input logic [63:0] remote_base);
+    int index;
+    index = post_count;
+    post_count++;
+    post_table[index] = '0;
+    post_table[index][POST_TYPE +: 8] = 8'(type_address);
+    post_table[index][POST_COUNT +: 12] = 12'(outer);
+    post_table[index][POST_PEER +: 8] = 8'(peer);
+    post_table[index][POST_ELEMENT +: 32] = element;
+    post_table[index][POST_LOCAL +: 64] = local_base;
+    post_table[index][POST_REMOTE +: 64] = remote_base;
+    post_table[index][POST_FIRST_RUN +: 32] = 32'(group_count);
+    post_table[index][POST_TOTAL +: 64] = 64'(outer) * 64'(element);
+    return index;
+  endfunction
+
+  // Runs of a section in packed order, added right after the message's others
+  function automatic void add_runs(input int index, input int section, input longint local_offset,
+                                   input longint packed_start, input int bytes, input int repeats, input longint stride);
+    run_table[group_count] = '0;
+    run_table[group_count][RUN_LOCAL +: 48] = 48'(local_offset);
+    run_table[group_count][RUN_PACKED +: 40] = 40'(packed_start);
+    run_table[group_count][RUN_BYTES +: 32] = 32'(bytes);
+    run_table[group_count][RUN_REPEAT +: 16] = 16'(repeats);
+    run_table[group_count][RUN_STRIDE +: 48] = 48'(stride);
+    run_table[group_count][RUN_SECTION +: 2] = 2'(section);
+    group_count++;
+    post_table[index][POST_RUNS +: 32] = post_table[index][POST_RUNS +: 32] + 32'd1;
+  endfunction
+
+  // Blocks evenly spaced in host memory, so each section is one group of runs
+  function automatic void add_sections(input int index, input int outer, input int blocks, input int block,
+                                       input longint stride);
+    for (int section = 0; section < ITERATORS; section++) begin
+      int first;
+      int last;
+      first = section * outer / ITERATORS;
+      last = (section + 1) * outer / ITERATORS;
+      if (last > first) begin
+        add_runs(index, section, longint'(first * blocks) * stride, longint'(first * blocks) * longint'(block), block,
+                 (last - first) * blocks, stride);
+      end
+    end
+  endfunction
+
+  task automatic wait_reads(input int index, input longint count, input int limit);
+    for (int waited = 0; waited < limit && msg_reads[index] < count; waited++) @(posedge core_clk);
+  endtask
+
+  task automatic wait_bytes(input int index, input longint bytes, input int limit);
+    for (int waited = 0; waited < limit && msg_issued[index] < bytes; waited++) @(posedge core_clk);
+  endtask
+
+  // -----------------------------------------------------------------------------
+  // Run: packed offsets above 2^40
+  // -----------------------------------------------------------------------------
+  // Outer elements of 1,024 x 1,023 blocks of 4 KiB, 4,290,772,992 bytes, put
+  // section 1 of 4,095 of them at packed offset 0x7FD00400000. The message is
+  // far too long to finish, so its reads are checked against the host layout
+  // in closed form, and the run ends with a core reset. With every reply held
+  // the window runs out in mid-block, so both sections park and resume from
+  // their checkpoints until every tag is in use. More reads follow with the
+  // replies let go, whose host writes must land where the layout puts them.
+  localparam logic [63:0] WIDE_LOCAL         = 64'h0000030000000020;
+  localparam logic [63:0] WIDE_REMOTE        = 64'h0000500000000000;
+  localparam logic [31:0] WIDE_PARK_WINDOW   = 32'(200 * 4096 + 2048);
+  localparam logic [31:0] WIDE_WINDOW        = 32'h40000000;
+  localparam int          WIDE_PEER          = 60;
+  localparam int          WIDE_STORE         = 32;
+  localparam int          WIDE_OUTER         = 4095;
+  localparam longint      WIDE_OUTER_STRIDE  = 64'h10000000;
+  localparam int          WIDE_MIDDLE_COUNT  = 1024;
+  localparam longint      WIDE_MIDDLE_STRIDE = 64'h400000;
+  localparam int          WIDE_LEAF_COUNT    = 1023;
+  localparam int          WIDE_BLOCK         = 4096;
+  localparam longint      WIDE_MIDDLE_BYTES  = longint'(WIDE_LEAF_COUNT) * longint'(WIDE_BLOCK);
+  localparam longint      WIDE_ELEMENT       = longint'(WIDE_MIDDLE_COUNT) * WIDE_MIDDLE_BYTES;
+  localparam int          WIDE_READS         = 1024;
+
+  int     wide_post;
+  int     wide_length [longint];
+  string  wide_found;
+
+  function automatic longint wide_start(input int section);
+    return longint'(section * WIDE_OUTER / ITERATORS) * WIDE_ELEMENT;
+  endfunction
+
+  function automatic void check_wide_read(input logic [127:0] request);
+    logic [63:0] remote;
+    logic [63:0] first_local;
+    int          length;
+    int          tag;
+    int          peer;
+    int          section;
+    longint      offset;
+    longint      rest;
+    longint      expected;
+    remote = request[63:0];
+    length = int'(request[76:64]);
+    tag = int'(request[85:77]);
+    peer = int'(request[93:86]);
+    offset = longint'(remote - WIDE_REMOTE);
+    section = -1;
+    for (int candidate = 0; candidate < ITERATORS; candidate++) begin
+      if (offset >= wide_start(candidate) && offset < wide_start(candidate + 1)) section = candidate;
+    end
+    if (section < 0) begin
+      error($sformatf("packed_width: read at remote %h lies outside the message", remote));
+      return;
+    end
+    if (wide_length.exists(offset)) begin
+      error($sformatf("packed_width: read at packed offset 0x%0h repeats an earlier read", offset));
+      return;
+    end
+
+    // Host address of the packed offset
+    rest = offset % WIDE_ELEMENT;
+    first_local = WIDE_LOCAL + 64'(offset / WIDE_ELEMENT) * 64'(WIDE_OUTER_STRIDE)
+                  + 64'(rest / WIDE_MIDDLE_BYTES) * 64'(WIDE_MIDDLE_STRIDE) + 64'(rest % WIDE_MIDDLE_BYTES);
+    expected = longint'(WIDE_BLOCK) - rest % longint'(WIDE_BLOCK);
+    if (longint'(length) > expected || (longint'(length) < expected && window_limit[peer] >= 64'h100000)) begin
+      error($sformatf("packed_width: read of %0d bytes at packed offset 0x%0h, where its block and the window give %0d",
+                      length, offset, expected));
+    end
+    if (int'(request[99:94]) != int'(first_local[5:0])) begin
+      error($sformatf("packed_width: read at packed offset 0x%0h carries alignment %0d, its host address %h needs %0d",
+                      offset, request[99:94], first_local, first_local[5:0]));
+    end
+    if (peer != WIDE_PEER) error($sformatf("packed_width: read at packed offset 0x%0h for peer %0d", offset, peer));
+    if (tag_read[tag] >= 0) begin
+      error($sformatf("tag %0d issued again before the %0d bytes of its last read were all written (%0d)",
+                      tag, reads[tag_read[tag]].length, reads[tag_read[tag]].written));
+    end
+    in_flight[peer] += longint'(length);
+    if (in_flight[peer] > window_limit[peer]) begin
+      error($sformatf("peer %0d has %0d bytes outstanding over a window of %0d", peer, in_flight[peer],
+                      window_limit[peer]));
+    end
+    open_read(wide_post, section, first_local, remote, length, tag, peer);
+    wide_length[offset] = length;
+    msg_issued[wide_post] += longint'(length);
+    msg_reads[wide_post]++;
+    if (msg_first_read[wide_post] < 0) msg_first_read[wide_post] = cycle;
+  endfunction
+
+  // The reads so far, in packed order, must form one unbroken stream from
+  // the start of each section
+  function automatic void check_wide_streams(input string when);
+    longint starts [$];
+    int     counts [$];
+    longint next;
+    string  expected;
+    bit     good;
+    next = -1;
+    foreach (wide_length[offset]) begin
+      if (offset != next) begin
+        starts.push_back(offset);
+        counts.push_back(0);
+      end
+      counts[counts.size() - 1]++;
+      next = offset + longint'(wide_length[offset]);
+    end
+    wide_found = "";
+    foreach (starts[position]) begin
+      wide_found = {wide_found, (position == 0) ? "" : " and ", $sformatf("0x%0h (%0d reads)", starts[position],
+                                                                          counts[position])};
+    end
+    expected = "";
+    good = starts.size() == ITERATORS;
+    for (int section = 0; section < ITERATORS; section++) begin
+      expected = {expected, (section == 0) ? "" : " and ", $sformatf("0x%0h", wide_start(section))};
+      if (good && starts[section] != wide_start(section)) good = 1'b0;
+    end
+    if (!good) begin
+      error($sformatf("packed_width: %s the reads start at packed offsets %s, the sections at %s", when, wide_found,
+                      expected));
+    end
+  endfunction
+
+  task automatic run_packed_width();
+    logic [127:0] words [$];
+    int           errors;
+    int           written;
+    u_transport.interleave = 1'b1;
+    u_transport.latency_min = 4;
+    u_transport.latency_max = 12;
+    u_host.pool = 32;
+    u_host.latency_min = 1;
+    u_host.latency_max = 4;
+    words.push_back(level_word(LEVEL_VECTOR, 1'b0, 0, 32'(WIDE_OUTER_STRIDE), 0));
+    words.push_back(level_word(LEVEL_VECTOR, 1'b0, WIDE_MIDDLE_COUNT, 32'(WIDE_MIDDLE_STRIDE), 0));
+    words.push_back(level_word(LEVEL_VECTOR, 1'b1, WIDE_LEAF_COUNT, 32'(WIDE_BLOCK), WIDE_BLOCK));
+    load_type(WIDE_STORE, words);
+    wide_post = add_post(WIDE_PEER, WIDE_STORE, WIDE_OUTER, 32'(WIDE_ELEMENT), WIDE_LOCAL, WIDE_REMOTE);
+    wide_reads = 1'b1;
+    errors = error_count;
+
+    // Every reply held, both sections park in mid-block
+    set_window(WIDE_PEER, WIDE_PARK_WINDOW);
+    u_transport.hold_peer[WIDE_PEER] = 1'b1;
+    post_message(wide_post);
+    wait_bytes(wide_post, longint'(WIDE_PARK_WINDOW), 20000);
+    wait_quiet(400, 100000);
+    if (msg_issued[wide_post] != longint'(WIDE_PARK_WINDOW)) begin
+      error($sformatf("packed_width: on a window of %0d bytes the message sent %0d bytes before its park",
+                      WIDE_PARK_WINDOW, msg_issued[wide_post]));
+    end
+    check_wide_streams("with every reply held");
+
+    // Resumed from their checkpoints until every tag is in use
+    if (error_count == errors) begin
+      set_window(WIDE_PEER, WIDE_WINDOW);
+      wait_reads(wide_post, TAGS, 20000);
+      wait_quiet(400, 100000);
+      if (msg_reads[wide_post] != TAGS) begin
+        error($sformatf("packed_width: with every reply held the message sent %0d reads, not one for each of the %0d tags",
+                        msg_reads[wide_post], TAGS));
+      end
+      check_wide_streams("after the parks");
+    end
+
+    // Replies let go until the tags have served twice
+    if (error_count == errors) begin
+      u_transport.hold_peer[WIDE_PEER] = 1'b0;
+      wait_reads(wide_post, WIDE_READS, 200000);
+      u_transport.hold_peer[WIDE_PEER] = 1'b1;
+      wait_quiet(400, 100000);
+      if (msg_reads[wide_post] < WIDE_READS) begin
+        error($sformatf("packed_width: with the replies let go the message sent %0d reads, expected %0d",
+                        msg_reads[wide_post], WIDE_READS));
+      end
+      check_wide_streams($sformatf("after %0d reads", msg_reads[wide_post]));
+    end
+    written = 0;
+    foreach (reads[number]) begin
+      if (reads[number].post == wide_post && reads[number].written == reads[number].length) written++;
+    end
+    $display("packed_width: %0d outer elements of %0d bytes, reads from packed offsets %s, %0d reads of which %0d written to the host layout",
+             WIDE_OUTER, WIDE_ELEMENT, wide_found, msg_reads[wide_post], written);
+
+    // A core reset ends the message
+    #0.3;
+    pulse_resets(1'b1, 1'b0, minimum_reset());
+    wait_open("packed_width");
+    wide_reads = 1'b0;
+    u_transport.hold_peer[WIDE_PEER] = 1'b0;
+  endtask
+
+  // -----------------------------------------------------------------------------
+  // Run: windows near 2^32
+  // -----------------------------------------------------------------------------
+  // A message of peer 70 parks with its replies held, a WINDOW command near
+  // 2^32 wakes it, and it completes. The releases of its reads must leave the
+  // window at 0xFFFFFFFF, so that a message posted after it sends all its
+  // reads with its replies held. In the first two episodes three outer
+  // elements of 256 KiB park on the default window after 16 reads and end
+  // before most releases come, which then reach the window through the
+  // merging queue. In the third, 1,024 blocks of 4 KiB park on a window of
+  // 2 MiB after 512 reads. The read requests are then refused, so after the
+  // WINDOW command the woken section holds the peer's window copy with one
+  // read taken, and the releases of the 512 reads overflow the copy.
+  localparam logic [63:0] LIMIT_LOCAL    = 64'h0000040000000000;
+  localparam logic [63:0] LIMIT_REMOTE   = 64'h0000600000000000;
+  localparam int          LIMIT_PEER     = 70;
+  localparam int          LIMIT_STORE    = 40;
+  localparam int          LIMIT_BLOCK    = 4096;
+  localparam int          LIMIT_BLOCKS   = 64;
+  localparam int          LIMIT_WAIT     = 20000;
+  localparam int          LIMIT_EPISODES = 3;
+
+  // Outer elements of 64 blocks at the store address, or of one block after it
+  function automatic int limit_post(input bit single, input int outer);
+    logic [63:0] offset;
+    int          blocks;
+    int          index;
+    blocks = single ? 1 : LIMIT_BLOCKS;
+    offset = 64'(post_count) * 64'h400000;
+    index = add_post(LIMIT_PEER, single ? LIMIT_STORE + 2 : LIMIT_STORE, outer, 32'(blocks * LIMIT_BLOCK),
+                     LIMIT_LOCAL + offset, LIMIT_REMOTE + offset);
+    add_sections(index, outer, blocks, LIMIT_BLOCK, longint'(LIMIT_BLOCK));
+    return index;
+  endfunction
+
+  task automatic run_window_limit();
+    logic [127:0] words [$];
+    logic [31:0]  opening [LIMIT_EPISODES];
+    logic [31:0]  windows [LIMIT_EPISODES];
+    bit           single [LIMIT_EPISODES];
+    int           outer [LIMIT_EPISODES];
+    int           probe_outer [LIMIT_EPISODES];
+    longint       sent [LIMIT_EPISODES];
+    longint       sizes [LIMIT_EPISODES];
+    int           released [LIMIT_EPISODES];
+    bit           refuse [LIMIT_EPISODES];
+    opening = '{DEFAULT_WINDOW, DEFAULT_WINDOW, 32'h00200000};
+    windows = '{32'hFFFF0000, 32'hFFFFFFFF, 32'hFFFFFFFF};
+    single = '{1'b0, 1'b0, 1'b1};
+    refuse = '{1'b0, 1'b0, 1'b1};
+    outer = '{3, 3, 2 * TAGS};
+    probe_outer = '{1, 1, TAGS};
+    u_transport.interleave = 1'b1;
+    u_transport.latency_min = 4;
+    u_transport.latency_max = 12;
+    words.push_back(level_word(LEVEL_VECTOR, 1'b0, 0, 32'(LIMIT_BLOCKS * LIMIT_BLOCK), 0));
+    words.push_back(level_word(LEVEL_VECTOR, 1'b1, LIMIT_BLOCKS, 32'(LIMIT_BLOCK), LIMIT_BLOCK));
+    words.push_back(level_word(LEVEL_VECTOR, 1'b1, 0, 32'(LIMIT_BLOCK), LIMIT_BLOCK));
+    load_type(LIMIT_STORE, words);
+    for (int episode = 0; episode < LIMIT_EPISODES; episode++) begin
+      int     parker;
+      int     probe;
+      longint first_bytes;
+      longint held_bytes;
+      wait_quiet(300, 100000);
+      if (episode != 0) set_window(LIMIT_PEER, opening[episode]);
+
+      // Parked with every reply held
+      parker = limit_post(single[episode], outer[episode]);
+      first_bytes = longint'(opening[episode]);
+      u_transport.hold_peer[LIMIT_PEER] = 1'b1;
+      post_message(parker);
+      wait_bytes(parker, first_bytes, LIMIT_WAIT);
+      wait_quiet(400, 100000);
+      if (msg_issued[parker] != first_bytes) begin
+        error($sformatf("window_limit: on a window of %0d bytes the message sent %0d bytes before its park",
+                        first_bytes, msg_issued[parker]));
+      end
+
+      // Woken near 2^32 until the tags or the read port stop it, then every
+      // reply let go
+      if (refuse[episode]) u_transport.ready_percent = 0;
+      set_window(LIMIT_PEER, windows[episode]);
+      held_bytes = post_total(parker);
+      if (held_bytes > longint'(TAGS * LIMIT_BLOCK)) held_bytes = longint'(TAGS * LIMIT_BLOCK);
+      wait_bytes(parker, held_bytes, LIMIT_WAIT);
+      wait_quiet(400, 100000);
+      if (msg_issued[parker] != held_bytes) begin
+        error($sformatf("window_limit: after WINDOW 0x%h the parked message sent %0d bytes with its replies held, expected %0d",
+                        windows[episode], msg_issued[parker], held_bytes));
+      end
+      u_transport.hold_peer[LIMIT_PEER] = 1'b0;
+      if (refuse[episode]) begin
+        wait_quiet(400, 100000);
+        u_transport.ready_percent = 100;
+      end
+      wait_posts(parker, parker, 200000, "window_limit");
+      wait_quiet(300, 100000);
+      released[episode] = int'(msg_reads[parker]);
+
+      // A new message of the peer with every reply held
+      probe = limit_post(single[episode], probe_outer[episode]);
+      sizes[episode] = post_total(probe);
+      u_transport.hold_peer[LIMIT_PEER] = 1'b1;
+      post_message(probe);
+      wait_bytes(probe, post_total(probe), LIMIT_WAIT);
+      wait_quiet(400, 100000);
+      sent[episode] = msg_issued[probe];
+      if (sent[episode] == post_total(probe)) begin
+        u_transport.hold_peer[LIMIT_PEER] = 1'b0;
+        wait_posts(probe, probe, 200000, "window_limit");
+      end else begin
+        error($sformatf("window_limit: after WINDOW 0x%h and the release of %0d reads, a message of %0d bytes with its replies held sent %0d bytes, not all of them on a window of 0xffffffff",
+                        windows[episode], released[episode], post_total(probe), sent[episode]));
+
+        // Woken, the message would go on against a small window, so a core
+        // reset ends it
+        #0.3;
+        pulse_resets(1'b1, 1'b0, minimum_reset());
+        wait_open("window_limit");
+        u_transport.hold_peer[LIMIT_PEER] = 1'b0;
+      end
+    end
+    $display("window_limit: after WINDOW 0x%h, 0x%h and 0x%h and the release of %0d, %0d and %0d reads, messages of %0d, %0d and %0d bytes with their replies held sent %0d, %0d and %0d bytes",
+             windows[0], windows[1], windows[2], released[0], released[1], released[2], sizes[0], sizes[1], sizes[2],
+             sent[0], sent[1], sent[2]);
+  endtask
+
+  // -----------------------------------------------------------------------------
+  // Run: one-beat reads back to back
+  // -----------------------------------------------------------------------------
+  // 400 reads of 64 bytes, each on a host line of its own, wait with their
+  // replies held and are then offered one beat a cycle, every beat flagged
+  // reply_last. The host holds 32 credits and returns each 2 cycles after its
+  // write. reply_ready must stay high from the first beat to the last, so the
+  // 400 beats are taken in 400 consecutive cycles.
+  localparam logic [63:0] STREAM_LOCAL  = 64'h0000050000000000;
+  localparam logic [63:0] STREAM_REMOTE = 64'h0000700000000000;
+  localparam int          STREAM_PEER   = 80;
+  localparam int          STREAM_STORE  = 48;
+  localparam int          STREAM_READS  = 400;
+  localparam int          STREAM_BYTES  = 64;
+  localparam int          STREAM_STRIDE = 128;
+
+  bit     stream_watch;
+  longint stream_cycles;
+  longint stream_beats;
+  longint stream_lasts;
+  longint stream_refused;
+  longint stream_idle;
+
+  initial begin
+    stream_watch = 1'b0;
+    stream_cycles = 0;
+    stream_beats = 0;
+    stream_lasts = 0;
+    stream_refused = 0;
+    stream_idle = 0;
+  end
+
+  // Cycles from the first beat taken to the one that ends the stream
+  always @(posedge core_clk) begin
+    if (stream_watch && core_rst_n && stream_beats < STREAM_READS
+        && (stream_beats != 0 || (reply_valid && reply_ready))) begin
+      stream_cycles++;
+      if (reply_valid && reply_ready) begin
+        stream_beats++;
+        if (reply_last) stream_lasts++;
+      end else if (reply_valid) begin
+        stream_refused++;
+      end else begin
+        stream_idle++;
+      end
+    end
+  end
+
+  task automatic run_last_beats();
+    logic [127:0] words [$];
+    int           index;
+    u_transport.interleave = 1'b1;
+    u_transport.shuffle = 1'b0;
+    u_transport.split_mode = SPLIT_LINES;
+    u_transport.beat_percent = 100;
+    u_transport.ready_percent = 100;
+    u_transport.latency_min = 2;
+    u_transport.latency_max = 2;
+    u_host.pool = 32;
+    u_host.latency_min = 1;
+    u_host.latency_max = 1;
+    u_host.gap = 0;
+    words.push_back(level_word(LEVEL_VECTOR, 1'b1, 0, 32'(STREAM_STRIDE), STREAM_BYTES));
+    load_type(STREAM_STORE, words);
+    index = add_post(STREAM_PEER, STREAM_STORE, STREAM_READS, 32'(STREAM_BYTES), STREAM_LOCAL, STREAM_REMOTE);
+    add_sections(index, STREAM_READS, 1, STREAM_BYTES, longint'(STREAM_STRIDE));
+
+    // Every read out with its reply held, then the beats let go
+    u_transport.hold_peer[STREAM_PEER] = 1'b1;
+    post_message(index);
+    wait_reads(index, STREAM_READS, 20000);
+    wait_quiet(100, 100000);
+    if (msg_reads[index] != STREAM_READS) begin
+      error($sformatf("last_beats: %0d reads left with every reply held, expected %0d", msg_reads[index], STREAM_READS));
+    end
+    stream_watch = 1'b1;
+    u_transport.hold_peer[STREAM_PEER] = 1'b0;
+    wait_posts(index, index, 100000, "last_beats");
+    stream_watch = 1'b0;
+    $display("last_beats: %0d beats flagged last taken in %0d cycles from the first, %0.3f beats a cycle, reply_ready low in %0d cycles with a beat offered",
+             stream_lasts, stream_cycles, (stream_cycles == 0) ? 0.0 : real'(stream_beats) / real'(stream_cycles),
+             stream_refused);
+    if (stream_beats != STREAM_READS || stream_lasts != STREAM_READS) begin
+      error($sformatf("last_beats: %0d beats taken, %0d flagged last, for %0d one-beat reads", stream_beats,
+                      stream_lasts, STREAM_READS));
+    end else if (stream_idle != 0) begin
+      error($sformatf("last_beats: the transport offered no beat in %0d cycles of the stream", stream_idle));
+    end else if (stream_cycles != STREAM_READS) begin
+      error($sformatf("last_beats: %0d beats took %0d cycles from the first to the last, reply_ready low in %0d of them with a beat offered, expected %0d consecutive cycles",
+                      stream_beats, stream_cycles, stream_refused, STREAM_READS));
+    end
+  endtask
+
+  // -----------------------------------------------------------------------------
   // Main sequence and watchdog
   // -----------------------------------------------------------------------------
   initial begin
@@ -3985,6 +4498,11 @@ module rndv_engine_tb;
     $finish;
   end
 
+  // Runs that make their own messages read no case files
+  function automatic bit builds_messages(input string name);
+    return name == "completion" || name == "packed_width" || name == "window_limit" || name == "last_beats";
+  endfunction
+
   always @(posedge core_clk) begin
     if (error_count >= 20) begin
       $display("BENCH FAIL (stopped after %0d errors)", error_count);
@@ -3994,7 +4512,7 @@ module rndv_engine_tb;
 
   initial begin
     #0;
-    if (test_name != "completion") read_cases();
+    if (!builds_messages(test_name)) read_cases();
 
     // Power on: both resets at their minimum length
     #(0.2);
@@ -4004,19 +4522,22 @@ module rndv_engine_tb;
     wait_open("power on");
 
     case (test_name)
-      "workload":    run_workload();
-      "reorder":     run_reorder();
-      "crossing":    run_crossing();
-      "starve":      run_starve();
-      "window":      run_window();
-      "release":     run_release();
-      "descriptors": run_descriptors();
-      "types":       run_types();
-      "stray":       run_stray();
-      "registers":   run_registers();
-      "resets":      run_resets();
-      "completion":  run_completion();
-      default:       error($sformatf("unknown run %s", test_name));
+      "workload":     run_workload();
+      "reorder":      run_reorder();
+      "crossing":     run_crossing();
+      "starve":       run_starve();
+      "window":       run_window();
+      "release":      run_release();
+      "descriptors":  run_descriptors();
+      "types":        run_types();
+      "stray":        run_stray();
+      "registers":    run_registers();
+      "resets":       run_resets();
+      "completion":   run_completion();
+      "packed_width": run_packed_width();
+      "window_limit": run_window_limit();
+      "last_beats":   run_last_beats();
+      default:        error($sformatf("unknown run %s", test_name));
     endcase
 
     check_final();
