@@ -615,7 +615,8 @@ ci: tools-present ci-function ci-flow check-floorplan check-floorplan-bad equiva
     ci-own-checks own-checks-bad quantum-yield quantum-yield-bad iterator-prefetch iterator-prefetch-bad \
     iterator-idle iterator-idle-release iterator-end-review iterator-end-review-release \
     iterator-idle-proof iterator-idle-proof-bad completion-accept-proof completion-accept-proof-bad \
-    completion-bench-release defect-bench defect-bench-release ci-1g1 ci-compact
+    completion-bench-release defect-bench defect-bench-release window-sums window-sums-bad \
+    ci-1g1 ci-compact
 
 # The 1.1 GHz grade: the testbench and coverage at its period, and its own
 # flow through placement with the early sign-off. The mutants see the same
@@ -693,6 +694,7 @@ include scripts/timing_classes.mk
 include formal/formal.mk
 include formal/completion_accept.mk
 include scripts/defect_bench.mk
+include scripts/window_sums.mk
 
 # =============================================================================
 # ECO views and checks
