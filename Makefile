@@ -347,12 +347,39 @@ $(addprefix signoff-build-,$(GRADES)): signoff-build-%:
 	$(MAKE) -j1 clean GRADE=$* && $(MAKE) -j1 route handoff GRADE=$*
 
 signoff:
-	$(MAKE) -j $(words $(GRADES)) $(addprefix signoff-build-,$(GRADES))
+	$(MAKE) -j $(words $(GRADES) proofs) $(addprefix signoff-build-,$(GRADES)) signoff-proofs
 	status=0; \
 	$(foreach grade,$(GRADES),\
 	  $(MAKE) signoff-run GRADE=$(grade) || status=1; \
 	  $(MAKE) signoff-own-checks GRADE=$(grade) || status=1;) \
+	$(MAKE) signoff-proof-verdicts || status=1; \
 	exit $$status
+
+# The accept proof and its faulty units take about 17 minutes side by side,
+# too long for CI, so they run beside the builds. Their verdicts are read
+# after the sign-off runs, so that a failed proof stops no other check.
+SIGNOFF_PROOFS  = completion-accept-proof completion-accept-proof-bad
+PROOF_RESULTS   = $(BUILD_PATH)/signoff_proofs
+
+.PHONY: signoff-proofs signoff-proof-verdicts
+signoff-proofs:
+	@rm -rf $(PROOF_RESULTS) && mkdir -p $(PROOF_RESULTS)
+	@for proof in $(SIGNOFF_PROOFS); do \
+	   ( $(MAKE) --no-print-directory $$proof > $(PROOF_RESULTS)/$$proof.log 2>&1; \
+	     echo $$? > $(PROOF_RESULTS)/$$proof.status ) & \
+	 done; \
+	 wait
+
+signoff-proof-verdicts:
+	@status=0; \
+	 for proof in $(SIGNOFF_PROOFS); do \
+	   grep -E "^$$proof: " $(PROOF_RESULTS)/$$proof.log 2> /dev/null; \
+	   code=$$(cat $(PROOF_RESULTS)/$$proof.status 2> /dev/null); \
+	   if [ "$$code" != 0 ]; then \
+	     echo "signoff: $$proof ended with status $${code:-unknown}, see $(PROOF_RESULTS)/$$proof.log"; status=1; \
+	   fi; \
+	 done; \
+	 exit $$status
 
 # One configuration's sign-off run, and its own checks on the final layout
 .PHONY: signoff-run signoff-own-checks
@@ -614,9 +641,8 @@ CI_CORES ?= 8
 ci: tools-present ci-function ci-flow check-floorplan check-floorplan-bad equivalence early \
     ci-own-checks own-checks-bad quantum-yield quantum-yield-bad iterator-prefetch iterator-prefetch-bad \
     iterator-idle iterator-idle-release iterator-end-review iterator-end-review-release \
-    iterator-idle-proof iterator-idle-proof-bad completion-accept-proof completion-accept-proof-bad \
-    completion-bench-release defect-bench defect-bench-release window-sums window-sums-bad \
-    ci-1g1 ci-compact
+    iterator-idle-proof iterator-idle-proof-bad completion-bench-release defect-bench defect-bench-release \
+    window-sums window-sums-bad ci-1g1 ci-compact
 
 # The 1.1 GHz grade: the testbench and coverage at its period, and its own
 # flow through placement with the early sign-off. The mutants see the same

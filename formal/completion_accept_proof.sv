@@ -264,11 +264,13 @@ module completion_accept_proof
     end
   end
 
-`ifdef SHORT_MESSAGES
+`ifdef REACH
   // ===========================================================================
   // Reach
   // ===========================================================================
-  // An accept of an offer that the queue held back for a cycle or more
+  // An accept of an offer that the queue held back for a cycle or more. It is
+  // sought as the counterexample of an assertion, because a bounded cover
+  // search on Z3 is far too slow at the fifty steps that such a run needs.
   logic held_back;
 
   always_ff @(posedge clk)
@@ -276,7 +278,7 @@ module completion_accept_proof
 
   always_comb begin
     if (!first)
-      accept_after_wait: cover (accept && held_back);
+      accept_after_wait: assert (!(accept && held_back));
   end
 `endif
 
