@@ -334,10 +334,12 @@ handoff: $(HANDOFF_LAYOUT:.odb=.gds) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_D
 # Every stage and hand-off view of each configuration is built again from a
 # clean tree. Each sign-off run takes the release bars, so no item may be
 # pending, and the sign-off runs and the own checks of every configuration
-# all run, any of them failing the target. The runs go one after the other,
-# since one takes most of the memory.
-SIGNOFF_CORES   ?= 8
+# all run, any of them failing the target. A run spends most of its time in
+# two single-threaded exception audits, so the three configurations run side
+# by side with SIGNOFF_CORES threads each.
+SIGNOFF_CORES   ?= 5
 SIGNOFF_DIR      = $(BUILD_PATH)/signoff
+SIGNOFF_LOGS     = $(abspath build)/signoff_logs
 GRADES           = 1g0 1g1 compact
 
 # The configurations build side by side, each in its own folder with
@@ -348,12 +350,21 @@ $(addprefix signoff-build-,$(GRADES)): signoff-build-%:
 
 signoff:
 	$(MAKE) -j $(words $(GRADES) proofs) $(addprefix signoff-build-,$(GRADES)) signoff-proofs
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(foreach grade,$(GRADES),\
-	  $(MAKE) signoff-run GRADE=$(grade) || status=1; \
-	  $(MAKE) signoff-own-checks GRADE=$(grade) || status=1;) \
+	$(MAKE) -k -j $(words $(GRADES)) $(addprefix signoff-grade-,$(GRADES)) || status=1; \
+	$(foreach grade,$(GRADES),cat $(SIGNOFF_LOGS)/$(grade).log;) \
 	$(MAKE) signoff-proof-verdicts || status=1; \
 	exit $$status
+
+# One configuration's sign-off run and own checks, into a log of its own
+.PHONY: $(addprefix signoff-grade-,$(GRADES))
+$(addprefix signoff-grade-,$(GRADES)): signoff-grade-%:
+	@status=0; \
+	 $(MAKE) --no-print-directory signoff-run GRADE=$* > $(SIGNOFF_LOGS)/$*.log 2>&1 || status=1; \
+	 $(MAKE) --no-print-directory signoff-own-checks GRADE=$* >> $(SIGNOFF_LOGS)/$*.log 2>&1 || status=1; \
+	 echo "signoff-grade-$*: status $$status" >> $(SIGNOFF_LOGS)/$*.log; \
+	 exit $$status
 
 # The accept proof and its faulty units take about 17 minutes side by side,
 # too long for CI, so they run beside the builds. Their verdicts are read

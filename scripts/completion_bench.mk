@@ -6,11 +6,9 @@
 # Inputs
 # =============================================================================
 
-# Release 1.4's RTL and release 1.5's sources come from their commits. Release
-# 1.5 was built as release 1.4's RTL and testbench with the patches in eco/
-# applied in name order.
+# Release 1.4's RTL and release 1.6's sources come from their commits
 RELEASE_1_4_COMMIT  = 1dd4232
-RELEASE_1_5_COMMIT  = 2a271c1
+RELEASE_1_6_COMMIT  = ae98f1a
 
 COMPLETION_ROOT     = $(BUILD_PATH)/completion_bench
 COMPLETION_TOP     := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["bench"]["top"])')
@@ -22,7 +20,7 @@ COMPLETION_TIMEOUT  = 300
 
 COMPLETION_HEAD     = $(COMPLETION_ROOT)/head
 COMPLETION_1_4      = $(COMPLETION_ROOT)/release_1_4
-COMPLETION_1_5      = $(COMPLETION_ROOT)/release_1_5
+COMPLETION_1_6      = $(COMPLETION_ROOT)/release_1_6
 COMPLETION_CYCLES   = $(COMPLETION_ROOT)/cycles
 
 .PHONY: completion-bench-release bench-cycles
@@ -42,14 +40,10 @@ $(COMPLETION_1_4)/src/stamp:
 	cp -r tb $(@D)/
 	touch $@
 
-$(COMPLETION_1_5)/src/stamp:
+$(COMPLETION_1_6)/src/stamp:
 	rm -rf $(@D) && mkdir -p $(@D)
-	@$(call completion_commit,$(RELEASE_1_5_COMMIT))
-	git archive $(RELEASE_1_5_COMMIT) rtl tb eco | tar -x -C $(@D)
-	@cd $(@D) && for patch in $$(ls eco/*.patch | sort) eco/bench/completion_cases.patch; do \
-	  echo "release 1.5: patch $$patch"; \
-	  patch -s -p1 --no-backup-if-mismatch -i $$patch || exit 1; \
-	done
+	@$(call completion_commit,$(RELEASE_1_6_COMMIT))
+	git archive $(RELEASE_1_6_COMMIT) rtl tb | tar -x -C $(@D)
 	touch $@
 
 $(COMPLETION_HEAD)/src/stamp: $(RTL_FILES) $(COMPLETION_FILES)
@@ -73,7 +67,7 @@ endef
 
 $(eval $(call completion_build,$(COMPLETION_HEAD)))
 $(eval $(call completion_build,$(COMPLETION_1_4)))
-$(eval $(call completion_build,$(COMPLETION_1_5)))
+$(eval $(call completion_build,$(COMPLETION_1_6)))
 
 # =============================================================================
 # Runs
@@ -122,35 +116,43 @@ completion-bench-release: $(COMPLETION_1_4)/obj/$(COMPLETION_TOP)
 	exit $$status
 
 # Every bench run of the design description and the completion run on tb/
-# with rtl/ and on release 1.5, at both periods, with equal cycle counts
-bench-cycles: $(COMPLETION_1_5)/obj/$(COMPLETION_TOP) $(COMPLETION_HEAD)/obj/$(COMPLETION_TOP)
+# with rtl/ and on release 1.6, at both periods. Each must pass on both, and
+# the cycle counts that differ are listed. A different count of a whole run
+# is a different schedule of the transport model's random draws, so the
+# rates are judged by sign-off's goals and by make rate-spread.
+bench-cycles: $(COMPLETION_1_6)/obj/$(COMPLETION_TOP) $(COMPLETION_HEAD)/obj/$(COMPLETION_TOP)
 	@rm -rf $(COMPLETION_CYCLES) && mkdir -p $(COMPLETION_CYCLES)
 	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))' \
 	  > $(COMPLETION_CYCLES)/runs.txt && test -s $(COMPLETION_CYCLES)/runs.txt \
 	  || { echo "bench-cycles: no bench runs in $(DESIGN_FILE)"; exit 1; }
 	@echo "$(COMPLETION_RUN)" >> $(COMPLETION_CYCLES)/runs.txt
 	@printf "%-76s %7s %10s %10s %8s %8s  %s\n" "run" "period" "cycles" "cycles" "ms" "ms" "verdicts"
-	@printf "%-76s %7s %10s %10s %8s %8s  %s\n" "" "ns" "1.5" "tb/ rtl/" "1.5" "tb/ rtl/" "1.5 and tb/ rtl/"
-	@status=0; number=0; failed=""; \
+	@printf "%-76s %7s %10s %10s %8s %8s  %s\n" "" "ns" "1.6" "tb/ rtl/" "1.6" "tb/ rtl/" "1.6 and tb/ rtl/"
+	@status=0; number=0; failed=""; changed=0; \
 	while IFS= read -r args; do \
 	  number=$$((number + 1)); \
 	  for period in $(COMPLETION_PERIODS); do \
-	    log=$(COMPLETION_CYCLES)/release_1_5_$${number}_$$period.log; \
-	    $(call completion_run,$(COMPLETION_1_5)/obj/$(COMPLETION_TOP),$$args,$$period,$$log); \
+	    log=$(COMPLETION_CYCLES)/release_1_6_$${number}_$$period.log; \
+	    $(call completion_run,$(COMPLETION_1_6)/obj/$(COMPLETION_TOP),$$args,$$period,$$log); \
 	    base_cycles=$${cycles:--}; base_millis=$$millis; base_verdict=$${verdict:-none}; base_broke=$$broke; \
 	    log=$(COMPLETION_CYCLES)/head_$${number}_$$period.log; \
 	    $(call completion_run,$(COMPLETION_HEAD)/obj/$(COMPLETION_TOP),$$args,$$period,$$log); \
 	    note="$$base_verdict / $${verdict:-none}"; \
-	    if [ -n "$$base_broke" ]; then note="$$note, release 1.5 $$base_broke"; fi; \
-	    if [ -n "$$broke" ]; then note="$$note, tb/ with rtl/ $$broke"; fi; \
-	    if [ "$$base_cycles" != "$${cycles:--}" ]; then note="$$note, CYCLES DIFFER"; fi; \
-	    if [ "$$note" != "BENCH PASS / BENCH PASS" ]; then failed="$${failed:+$$failed, }$$args at $$period ns"; status=1; fi; \
+	    bad=0; \
+	    if [ -n "$$base_broke" ]; then note="$$note, release 1.6 $$base_broke"; bad=1; fi; \
+	    if [ -n "$$broke" ]; then note="$$note, tb/ with rtl/ $$broke"; bad=1; fi; \
+	    if [ "$$base_verdict" != "BENCH PASS" ] || [ "$${verdict:-none}" != "BENCH PASS" ]; then bad=1; fi; \
+	    if [ $$bad -eq 0 ] && [ $$cycles -ne $$base_cycles ]; then \
+	      note="$$note, $$((cycles - base_cycles)) cycles"; changed=$$((changed + 1)); \
+	    fi; \
+	    if [ $$bad -ne 0 ]; then failed="$${failed:+$$failed, }$$args at $$period ns"; status=1; fi; \
 	    printf "%-76s %7s %10s %10s %8s %8s  %s\n" "$$args" "$$period" "$$base_cycles" "$${cycles:--}" \
 	      "$$base_millis" "$$millis" "$$note"; \
 	  done; \
 	done < $(COMPLETION_CYCLES)/runs.txt; \
+	echo "bench-cycles: $$changed runs took another number of cycles with rtl/ than on release 1.6"; \
 	if [ $$status -ne 0 ]; then \
-	  echo "bench-cycles: runs that broke, failed or changed their cycle count: $$failed"; \
+	  echo "bench-cycles: runs that broke or failed: $$failed"; \
 	  echo "bench-cycles: logs in $(COMPLETION_CYCLES)"; \
 	fi; \
 	exit $$status

@@ -1,25 +1,21 @@
 # -----------------------------------------------------------------------------
-# rate_spread.mk : bench rate spread of release 1.3 and rtl/
+# rate_spread.mk : bench rate spread of release 1.6 and rtl/
 # -----------------------------------------------------------------------------
 
 # =============================================================================
-# Release 1.3 RTL
+# Release 1.6 RTL
 # =============================================================================
 
-RATE_RELEASE       = 217fbfe
-RATE_RELEASE_PATCH = eco/resumed_end.patch
+RATE_RELEASE       = ae98f1a
+RATE_RELEASE_NAME  = release-1.6
 RATE_DIR          ?= $(BUILD_PATH)/rate_spread
-RATE_RELEASE_DIR   = $(RATE_DIR)/release_1.3
+RATE_RELEASE_DIR   = $(RATE_DIR)/release_1.6
 
-# The resumed-end patch is read from the release commit, because rtl/ now
-# holds it folded in
 .PHONY: rate-spread-release
 rate-spread-release:
 	rm -rf $(RATE_RELEASE_DIR) && mkdir -p $(RATE_RELEASE_DIR)
 	git archive -o $(RATE_RELEASE_DIR)/rtl.tar $(RATE_RELEASE) rtl
 	tar -x -f $(RATE_RELEASE_DIR)/rtl.tar -C $(RATE_RELEASE_DIR)
-	git show $(RATE_RELEASE):$(RATE_RELEASE_PATCH) > $(RATE_RELEASE_DIR)/resumed_end.patch
-	patch -s -p1 -d $(RATE_RELEASE_DIR) < $(RATE_RELEASE_DIR)/resumed_end.patch
 
 # =============================================================================
 # Spread of each speed grade
@@ -42,6 +38,6 @@ $(addprefix rate-spread-,$(RATE_GRADES)): rate-spread-%: rate-spread-release
 	rm -rf $(RATE_DIR)/$* && mkdir -p $(RATE_DIR)/$*
 	VERILATE="$(run_verilate)" python3 scripts/rate_spread.py --build-dir $(RATE_DIR)/$* \
 	  --config $(RATE_CONFIG_$*) --period $(RATE_PERIOD_$*) \
-	  --base-rtl $(RATE_RELEASE_DIR)/rtl --base-name release-1.3 --name rtl/ \
+	  --base-rtl $(RATE_RELEASE_DIR)/rtl --base-name $(RATE_RELEASE_NAME) --name rtl/ \
 	  --seeds $(RATE_SEEDS) --jobs $(RATE_JOBS) > $(RATE_DIR)/$*/spread.txt; \
 	  status=$$?; cat $(RATE_DIR)/$*/spread.txt; exit $$status
