@@ -335,9 +335,11 @@ handoff: $(HANDOFF_LAYOUT:.odb=.gds) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_D
 # clean tree. Each sign-off run takes the release bars, so no item may be
 # pending, and the sign-off runs and the own checks of every configuration
 # all run, any of them failing the target. A run spends most of its time in
-# two single-threaded exception audits, so the three configurations run side
-# by side with SIGNOFF_CORES threads each.
-SIGNOFF_CORES   ?= 5
+# two single-threaded exception audits, and SIGNOFF_PARALLEL runs may go side
+# by side. On a machine of 47 GB three side by side ran out of memory and the
+# kernel ended one run, and two reached 42 GB, so the runs go one at a time.
+SIGNOFF_CORES    ?= 8
+SIGNOFF_PARALLEL ?= 1
 SIGNOFF_DIR      = $(BUILD_PATH)/signoff
 SIGNOFF_LOGS     = $(abspath build)/signoff_logs
 GRADES           = 1g0 1g1 compact
@@ -352,7 +354,7 @@ signoff:
 	$(MAKE) -j $(words $(GRADES) proofs) $(addprefix signoff-build-,$(GRADES)) signoff-proofs
 	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) -k -j $(words $(GRADES)) $(addprefix signoff-grade-,$(GRADES)) || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-grade-,$(GRADES)) || status=1; \
 	$(foreach grade,$(GRADES),cat $(SIGNOFF_LOGS)/$(grade).log;) \
 	$(MAKE) signoff-proof-verdicts || status=1; \
 	exit $$status
