@@ -1,5 +1,5 @@
 ======================================
-rndv_engine Design Review, Release 1.6
+rndv_engine Design Review, Release 1.7
 ======================================
 
 The architecture plan was reviewed before design work by working concrete
@@ -33,7 +33,9 @@ proof of the clear and a word-level equivalence of ``csr_block`` (runs,
 record 23). D1 to D5 come from a review of the plan of release 1.6 (P 16)
 against the requirements before any change, and N1 to N5 from a review of
 release 1.5 as recorded, with a rebuild of its release target on another
-machine (runs, record 24). In the table,
+machine (runs, record 24). W1 to W4 come from a reading of release 1.6's RTL
+and proofs against the Interface Specification and the requirements, each
+defect shown by a directed case on release 1.6 (runs, record 25). In the table,
 P refers to the sections of the rndv_engine Plan and Specification and I to
 those of the rndv_engine Interface Specification. The testbench runs named
 are those of P 14.1, and the model mutations are listed in P 14.2.
@@ -963,6 +965,56 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
        1.0 GHz layout, the same 71 registers in three runs; a 1 s budget
        refused (runs, record 24)
      - Fixed in release 1.6
+
+   * - W1
+     - A POST with outer count 4,095 and 4,290,772,992 element bytes at two
+       iterators starts section 1 at packed offset 0x7FD00400000. Its reads
+       carried the remote base plus 0xFD00400000, the offset modulo 2^40,
+       which are the bytes of outer element 253.
+     - serious
+     - The packed offset is carried in 44 bits through the POST split, the
+       checkpoint, the iterator and the remote address sum, which holds
+       every offset of the command ranges. run_done takes 24 bits, which hold
+       the longest run (P 4.3, I 4.5).
+     - ``test=packed_width`` at 1.0 and 0.909 ns, which fails on release
+       1.6 (``make defect-bench-release``)
+     - Fixed in release 1.7
+   * - W2
+     - With 16 reads of 4 KiB outstanding on an empty window, WINDOW
+       0xFFFF0000 let the section send 176 more. Their 768 KiB of releases
+       took the window to 2^32, kept as 0, and the peer's next message sent
+       no read. WINDOW 0xFFFFFFFF left 0x0000FFFF.
+     - serious
+     - Every sum that adds released bytes to a window, in a copy, at a load,
+       at a write-back and at a drain, saturates at 0xFFFFFFFF. The check
+       and take still complete in one cycle (P 5.6, I 4.1).
+     - ``test=window_limit`` at 1.0 and 0.909 ns, which fails on release
+       1.6 (``make defect-bench-release``)
+     - Fixed in release 1.7
+   * - W3
+     - One-beat reads back to back, with every release taken, saw
+       ``reply_ready`` low for one cycle after every eight beats, 0.891
+       beats a cycle. An entry is held over eight edges and the ready flop
+       does not count a release that transfers at its own edge, so P 3.7's
+       count of eight entries was one short.
+     - serious
+     - The release queue holds nine entries, and the turn, drain and ready
+       rules count against nine (P 3.5 to 3.7). The reply path's latency is
+       unchanged.
+     - ``test=last_beats`` at 1.0 and 0.909 ns, which fails on release
+       1.6 (``make defect-bench-release``)
+     - Fixed in release 1.7
+   * - W4
+     - The proof that ``slot_active`` clears at every completion accept ran
+       on Yices, although its model holds the 64-bit subtraction of the slot
+       round-robin mask, and its time-out only Yices met.
+     - minor
+     - The induction runs on the SMT engine with Z3, and the tasks that must
+       fail with a trace on ABC's PDR with Z3 replaying the trace, each with
+       a time-out of 1,800 s against about 17 minutes. They run in ``make
+       signoff`` (P 14.1).
+     - ``make completion-accept-proof`` and ``completion-accept-proof-bad``
+     - Fixed in release 1.7
 
 The pin density in the budget table of the plan was also corrected. The four
 west-edge buses take 1,638 pins, which are placed over 169.7 um of the

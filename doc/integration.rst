@@ -1,5 +1,5 @@
 ==========================================
-rndv_engine Integration Notes, Release 1.6
+rndv_engine Integration Notes, Release 1.7
 ==========================================
 
 1 Design
@@ -16,10 +16,9 @@ ports, handshakes and registers are given in the rndv_engine Interface
 Specification, and its architecture in the rndv_engine Plan and
 Specification.
 
-Release 1.6 is delivered in the three configurations listed below. All three
-are built from one RTL, that of release 1.5 with its two register interface
-fixes folded in (section 1.6), and each has a layout of its own from
-synthesis to GDS.
+Release 1.7 is delivered in the three configurations listed below. All three
+are built from one RTL, that of release 1.6 with three fixes at the ports
+(section 1.8), and each has a layout of its own from synthesis to GDS.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +49,7 @@ is the logic of the 1.0 GHz grade in a smaller outline. Its pins sit on the
 same edges in the same order but at other positions, so a parent floorplan
 made for the release outline does not take it (section 1.7). No port's
 behaviour differs between the configurations. The figures of these notes
-are those of the 1.0 GHz grade of release 1.6 (runs, record 24) where they
+are those of the 1.0 GHz grade of release 1.7 (runs, record 25) where they
 were measured again, and otherwise those of the release named with them.
 
 1.2 Hand-off views
@@ -200,7 +199,7 @@ are listed below.
 
 Slack through an SRAM rests on typical views in both the model and the flat
 block, so the timing model check marks those figures as estimates. In
-release 1.6 (runs, record 24) the models agree with the flat block in every
+release 1.7 (runs, record 25) the models agree with the flat block in every
 group, mode and corner of all three configurations, within the figures of
 section 1.5. The abstract check passes all 12 of its items in all three, as
 in every release before.
@@ -211,25 +210,25 @@ in every release before.
 The three configurations share the RTL, the port budgets in ps and the
 constraints, which take the ``core_clk`` period of each. Each has its own
 clock tree and its own views, and a parent must be balanced to the
-configuration that it takes. The figures of release 1.6, from the final
-layout of each configuration (runs, record 24), are given below in ps.
+configuration that it takes. The figures of release 1.7, from the final
+layout of each configuration (runs, record 25), are given below in ps.
 
 =============================================  ===============  ===============  ===================
 Figure                                         1.0 GHz grade    1.1 GHz grade    compact derivative
 =============================================  ===============  ===============  ===================
 ``core_clk`` period                            1,000            909              1,000
 hand-off folder                                ``handoff_1g0``  ``handoff_1g1``  ``handoff_compact``
-mean arrival of ``core_clk``, func, SS / FF    287.9 / 187.0    293.7 / 195.1    300.4 / 196.7
-mean arrival of ``reg_clk``, func, SS / FF     126.4 / 80.5     127.4 / 80.7     124.9 / 80.0
-mean arrival of ``scan_clk``, shift, SS / FF   288.4 / 185.3    293.7 / 192.8    300.2 / 194.4
-``core_clk`` sinks, earliest to latest, SS     229.5 to 319.6   235.3 to 325.2   242.0 to 333.4
-``core_clk`` sinks, earliest to latest, FF     144.8 to 207.0   155.6 to 215.7   154.5 to 219.5
-``hostwr_*`` output flops, SS                  308.5 to 313.7   314.1 to 320.8   321.3 to 331.3
-``readreq_*`` output flops, SS                 307.3 to 315.7   315.9 to 321.0   317.7 to 323.7
+mean arrival of ``core_clk``, func, SS / FF    295.8 / 192.1    291.8 / 189.4    285.9 / 186.7
+mean arrival of ``reg_clk``, func, SS / FF     125.6 / 80.4     130.0 / 82.2     128.5 / 81.2
+mean arrival of ``scan_clk``, shift, SS / FF   296.1 / 190.4    291.7 / 187.5    284.5 / 184.0
+``core_clk`` sinks, earliest to latest, SS     241.2 to 329.0   237.1 to 324.4   225.3 to 319.4
+``core_clk`` sinks, earliest to latest, FF     154.9 to 216.9   152.9 to 211.5   147.8 to 208.6
+``hostwr_*`` output flops, SS                  318.7 to 323.1   311.5 to 319.6   305.0 to 309.7
+``readreq_*`` output flops, SS                 317.3 to 322.5   311.5 to 321.2   305.3 to 309.9
 ``reply_*`` inputs, time left inside           600              509              600
 ``descrsp_*`` in, ``readreq_*`` out, inside    550              459              550
 ``hostwr_*`` outputs, time left inside         500              409              500
-timing model check, largest model difference   1.617            0.770            1.631
+timing model check, largest model difference   0.525            4.163            0.452
 =============================================  ===============  ===============  ===================
 
 A mean arrival is taken over the registers of the domain, each at the
@@ -239,8 +238,8 @@ clock pin at its early arrival, and the other ranges are late arrivals. The
 port budgets count from the mean clock arrival of the configuration. A
 parent that moves from one configuration to another moves its registers that
 talk to the block by the difference of the mean arrivals. At SS for
-``core_clk`` that is 5.8 ps from the 1.0 GHz grade to the 1.1 GHz grade, and
-12.5 ps from the 1.0 GHz grade to the compact derivative.
+``core_clk`` the 1.1 GHz grade's arrival is 4.0 ps and the compact
+derivative's 9.9 ps earlier than the 1.0 GHz grade's.
 
 The timing model check passes in all three configurations, against its
 tolerance of 5.0 ps. The 1.0 GHz grade of releases 1.4 and 1.5 missed that
@@ -332,14 +331,47 @@ arrivals of section 1.5.
 
 The power grid is built by the same script on the smaller core, with the
 same strap pitch, and the block keeps its supply pins on M9. The static IR
-drop of the compact derivative on the workload run is 0.97% (6.8 mV) on
-``VDD`` and 0.96% on ``VSS``, at 48.5 mW.
+drop of the compact derivative of release 1.7 on the workload run is 1.00%
+(7.0 mV) on ``VDD`` and 1.06% (7.4 mV) on ``VSS``, at 48.5 mW.
 
 The compact derivative is signed off in its own configuration, with the
 limits of the release layouts, a die area of at most 32,500 um2, and the
-power and rate goals of the 1.0 GHz grade of release 1.5. Its record run
-gave SIGNOFF PASS, and every own check passes on its final layout (runs,
-record 24).
+power and rate goals of the 1.0 GHz grade of release 1.5. In release 1.7
+its sign-off run in the release run gave SIGNOFF PASS with the release bars,
+and every own check passes on its final layout (runs, record 25).
+
+1.8 Release 1.7
+---------------
+
+Release 1.7 changes three behaviours at the ports, each where release 1.6
+broke the Interface Specification, and nothing where release 1.6 met it.
+Each configuration is built again from synthesis, and its views are written
+from its own layout.
+
+The first fault (W1) lay in messages of 2^40 packed bytes or more. Release
+1.6 kept the packed offset modulo 2^40, so a section or a resumed run whose
+packed offset passed 2^40 read the remote bytes of another outer element,
+and the host received them at the section's own host addresses. Software
+that keeps outer count x element bytes below 2^40 never met it. Release 1.7
+reads every message of the command ranges at its remote base plus its
+packed offset, and the checkpoint words in ``u_ckpt_lo`` and ``u_ckpt_hi``
+take the new format of Interface Specification 4.5.
+
+The second fault (W2) lay in WINDOW values near 2^32. A release that took a
+window above 0xFFFFFFFF wrapped it to a small value, which could leave a
+peer's messages parked until the next WINDOW command. Software that keeps
+each WINDOW value plus the bytes outstanding to the peer below 2^32, for
+example by never writing more than 0xFFDFFFFF, never met it. Release 1.7
+keeps such a window at 0xFFFFFFFF, so 0xFFFFFFFF serves as an open window.
+
+The third fault (W3) lay in the reply port. One-beat replies back to back
+lost one cycle in nine at ``reply_ready``, about 0.891 beats a cycle.
+Release 1.7 takes one beat a cycle there, as for longer replies. The
+latency from acceptance to ``hostwr_valid`` is unchanged.
+
+The release changes no port, pin, budget or outline. Rates measured on the
+project's testbench keep their means over 500 transport seeds, and single
+runs move by up to 1.4 Gb/s with the new schedule (runs, record 25).
 
 2 Size and outline
 ==================

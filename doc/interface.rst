@@ -212,9 +212,9 @@ Each peer has a window, a byte count that never goes below zero. It is
 DEFAULT_WINDOW after a core reset and is set by a WINDOW command. It falls by
 the length of a read when the read is sent, and rises by it at the read's
 release, up to 0xFFFFFFFF. A release that would take the window above
-0xFFFFFFFF leaves it at 0xFFFFFFFF, so a window never wraps. Because the release follows the host write of the read's last beat,
-a checker that adds the length back at that write does not see the count below
-zero.
+0xFFFFFFFF leaves it at 0xFFFFFFFF, so a window never wraps. Because the
+release follows the host write of the read's last beat, a checker that adds
+the length back at that write does not see the count below zero.
 
 4.2 Reply beats and host writes
 -------------------------------

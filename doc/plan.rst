@@ -849,26 +849,26 @@ long as the quantum takes.
 A message of outer count 1 has one section and runs on one iterator. The
 ``test=types`` run measures such messages one at a time, with the transport
 and host of the workload run, from the first read to the last host write.
-The layouts and their rates as built are listed below (runs, record 20),
-with release 1.1's rates from record 13. Blocks are 256 bytes and start on a
-64-byte host line unless stated otherwise.
+The layouts and their rates as built at 1.0 ns and seed 1 are listed below
+(runs, record 25), with release 1.1's rates from record 13. Blocks are 256
+bytes and start on a 64-byte host line unless stated otherwise.
 
 ====================================================  ======  ===========  ===========  ============  ============
 Layout                                                Reads   Cycles to    Cycles to    Payload rate  Release 1.1
                                                               issue        write        (Gb/s)        (Gb/s)
 ====================================================  ======  ===========  ===========  ============  ============
-level 1 a vector of 2,000 over two single-element     2,000   6,037        8,028        510.2         510.0
+level 1 a vector of 2,000 over two single-element     2,000   6,021        8,026        510.3         510.0
 levels
-level 1 a vector of 250, level 2 indexed of 8 over    2,000   6,023        8,032        510.0         509.5
+level 1 a vector of 250, level 2 indexed of 8 over    2,000   6,019        8,031        510.0         509.5
 two index words, single-element leaf
-level 1 a vector of 400, indexed leaf of 5 over two   2,000   6,031        8,028        510.2         510.2
+level 1 a vector of 400, indexed leaf of 5 over two   2,000   6,019        8,028        510.2         510.2
 index words
-four indexed levels, 900 elements on level 1, a       900     2,704        3,640        506.4         505.1
+four indexed levels, 900 elements on level 1, a       900     2,704        3,637        506.8         505.1
 carry into level 1 on every run
-the same with 128-byte blocks                         900     2,700        2,737        336.7         253.3
-the same with 128-byte blocks and outer count 2, on   1,800   3,211        3,645        505.7         496.2
+the same with 128-byte blocks                         900     2,701        2,747        335.5         253.3
+the same with 128-byte blocks and outer count 2, on   1,800   3,160        3,638        506.7         496.2
 two sections
-the first layout with its blocks 1 to 63 bytes into   2,000   7,527        10,028       408.5         408.2
+the first layout with its blocks 1 to 63 bytes into   2,000   7,518        10,032       408.3         408.2
 a host line
 ====================================================  ======  ===========  ===========  ============  ============
 
@@ -884,7 +884,7 @@ a run, and by the reply path on two.
 
 A 256-byte block that starts inside a host line spans five lines and arrives
 as five beats. One beat a cycle then carries at most 409.6 Gb/s, and the
-reply path carries 408.5 Gb/s, so the layout runs at line rate with little
+reply path carries 408.3 Gb/s, so the layout runs at line rate with little
 margin to spare for a slower transport. In release 1.0, whose release queue
 had four entries, the reply path lost about 0.2 cycles a read to release
 entries, and the same layouts gave 477.2, 476.1 and 393.4 Gb/s (review
@@ -892,11 +892,12 @@ finding S6).
 
 These figures depend on the transport model's random draws, which move
 whenever the design takes a different number of cycles earlier in the run.
-Over 500 seeds of ``test=types`` (``make rate-spread``, runs, record 20) the
+Over 500 seeds of ``test=types`` (``make rate-spread``, runs, record 25) the
 first two layouts average 510.17 and 509.73 Gb/s, with a spread of about 0.2
-Gb/s, against 509.77 and 509.31 Gb/s before the iterator's carry was folded
-(record 19). Most of the cycles still lost on them are the first read's
-round trip, 22 cycles on the vector layout at seed 1.
+Gb/s, as in release 1.6, against 509.77 and 509.31 Gb/s before the
+iterator's carry was folded (record 19). Most of the cycles still lost on
+them are the first read's round trip, 22 cycles on the vector layout at
+seed 1.
 
 The reply path rate for 4 KiB reads cut into 64-byte beats depends on the host
 credit pool and its return delay as below. The rates are measured in the
@@ -1864,16 +1865,16 @@ registers of at most 16 bits, in every clock region and in the ``reg_clk``
 domain. It does not cover the wide registers, among them the 64
 ``slot_active`` flops, ``csr_rdata`` and the data and address banks, whose
 changes must reach a bank of the nearby regions or be placed as new cells
-beside the logic, as in release 1.5. The banks of release 1.6 are listed
-below (runs, record 24).
+beside the logic, as in release 1.5. The banks of release 1.7 are listed
+below (runs, record 25).
 
 =================================================  ===============  ===============  ===============
-Spare cells, release 1.6                           1.0 GHz grade    1.1 GHz grade    compact
+Spare cells, release 1.7                           1.0 GHz grade    1.1 GHz grade    compact
 =================================================  ===============  ===============  ===============
-banks                                              114              112              118
-spare cells and their ties                         1,482 and 1,482  1,456 and 1,456  1,534 and 1,534
-share of cells without fill and taps               3.34%            3.27%            3.40%
-largest distance from a control flop, by kind      9.0 to 12.0 um   10.5 to 17.4 um  8.7 to 14.3 um
+banks                                              109              119              109
+spare cells and their ties                         1,417 and 1,417  1,547 and 1,547  1,417 and 1,417
+share of cells without fill and taps               3.14%            3.47%            3.13%
+largest distance from a control flop, by kind      9.1 to 12.7 um   12.0 to 17.9 um  8.7 to 15.5 um
 =================================================  ===============  ===============  ===============
 
 Reply, table and buffer traffic leaves the west pins, crosses to the macros
@@ -1986,7 +1987,8 @@ to M9 is kept. Release 1.2 draws 48.4 mW and drops 1.56% (10.9 mV) on
 ``VSS``. The power record gives no reason to change the grid, which is kept
 as it was.
 The compact derivative of section 16 is built by the same script on its
-smaller core with the same pitches, and drops 0.97% (section 16.3).
+smaller core with the same pitches, and drops 1.06% in release 1.7
+(section 16.3).
 
 13 Budgets
 ==========
@@ -2077,7 +2079,8 @@ The checks below are made in every run.
   without repeating a byte, has a length of 1 to 4,096 with bits 127:100 zero,
   and carries the alignment of its first host byte. With a window of 1 MiB or
   more its length is the smaller of 4,096 and the rest of the run. The bytes
-  outstanding to a peer stay within its window, and a tag is not sent again
+  outstanding to a peer stay within its window, whose releases saturate at
+  0xFFFFFFFF as in section 5.6, and a tag is not sent again
   before every byte of its previous read has been written.
 - Each enabled host byte belongs to an open read, carries the right remote
   byte and is written once. Host writes never outnumber the credits granted,
@@ -2162,21 +2165,50 @@ Run                              Checks
                                  checks
 ===============================  ==========================================================================================
 
-The testbench also holds ``test=completion``, the directed cases of review
-findings M1 and M2, added in release 1.5 and part of ``tb/`` from release
-1.6: accesses that need the core at each ``reg_clk`` edge around a core
-reset, its release and the end of the walk, and POSTs to a slot whose
-completion waits in a full queue. In every run it refuses a COMPLETION read
-with bit 31 set at an edge where STATUS bit 0 must be set. Sign-off's bench
-check holds twelve runs, so the completion run is the extra bench of every
-configuration. It fails on release 1.4's RTL at both periods (``make
-completion-bench-release``), and every run keeps release 1.5's cycle count
-(``make bench-cycles``; runs, records 23 and 24). ``make
-completion-accept-proof`` proves by induction on ``rtl/`` that the
+The testbench also holds four directed runs, each of which builds its own
+messages and reads no case files. Sign-off's bench check holds twelve runs,
+so they are the extra bench of every configuration.
+
+=========================  ==========================================================================================
+Run                        Cases
+=========================  ==========================================================================================
+``test=completion``        review findings M1 and M2: accesses that need the core at each ``reg_clk`` edge around a
+                           core reset, its release and the end of the walk, and POSTs to a slot whose completion
+                           waits in a full queue. In every run it refuses a COMPLETION read with bit 31 set at an
+                           edge where STATUS bit 0 must be set.
+``test=packed_width``      review finding W1: 4,095 outer elements of 4,290,772,992 bytes, each read checked against
+                           the host layout at its full packed offset, and the reads of each section one stream from
+                           0x0 and 0x7FD00400000 after a park with replies held, a resume and the return of 1,024
+                           reads
+``test=window_limit``      review finding W2: WINDOW 0xFFFF0000 and then 0xFFFFFFFF with 16 reads outstanding, and
+                           the peer's next 256 KiB message with its replies held sending all its bytes after the
+                           192 releases, then 512 releases into a running section's copy after WINDOW 0xFFFFFFFF
+                           and a 2 MiB message sending all its bytes
+``test=last_beats``        review finding W3: 400 one-beat replies back to back under 32 credits returned 2 cycles
+                           after each write, all accepted in 400 consecutive cycles
+=========================  ==========================================================================================
+
+``make completion-bench-release`` runs the completion run on release 1.4's
+RTL, and ``make defect-bench-release`` the other three on release 1.6's
+RTL, each taken from its commit. Each must fail at 1.0 and 0.909 ns with
+its own errors alone. ``make defect-bench`` runs the three on ``rtl/``.
+``make bench-cycles`` runs every bench run and the completion run on
+release 1.6 and on ``tb/`` with ``rtl/`` at both periods, fails on a run
+that breaks or fails, and lists the runs whose cycle count differs, which
+are a new schedule of the transport model's draws (section 6.2; runs,
+record 25). ``make completion-accept-proof`` proves by induction on ``rtl/`` that the
 ``slot_active`` gate is open and the offered slot still active at every
 accept, and that the slot is inactive after it, and ``-bad`` finds both
 faults from reset on release 1.4's unit, taken from its commit, and on a
-mutant gate enable.
+mutant gate enable. The proof's model holds the 64-bit subtraction of the
+slot round-robin mask, on which Yices can pass a false property, so the
+induction runs on SymbiYosys's SMT engine with Z3, and the runs that must
+fail with a trace run on ABC's PDR, whose traces Z3 replays from reset.
+Together they take about 17 minutes, so ``make signoff`` runs them beside
+the builds and CI does not. ``make window-sums`` drives each of ``flow_control``'s
+five window sums (section 5.6) past 0xFFFFFFFF on the unit alone, and
+``-bad`` restores a wrapping sum at one place at a time, which must fail at
+that sum alone.
 
 The workload run prints the payload rate and the cycle count for the
 sign-off figures. In the release run (runs, record 12) the sign-off bench
@@ -2747,6 +2779,42 @@ IR drop                     1.56%                       1.59%                   
 payload rate, workload      508.4 Gb/s                  558.5 Gb/s                  508.4 Gb/s
 ==========================  ==========================  ==========================  ==========================
 
+Release 1.7 mends three faults of release 1.6's RTL and moves one proof off
+an engine that its model rules out (review findings W1 to W4), and each
+configuration is built again from synthesis with no change of floorplan,
+constraints or flow. The packed offset takes 44 bits (section 4.3), every
+sum that adds a release to a window saturates (section 5.6), and the release
+queue has nine entries (section 3.7). The directed runs of section 14.1
+fail on release 1.6 and pass on release 1.7.
+
+==========================  ==========================  ==========================
+Item                        Release 1.6                 Release 1.7
+==========================  ==========================  ==========================
+packed offset               40 bits, modulo 2^40        44 bits, every offset of
+                                                        the command ranges
+window after a release      modulo 2^32                 saturates at 0xFFFFFFFF
+above 0xFFFFFFFF
+release entries             8                           9
+one-beat reads back to      0.891 beats a cycle         1.000 beats a cycle
+back, releases taken
+==========================  ==========================  ==========================
+
+The configurations of release 1.7 are listed below. The 1.1 GHz grade's
+single-section vector layout gives 561.2 Gb/s at seed 1 against its goal of
+561.3, a new draw of the transport model, whose 500 seeds average 561.25
+Gb/s in both releases (section 6.2), so that grade is not signed off in
+release 1.7.
+
+==========================  ==========================  ==========================  ==========================
+Item                        1.7, 1.0 GHz                1.7, 1.1 GHz                1.7, compact
+==========================  ==========================  ==========================  ==========================
+setup slack, func, SS       +45.5 ps                    +33.0 ps                    +36.5 ps
+power on the workload       49.2 mW                     50.5 mW                     48.5 mW
+IR drop                     1.56%                       1.58%                       1.06%
+payload rate, workload      508.4 Gb/s                  558.5 Gb/s                  508.4 Gb/s
+single-section rates        510.3, 510.0, 408.3 Gb/s    561.2, 561.0, 449.3 Gb/s    510.3, 510.0, 408.3 Gb/s
+==========================  ==========================  ==========================  ==========================
+
 16 Compact derivative
 =====================
 
@@ -2866,14 +2934,15 @@ The power grid is built by the same script on the smaller core, and its
 strap pitch is derived again from the first routed compact layout before
 its IR figure counts (section 12). The spare rule of section 11.2 holds.
 
-On the compact layout the latest sink is 333.4 ps at SS, the skew 47.4 ps
-and the clock-path transition 60.0 ps, and every enable of the 77 gates
-meets setup and hold at SS and FF. The first routed compact layout drops
-0.97% on ``VDD`` and 0.96% on ``VSS`` at 48.5 mW, with the release grid's
-strap pitch of 21.6 um on M7 to M9. Were the drop to grow with the square
-of the pitch, the 3% limit would allow 38 um, so the pitch is kept. The 118
-spare banks put every control flop within 14.3 um of each kind (runs,
-record 24).
+The first routed compact layout, of release 1.6, dropped 0.97% on ``VDD``
+and 0.96% on ``VSS`` at 48.5 mW, with the release grid's strap pitch of
+21.6 um on M7 to M9. Were the drop to grow with the square of the pitch,
+the 3% limit would allow 38 um, so the pitch is kept (runs, record 24). On
+the compact layout of release 1.7 the latest sink is 319.4 ps at SS, the
+skew 53.5 ps and the clock-path transition 58.6 ps, every enable of the 77
+gates meets setup and hold at SS and FF, the grid drops 1.00% on ``VDD`` and 1.06% on ``VSS`` at 48.5 mW,
+and the 109 spare banks put every control flop within 15.5 um of each kind
+(runs, record 25).
 
 16.4 Misses
 -----------

@@ -1,11 +1,11 @@
 ===================
-Releases 1.0 to 1.5
+Releases 1.0 to 1.6
 ===================
 
 Releases 1.0 to 1.3 of ``rndv_engine`` run ``core_clk`` at 1.0 GHz, and
 releases 1.4 and 1.5 are built in two speed grades of one RTL, at 1.0 and
-1.1 GHz. Releases 1.0, 1.2 and 1.4 are built from ``rtl/`` through the whole
-flow. Releases 1.1, 1.3 and 1.5 are ECOs on the routed layout of the release
+1.1 GHz, and release 1.6 in those grades and a compact derivative.
+Releases 1.0, 1.2 and 1.4 are built from ``rtl/`` through the whole flow. Releases 1.1, 1.3 and 1.5 are ECOs on the routed layout of the release
 before them, with the RTL change kept as a patch, so each of them builds its
 base release on the way.
 
@@ -26,6 +26,7 @@ Release  Built as                             Commit   Release run              
 1.4      RTL to GDS in two grades             227b494  227b494, 57 min 39 s                run 22
 1.5      ECO on each grade's routed release   2a271c1  f6de841, 1 h 51 min 36 s, with 1.4  run 23
          1.4 layout
+1.6      RTL to GDS in three configurations   ad10f2e  ae98f1a, 1 h 9 min 7 s              run 24
 =======  ===================================  =======  ==================================  ======
 
 Release 1.3 is built with ``git checkout 217fbfe && make signoff``, which
@@ -272,3 +273,20 @@ Two findings on release 1.5 were made after its release run.
   more runs there gave 61 and 60 points. On the project's build machine
   every run listed all 71 points. The cause and the fix at the head are in
   run 24, section 4.
+
+8 Release 1.6
+=============
+
+Release 1.6 folds release 1.5's two register interface fixes (review
+findings M1 and M2) into ``rtl/`` and their directed cases into the
+testbench, and rebuilds both speed grades from that RTL with no change of
+floorplan, constraints or flow. The compact derivative fits a chip slot of
+32,500 um2: a die of 164.65 x 197.37 um (32,496 um2) at 62.2% starting
+utilization, with the same bands, macro columns and pins as the release
+outline and band widths derived from release 1.4's measured cell area. It
+closed review findings D1 to D5 and N1 to N5. ``make signoff`` on a clean
+checkout of ae98f1a gave SIGNOFF PASS with the release bars for all three
+configurations, with every own check passing, in 1 h 9 min 7 s. Its setup
+slack at SS was +32.3, +36.7 and +78.2 ps and its power 48.74, 51.12 and
+48.48 mW for the 1.0 GHz grade, the 1.1 GHz grade and the compact
+derivative (run 24).

@@ -13,7 +13,7 @@ is the starting figure and the placed one (cells, taps and macros over the
 core, no fill), and the cell area (um2) is sign-off's figure for the final
 layout. A figure that no record gives is n/a. Each record gives the cause and
 the fix that followed.
-`Releases 1.0 to 1.5 <releases.rst>`_ lists each release and its commit.
+`Releases 1.0 to 1.6 <releases.rst>`_ lists each release and its commit.
 
 ===  ===========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
 Run  Record                       Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Cells   Core (um2)  Util. (%)    Cell area  Commit
@@ -47,6 +47,9 @@ Run  Record                       Stage reached     WNS (ps)  TNS (ps)  Hold (ps
 24   `24_release_1_6.rst`_        sign-off, 1.0     +32.3     0         +13.9      0         0    70,081  36,605      52.6 / 60.9  12,710     ae98f1a
 24   `24_release_1_6.rst`_        sign-off, 1.1     +36.7     0         +13.0      0         0    70,060  36,605      52.6 / 61.1  12,758     ae98f1a
 24   `24_release_1_6.rst`_        compact sign-off  +78.2     0         +15.3      0         0    70,081  30,951      62.2 / 72.6  12,877     ae98f1a
+25   `25_release_1_7.rst`_        sign-off, 1.0     +45.5     0         +14.0      0         0    70,295  36,605      52.7 / 61.4  12,899     060ed9f
+25   `25_release_1_7.rst`_        sign-off, 1.1     +33.0     0         +16.1      0         0    70,557  36,605      52.7 / 61.1  12,757     060ed9f
+25   `25_release_1_7.rst`_        compact sign-off  +36.5     0         +11.7      0         0    70,295  30,951      62.3 / 72.6  12,880     060ed9f
 ===  ===========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -73,3 +76,4 @@ Run  Record                       Stage reached     WNS (ps)  TNS (ps)  Hold (ps
 .. _22_speed_grades.rst: 22_speed_grades.rst
 .. _23_interface_eco.rst: 23_interface_eco.rst
 .. _24_release_1_6.rst: 24_release_1_6.rst
+.. _25_release_1_7.rst: 25_release_1_7.rst
