@@ -13,9 +13,8 @@ in section 6.
 1 The faults and their cases
 ============================
 
-Each fault was shown by a directed case on release 1.6's RTL, taken from
-ae98f1a, before the RTL was changed, and each case is now a run of the
-testbench (Plan, section 14.1). ``make defect-bench-release`` runs the three
+Each fault is shown by a directed case on release 1.6's RTL, taken from
+ae98f1a, and each case is now a run of the testbench (Plan, section 14.1). ``make defect-bench-release`` runs the three
 on release 1.6 with ``tb/``, and each fails at both periods with its own
 errors alone:
 
@@ -116,8 +115,8 @@ reach as the assertion that no held-back offer is accepted. PDR's trace
 ends where the search met a failed assertion, so the faulty units' traces
 are replayed from reset on Z3 and their first failing step judged: the
 mutant's trace ended at ``accept_clear`` step 51 and fails first at
-``accept_gate`` step 50. The two targets, run side by side before the
-release run, gave:
+``accept_gate`` step 50. The two targets, run before the release run,
+gave:
 
 .. code-block:: text
 
