@@ -304,7 +304,11 @@ The own checks passed on all three layouts (``signoff-grade-compact: status
 0``), among them the 1.0 GHz grade's, which ran after its sign-off run was
 ended. The 1.0 GHz grade's sign-off run was then repeated alone in the same
 checkout with ``make signoff-run SIGNOFF_CORES=4``, beside the end of the
-1.1 GHz grade's run. It had not ended when this record was written.
+1.1 GHz grade's run, in 95 min 14 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS rndv_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The proofs ran beside the builds and their verdicts were read after the
 sign-off runs:
@@ -322,7 +326,8 @@ ended run, after 1 h 41 min 37 s.
 
 ``make signoff`` now runs its sign-off runs one at a time
 (``SIGNOFF_PARALLEL``). CI passed on a fresh clone of f8d23be with an empty
-environment in 34 min 44 s, beside the release run's builds and proofs.
+environment in 34 min 44 s, beside the release run's builds and proofs, and
+on 899251c in 32 min 45 s, beside the repeated run.
 
 7 Not checked
 =============

@@ -22,19 +22,18 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 ## Status
 
-**Release 1.7 is signed off in the compact derivative. The 1.1 GHz grade
-is not signed off**, since it misses one rate goal at seed 1 by 0.1 Gb/s
-(below), and the 1.0 GHz grade's sign-off run with the release bars is being
-repeated. `make signoff` on a clean checkout of 060ed9f rebuilt the three
+**Release 1.7 is signed off in the 1.0 GHz grade and the compact
+derivative. The 1.1 GHz grade is not signed off**, since it misses one rate
+goal at seed 1 by 0.1 Gb/s (below). `make signoff` on a clean checkout of 060ed9f rebuilt the three
 configurations from synthesis to GDS with their hand-off views and ran the
 accept proof beside them, in 1 h 41 min 37 s. The compact derivative gave
 SIGNOFF PASS with the release bars (30 checks, the record check included),
 and the 1.1 GHz grade SIGNOFF FAIL on its pending goal alone, with its 29
 other checks passing. The three sign-off runs went side by side, and the
 kernel ended the 1.0 GHz grade's run when the machine ran out of memory.
-Every own check passed on each layout, the proofs gave their expected
-results, and the 1.0 GHz grade's record run on the same layout gave
-SIGNOFF PASS with every check (run 25).
+Repeated alone in the same checkout, that run gave SIGNOFF PASS with the
+release bars (30 checks) in 95 min 14 s. Every own check passed on each
+layout, and the proofs gave their expected results (run 25).
 
 Release 1.7 mends three faults of release 1.6's RTL at the ports. The packed
 offset is carried in 44 bits, so messages of 2^40 packed bytes or more read
@@ -152,7 +151,7 @@ checks, the unit testbenches, the window sums and the iterator proof with
 their mutants, the directed runs of release 1.7 on `rtl/`, and the
 completion run on release 1.4's RTL and the directed runs on release 1.6's,
 which must fail. The completion accept proof runs in `make signoff`, since
-it takes about 17 minutes. It took 34 min 44 s on a fresh clone of f8d23be with an empty environment, beside the release run's builds and proofs, and was not timed on a quiet machine.
+it takes about 17 minutes. It took 32 min 45 s on a fresh clone of 899251c with an empty environment, beside the release run's sign-off runs, and 34 min 44 s on f8d23be beside its builds. It was not timed on a quiet machine.
 
 `make TARGET` builds the 1.0 GHz grade in `build/`, and `GRADE=1g1` or
 `GRADE=compact` the other configurations in `build/1g1/` or `build/compact/`.
