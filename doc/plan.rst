@@ -219,8 +219,8 @@ register at an edge at which all of the following hold:
 - the buffer holds no beat (the drain slot may still hold the last one),
 - at least two credits are free in the count registered at the edge that
   starts the beat's cycle, as for a drain,
-- fewer than nine release entries are reserved before the turn, so that a
-  last beat can turn with eight reserved and take the ninth.
+- fewer than eight release entries are reserved before the turn, so that a
+  last beat can turn with seven reserved and take the eighth.
 
 The turn takes two credits and, for a last beat, a release entry, and sets
 the beat's direct flag, so that the beat is turned once and then waits at
@@ -235,7 +235,7 @@ A drain is decided at an edge when all of the following hold:
 
 - the buffer holds a beat,
 - at least two credits were free in the cycle before that edge,
-- fewer than nine release entries are reserved (section 3.7).
+- fewer than eight release entries are reserved (section 3.7).
 
 The drain reserves two credits and moves the oldest beat's tag, offset, byte
 count and last flag into the drain slot. The drain slot is looked up in the
@@ -258,8 +258,9 @@ that starts the cycle:
 - the skid register is empty,
 - the drain slot is empty,
 - at most 62 buffer entries are in use or on their way,
-- fewer than nine release entries are reserved, counting a last beat that may
-  be accepted at that edge and a last beat that turns direct at that edge.
+- fewer than eight release entries are reserved, counting a last beat that
+  may be accepted at that edge and a last beat that turns direct at that
+  edge, and not counting a release that transfers at that edge.
 
 3.7 Dropped beats and releases
 ------------------------------
@@ -274,7 +275,7 @@ by its lookup, and the integration rule that resets the transport with the
 core keeps such beats away (rndv_engine Integration Notes, section 8).
 
 A tag is released after the final host write of its last beat, which for a
-crossing beat is the second write. The release enters a queue of nine entries
+crossing beat is the second write. The release enters a queue of eight entries
 in ``scatter`` at the edge after the cycle that carried that write, and
 ``release_valid`` is high at the earliest in the following cycle. The release
 carries the tag, peer, length, slot and section, and no unit uses the
@@ -295,12 +296,14 @@ queued releases, and an assertion checks it in every run.
 
 An entry is held over eight edges, from the acceptance of its last beat at
 edge 0 to the transfer of its release at edge 7 at the earliest. The ready
-flop loaded at edge 7 does not count a transfer at that edge, so with one
-last beat accepted a cycle it counts the entries of the beats taken at edges
-0 to 6 and of the beat that may be taken at edge 7, which makes eight. Nine
-entries therefore keep ``reply_ready`` high at one last beat a cycle while
-releases are taken, and it falls for release entries only while
-``flow_control`` refuses releases (review finding S6).
+flop loaded at edge 7 counts the entry of a release that transfers at that
+edge as free, so with one last beat accepted a cycle it counts the entries
+of the beats taken at edges 1 to 6 and of the beat that may be taken at
+edge 7, which makes seven. Eight entries therefore keep ``reply_ready`` high
+at one last beat a cycle while releases are taken, and it falls for release
+entries only while ``flow_control`` refuses releases (review findings S6
+and W3). The turn and the drain test the entries reserved before their edge,
+without the entry that they take, and do not count a transfer.
 
 3.8 Latency
 -----------

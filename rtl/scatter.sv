@@ -66,10 +66,10 @@ module scatter
   localparam int BUFFER_DEPTH  = 64;
   localparam int BUFFER_LIMIT  = BUFFER_DEPTH - 2;
   // A last beat holds its release entry over eight edges, from its acceptance
-  // to the transfer of its release. The ready flop does not count a transfer
-  // at its own edge, so nine entries keep reply_ready high at one last beat a
-  // cycle while releases are taken.
-  localparam int RELEASE_DEPTH = 9;
+  // to the transfer of its release. The ready flop counts a transfer at its
+  // own edge as a free entry, so eight entries keep reply_ready high at one
+  // last beat a cycle while releases are taken.
+  localparam int RELEASE_DEPTH = 8;
   localparam int RESERVE_W     = $clog2(RELEASE_DEPTH + 1);
   localparam int RELEASE_W     = TAG_W + PEER_W + LEN_W + SLOT_W + SECTION_W;
 
@@ -299,7 +299,10 @@ module scatter
                       + RESERVE_W'(transfer & reply_last)
                       + RESERVE_W'(drain_go & buffer_head_last)
                       + RESERVE_W'(head_turn & head_meta[META_LAST]);
-  assign release_room = release_need < RESERVE_W'(RELEASE_DEPTH);
+  // A release that transfers at this edge frees its entry at this edge. The
+  // late transfer meets the count at the last gate.
+  assign release_room = (release_need < RESERVE_W'(RELEASE_DEPTH))
+                      | (release_pop & (release_need == RESERVE_W'(RELEASE_DEPTH)));
 
   // ---------------------------------------------------------------------------
   // Ungated: ready, credits, release reservations
