@@ -280,15 +280,24 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) flow/hando
 	  > /dev/null || { tail -30 $(@D)/handoff_sdc_$*.log; false; }
 
 # One timing model a mode and corner. Its constraints drop the input drivers,
-# which would be counted into every arc of the model.
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc flow/abstract.tcl
+# which would be counted into every arc of the model. A second session then
+# sets each input's setup arcs against the block's own timing in the first.
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc flow/abstract.tcl \
+                                    flow/model_slacks.tcl flow/model_calibrate.tcl
 	grep -v "^set_driving_cell" $< > $(@D)/abstract_$*.sdc
 	cd $(@D) && MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) \
 	  CORNER_LIBS="$(CORNER_LIBS_$(call view_corner,$*))" STAGE_IN=$(HANDOFF_LAYOUT) \
 	  ABSTRACT_SDC=$(@D)/abstract_$*.sdc SPEF_FILE=$(HANDOFF_SPEF) MODEL_FILE=$@ \
+	  FLAT_SLACKS=$(@D)/abstract_$*.slacks \
 	  $(if $(filter func_slow,$*),LEF_FILE=$(@D)/$(DESIGN_TOP).lef) \
 	  timeout 1800 $(call run_layout,$(FLOW_DIR)/abstract.tcl,$(@D)/abstract_$*.log) \
 	  > /dev/null || { tail -30 $(@D)/abstract_$*.log; false; }
+	cd $(@D) && CORNER_LIBS="$(CORNER_LIBS_$(call view_corner,$*))" \
+	  ABSTRACT_SDC=$(@D)/abstract_$*.sdc MODEL_FILE=$@ FLAT_SLACKS=$(@D)/abstract_$*.slacks \
+	  WRAPPER_FILE=$(@D)/abstract_$*.wrapper.v \
+	  timeout 1800 $(call run_layout,$(FLOW_DIR)/model_calibrate.tcl,$(@D)/calibrate_$*.log) \
+	  > /dev/null || { tail -30 $(@D)/calibrate_$*.log; false; }
+	grep "^model calibration" $(@D)/calibrate_$*.log
 
 $(HANDOFF_DIR)/$(DESIGN_TOP).lef: $(HANDOFF_DIR)/$(DESIGN_TOP)_func_slow.lib ;
 

@@ -27,6 +27,13 @@ if {$::env(SPEF_FILE) ne ""} {
 
 write_timing_model -library_name $::env(DESIGN_TOP)_$::env(MODE)_$::env(CORNER) $::env(MODEL_FILE)
 
+# The worst setup slack of each input in this session, against which the
+# model's setup arcs are set (model_calibrate.tcl)
+if {[info exists ::env(FLAT_SLACKS)]} {
+  source $::env(FLOW_DIR)/model_slacks.tcl
+  write_slacks [input_setup_slacks] $::env(FLAT_SLACKS)
+}
+
 if {[info exists ::env(LEF_FILE)]} {
   write_abstract_lef -bloat_occupied_layers $::env(LEF_FILE)
 }
