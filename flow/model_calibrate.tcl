@@ -5,7 +5,7 @@
 
 # The model writer can set an input's setup arc below what its own session
 # times: in release 1.8's 1.1 GHz grade the arc of reply_valid's rising edge
-# came out 7.4 ps optimistic, and with other layouts up to 14.8 ps. This
+# came out 7.4 ps optimistic, and on a trial layout 14.8 ps. This
 # session times the model in a wrapper top under the same constraints as the
 # session that wrote it, with ideal slews at the ports, and raises or lowers
 # each input's setup arcs for each edge and capture clock by the difference
