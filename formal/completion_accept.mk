@@ -15,7 +15,7 @@ SMTBMC               ?= yosys-smtbmc
 
 # One task of the job on one unit (output prefix, absolute unit source, task)
 accept_proof_run = COMPLETION_ACCEPT_UNIT=$(2) timeout $(ACCEPT_PROOF_TIMEOUT) \
-  $(SBY) -f --prefix $(1) $(ACCEPT_PROOF_JOB) $(3) > $(1)_$(3).out 2>&1
+  $(SBY) -f -d $(1)_$(3) $(ACCEPT_PROOF_JOB) $(3) > $(1)_$(3).out 2>&1
 
 # Status word that the task wrote, empty if it wrote none
 accept_proof_status = $$(cut -d' ' -f1 $(1)_$(2)/status 2> /dev/null)
