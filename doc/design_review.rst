@@ -1,5 +1,5 @@
 ======================================
-rndv_engine Design Review, Release 1.7
+rndv_engine Design Review, Release 1.8
 ======================================
 
 The architecture plan was reviewed before design work by working concrete
@@ -998,12 +998,14 @@ are those of P 14.1, and the model mutations are listed in P 14.2.
        does not count a release that transfers at its own edge, so P 3.7's
        count of eight entries was one short.
      - serious
-     - The release queue holds nine entries, and the turn, drain and ready
-       rules count against nine (P 3.5 to 3.7). The reply path's latency is
-       unchanged.
+     - The ready flop counts an entry whose release transfers at its own
+       edge as free, so the release queue's eight entries keep
+       ``reply_ready`` high at one last beat a cycle (P 3.5 to 3.7). The
+       reply path's latency is unchanged.
      - ``test=last_beats`` at 1.0 and 0.909 ns, which fails on release
        1.6 (``make defect-bench-release``)
-     - Fixed in release 1.7
+     - Fixed in release 1.7 with a ninth entry, and in release 1.8 as
+       stated
    * - W4
      - The proof that ``slot_active`` clears at every completion accept ran
        on Yices, although its model holds the 64-bit subtraction of the slot

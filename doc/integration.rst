@@ -1,5 +1,5 @@
 ==========================================
-rndv_engine Integration Notes, Release 1.7
+rndv_engine Integration Notes, Release 1.8
 ==========================================
 
 1 Design
@@ -16,9 +16,10 @@ ports, handshakes and registers are given in the rndv_engine Interface
 Specification, and its architecture in the rndv_engine Plan and
 Specification.
 
-Release 1.7 is delivered in the three configurations listed below. All three
+Release 1.8 is delivered in the three configurations listed below. All three
 are built from one RTL, that of release 1.6 with three fixes at the ports
-(section 1.8), and each has a layout of its own from synthesis to GDS.
+(sections 1.8 and 1.9), and each has a layout of its own from synthesis to
+GDS.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +50,7 @@ is the logic of the 1.0 GHz grade in a smaller outline. Its pins sit on the
 same edges in the same order but at other positions, so a parent floorplan
 made for the release outline does not take it (section 1.7). No port's
 behaviour differs between the configurations. The figures of these notes
-are those of the 1.0 GHz grade of release 1.7 (runs, record 25) where they
+are those of the 1.0 GHz grade of release 1.8 (runs, record 26) where they
 were measured again, and otherwise those of the release named with them.
 
 1.2 Hand-off views
@@ -118,7 +119,13 @@ Each timing model is written in a session that holds one corner only. With
 several corners loaded, the fast model would take the slow corner's clock to
 output delays and hide hold misses at the parent. The models are written from
 constraints without the input drivers, which would otherwise be counted into
-every arc.
+every arc. Each input's setup arcs are then set against the block's own
+timing in that session: a second session times the model under the same
+constraints, with ideal slews at the ports, and moves each setup table of an
+input by the difference between the model's worst slack and the block's, for
+each edge and capture clock. In release 1.8 the largest move is 7.4 ps, at
+``reply_last`` and ``reply_valid`` in the 1.1 GHz grade, where the model as
+written was optimistic (runs, record 26).
 
 1.3 Constraints for each use
 ----------------------------
@@ -199,7 +206,7 @@ are listed below.
 
 Slack through an SRAM rests on typical views in both the model and the flat
 block, so the timing model check marks those figures as estimates. In
-release 1.7 (runs, record 25) the models agree with the flat block in every
+release 1.8 (runs, record 26) the models agree with the flat block in every
 group, mode and corner of all three configurations, within the figures of
 section 1.5. The abstract check passes all 12 of its items in all three, as
 in every release before.
@@ -210,25 +217,25 @@ in every release before.
 The three configurations share the RTL, the port budgets in ps and the
 constraints, which take the ``core_clk`` period of each. Each has its own
 clock tree and its own views, and a parent must be balanced to the
-configuration that it takes. The figures of release 1.7, from the final
-layout of each configuration (runs, record 25), are given below in ps.
+configuration that it takes. The figures of release 1.8, from the final
+layout of each configuration (runs, record 26), are given below in ps.
 
 =============================================  ===============  ===============  ===================
 Figure                                         1.0 GHz grade    1.1 GHz grade    compact derivative
 =============================================  ===============  ===============  ===================
 ``core_clk`` period                            1,000            909              1,000
 hand-off folder                                ``handoff_1g0``  ``handoff_1g1``  ``handoff_compact``
-mean arrival of ``core_clk``, func, SS / FF    295.8 / 192.1    291.8 / 189.4    285.9 / 186.7
-mean arrival of ``reg_clk``, func, SS / FF     125.6 / 80.4     130.0 / 82.2     128.5 / 81.2
-mean arrival of ``scan_clk``, shift, SS / FF   296.1 / 190.4    291.7 / 187.5    284.5 / 184.0
-``core_clk`` sinks, earliest to latest, SS     241.2 to 329.0   237.1 to 324.4   225.3 to 319.4
-``core_clk`` sinks, earliest to latest, FF     154.9 to 216.9   152.9 to 211.5   147.8 to 208.6
-``hostwr_*`` output flops, SS                  318.7 to 323.1   311.5 to 319.6   305.0 to 309.7
-``readreq_*`` output flops, SS                 317.3 to 322.5   311.5 to 321.2   305.3 to 309.9
+mean arrival of ``core_clk``, func, SS / FF    294.4 / 192.7    287.7 / 187.9    291.1 / 188.5
+mean arrival of ``reg_clk``, func, SS / FF     132.0 / 83.5     125.7 / 80.2     130.4 / 82.5
+mean arrival of ``scan_clk``, shift, SS / FF   292.7 / 189.9    288.2 / 186.3    291.4 / 186.8
+``core_clk`` sinks, earliest to latest, SS     236.6 to 328.5   231.7 to 319.1   231.1 to 325.0
+``core_clk`` sinks, earliest to latest, FF     155.3 to 216.4   149.3 to 210.6   149.4 to 211.5
+``hostwr_*`` output flops, SS                  315.3 to 323.0   310.6 to 314.8   314.4 to 318.6
+``readreq_*`` output flops, SS                 315.3 to 323.0   305.0 to 314.2   308.6 to 315.4
 ``reply_*`` inputs, time left inside           600              509              600
 ``descrsp_*`` in, ``readreq_*`` out, inside    550              459              550
 ``hostwr_*`` outputs, time left inside         500              409              500
-timing model check, largest model difference   0.525            4.163            0.452
+timing model check, largest model difference   0.452            1.626            0.778
 =============================================  ===============  ===============  ===================
 
 A mean arrival is taken over the registers of the domain, each at the
@@ -238,8 +245,8 @@ clock pin at its early arrival, and the other ranges are late arrivals. The
 port budgets count from the mean clock arrival of the configuration. A
 parent that moves from one configuration to another moves its registers that
 talk to the block by the difference of the mean arrivals. At SS for
-``core_clk`` the 1.1 GHz grade's arrival is 4.0 ps and the compact
-derivative's 9.9 ps earlier than the 1.0 GHz grade's.
+``core_clk`` the 1.1 GHz grade's arrival is 6.7 ps and the compact
+derivative's 3.3 ps earlier than the 1.0 GHz grade's.
 
 The timing model check passes in all three configurations, against its
 tolerance of 5.0 ps. The 1.0 GHz grade of releases 1.4 and 1.5 missed that
@@ -331,14 +338,14 @@ arrivals of section 1.5.
 
 The power grid is built by the same script on the smaller core, with the
 same strap pitch, and the block keeps its supply pins on M9. The static IR
-drop of the compact derivative of release 1.7 on the workload run is 1.00%
-(7.0 mV) on ``VDD`` and 1.06% (7.4 mV) on ``VSS``, at 48.5 mW.
+drop of the compact derivative of release 1.8 on the workload run is
+1.07% (7.5 mV) on ``VDD`` and 1.05% (7.3 mV) on ``VSS``, at 48.5 mW.
 
 The compact derivative is signed off in its own configuration, with the
 limits of the release layouts, a die area of at most 32,500 um2, and the
-power and rate goals of the 1.0 GHz grade of release 1.5. In release 1.7
-its sign-off run in the release run gave SIGNOFF PASS with the release bars,
-and every own check passes on its final layout (runs, record 25).
+power and rate goals of the 1.0 GHz grade of release 1.5. In release 1.8
+its release run gave SIGNOFF PASS with the release bars, and every own check
+passes on its final layout (runs, record 26).
 
 1.8 Release 1.7
 ---------------
@@ -372,6 +379,27 @@ latency from acceptance to ``hostwr_valid`` is unchanged.
 The release changes no port, pin, budget or outline. Rates measured on the
 project's testbench keep their means over 500 transport seeds, and single
 runs move by up to 1.4 Gb/s with the new schedule (runs, record 25).
+
+1.9 Release 1.8
+---------------
+
+Release 1.8 takes one-beat replies one a cycle with eight release entries
+instead of release 1.7's nine. At an edge at which a release transfers,
+``reply_ready`` is as in release 1.7. At an edge without one, while
+``flow_control`` refuses releases, it falls with eight last beats between
+their acceptance and their release where release 1.7 took a ninth. Both
+follow the port's valid and ready rules, and a parent sees only when the
+block stops taking replies under a refused release change. The latency from
+acceptance to ``hostwr_valid`` is unchanged. Every rate goal is met at seed 1
+in each configuration, and the means over 500 seeds are those of release
+1.6 (runs, record 26).
+
+Each configuration is built again from synthesis, and its layout, views and
+mean clock arrivals are new (section 1.5). The timing models' input setup
+arcs are set against the block's own timing (section 1.2). Release 1.7's
+1.1 GHz model gave the reply group's setup 4.2 ps above the block's (runs,
+record 25), and release 1.8's, as first written, one reply input's arc 7.4
+ps low (runs, record 26).
 
 2 Size and outline
 ==================

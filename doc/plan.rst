@@ -853,25 +853,25 @@ A message of outer count 1 has one section and runs on one iterator. The
 ``test=types`` run measures such messages one at a time, with the transport
 and host of the workload run, from the first read to the last host write.
 The layouts and their rates as built at 1.0 ns and seed 1 are listed below
-(runs, record 25), with release 1.1's rates from record 13. Blocks are 256
+(runs, record 26), with release 1.1's rates from record 13. Blocks are 256
 bytes and start on a 64-byte host line unless stated otherwise.
 
 ====================================================  ======  ===========  ===========  ============  ============
 Layout                                                Reads   Cycles to    Cycles to    Payload rate  Release 1.1
                                                               issue        write        (Gb/s)        (Gb/s)
 ====================================================  ======  ===========  ===========  ============  ============
-level 1 a vector of 2,000 over two single-element     2,000   6,021        8,026        510.3         510.0
+level 1 a vector of 2,000 over two single-element     2,000   6,021        8,027        510.3         510.0
 levels
-level 1 a vector of 250, level 2 indexed of 8 over    2,000   6,019        8,031        510.0         509.5
+level 1 a vector of 250, level 2 indexed of 8 over    2,000   6,036        8,037        509.6         509.5
 two index words, single-element leaf
-level 1 a vector of 400, indexed leaf of 5 over two   2,000   6,019        8,028        510.2         510.2
+level 1 a vector of 400, indexed leaf of 5 over two   2,000   6,025        8,033        509.9         510.2
 index words
-four indexed levels, 900 elements on level 1, a       900     2,704        3,637        506.8         505.1
+four indexed levels, 900 elements on level 1, a       900     2,701        3,639        506.5         505.1
 carry into level 1 on every run
-the same with 128-byte blocks                         900     2,701        2,747        335.5         253.3
-the same with 128-byte blocks and outer count 2, on   1,800   3,160        3,638        506.7         496.2
+the same with 128-byte blocks                         900     2,704        2,739        336.5         253.3
+the same with 128-byte blocks and outer count 2, on   1,800   3,308        3,637        506.8         496.2
 two sections
-the first layout with its blocks 1 to 63 bytes into   2,000   7,518        10,032       408.3         408.2
+the first layout with its blocks 1 to 63 bytes into   2,000   7,527        10,030       408.4         408.2
 a host line
 ====================================================  ======  ===========  ===========  ============  ============
 
@@ -887,7 +887,7 @@ a run, and by the reply path on two.
 
 A 256-byte block that starts inside a host line spans five lines and arrives
 as five beats. One beat a cycle then carries at most 409.6 Gb/s, and the
-reply path carries 408.3 Gb/s, so the layout runs at line rate with little
+reply path carries 408.4 Gb/s, so the layout runs at line rate with little
 margin to spare for a slower transport. In release 1.0, whose release queue
 had four entries, the reply path lost about 0.2 cycles a read to release
 entries, and the same layouts gave 477.2, 476.1 and 393.4 Gb/s (review
@@ -895,9 +895,9 @@ finding S6).
 
 These figures depend on the transport model's random draws, which move
 whenever the design takes a different number of cycles earlier in the run.
-Over 500 seeds of ``test=types`` (``make rate-spread``, runs, record 25) the
-first two layouts average 510.17 and 509.73 Gb/s, with a spread of about 0.2
-Gb/s, as in release 1.6, against 509.77 and 509.31 Gb/s before the
+Over 500 seeds of ``test=types`` (``make rate-spread``, runs, record 26) the
+first two layouts average 510.16 and 509.73 Gb/s, with a spread of about 0.2
+Gb/s, as in release 1.6 (510.17 and 509.73), against 509.77 and 509.31 Gb/s before the
 iterator's carry was folded (record 19). Most of the cycles still lost on
 them are the first read's round trip, 22 cycles on the vector layout at
 seed 1.
@@ -1868,16 +1868,16 @@ registers of at most 16 bits, in every clock region and in the ``reg_clk``
 domain. It does not cover the wide registers, among them the 64
 ``slot_active`` flops, ``csr_rdata`` and the data and address banks, whose
 changes must reach a bank of the nearby regions or be placed as new cells
-beside the logic, as in release 1.5. The banks of release 1.7 are listed
-below (runs, record 25).
+beside the logic, as in release 1.5. The banks of release 1.8 are listed
+below (runs, record 26).
 
 =================================================  ===============  ===============  ===============
-Spare cells, release 1.7                           1.0 GHz grade    1.1 GHz grade    compact
+Spare cells, release 1.8                           1.0 GHz grade    1.1 GHz grade    compact
 =================================================  ===============  ===============  ===============
-banks                                              109              119              109
-spare cells and their ties                         1,417 and 1,417  1,547 and 1,547  1,417 and 1,417
-share of cells without fill and taps               3.14%            3.47%            3.13%
-largest distance from a control flop, by kind      9.1 to 12.7 um   12.0 to 17.9 um  8.7 to 15.5 um
+banks                                              117              110              115
+spare cells and their ties                         1,521 and 1,521  1,430 and 1,430  1,495 and 1,495
+share of cells without fill and taps               3.40%            3.22%            3.37%
+largest distance from a control flop, by kind      7.8 to 14.4 um   10.9 to 14.1 um  10.4 to 14.3 um
 =================================================  ===============  ===============  ===============
 
 Reply, table and buffer traffic leaves the west pins, crosses to the macros
@@ -1990,7 +1990,7 @@ to M9 is kept. Release 1.2 draws 48.4 mW and drops 1.56% (10.9 mV) on
 ``VSS``. The power record gives no reason to change the grid, which is kept
 as it was.
 The compact derivative of section 16 is built by the same script on its
-smaller core with the same pitches, and drops 1.06% in release 1.7
+smaller core with the same pitches, and drops 1.07% in release 1.8
 (section 16.3).
 
 13 Budgets
@@ -2199,7 +2199,7 @@ its own errors alone. ``make defect-bench`` runs the three on ``rtl/``.
 release 1.6 and on ``tb/`` with ``rtl/`` at both periods, fails on a run
 that breaks or fails, and lists the runs whose cycle count differs, which
 are a new schedule of the transport model's draws (section 6.2; runs,
-record 25). ``make completion-accept-proof`` proves by induction on ``rtl/`` that the
+records 25 and 26). ``make completion-accept-proof`` proves by induction on ``rtl/`` that the
 ``slot_active`` gate is open and the offered slot still active at every
 accept, and that the slot is inactive after it, and ``-bad`` finds both
 faults from reset on release 1.4's unit, taken from its commit, and on a
@@ -2622,6 +2622,19 @@ grade falls outside these terms: its hold check in shift mode at SS is
 that its own session times, so the check fails there (runs, record 22). The reset ports are shown and not compared, because their bounds ignore clock
 latency and the model's reset checks include it.
 
+The model writer can also set an input's setup arc below what its own
+session times. In release 1.8's 1.1 GHz grade the rising arc of
+``reply_valid`` was 7.4 ps low, and the check failed on the reply group by
+5.9 ps (runs, record 26). Since release 1.8 each input's setup arcs are
+therefore set against the block's own timing (``model_calibrate.tcl``): the
+session that writes the model also writes each input's worst setup slack for
+each edge and capture clock, and a second session times the model in a
+wrapper top under the same constraints, with ideal slews at the ports, and
+moves each of those setup tables by the difference. The tables keep their
+slopes. The check then compares the two under the input drivers and loads of
+the hand-off constraints, which the setting does not see. Hold arcs and
+output arcs are as written.
+
 15 Releases
 ===========
 
@@ -2818,6 +2831,37 @@ payload rate, workload      508.4 Gb/s                  558.5 Gb/s              
 single-section rates        510.3, 510.0, 408.3 Gb/s    561.2, 561.0, 449.3 Gb/s    510.3, 510.0, 408.3 Gb/s
 ==========================  ==========================  ==========================  ==========================
 
+Release 1.8 keeps release 1.7's mends of W1, W2 and W4 and mends W3 with
+eight release entries: the ready flop counts an entry whose release
+transfers at its own edge as free (section 3.7). Each configuration is built
+again from synthesis with no change of floorplan, constraints or layout
+flow, and the hand-off timing models have each input's setup arcs set
+against the block's own timing (section 14.3). Over 500 seeds the rates
+keep release 1.6's means (section 6.2).
+
+==========================  ==========================  ==========================
+Item                        Release 1.7                 Release 1.8
+==========================  ==========================  ==========================
+release entries             9                           8, a transfer at the ready
+                                                        flop's edge counted free
+``core_clk`` flops          18,101                      18,065
+timing model setup arcs     as written                  each input's set against
+of inputs                                               the block's timing
+==========================  ==========================  ==========================
+
+The configurations of release 1.8 are listed below. Every goal of each is
+met at seed 1, and each is signed off (runs, record 26).
+
+==========================  ==========================  ==========================  ==========================
+Item                        1.8, 1.0 GHz                1.8, 1.1 GHz                1.8, compact
+==========================  ==========================  ==========================  ==========================
+setup slack, func, SS       +36.2 ps                    +38.6 ps                    +36.7 ps
+power on the workload       48.4 mW                     50.9 mW                     48.5 mW
+IR drop                     1.56%                       1.58%                       1.07%
+payload rate, workload      508.4 Gb/s                  558.5 Gb/s                  508.4 Gb/s
+single-section rates        510.3, 509.6, 408.4 Gb/s    561.3, 561.1, 449.3 Gb/s    510.3, 509.6, 408.4 Gb/s
+==========================  ==========================  ==========================  ==========================
+
 16 Compact derivative
 =====================
 
@@ -2941,11 +2985,11 @@ The first routed compact layout, of release 1.6, dropped 0.97% on ``VDD``
 and 0.96% on ``VSS`` at 48.5 mW, with the release grid's strap pitch of
 21.6 um on M7 to M9. Were the drop to grow with the square of the pitch,
 the 3% limit would allow 38 um, so the pitch is kept (runs, record 24). On
-the compact layout of release 1.7 the latest sink is 319.4 ps at SS, the
-skew 53.5 ps and the clock-path transition 58.6 ps, every enable of the 77
-gates meets setup and hold at SS and FF, the grid drops 1.00% on ``VDD`` and 1.06% on ``VSS`` at 48.5 mW,
-and the 109 spare banks put every control flop within 15.5 um of each kind
-(runs, record 25).
+the compact layout of release 1.8 the latest sink is 325.0 ps at SS, the
+skew 54.4 ps and the clock-path transition 63.9 ps, every enable of the 77
+gates meets setup and hold at SS and FF, the grid drops 1.07% on ``VDD`` and
+1.05% on ``VSS`` at 48.5 mW, and the 115 spare banks put every control flop
+within 14.3 um of each kind (runs, record 26).
 
 16.4 Misses
 -----------

@@ -1,10 +1,11 @@
 ===================
-Releases 1.0 to 1.6
+Releases 1.0 to 1.7
 ===================
 
 Releases 1.0 to 1.3 of ``rndv_engine`` run ``core_clk`` at 1.0 GHz, and
 releases 1.4 and 1.5 are built in two speed grades of one RTL, at 1.0 and
-1.1 GHz, and release 1.6 in those grades and a compact derivative.
+1.1 GHz, and releases 1.6 and 1.7 in those grades and a compact
+derivative.
 Releases 1.0, 1.2 and 1.4 are built from ``rtl/`` through the whole flow. Releases 1.1, 1.3 and 1.5 are ECOs on the routed layout of the release
 before them, with the RTL change kept as a patch, so each of them builds its
 base release on the way.
@@ -27,6 +28,9 @@ Release  Built as                             Commit   Release run              
 1.5      ECO on each grade's routed release   2a271c1  f6de841, 1 h 51 min 36 s, with 1.4  run 23
          1.4 layout
 1.6      RTL to GDS in three configurations   ad10f2e  ae98f1a, 1 h 9 min 7 s              run 24
+1.7      RTL to GDS in three configurations   060ed9f  060ed9f, 1 h 41 min 37 s, and       run 25
+                                                       the 1.0 GHz grade's run again
+                                                       alone, 95 min 14 s
 =======  ===================================  =======  ==================================  ======
 
 Release 1.3 is built with ``git checkout 217fbfe && make signoff``, which
@@ -290,3 +294,23 @@ configurations, with every own check passing, in 1 h 9 min 7 s. Its setup
 slack at SS was +32.3, +36.7 and +78.2 ps and its power 48.74, 51.12 and
 48.48 mW for the 1.0 GHz grade, the 1.1 GHz grade and the compact
 derivative (run 24).
+
+9 Release 1.7
+=============
+
+Release 1.7 mends three faults of release 1.6's RTL at the ports (review
+findings W1 to W3: the packed offset in 44 bits, window sums that saturate
+at 0xFFFFFFFF, and a ninth release entry for one-beat replies back to back)
+and runs the completion accept proof on Z3 and PDR in ``make signoff``
+(W4). ``make signoff`` on a clean checkout of 060ed9f built the three
+configurations from synthesis. The compact derivative gave SIGNOFF PASS with
+the release bars. The 1.0 GHz grade's run, one of three side by side, was
+ended by the kernel when the machine ran out of memory, and repeated alone
+in the same checkout it gave SIGNOFF PASS with the release bars. The 1.1 GHz
+grade gave SIGNOFF FAIL on its single-section vector rate goal alone, 561.2
+Gb/s at seed 1 against at least 561.3, which stood in ``signoff/pending``,
+so that grade was not signed off in release 1.7. Every own check passed.
+Setup slack at SS was +45.5, +33.0 and +36.5 ps and power 49.24, 50.50 and
+48.51 mW for the 1.0 GHz grade, the 1.1 GHz grade and the compact derivative
+(run 25). Release 1.8 mends W3 with eight entries instead (run 26).
+

@@ -13,7 +13,7 @@ is the starting figure and the placed one (cells, taps and macros over the
 core, no fill), and the cell area (um2) is sign-off's figure for the final
 layout. A figure that no record gives is n/a. Each record gives the cause and
 the fix that followed.
-`Releases 1.0 to 1.6 <releases.rst>`_ lists each release and its commit.
+`Releases 1.0 to 1.7 <releases.rst>`_ lists each release and its commit.
 
 ===  ===========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
 Run  Record                       Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Cells   Core (um2)  Util. (%)    Cell area  Commit
@@ -50,6 +50,10 @@ Run  Record                       Stage reached     WNS (ps)  TNS (ps)  Hold (ps
 25   `25_release_1_7.rst`_        sign-off, 1.0     +45.5     0         +14.0      0         0    70,295  36,605      52.7 / 61.4  12,899     060ed9f
 25   `25_release_1_7.rst`_        sign-off, 1.1     +33.0     0         +16.1      0         0    70,557  36,605      52.7 / 61.1  12,757     060ed9f
 25   `25_release_1_7.rst`_        compact sign-off  +36.5     0         +11.7      0         0    70,295  30,951      62.3 / 72.6  12,880     060ed9f
+26   `26_release_1_8.rst`_        trial route, 1.1  +23.3     0         +15.1      n/a       n/a  70,211  36,605      n/a          n/a        d05c67d + trial
+26   `26_release_1_8.rst`_        sign-off, 1.0     +36.2     0         +14.6      0         0    70,027  36,605      52.6 / 61.1  12,759     13f2f49
+26   `26_release_1_8.rst`_        sign-off, 1.1     +38.6     0         +13.2      0         0    70,211  36,605      52.6 / 61.0  12,745     3c1e8ab
+26   `26_release_1_8.rst`_        compact sign-off  +36.7     0         +16.3      0         0    70,027  30,951      62.2 / 72.0  12,717     13f2f49
 ===  ===========================  ================  ========  ========  =========  ========  ===  ======  ==========  ===========  =========  ===================
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
@@ -77,3 +81,4 @@ Run  Record                       Stage reached     WNS (ps)  TNS (ps)  Hold (ps
 .. _23_interface_eco.rst: 23_interface_eco.rst
 .. _24_release_1_6.rst: 24_release_1_6.rst
 .. _25_release_1_7.rst: 25_release_1_7.rst
+.. _26_release_1_8.rst: 26_release_1_8.rst
